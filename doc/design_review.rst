@@ -1,0 +1,137 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan. They worked concrete cases through it and reported
+the faults below, each with its failing case. Every row was checked against
+the plan and the ASAP7 views, and the plan was changed as the fix column says.
+The last column names the test or run that shows the fix; ``runs/`` and the
+testbench hold the results, and ``README.md`` says which of them have run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The memory spine does not fit a 60 um partition: four 32x46 memories
+       or two 128x64 memories stand 67.2 um tall with their pin edge
+       vertical, and turning them by 90 degrees points the M4 pins away from
+       the logic. 120 x 60 um also gives 60% utilization, not 50%.
+     - serious
+     - Partition core at least about 74 um tall, first outline about
+       125 x 74 um, then set from the scan netlist's area plus growth. Stack
+       about 320 um plus the north strip.
+     - First placement of the partition with the floorplan check
+       (utilization, aspect ratio, macro orientation); the layout picture.
+   * - 2
+     - Clock gating by valid freezes the metric registers and the window sum
+       on an invalid cycle. With h = 1 and a gap at cycle 4, S stays 100 too
+       high for good, and each gap adds another error.
+     - serious
+     - The metric path is never gated. Invalid symbols enter it as zero
+       metrics and the window steps every cycle. Only the symbol path and the
+       refinement are gated.
+     - Bench run ``gaps`` against the model; the review of clock gates in the
+       netlist.
+   * - 3
+     - The window sum is an integrator with no reset, and the first 2h+1
+       history reads return unwritten words. A random start, four-state X, or
+       a core reset alone in mid-traffic leaves S with a fixed error per
+       angle. The same holds for alignment reads in the first d+1 cycles.
+     - serious
+     - Reset on S, the quadrant count, the previous index, the refinement
+       state, counters and pointers. Fill counts make unwritten history and
+       alignment words read as zero.
+     - Gate-level simulation from random and all-ones starts (sign-off
+       gatesim); the four-state reset simulation; bench run ``core_reset``.
+   * - 4
+     - A write of h in traffic (16 to 0) leaves 32 stale terms in S for good,
+       and 0 to 16 subtracts terms twice, so S wraps.
+     - serious
+     - A write of h restarts the window: sums clear, the fill count restarts,
+       and the estimate holds until the window is full. A write of d gives a
+       transient of at most 31 cycles.
+     - Bench runs ``half`` (16 to 0, 0 to 16, 9) and ``delay``.
+   * - 5
+     - A valid gap of 2h+1 cycles makes every sum zero. The tie gives index
+       0, the unwrap reads 3 to 0 as a slip and 0 to 2 as none, so all 16
+       subcarriers end 90 degrees off with no slip flag.
+     - serious
+     - The window counts its valid words. With none, the minimum and the
+       unwrap hold. On a tie the previous index is kept if it is among the
+       minima.
+     - Bench run ``gaps`` with gaps of 1, 2h+1 and 40 cycles at h = 0 and
+       h = 16.
+   * - 6
+     - The partition's estimate hold was D - d - h - 16, but h is not on its
+       pins, and the ECO freezes pins.
+     - serious
+     - The top delays the estimate by 18 - h, so every partition receives it
+       at a fixed 32 + d edges and holds it 31 - d edges.
+     - Bench runs ``half`` and ``delay`` with h = 0, 9 and 16 and a
+       different d per subcarrier, exact against the model.
+   * - 7
+     - The reset reaches a partition two edges after the top's west
+       register, so a symbol taken in the first cycle after reset is lost.
+     - serious
+     - All core registers that take the reset leave it on the same edge. The
+       specification states that ``eq_valid`` is taken from the sixth edge
+       after ``rst_n`` rises.
+     - Bench run ``core_reset`` with a symbol in each of the first cycles
+       after ``rst_n`` rises.
+   * - 8
+     - An APB access waiting when the core enters reset hangs with PREADY low
+       for the whole reset, and when the core leaves reset it still sees the
+       request and writes into the fresh register file.
+     - serious
+     - A waiting access ends with PSLVERR once the synchronized status shows
+       the core reset, and the request is withdrawn. The core takes a request
+       only after seeing it low since its reset ended. An APB reset alone
+       clears only the APB side.
+     - Bench runs ``core_reset`` (a reset in each phase of the handshake, an
+       access in the first cycle after) and ``apb_reset``.
+   * - 9
+     - d = 31 reads the address being written, and h above 16 makes the
+       estimate hold negative.
+     - minor
+     - Writes beyond the range are clamped and read back clamped.
+     - Bench run ``registers`` writing h = 17 and 31 and d = 31.
+   * - 10
+     - One clock trunk for the top registers and the partitions' clock pins
+       clocks the partition flops about 85 ps late, so each of about 640
+       top-to-partition bits fails hold by about 48 ps at the fast corner and
+       needs three buffers.
+     - minor
+     - Each partition clock pin is tapped earlier by its insertion delay,
+       taken from its routed timing view.
+     - Flat timing across the hierarchy at the fast corner; the hold buffer
+       count in the run record (clock tree milestone).
+   * - 11
+     - The memories have only a typical view, so sign-off derates them by
+       10%, not 5%: 218 ps clock-to-output becomes 240 ps.
+     - minor
+     - The budget uses 10% on the memories, and figures that rest on their
+       view are marked as estimates.
+     - The derates in the constraints; sign-off's sdc check.
+   * - 12
+     - Valid and strobe cannot pass through the full 64-bit symbol memory
+       words.
+     - minor
+     - A register delay line of their own, aligned with the slip check.
+     - Bench checks of ``dm_valid`` and ``dm_strobe`` against the model; the
+       pilot revision's tests.
+   * - 13
+     - The slip check's reference register equals the sliced decision in the
+       base revision, so synthesis may merge it away, and a wide multiplexer
+       would exceed the ECO's 150 cells.
+     - minor
+     - A dedicated register of decided level indices (``slip_ref``) that only
+       the slip check reads, kept by name through synthesis and checked in
+       the base netlist.
+     - A check of the base netlist for the named registers; the ECO's cell
+       count.

@@ -1,0 +1,434 @@
+Joint carrier phase recovery: specification
+===========================================
+
+The block recovers the carrier phase of a 16-subcarrier, dual-polarization
+16QAM signal. In every core clock cycle it takes one symbol of each
+subcarrier in each polarization (32 symbols, 512 bits) from the equalizer,
+finds one common phase for all subcarriers by a blind phase search, corrects
+subcarriers that slipped by a quarter turn, and passes all 32 derotated
+symbols to the demapper. It is built in ASAP7 as a top level (``jcpr``) with
+four hardened copies of one partition (``jcpr_part``).
+
+The algorithms follow three published descriptions:
+
+* the joint blind phase search of "Joint Carrier-Phase Estimation for Digital
+  Subcarrier Multiplexing Systems With Symbol-Rate Optimization", Section II-B,
+* the walk-off alignment of "Maximizing the Performance of Digital
+  Multi-Carrier Systems with Transmission-Aware Joint Carrier Phase Recovery",
+  section "Algorithm Description",
+* the slip correction (J-CPR) of "Laser Phase Noise Effects and Joint Carrier
+  Phase Recovery in Coherent Optical Transmissions With Digital Subcarrier
+  Multiplexing", section "DEPN and J-CPR".
+
+This document gives the function to the register, so that a reference model
+built from it is exact at the ports in every cycle. The ports, the registers
+and the outcome of every reset and access are in ``interface.rst``. The
+floorplan and clocking are in ``floorplan.rst``.
+
+Clocks, resets and modes
+------------------------
+
+=============  ======  ==============================  ============================
+Clock          Port    Frequency                       Use
+=============  ======  ==============================  ============================
+core clock     clk     1.0625 GHz (941 ps)             all data paths, register file
+APB clock      pclk    100 MHz, asynchronous to clk    APB slave only
+=============  ======  ==============================  ============================
+
+The core clock is the 34 GS/s ADC rate divided by 32. Each clock has its own
+active-low reset, ``rst_n`` and ``presetn``. Each reset is asserted
+asynchronously into a two-flop reset synchronizer in its own domain and
+released through it. The synchronized core reset then passes through a
+register pipeline, so that every core register that takes the reset, in the
+top and in the partitions, sees it from a register three edges behind the
+synchronizer (see `Reset timing`_). ASAP7 has no scan flip-flop with an
+asynchronous reset, so all registers other than the synchronizers use a
+synchronous reset.
+
+There are two modes. In ``func`` both clocks run at speed, with ``scan_en``
+and ``scan_mode`` at 0. In ``shift`` the tester drives ``clk`` and ``pclk`` at
+100 MHz with ``scan_en`` and ``scan_mode`` at 1. ``scan_mode`` bypasses both
+reset synchronizers and holds the resets inactive.
+
+Notation
+--------
+
+Registers capture on rising edges of ``clk``. ``R(e)`` is the value that
+register R holds after edge ``e``, so a register R fed by a function f of
+other registers obeys ``R(e) = f(values at e-1)``. For a symbol, edge 0 is the
+edge at which the top's west input register captures it (``a`` below is the
+arrival edge of a particular symbol). ``>>>`` is an arithmetic right shift
+(floor division by a power of two), ``sat`` saturates to the stated range,
+``mod`` gives a result in ``0 .. m-1``.
+
+``N`` is the number of coarse test angles, the package parameter ``ANGLES``
+(4 as built; 3 to 6 are accepted). Derived sizes:
+
+=========================  ==================  ========  =====================================
+Name                       Value               At N = 4  Meaning
+=========================  ==================  ========  =====================================
+``METRIC_W`` (M)           floor(44 / N)       11        per-subcarrier metric, saturating
+``METRIC_SHIFT``           max(0, 11 - M)      0         right shift before saturation
+``PART_SUM_W``             M + 2               13        partition sum per angle
+``PART_METRIC_W``          N (M + 2) + 1       53        ``metric_out`` width
+``JOINT_W``                M + 4               15        joint metric J per angle
+``WINDOW_W``               M + 10              21        window sum S per angle
+``PHASE_FIELD_W`` (F)      60 / N              15        ``eq_phase`` field per angle
+``EST_W``                  ceil(log2(4N))      4         common estimate u
+``FINE_STEPS``             32 N                128       fine angles per turn
+``QUARTER_FINE``           8 N                 32        fine angles per quarter turn
+``TRACK_W``                11                  11        tracking accumulator
+``SYMBOL_DELAY`` (D)       64                  64        refinement input edge
+=========================  ==================  ========  =====================================
+
+A coarse step is 90/N degrees. A fine step is one eighth of a coarse step,
+90/(8N) degrees. The angle table holds, for ``j = 0 .. 8N-1``,
+``C(j) = round(64 cos(j * 90/(8N) degrees))`` and
+``S(j) = round(64 sin(j * 90/(8N) degrees))``, values 0 to 64. The package
+``jcpr_pkg`` holds it as ``fine_cos`` and ``fine_sin``. At N = 4:
+
+.. code-block:: text
+
+   C: 64 64 64 63 63 62 61 60 59 58 56 55 53 51 49 47 45 43 41 38 36 33 30 27 24 22 19 16 12 9 6 3
+   S:  0  3  6  9 12 16 19 22 24 27 30 33 36 38 41 43 45 47 49 51 53 55 56 58 59 60 61 62 63 63 64 64
+
+Data format
+-----------
+
+Symbol ``s`` of a 512-bit bus occupies bits ``16s+15`` to ``16s``, with
+``s = 2k + p`` for subcarrier ``k`` (0 to 15) and polarization ``p`` (0 for X,
+1 for Y). I is the upper byte and Q the lower byte, both two's complement.
+Partition ``n`` serves subcarriers ``4n`` to ``4n+3``, so it owns bits
+``128n+127`` to ``128n`` of both buses. Inside a partition, local symbol
+``s' = 2k' + p`` with local subcarrier ``k' = k - 4n``.
+
+The nominal 16QAM levels are -96, -32, 32 and 96 on the 8-bit scale, and -24,
+-8, 8 and 24 on the 6-bit scale (the top six bits, ``x >>> 2``).
+
+Two slicers are used:
+
+* ``slice6(x)`` on a 6-bit-scale value: -24 if x < -16, -8 if -16 <= x < 0,
+  8 if 0 <= x < 16, 24 if x >= 16.
+* ``level8(x)`` on an 8-bit value gives a level index 0 to 3: 0 if x < -64,
+  1 if -64 <= x < 0, 2 if 0 <= x < 64, 3 if x >= 64. Its upper bit is the sign
+  bit of x inverted.
+
+A point's quadrant, from the signs of I and Q (a value >= 0 counts as
+positive): 0 for (+,+), 1 for (-,+), 2 for (-,-), 3 for (+,-).
+
+``rotq(I, Q, r)`` turns an 8-bit point by ``r`` quarter turns
+counterclockwise: r = 0 gives (I, Q), 1 gives (-Q, I), 2 gives (-I, -Q),
+3 gives (Q, -I). Negation saturates: -(-128) is 127.
+
+Pipeline overview
+-----------------
+
+=================  =========  ==============================================================
+Edge (from a)      Level      Stage
+=================  =========  ==============================================================
+0                  top        west input register (512 bits, valid, strobe)
+1                  partition  partition input register
+2 to 4             partition  search lanes: rotate, slice and square, sum to a metric
+5 to 7 + d         partition  metric alignment through one 32x46 memory per subcarrier
+8 + d              partition  partition sum (``metric_out``)
+9 to 10 + d        top        joint metric J of the four partitions
+11 + d + h         top        window sum S complete for the window centred on the symbol
+12 + d + h         top        phase feedback register ``eq_phase``; pairwise comparison
+13 + d + h         top        minimum mask
+14 + d + h         top        quadrant unwrap, common estimate u
+32 + d             top        estimate register ``est`` (u delayed by 18 - h)
+33 + d             partition  estimate input register
+64                 partition  refinement input (symbol delay line, estimate delay line)
+65 to 69           partition  refinement
+70                 partition  partition output register (``sym_out``)
+71                 top        east output register (``dm_sym``)
+=================  =========  ==============================================================
+
+Here ``d`` is the alignment delay of the symbol's subcarrier (0 to 30) and
+``h`` the half-length of the window (0 to 16). Every symbol leaves exactly 71
+edges after it arrived, with its valid and strobe bits.
+
+Top west register
+-----------------
+
+At every edge, ``sym_w`` takes ``eq_sym`` (no reset, no enable), ``valid_w``
+takes ``eq_valid`` and ``strobe_w`` takes ``eq_strobe`` (both reset to 0).
+``sym_w``, ``valid_w`` and ``strobe_w`` drive the partitions' ``sym_in``,
+``valid_in`` and ``strobe_in`` (128 bits each).
+
+Partition input register
+------------------------
+
+``sym_p`` takes ``sym_in`` at an edge where ``valid_in`` is 1 and holds
+otherwise (clock gated). ``valid_p`` and ``strobe_p`` take ``valid_in`` and
+``strobe_in`` at every edge (reset 0). ``delay_p[k']`` takes the 5-bit field
+``align_delay[5k'+4 : 5k']``, ``threshold_p`` takes ``threshold`` and
+``est_p`` takes ``est_in`` at every edge (no reset).
+
+Search lanes (edges 2 to 4)
+---------------------------
+
+Each of the eight local symbols is tested at each angle ``i = 0 .. N-1``
+with ``c = C(8i)``, ``s = S(8i)``. With ``I6 = I >>> 2`` and ``Q6 = Q >>> 2``
+taken from ``sym_p``:
+
+* edge 2: ``x(i) = (I6 c + Q6 s) >>> 6`` and ``y(i) = (Q6 c - I6 s) >>> 6``
+  (7-bit signed, -45 to 45), and ``v2 = valid_p`` (reset 0);
+* edge 3: ``eI(i) = (x - slice6(x))^2`` and ``eQ(i) = (y - slice6(y))^2``
+  (at most 441), and ``v3 = v2`` (reset 0);
+* edge 4: per local subcarrier ``k'`` and angle ``i``,
+  ``m(k', i) = v3 ? min((eI_X + eQ_X + eI_Y + eQ_Y) >> METRIC_SHIFT, 2^M - 1) : 0``,
+  and ``mv = v3`` (reset 0). An invalid symbol gives zero metrics.
+
+None of these registers is clock gated, because an invalid symbol must enter
+the window as a zero metric and the window steps every cycle.
+
+Metric alignment (edges 5 to 7 + d)
+-----------------------------------
+
+Each local subcarrier has one 32x46 memory. Its word holds the N metrics in
+bits ``iM + M - 1 .. iM`` and the valid flag ``mv`` in bit ``NM``; the other
+bits are 0. Per subcarrier:
+
+* ``wp`` is a 5-bit write pointer, reset 0, that increments at every edge.
+  At every edge the memory stores the edge-4 word at address ``wp`` (its value
+  before the edge). The memory is written during reset as well.
+* ``written`` counts the edges since reset at which a word was stored,
+  saturating at 31 (reset 0).
+* ``ra(e) = (wp(e-1) - delay_p(e-1)) mod 32`` is the read address register.
+  The memory is read at every edge at address ``ra``.
+* The aligned register ``am`` takes the word read at edge ``e-1`` if
+  ``written(e-2) >= delay_p(e-3) + 1``, else zero. Reset 0.
+
+So, with a constant delay d, ``am(e)`` is the metric word of edge ``e-3-d``,
+and a word that was not written since reset reads as zero. When d changes, the
+read address moves at once: words are skipped or repeated for that
+subcarrier, for at most 31 cycles. d above 30 cannot reach the partition (see
+``interface.rst``), so a read never meets a write to the same address.
+
+Partition sum (edge 8 + d)
+--------------------------
+
+At every edge the register ``metric_out`` takes, for each angle i, the sum of
+the four aligned metrics in bits ``i(M+2) + M + 1 .. i(M+2)``, and the OR of
+the four aligned valid flags in bit ``N(M+2)``. Reset 0.
+
+Joint metric (edges 9 and 10 + d)
+---------------------------------
+
+The top adds the four ``metric_out`` buses in two registered steps: at edge 9,
+partitions 0 + 1 and 2 + 3 per angle, and the ORs of their valid flags; at
+edge 10, the joint metric ``J(i)`` (``JOINT_W`` bits) and ``Jv``, the OR of
+all valid flags. Both reset 0. ``Jv`` is 1 when any subcarrier contributed a
+valid symbol to that J word.
+
+Window (edge 11 + d + h)
+------------------------
+
+The window is centred and holds ``2h + 1`` J words. Its state, all reset 0:
+the sums ``S(i)`` (``WINDOW_W`` bits), the fill count ``fill`` (0 to 33), the
+valid count ``vcount`` (0 to 33) and the hold flag ``H`` (reset 1). At an edge
+``e`` with ``L = 2h + 1``, using the J register's value before the edge:
+
+.. code-block:: text
+
+   full      = (fill == L)
+   old(i)    = full ? J(i) of edge e-1-L : 0
+   oldv      = full ? Jv   of edge e-1-L : 0
+   S(i)     <= S(i) + J(i) - old(i)
+   vcount   <= vcount + Jv - oldv
+   fill     <= full ? fill : fill + 1
+   H        <= (next fill < L) or (next vcount == 0)
+
+``h`` is the register file's value before the edge. At the edge at which the
+register file takes a write of ``h`` (see ``interface.rst``), the window
+restarts instead: ``S``, ``fill`` and ``vcount`` become 0 and ``H`` becomes 1,
+and the J word of that edge is not added. The history of J words is kept in
+the two 64x64 memories (angles ``0 .. ceil(N/2)-1`` and ``Jv`` in the first,
+the rest in the second); they are never reset, and the fill count keeps
+unwritten words out of every sum. Every word is read back between 1 and 33
+cycles after it is written.
+
+Phase feedback (edge 12 + d + h)
+--------------------------------
+
+``eq_phase`` is a register beside its pins (reset 0). At every edge, field i
+(bits ``(i+1)F - 1 .. iF``) takes ``min(S(i) >> 5, 2^F - 1)``. The equalizer
+takes the phase modulo a quadrant from these sums. Feedback for a symbol thus
+leaves 12 + d + h edges after its arrival, within the 18 + h + d allowed.
+
+Minimum search (edges 12 and 13 + d + h)
+----------------------------------------
+
+At edge 12 the comparisons ``S(a) < S(b)`` for every pair are registered with
+``H2 = H``; at edge 13 the minimum mask ``Mk(i) = 1`` where ``S(i) <= S(b)``
+for every b is registered with ``H3 = H2``. All reset 0, ``H2`` and ``H3``
+reset 1. On a tie the mask has several bits.
+
+Quadrant unwrap (edge 14 + d + h)
+---------------------------------
+
+The unwrap holds the index ``idx`` (0 to N-1) and the quadrant count ``quad``
+(2 bits), both reset 0. In one cycle, at every edge:
+
+.. code-block:: text
+
+   if H3:            idx, quad hold
+   else:
+     new  = Mk(idx) ? idx : lowest i with Mk(i)
+     diff = new - idx
+     if 2*diff >  N: quad <= quad - 1 (mod 4)
+     if 2*diff < -N: quad <= quad + 1 (mod 4)
+     idx <= new
+
+The common estimate is ``u = quad * N + idx`` (mod 4N) in coarse steps, and
+is held while the window has no valid word or is not yet full after a start.
+A jump of more than N/2 steps is a quadrant slip, so the count moves the other
+way. A jump of exactly N/2 is not.
+
+Estimate delay (edge 32 + d)
+----------------------------
+
+The estimate register ``est`` drives every partition's ``est_in``. At edge e
+it takes ``u`` of edge ``e - 18 + h``, with h the register file's value
+before the edge. A shift register of 17 stages behind ``u`` (no reset)
+provides the taps. For the window centred on the J word of edge ``t``, the
+estimate arrives on the pins at edge ``t + 22``, which is ``a + 32 + d`` for
+every symbol in that word, whatever ``h`` is.
+
+Symbol and estimate delay lines (edge 64)
+-----------------------------------------
+
+The two 128x64 memories hold ``sym_p`` (local subcarriers 0 and 1 in the
+first, 2 and 3 in the second). A 7-bit write pointer (reset 0) advances every
+edge, the memories are written at every edge, and each word is read 61 edges
+after it was written, so that the refinement input register takes at edge
+``a + 64`` the ``sym_p`` value of edge ``a + 1``.
+
+Valid and strobe follow through a register delay line of their own (63
+stages, reset 0), so that the refinement input sees ``valid_p`` and
+``strobe_p`` of edge ``a + 1`` at edge ``a + 64``.
+
+The estimate delay line is a shift register of 30 stages behind ``est_p``
+(no reset). Subcarrier ``k'`` takes at edge e the value ``est_p`` of edge
+``e - 31 + d``, with ``d = delay_p[k']`` before the edge (d = 30 takes
+``est_p`` itself). With a constant d the refinement input of a symbol thus
+holds the estimate whose window is centred on that symbol's own J word.
+
+Refinement (edges 64 to 70)
+---------------------------
+
+Each local subcarrier has its own refinement, which works on both
+polarizations together. Its state: the tracking accumulator ``track``
+(``TRACK_W``-bit two's complement, reset 0) and the quarter count ``qc``
+(2 bits, reset 0). The tracked offset is ``off = track >>> 3`` fine steps.
+
+A data register of a refinement stage loads only when the valid bit entering
+that stage is 1, and holds otherwise (clock gated). The valid and strobe bits
+(reset 0) move every edge.
+
+* Edge 64 (R0): raw symbols ``rx``, ``ry`` (8-bit I and Q), estimate ``uk``,
+  valid ``v0``, strobe ``s0``.
+* Edge 65 (R1): the angle ``theta = (8 uk + off) mod 32N``, from the
+  accumulator's value before the edge. Registered: its quadrant
+  ``tq = theta div 8N``, the coefficients ``C(j)`` and ``S(j)`` for
+  ``j = theta mod 8N``, the raw symbols, and the epoch ``ep = qc``.
+* Edge 66 (R2): per polarization, ``PI = I C + Q S`` and ``PQ = Q C - I S``.
+* Edge 67 (R3): per polarization, the derotated point
+  ``r = sat8(rotq9(PI >>> 6, PQ >>> 6, (4 - tq) mod 4))``, where ``rotq9`` is
+  ``rotq`` on the 9-bit values and ``sat8`` saturates each part to -128..127.
+* Edge 68 (R4): per polarization and candidate ``c`` in (-3, -1, +1, +3)
+  (candidate index 0 to 3), with ``I6 = rI >>> 2``, ``Q6 = rQ >>> 2``,
+  ``g = C(|c|)``, ``t = S(|c|)`` and ``sg`` the sign of c:
+  ``tx = (I6 g + sg Q6 t) >>> 6`` and ``ty = (Q6 g - sg I6 t) >>> 6``.
+  Also registered: ``r`` itself, and the slip-check reference ``slip_ref``,
+  the level indices ``level8(rI)`` and ``level8(rQ)`` of both polarizations
+  (8 bits). ``slip_ref`` is a dedicated register that only the slip check
+  reads.
+* Edge 69 (R5): per candidate, the distance
+  ``dist(c) = sum over X, Y of (tx - slice6(tx))^2 + (ty - slice6(ty))^2``.
+  Per polarization, the quadrant error
+  ``qe_p = (quadrant(r) - quadrant of the slip_ref point) mod 4``;
+  registered ``qe = qe_X`` if ``qe_X == qe_Y``, else 0. Also ``r``.
+* Edge 70 (R6, partition output register): see below.
+
+In the base revision ``slip_ref`` is the decision of ``r`` itself, so ``qe``
+is always 0. The pilot revision sets ``slip_ref`` to the known pilot point on
+pilot positions.
+
+At edge 70, for a valid symbol (``v5 = 1``):
+
+.. code-block:: text
+
+   best  = candidate with the least dist (the lowest index on a tie)
+   nt    = track + c(best)                   (c in eighths of a fine step)
+   no    = nt >>> 3
+   if   qe == 1:          nt = nt + 64N; nq = qc - 1; slip = 1
+   elif qe == 3:          nt = nt - 64N; nq = qc + 1; slip = 1
+   elif no >  threshold:  nt = nt - 64N; nq = qc + 1; slip = 1
+   elif no < -threshold:  nt = nt + 64N; nq = qc - 1; slip = 1
+   else:                  nq = qc;       slip = 0
+   track <= nt;  qc <= nq (mod 4)
+   sym_out (this subcarrier, X and Y) <= rotq(r, (nq - ep) mod 4)
+   slip_out (this subcarrier) <= slip
+
+``threshold`` is ``threshold_p`` before the edge. For an invalid symbol
+(``v5 = 0``) ``track``, ``qc`` and the subcarrier's ``sym_out`` bits hold and
+its ``slip_out`` bit is 0. ``valid_out`` and ``strobe_out`` take ``v5`` and
+``s5`` (reset 0); ``slip_out`` resets to 0.
+
+The loop is a delayed decision loop: the decision on a symbol changes the
+angle of the symbol six valid symbols later. A turn back of the accumulator by
+64N eighths is a quarter turn of the derotation angle. The symbols already in
+the pipeline were derotated with the old angle, so the output turns each
+symbol by the quarter turns decided since its angle was taken (``nq - ep``).
+The slip flag is raised with the symbol on which the turn is decided, and that
+symbol already leaves turned.
+
+The partition output register's symbol layout is that of ``sym_in``.
+
+Top east register (edge 71)
+---------------------------
+
+At every edge ``dm_sym`` takes the four ``sym_out`` buses (no reset),
+``dm_valid`` and ``dm_strobe`` take partition 0's ``valid_out`` and
+``strobe_out``, and ``dm_slip[4n+k']`` takes partition n's ``slip_out[k']``
+(all reset 0).
+
+Reset timing
+------------
+
+``rst_n`` is synchronized by two flip-flops; the synchronized reset then
+passes through two top registers, whose output drives every partition's
+``rst_n``, and one more register at each level (the top's own and each
+partition's input), which resets the logic. If ``rst_n`` rises between edges
+0 and 1 (with setup time before edge 1), the logic's reset is last active at
+edge 5, and the first edge of normal operation is edge 6. ``eq_valid`` and
+``eq_strobe`` are therefore taken from the sixth rising edge of ``clk`` after
+``rst_n`` rises. ``rst_n`` must be held low for at least 8 rising edges of
+``clk``. Assertion reaches the logic at the third or fourth edge after
+``rst_n`` falls.
+
+Registers without a reset (the symbol data path, the estimate shift registers
+and the memories) keep running during reset. ``dm_sym`` is therefore known
+from the first valid symbol after power-up on; after a core reset in traffic
+it keeps the last symbol that left before it until the next valid symbol.
+
+Sizes and latencies
+-------------------
+
+================================  ==========================================
+Item                              Value
+================================  ==========================================
+throughput                        32 symbols every cycle, at every N
+latency, ``eq_sym`` to ``dm_sym`` 71 cycles
+phase feedback                    12 + d + h cycles after arrival
+quadrant unwrap                   one cycle, in a loop of one register
+window                            2h + 1 J words, h = 0 to 16
+alignment delay                   d = 0 to 30 per subcarrier
+memory read-after-write distance  alignment 1 + d, history 1 to 33,
+                                  symbol delay line 61
+================================  ==========================================
+
+Each partition thus uses two 128x64 and four 32x46 memories, and the top two
+64x64, 26 in all.
