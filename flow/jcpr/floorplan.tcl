@@ -1,0 +1,170 @@
+# Top floorplan
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set row_height 0.270
+set site_width 0.054
+
+# Size the columns
+# The top's own cells and history memories fill a west and an east column
+# beside the partition stack. Flops count at their scan twin's area.
+set partition_master [$db findMaster jcpr_part]
+set partition_width [microns [$partition_master getWidth]]
+set partition_height [microns [$partition_master getHeight]]
+set cell_area 0.0
+set memory_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master getName] eq "jcpr_part"} continue
+  if {[$master isBlock]} {
+    set memory_area [expr {$memory_area + $area}]
+    continue
+  }
+  set twin [scan_twin [$master getName]]
+  if {$twin ne ""} {
+    set area [expr {[microns [[$db findMaster $twin] getWidth]] * [microns [[$db findMaster $twin] getHeight]]}]
+  }
+  set cell_area [expr {$cell_area + $area}]
+}
+set column_area [expr {($cell_area * $placement_growth + $memory_area) / $utilization}]
+set stack_height [expr {4 * $partition_height + 3 * $channel_height}]
+# Keep every column row at least 14 um long, or it gets no tap.
+set west_width [expr {max(30.0, $west_share * $column_area / $stack_height)}]
+set east_width [expr {max(16.0, (1.0 - $west_share) * $column_area / $stack_height)}]
+set west_width [expr {ceil($west_width / $site_width) * $site_width}]
+set east_width [expr {ceil($east_width / $site_width) * $site_width}]
+set core_width [expr {$west_width + $partition_width + $east_width}]
+set bottom_gap [expr {4 * $row_height}]
+set core_height [expr {ceil(($bottom_gap + $stack_height + $north_strip_height) / $row_height) * $row_height}]
+puts [format "cells %.1f um2 (scan), memories %.1f um2, columns %.2f and %.2f um, core %.2f x %.2f um" \
+  $cell_area $memory_area $west_width $east_width $core_width $core_height]
+
+# Outline
+set margin [expr {4 * $row_height}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Stack the partitions
+# Partition 0 is at the north, each a full-width strip with a channel below.
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "jcpr_part"} {
+    lappend partitions [$inst getName]
+  }
+}
+set partitions [lsort -dictionary $partitions]
+set partition_x [snap [expr {$margin + $west_width}] $site_width]
+set stack_top [expr {$margin + $bottom_gap + $stack_height}]
+set bands {}
+set index 0
+foreach name $partitions {
+  set y [snap [expr {$stack_top - ($index + 1) * $partition_height - $index * $channel_height}] $row_height]
+  place_macro -macro_name $name -location [list $partition_x $y] -orientation R0
+  [$block findInst $name] setPlacementStatus FIRM
+  lappend bands [list $y [expr {$y + $partition_height}]]
+  incr index
+}
+
+# Place the history memories
+# They stand at mid height against the partitions, pins facing west into the
+# window logic of the west column.
+set memories {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+    lappend memories [$inst getName]
+  }
+}
+set memories [lsort -dictionary $memories]
+set memory_width 8.360
+set memory_height 28.000
+set memory_x [snap [expr {$partition_x - $partition_halo - $memory_width}] $site_width]
+set stack_middle [expr {$stack_top - $stack_height / 2}]
+set memory_pitch [expr {ceil($memory_height / $row_height) * $row_height}]
+set memory_y [snap $stack_middle $row_height]
+set index 0
+foreach name $memories {
+  set y [expr {$memory_y - $index * $memory_pitch}]
+  place_macro -macro_name $name -location [list $memory_x $y] -orientation R0
+  [$block findInst $name] setPlacementStatus FIRM
+  incr index
+}
+
+# Keep-outs and taps
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_R \
+  -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $macro_pin_halo \
+  -halo_width_y $macro_halo
+
+# Place pins
+# Each partition's symbol bits enter and leave at its own band, the phase
+# feedback and frame flags near mid height, and APB, scan, clocks and resets
+# at the north.
+set die_top [expr {$core_height + 2 * $margin}]
+set north_ports {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![regexp {^(eq_|dm_)} $name] && [$bterm getSigType] ni {POWER GROUND}} {
+    lappend north_ports $name
+  }
+}
+set_io_pin_constraint -pin_names $north_ports -region top:*
+set index 0
+foreach band $bands {
+  lassign $band low high
+  set west {}
+  set east {}
+  for {set bit [expr {128 * $index}]} {$bit < 128 * ($index + 1)} {incr bit} {
+    lappend west "eq_sym\[$bit\]"
+    lappend east "dm_sym\[$bit\]"
+  }
+  for {set bit [expr {4 * $index}]} {$bit < 4 * ($index + 1)} {incr bit} {
+    lappend east "dm_slip\[$bit\]"
+  }
+  set_io_pin_constraint -pin_names $west -region left:$low-$high
+  set_io_pin_constraint -pin_names $east -region right:$low-$high
+  incr index
+}
+set feedback {eq_valid eq_strobe}
+for {set bit 0} {$bit < 60} {incr bit} {
+  lappend feedback "eq_phase\[$bit\]"
+}
+set_io_pin_constraint -pin_names $feedback -region left:[expr {$stack_middle - 12}]-[expr {$stack_middle + 12}]
+set_io_pin_constraint -pin_names {dm_valid dm_strobe} -region right:[lindex $bands 0 0]-[lindex $bands 0 1]
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+# Power grid
+# Rails on M1 and M2 and straps on M5 and M6 feed the columns. M7 to M9 straps
+# run over everything and land on the partitions' M6 pins. The via pitches
+# between M6 and M7 and between M8 and M9 are widened to keep the cut spacing
+# rules, which the default arrays break.
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.5
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.2 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+define_pdn_grid -name partitions -macro -cells jcpr_part -voltage_domains CORE
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+define_pdn_grid -name memories -macro -cells fakeregfile_64x64 \
+  -voltage_domains CORE -halo [list $macro_pin_halo $macro_halo $macro_pin_halo $macro_halo]
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
+add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
+pdngen
+global_connect

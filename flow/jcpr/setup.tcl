@@ -1,0 +1,38 @@
+# Top settings
+
+set top_module jcpr
+set netlist $::env(NETLIST)
+set sdc_file $project_dir/constraints/jcpr.func.sdc
+set partition_views $::env(PARTITION_VIEWS)
+
+# Memories and partitions
+set macro_lefs [list \
+  $platform_dir/lef/fakeregfile_64x64.lef \
+  $partition_views/jcpr_part.lef]
+set macro_libs [list \
+  $lib_dir/fakeregfile_64x64.lib \
+  $partition_views/jcpr_part.ss.lib]
+
+# Floorplan
+set utilization 0.50
+set placement_growth 1.15
+set channel_height 8.0
+set north_strip_height 16.2
+set west_share 0.75
+set partition_halo 1.0
+set macro_halo 1.0
+set macro_pin_halo 2.0
+
+# Routing
+set min_signal_layer M2
+set max_signal_layer M7
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Upper straps
+# The platform gives M8 and M9 no resistance, which stops drop analysis.
+# These are the extraction rules' figures.
+set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
+
+# Placement
+set place_density 0.60

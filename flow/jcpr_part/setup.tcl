@@ -1,0 +1,33 @@
+# Partition settings
+
+set top_module jcpr_part
+set netlist $::env(NETLIST)
+set sdc_file $project_dir/constraints/jcpr_part.func.sdc
+
+# Memories
+set macro_lefs [list \
+  $platform_dir/lef/fakeregfile_32x46.lef \
+  $platform_dir/lef/fakeregfile_128x64.lef]
+set macro_libs [list \
+  $lib_dir/fakeregfile_32x46.lib \
+  $lib_dir/fakeregfile_128x64.lib]
+
+# Floorplan
+set utilization 0.50
+set max_aspect 2.0
+set min_core_height 74.0
+# Growth from the scan netlist to placement: repair, hold buffers at the memory inputs and a later change.
+set placement_growth 1.15
+set core_margin 1.08
+set spine_fraction 0.40
+set macro_halo 1.0
+set macro_pin_halo 2.0
+
+# Routing
+set min_signal_layer M2
+set max_signal_layer M6
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Placement
+set place_density 0.60

@@ -1,0 +1,47 @@
+# Placement stage
+
+source [file dirname [info script]]/common.tcl
+
+load_stage scan
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+set reports $stage_dir/reports
+
+# Global placement
+global_placement -timing_driven -density $place_density
+save_stage global
+
+# Repair slew, capacitance and fanout
+estimate_parasitics -placement
+repair_design
+save_stage repair
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+save_stage place
+
+# Report timing at the slow corner
+estimate_parasitics -placement
+report_design_area > $reports/place_area.rpt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/place_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_drv.rpt
+check_setup -verbose > $reports/place_check_setup.rpt
+set summary [open $reports/place_summary.txt w]
+puts $summary "wns_ps [worst_slack -max] tns_ps [total_negative_slack -max] hold_wns_ps [worst_slack -min]"
+close $summary
+report_wns
+report_tns
+report_worst_slack -min
+report_design_area
+
+# Fail on an unconstrained endpoint
+set report [open $reports/place_check_setup.rpt]
+set findings [string trim [read $report]]
+close $report
+if {$findings ne ""} {
+  puts $findings
+  puts "constraint check failed, see $reports/place_check_setup.rpt"
+  exit 1
+}
