@@ -41,6 +41,7 @@ package jcpr_pkg;
   localparam int BLOCK_LATENCY = SYMBOL_DELAY + 7;
 
   // round(64 * cos(j * 90 / (8 * ANGLES) degrees))
+  // verilator lint_off UNUSEDSIGNAL
   function automatic int fine_cos(input int j);
     int table3 [0:23];
     int table4 [0:31];
@@ -58,8 +59,10 @@ package jcpr_pkg;
       default: return 0;
     endcase
   endfunction
+  // verilator lint_on UNUSEDSIGNAL
 
   // round(64 * sin(j * 90 / (8 * ANGLES) degrees))
+  // verilator lint_off UNUSEDSIGNAL
   function automatic int fine_sin(input int j);
     int table3 [0:23];
     int table4 [0:31];
@@ -77,5 +80,6 @@ package jcpr_pkg;
       default: return 0;
     endcase
   endfunction
+  // verilator lint_on UNUSEDSIGNAL
 
 endpackage

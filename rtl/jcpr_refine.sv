@@ -1,0 +1,356 @@
+// Subcarrier refinement
+
+module jcpr_refine
+  import jcpr_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [6:0]       stage_clock,
+  input  logic             valid,
+  input  logic [31:0]      symbol,
+  input  logic [EST_W-1:0] estimate,
+  input  logic [6:0]       threshold,
+  output logic [31:0]      sym_out,
+  output logic             slip_out
+);
+
+  localparam int OFFSET_W = TRACK_W - TRACK_FRAC;
+  localparam int ANGLE_W = FINE_W + 3;
+  localparam int INDEX_W = FINE_W - 2;
+  localparam logic signed [ANGLE_W-1:0] TURN = ANGLE_W'(FINE_STEPS);
+  localparam logic [FINE_W-1:0] QUARTER = FINE_W'(QUARTER_FINE);
+  localparam logic signed [TRACK_W-1:0] QUARTER_TRACK = TRACK_W'(8 * QUARTER_FINE);
+
+  // Fine angle table
+  function automatic logic [QUARTER_FINE-1:0][6:0] fine_table(input bit sine);
+    logic [QUARTER_FINE-1:0][6:0] values;
+    for (int j = 0; j < QUARTER_FINE; j++) begin
+      values[j] = 7'(sine ? fine_sin(j) : fine_cos(j));
+    end
+    return values;
+  endfunction
+
+  localparam logic [QUARTER_FINE-1:0][6:0] COS_TABLE = fine_table(1'b0);
+  localparam logic [QUARTER_FINE-1:0][6:0] SIN_TABLE = fine_table(1'b1);
+
+  // Fine test coefficients
+  localparam logic signed [13:0] NEAR_COS = 14'(fine_cos(1));
+  localparam logic signed [13:0] NEAR_SIN = 14'(fine_sin(1));
+  localparam logic signed [13:0] FAR_COS = 14'(fine_cos(3));
+  localparam logic signed [13:0] FAR_SIN = 14'(fine_sin(3));
+
+  // Turn a point by quarter turns
+  function automatic logic [15:0] turn_point(input logic [15:0] point, input logic [1:0] quarters);
+    logic [7:0] negative_i;
+    logic [7:0] negative_q;
+    negative_i = (point[15:8] == 8'h80) ? 8'h7f : 8'(-point[15:8]);
+    negative_q = (point[7:0] == 8'h80) ? 8'h7f : 8'(-point[7:0]);
+    case (quarters)
+      2'd0: return point;
+      2'd1: return {negative_q, point[15:8]};
+      2'd2: return {negative_i, negative_q};
+      default: return {point[7:0], negative_i};
+    endcase
+  endfunction
+
+  // Saturate to eight bits
+  function automatic logic [7:0] saturate(input logic signed [9:0] value);
+    if (value > 10'sd127) begin
+      return 8'h7f;
+    end else if (value < -10'sd128) begin
+      return 8'h80;
+    end
+    return value[7:0];
+  endfunction
+
+  // Square the distance to the nearest 6-bit level
+  function automatic logic [7:0] squared_error(input logic [6:0] value);
+    logic signed [6:0] level;
+    logic signed [6:0] error;
+    if (signed'(value) < -7'sd16) begin
+      level = -7'sd24;
+    end else if (signed'(value) < 7'sd0) begin
+      level = -7'sd8;
+    end else if (signed'(value) < 7'sd16) begin
+      level = 7'sd8;
+    end else begin
+      level = 7'sd24;
+    end
+    error = signed'(value) - level;
+    return 8'(error * error);
+  endfunction
+
+  // Quadrant from two sign bits
+  function automatic logic [1:0] quadrant(input logic negative_i, input logic negative_q);
+    return {negative_q, negative_i ^ negative_q};
+  endfunction
+
+  logic signed [TRACK_W-1:0] track;
+  logic [1:0] qc;
+
+  // R0: raw symbols and estimate
+  logic [15:0] rx;
+  logic [15:0] ry;
+  logic [EST_W-1:0] uk;
+
+  always @(posedge stage_clock[0]) begin
+    rx <= symbol[15:0];
+    ry <= symbol[31:16];
+    uk <= estimate;
+  end
+
+  // R1: angle from estimate and tracked offset
+  logic signed [OFFSET_W-1:0] offset;
+  logic signed [ANGLE_W-1:0] angle_sum;
+  logic [FINE_W-1:0] theta;
+  logic [1:0] quarter;
+  logic [INDEX_W-1:0] fine_index;
+  logic [1:0] tq;
+  logic [6:0] coef_cos;
+  logic [6:0] coef_sin;
+  logic [1:0][15:0] raw;
+  logic [1:0] ep;
+
+  assign offset = track[TRACK_W-1:TRACK_FRAC];
+  assign angle_sum = ANGLE_W'({uk, 3'b000}) + ANGLE_W'(offset);
+
+  always_comb begin
+    if (angle_sum < 0) begin
+      theta = FINE_W'(angle_sum + TURN);
+    end else if (angle_sum >= TURN) begin
+      theta = FINE_W'(angle_sum - TURN);
+    end else begin
+      theta = FINE_W'(angle_sum);
+    end
+  end
+
+  assign quarter = 2'(theta / QUARTER);
+  assign fine_index = INDEX_W'(theta % QUARTER);
+
+  always @(posedge stage_clock[1]) begin
+    tq <= quarter;
+    coef_cos <= COS_TABLE[fine_index];
+    coef_sin <= SIN_TABLE[fine_index];
+    raw <= {ry, rx};
+    ep <= qc;
+  end
+
+  // R2: products with the fine coefficients
+  logic [1:0][8:0] product_i_next;
+  logic [1:0][8:0] product_q_next;
+  logic [1:0][8:0] product_i;
+  logic [1:0][8:0] product_q;
+  logic [1:0] tq2;
+  logic [1:0] ep2;
+  logic signed [14:0] raw_i;
+  logic signed [14:0] raw_q;
+  logic signed [14:0] cosine;
+  logic signed [14:0] sine;
+  logic signed [14:0] sum_i;
+  logic signed [14:0] sum_q;
+
+  // Keep only PI >>> 6 and PQ >>> 6, which is all that R3 reads
+  always_comb begin
+    cosine = 15'(coef_cos);
+    sine = 15'(coef_sin);
+    for (int p = 0; p < 2; p++) begin
+      raw_i = 15'(signed'(raw[p][15:8]));
+      raw_q = 15'(signed'(raw[p][7:0]));
+      sum_i = raw_i * cosine + raw_q * sine;
+      sum_q = raw_q * cosine - raw_i * sine;
+      product_i_next[p] = 9'(sum_i >>> 6);
+      product_q_next[p] = 9'(sum_q >>> 6);
+    end
+  end
+
+  always @(posedge stage_clock[2]) begin
+    product_i <= product_i_next;
+    product_q <= product_q_next;
+    tq2 <= tq;
+    ep2 <= ep;
+  end
+
+  // R3: quarter turn back and saturation
+  logic [1:0][15:0] point3_next;
+  logic [1:0][15:0] point3;
+  logic [1:0] ep3;
+  logic signed [9:0] part_i;
+  logic signed [9:0] part_q;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      part_i = 10'(signed'(product_i[p]));
+      part_q = 10'(signed'(product_q[p]));
+      case (2'd0 - tq2)
+        2'd0: point3_next[p] = {saturate(part_i), saturate(part_q)};
+        2'd1: point3_next[p] = {saturate(-part_q), saturate(part_i)};
+        2'd2: point3_next[p] = {saturate(-part_i), saturate(-part_q)};
+        default: point3_next[p] = {saturate(part_q), saturate(-part_i)};
+      endcase
+    end
+  end
+
+  always @(posedge stage_clock[3]) begin
+    point3 <= point3_next;
+    ep3 <= ep2;
+  end
+
+  // R4: fine candidates and slip reference
+  logic [1:0][3:0][6:0] tx_next;
+  logic [1:0][3:0][6:0] ty_next;
+  logic [1:0][3:0][6:0] tx;
+  logic [1:0][3:0][6:0] ty;
+  logic [1:0][15:0] point4;
+  logic [7:0] slip_ref;
+  logic [1:0] ep4;
+  logic signed [13:0] scaled_i;
+  logic signed [13:0] scaled_q;
+  logic signed [13:0] gain;
+  logic signed [13:0] twist;
+  logic signed [13:0] test_i;
+  logic signed [13:0] test_q;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      scaled_i = 14'(signed'(point3[p][15:10]));
+      scaled_q = 14'(signed'(point3[p][7:2]));
+      for (int c = 0; c < 4; c++) begin
+        gain = (c == 0 || c == 3) ? FAR_COS : NEAR_COS;
+        twist = (c == 0 || c == 3) ? FAR_SIN : NEAR_SIN;
+        if (c >= 2) begin
+          test_i = scaled_i * gain + scaled_q * twist;
+          test_q = scaled_q * gain - scaled_i * twist;
+        end else begin
+          test_i = scaled_i * gain - scaled_q * twist;
+          test_q = scaled_q * gain + scaled_i * twist;
+        end
+        tx_next[p][c] = 7'(test_i >>> 6);
+        ty_next[p][c] = 7'(test_q >>> 6);
+      end
+    end
+  end
+
+  always @(posedge stage_clock[4]) begin
+    tx <= tx_next;
+    ty <= ty_next;
+    point4 <= point3;
+    slip_ref <= {~point3[1][15], point3[1][14], ~point3[1][7], point3[1][6],
+                 ~point3[0][15], point3[0][14], ~point3[0][7], point3[0][6]};
+    ep4 <= ep3;
+  end
+
+  // R5: distances and quadrant error
+  logic [3:0][9:0] distance_next;
+  logic [3:0][9:0] distance;
+  logic [1:0][1:0] quadrant_error;
+  logic [1:0] qe;
+  logic [1:0][15:0] point5;
+  logic [1:0] ep5;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      distance_next[c] = 10'(squared_error(tx[0][c])) + 10'(squared_error(ty[0][c]))
+                   + 10'(squared_error(tx[1][c])) + 10'(squared_error(ty[1][c]));
+    end
+    for (int p = 0; p < 2; p++) begin
+      quadrant_error[p] = quadrant(point4[p][15], point4[p][7])
+                        - quadrant(~slip_ref[4*p+3], ~slip_ref[4*p+1]);
+    end
+  end
+
+  always @(posedge stage_clock[5]) begin
+    distance <= distance_next;
+    qe <= (quadrant_error[0] == quadrant_error[1]) ? quadrant_error[0] : 2'd0;
+    point5 <= point4;
+    ep5 <= ep4;
+  end
+
+  // R6: candidate choice, tracking and slip turn
+  logic [3:0] closest;
+  logic [3:0][TRACK_W-1:0] candidate_track;
+  logic [3:0] beyond_high;
+  logic [3:0] beyond_low;
+  logic signed [OFFSET_W:0] candidate_offset;
+  logic signed [OFFSET_W:0] limit;
+  logic [1:0] best;
+  logic signed [TRACK_W-1:0] next_track;
+  logic [1:0] next_quarter;
+  logic [1:0] turn;
+  logic slip;
+
+  // Find the least distance, lowest index on a tie
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      closest[c] = 1'b1;
+      for (int other = 0; other < 4; other++) begin
+        if (other < c) begin
+          closest[c] = closest[c] & (distance[c] < distance[other]);
+        end else if (other > c) begin
+          closest[c] = closest[c] & (distance[c] <= distance[other]);
+        end
+      end
+    end
+  end
+
+  // Check every candidate step against the threshold
+  always_comb begin
+    limit = (OFFSET_W + 1)'(threshold);
+    for (int c = 0; c < 4; c++) begin
+      candidate_track[c] = track + TRACK_W'(2 * c - 3);
+      candidate_offset = (OFFSET_W + 1)'(signed'(candidate_track[c][TRACK_W-1:TRACK_FRAC]));
+      beyond_high[c] = candidate_offset > limit;
+      beyond_low[c] = candidate_offset < -limit;
+    end
+  end
+
+  // Apply the chosen step and any quarter turn
+  always_comb begin
+    best = 2'd0;
+    for (int c = 3; c >= 0; c--) begin
+      if (closest[c]) begin
+        best = 2'(c);
+      end
+    end
+    next_track = candidate_track[best];
+    turn = 2'd0;
+    if (qe == 2'd1) begin
+      next_track = next_track + QUARTER_TRACK;
+      turn = 2'd3;
+    end else if (qe == 2'd3) begin
+      next_track = next_track - QUARTER_TRACK;
+      turn = 2'd1;
+    end else if (beyond_high[best]) begin
+      next_track = next_track - QUARTER_TRACK;
+      turn = 2'd1;
+    end else if (beyond_low[best]) begin
+      next_track = next_track + QUARTER_TRACK;
+      turn = 2'd3;
+    end
+    slip = (turn != 2'd0);
+    next_quarter = qc + turn;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      track <= '0;
+      qc <= 2'd0;
+    end else if (valid) begin
+      track <= next_track;
+      qc <= next_quarter;
+    end
+  end
+
+  // Register the subcarrier output
+  always @(posedge stage_clock[6]) begin
+    sym_out <= {turn_point(point5[1], next_quarter - ep5), turn_point(point5[0], next_quarter - ep5)};
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      slip_out <= 1'b0;
+    end else begin
+      slip_out <= valid & slip;
+    end
+  end
+
+endmodule
