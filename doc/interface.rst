@@ -83,8 +83,8 @@ Address    Name          Type  Field                   Reset      Meaning
                                                                   k = 0 to 15
 =========  ============  ====  ======================  =========  =======================================
 
-Values beyond the range are clamped when written and read back clamped: h
-above 16 is stored as 16, d above 30 as 30, a threshold above ``8N - 1``
+A field takes its bits of the write data, and a value beyond the range is
+clamped when written and reads back clamped: h above 16 is stored as 16, d above 30 as 30, a threshold above ``8N - 1``
 (31 at N = 4) as ``8N - 1``. The threshold's reset value is
 ``floor(56 N / 10)``, 0.35 pi in fine steps.
 
@@ -141,11 +141,11 @@ shifts in 1 from reset, so the APB side starts nothing until both
 synchronizers show the core side.
 
 The core side, at each rising edge of ``clk`` outside its reset (``ack``,
-``armed`` and ``up`` reset to 0):
+``armed`` and the status count reset to 0):
 
 .. code-block:: text
 
-   up    <= 1
+   count <= count + 1, until it reaches 32; up = (count == 32)
    armed <= armed or not req_s
    if armed and req_s and not ack:
      carry out the access (a write takes effect at this edge); ack <= 1;
@@ -153,10 +153,18 @@ The core side, at each rising edge of ``clk`` outside its reset (``ack``,
    elif ack and not req_s:
      ack <= 0
 
-``req_s`` is ``req`` through the core's synchronizer (reset 0). A request
-already high when the core leaves reset is never carried out, because
-``armed`` needs ``req_s`` low first. A transfer therefore takes about six
-``pclk`` cycles.
+``req_s`` is ``req`` through the core's synchronizer, which resets to 1. A
+request already high when the core leaves reset is never carried out, because
+``armed`` needs ``req_s`` low first. The status ``up`` rises only 32 ``clk``
+edges after the core reset ends, three ``pclk`` periods, so the APB side sees
+even the shortest core reset, completes a waiting transfer with PSLVERR and
+withdraws its request. A transfer takes about six ``pclk`` cycles.
+
+``presetn`` is synchronized by two flip-flops and one more register, which
+resets the APB side. If ``presetn`` rises between ``pclk`` edges 0 and 1, the
+APB side's reset is last active at edge 3, and edge 4 is its first edge of
+normal operation. ``presetn`` must be held low for at least two rising edges
+of ``pclk``.
 
 Resets
 ------
@@ -177,8 +185,9 @@ core reset, APB side           Once the synchronized status shows the core in re
                                PSLVERR and no effect. Register contents are lost.
 ``rst_n`` rises                ``eq_valid`` is taken from the sixth rising ``clk`` edge
                                after ``rst_n`` rises. A transfer that starts after the
-                               status shows the core out of reset completes normally; the
-                               core ignores a request that was high when it left reset.
+                               status shows the core out of reset (32 edges later)
+                               completes normally; the core ignores a request that was
+                               high when it left reset.
 ``presetn`` low (APB reset)    The APB side clears (``req``, ``pready``, ``pslverr``,
                                ``prdata``). The core and its traffic are not disturbed.
                                The core completes an access already in flight (a write

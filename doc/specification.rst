@@ -410,7 +410,13 @@ edge 5, and the first edge of normal operation is edge 6. ``eq_valid`` and
 ``rst_n`` falls.
 
 Registers without a reset (the symbol data path, the estimate shift registers
-and the memories) keep running during reset. ``dm_sym`` is therefore known
+and the memories) keep running during reset. At an edge where the reset is
+active, such a register loads exactly as it would outside reset, from values
+that may themselves be reset values (for example a refinement output register
+whose incoming valid bit is still 1 at the first reset edge loads its symbol,
+turned by the quarter count before the reset), while every register with a
+reset takes its reset value. The tracking accumulator and the quarter count
+hold by an enable, so that their reset always acts. ``dm_sym`` is therefore known
 from the first valid symbol after power-up on; after a core reset in traffic
 it keeps the last symbol that left before it until the next valid symbol.
 

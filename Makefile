@@ -1,0 +1,39 @@
+# Joint carrier phase recovery
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := ci
+
+include flow/flow.mk
+
+SIGNOFF_OUT := build/signoff-runs
+BENCH_DIR := build/bench
+
+.PHONY: ci lint bench ci-function ci-layout ci-early equivalence-part clean
+
+# Lint the RTL
+lint:
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-DECLFILENAME -Wno-LATCH --top-module jcpr \
+	  $(RTL_FILES) models/ICGx1_ASAP7_75t_R.v models/fakeregfile_*.v
+
+# Run every bench run in the simulator
+bench:
+	$(call simulate_bench,$(BENCH_DIR))
+
+# Check the function by sign-off: lock, design, bench and mutants
+ci-function:
+	signoff run signoff/jcpr_part.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/jcpr_part.function
+	signoff run signoff/jcpr.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/jcpr.function
+
+# Place the partition and hold it to the floorplan
+ci-layout: place-part check-floorplan-part equivalence-part
+
+# Check constraints and taps before routing
+ci-early: $(PART_DIR)/place.def $(TOP_DIR)/synth/jcpr.v
+	signoff run signoff/jcpr_part.toml --early $(PART_DIR)/place.def --out $(SIGNOFF_OUT)/jcpr_part.early
+	signoff run signoff/jcpr.toml --early $(TOP_DIR)/synth/jcpr.v --out $(SIGNOFF_OUT)/jcpr.early
+
+# Everything that CI runs
+ci: lint ci-function ci-layout ci-early
+
+clean:
+	rm -rf build/*
