@@ -31,16 +31,14 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
 
 source /opt/signoff/sdc.tcl
 
-# West edge, equalizer
+# West and east edges
+# The data ports carry nothing while the chains shift. They keep half of the
+# 100 MHz period, as the APB and scan ports do, so that no path is left untimed.
 set core [at_mean_arrival clk]
-set_input_delay {*}$core -max 612 [get_ports {eq_sym[*] eq_valid eq_strobe}]
+set_input_delay {*}$core -max 5000 [get_ports {eq_sym[*] eq_valid eq_strobe}]
 set_input_delay {*}$core -min 0 [get_ports {eq_sym[*] eq_valid eq_strobe}]
-set_output_delay {*}$core -max 612 [get_ports {eq_phase[*]}]
-set_output_delay {*}$core -min 0 [get_ports {eq_phase[*]}]
-
-# East edge, demapper
-set_output_delay {*}$core -max 425 [get_ports {dm_sym[*] dm_valid dm_strobe dm_slip[*]}]
-set_output_delay {*}$core -min 0 [get_ports {dm_sym[*] dm_valid dm_strobe dm_slip[*]}]
+set_output_delay {*}$core -max 5000 [get_ports {eq_phase[*] dm_sym[*] dm_valid dm_strobe dm_slip[*]}]
+set_output_delay {*}$core -min 0 [get_ports {eq_phase[*] dm_sym[*] dm_valid dm_strobe dm_slip[*]}]
 
 # North edge, APB
 set apb [at_mean_arrival pclk]

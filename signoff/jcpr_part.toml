@@ -1,0 +1,65 @@
+# Partition jcpr_part: implementation settings
+include = "signoff/jcpr_part.limits.toml"
+design = "designs/jcpr_part.json"
+
+[files]
+synth = "build/flow/jcpr_part/synth/jcpr_part.v"
+def = "build/flow/jcpr_part/final.def"
+gds = "build/flow/jcpr_part/final.gds"
+
+# Modes, each with its own constraints
+[[mode]]
+name = "func"
+sdc = ["constraints/jcpr_part.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/jcpr_part.shift.sdc"]
+
+# Port budgets of the partition
+# Each port is registered in the partition and in the top, so the wire between
+# the two registers has one period, split about evenly; see the floorplan document.
+[[timing.port]]
+name = ["sym_in*", "valid_in", "strobe_in", "est_in*", "align_delay*", "threshold*", "part_index*", "rst_n", "scan_in*", "scan_en"]
+modes = ["func"]
+input_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = ["metric_out*", "sym_out*", "valid_out", "strobe_out", "slip_out*", "scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.47]
+
+# Shift at 100 MHz, half the period outside
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# Drive and load as at the top's pins
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Memories with the project's own models, since the kit's have other ports
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["models/fakeregfile_32x46.v"]
+
+# Scan is stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement"
+
+# Pins kept for the pilot revision
+[[allow]]
+what = "unread_input"
+names = ["part_index"]
+reason = "the pilot revision reads the partition number; the ECO freezes pins, so the pins exist from the first netlist"
