@@ -35,3 +35,57 @@ define check_floorplan
 	  openroad -threads $(THREADS) -no_splash -exit scripts/check_floorplan.tcl 2>&1 | grep -E "^(PASS|FAIL|NOTE)|floorplan check"; \
 	  exit $${PIPESTATUS[0]}
 endef
+
+# Netlist of a placed layout: $(call layout_netlist,DATABASE,NETLIST)
+define layout_netlist
+	mkdir -p $(dir $(2))
+	DATABASE=$(1) NETLIST=$(2) \
+	  laypnr -threads $(THREADS) -no_splash -exit -log $(2).log tools/layout_netlist.tcl > /dev/null \
+	  || { tail -20 $(2).log; exit 1; }
+endef
+
+# Equivalence with the RTL: $(call equivalence,LEVEL,SDC,SYNTH_NETLIST,NETLIST,WORK_DIR,FILES)
+# Without the stages of synthesis the search runs out of time, so synthesis
+# runs again here to write them, and must give SYNTH_NETLIST once more.
+# eqcheck refuses paths through a symbolic link and inputs in its own folder:
+# it runs in the real path of WORK_DIR, with its inputs in WORK_DIR/in.
+# With scan_en held low the unstitched scan flops act as plain flops.
+EQ_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQ_LIBS = $(foreach vt,LVT RVT SLVT, \
+            $(wildcard $(foreach group,AO INVBUF OA SIMPLE,$(EQ_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)) \
+            $(EQ_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+          $(EQ_LIB_DIR)/fakeregfile_32x46.lib $(EQ_LIB_DIR)/fakeregfile_128x64.lib
+
+define equivalence
+	rm -rf $(5)
+	mkdir -p $(5)/in
+	cp $(4) $(5)/in/netlist.v
+	@echo "equivalence: synthesis stages of $(1)"
+	gatesyn tools/synth_stages.tcl $(5)/in/stages $(1) $(2) $(5)/synth "" $(6) > $(5)/synth.log 2>&1 \
+	  || { tail -20 $(5)/synth.log; exit 1; }
+	cmp -s $(3) $(5)/synth/$(1).v \
+	  || { echo "$(3) differs from a new synthesis of the RTL, so synthesis is out of date"; exit 1; }
+	@echo "equivalence: reference of $(1)"
+	gatesyn ref --top $(1) --threads $(THREADS) $(addprefix --lib ,$(EQ_LIBS)) -o $(5)/in/ref.v --findings $(5)/ref.findings $(6) \
+	  > $(5)/ref.log 2>&1 || { tail -20 $(5)/ref.log; exit 1; }
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/netlist.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(1)'"; \
+	  echo "verilog_design2_top: '$(1)'"; \
+	  echo "liberty_files:"; \
+	  printf "  - '%s'\n" $(EQ_LIBS); \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk']"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 240"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; } > $(5)/job.yaml
+	@echo "equivalence: proof of $(1), up to 4 minutes"
+	cd "$$(readlink -f $(5))" && eqcheck --config job.yaml > eqcheck.out 2>&1; \
+	  status=$$?; sed -nE 's/^.*\[eqcheck\] ((Verdict|diagnosis).*)/\1/p' eqcheck.out; exit $$status
+endef
