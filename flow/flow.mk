@@ -5,12 +5,13 @@ include tools/tools.mk
 FLOW_DIR := build/flow
 PART_DIR := $(FLOW_DIR)/jcpr_part
 TOP_DIR := $(FLOW_DIR)/jcpr
+EQ_DIR := build/eq
 RTL_FILES ?= rtl/jcpr_pkg.sv $(filter-out rtl/jcpr_pkg.sv,$(wildcard rtl/*.sv))
 PRE_STITCH ?= 1
 SHELL := /bin/bash
 
 .PHONY: synth-part synth-top floorplan-part place-part abstract-part floorplan-top place-top \
-        check-floorplan-part check-floorplan-top pictures
+        check-floorplan-part check-floorplan-top equivalence-part pictures
 
 # Synthesis
 synth-part: $(PART_DIR)/synth/jcpr_part.v
@@ -62,6 +63,11 @@ check-floorplan-part: $(PART_DIR)/place.odb
 
 check-floorplan-top: $(TOP_DIR)/place.odb
 	$(call check_floorplan,jcpr,$(TOP_DIR)/place.def,$(PART_DIR)/jcpr_part.lef)
+
+# Equivalence of the placed partition with the RTL
+equivalence-part: $(PART_DIR)/place.odb
+	$(call layout_netlist,$<,$(EQ_DIR)/jcpr_part.place.v)
+	$(call equivalence,jcpr_part,constraints/jcpr_part.func.sdc,$(PART_DIR)/synth/jcpr_part.v,$(EQ_DIR)/jcpr_part.place.v,$(EQ_DIR)/jcpr_part,$(RTL_FILES))
 
 # Pictures
 pictures: $(PART_DIR)/place.odb $(TOP_DIR)/place.odb flow/lib/picture.tcl
