@@ -76,7 +76,7 @@ Address    Name          Type  Field                   Reset      Meaning
                                [15:8] delay            64         refinement input edge
                                [31:16] id              0x4A43     block identifier
 0x004      HALF          RW    [4:0] h                 8          window half-length, 0 to 16
-0x008      THRESHOLD     RW    [6:0] threshold         22         slip threshold in fine steps
+0x008      THRESHOLD     RW    [6:0] threshold         28         slip threshold in fine steps
 0x00C      ESTIMATE      RO    [4:0] u                 0          common estimate, coarse steps
                                [8] hold                1          window empty or filling
 0x040+4k   DELAY k       RW    [4:0] d                 0          alignment delay of subcarrier k,
@@ -84,9 +84,11 @@ Address    Name          Type  Field                   Reset      Meaning
 =========  ============  ====  ======================  =========  =======================================
 
 A field takes its bits of the write data, and a value beyond the range is
-clamped when written and reads back clamped: h above 16 is stored as 16, d above 30 as 30, a threshold above ``8N - 1``
-(31 at N = 4) as ``8N - 1``. The threshold's reset value is
-``floor(56 N / 10)``, 0.35 pi in fine steps.
+clamped when written and reads back clamped: h above 16 is stored as 16, d
+above 30 as 30, and the threshold is held to ``4N`` .. ``8N - 1`` (20 .. 39
+at N = 5). Below ``4N`` a quarter turn would carry the offset past the
+opposite threshold, and the subcarrier would turn on every symbol. The
+threshold's reset value is ``floor(56 N / 10)``, 0.35 pi in fine steps.
 
 A write of HALF restarts the window at the edge at which the register file
 takes it, even if the value is unchanged: the sums, the fill count and the
@@ -147,7 +149,7 @@ The core side, at each rising edge of ``clk`` outside its reset (``ack``,
 
    count <= count + 1, until it reaches 32; up = (count == 32)
    armed <= armed or not req_s
-   if armed and req_s and not ack:
+   if armed and req_s and not ack and up:
      carry out the access (a write takes effect at this edge); ack <= 1;
      hold error and read data
    elif ack and not req_s:
@@ -155,7 +157,9 @@ The core side, at each rising edge of ``clk`` outside its reset (``ack``,
 
 ``req_s`` is ``req`` through the core's synchronizer, which resets to 1. A
 request already high when the core leaves reset is never carried out, because
-``armed`` needs ``req_s`` low first. The status ``up`` rises only 32 ``clk``
+``armed`` needs ``req_s`` low first, and no access is carried out before the
+status is up, because the APB side may still be completing the transfer with
+PSLVERR. The status ``up`` rises only 32 ``clk``
 edges after the core reset ends, three ``pclk`` periods, so the APB side sees
 even the shortest core reset, completes a waiting transfer with PSLVERR and
 withdraws its request. A transfer takes about six ``pclk`` cycles.
@@ -213,8 +217,9 @@ APB read of ESTIMATE while it changes              Returns the value at the edge
                                                    takes the read.
 Transfer during a core reset                       Completes with PSLVERR, no effect.
 Core reset while a transfer waits                  Completes with PSLVERR once the status shows the
-                                                   reset; a write may or may not have taken effect,
-                                                   and the reset clears it in any case.
+                                                   reset. A write that the core carried out before
+                                                   the reset is cleared by it; the core carries out
+                                                   nothing between the reset and its status rising.
 APB reset during a transfer                        The transfer is abandoned on the bus; the core
                                                    may still carry it out.
 Valid gap of any length                            Invalid symbols enter the window as zero metrics.

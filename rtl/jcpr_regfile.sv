@@ -50,7 +50,9 @@ module jcpr_regfile
   );
 
   // Run the handshake
-  assign access = armed & req_s & ~ack;
+  // Take no access before the status is up, since the APB side may still be
+  // completing the transfer with an error
+  assign access = armed & req_s & ~ack & up;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -92,7 +94,15 @@ module jcpr_regfile
 
   // Clamp written values
   assign half_value = (write_data[4:0] > 5'(HALF_MAX)) ? 5'(HALF_MAX) : write_data[4:0];
-  assign threshold_value = (write_data > 7'(THRESHOLD_MAX)) ? 7'(THRESHOLD_MAX) : write_data;
+  always_comb begin
+    if (write_data > 7'(THRESHOLD_MAX)) begin
+      threshold_value = 7'(THRESHOLD_MAX);
+    end else if (write_data < 7'(THRESHOLD_MIN)) begin
+      threshold_value = 7'(THRESHOLD_MIN);
+    end else begin
+      threshold_value = write_data;
+    end
+  end
   assign delay_value = (write_data[4:0] > 5'(DELAY_MAX)) ? 5'(DELAY_MAX) : write_data[4:0];
 
   // Write the settings
