@@ -62,21 +62,21 @@ arrival edge of a particular symbol). ``>>>`` is an arithmetic right shift
 ``mod`` gives a result in ``0 .. m-1``.
 
 ``N`` is the number of coarse test angles, the package parameter ``ANGLES``
-(4 as built; 3 to 6 are accepted). Derived sizes:
+(5 as built; 3 to 6 are accepted, see ``runs/``). Derived sizes:
 
 =========================  ==================  ========  =====================================
-Name                       Value               At N = 4  Meaning
+Name                       Value               At N = 5  Meaning
 =========================  ==================  ========  =====================================
-``METRIC_W`` (M)           floor(44 / N)       11        per-subcarrier metric, saturating
-``METRIC_SHIFT``           max(0, 11 - M)      0         right shift before saturation
-``PART_SUM_W``             M + 2               13        partition sum per angle
-``PART_METRIC_W``          N (M + 2) + 1       53        ``metric_out`` width
-``JOINT_W``                M + 4               15        joint metric J per angle
-``WINDOW_W``               M + 10              21        window sum S per angle
-``PHASE_FIELD_W`` (F)      60 / N              15        ``eq_phase`` field per angle
-``EST_W``                  ceil(log2(4N))      4         common estimate u
-``FINE_STEPS``             32 N                128       fine angles per turn
-``QUARTER_FINE``           8 N                 32        fine angles per quarter turn
+``METRIC_W`` (M)           floor(44 / N)       8         per-subcarrier metric, saturating
+``METRIC_SHIFT``           max(0, 11 - M)      3         right shift before saturation
+``PART_SUM_W``             M + 2               10        partition sum per angle
+``PART_METRIC_W``          N (M + 2) + 1       51        ``metric_out`` width
+``JOINT_W``                M + 4               12        joint metric J per angle
+``WINDOW_W``               M + 10              18        window sum S per angle
+``PHASE_FIELD_W`` (F)      60 / N              12        ``eq_phase`` field per angle
+``EST_W``                  ceil(log2(4N))      5         common estimate u
+``FINE_STEPS``             32 N                160       fine angles per turn
+``QUARTER_FINE``           8 N                 40        fine angles per quarter turn
 ``TRACK_W``                11                  11        tracking accumulator
 ``SYMBOL_DELAY`` (D)       64                  64        refinement input edge
 =========================  ==================  ========  =====================================
@@ -85,12 +85,14 @@ A coarse step is 90/N degrees. A fine step is one eighth of a coarse step,
 90/(8N) degrees. The angle table holds, for ``j = 0 .. 8N-1``,
 ``C(j) = round(64 cos(j * 90/(8N) degrees))`` and
 ``S(j) = round(64 sin(j * 90/(8N) degrees))``, values 0 to 64. The package
-``jcpr_pkg`` holds it as ``fine_cos`` and ``fine_sin``. At N = 4:
+``jcpr_pkg`` holds it as ``fine_cos`` and ``fine_sin``. At N = 5:
 
 .. code-block:: text
 
-   C: 64 64 64 63 63 62 61 60 59 58 56 55 53 51 49 47 45 43 41 38 36 33 30 27 24 22 19 16 12 9 6 3
-   S:  0  3  6  9 12 16 19 22 24 27 30 33 36 38 41 43 45 47 49 51 53 55 56 58 59 60 61 62 63 63 64 64
+   C: 64 64 64 64 63 63 62 62 61 60 59 58 57 56 55 53 52 50 49 47
+      45 43 42 40 38 36 33 31 29 27 24 22 20 17 15 12 10  8  5  3
+   S:  0  3  5  8 10 12 15 17 20 22 24 27 29 31 33 36 38 40 42 43
+      45 47 49 50 52 53 55 56 57 58 59 60 61 62 62 63 63 64 64 64
 
 Data format
 -----------
@@ -320,8 +322,9 @@ Refinement (edges 64 to 70)
 
 Each local subcarrier has its own refinement, which works on both
 polarizations together. Its state: the tracking accumulator ``track``
-(``TRACK_W``-bit two's complement, reset 0) and the quarter count ``qc``
-(2 bits, reset 0). The tracked offset is ``off = track >>> 3`` fine steps.
+(``TRACK_W``-bit two's complement in eighths of a fine step, reset 0) and the
+quarter count ``qc`` (2 bits, reset 0). The tracked offset is
+``off = track >>> 3`` fine steps.
 
 A data register of a refinement stage loads only when the valid bit entering
 that stage is 1, and holds otherwise (clock gated). The valid and strobe bits
@@ -342,9 +345,10 @@ that stage is 1, and holds otherwise (clock gated). The valid and strobe bits
   ``g = C(|c|)``, ``t = S(|c|)`` and ``sg`` the sign of c:
   ``tx = (I6 g + sg Q6 t) >>> 6`` and ``ty = (Q6 g - sg I6 t) >>> 6``.
   Also registered: ``r`` itself, and the slip-check reference ``slip_ref``,
-  the level indices ``level8(rI)`` and ``level8(rQ)`` of both polarizations
-  (8 bits). ``slip_ref`` is a dedicated register that only the slip check
-  reads.
+  the upper bits of the level indices ``level8(rI)`` and ``level8(rQ)`` of
+  both polarizations (4 bits, the decided point's quadrant; bit ``2p+1`` is
+  I and bit ``2p`` is Q of polarization p). ``slip_ref`` is a dedicated
+  register that only the slip check reads.
 * Edge 69 (R5): per candidate, the distance
   ``dist(c) = sum over X, Y of (tx - slice6(tx))^2 + (ty - slice6(ty))^2``.
   Per polarization, the quadrant error
@@ -378,7 +382,11 @@ its ``slip_out`` bit is 0. ``valid_out`` and ``strobe_out`` take ``v5`` and
 ``s5`` (reset 0); ``slip_out`` resets to 0.
 
 The loop is a delayed decision loop: the decision on a symbol changes the
-angle of the symbol six valid symbols later. A turn back of the accumulator by
+angle of the symbol six valid symbols later. When the common estimate
+moves by a coarse step, the angle moves with it and the accumulator then
+slews back at most 3/8 of a fine step per symbol. Under a phase that wanders
+across coarse steps this costs symbols (see the known limits in
+``README.md``). A turn back of the accumulator by
 64N eighths is a quarter turn of the derotation angle. The symbols already in
 the pipeline were derotated with the old angle, so the output turns each
 symbol by the quarter turns decided since its angle was taken (``nq - ep``).

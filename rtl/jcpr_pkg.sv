@@ -3,7 +3,7 @@
 package jcpr_pkg;
 
   // coarse test angles, 3 to 6
-  localparam int ANGLES = 4;
+  localparam int ANGLES = 5;
 
   // search lanes
   localparam int SYMBOLS_PER_PART = 8;
@@ -32,6 +32,7 @@ package jcpr_pkg;
   // firmware settings
   localparam int HALF_MAX = 16;
   localparam int DELAY_MAX = 30;
+  localparam int THRESHOLD_MIN = QUARTER_FINE / 2;
   localparam int THRESHOLD_MAX = QUARTER_FINE - 1;
   localparam int HALF_RESET = 8;
   localparam int THRESHOLD_RESET = (56 * ANGLES) / 10;

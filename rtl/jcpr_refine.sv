@@ -201,7 +201,7 @@ module jcpr_refine
   logic [1:0][3:0][6:0] tx;
   logic [1:0][3:0][6:0] ty;
   logic [1:0][15:0] point4;
-  logic [7:0] slip_ref;
+  logic [3:0] slip_ref;
   logic [1:0] ep4;
   logic signed [13:0] scaled_i;
   logic signed [13:0] scaled_q;
@@ -234,8 +234,7 @@ module jcpr_refine
     tx <= tx_next;
     ty <= ty_next;
     point4 <= point3;
-    slip_ref <= {~point3[1][15], point3[1][14], ~point3[1][7], point3[1][6],
-                 ~point3[0][15], point3[0][14], ~point3[0][7], point3[0][6]};
+    slip_ref <= {~point3[1][15], ~point3[1][7], ~point3[0][15], ~point3[0][7]};
     ep4 <= ep3;
   end
 
@@ -254,7 +253,7 @@ module jcpr_refine
     end
     for (int p = 0; p < 2; p++) begin
       quadrant_error[p] = quadrant(point4[p][15], point4[p][7])
-                        - quadrant(~slip_ref[4*p+3], ~slip_ref[4*p+1]);
+                        - quadrant(~slip_ref[2*p+1], ~slip_ref[2*p]);
     end
   end
 
