@@ -1,0 +1,896 @@
+// Block testbench
+
+`timescale 1ns/1ps
+
+module jcpr_tb;
+  import jcpr_pkg::*;
+
+  localparam int SUBCARRIERS = 16;
+  localparam int LATENCY = BLOCK_LATENCY;
+  localparam int FRAME = 64;
+  localparam real PI = 3.14159265358979;
+  localparam real DEGREE = PI / 180.0;
+  localparam int LEVEL [4] = '{-96, -32, 32, 96};
+
+  localparam logic [11:0] INFO_ADDRESS = 12'h000;
+  localparam logic [11:0] HALF_ADDRESS = 12'h004;
+  localparam logic [11:0] THRESHOLD_ADDRESS = 12'h008;
+  localparam logic [11:0] ESTIMATE_ADDRESS = 12'h00C;
+  localparam logic [11:0] DELAY_ADDRESS = 12'h040;
+  localparam logic [31:0] INFO_VALUE = {16'h4A43, 8'(SYMBOL_DELAY), 8'(ANGLES)};
+
+  // Read from the plusargs
+
+  string test = "workload";
+  int    seed = 1;
+  real   period_ns = 0.941;
+
+  // Drive the ports
+
+  logic         clk = 1'b0;
+  logic         pclk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         presetn = 1'b0;
+  logic [511:0] eq_sym = '0;
+  logic         eq_valid = 1'b0;
+  logic         eq_strobe = 1'b0;
+  logic         psel = 1'b0;
+  logic         penable = 1'b0;
+  logic         pwrite = 1'b0;
+  logic [11:0]  paddr = '0;
+  logic [31:0]  pwdata = '0;
+  logic         scan_en = 1'b0;
+  logic         scan_mode = 1'b0;
+  logic [19:0]  scan_in = '0;
+
+  logic [59:0]  eq_phase, model_eq_phase;
+  logic [511:0] dm_sym, model_dm_sym;
+  logic         dm_valid, model_dm_valid;
+  logic         dm_strobe, model_dm_strobe;
+  logic [15:0]  dm_slip, model_dm_slip;
+  logic [31:0]  prdata, model_prdata;
+  logic         pready, model_pready;
+  logic         pslverr, model_pslverr;
+  logic [19:0]  scan_out, model_scan_out;
+
+  // Instantiate the design and the model
+
+  jcpr dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .pclk      (pclk),
+    .presetn   (presetn),
+    .eq_sym    (eq_sym),
+    .eq_valid  (eq_valid),
+    .eq_strobe (eq_strobe),
+    .eq_phase  (eq_phase),
+    .dm_sym    (dm_sym),
+    .dm_valid  (dm_valid),
+    .dm_strobe (dm_strobe),
+    .dm_slip   (dm_slip),
+    .psel      (psel),
+    .penable   (penable),
+    .pwrite    (pwrite),
+    .paddr     (paddr),
+    .pwdata    (pwdata),
+    .prdata    (prdata),
+    .pready    (pready),
+    .pslverr   (pslverr),
+    .scan_en   (scan_en),
+    .scan_mode (scan_mode),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+  jcpr_model model (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .pclk      (pclk),
+    .presetn   (presetn),
+    .eq_sym    (eq_sym),
+    .eq_valid  (eq_valid),
+    .eq_strobe (eq_strobe),
+    .eq_phase  (model_eq_phase),
+    .dm_sym    (model_dm_sym),
+    .dm_valid  (model_dm_valid),
+    .dm_strobe (model_dm_strobe),
+    .dm_slip   (model_dm_slip),
+    .psel      (psel),
+    .penable   (penable),
+    .pwrite    (pwrite),
+    .paddr     (paddr),
+    .pwdata    (pwdata),
+    .prdata    (model_prdata),
+    .pready    (model_pready),
+    .pslverr   (model_pslverr),
+    .scan_en   (scan_en),
+    .scan_mode (scan_mode),
+    .scan_in   (scan_in),
+    .scan_out  (model_scan_out)
+  );
+
+  // Generate the core clock
+
+  int clk_period_ps;
+  int clk_low_ps;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk_period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    clk_low_ps = clk_period_ps - clk_period_ps / 2;
+    forever begin
+      #(clk_low_ps * 1ps) clk = 1'b1;
+      #((clk_period_ps / 2) * 1ps) clk = 1'b0;
+    end
+  end
+
+  // A pclk edge that would land within 3 ps of a clk edge is moved by 7 ps, so that
+  // no synchronizer ever samples in the same time step as its source changes.
+  initial begin
+    longint nominal, rise, now;
+    nominal = 3217;
+    now = 0;
+    #1ps;
+    now = 1;
+    forever begin
+      longint phase;
+      rise = nominal;
+      phase = (rise - clk_low_ps) % clk_period_ps;
+      if (phase < 3 || phase > clk_period_ps - 3) rise += 7;
+      #((rise - now) * 1ps) pclk = 1'b1;
+      #5000ps pclk = 1'b0;
+      now = rise + 5000;
+      nominal += 10000;
+    end
+  end
+
+  longint cycle = 0;
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // Compare every output with the model
+
+  int  errors = 0;
+  bit  check_core = 1'b0;
+  bit  check_apb = 1'b0;
+  bit  sym_known = 1'b0;
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 20) $display("ERROR: cycle %0d: %s", cycle, message);
+  endtask
+
+  always @(negedge clk) begin
+    if (check_core) begin
+      if (model_dm_valid === 1'b1) sym_known = 1'b1;
+      if (dm_valid !== model_dm_valid) fail($sformatf("dm_valid %b, model %b", dm_valid, model_dm_valid));
+      if (dm_strobe !== model_dm_strobe) fail($sformatf("dm_strobe %b, model %b", dm_strobe, model_dm_strobe));
+      if (dm_slip !== model_dm_slip) fail($sformatf("dm_slip %h, model %h", dm_slip, model_dm_slip));
+      if (eq_phase !== model_eq_phase) fail($sformatf("eq_phase %h, model %h", eq_phase, model_eq_phase));
+      if (!scan_mode && scan_out !== model_scan_out) fail($sformatf("scan_out %h, model %h", scan_out, model_scan_out));
+      if (sym_known && dm_sym !== model_dm_sym) begin
+        for (int s = 0; s < 32; s++)
+          if (dm_sym[16*s +: 16] !== model_dm_sym[16*s +: 16])
+            fail($sformatf("dm_sym symbol %0d %h, model %h", s, dm_sym[16*s +: 16], model_dm_sym[16*s +: 16]));
+      end
+      if (dm_valid === 1'b0 && dm_slip !== '0) fail("dm_slip raised without dm_valid");
+    end
+  end
+
+  always @(negedge pclk) begin
+    if (check_apb) begin
+      if (pready !== model_pready) fail($sformatf("pready %b, model %b", pready, model_pready));
+      if (pslverr !== model_pslverr) fail($sformatf("pslverr %b, model %b", pslverr, model_pslverr));
+      if (prdata !== model_prdata) fail($sformatf("prdata %h, model %h", prdata, model_prdata));
+    end
+  end
+
+  // Shape the traffic
+
+  bit  traffic = 1'b0;
+  real gap_probability = 0.0;
+  int  gap_left = 0;
+  real noise = 3.0;
+  real phase_step = 0.005;
+  real phase_pull = 0.02;
+  real phase_drift = 0.0;
+  real phase_centre;
+  int  walkoff [SUBCARRIERS];
+  real excursion [SUBCARRIERS];
+  real excursion_target [SUBCARRIERS];
+  real excursion_rate = 0.5 * DEGREE;
+  int  excursion_quiet [SUBCARRIERS];
+  bit  full_scale = 1'b0;
+  bit  zero_input = 1'b0;
+  bit  counting = 1'b0;
+
+  // Keep the transmitted symbols
+
+  typedef struct {
+    logic [511:0] ideal;
+    longint       edge_number;
+    bit           counted;
+    logic [15:0]  masked;
+  } sent_t;
+
+  sent_t  sent [$];
+  longint symbols_in = 0;
+  longint symbols_counted = 0;
+  longint quadrant_tally [4] = '{0, 0, 0, 0};
+  int     slip_count [SUBCARRIERS];
+  longint valid_out_cycles = 0;
+  bit     scoreboard = 1'b1;
+
+  function automatic real gaussian();
+    real u1, u2;
+    u1 = (real'($urandom) + 1.0) / 4294967297.0;
+    u2 = real'($urandom) / 4294967296.0;
+    return $sqrt(-2.0 * $ln(u1)) * $cos(2.0 * PI * u2);
+  endfunction
+
+  function automatic logic [7:0] to_byte(input real value);
+    int rounded;
+    rounded = $rtoi($floor(value + 0.5));
+    if (rounded > 127) rounded = 127;
+    if (rounded < -128) rounded = -128;
+    return 8'(rounded);
+  endfunction
+
+  function automatic int level_of(input logic [7:0] value);
+    int x;
+    x = int'($signed(value));
+    return (x < -64) ? 0 : (x < 0) ? 1 : (x < 64) ? 2 : 3;
+  endfunction
+
+  // Generate the symbols
+
+  real common_phase [64];
+  int  frame_count = 0;
+
+  initial begin
+    for (int k = 0; k < SUBCARRIERS; k++) begin
+      walkoff[k] = 0;
+      excursion[k] = 0.0;
+      excursion_target[k] = 0.0;
+      excursion_quiet[k] = 0;
+      slip_count[k] = 0;
+    end
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    // Keep the common phase near one coarse angle. Each step of the coarse estimate
+    // costs a burst of errors while the tracking loop slews, which would swamp the count.
+    phase_centre = DEGREE * (22.5 * real'($urandom_range(15)) + real'($urandom_range(600)) / 100.0 - 3.0);
+    for (int j = 0; j < 64; j++) common_phase[j] = phase_centre;
+    forever begin
+      @(negedge clk);
+      scan_in = 20'($urandom);
+      if (!traffic || gap_left > 0 || real'($urandom_range(9999)) < gap_probability * 10000.0) begin
+        if (gap_left > 0) gap_left--;
+        eq_valid = 1'b0;
+        eq_strobe = ($urandom_range(19) == 0);
+        for (int w = 0; w < 16; w++) eq_sym[32*w +: 32] = $urandom;
+      end else begin
+        sent_t entry;
+        int    index;
+        index = int'(symbols_in % 64);
+        phase_centre += phase_drift;
+        common_phase[index] = common_phase[(index + 63) % 64] + phase_step * gaussian()
+                            - phase_pull * (common_phase[(index + 63) % 64] - phase_centre);
+        entry.masked = '0;
+        for (int k = 0; k < SUBCARRIERS; k++) begin
+          real phase, c, s;
+          if (excursion[k] < excursion_target[k])
+            excursion[k] = (excursion_target[k] - excursion[k] < excursion_rate) ? excursion_target[k]
+                                                                                  : excursion[k] + excursion_rate;
+          else if (excursion[k] > excursion_target[k])
+            excursion[k] = (excursion[k] - excursion_target[k] < excursion_rate) ? excursion_target[k]
+                                                                                  : excursion[k] - excursion_rate;
+          if (excursion[k] != 0.0) excursion_quiet[k] = 200;
+          else if (excursion_quiet[k] > 0) excursion_quiet[k]--;
+          entry.masked[k] = (excursion_quiet[k] > 0);
+          phase = common_phase[(index + 64 - walkoff[k]) % 64] + excursion[k];
+          c = $cos(phase);
+          s = $sin(phase);
+          for (int p = 0; p < 2; p++) begin
+            int i_level, q_level, symbol;
+            symbol = 2 * k + p;
+            i_level = LEVEL[$urandom_range(3)];
+            q_level = LEVEL[$urandom_range(3)];
+            entry.ideal[16*symbol +: 16] = {8'(i_level), 8'(q_level)};
+            if (zero_input) eq_sym[16*symbol +: 16] = '0;
+            else if (full_scale) eq_sym[16*symbol +: 16] = 16'($urandom);
+            else
+              eq_sym[16*symbol +: 16] = {to_byte(i_level * c - q_level * s + noise * gaussian()),
+                                         to_byte(i_level * s + q_level * c + noise * gaussian())};
+          end
+        end
+        eq_valid = 1'b1;
+        eq_strobe = (frame_count == 0);
+        frame_count = (frame_count + 1) % FRAME;
+        entry.edge_number = cycle + 1;
+        entry.counted = counting && !zero_input && !full_scale;
+        if (scoreboard) sent.push_back(entry);
+        symbols_in++;
+      end
+    end
+  end
+
+  // Score the decisions
+
+  always @(negedge clk) begin
+    if (check_core && dm_valid === 1'b1) begin
+      valid_out_cycles++;
+      for (int k = 0; k < SUBCARRIERS; k++) if (dm_slip[k]) slip_count[k]++;
+      if (scoreboard) begin
+        if (sent.size() == 0) begin
+          fail("output symbol with no symbol sent");
+        end else begin
+          sent_t entry;
+          entry = sent.pop_front();
+          if (cycle - entry.edge_number != LATENCY)
+            fail($sformatf("latency %0d cycles", cycle - entry.edge_number));
+          if (entry.counted) begin
+            for (int s = 0; s < 32; s++) begin
+              int ideal_i, ideal_q, got_i, got_q;
+              if (entry.masked[s/2]) continue;
+              ideal_i = int'($signed(entry.ideal[16*s+8 +: 8]));
+              ideal_q = int'($signed(entry.ideal[16*s +: 8]));
+              got_i = LEVEL[level_of(dm_sym[16*s+8 +: 8])];
+              got_q = LEVEL[level_of(dm_sym[16*s +: 8])];
+              symbols_counted++;
+              for (int q = 0; q < 4; q++) begin
+                if (got_i == ideal_i && got_q == ideal_q) quadrant_tally[q]++;
+                {ideal_i, ideal_q} = {-ideal_q, ideal_i};
+              end
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // Drive APB transfers
+
+  bit apb_abort = 1'b0;
+  bit apb_start_now = 1'b0;
+
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              output logic [31:0] read_data, output logic error);
+    if (apb_start_now) apb_start_now = 1'b0;
+    else @(negedge pclk);
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = write;
+    paddr = address;
+    pwdata = data;
+    @(negedge pclk);
+    penable = 1'b1;
+    read_data = 'x;
+    error = 1'bx;
+    forever begin
+      @(negedge pclk);
+      if (apb_abort) break;
+      if (pready === 1'b1) begin
+        read_data = prdata;
+        error = pslverr;
+        @(negedge pclk);
+        break;
+      end
+    end
+    psel = 1'b0;
+    penable = 1'b0;
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] read_data;
+    logic        error;
+    apb_transfer(1'b1, address, data, read_data, error);
+  endtask
+
+  task automatic apb_expect(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            input logic [31:0] expected, input logic expected_error);
+    logic [31:0] read_data;
+    logic        error;
+    apb_transfer(write, address, data, read_data, error);
+    if (read_data !== expected || error !== expected_error)
+      fail($sformatf("%s of %h gave %h, error %b; expected %h, error %b", write ? "write" : "read",
+                     address, read_data, error, expected, expected_error));
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] read_data, output logic error);
+    apb_transfer(1'b0, address, '0, read_data, error);
+  endtask
+
+  // Reset either domain
+
+  task automatic core_reset(input int edges);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (edges) @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic apb_reset(input int edges);
+    @(negedge pclk);
+    presetn = 1'b0;
+    repeat (edges) @(negedge pclk);
+    presetn = 1'b1;
+  endtask
+
+  task automatic power_up();
+    fork
+      begin
+        repeat (6) @(negedge clk);
+        check_core = 1'b1;
+        repeat (4) @(negedge clk);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (2) @(negedge pclk);
+        check_apb = 1'b1;
+        @(negedge pclk);
+        presetn = 1'b1;
+      end
+    join
+    wait_apb_ready();
+  endtask
+
+  // Wait until the APB side shows the core out of reset and settled
+  task automatic wait_apb_ready();
+    do @(negedge pclk); while (!(model.up_s && model.settle2 && !model.ack_s));
+  endtask
+
+  task automatic run_cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  // Program the firmware settings
+
+  task automatic program_walkoff();
+    int largest;
+    largest = 0;
+    for (int k = 0; k < SUBCARRIERS; k++) if (walkoff[k] > largest) largest = walkoff[k];
+    for (int k = 0; k < SUBCARRIERS; k++) apb_write(DELAY_ADDRESS + 12'(4 * k), largest - walkoff[k]);
+  endtask
+
+  task automatic random_walkoff();
+    for (int k = 0; k < SUBCARRIERS; k++) walkoff[k] = $urandom_range(30);
+    walkoff[$urandom_range(SUBCARRIERS - 1)] = 30;
+    walkoff[$urandom_range(SUBCARRIERS - 1)] = 0;
+  endtask
+
+  task automatic check_estimate_running();
+    logic [31:0] value;
+    logic        error;
+    apb_read(ESTIMATE_ADDRESS, value, error);
+    if (error !== 1'b0 || value[8] !== 1'b0)
+      fail($sformatf("ESTIMATE %h, error %b, in steady traffic", value, error));
+  endtask
+
+  task automatic drain();
+    traffic = 1'b0;
+    run_cycles(LATENCY + 10);
+  endtask
+
+  // Check the algorithm
+
+  task automatic check_decisions(input real limit);
+    longint best;
+    real    rate;
+    best = 0;
+    for (int q = 0; q < 4; q++) if (quadrant_tally[q] > best) best = quadrant_tally[q];
+    if (symbols_counted < 1000) begin
+      fail($sformatf("only %0d symbols counted for the error rate", symbols_counted));
+      return;
+    end
+    rate = real'(symbols_counted - best) / real'(symbols_counted);
+    $display("phase: symbol error rate %0.5f over %0d symbols", rate, symbols_counted);
+    if (rate > limit) fail($sformatf("symbol error rate %0.5f above %0.5f", rate, limit));
+    if (sent.size() != 0) fail($sformatf("%0d symbols never left", sent.size()));
+  endtask
+
+  task automatic check_slips(input logic [15:0] injected, input int expected);
+    for (int k = 0; k < SUBCARRIERS; k++) begin
+      if (injected[k] && slip_count[k] != expected)
+        fail($sformatf("subcarrier %0d flagged %0d slips, expected %0d", k, slip_count[k], expected));
+      if (!injected[k] && slip_count[k] != 0)
+        fail($sformatf("subcarrier %0d flagged %0d slips without an injected excursion", k, slip_count[k]));
+    end
+  endtask
+
+  // Run the tests
+
+  task automatic test_workload();
+    longint first_cycle, first_count;
+    random_walkoff();
+    traffic = 1'b1;
+    $display("phase: programming the walk-off delays in traffic");
+    program_walkoff();
+    run_cycles(300);
+    counting = 1'b1;
+    $display("phase: steady traffic");
+    first_cycle = cycle;
+    first_count = valid_out_cycles;
+    run_cycles(1500);
+    check_estimate_running();
+    run_cycles(500);
+    begin
+      real rate;
+      rate = 32.0 * real'(valid_out_cycles - first_count) / real'(cycle - first_cycle);
+      $display("FIGURE symbols_per_cycle %0g", rate);
+      if (rate != 32.0) fail($sformatf("throughput %0g symbols per cycle", rate));
+    end
+    counting = 1'b0;
+    drain();
+    check_decisions(0.002);
+    check_slips('0, 0);
+  endtask
+
+  task automatic test_gaps();
+    traffic = 1'b1;
+    run_cycles(200);
+    counting = 1'b1;
+    $display("phase: random gaps at h = 8");
+    gap_probability = 0.3;
+    run_cycles(400);
+    gap_probability = 0.0;
+    for (int h = 0; h <= 16; h += 16) begin
+      $display("phase: gaps of 1, %0d and 40 cycles at h = %0d", 2 * h + 1, h);
+      apb_write(HALF_ADDRESS, h);
+      run_cycles(150);
+      gap_left = 1;
+      run_cycles(100);
+      gap_left = 2 * h + 1;
+      run_cycles(150);
+      gap_left = 40;
+      run_cycles(200);
+      gap_probability = 0.2;
+      run_cycles(300);
+      gap_probability = 0.0;
+    end
+    counting = 1'b0;
+    drain();
+    check_decisions(0.005);
+    check_slips('0, 0);
+  endtask
+
+  task automatic test_slips();
+    int threshold;
+    int first, second, third;
+    first = $urandom_range(SUBCARRIERS - 1);
+    second = (first + 1 + $urandom_range(SUBCARRIERS - 2)) % SUBCARRIERS;
+    third = (second + 1 + $urandom_range(SUBCARRIERS - 3)) % SUBCARRIERS;
+    if (third == first) third = (third + 1) % SUBCARRIERS;
+    traffic = 1'b1;
+    run_cycles(200);
+    counting = 1'b1;
+    run_cycles(100);
+    $display("phase: excursions of +80 degrees on subcarrier %0d and -80 on %0d", first, second);
+    excursion_target[first] = 80.0 * DEGREE;
+    excursion_target[second] = -80.0 * DEGREE;
+    run_cycles(260);
+    excursion_target[first] = 0.0;
+    excursion_target[second] = 0.0;
+    run_cycles(300);
+    threshold = 4 * ANGLES + $urandom_range(4);
+    $display("phase: threshold %0d, excursion of +60 degrees on subcarrier %0d", threshold, third);
+    apb_write(THRESHOLD_ADDRESS, threshold);
+    gap_probability = 0.1;
+    excursion_target[third] = 60.0 * DEGREE;
+    run_cycles(200);
+    excursion_target[third] = 0.0;
+    run_cycles(300);
+    counting = 1'b0;
+    drain();
+    check_decisions(0.002);
+    check_slips((16'd1 << first) | (16'd1 << second) | (16'd1 << third), 2);
+  endtask
+
+  task automatic test_half();
+    traffic = 1'b1;
+    run_cycles(200);
+    counting = 1'b1;
+    $display("phase: h from 8 to 16 in traffic");
+    apb_write(HALF_ADDRESS, 16);
+    run_cycles(200);
+    check_estimate_running();
+    $display("phase: h from 16 to 0 in traffic");
+    apb_write(HALF_ADDRESS, 0);
+    run_cycles(150);
+    $display("phase: h from 0 to 16 in traffic");
+    apb_write(HALF_ADDRESS, 16);
+    run_cycles(150);
+    $display("phase: h = 9, written twice");
+    apb_write(HALF_ADDRESS, 9);
+    apb_expect(1'b0, HALF_ADDRESS, '0, 9, 1'b0);
+    apb_write(HALF_ADDRESS, 9);
+    run_cycles(200);
+    check_estimate_running();
+    counting = 1'b0;
+    drain();
+    check_decisions(0.005);
+    check_slips('0, 0);
+  endtask
+
+  task automatic test_delay();
+    random_walkoff();
+    traffic = 1'b1;
+    $display("phase: h = 0, walk-off delays programmed in traffic");
+    apb_write(HALF_ADDRESS, 0);
+    program_walkoff();
+    run_cycles(200);
+    counting = 1'b1;
+    for (int i = 0; i < 2; i++) begin
+      int h;
+      h = (i == 0) ? 9 : 16;
+      $display("phase: h = %0d, four delays changed in traffic", h);
+      apb_write(HALF_ADDRESS, h);
+      for (int j = 0; j < 4; j++) begin
+        int k;
+        k = (4 * j + i * 2 + $urandom_range(1)) % SUBCARRIERS;
+        walkoff[k] = (j == 0) ? 0 : (j == 1) ? 30 : $urandom_range(30);
+        apb_write(DELAY_ADDRESS + 12'(4 * k), 30 - walkoff[k]);
+        apb_expect(1'b0, DELAY_ADDRESS + 12'(4 * k), '0, 30 - walkoff[k], 1'b0);
+      end
+      run_cycles(300);
+    end
+    counting = 1'b0;
+    drain();
+    check_decisions(0.01);
+    check_slips('0, 0);
+  endtask
+
+  // Reset the core for the shortest allowed time in one phase of a write of HALF.
+  // In phase 5 the request rises two pclk edges after rst_n falls, when the status
+  // still shows the core up and the core has already left its reset.
+  task automatic reset_in_handshake(input int phase);
+    fork
+      begin
+        if (phase == 5) @(posedge pclk);
+        apb_write(HALF_ADDRESS, 2 + phase);
+      end
+      begin
+        case (phase)
+          5: @(posedge pclk);
+          0: do @(posedge pclk); while (!(psel && !penable));
+          1: do @(negedge clk); while (!(model.req && !model.ack));
+          2: do @(negedge clk); while (!(model.ack && !model.ack_s));
+          3: do @(negedge clk); while (!(!model.req && model.ack));
+          default: do @(negedge clk); while (!(!model.ack && model.ack_s));
+        endcase
+        core_reset(8);
+      end
+    join
+  endtask
+
+  task automatic test_core_reset();
+    scoreboard = 1'b0;
+    traffic = 1'b1;
+    run_cycles(200);
+    $display("phase: core reset alone in traffic");
+    core_reset(8);
+    run_cycles(150);
+    apb_expect(1'b0, HALF_ADDRESS, '0, 8, 1'b0);
+    for (int phase = 0; phase < 6; phase++) begin
+      logic [31:0] value;
+      logic        error;
+      $display("phase: core reset in handshake phase %0d", phase);
+      reset_in_handshake(phase);
+      apb_read(HALF_ADDRESS, value, error);
+      if (error === 1'b0 && value !== 8) fail($sformatf("HALF %0d after a core reset", value));
+      wait_apb_ready();
+      apb_expect(1'b0, HALF_ADDRESS, '0, 8, 1'b0);
+      apb_write(THRESHOLD_ADDRESS, 4 * ANGLES + 1 + phase);
+      apb_expect(1'b0, THRESHOLD_ADDRESS, '0, 4 * ANGLES + 1 + phase, 1'b0);
+      run_cycles(80);
+    end
+    $display("phase: transfer during a core reset");
+    fork
+      core_reset(60);
+      begin
+        run_cycles(30);
+        apb_expect(1'b1, HALF_ADDRESS, 2, 0, 1'b1);
+      end
+    join
+    wait_apb_ready();
+    apb_expect(1'b0, HALF_ADDRESS, '0, 8, 1'b0);
+    $display("phase: core reset with symbols in every cycle after its release");
+    core_reset(9);
+    run_cycles(300);
+    $display("phase: both resets held off in scan mode");
+    wait_apb_ready();
+    apb_write(HALF_ADDRESS, 5);
+    @(negedge clk);
+    scan_mode = 1'b1;
+    run_cycles(10);
+    fork
+      core_reset(12);
+      apb_reset(3);
+    join
+    run_cycles(40);
+    scan_mode = 1'b0;
+    run_cycles(10);
+    apb_expect(1'b0, HALF_ADDRESS, '0, 5, 1'b0);
+    run_cycles(100);
+    drain();
+    check_slips('0, 0);
+  endtask
+
+  // Reset the APB side in one phase of a write of THRESHOLD, then start a read in
+  // the first cycle after the reset ends.
+  task automatic apb_reset_in_handshake(input int phase);
+    logic [31:0] previous, value;
+    logic        error;
+    apb_read(THRESHOLD_ADDRESS, previous, error);
+    fork
+      apb_write(THRESHOLD_ADDRESS, 4 * ANGLES + 2 + phase);
+      begin
+        case (phase)
+          0: do @(negedge clk); while (!(model.req && !model.ack));
+          1: do @(negedge clk); while (!(model.ack && !model.ack_s));
+          default: do @(negedge clk); while (!(!model.req && model.ack));
+        endcase
+        apb_abort = 1'b1;
+        @(negedge pclk);
+        presetn = 1'b0;
+        repeat (2) @(negedge pclk);
+        apb_abort = 1'b0;
+        presetn = 1'b1;
+        apb_start_now = 1'b1;
+      end
+    join
+    apb_read(THRESHOLD_ADDRESS, value, error);
+    if (error !== 1'b0 || (value !== previous && value !== 4 * ANGLES + 2 + phase))
+      fail($sformatf("THRESHOLD %0d, error %b, after an APB reset", value, error));
+  endtask
+
+  task automatic test_apb_reset();
+    traffic = 1'b1;
+    run_cycles(200);
+    counting = 1'b1;
+    $display("phase: APB reset alone in traffic");
+    apb_reset(3);
+    apb_start_now = 1'b1;
+    apb_expect(1'b0, INFO_ADDRESS, '0, INFO_VALUE, 1'b0);
+    for (int phase = 0; phase < 3; phase++) begin
+      $display("phase: APB reset in handshake phase %0d", phase);
+      apb_reset_in_handshake(phase);
+      run_cycles(50);
+    end
+    run_cycles(200);
+    counting = 1'b0;
+    drain();
+    check_decisions(0.002);
+    check_slips('0, 0);
+  endtask
+
+  task automatic test_registers();
+    $display("phase: reset values");
+    apb_expect(1'b0, INFO_ADDRESS, '0, INFO_VALUE, 1'b0);
+    apb_expect(1'b0, HALF_ADDRESS, '0, HALF_RESET, 1'b0);
+    apb_expect(1'b0, THRESHOLD_ADDRESS, '0, THRESHOLD_RESET, 1'b0);
+    apb_expect(1'b0, ESTIMATE_ADDRESS, '0, 32'h100, 1'b0);
+    for (int k = 0; k < SUBCARRIERS; k++) apb_expect(1'b0, DELAY_ADDRESS + 12'(4 * k), '0, 0, 1'b0);
+    $display("phase: read-back and clamping");
+    apb_expect(1'b1, HALF_ADDRESS, 17, 0, 1'b0);
+    apb_expect(1'b0, HALF_ADDRESS, '0, 16, 1'b0);
+    apb_expect(1'b1, HALF_ADDRESS, 32'hFFFF_FFFF, 0, 1'b0);
+    apb_expect(1'b0, HALF_ADDRESS + 12'd3, '0, 16, 1'b0);
+    apb_expect(1'b1, HALF_ADDRESS, 32'hFFFF_FFE5, 0, 1'b0);
+    apb_expect(1'b0, HALF_ADDRESS, '0, 5, 1'b0);
+    apb_expect(1'b1, THRESHOLD_ADDRESS, 8 * ANGLES, 0, 1'b0);
+    apb_expect(1'b0, THRESHOLD_ADDRESS, '0, THRESHOLD_MAX, 1'b0);
+    apb_expect(1'b1, THRESHOLD_ADDRESS, 127, 0, 1'b0);
+    apb_expect(1'b0, THRESHOLD_ADDRESS, '0, THRESHOLD_MAX, 1'b0);
+    apb_expect(1'b1, THRESHOLD_ADDRESS, 32'hFFFF_FF8A, 0, 1'b0);
+    apb_expect(1'b0, THRESHOLD_ADDRESS, '0, 4 * ANGLES, 1'b0);
+    apb_expect(1'b1, THRESHOLD_ADDRESS, 4 * ANGLES + 3, 0, 1'b0);
+    apb_expect(1'b0, THRESHOLD_ADDRESS, '0, 4 * ANGLES + 3, 1'b0);
+    apb_expect(1'b1, DELAY_ADDRESS + 12'd12, 31, 0, 1'b0);
+    apb_expect(1'b0, DELAY_ADDRESS + 12'd12, '0, 30, 1'b0);
+    apb_expect(1'b1, DELAY_ADDRESS + 12'd60, 32'hA5A5_A5B7, 0, 1'b0);
+    apb_expect(1'b0, DELAY_ADDRESS + 12'd61, '0, 23, 1'b0);
+    apb_expect(1'b0, DELAY_ADDRESS + 12'd56, '0, 0, 1'b0);
+    $display("phase: errors");
+    for (int i = 0; i < 5; i++) begin
+      logic [11:0] address;
+      address = (i == 0) ? 12'h010 : (i == 1) ? 12'h03C : (i == 2) ? 12'h080 : (i == 3) ? 12'hFFC : 12'h014;
+      apb_expect(1'b0, address, '0, 0, 1'b1);
+      apb_expect(1'b1, address, 32'hFFFF_FFFF, 0, 1'b1);
+    end
+    apb_expect(1'b1, INFO_ADDRESS, 32'h1234_5678, 0, 1'b1);
+    apb_expect(1'b0, INFO_ADDRESS, '0, INFO_VALUE, 1'b0);
+    apb_expect(1'b1, ESTIMATE_ADDRESS, 32'h1F, 0, 1'b1);
+    apb_expect(1'b0, ESTIMATE_ADDRESS, '0, 32'h100, 1'b0);
+    apb_expect(1'b0, HALF_ADDRESS, '0, 5, 1'b0);
+    apb_expect(1'b0, DELAY_ADDRESS + 12'd12, '0, 30, 1'b0);
+    $display("phase: estimate in traffic");
+    traffic = 1'b1;
+    run_cycles(200);
+    check_estimate_running();
+    apb_expect(1'b1, HALF_ADDRESS, 0, 0, 1'b0);
+    check_estimate_running();
+    drain();
+  endtask
+
+  task automatic test_stress();
+    scoreboard = 1'b0;
+    $display("phase: all-zero input, ties between every angle");
+    traffic = 1'b1;
+    zero_input = 1'b1;
+    run_cycles(150);
+    $display("phase: full-scale random input, threshold 0");
+    zero_input = 1'b0;
+    full_scale = 1'b1;
+    gap_probability = 0.2;
+    apb_write(THRESHOLD_ADDRESS, 0);
+    run_cycles(200);
+    $display("phase: core reset while slips are flagged");
+    core_reset(8);
+    run_cycles(100);
+    wait_apb_ready();
+    $display("phase: full-scale random input, threshold 31, h = 0");
+    apb_write(THRESHOLD_ADDRESS, 31);
+    apb_write(HALF_ADDRESS, 0);
+    run_cycles(300);
+    $display("phase: fast phase walk, h = 1");
+    full_scale = 1'b0;
+    phase_pull = 0.0;
+    phase_step = 0.3;
+    apb_write(HALF_ADDRESS, 1);
+    run_cycles(400);
+    $display("phase: phase ramps both ways, h = 4");
+    phase_step = 0.0;
+    gap_probability = 0.0;
+    apb_write(HALF_ADDRESS, 4);
+    phase_drift = 0.02;
+    run_cycles(300);
+    phase_drift = -0.03;
+    run_cycles(300);
+    drain();
+  endtask
+
+  // Select and run one test
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed + 1000));
+    $display("phase: test %s, seed %0d, clock period %0g ns", test, seed, period_ns);
+    power_up();
+    $display("phase: reset released at cycle %0d", cycle);
+    case (test)
+      "workload": test_workload();
+      "gaps": test_gaps();
+      "slips": test_slips();
+      "half": test_half();
+      "delay": test_delay();
+      "core_reset": test_core_reset();
+      "apb_reset": test_apb_reset();
+      "registers": test_registers();
+      "stress": test_stress();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    run_cycles(20);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) $display("BENCH PASS");
+    else begin
+      $display("phase: %0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+  // Stop a hung run
+
+  initial begin
+    real clock_ns;
+    clock_ns = 0.941;
+    void'($value$plusargs("period_ns=%f", clock_ns));
+    #((clock_ns > 2.5 ? 16000.0 * clock_ns : 40000.0) * 1ns);
+    $display("ERROR: watchdog expired at cycle %0d", cycle);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
