@@ -89,3 +89,22 @@ define equivalence
 	cd "$$(readlink -f $(5))" && eqcheck --config job.yaml > eqcheck.out 2>&1; \
 	  status=$$?; sed -nE 's/^.*\[eqcheck\] ((Verdict|diagnosis).*)/\1/p' eqcheck.out; exit $$status
 endef
+
+# Testbench runs in the four-state simulator: $(call simulate_bench,OUT_DIR)
+# The runs are those of design.json; each must end with BENCH PASS.
+BENCH_RUNS = $(shell python3 -c 'import json; print("\n".join(r.replace(" ", ",") for r in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+define simulate_bench
+	mkdir -p $(1)
+	status=0; \
+	for run in $(BENCH_RUNS); do \
+	  args=$$(echo $$run | tr ',' ' '); \
+	  seed=$$(echo $$args | sed -n 's/.*seed=\([0-9]*\).*/\1/p'); \
+	  log=$(1)/$$(echo $$run | tr -d '+').log; \
+	  poppy sim -f tb/jcpr_tb.f --top jcpr_tb --seed $${seed:-1} --threads 4 $$args +period_ns=0.941 > $$log 2>&1; \
+	  result=$$(tail -1 $$log); \
+	  echo "bench $$run: $$result"; \
+	  [ "$$result" = "BENCH PASS" ] || status=1; \
+	done; \
+	exit $$status
+endef
