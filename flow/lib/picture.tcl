@@ -4,4 +4,9 @@ source [file dirname [info script]]/common.tcl
 
 read_physical
 read_def $stage_dir/place.def
-save_image -width 1000 $stage_dir/$design.place.png
+
+# Hide the supply nets so that cells and macros show
+save_image -width 1000 \
+  -display_option {{Nets/Power} false} \
+  -display_option {{Nets/Ground} false} \
+  $stage_dir/$design.place.png

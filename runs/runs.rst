@@ -1,0 +1,81 @@
+Runs
+====
+
+Each row is a run that decided something; its record is the file named in
+the first column. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5%
+OCV, 10% on the memories and 28 ps of setup uncertainty, against the 941 ps
+clock. Before the clock tree is built, clocks are ideal and hold is shown only
+for reference. Cells exclude taps; area is the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Core (um)
+   * - ``r01_angles.rst``
+     - 9f23bdd
+     - partition
+     - synthesis, N = 3 to 6
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 20,532 to 25,163
+     - n/a
+   * - ``r02_first_placement.rst``
+     - 620d85c
+     - partition
+     - placement, N = 4
+     - -0.35
+     - -0.35
+     - -7.7
+     - 0.18 (placer)
+     - not run
+     - 27,632
+     - 129.4 x 75.9
+   * - ``r02_first_placement.rst``
+     - 620d85c
+     - top
+     - placement, N = 4
+     - +65.9
+     - 0
+     - -4.6
+     - 0.18 (placer)
+     - not run
+     - 8,520
+     - 177.6 x 353.4
+   * - ``r03_placement.rst``
+     - c37de8c
+     - partition
+     - placement, N = 5
+     - +13.2
+     - 0
+     - -9.6
+     - 0.099 (placer)
+     - not run
+     - 28,718
+     - 132.2 x 77.2
+   * - ``r03_placement.rst``
+     - c37de8c
+     - top
+     - placement, N = 5
+     - +30.8
+     - 0
+     - -3.6
+     - 0.099 (placer)
+     - not run
+     - 8,346
+     - 180.5 x 358.8
+
+No run has reached global routing, so routing overflow and DRC counts do not
+exist yet; the overflow column holds the placer's final density overflow.
