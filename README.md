@@ -17,10 +17,40 @@ item with its figure.
 
 ## Targets and results
 
+Figures name their run record under `runs/` and the commit that made them.
+Timing is at the slow corner (SS, 0.63 V, 100 C) with ideal clocks until the
+clock tree is built.
+
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 941 ps | see `runs/runs.rst` | |
-| Throughput | 32 symbols per cycle | see `runs/runs.rst` | |
+| Core clock, partition | 941 ps | +13.2 ps setup slack, placed | r03, c37de8c |
+| Core clock, top | 941 ps | +30.8 ps setup slack, placed | r03, c37de8c |
+| Throughput | 32 symbols per cycle | 32 (`FIGURE symbols_per_cycle`) | bench workload, c37de8c |
+| Test angles | 3 to 6, 4 planned | 5 | r01, 9f23bdd |
+| Partition size | about 30,000 cells | 23,655 synthesized, 28,718 placed | r03, c37de8c |
+| Top size, own | about 9,000 cells | 5,080 synthesized, 8,346 placed | r03, c37de8c |
+| All placed cells | about 129,000 | 123,218 | r03, c37de8c |
+| Partition utilization | 50% | 47.6% | r03, c37de8c |
+| Partition aspect | at most 2:1 | 1.69:1 (134.4 x 79.4 um) | r03, c37de8c |
+| Channels | at most 10 um | 8 um | r03, c37de8c |
+| SLVT share | at most 35% | 8.5% partition, 5.2% top (synthesized) | r03, c37de8c |
+| Memories | 26 | 26 (6 per partition, 2 in the top) | r03, c37de8c |
+| Hold, IR drop, DRC, LVS, routing, full sign-off | see the specification | not run yet | |
+
+## Known limits
+
+- The refinement's angle moves with each coarse step of the common estimate
+  and then slews back at most 3/8 of a fine step per symbol. Under a phase
+  random walk of 0.02 rad per symbol this cost 2.2% of symbols (0.9% at 0.01
+  rad, about 0 at 0.005 rad), so the bench's error-rate checks use a phase
+  that wanders around one coarse angle. A step compensation was tried and
+  dropped, because it let the tracker lock falsely after the window filled
+  (error rates of 0.5% to 28% across the runs).
+- At N = 6 the error rate rose to 0.28 to 0.54% on three of five seeds; the
+  block is built at N = 5 (`runs/r01_angles.rst`).
+- With a window of one symbol (h = 0) the common estimate is noisy: the
+  `delay` run ends at 1.75% errors in the four-state simulator with seed 5
+  (the two-state simulator draws other numbers and passes).
 
 ## Using it
 
