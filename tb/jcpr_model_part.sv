@@ -76,6 +76,18 @@ module jcpr_model_part
     return int'($signed(bus[16*s +: 8]));
   endfunction
 
+  // Tabulate the fine angles
+  // The tables are built once at elaboration, so that the package's functions stay
+  // constant functions and the model's calls do not count toward the RTL's coverage.
+  function automatic logic [QUARTER_FINE-1:0][6:0] fine_table(input bit sine);
+    logic [QUARTER_FINE-1:0][6:0] values;
+    for (int j = 0; j < QUARTER_FINE; j++) values[j] = 7'(sine ? fine_sin(j) : fine_cos(j));
+    return values;
+  endfunction
+
+  localparam logic [QUARTER_FINE-1:0][6:0] COS_TABLE = fine_table(1'b0);
+  localparam logic [QUARTER_FINE-1:0][6:0] SIN_TABLE = fine_table(1'b1);
+
   // Give candidate offsets in eighths of a fine step
   function automatic int candidate(input int index);
     return 2 * index - 3;
@@ -120,8 +132,8 @@ module jcpr_model_part
         int i6, q6, c, sn;
         i6 = part_i(sym_p, s) >>> 2;
         q6 = part_q(sym_p, s) >>> 2;
-        c = fine_cos(8 * i);
-        sn = fine_sin(8 * i);
+        c = int'(COS_TABLE[8 * i]);
+        sn = int'(SIN_TABLE[8 * i]);
         lane_x[s][i] <= (i6 * c + q6 * sn) >>> 6;
         lane_y[s][i] <= (q6 * c - i6 * sn) >>> 6;
         lane_error[s][i] <= (lane_x[s][i] - slice6(lane_x[s][i])) ** 2
@@ -262,8 +274,8 @@ module jcpr_model_part
         theta = (8 * uk0[k] + (track[k] >>> TRACK_FRAC)) % TURN;
         if (theta < 0) theta += TURN;
         tq1[k] <= theta / QUARTER_FINE;
-        cos1[k] <= fine_cos(theta % QUARTER_FINE);
-        sin1[k] <= fine_sin(theta % QUARTER_FINE);
+        cos1[k] <= int'(COS_TABLE[theta % QUARTER_FINE]);
+        sin1[k] <= int'(SIN_TABLE[theta % QUARTER_FINE]);
         raw_i1[k] <= raw_i0[k];
         raw_q1[k] <= raw_q0[k];
         ep1[k] <= qc[k];
@@ -300,8 +312,8 @@ module jcpr_model_part
             int offset, g, t, sg;
             offset = candidate(c);
             sg = (offset < 0) ? -1 : 1;
-            g = fine_cos(offset * sg);
-            t = fine_sin(offset * sg);
+            g = int'(COS_TABLE[offset * sg]);
+            t = int'(SIN_TABLE[offset * sg]);
             tx4[k][p][c] <= (i6 * g + sg * q6 * t) >>> 6;
             ty4[k][p][c] <= (q6 * g - sg * i6 * t) >>> 6;
           end

@@ -10,6 +10,8 @@ module jcpr_tb;
   localparam int FRAME = 64;
   localparam real PI = 3.14159265358979;
   localparam real DEGREE = PI / 180.0;
+  localparam real COARSE_STEP = PI / 2.0 / real'(ANGLES);
+  localparam real FINE_STEP = COARSE_STEP / 8.0;
   localparam int LEVEL [4] = '{-96, -32, 32, 96};
 
   localparam logic [11:0] INFO_ADDRESS = 12'h000;
@@ -198,10 +200,11 @@ module jcpr_tb;
   int  walkoff [SUBCARRIERS];
   real excursion [SUBCARRIERS];
   real excursion_target [SUBCARRIERS];
-  real excursion_rate = 0.5 * DEGREE;
+  real excursion_rate = FINE_STEP / 4.0;
   int  excursion_quiet [SUBCARRIERS];
   bit  full_scale = 1'b0;
   bit  zero_input = 1'b0;
+  bit  clipped = 1'b0;
   bit  counting = 1'b0;
 
   // Keep the transmitted symbols
@@ -218,6 +221,7 @@ module jcpr_tb;
   longint symbols_counted = 0;
   longint quadrant_tally [4] = '{0, 0, 0, 0};
   int     slip_count [SUBCARRIERS];
+  int     slips_expected [SUBCARRIERS];
   longint valid_out_cycles = 0;
   bit     scoreboard = 1'b1;
 
@@ -254,12 +258,14 @@ module jcpr_tb;
       excursion_target[k] = 0.0;
       excursion_quiet[k] = 0;
       slip_count[k] = 0;
+      slips_expected[k] = 0;
     end
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
-    // Keep the common phase near one coarse angle. Each step of the coarse estimate
-    // costs a burst of errors while the tracking loop slews, which would swamp the count.
-    phase_centre = DEGREE * (22.5 * real'($urandom_range(15)) + real'($urandom_range(600)) / 100.0 - 3.0);
+    // Keep the common phase within a sixth of a coarse step of one test angle. Each step
+    // of the coarse estimate costs a burst of errors while the tracking loop slews,
+    // which would swamp the count.
+    phase_centre = COARSE_STEP * (real'($urandom_range(4 * ANGLES - 1)) + real'($urandom_range(100)) / 300.0 - 1.0 / 6.0);
     for (int j = 0; j < 64; j++) common_phase[j] = phase_centre;
     forever begin
       @(negedge clk);
@@ -299,6 +305,7 @@ module jcpr_tb;
             entry.ideal[16*symbol +: 16] = {8'(i_level), 8'(q_level)};
             if (zero_input) eq_sym[16*symbol +: 16] = '0;
             else if (full_scale) eq_sym[16*symbol +: 16] = 16'($urandom);
+            else if (clipped) eq_sym[16*symbol +: 16] = {$urandom_range(1) ? 8'h7f : 8'h80, $urandom_range(1) ? 8'h7f : 8'h80};
             else
               eq_sym[16*symbol +: 16] = {to_byte(i_level * c - q_level * s + noise * gaussian()),
                                          to_byte(i_level * s + q_level * c + noise * gaussian())};
@@ -308,7 +315,7 @@ module jcpr_tb;
         eq_strobe = (frame_count == 0);
         frame_count = (frame_count + 1) % FRAME;
         entry.edge_number = cycle + 1;
-        entry.counted = counting && !zero_input && !full_scale;
+        entry.counted = counting && !zero_input && !full_scale && !clipped;
         if (scoreboard) sent.push_back(entry);
         symbols_in++;
       end
@@ -444,6 +451,33 @@ module jcpr_tb;
     repeat (count) @(negedge clk);
   endtask
 
+  // Send exactly count valid symbols, then stop the traffic
+  task automatic send_burst(input int count);
+    longint target;
+    target = symbols_in + count;
+    traffic = 1'b1;
+    wait (symbols_in >= target);
+    traffic = 1'b0;
+  endtask
+
+  // Steer the common phase
+
+  task automatic move_phase_centre(input real centre);
+    phase_centre = centre;
+    for (int j = 0; j < 64; j++) common_phase[j] = centre;
+  endtask
+
+  // A centre a quarter step, give or take a twentieth, off its test angle makes
+  // every tracker hold a real offset instead of dithering around zero.
+  task automatic offset_phase_centre();
+    real fraction;
+    fraction = 0.2 + real'($urandom_range(100)) / 1000.0;
+    if ($urandom_range(1) == 1) fraction = -fraction;
+    move_phase_centre(COARSE_STEP * ($floor(phase_centre / COARSE_STEP + 0.5) + fraction));
+    $display("phase: common phase at %0.1f degrees, %0.2f of a coarse step off a test angle",
+             phase_centre / DEGREE, fraction);
+  endtask
+
   // Program the firmware settings
 
   task automatic program_walkoff();
@@ -489,12 +523,13 @@ module jcpr_tb;
     if (sent.size() != 0) fail($sformatf("%0d symbols never left", sent.size()));
   endtask
 
+  // Slips counted in slips_expected come on top of those given here
   task automatic check_slips(input logic [15:0] injected, input int expected);
     for (int k = 0; k < SUBCARRIERS; k++) begin
-      if (injected[k] && slip_count[k] != expected)
-        fail($sformatf("subcarrier %0d flagged %0d slips, expected %0d", k, slip_count[k], expected));
-      if (!injected[k] && slip_count[k] != 0)
-        fail($sformatf("subcarrier %0d flagged %0d slips without an injected excursion", k, slip_count[k]));
+      int wanted;
+      wanted = slips_expected[k] + (injected[k] ? expected : 0);
+      if (slip_count[k] != wanted)
+        fail($sformatf("subcarrier %0d flagged %0d slips, expected %0d", k, slip_count[k], wanted));
     end
   endtask
 
@@ -502,6 +537,7 @@ module jcpr_tb;
 
   task automatic test_workload();
     longint first_cycle, first_count;
+    offset_phase_centre();
     random_walkoff();
     traffic = 1'b1;
     $display("phase: programming the walk-off delays in traffic");
@@ -549,44 +585,102 @@ module jcpr_tb;
       gap_probability = 0.0;
     end
     counting = 1'b0;
+    partitions_alone();
     drain();
     check_decisions(0.005);
     check_slips('0, 0);
   endtask
 
+  // Partition n's subcarriers are aligned 10n cycles late, so after a long gap at h = 0
+  // a burst of eight symbols fills the window from one partition at a time. The phase
+  // turns by a sixth of a coarse step per symbol and starts again with each burst, so
+  // the estimate moves on each partition's words only if they count as valid.
+  task automatic partitions_alone();
+    real start;
+    run_cycles(80);
+    $display("phase: bursts of eight symbols, each partition alone in the window, h = 0");
+    apb_write(HALF_ADDRESS, 0);
+    for (int k = 4; k < SUBCARRIERS; k++) apb_write(DELAY_ADDRESS + 12'(4 * k), 10 * (k / 4));
+    start = phase_centre;
+    phase_step = 0.0;
+    phase_pull = 1.0;
+    phase_drift = COARSE_STEP / 6.0;
+    for (int burst = 0; burst < 3; burst++) begin
+      run_cycles(80);
+      move_phase_centre(start);
+      send_burst(8);
+    end
+    run_cycles(80);
+    phase_drift = 0.0;
+    phase_pull = 0.02;
+    phase_step = 0.005;
+    move_phase_centre(start);
+  endtask
+
+  // Lower the threshold in a gap, so that a subcarrier whose offset lies between the two
+  // thresholds turns on its first symbol after the gap and on no invalid cycle before it
+  task automatic slip_after_gap();
+    traffic = 1'b0;
+    run_cycles(LATENCY + 4);
+    apb_write(THRESHOLD_ADDRESS, 4 * ANGLES);
+    run_cycles(20);
+    traffic = 1'b1;
+    run_cycles(LATENCY + 10);
+    apb_write(THRESHOLD_ADDRESS, THRESHOLD_RESET);
+  endtask
+
+  // Every subcarrier is turned out and back by a lowered threshold, a quarter of them at
+  // a time, and one then takes an excursion past a lower threshold with gaps. In each
+  // quarter two subcarriers go each way, so that the common estimate stays put. The
+  // phase sits on a test angle in the last quadrant, so that a positive offset takes
+  // the refinement's angle past a full turn.
   task automatic test_slips();
     int threshold;
-    int first, second, third;
-    first = $urandom_range(SUBCARRIERS - 1);
-    second = (first + 1 + $urandom_range(SUBCARRIERS - 2)) % SUBCARRIERS;
-    third = (second + 1 + $urandom_range(SUBCARRIERS - 3)) % SUBCARRIERS;
-    if (third == first) third = (third + 1) % SUBCARRIERS;
+    int middle;
+    int again;
+    int sign [SUBCARRIERS];
+    move_phase_centre(COARSE_STEP * real'(4 * ANGLES - 1 - $urandom_range(1)));
     traffic = 1'b1;
     run_cycles(200);
     counting = 1'b1;
     run_cycles(100);
-    $display("phase: excursions of +80 degrees on subcarrier %0d and -80 on %0d", first, second);
-    excursion_target[first] = 80.0 * DEGREE;
-    excursion_target[second] = -80.0 * DEGREE;
-    run_cycles(260);
-    excursion_target[first] = 0.0;
-    excursion_target[second] = 0.0;
-    run_cycles(300);
+    // Hold each offset halfway between the lowest and the reset threshold
+    middle = (4 * ANGLES + THRESHOLD_RESET + 1) / 2;
+    for (int round = 0; round < 4; round++) begin
+      $display("phase: subcarriers %0d, %0d, %0d and %0d held %0d fine steps out, turned in a gap and back",
+               round, round + 4, round + 8, round + 12, middle);
+      for (int n = 0; n < 4; n++) begin
+        sign[4 * n + round] = ((n + round) % 2 == 0) ? 1 : -1;
+        excursion_target[4 * n + round] = FINE_STEP * real'(sign[4 * n + round] * middle);
+        slips_expected[4 * n + round] += 2;
+      end
+      run_cycles(4 * middle + 40);
+      slip_after_gap();
+      for (int n = 0; n < 4; n++)
+        excursion_target[4 * n + round] = FINE_STEP * real'(sign[4 * n + round] * (QUARTER_FINE - middle));
+      run_cycles(4 * (2 * middle - QUARTER_FINE) + 40);
+      slip_after_gap();
+      for (int n = 0; n < 4; n++) excursion_target[4 * n + round] = 0.0;
+      run_cycles(4 * (QUARTER_FINE - middle) + 40);
+    end
     threshold = 4 * ANGLES + $urandom_range(4);
-    $display("phase: threshold %0d, excursion of +60 degrees on subcarrier %0d", threshold, third);
+    again = $urandom_range(SUBCARRIERS - 1);
+    $display("phase: threshold %0d, excursion of %0d fine steps on subcarrier %0d", threshold, threshold + 6, again);
     apb_write(THRESHOLD_ADDRESS, threshold);
     gap_probability = 0.1;
-    excursion_target[third] = 60.0 * DEGREE;
+    excursion_target[again] = FINE_STEP * real'(threshold + 6);
+    slips_expected[again] += 2;
     run_cycles(200);
-    excursion_target[third] = 0.0;
+    excursion_target[again] = 0.0;
     run_cycles(300);
     counting = 1'b0;
     drain();
     check_decisions(0.002);
-    check_slips((16'd1 << first) | (16'd1 << second) | (16'd1 << third), 2);
+    check_slips('0, 0);
   endtask
 
   task automatic test_half();
+    offset_phase_centre();
     traffic = 1'b1;
     run_cycles(200);
     counting = 1'b1;
@@ -745,6 +839,7 @@ module jcpr_tb;
   endtask
 
   task automatic test_apb_reset();
+    offset_phase_centre();
     traffic = 1'b1;
     run_cycles(200);
     counting = 1'b1;
@@ -829,12 +924,16 @@ module jcpr_tb;
     core_reset(8);
     run_cycles(100);
     wait_apb_ready();
-    $display("phase: full-scale random input, threshold 31, h = 0");
-    apb_write(THRESHOLD_ADDRESS, 31);
+    $display("phase: full-scale random input, threshold %0d, h = 0", 6 * ANGLES + 1);
+    apb_write(THRESHOLD_ADDRESS, 6 * ANGLES + 1);
     apb_write(HALF_ADDRESS, 0);
     run_cycles(300);
-    $display("phase: fast phase walk, h = 1");
+    $display("phase: clipped input, every I and Q at -128 or 127");
     full_scale = 1'b0;
+    clipped = 1'b1;
+    run_cycles(300);
+    clipped = 1'b0;
+    $display("phase: fast phase walk, h = 1");
     phase_pull = 0.0;
     phase_step = 0.3;
     apb_write(HALF_ADDRESS, 1);
@@ -848,6 +947,64 @@ module jcpr_tb;
     phase_drift = -0.03;
     run_cycles(300);
     drain();
+  endtask
+
+  // Measure the phase feedback latency and the unwrap at the ports.
+  // A lone valid symbol after a gap stays in the window sums for 2h + 1 edges, so
+  // the window centred on it is the middle of the span in which eq_phase is not zero.
+  task automatic test_feedback();
+    int     h, d;
+    longint arrival, rise, fall, best;
+    h = 5;
+    d = 7;
+    $display("phase: one valid symbol after a gap, h = %0d, d = %0d", h, d);
+    apb_write(HALF_ADDRESS, h);
+    for (int k = 0; k < SUBCARRIERS; k++) apb_write(DELAY_ADDRESS + 12'(4 * k), d);
+    run_cycles(100);
+    if (eq_phase !== '0) fail($sformatf("eq_phase %h after a gap", eq_phase));
+    full_scale = 1'b1;
+    traffic = 1'b1;
+    do @(posedge clk); while (eq_valid !== 1'b1);
+    arrival = cycle + 1;
+    traffic = 1'b0;
+    rise = 0;
+    fall = 0;
+    while (fall == 0 && cycle < arrival + 200) begin
+      @(negedge clk);
+      if (rise == 0 && eq_phase !== '0) rise = cycle;
+      else if (rise != 0 && eq_phase === '0) fall = cycle;
+    end
+    if (rise == 0 || fall == 0) begin
+      fail("eq_phase never showed the lone symbol");
+    end else begin
+      $display("FIGURE phase_feedback_cycles %0d", (rise + fall - 1) / 2 - arrival);
+      $display("FIGURE phase_feedback_half %0d", h);
+      $display("FIGURE phase_feedback_delay %0d", d);
+      if (fall - rise != 2 * h + 1) fail($sformatf("lone symbol in eq_phase for %0d cycles", fall - rise));
+    end
+    full_scale = 1'b0;
+    drain();
+
+    // A ramp of two coarse steps per symbol moves the minimum by more than a quarter
+    // of a turn in two cycles, so only an unwrap that follows every cycle decodes it.
+    $display("phase: ramp of two coarse steps per symbol, h = 0, d = 0");
+    apb_write(HALF_ADDRESS, 0);
+    for (int k = 0; k < SUBCARRIERS; k++) apb_write(DELAY_ADDRESS + 12'(4 * k), 0);
+    phase_centre = 3.0 * DEGREE;
+    phase_step = 0.0;
+    phase_pull = 1.0;
+    phase_drift = 2.0 * 90.0 / real'(ANGLES) * DEGREE;
+    traffic = 1'b1;
+    run_cycles(150);
+    counting = 1'b1;
+    run_cycles(300);
+    counting = 1'b0;
+    drain();
+    best = 0;
+    for (int q = 0; q < 4; q++) if (quadrant_tally[q] > best) best = quadrant_tally[q];
+    $display("FIGURE unwrap_ramp_errors %0d", symbols_counted - best);
+    check_decisions(0.0);
+    check_slips('0, 0);
   endtask
 
   // Select and run one test
@@ -869,6 +1026,7 @@ module jcpr_tb;
       "apb_reset": test_apb_reset();
       "registers": test_registers();
       "stress": test_stress();
+      "feedback": test_feedback();
       default: fail($sformatf("unknown test %s", test));
     endcase
     run_cycles(20);
