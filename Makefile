@@ -4,6 +4,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := ci
 
 include flow/flow.mk
+include checks.mk
 
 SIGNOFF_OUT := build/signoff-runs
 BENCH_DIR := build/bench
@@ -19,10 +20,10 @@ lint:
 bench:
 	$(call simulate_bench,$(BENCH_DIR))
 
-# Check the function by sign-off: lock, design, bench and mutants
+# Check the function by sign-off: lock, design, bench, coverage and mutants
 ci-function:
-	signoff run signoff/jcpr_part.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/jcpr_part.function
-	signoff run signoff/jcpr.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/jcpr.function
+	signoff run signoff/jcpr_part.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/jcpr_part.function
+	signoff run signoff/jcpr.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/jcpr.function
 
 # Place the partition and hold it to the floorplan
 ci-layout: place-part check-floorplan-part equivalence-part
