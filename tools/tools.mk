@@ -21,6 +21,30 @@ define layout
 	! grep -E "not found|STA-0366|STA-0365" $(3)/$(2).log
 endef
 
+# Timing view and abstract of one corner: $(call timing_view,LEVEL,CORNER,STAGE_DIR,PARTITION_VIEWS)
+# Each corner gets a session of its own, since a session with several corners
+# gives every view the slow corner's clock-to-output.
+define timing_view
+	DESIGN=$(1) CORNER=$(2) STAGE_DIR=$(3) NETLIST= PARTITION_VIEWS=$(4) \
+	  laypnr -threads $(THREADS) -no_splash -exit -log $(3)/abstract_$(2).log flow/lib/abstract.tcl > /dev/null \
+	  || { tail -20 $(3)/abstract_$(2).log; exit 1; }
+	! grep -E "not found|STA-0366|STA-0365" $(3)/abstract_$(2).log
+endef
+
+# GDS of a routed level, merged with the cells' GDS in KLayout:
+# $(call merge_gds,LEVEL,STAGE_DIR,MACRO_LEFS,MACRO_GDS)
+# The kit's memories have no GDS and stay empty cells.
+GDS_PLATFORM = $(FLOW_HOME)/platforms/asap7
+define merge_gds
+	klayout -zz -rd design=$(1) -rd def_file=$(2)/final.def -rd out_file=$(2)/final.gds \
+	  -rd tech_file=$(GDS_PLATFORM)/KLayout/asap7.lyt \
+	  -rd lef_files="$(GDS_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(GDS_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(3)" \
+	  -rd gds_files="$(foreach vt,R L SL,$(GDS_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(4)" \
+	  -rd allow_empty="fakeregfile_.*" \
+	  -r flow/lib/gds_merge.py > $(2)/gds_merge.log 2>&1 || { tail -20 $(2)/gds_merge.log; exit 1; }
+	tail -1 $(2)/gds_merge.log
+endef
+
 # Pictures and checks run in OpenROAD, since the router draws none.
 # $(call picture,LEVEL,STAGE_DIR,PARTITION_VIEWS)
 define picture
@@ -49,7 +73,9 @@ endef
 # runs again here to write them, and must give SYNTH_NETLIST once more.
 # eqcheck refuses paths through a symbolic link and inputs in its own folder:
 # it runs in the real path of WORK_DIR, with its inputs in WORK_DIR/in.
-# With scan_en held low the unstitched scan flops act as plain flops.
+# With scan_en held low the scan flops act as plain flops. The scan outputs
+# are taken off the reference and off a copy of the netlist, since the RTL
+# ties them low and the layout drives them from the chains.
 EQ_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQ_LIBS = $(foreach vt,LVT RVT SLVT, \
             $(wildcard $(foreach group,AO INVBUF OA SIMPLE,$(EQ_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)) \
@@ -59,14 +85,19 @@ EQ_LIBS = $(foreach vt,LVT RVT SLVT, \
 define equivalence
 	rm -rf $(5)
 	mkdir -p $(5)/in
-	cp $(4) $(5)/in/netlist.v
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  head, body = text.split(");", 1); \
+	  head = re.sub(r"\bscan_out\s*,\s*|,\s*scan_out\b", "", head, count=1); \
+	  body = re.sub(r"\boutput\s+(\[\d+:\d+\]\s*)?scan_out\s*;", r"wire \1scan_out;", body, count=1); \
+	  open(sys.argv[2], "w").write(head + ");" + body)' $(4) $(5)/in/netlist.v
 	@echo "equivalence: synthesis stages of $(1)"
 	gatesyn tools/synth_stages.tcl $(5)/in/stages $(1) $(2) $(5)/synth "" $(6) > $(5)/synth.log 2>&1 \
 	  || { tail -20 $(5)/synth.log; exit 1; }
 	cmp -s $(3) $(5)/synth/$(1).v \
 	  || { echo "$(3) differs from a new synthesis of the RTL, so synthesis is out of date"; exit 1; }
 	@echo "equivalence: reference of $(1)"
-	gatesyn ref --top $(1) --threads $(THREADS) $(addprefix --lib ,$(EQ_LIBS)) -o $(5)/in/ref.v --findings $(5)/ref.findings $(6) \
+	gatesyn ref --top $(1) --threads $(THREADS) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
+	  -o $(5)/in/ref.v --findings $(5)/ref.findings $(6) \
 	  > $(5)/ref.log 2>&1 || { tail -20 $(5)/ref.log; exit 1; }
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
@@ -107,4 +138,31 @@ define simulate_bench
 	  [ "$$result" = "BENCH PASS" ] || status=1; \
 	done; \
 	exit $$status
+endef
+
+# Four-state reset run of the RTL from unknown state: $(call simulate_reset_x,OUT_DIR,FILES)
+# The run must end with RESET X PASS.
+define simulate_reset_x
+	mkdir -p $(1)
+	poppy sim --top reset_x_tb --seed 1 --threads 4 $(2) models/ICGx1_ASAP7_75t_R.v models/fakeregfile_*.v \
+	  tests/reset_x_tb.sv > $(1)/reset_x.log 2>&1; \
+	status=$$?; grep -E "^(phase|apb|checked|ERROR|RESET X)" $(1)/reset_x.log; \
+	[ $$status -eq 0 ] && [ "$$(tail -1 $(1)/reset_x.log)" = "RESET X PASS" ]
+endef
+
+# Scan shift run of the stitched netlists: $(call simulate_scan_shift,OUT_DIR,NETLISTS)
+# OUT_DIR holds the cell models and chains.svh of the trace. The run must end with SCAN PASS.
+define simulate_scan_shift
+	poppy sim --top scan_shift_tb --threads 4 -nospecify +incdir+$(1) $(1)/cells.v \
+	  models/fakeregfile_32x46.v models/fakeregfile_64x64.v models/fakeregfile_128x64.v $(2) tests/scan_shift_tb.sv \
+	  > $(1)/shift.log 2>&1; \
+	run_status=$$?; grep -E "^(shift|PASS|FAIL|SCAN)" $(1)/shift.log; \
+	[ $$run_status -eq 0 ] && [ "$$(grep -E '^SCAN (PASS|FAIL)' $(1)/shift.log)" = "SCAN PASS" ]
+endef
+
+# Testbench run that measures the latency targets: $(call simulate_figures,LOG,FILE_LIST)
+define simulate_figures
+	mkdir -p $(dir $(1))
+	poppy sim -f $(2) --top jcpr_tb --seed 11 --threads 4 +test=feedback +seed=11 +period_ns=0.941 > $(1) 2>&1; \
+	grep -E "^(phase|FIGURE|ERROR|BENCH)" $(1); true
 endef
