@@ -51,6 +51,11 @@ model = ["models/fakeregfile_128x64.v"]
 name = "fakeregfile_32x46"
 model = ["models/fakeregfile_32x46.v"]
 
+# The top's history memory, which the top's bench around the partition needs
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
 # Scan is stitched after placement
 [[inserted]]
 hold = { scan_en = 0 }
@@ -63,3 +68,9 @@ reason = "scan chains are stitched after the first global placement"
 what = "unread_input"
 names = ["part_index"]
 reason = "the pilot revision reads the partition number; the ECO freezes pins, so the pins exist from the first netlist"
+
+# Refinement code for the pilot revision
+[[coverage.exclude]]
+module = "jcpr_refine"
+text = ["qe <= (quadrant_error[0] == quadrant_error[1])", "if (qe == 2'd1) begin", "end else if (qe == 2'd3) begin"]
+reason = "in this revision the slip reference is the decision of the derotated point itself, so the quadrant error of both polarizations is always 0 and qe is never 1 or 3; only the pilot revision's known pilot points reach these branches"

@@ -21,3 +21,24 @@ set partition_clock_pin clk
 # Memory clock pins
 # The history memories are hung on the register tree, not on a macro tree of their own.
 set memory_clock_pins {rclk wclk}
+set memory_leaf_buffer BUFx8_ASAP7_75t_R
+
+# Repair margins behind the tree, in ps
+# Hold gets a margin because a partition's timing view reads hold at its pins
+# a few ps better than flat timing across the levels.
+set setup_margin 10
+set hold_margin 5
+
+# Hold cells on the west inputs must leave setup slack for the routed wires,
+# since the input delay leaves those paths little more than the cells.
+set hold_setup_margin 20
+
+# Repair hold once, on the global routes
+# The clock wires estimated at placement and on the global routes differ by
+# tens of ps at the port registers, so hold cells added behind the tree and
+# again after global routing overshoot and cost the west inputs their setup.
+set hold_repair_at_tree 0
+
+# The top's registers sit behind the partitions' insertion delay, so every
+# port register needs hold cells against the 5% derates on that latency.
+set hold_buffer_percent 60

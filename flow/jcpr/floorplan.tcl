@@ -141,7 +141,9 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 # Rails on M1 and M2 and straps on M5 and M6 feed the columns. M7 to M9 straps
 # run over everything and land on the partitions' M6 pins. The via pitches
 # between M6 and M7 and between M8 and M9 are widened to keep the cut spacing
-# rules, which the default arrays break.
+# rules, which the default arrays break. The column straps stop 0.5 um short of
+# the partitions, since a strap that ends against a partition's M6 pin breaks
+# the M6 spacing rule.
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 set_voltage_domain -name CORE -power VDD -ground VSS
@@ -159,7 +161,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
-define_pdn_grid -name partitions -macro -cells jcpr_part -voltage_domains CORE
+define_pdn_grid -name partitions -macro -cells jcpr_part -voltage_domains CORE -halo {0.5 0.5 0.5 0.5}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 define_pdn_grid -name memories -macro -cells fakeregfile_64x64 \
   -voltage_domains CORE -halo [list $macro_pin_halo $macro_halo $macro_pin_halo $macro_halo]

@@ -9,9 +9,10 @@ set partition_views $::env(PARTITION_VIEWS)
 set macro_lefs [list \
   $platform_dir/lef/fakeregfile_64x64.lef \
   $partition_views/jcpr_part.lef]
-set macro_libs [list \
-  $lib_dir/fakeregfile_64x64.lib \
-  $partition_views/jcpr_part.ss.lib]
+set macro_libs [dict create]
+foreach corner {slow fast typical} {
+  dict set macro_libs $corner [list $lib_dir/fakeregfile_64x64.lib $partition_views/jcpr_part_$corner.lib]
+}
 
 # Floorplan
 set utilization 0.50
@@ -36,3 +37,11 @@ set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 
 # Placement
 set place_density 0.60
+
+# Scan chains
+# The top's own chains, one of them for pclk, and the partitions' chains,
+# which pass through the top from scan_in[4n+c] to scan_out[4n+c]. Every
+# scan_out port is gated by scan_mode.
+set scan_chains {clk {16 17 18} pclk {19}}
+set partition_chains 4
+set scan_out_enable scan_mode

@@ -16,3 +16,13 @@ set_wire_rc -clock -layer M5
 # The tree builder puts the memories on a macro tree of their own, clocked well
 # before the flops. Their clock pins are hung on the register tree instead.
 set memory_clock_pins {rclk wclk}
+set memory_leaf_buffer BUFx8_ASAP7_75t_R
+
+# Repair margins behind the tree, in ps
+# Hold gets a margin because flat timing across the levels reads hold inside
+# a partition a few ps worse than the partition alone.
+set setup_margin 10
+set hold_margin 10
+set hold_setup_margin 0
+set hold_repair_at_tree 1
+set hold_buffer_percent 20

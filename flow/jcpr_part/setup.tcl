@@ -8,9 +8,8 @@ set sdc_file $project_dir/constraints/jcpr_part.func.sdc
 set macro_lefs [list \
   $platform_dir/lef/fakeregfile_32x46.lef \
   $platform_dir/lef/fakeregfile_128x64.lef]
-set macro_libs [list \
-  $lib_dir/fakeregfile_32x46.lib \
-  $lib_dir/fakeregfile_128x64.lib]
+set memory_libs [list $lib_dir/fakeregfile_32x46.lib $lib_dir/fakeregfile_128x64.lib]
+set macro_libs [dict create slow $memory_libs fast $memory_libs typical $memory_libs]
 
 # Floorplan
 set utilization 0.50
@@ -31,3 +30,6 @@ set pin_layer_vertical M5
 
 # Placement
 set place_density 0.60
+
+# Scan chains by clock, each named by its scan_in and scan_out bit
+set scan_chains {clk {0 1 2 3}}

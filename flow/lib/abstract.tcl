@@ -2,12 +2,23 @@
 
 source [file dirname [info script]]/common.tcl
 
-read_db $stage_dir/place.odb
-read_timing
+# Load one corner
+# Each view is written in a session of its own with one corner loaded, since
+# with several loaded every view gets the slow corner's clock-to-output.
+set corner $::env(CORNER)
+set process [dict get {slow SS fast FF typical TT} $corner]
+set view_dir $stage_dir/views
+file mkdir $view_dir
+read_db $stage_dir/final.odb
+foreach lib [concat [cell_libs $process] [dict get $macro_libs $corner]] {
+  read_liberty $lib
+}
 
 # Drop the input drivers
 # The timing view must not count the driving cell of the clock port into its
 # arcs, so it is written from a copy of the constraints without set_driving_cell.
+# The view keeps scan_en low, as in func, so that it has no setup arc at
+# scan_in, whose func budget the top cannot meet.
 set source_sdc [open $sdc_file]
 set view_sdc_file $stage_dir/$top_module.views.sdc
 set view_sdc [open $view_sdc_file w]
@@ -18,11 +29,14 @@ while {[gets $source_sdc line] >= 0} {
 }
 close $source_sdc
 close $view_sdc
+set ::clock_tree_built 1
 read_sdc $view_sdc_file
 set_wire_values
-estimate_parasitics -placement
+read_spef $stage_dir/final.spef
 
 # Write views
-# One corner is loaded in this session, so the view holds the slow corner only.
-write_abstract_lef -bloat_occupied_layers $stage_dir/$top_module.lef
-write_timing_model -library_name ${top_module}_ss -cell_name $top_module $stage_dir/$top_module.ss.lib
+write_timing_model -library_name ${top_module}_$corner -cell_name $top_module $view_dir/${top_module}_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $view_dir/$top_module.lef
+}
+puts "wrote the $corner view of $top_module"

@@ -23,24 +23,81 @@ proc read_physical {} {
   }
 }
 
+# Cell libraries of one corner
+proc cell_libs {process} {
+  global lib_dir
+  set libs {}
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO OA SIMPLE} {
+      lappend libs $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_211120.lib.gz
+    }
+    lappend libs $lib_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
+    lappend libs $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+  }
+  return $libs
+}
+
 # Slow corner timing
 proc read_timing {} {
-  global lib_dir macro_libs
+  global macro_libs
 
-  foreach vt {LVT RVT SLVT} {
-    foreach lib [glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_${vt}_SS_nldm_*.lib.gz] {
-      read_liberty $lib
-    }
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-  }
-  foreach lib $macro_libs {
+  foreach lib [concat [cell_libs SS] [dict get $macro_libs slow]] {
     read_liberty $lib
   }
+  bar_cells
+}
 
-  # Bar cells
-  # Repair must not bring back the cells that synthesis left out, such as
-  # DFFHQx4, which has no scan twin, or latches and extra clock gates.
+# Slow and fast corner timing
+# The memories have a typical view only, which serves both corners.
+proc read_corners {} {
+  global macro_libs
+
+  define_corners slow fast
+  foreach {corner process} {slow SS fast FF} {
+    foreach lib [concat [cell_libs $process] [dict get $macro_libs $corner]] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  bar_cells
+}
+
+# Bar cells
+# Repair must not bring back the cells that synthesis left out, such as
+# DFFHQx4, which has no scan twin, or latches and extra clock gates.
+# The hold buffers HB1xp67 to HB4xp67 are freed again, because hold repair at
+# the memory inputs and behind the long top tree runs out of plain buffers.
+proc bar_cells {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DHLx* DLLx* ICG*}
+  unset_dont_use {HB*xp67_ASAP7*}
+}
+
+# Constraints of the layout steps
+# The layout steps leave scan_en free, so that the shift paths into SI are
+# timed and get hold repair too. Sign-off holds it by case analysis in each
+# mode. scan_mode stays low, since the gated scan outputs have no func budget.
+proc flow_sdc {} {
+  global sdc_file stage_dir top_module
+  set flow_sdc_file $stage_dir/$top_module.flow.sdc
+  set source [open $sdc_file]
+  set copy [open $flow_sdc_file w]
+  while {[gets $source line] >= 0} {
+    if {![regexp {^\s*set_case_analysis\s+\S+\s+\[get_ports\s+scan_en\]} $line]} {
+      puts $copy $line
+    }
+  }
+  close $source
+  close $copy
+  return $flow_sdc_file
+}
+
+# Load a stage behind the clock tree at both corners
+proc load_routed_stage {name} {
+  global stage_dir
+  read_db $stage_dir/$name.odb
+  read_corners
+  set ::clock_tree_built 1
+  read_sdc [flow_sdc]
+  set_wire_values
 }
 
 proc load_stage {name} {
@@ -90,4 +147,27 @@ proc scan_twin {master_name} {
     return SDFLx${size}_ASAP7_75t_$vt
   }
   return ""
+}
+
+# Report a stage at both corners
+proc report_stage {name} {
+  global stage_dir
+  set reports $stage_dir/reports
+  set summary [open $reports/${name}_summary.txt w]
+  foreach corner {slow fast} {
+    set line [format "%s %s setup_wns %.1f setup_tns %.1f hold_wns %.1f hold_tns %.1f" $name $corner \
+      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+    puts $summary $line
+    puts $line
+    report_checks -path_delay max -corner $corner -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+      > $reports/${name}_${corner}_setup.rpt
+    report_checks -path_delay min -corner $corner -group_path_count 5 -digits 1 \
+      > $reports/${name}_${corner}_hold.rpt
+    report_clock_skew -corner $corner -digits 1 > $reports/${name}_${corner}_skew.rpt
+    report_clock_latency -corner $corner -digits 1 >> $reports/${name}_${corner}_skew.rpt
+  }
+  close $summary
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${name}_drv.rpt
+  report_design_area
 }

@@ -2,13 +2,17 @@
 
 source [file dirname [info script]]/common.tcl
 
-load_stage scan
+load_stage stitch
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 set reports $stage_dir/reports
 
-# Global placement
-global_placement -timing_driven -density $place_density
-save_stage global
+# Place the scan cells among the others
+global_placement -incremental -timing_driven -density $place_density
+
+# Buffer the ports
+# Every switching port needs a buffer of its own, also those that synthesis
+# left without one, such as the clock gate enables.
+buffer_ports -inputs -outputs
 
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
