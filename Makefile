@@ -9,7 +9,7 @@ include checks.mk
 SIGNOFF_OUT := build/signoff-runs
 BENCH_DIR := build/bench
 
-.PHONY: ci lint bench ci-function ci-layout ci-early equivalence-part clean
+.PHONY: ci lint bench ci-function ci-layout ci-early signoff clean
 
 # Lint the RTL
 lint:
@@ -35,6 +35,16 @@ ci-early: $(PART_DIR)/place.def $(TOP_DIR)/synth/jcpr.v
 
 # Everything that CI runs
 ci: lint ci-function ci-layout ci-early
+
+# Rebuild both levels to GDS, sign off each, then run the project's checks
+# Each step runs even when an earlier one fails, and the target fails if any did.
+signoff:
+	status=0; \
+	$(MAKE) gds-part abstract-part gds-top || status=1; \
+	signoff run signoff/jcpr_part.toml --out $(SIGNOFF_OUT)/jcpr_part.full || status=1; \
+	signoff run signoff/jcpr.toml --out $(SIGNOFF_OUT)/jcpr.full || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

@@ -433,7 +433,9 @@ module jcpr_tb;
         rst_n = 1'b1;
       end
       begin
-        repeat (2) @(negedge pclk);
+        // Judge the APB outputs once the reset has passed its synchronizer
+        // and the register behind it, from any start state
+        repeat (3) @(negedge pclk);
         check_apb = 1'b1;
         @(negedge pclk);
         presetn = 1'b1;
