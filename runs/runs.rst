@@ -77,5 +77,30 @@ for reference. Cells exclude taps; area is the core.
      - 8,346
      - 180.5 x 358.8
 
-No run has reached global routing, so routing overflow and DRC counts do not
-exist yet; the overflow column holds the placer's final density overflow.
+   * - ``r04_first_signoff.rst``
+     - 711ec73
+     - partition
+     - sign-off (FAIL: coverage, ir, record)
+     - +33.4
+     - 0
+     - +10.9
+     - 0 (global route)
+     - 0
+     - 26,686
+     - 132.2 x 77.2
+   * - ``r04_first_signoff.rst``
+     - 711ec73
+     - top
+     - sign-off (FAIL: slack, gatesim, structure, crossings, ir, levels, record)
+     - -128.5
+     - n/a
+     - +8.1
+     - 0 (global route)
+     - 0
+     - 11,261
+     - 180.5 x 358.8
+
+Rows r01 to r03 stop before global routing; their overflow column holds the
+placer's final density overflow. From r04 on, timing is the sign-off's, with
+extracted parasitics, at the worst corner.
+

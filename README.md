@@ -11,9 +11,20 @@ SRAM macros in all.
 
 ![Placed partition](runs/pictures/jcpr_part.place.png)
 
-The design is **not signed off**. It is placed at both levels; clock trees,
-routing and the sign-off run come next. `signoff/pending` lists every open
-item with its figure.
+The design is **not signed off**. Both levels are routed to GDS with no DRC
+or LVS error, and the whole sign-off has run on each; the static IR drop is
+over the specification's share at both levels, and the top's whole sign-off
+has not yet rerun after the fixes of its first run. `signoff/pending` lists
+every open item with its figure.
+
+**RTL freeze** is declared at commit 9f23bdd (the RTL is unchanged since):
+the bench passes every run, coverage is 100% of lines and branches at both
+levels, and the mutant bars pass (top 30 of 30 and 20 of 20, partition 26 of
+30 and 19 of 20). Cell counts: partition 23,655 synthesized and 26,686
+placed, top 5,080 of its own synthesized and 11,261 placed, 118,005 placed
+in all. At 50% utilization the partition's die is 134.41 x 79.38 um (core
+132.25 x 77.22 um) and the top's die 182.63 x 360.99 um. From here on an RTL
+change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
@@ -23,19 +34,23 @@ clock tree is built.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, partition | 941 ps | +13.2 ps setup slack, placed | r03, c37de8c |
-| Core clock, top | 941 ps | +30.8 ps setup slack, placed | r03, c37de8c |
-| Throughput | 32 symbols per cycle | 32 (`FIGURE symbols_per_cycle`) | bench workload, c37de8c |
+| Core clock, partition | 941 ps, setup and hold at every corner | +33.4 ps setup (SS), +10.9 ps hold (FF), sign-off | r04, 711ec73 |
+| Core clock, top | 941 ps, setup and hold at every corner | -128.5 ps setup (SS) on chain 19's constraints, since fixed; +8.1 ps hold (FF) | r04, 711ec73 |
+| Throughput | 32 symbols per cycle | 32 (`FIGURE symbols_per_cycle`) | sign-off bench, r04 |
 | Test angles | 3 to 6, 4 planned | 5 | r01, 9f23bdd |
-| Partition size | about 30,000 cells | 23,655 synthesized, 28,718 placed | r03, c37de8c |
-| Top size, own | about 9,000 cells | 5,080 synthesized, 8,346 placed | r03, c37de8c |
-| All placed cells | about 129,000 | 123,218 | r03, c37de8c |
-| Partition utilization | 50% | 47.6% | r03, c37de8c |
-| Partition aspect | at most 2:1 | 1.69:1 (134.4 x 79.4 um) | r03, c37de8c |
-| Channels | at most 10 um | 8 um | r03, c37de8c |
-| SLVT share | at most 35% | 8.5% partition, 5.2% top (synthesized) | r03, c37de8c |
-| Memories | 26 | 26 (6 per partition, 2 in the top) | r03, c37de8c |
-| Hold, IR drop, DRC, LVS, routing, full sign-off | see the specification | not run yet | |
+| Partition size | about 30,000 cells | 23,655 synthesized, 26,686 placed | r04, 711ec73 |
+| Top size, own | about 9,000 cells | 5,080 synthesized, 11,261 placed | r04, 711ec73 |
+| All placed cells | about 129,000 | 118,005 | r04, 711ec73 |
+| Partition utilization | 50% | 47.5% | r04, 711ec73 |
+| Partition aspect | at most 2:1 | 1.69:1 (134.4 x 79.4 um) | r04, 711ec73 |
+| Channels | at most 10 um | 7.8 to 8.1 um | check-targets, 711ec73 |
+| SLVT share | at most 35% | 7.3% partition, 8.1% top (final netlists) | check-targets, 711ec73 |
+| Static IR drop | 3% in all, 1.5% per level | partition 2.52%, top 10.57% | r04, 711ec73 |
+| Phase feedback latency | 18 + h + d cycles | 12 + h + d (24 at h = 5, d = 7) | check-targets, 25b79a8 |
+| Quadrant unwrap | one cycle | one cycle (no error on a ramp of two steps a cycle) | check-targets, 25b79a8 |
+| DRC, LVS, routing | clean | 0 and 0 at both levels | r04, 711ec73 |
+| Memories | 26 | 26 (6 per partition, 2 in the top) | r04, 711ec73 |
+| Scan | 20 chains, full scan | 20 chains, 17,434 flops, shift simulation passes | check-scan, 711ec73 |
 
 ## Known limits
 
@@ -58,9 +73,11 @@ clock tree is built.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lint, function sign-off (lock, design, bench, mutants) of both levels, the partition through placement with its floorplan and equivalence checks, and the early sign-off of both levels |
+| `make ci` | the test command (`.ci/run` calls it step by step): lint, function sign-off (lock, design, bench, coverage, mutants) of both levels, the partition through placement with its floorplan and equivalence checks, and the early sign-off of both levels |
 | `make bench` | every testbench run in the simulator |
-| `make -f flow/flow.mk place-part place-top` | both levels through placement |
+| `make -f flow/flow.mk gds-part abstract-part gds-top` | both levels to GDS, with the partition's views |
+| `make checks` | the project's own checks: reset X, scan shift, flat timing, targets |
+| `make signoff` | both levels from a clean checkout to GDS, the whole sign-off of each, and the own checks (outside CI) |
 
 `build/` holds every result and can be a link to a cache folder. The flow
 needs the installed ASAP7 platform (`$FLOW_HOME`), OpenROAD, Verilator and the
