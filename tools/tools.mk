@@ -48,7 +48,7 @@ endef
 # Pictures and checks run in OpenROAD, since the router draws none.
 # $(call picture,LEVEL,STAGE_DIR,PARTITION_VIEWS)
 define picture
-	DESIGN=$(1) STAGE_DIR=$(2) NETLIST= PARTITION_VIEWS=$(3) QT_QPA_PLATFORM=offscreen \
+	DESIGN=$(1) STAGE_DIR=$(2) NETLIST= PARTITION_VIEWS=$(3) PICTURE_STAGE=$(4) QT_QPA_PLATFORM=offscreen \
 	  openroad -threads $(THREADS) -no_splash -exit flow/lib/picture.tcl > $(2)/picture.log 2>&1 \
 	  || { tail -20 $(2)/picture.log; exit 1; }
 endef
