@@ -129,6 +129,8 @@ equivalence-part: $(PART_DIR)/place.odb
 	$(call equivalence,jcpr_part,constraints/jcpr_part.func.sdc,$(PART_DIR)/synth/jcpr_part.v,$(EQ_DIR)/jcpr_part.place.v,$(EQ_DIR)/jcpr_part,$(RTL_FILES))
 
 # Pictures
-pictures: $(PART_DIR)/place.odb $(TOP_DIR)/place.odb flow/lib/picture.tcl
-	$(call picture,jcpr_part,$(PART_DIR),)
-	$(call picture,jcpr,$(TOP_DIR),$(PART_VIEWS))
+pictures: $(PART_DIR)/final.odb $(TOP_DIR)/final.odb flow/lib/picture.tcl
+	$(call picture,jcpr_part,$(PART_DIR),,place)
+	$(call picture,jcpr,$(TOP_DIR),$(PART_VIEWS),place)
+	$(call picture,jcpr_part,$(PART_DIR),,final)
+	$(call picture,jcpr,$(TOP_DIR),$(PART_VIEWS),final)

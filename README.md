@@ -9,7 +9,7 @@ subcarrier that slipped by a quarter turn, and derotates all 32 symbols. The
 top level `jcpr` holds four hardened copies of the partition `jcpr_part`, 26
 SRAM macros in all.
 
-![Placed partition](runs/pictures/jcpr_part.place.png)
+![Routed partition: search lanes west, memory spine, refinement east](runs/pictures/jcpr_part.final.png)
 
 The design is **not signed off**. Both levels are routed to GDS with no DRC
 or LVS error, and the whole sign-off has run on each; the static IR drop is
