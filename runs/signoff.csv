@@ -1,0 +1,15 @@
+name,figure,value
+jcpr_part,bench_cycles,3755
+jcpr_part,bench_symbols_per_cycle,32
+jcpr_part,cell_area_um2,3829.2
+jcpr_part,core_area_um2,10212
+jcpr_part,die_area_um2,10669.1
+jcpr_part,excepted_endpoints,0
+jcpr_part,exceptions,2
+jcpr_part,hold_slack_ns,0.010949
+jcpr_part,period_ns,0.941
+jcpr_part,power_mw,67.1966
+jcpr_part,setup_slack_ns,0.033414
+jcpr_part,synth_cells,23655
+jcpr_part,timed_endpoints,16682
+jcpr_part,wire_length_um,105645
