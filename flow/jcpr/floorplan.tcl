@@ -144,6 +144,10 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 # rules, which the default arrays break. The column straps stop 0.5 um short of
 # the partitions, since a strap that ends against a partition's M6 pin breaks
 # the M6 spacing rule.
+# Drop analysis takes M8 and M9 at 0.4 ohm a square. M8 is at its 2 um maximum
+# width, and a pair straddles each row of bumps (every 40 um from y = 20 um),
+# so that a bump's current goes straight down instead of along M9. M9 runs every
+# 10.8 um and stays 1.6 um wide, which keeps every second strap under the bumps.
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 set_voltage_domain -name CORE -power VDD -ground VSS
@@ -153,19 +157,34 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.5
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.2 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0
+set bump_offset [expr {fmod(20.0 - 1.5 - $margin, 10.0)}]
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 10.0 -offset $bump_offset
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Partition straps
+# Over the partitions M7 runs at twice the core pitch, and one pair straddles
+# each partition's middle, where drop analysis draws the current of each of its
+# M6 pins. Fed only every 10.8 um, a 0.288 um pin dropped about 20 mV on its way
+# to the middle.
+set strap_offset [expr {fmod($partition_width / 2 - 0.372, 5.4)}]
 define_pdn_grid -name partitions -macro -cells jcpr_part -voltage_domains CORE -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.2 -pitch 5.4 -offset $strap_offset
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid partitions -layers {M7 M8}
+
+# Memory straps
+# Wide M5 straps give five cuts a crossing down to the memories' M4 stripes.
+# The two memories abut, and a grid loses its straps inside a neighbour's
+# halo, so the halo stays on the pin side only.
 define_pdn_grid -name memories -macro -cells fakeregfile_64x64 \
-  -voltage_domains CORE -halo [list $macro_pin_halo $macro_halo $macro_pin_halo $macro_halo]
-add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
+  -voltage_domains CORE -halo [list $macro_pin_halo 0 0 0]
+add_pdn_stripe -grid memories -layer M5 -width 0.312 -spacing 0.072 -pitch 2.16 -offset 0.5
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
 pdngen

@@ -121,10 +121,22 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-define_pdn_grid -name memories -macro -cells {fakeregfile_32x46 fakeregfile_128x64} \
-  -voltage_domains CORE -halo [list $macro_pin_halo $macro_halo $macro_pin_halo $macro_halo]
-add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
-add_pdn_connect -grid memories -layers {M4 M5}
-add_pdn_connect -grid memories -layers {M5 M6}
+
+# Memory straps
+# The memories draw most of the partition's current through the vias from the
+# M6 pins down to their M4 stripes. The M5 straps over them are 0.312 um wide,
+# for five cuts a crossing where 0.12 um gave two. The spine's memories abut,
+# and a grid loses its straps inside a neighbour's halo, so each grid keeps a
+# halo on its pin side only.
+define_pdn_grid -name metric_memories -macro -cells fakeregfile_32x46 \
+  -voltage_domains CORE -halo [list $macro_pin_halo 0 0 0]
+add_pdn_stripe -grid metric_memories -layer M5 -width 0.312 -spacing 0.072 -pitch 2.16 -offset 0.5
+add_pdn_connect -grid metric_memories -layers {M4 M5}
+add_pdn_connect -grid metric_memories -layers {M5 M6}
+define_pdn_grid -name symbol_memories -macro -cells fakeregfile_128x64 \
+  -voltage_domains CORE -halo [list 0 0 $macro_pin_halo 0]
+add_pdn_stripe -grid symbol_memories -layer M5 -width 0.312 -spacing 0.072 -pitch 2.16 -offset 0.5
+add_pdn_connect -grid symbol_memories -layers {M4 M5}
+add_pdn_connect -grid symbol_memories -layers {M5 M6}
 pdngen
 global_connect
