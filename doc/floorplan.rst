@@ -52,7 +52,11 @@ pins and rails).
 
 Power grid: M1 and M2 rails, M5 straps (0.12 um every 5.4 um) and M6 straps
 (0.288 um every 5.4 um), with the partition's supply pins on the M6 straps.
-The memories' M4 supply stripes are reached by the M5 straps over them.
+The memories draw most of the partition's current, so each memory type has
+a grid of its own with 0.312 um M5 straps every 2.16 um over its M4 supply
+stripes (five cuts a crossing). The memories in the spine abut, so each of
+these grids keeps its halo on the pin side only; a halo on every side cut
+each memory's straps away inside its neighbour's.
 
 Top
 ---
@@ -71,7 +75,10 @@ file, the scan ports and the clock and reset inputs. Each partition's 128
 symbol bits enter and leave at the height of that partition.
 
 The top routes signals on M2 to M7 and carries power on M7 to M9 straps,
-which land on the partitions' M6 supply pins. M7 is vertical, so the top
+which land on the partitions' M6 supply pins: M7 every 5.4 um over the
+partitions with a pair over each partition's middle, where the partition's
+current enters, M8 2.0 um wide every 10 um with a pair on each bump row, and
+M9 1.6 um wide every 10.8 um. The bumps are taken every 40 um. M7 is vertical, so the top
 crosses a partition only on M7; clock, reset and scan reach the east column
 through the channels. The vias between M6 and M7 use a cut pitch of 0.078 um
 and those between M8 and M9 one of 0.114 um, since the default arrays break

@@ -99,6 +99,28 @@ for reference. Cells exclude taps; area is the core.
      - 0
      - 11,261
      - 180.5 x 358.8
+   * - ``r05_power_grid.rst``
+     - 5b96fbe
+     - partition
+     - power and ir (scratch layout)
+     - +21.5 (flow)
+     - 0
+     - +10.5 (flow, FF)
+     - 0 (global route)
+     - 0 (router)
+     - 26,686
+     - 132.2 x 77.2
+   * - ``r05_power_grid.rst``
+     - 5b96fbe
+     - top
+     - power and ir (scratch layout)
+     - +17.2 (flow)
+     - 0
+     - -1.3 (flow, FF)
+     - 0 (global route)
+     - 0 (router)
+     - 11,261
+     - 180.5 x 358.8
 
 Rows r01 to r03 stop before global routing; their overflow column holds the
 placer's final density overflow. From r04 on, timing is the sign-off's, with
