@@ -53,7 +53,12 @@ at the slow corner, +10.5 ps hold at the fast corner. The top's fast-corner
 hold missed by 1.3 ps on ``eq_sym[471]`` to ``sym_w``; a control rebuild
 with the old grid and the same netlist missed by 0.6 ps on ``eq_sym[479]``,
 so the miss does not come from the grid but from the hold repair of a
-rebuild after the constraint change of commit 711ec73.
+rebuild after the constraint change of commit 711ec73. A trial with the
+top's hold margin at 10 ps in place of 5 left the fast hold at +5.2 ps on
+the global routes and -1.5 ps after detailed routing (``eq_sym[365]`` to
+``sym_w[365]``), so the margin was left at 5 ps: the routed wires of the
+west inputs come out faster than their global routes, and no hold repair
+runs after detailed routing yet.
 
 The top still misses its share. The remaining 19 mV is about 7 mV on M8
 between the bump column and the partition's middle, 4 mV on the short M6
