@@ -796,7 +796,9 @@ module jcpr_tb;
     $display("phase: both resets held off in scan mode");
     wait_apb_ready();
     apb_write(HALF_ADDRESS, 5);
-    @(negedge clk);
+    // Change scan_mode half a cycle away from the output checks, which a
+    // netlist's gates on scan_out would otherwise race at the same edge
+    @(posedge clk);
     scan_mode = 1'b1;
     run_cycles(10);
     fork
@@ -804,6 +806,7 @@ module jcpr_tb;
       apb_reset(3);
     join
     run_cycles(40);
+    @(posedge clk);
     scan_mode = 1'b0;
     run_cycles(10);
     apb_expect(1'b0, HALF_ADDRESS, '0, 5, 1'b0);
