@@ -49,6 +49,9 @@ check-scan: $(SCAN_TOP_NETLIST) $(SCAN_PART_NETLIST)
 # Until both levels have a final netlist, the placed ones run with estimated
 # parasitics and ideal clocks.
 FLAT_DIR := $(CHECK_DIR)/flat
+# Sign-off runs whose parasitics are read; the corners are the kit's SS and FF
+TOP_RUN ?= jcpr.full
+PART_RUN ?= jcpr_part.full
 FLAT_ROUTED := $(and $(wildcard $(CHECK_FLOW_DIR)/jcpr/final.v),$(wildcard $(CHECK_FLOW_DIR)/jcpr_part/final.v))
 FLAT_TOP_NETLIST := $(if $(FLAT_ROUTED),$(CHECK_FLOW_DIR)/jcpr/final.v,$(PLACED_DIR)/jcpr.v)
 FLAT_PART_NETLIST := $(if $(FLAT_ROUTED),$(CHECK_FLOW_DIR)/jcpr_part/final.v,$(PLACED_DIR)/jcpr_part.v)
@@ -56,10 +59,11 @@ FLAT_PART_NETLIST := $(if $(FLAT_ROUTED),$(CHECK_FLOW_DIR)/jcpr_part/final.v,$(P
 check-flat-timing: $(FLAT_TOP_NETLIST) $(FLAT_PART_NETLIST)
 	@mkdir -p $(FLAT_DIR); status=0; \
 	for corner in slow fast; do \
+	  case $$corner in slow) kit_corner=SS ;; *) kit_corner=FF ;; esac; \
 	  if [ -n "$(FLAT_ROUTED)" ]; then \
 	    views=routed; \
-	    top_spef=$(SIGNOFF_RUN_DIR)/jcpr.full/parasitics/$$corner.spef; \
-	    part_spef=$(SIGNOFF_RUN_DIR)/jcpr_part.full/parasitics/$$corner.spef; \
+	    top_spef=$(SIGNOFF_RUN_DIR)/$(TOP_RUN)/parasitics/$$kit_corner.spef; \
+	    part_spef=$(SIGNOFF_RUN_DIR)/$(PART_RUN)/parasitics/$$kit_corner.spef; \
 	  else \
 	    views=placed; \
 	    top_spef=$(PLACED_DIR)/jcpr.spef; \
@@ -85,7 +89,7 @@ check-targets: $(call latest_netlist,jcpr) $(call latest_netlist,jcpr_part)
 	$(call simulate_figures,$(TARGET_DIR)/feedback.log,$(FIGURE_FILES))
 	@status=0; \
 	for level in jcpr_part jcpr; do \
-	  LEVEL=$$level FLOW_DIR=$(CHECK_FLOW_DIR) SIGNOFF_DIR=$(SIGNOFF_RUN_DIR) PLACED_DIR=$(PLACED_DIR) \
+	  LEVEL=$$level FLOW_DIR=$(CHECK_FLOW_DIR) SIGNOFF_DIR=$(SIGNOFF_RUN_DIR) PLACED_DIR=$(PLACED_DIR) PART_RUN=$(PART_RUN) TOP_RUN=$(TOP_RUN) \
 	    FIGURE_LOG=$(TARGET_DIR)/feedback.log FLAT_DIR=$(FLAT_DIR) openroad -no_splash -exit scripts/check_targets.tcl \
 	    > $(TARGET_DIR)/$$level.log 2>&1 || status=1; \
 	  grep -E "^(PASS|FAIL|targets)" $(TARGET_DIR)/$$level.log || { tail -5 $(TARGET_DIR)/$$level.log; status=1; }; \

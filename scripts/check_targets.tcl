@@ -192,8 +192,15 @@ if {[dict exists $figures unwrap_ramp_errors]} {
 
 # Static IR drop of each level
 # The 3% of the block is shared, 1.5% inside each partition and 1.5% in the top.
+# The sign-off runs read, jcpr_part.full and jcpr.full unless named
+set ir_runs [dict create jcpr_part jcpr_part.full jcpr jcpr.full]
+foreach {level variable} {jcpr_part PART_RUN jcpr TOP_RUN} {
+  if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+    dict set ir_runs $level $::env($variable)
+  }
+}
 foreach ir_level {jcpr_part jcpr} {
-  set report $signoff_dir/$ir_level.full/report.json
+  set report $signoff_dir/[dict get $ir_runs $ir_level]/report.json
   set drop ""
   if {[file exists $report]} {
     set source [open $report]
@@ -204,6 +211,10 @@ foreach ir_level {jcpr_part jcpr} {
     } elseif {[dict exists $run figures ir_drop_pct]} {
       set drop [dict get $run figures ir_drop_pct]
     }
+  }
+  # A recorded figure stands as a table with its value
+  if {[llength $drop] > 1 && [dict exists $drop value]} {
+    set drop [dict get $drop value]
   }
   if {$drop eq ""} {
     item ir_drop_$ir_level 0 "not measured: no ir figure in $report"
