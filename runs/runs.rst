@@ -121,6 +121,28 @@ for reference. Cells exclude taps; area is the core.
      - 0 (router)
      - 11,261
      - 180.5 x 358.8
+   * - ``r07_signoff_grid.rst``
+     - 1a418ff
+     - partition
+     - sign-off: PASS
+     - +29.3
+     - 0
+     - +10.4
+     - 0 (global route)
+     - 0
+     - 26,600
+     - 132.2 x 77.2
+   * - ``r07_signoff_grid.rst``
+     - 1a418ff
+     - top
+     - sign-off without drc (FAIL: ir, lvs, slack)
+     - +15.3
+     - 0
+     - -4.4
+     - 0 (global route)
+     - 0 (router)
+     - 11,000
+     - 180.5 x 358.8
 
 Rows r01 to r03 stop before global routing; their overflow column holds the
 placer's final density overflow. From r04 on, timing is the sign-off's, with

@@ -1,4 +1,19 @@
 name,figure,value
+jcpr,bench_cycles,3755
+jcpr,bench_symbols_per_cycle,32
+jcpr,cell_area_um2,1334.68
+jcpr,core_area_um2,64757.3
+jcpr,die_area_um2,65926.9
+jcpr,excepted_endpoints,1004
+jcpr,exceptions,16
+jcpr,hold_slack_ns,-0.012519
+jcpr,max_delays_ns,0.941
+jcpr,period_ns,0.941
+jcpr,power_mw,291.945
+jcpr,setup_slack_ns,0.010743
+jcpr,synth_cells,5080
+jcpr,timed_endpoints,9612
+jcpr,wire_length_um,87175.3
 jcpr_part,bench_cycles,3755
 jcpr_part,bench_symbols_per_cycle,32
 jcpr_part,cell_area_um2,3829.2
