@@ -11,18 +11,19 @@ SRAM macros in all.
 
 ![Routed partition: search lanes west, memory spine, refinement east](runs/pictures/jcpr_part.final.png)
 
-The design is **not signed off**. Both levels are routed to GDS with no DRC
-or LVS error, and the whole sign-off has run on each; the static IR drop is
-over the specification's share at both levels, and the top's whole sign-off
-has not yet rerun after the fixes of its first run. `signoff/pending` lists
-every open item with its figure.
+The design is **not signed off**. The partition passes the whole sign-off
+(SIGNOFF PASS, run r07 at commit 1a418ff). The top passes 23 checks and
+fails three: the static IR drop (2.77% against its 1.5% share), hold at the
+fast corner by 4.4 ps on nine west inputs, and LVS of the partition cell
+in the top's GDS; its DRC was last run on the r04 layout, where it passed.
+`signoff/pending` lists each open item with its figure and cause.
 
 **RTL freeze** is declared at commit 9f23bdd (the RTL is unchanged since):
 the bench passes every run, coverage is 100% of lines and branches at both
 levels, and the mutant bars pass (top 30 of 30 and 20 of 20, partition 26 of
 30 and 19 of 20). Cell counts: partition 23,655 synthesized and 26,686
 placed, top 5,080 of its own synthesized and 11,261 placed, 118,005 placed
-in all. At 50% utilization the partition's die is 134.41 x 79.38 um (core
+in all (run r04). At 50% utilization the partition's die is 134.41 x 79.38 um (core
 132.25 x 77.22 um) and the top's die 182.63 x 360.99 um. From here on an RTL
 change needs a reason from a report, a review or a failing test.
 
@@ -34,23 +35,25 @@ clock tree is built.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, partition | 941 ps, setup and hold at every corner | +33.4 ps setup (SS), +10.9 ps hold (FF), sign-off | r04, 711ec73 |
-| Core clock, top | 941 ps, setup and hold at every corner | -128.5 ps setup (SS) on chain 19's constraints, since fixed; +8.1 ps hold (FF) | r04, 711ec73 |
-| Throughput | 32 symbols per cycle | 32 (`FIGURE symbols_per_cycle`) | sign-off bench, r04 |
+| Core clock, partition | 941 ps, setup and hold at every corner | +29.3 ps setup (SS), +10.4 ps hold (FF) | r07, 1a418ff |
+| Core clock, top | 941 ps, setup and hold at every corner | +15.3 ps setup (SS); hold -4.4 ps (FF) on nine eq_sym inputs | r07, 1a418ff |
+| Scan shift, both levels | 100 MHz | +173.6 ps setup margin left at the top | r07, 1a418ff |
+| Throughput | 32 symbols per cycle | 32 (`FIGURE symbols_per_cycle`) | r07, 1a418ff |
 | Test angles | 3 to 6, 4 planned | 5 | r01, 9f23bdd |
-| Partition size | about 30,000 cells | 23,655 synthesized, 26,686 placed | r04, 711ec73 |
-| Top size, own | about 9,000 cells | 5,080 synthesized, 11,261 placed | r04, 711ec73 |
-| All placed cells | about 129,000 | 118,005 | r04, 711ec73 |
-| Partition utilization | 50% | 47.5% | r04, 711ec73 |
-| Partition aspect | at most 2:1 | 1.69:1 (134.4 x 79.4 um) | r04, 711ec73 |
-| Channels | at most 10 um | 7.8 to 8.1 um | check-targets, 711ec73 |
-| SLVT share | at most 35% | 7.3% partition, 8.1% top (final netlists) | check-targets, 711ec73 |
-| Static IR drop | 3% in all, 1.5% per level | partition 2.52%, top 10.57% | r04, 711ec73 |
-| Phase feedback latency | 18 + h + d cycles | 12 + h + d (24 at h = 5, d = 7) | check-targets, 25b79a8 |
-| Quadrant unwrap | one cycle | one cycle (no error on a ramp of two steps a cycle) | check-targets, 25b79a8 |
-| DRC, LVS, routing | clean | 0 and 0 at both levels | r04, 711ec73 |
-| Memories | 26 | 26 (6 per partition, 2 in the top) | r04, 711ec73 |
-| Scan | 20 chains, full scan | 20 chains, 17,434 flops, shift simulation passes | check-scan, 711ec73 |
+| Partition size | about 30,000 cells | 23,655 synthesized, 26,600 placed | r07, 1a418ff |
+| Top size, own | about 9,000 cells | 5,080 synthesized, 11,000 placed | r07, 1a418ff |
+| All placed cells | about 129,000 | 117,400 | r07, 1a418ff |
+| Partition utilization | 50% | 47.4% | r07, 1a418ff |
+| Partition aspect | at most 2:1 | 1.69:1 (134.4 x 79.4 um) | r07, 1a418ff |
+| Channels | at most 10 um | 7.8 to 8.1 um | r06, 12f9995 |
+| SLVT share | at most 35% | 7.3% partition, 7.9% top | r06, 12f9995 |
+| Static IR drop | 1.5% per level, 3% in all | partition 0.78%, top 2.78% | r07, 1a418ff |
+| Phase feedback latency | 18 + h + d cycles | 12 + h + d (24 at h = 5, d = 7) | r06, 12f9995 |
+| Quadrant unwrap | one cycle | one cycle | r06, 12f9995 |
+| DRC, LVS, routing | clean | partition clean; top LVS open, DRC clean on r04 | r07, r04 |
+| Memories | 26 | 26 (6 per partition, 2 in the top) | r07, 1a418ff |
+| Scan | 20 chains, full scan | 20 chains, 17,434 flops, shift simulation passes | r06, 12f9995 |
+| Coverage, mutants | 90%; 85% and 70% | 100% at both levels; partition 86.7% and 95%, top 100% and 100% | r07 (partition), jcpr.function2 run (top), 25b79a8 |
 
 ## Known limits
 
