@@ -42,3 +42,30 @@ above is held to the tree's own bound of 25 ps.
 The first runs of these checks failed for two faults of the checks
 themselves, mended in commit 12f9995: flat timing looked for SPEF files
 under the wrong corner names, and the IR item stopped on a recorded figure.
+
+On the layouts of r07
+---------------------
+
+``make -k checks CHECK_FLOW_DIR=build/flow-ir PART_RUN=jcpr_part.grid2
+TOP_RUN=jcpr.grid`` at commit 29ee27f:
+
+=========================  ======  ==============================================
+Check                      Result  Figure
+=========================  ======  ==============================================
+reset X                    PASS    as above
+scan shift                 PASS    20 chains, 17,434 flops
+flat timing, slow          PASS    setup +20.4 ps, hold +12.1 ps
+flat timing, fast          FAIL    setup +159.5 ps; hold -2.7 ps (TNS -7.1 ps)
+utilization, aspect        PASS    47.4%, 1.69:1
+channels                   PASS    8.12, 7.84, 8.08 um
+SLVT share                 PASS    7.4% partition, 16.0% top
+port-register clock, slow  FAIL    skew 41.3 ps (the tree's bound 25 ps),
+                                   insertion 576 ps
+port-register clock, fast  FAIL    skew 33.1 ps, insertion 305 ps
+phase feedback, unwrap     PASS    24 cycles at h = 5, d = 7; one cycle
+IR drop                    FAIL    partition 0.78% (pass), top 2.78%
+=========================  ======  ==============================================
+
+The fast hold miss is the top's west inputs, which the top's own sign-off
+shows at -4.4 ps. The port-register skew grew with the rebuilt top's hold
+cells and tree; sign-off's own port skew (24.4 ps) is within its bound.
