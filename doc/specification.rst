@@ -431,18 +431,18 @@ it keeps the last symbol that left before it until the next valid symbol.
 Sizes and latencies
 -------------------
 
-================================  ==========================================
-Item                              Value
-================================  ==========================================
-throughput                        32 symbols every cycle, at every N
-latency, ``eq_sym`` to ``dm_sym`` 71 cycles
-phase feedback                    12 + d + h cycles after arrival
-quadrant unwrap                   one cycle, in a loop of one register
-window                            2h + 1 J words, h = 0 to 16
-alignment delay                   d = 0 to 30 per subcarrier
-memory read-after-write distance  alignment 1 + d, history 1 to 33,
-                                  symbol delay line 61
-================================  ==========================================
+==================================  ==========================================
+Item                                Value
+==================================  ==========================================
+throughput                          32 symbols every cycle, at every N
+latency, ``eq_sym`` to ``dm_sym``   71 cycles
+phase feedback                      12 + d + h cycles after arrival
+quadrant unwrap                     one cycle, in a loop of one register
+window                              2h + 1 J words, h = 0 to 16
+alignment delay                     d = 0 to 30 per subcarrier
+memory read-after-write distance    alignment 1 + d, history 1 to 33,
+                                    symbol delay line 61
+==================================  ==========================================
 
 Each partition thus uses two 128x64 and four 32x46 memories, and the top two
 64x64, 26 in all.

@@ -7,15 +7,15 @@ being finished (commit 620d85c for the flow). It decided the floorplan: the
 outline from the scan netlist's area, the memory spine at 40% of the width,
 and the column widths of the top.
 
-==========  ==========================  ==========================
-Item        Partition                   Top
-==========  ==========================  ==========================
-cells       22,772 synthesized          5,048 own, synthesized
-die         131.5 x 78.0 um             179.8 x 355.6 um
-utilization 47.6% placed                own cells 7% of free area
-setup WNS   -0.35 ps                    +65.9 ps
-hold WNS    -7.7 ps (ideal clocks)      -4.6 ps (ideal clocks)
-==========  ==========================  ==========================
+============  ==========================  ==========================
+Item          Partition                   Top
+============  ==========================  ==========================
+cells         22,772 synthesized          5,048 own, synthesized
+die           131.5 x 78.0 um             179.8 x 355.6 um
+utilization   47.6% placed                own cells 7% of free area
+setup WNS     -0.35 ps                    +65.9 ps
+hold WNS      -7.7 ps (ideal clocks)      -4.6 ps (ideal clocks)
+============  ==========================  ==========================
 
 The worst partition path ran from the refinement's raw symbol register
 through the 8x7 products of R2 (873 ps arrival). The worst top path ran from
