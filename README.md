@@ -30,14 +30,15 @@ change needs a reason from a report, a review or a failing test.
 ## Targets and results
 
 Figures name their run record under `runs/` and the commit that made them.
-Timing is at the slow corner (SS, 0.63 V, 100 C) with ideal clocks until the
-clock tree is built.
+Timing is sign-off's, with extracted parasitics, 5% OCV (10% on the
+memories) and the specification's uncertainty, at SS 0.63 V 100 C and at
+the fast corner.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, partition | 941 ps, setup and hold at every corner | +29.3 ps setup (SS), +10.4 ps hold (FF) | r07, 1a418ff |
 | Core clock, top | 941 ps, setup and hold at every corner | +15.3 ps setup (SS); hold -4.4 ps (FF) on nine eq_sym inputs | r07, 1a418ff |
-| Scan shift, both levels | 100 MHz | +173.6 ps setup margin left at the top | r07, 1a418ff |
+| Scan shift | 100 MHz | met: setup slack +173.6 ps at the top (SS), partition met | r07, 1a418ff |
 | Throughput | 32 symbols per cycle | 32 (`FIGURE symbols_per_cycle`) | r07, 1a418ff |
 | Test angles | 3 to 6, 4 planned | 5 | r01, 9f23bdd |
 | Partition size | about 30,000 cells | 23,655 synthesized, 26,600 placed | r07, 1a418ff |
