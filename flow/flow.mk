@@ -60,7 +60,10 @@ $(PART_DIR)/grt.odb: $(PART_DIR)/cts.odb flow/lib/global_route.tcl
 $(PART_DIR)/route.odb: $(PART_DIR)/grt.odb flow/lib/detail_route.tcl
 	$(call layout,jcpr_part,detail_route,$(PART_DIR),,)
 
-$(PART_DIR)/final.odb: $(PART_DIR)/route.odb flow/lib/final.tcl
+$(PART_DIR)/hold.odb: $(PART_DIR)/route.odb flow/lib/hold_repair.tcl
+	$(call layout,jcpr_part,hold_repair,$(PART_DIR),,)
+
+$(PART_DIR)/final.odb: $(PART_DIR)/hold.odb flow/lib/final.tcl
 	$(call layout,jcpr_part,final,$(PART_DIR),,)
 
 $(PART_DIR)/final.gds: $(PART_DIR)/final.odb flow/lib/gds_merge.py
@@ -105,7 +108,10 @@ $(TOP_DIR)/grt.odb: $(TOP_DIR)/cts.odb flow/lib/global_route.tcl
 $(TOP_DIR)/route.odb: $(TOP_DIR)/grt.odb flow/lib/detail_route.tcl
 	$(call layout,jcpr,detail_route,$(TOP_DIR),,$(PART_VIEWS))
 
-$(TOP_DIR)/final.odb: $(TOP_DIR)/route.odb flow/lib/final.tcl
+$(TOP_DIR)/hold.odb: $(TOP_DIR)/route.odb flow/lib/hold_repair.tcl
+	$(call layout,jcpr,hold_repair,$(TOP_DIR),,$(PART_VIEWS))
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/hold.odb flow/lib/final.tcl
 	$(call layout,jcpr,final,$(TOP_DIR),,$(PART_VIEWS))
 
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(PART_DIR)/final.gds flow/lib/gds_merge.py

@@ -45,3 +45,9 @@ set place_density 0.60
 set scan_chains {clk {16 17 18} pclk {19}}
 set partition_chains 4
 set scan_out_enable scan_mode
+
+# Hold repair on the detailed routes, in ps
+# The router's extraction reads hold at the west inputs up to 8 ps better than
+# the sign-off extraction does, so repair aims 10 ps past zero.
+set routed_hold_margin 10
+set routed_hold_setup_margin 10

@@ -33,3 +33,7 @@ set place_density 0.60
 
 # Scan chains by clock, each named by its scan_in and scan_out bit
 set scan_chains {clk {0 1 2 3}}
+
+# Hold repair on the detailed routes, in ps
+set routed_hold_margin 5
+set routed_hold_setup_margin 10

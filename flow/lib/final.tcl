@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/common.tcl
 
-load_routed_stage route
+load_routed_stage hold
 set reports $stage_dir/reports
 
 # Check antennas

@@ -1,0 +1,138 @@
+# Hold repair stage
+
+source [file dirname [info script]]/common.tcl
+
+read_db $stage_dir/route.odb
+read_corners
+set ::clock_tree_built 1
+set_wire_values
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+source $project_dir/flow/$design/clock.tcl
+set_routing_layers -clock $min_clock_layer-$max_clock_layer
+set reports $stage_dir/reports
+set block [ord::get_db_block]
+
+# Extracted parasitics at both corners
+# Each corner reads the SPEF on its own. A single read for all corners left
+# fast-corner hold several ps off.
+proc read_extracted {name} {
+  global platform_dir stage_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $stage_dir/$name.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $stage_dir/$name.spef
+  }
+}
+
+# Time the detailed routes
+# The SDC is read after the parasitics, so that its port budgets count from
+# the clock arrivals on the routed tree.
+read_extracted route
+read_sdc [flow_sdc]
+report_stage hold_before_repair
+
+# Note every cell before repair
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair hold at the fast corner
+# Repair also pads ends that already meet the margin, so a level whose
+# fast-corner hold meets it is left as routed.
+set fast_hold_slack [worst_slack -min -corner fast]
+if {$fast_hold_slack >= $routed_hold_margin} {
+  puts [format "hold repair: fast-corner hold slack %.1f ps meets the margin, level left as routed" $fast_hold_slack]
+  save_stage hold
+  exit
+}
+global_route -start_incremental
+repair_timing -hold -hold_margin $routed_hold_margin -setup_margin $routed_hold_setup_margin
+
+# Sort new and resized cells from the rest
+set changed_cells {}
+set locked_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set state [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
+    lappend changed_cells $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend locked_cells $inst
+  }
+}
+puts "hold repair: [llength $changed_cells] new or changed cells"
+
+# Legalize only the new and resized cells
+# Every other cell is locked for the legalizer and placed again after it, so
+# that no routed cell moves.
+foreach inst $locked_cells {
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $locked_cells {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Take the wires off the touched nets
+proc signal_nets {insts} {
+  set nets {}
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+proc destroy_wires {nets} {
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
+set touched_nets [signal_nets $changed_cells]
+puts "hold repair: rerouting [llength $touched_nets] nets"
+destroy_wires $touched_nets
+global_route -end_incremental
+
+# Route the touched nets
+# The router can stop with DRT-1231 on a pin of a net that was not touched,
+# whose old wire leaves the pin no access next to a new cell. That net's wire
+# is taken off too, and the route runs again.
+for {set attempt 1} {1} {incr attempt} {
+  set failed [catch {
+    detailed_route \
+      -output_drc $reports/hold_route_drc.rpt \
+      -bottom_routing_layer $min_signal_layer \
+      -top_routing_layer $max_signal_layer
+  } message]
+  if {!$failed} break
+  if {$attempt >= 4 || ![string match *DRT-1231* $message]} {
+    error $message
+  }
+  set blocked_cells {}
+  foreach word [regexp -all -inline {\S+/\S+} [string map {\\ ""} $message]] {
+    set iterm [$block findITerm [string trim $word {'".,:;()}]]
+    if {$iterm ne "NULL"} {
+      lappend blocked_cells [$iterm getInst]
+    }
+  }
+  if {[llength $blocked_cells] == 0} {
+    error $message
+  }
+  puts "hold repair: pin without access, rerouting the nets of [llength $blocked_cells] more cells"
+  destroy_wires [signal_nets $blocked_cells]
+}
+save_stage hold
+
+# Time the new routes
+read_extracted hold
+report_stage hold
