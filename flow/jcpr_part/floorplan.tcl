@@ -54,7 +54,11 @@ set metric_width 6.080
 set metric_height 16.800
 set symbol_height 33.600
 set column_height [expr {4 * $metric_height}]
-set spine_x [snap [expr {$margin + $spine_fraction * $core_width}] $site_width]
+# Snap the spine to 0.432 um, the common multiple of the site and of the M3,
+# M4 and M5 pitches, so that the memories' pin edges meet the routing tracks
+# in one phase. At other phases the router left up to 750 spacing violations
+# at the symbol memories' pins.
+set spine_x [snap [expr {$margin + $spine_fraction * $core_width}] 0.432]
 set spine_y [snap [expr {$margin + ($core_height - $column_height) / 2}] $row_height]
 set slot 0
 foreach name $metric_memories {
