@@ -7,6 +7,9 @@ the faults below, each with its failing case. Every row was checked against
 the plan and the ASAP7 views, and the plan was changed as the fix column says.
 The last column names the test or run that shows the fix; ``runs/`` and the
 testbench hold the results, and ``README.md`` says which of them have run.
+A second review of the plan, after the RTL freeze, worked the cases in rows
+14 to 18. Where the design already handled a case, the fix column says so,
+and the test was added all the same.
 
 .. list-table::
    :header-rows: 1
@@ -110,7 +113,7 @@ testbench hold the results, and ``README.md`` says which of them have run.
      - Each partition clock pin is tapped earlier by its insertion delay,
        taken from its routed timing view.
      - Flat timing across the hierarchy at the fast corner; the hold buffer
-       count in the run record (clock tree milestone).
+       count in the run record.
    * - 11
      - The memories have only a typical view, so sign-off derates them by
        10%, not 5%: 218 ps clock-to-output becomes 240 ps.
@@ -135,3 +138,58 @@ testbench hold the results, and ``README.md`` says which of them have run.
        the base netlist.
      - A check of the base netlist for the named registers; the ECO's cell
        count.
+   * - 14
+     - A core reset of 3 ns during a waiting APB write starts and ends
+       between two ``pclk`` edges, so a status taken straight from the reset
+       never shows it. The APB side keeps waiting for an acknowledge and the
+       core side waits for the request to go low.
+     - serious
+     - None needed: the core status rises only 32 ``clk`` edges after the
+       core reset ends, three ``pclk`` periods, so the APB side always sees
+       it, ends the access with PSLVERR and withdraws the request.
+     - Bench run ``core_reset``: a 3 ns ``rst_n`` pulse during a waiting
+       write, and an access right after such a pulse.
+   * - 15
+     - Each step of the common estimate moves every subcarrier's angle by a
+       coarse step, and the tracking loop slews back at most 3/8 of a fine
+       step per symbol. Near the middle between two angles the estimate
+       toggles and decisions fail on all subcarriers.
+     - serious
+     - The refinement removes each estimate step from its accumulator in
+       the edge that takes the new estimate, so the angle stays where it
+       was. The accumulator is wrapped into half a turn. No step is removed
+       in the first 100 edges after reset, while an estimate can still be
+       the hold value of a window that is not full.
+     - Bench run ``steps``: an estimate toggling between two angles without
+       decision errors, and a free random walk of 0.02 rad per symbol.
+   * - 16
+     - With a pilot as the slip check's reference, a quadrant error moved the
+       accumulator by a quarter turn, and the offset threshold turned it
+       back on the next symbol, so the pilot's correction was lost. A half
+       turn was ignored.
+     - serious
+     - The slip check compares quadrants, which is exact over the whole
+       circle for any reference point. A quadrant error of one, two or
+       three quarters now steps a reference quarter that adds to the angle
+       and that the threshold does not see.
+     - Forced-reference test (``make bench-forced-ref``): references one,
+       two and three quarters away, and a subcarrier locked 90 degrees off.
+   * - 17
+     - If the tracking state were clocked through the refinement's clock
+       gate, a core reset during a gap in valid would never reach it, and
+       the first symbols after reset would be derotated with the old offset.
+     - serious
+     - None needed: the tracking state is clocked by the free clock and
+       loads by an enable, so its synchronous reset always acts.
+     - Bench run ``core_reset``: a core reset inside a 100-cycle gap after a
+       subcarrier tracked a 30 degree offset.
+   * - 18
+     - A slip threshold below 45 degrees turns a subcarrier back and forth
+       on every symbol, and a reset value of 0 would start the block so.
+     - minor
+     - None needed: writes are clamped to ``4N`` .. ``8N - 1`` fine steps
+       (45 to 87.75 degrees at N = 5) and read back clamped, and the reset
+       value is ``floor(56 N / 10)``. A turn starts one fine step beyond the
+       threshold, so one turn always brings the offset back within it.
+     - Bench runs ``registers`` and ``slips``: writes of 0 and 10, and a
+       subcarrier held 50 to 85 degrees off.

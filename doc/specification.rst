@@ -321,10 +321,13 @@ Refinement (edges 64 to 70)
 ---------------------------
 
 Each local subcarrier has its own refinement, which works on both
-polarizations together. Its state: the tracking accumulator ``track``
-(``TRACK_W``-bit two's complement in eighths of a fine step, reset 0) and the
-quarter count ``qc`` (2 bits, reset 0). The tracked offset is
-``off = track >>> 3`` fine steps.
+polarizations together. Its state, all reset 0: the tracking accumulator
+``track`` (``TRACK_W``-bit two's complement in eighths of a fine step), the
+quarter count ``qc`` (2 bits), the reference quarter ``rq`` (2 bits) and the
+last estimate ``ue`` (``EST_W`` bits). The tracked offset is
+``off = track >>> 3`` fine steps, the subcarrier's deviation from the common
+estimate. ``rq`` holds the quarter turns that the slip check's reference has
+ordered, and ``ue`` the estimate of the last valid symbol that entered R1.
 
 A data register of a refinement stage loads only when the valid bit entering
 that stage is 1, and holds otherwise (clock gated). The valid and strobe bits
@@ -332,10 +335,15 @@ that stage is 1, and holds otherwise (clock gated). The valid and strobe bits
 
 * Edge 64 (R0): raw symbols ``rx``, ``ry`` (8-bit I and Q), estimate ``uk``,
   valid ``v0``, strobe ``s0``.
-* Edge 65 (R1): the angle ``theta = (8 uk + off) mod 32N``, from the
-  accumulator's value before the edge. Registered: its quadrant
-  ``tq = theta div 8N``, the coefficients ``C(j)`` and ``S(j)`` for
-  ``j = theta mod 8N``, the raw symbols, and the epoch ``ep = qc``.
+* Edge 65 (R1): for a valid symbol (``v0 = 1``) while steps are removed
+  (``remove``, below), the estimate step ``du = (uk - ue) mod 4N``, taken in ``-2N .. 2N-1``, is
+  removed from the accumulator in the same edge (see below), so that a step
+  of the common estimate leaves the symbol's angle where it was. With ``base`` the
+  accumulator after that removal, the angle is
+  ``theta = (8 uk + (base >>> 3) + 8N rq) mod 32N``. Registered: its
+  quadrant ``tq = theta div 8N``, the coefficients ``C(j)`` and ``S(j)`` for
+  ``j = theta mod 8N``, the raw symbols, and the epoch ``ep = qc``; and
+  ``ue`` takes ``uk``.
 * Edge 66 (R2): per polarization, ``PI = I C + Q S`` and ``PQ = Q C - I S``.
 * Edge 67 (R3): per polarization, the derotated point
   ``r = sat8(rotq9(PI >>> 6, PQ >>> 6, (4 - tq) mod 4))``, where ``rotq9`` is
@@ -356,42 +364,64 @@ that stage is 1, and holds otherwise (clock gated). The valid and strobe bits
   registered ``qe = qe_X`` if ``qe_X == qe_Y``, else 0. Also ``r``.
 * Edge 70 (R6, partition output register): see below.
 
-In the base revision ``slip_ref`` is the decision of ``r`` itself, so ``qe``
-is always 0. The pilot revision sets ``slip_ref`` to the known pilot point on
-pilot positions.
+The quadrant error is exact over the whole circle for any 16QAM or QPSK
+reference, because it compares quadrants and no amplitudes. In the base
+revision ``slip_ref`` is the decision of ``r`` itself, so ``qe`` is always 0
+and ``rq`` stays 0. The pilot revision sets ``slip_ref`` to the known pilot
+point on pilot positions, and the refinement then turns the subcarrier by
+the quarter turns that the pilot shows, in either direction or by half a
+turn.
 
-At edge 70, for a valid symbol (``v5 = 1``):
+At every edge, the accumulator and the slip decision follow, with every
+value taken before the edge:
 
 .. code-block:: text
 
-   best  = candidate with the least dist (the lowest index on a tie)
-   nt    = track + c(best)                   (c in eighths of a fine step)
-   no    = nt >>> 3
-   if   qe == 1:          nt = nt + 64N; nq = qc - 1; slip = 1
-   elif qe == 3:          nt = nt - 64N; nq = qc + 1; slip = 1
-   elif no >  threshold:  nt = nt - 64N; nq = qc + 1; slip = 1
-   elif no < -threshold:  nt = nt + 64N; nq = qc - 1; slip = 1
-   else:                  nq = qc;       slip = 0
-   track <= nt;  qc <= nq (mod 4)
-   sym_out (this subcarrier, X and Y) <= rotq(r, (nq - ep) mod 4)
-   slip_out (this subcarrier) <= slip
+   base = wrap(v0 and remove ? track - 64 du : track)
+   if v5 (a valid symbol at R6):
+     best  = candidate with the least dist (the lowest index on a tie)
+     nt    = base + c(best)                  (c in eighths of a fine step)
+     no    = nt >>> 3
+     if   qe != 0:            nq = qc - qe;  rq <= rq + qe (mod 4); slip = 1
+     elif no >  threshold:    nt = nt - 64N; nq = qc + 1; slip = 1
+     elif no < -threshold:    nt = nt + 64N; nq = qc - 1; slip = 1
+     else:                    nq = qc;       slip = 0
+     track <= nt;  qc <= nq (mod 4)
+     sym_out (this subcarrier, X and Y) <= rotq(r, (nq - ep) mod 4)
+     slip_out (this subcarrier) <= slip
+   else:
+     track <= base;  qc, rq and the subcarrier's sym_out hold;  slip_out <= 0
 
-``threshold`` is ``threshold_p`` before the edge. For an invalid symbol
-(``v5 = 0``) ``track``, ``qc`` and the subcarrier's ``sym_out`` bits hold and
-its ``slip_out`` bit is 0. ``valid_out`` and ``strobe_out`` take ``v5`` and
-``s5`` (reset 0); ``slip_out`` resets to 0.
+``wrap`` adds or subtracts a full turn (256N eighths) to bring the value
+into ``-128N .. 128N-1``, which changes no angle.
+
+The partition is settled once its counter ``settle`` (reset 0, shared by the
+four subcarriers) has counted 100 edges after its reset, and it then holds.
+Before that, an estimate can still be the hold value 0 of a window that is
+not yet full. With the reset timing below, every symbol that arrived at edge
+41 or later reaches R1 settled, and every window is full by then, whatever
+``h`` and ``d`` are. The flag ``ready`` (reset 0, shared) takes ``settled``
+at every edge with ``v0 = 1``, and ``remove = settled and ready``: steps are
+removed only against an ``ue`` that a settled symbol loaded. Otherwise no
+step is removed and the angle follows the estimate, so the first valid
+symbol after reset, or after traffic that ended before the partition
+settled, takes its angle from its own estimate. ``threshold`` is
+``threshold_p`` before the edge. ``valid_out`` and ``strobe_out`` take ``v5``
+and ``s5`` (reset 0); ``slip_out`` resets to 0.
 
 The loop is a delayed decision loop: the decision on a symbol changes the
-angle of the symbol six valid symbols later. When the common estimate
-moves by a coarse step, the angle moves with it and the accumulator then
-slews back at most 3/8 of a fine step per symbol. Under a phase that wanders
-across coarse steps this costs symbols (see the known limits in
-``README.md``). A turn back of the accumulator by
-64N eighths is a quarter turn of the derotation angle. The symbols already in
-the pipeline were derotated with the old angle, so the output turns each
-symbol by the quarter turns decided since its angle was taken (``nq - ep``).
-The slip flag is raised with the symbol on which the turn is decided, and that
-symbol already leaves turned.
+angle of the symbol six valid symbols later. The decisions still in the
+pipeline when the common estimate steps are increments, so they apply to the
+accumulator after the step as they would have before it. A turn back of the
+accumulator by 64N eighths is a quarter turn of the derotation angle, and so
+is a step of ``rq``. The symbols already in the pipeline were derotated with
+the old angle, so the output turns each symbol by the quarter turns decided
+since its angle was taken (``nq - ep``). The slip flag is raised with the
+symbol on which the turn is decided, and that symbol already leaves turned.
+After a step of the estimate by a quarter turn or more, which only a gap in
+valid or a change of ``d`` can cause (the unwrap moves ``u`` by at most N/2
+coarse steps an edge), the subcarrier may turn on each of up to two valid
+symbols in a row until its offset is back within the threshold.
 
 The partition output register's symbol layout is that of ``sym_in``.
 
@@ -423,8 +453,9 @@ active, such a register loads exactly as it would outside reset, from values
 that may themselves be reset values (for example a refinement output register
 whose incoming valid bit is still 1 at the first reset edge loads its symbol,
 turned by the quarter count before the reset), while every register with a
-reset takes its reset value. The tracking accumulator and the quarter count
-hold by an enable, so that their reset always acts. ``dm_sym`` is therefore known
+reset takes its reset value. The refinement's state (accumulator, quarter count,
+reference quarter and last estimate) is clocked by the free clock and
+holds by an enable, so that its reset acts during a gap in valid too. ``dm_sym`` is therefore known
 from the first valid symbol after power-up on; after a core reset in traffic
 it keeps the last symbol that left before it until the next valid symbol.
 

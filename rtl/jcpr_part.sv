@@ -184,6 +184,37 @@ module jcpr_part
     end
   end
 
+  // Count edges until the estimates come from full windows
+  // Until then an estimate can be the window's hold value after reset, so the
+  // refinement follows the estimate and removes no steps.
+  localparam int SETTLE_W = $clog2(SETTLE_EDGES + 1);
+  logic [SETTLE_W-1:0] settle_count;
+  logic settled;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      settle_count <= '0;
+    end else if (!settled) begin
+      settle_count <= settle_count + 1'b1;
+    end
+  end
+
+  assign settled = (settle_count == SETTLE_W'(SETTLE_EDGES));
+
+  // Remove steps only against an estimate taken after settling
+  logic step_ready;
+  logic remove_steps;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      step_ready <= 1'b0;
+    end else if (v0) begin
+      step_ready <= settled;
+    end
+  end
+
+  assign remove_steps = settled & step_ready;
+
   // Gate each refinement stage by the valid bit entering it
   logic [6:0] stage_enable;
   logic [6:0] stage_clock;
@@ -205,6 +236,8 @@ module jcpr_part
       .clk         (clk),
       .rst_n       (reset_n),
       .stage_clock (stage_clock),
+      .angle_valid (v0),
+      .remove_steps (remove_steps),
       .valid       (refine_valid[5]),
       .symbol      (sym_delayed[32*k +: 32]),
       .estimate    (est_tap[k]),

@@ -39,6 +39,7 @@ package jcpr_pkg;
 
   // latencies in clock edges
   localparam int SYMBOL_DELAY = 64;
+  localparam int SETTLE_EDGES = 100;
   localparam int BLOCK_LATENCY = SYMBOL_DELAY + 7;
 
   // round(64 * cos(j * 90 / (8 * ANGLES) degrees))

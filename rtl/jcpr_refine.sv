@@ -6,6 +6,8 @@ module jcpr_refine
   input  logic             clk,
   input  logic             rst_n,
   input  logic [6:0]       stage_clock,
+  input  logic             angle_valid,
+  input  logic             remove_steps,
   input  logic             valid,
   input  logic [31:0]      symbol,
   input  logic [EST_W-1:0] estimate,
@@ -20,6 +22,12 @@ module jcpr_refine
   localparam logic signed [ANGLE_W-1:0] TURN = ANGLE_W'(FINE_STEPS);
   localparam logic [FINE_W-1:0] QUARTER = FINE_W'(QUARTER_FINE);
   localparam logic signed [TRACK_W-1:0] QUARTER_TRACK = TRACK_W'(8 * QUARTER_FINE);
+  localparam int BASE_W = TRACK_W + 1;
+  localparam logic signed [BASE_W-1:0] HALF_TURN_TRACK = BASE_W'(16 * QUARTER_FINE);
+  localparam logic signed [BASE_W-1:0] TURN_TRACK = BASE_W'(32 * QUARTER_FINE);
+  localparam int STEP_W = EST_W + 2;
+  localparam logic signed [STEP_W-1:0] HALF_ESTIMATES = STEP_W'(2 * ANGLES);
+  localparam logic signed [STEP_W-1:0] ESTIMATES = STEP_W'(4 * ANGLES);
 
   // Fine angle table
   function automatic logic [QUARTER_FINE-1:0][6:0] fine_table(input bit sine);
@@ -87,6 +95,8 @@ module jcpr_refine
 
   logic signed [TRACK_W-1:0] track;
   logic [1:0] qc;
+  logic [1:0] ref_quarter;
+  logic [EST_W-1:0] last_estimate;
 
   // R0: raw symbols and estimate
   logic [15:0] rx;
@@ -99,8 +109,44 @@ module jcpr_refine
     uk <= estimate;
   end
 
-  // R1: angle from estimate and tracked offset
+  // R1: estimate step and accumulator base
+  logic signed [STEP_W-1:0] step_raw;
+  logic signed [STEP_W-1:0] step;
+  logic signed [BASE_W-1:0] base_raw;
+  logic signed [TRACK_W-1:0] base;
+
+  assign step_raw = STEP_W'(uk) - STEP_W'(last_estimate);
+
+  always_comb begin
+    if (step_raw >= HALF_ESTIMATES) begin
+      step = step_raw - ESTIMATES;
+    end else if (step_raw < -HALF_ESTIMATES) begin
+      step = step_raw + ESTIMATES;
+    end else begin
+      step = step_raw;
+    end
+  end
+
+  // Remove the step in the edge that takes the new estimate, within half a turn
+  always_comb begin
+    base_raw = BASE_W'(track);
+    if (angle_valid && remove_steps) begin
+      base_raw = base_raw - BASE_W'(step * 64);
+    end
+    if (base_raw >= HALF_TURN_TRACK) begin
+      base = TRACK_W'(base_raw - TURN_TRACK);
+    end else if (base_raw < -HALF_TURN_TRACK) begin
+      base = TRACK_W'(base_raw + TURN_TRACK);
+    end else begin
+      base = TRACK_W'(base_raw);
+    end
+  end
+
+  // R1: angle from the estimate and the tracked offset
+  // While steps are removed, the angle of uk plus the base equals, modulo a
+  // turn, that of the last estimate plus the accumulator, which keeps the step off this path.
   logic signed [OFFSET_W-1:0] offset;
+  logic [EST_W-1:0] angle_estimate;
   logic signed [ANGLE_W-1:0] angle_sum;
   logic [FINE_W-1:0] theta;
   logic [1:0] quarter;
@@ -112,7 +158,8 @@ module jcpr_refine
   logic [1:0] ep;
 
   assign offset = track[TRACK_W-1:TRACK_FRAC];
-  assign angle_sum = ANGLE_W'({uk, 3'b000}) + ANGLE_W'(offset);
+  assign angle_estimate = remove_steps ? last_estimate : uk;
+  assign angle_sum = ANGLE_W'({angle_estimate, 3'b000}) + ANGLE_W'(offset);
 
   always_comb begin
     if (angle_sum < 0) begin
@@ -128,7 +175,7 @@ module jcpr_refine
   assign fine_index = INDEX_W'(theta % QUARTER);
 
   always @(posedge stage_clock[1]) begin
-    tq <= quarter;
+    tq <= quarter + ref_quarter;
     coef_cos <= COS_TABLE[fine_index];
     coef_sin <= SIN_TABLE[fine_index];
     raw <= {ry, rx};
@@ -275,6 +322,7 @@ module jcpr_refine
   logic signed [TRACK_W-1:0] next_track;
   logic [1:0] next_quarter;
   logic [1:0] turn;
+  logic [1:0] next_ref_quarter;
   logic slip;
 
   // Find the least distance, lowest index on a tie
@@ -295,7 +343,7 @@ module jcpr_refine
   always_comb begin
     limit = (OFFSET_W + 1)'(threshold);
     for (int c = 0; c < 4; c++) begin
-      candidate_track[c] = track + TRACK_W'(2 * c - 3);
+      candidate_track[c] = base + TRACK_W'(2 * c - 3);
       candidate_offset = (OFFSET_W + 1)'(signed'(candidate_track[c][TRACK_W-1:TRACK_FRAC]));
       beyond_high[c] = candidate_offset > limit;
       beyond_low[c] = candidate_offset < -limit;
@@ -311,13 +359,11 @@ module jcpr_refine
       end
     end
     next_track = candidate_track[best];
+    next_ref_quarter = ref_quarter;
     turn = 2'd0;
-    if (qe == 2'd1) begin
-      next_track = next_track + QUARTER_TRACK;
-      turn = 2'd3;
-    end else if (qe == 2'd3) begin
-      next_track = next_track - QUARTER_TRACK;
-      turn = 2'd1;
+    if (qe != 2'd0) begin
+      next_ref_quarter = ref_quarter + qe;
+      turn = 2'd0 - qe;
     end else if (beyond_high[best]) begin
       next_track = next_track - QUARTER_TRACK;
       turn = 2'd1;
@@ -329,13 +375,26 @@ module jcpr_refine
     next_quarter = qc + turn;
   end
 
+  // Update the tracking state
   always @(posedge clk) begin
     if (!rst_n) begin
       track <= '0;
       qc <= 2'd0;
+      ref_quarter <= 2'd0;
     end else if (valid) begin
       track <= next_track;
       qc <= next_quarter;
+      ref_quarter <= next_ref_quarter;
+    end else if (angle_valid) begin
+      track <= base;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      last_estimate <= '0;
+    end else if (angle_valid) begin
+      last_estimate <= uk;
     end
   end
 
