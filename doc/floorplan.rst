@@ -74,16 +74,70 @@ rows get taps. A north strip of 16.2 um holds the APB slave, the register
 file, the scan ports and the clock and reset inputs. Each partition's 128
 symbol bits enter and leave at the height of that partition.
 
-The top routes signals on M2 to M7 and carries power on M7 to M9 straps,
-which land on the partitions' M6 supply pins: M7 every 5.4 um over the
-partitions with a pair over each partition's middle, where the partition's
-current enters, M8 2.0 um wide every 10 um with a pair on each bump row, and
-M9 1.6 um wide every 10.8 um. The bumps are taken every 40 um. M7 is vertical, so the top
-crosses a partition only on M7; clock, reset and scan reach the east column
-through the channels. The vias between M6 and M7 use a cut pitch of 0.078 um
-and those between M8 and M9 one of 0.114 um, since the default arrays break
-the cut spacing rules. M8 and M9 get the extraction rules' resistance
-(8.4e-3 and 8.9e-3 ohm per square), since the platform gives them none.
+The top routes signals on M2 to M7. M7 is vertical, so the top crosses a
+partition only on M7; clock, reset and scan reach the east column through the
+channels.
+
+Top power grid and bumps
+------------------------
+
+Power enters through a flip-chip bump array on M9 and runs down M9, M8 and M7
+straps to the partitions' M6 supply pins. M8 and M9 carry no signals, so both
+are filled with alternating VDD and VSS straps: M8 2.0 um wide (its maximum)
+every 3 um, and M9 3.4 um wide every 4.4 um. M7 is 0.544 um wide, every
+10.8 um over the columns and every 5.4 um over the partitions. Drop analysis
+draws each partition's current at the middle of its M6 pins, so a band of
+twelve M7 straps, the nets alternating every 0.744 um, covers that line and
+feeds each pin from both sides. In the same way a pair of the history
+memories' M5 straps straddles the middle of their M4 stripes, and M7 runs
+over the memories every 0.744 um.
+
+The vias between M6 and M7 use a cut pitch of 0.078 um and those between M8
+and M9 one of 0.114 um, since the default arrays break the cut spacing rules.
+M8 and M9 get the extraction rules' resistance (8.4e-3 and 8.9e-3 ohm per
+square), since the platform gives them none.
+
+The bump array is the interface to the package:
+
+==========  =================================================================
+Item        Value
+==========  =================================================================
+array       4 columns by 8 rows, 16 bumps a net
+pitch       39.6 um in x, 43.65 um in y (two rows a partition)
+columns     one on the partitions' middle, two west of it and one east:
+            x = 19.107, 58.707, 98.307 and 137.907 um
+rows        the first 21.825 um below the middle of the lowest partition:
+            y = 20.025 + 43.65 n um, n = 0 to 7
+nets        a checkerboard, VDD where the row and column numbers (from 0 at
+            the south-west) add up to an even number
+pad         16.6 x 16.6 um on M9, centred on the bump
+==========  =================================================================
+
+The net of each bump, by row and by the column's x in um:
+
+======  ========  =======  =======  =======  =======
+Row     y (um)    19.107   58.707   98.307   137.907
+======  ========  =======  =======  =======  =======
+7       325.575   VSS      VDD      VSS      VDD
+6       281.925   VDD      VSS      VDD      VSS
+5       238.275   VSS      VDD      VSS      VDD
+4       194.625   VDD      VSS      VDD      VSS
+3       150.975   VSS      VDD      VSS      VDD
+2       107.325   VDD      VSS      VDD      VSS
+1       63.675    VSS      VDD      VSS      VDD
+0       20.025    VDD      VSS      VDD      VSS
+======  ========  =======  =======  =======  =======
+
+Each partition thus has a VDD and a VSS bump on its middle line, 21.8 um
+either side of its centre, and its current reaches the pins along M9 and M7.
+A column beside that line would make the current cross to it on M8, the only
+horizontal layer above the partitions.
+
+A pad is drawn over the four M9 straps under its bump. The other net's straps
+are cut 1 um clear of the pad, together with their M8 vias, and bars of the
+pad's net take their place. The M9 rules allow no shape wider than 4 um in
+both directions, so the pad is slotted: four 3.4 um bars tied by three 2 um
+rungs. Drop analysis feeds each pad at two points on each bar.
 
 Port budgets of the partition
 -----------------------------

@@ -144,10 +144,9 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 # rules, which the default arrays break. The column straps stop 0.5 um short of
 # the partitions, since a strap that ends against a partition's M6 pin breaks
 # the M6 spacing rule.
-# Drop analysis takes M8 and M9 at 0.4 ohm a square. M8 is at its 2 um maximum
-# width, and a pair straddles each row of bumps (every 40 um from y = 20 um),
-# so that a bump's current goes straight down instead of along M9. M9 runs every
-# 10.8 um and stays 1.6 um wide, which keeps every second strap under the bumps.
+# M8 and M9 carry no signals, so both are filled with alternating straps:
+# M8 at its 2 um maximum width, M9 3.4 um wide every 4.4 um, which puts four
+# straps under each bump pad.
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 set_voltage_domain -name CORE -power VDD -ground VSS
@@ -157,9 +156,21 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.5
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.2 -pitch 10.8 -offset 2.0
-set bump_offset [expr {fmod(20.0 - 1.5 - $margin, 10.0)}]
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 10.0 -offset $bump_offset
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
+
+# Align M9 to the bump columns
+# One column runs down the partitions' middle, and each pad is centred between
+# two straps.
+set partition_middle [expr {$partition_x + $partition_width / 2}]
+set strap_width 3.4
+set strap_pitch 4.4
+set bump_pitch_x [expr {9 * $strap_pitch}]
+set bump_pitch_y 43.65
+set pad_half 8.3
+set first_column [expr {$partition_middle - 2 * $bump_pitch_x}]
+set m9_offset [expr {fmod($first_column - $strap_pitch / 2 - $margin, 2 * $strap_pitch)}]
+add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing [expr {$strap_pitch - $strap_width}] \
+  -pitch [expr {2 * $strap_pitch}] -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -168,24 +179,113 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Partition straps
-# Over the partitions M7 runs at twice the core pitch, and one pair straddles
-# each partition's middle, where drop analysis draws the current of each of its
-# M6 pins. Fed only every 10.8 um, a 0.288 um pin dropped about 20 mV on its way
-# to the middle.
+# Over the partitions M7 runs at twice the core pitch. Drop analysis draws the
+# current of each M6 pin at its middle, so a band of twelve straps, nets
+# alternating every 0.744 um, covers the partition's middle and each net reaches
+# that point from both sides.
 set strap_offset [expr {fmod($partition_width / 2 - 0.372, 5.4)}]
 define_pdn_grid -name partitions -macro -cells jcpr_part -voltage_domains CORE -halo {0.5 0.5 0.5 0.5}
 add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.2 -pitch 5.4 -offset $strap_offset
+foreach {net step} {VDD -1.116 VSS -1.86 VDD -2.604 VSS -3.348 VDD -4.092
+  VSS 1.116 VDD 1.86 VSS 2.604 VDD 3.348 VSS 4.092} {
+  add_pdn_stripe -grid partitions -layer M7 -width 0.544 -pitch 5.4 -nets $net -number_of_straps 1 \
+    -offset [expr {$partition_width / 2 + $step}]
+}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid partitions -layers {M7 M8}
 
 # Memory straps
 # Wide M5 straps give five cuts a crossing down to the memories' M4 stripes.
 # The two memories abut, and a grid loses its straps inside a neighbour's
-# halo, so the halo stays on the pin side only.
+# halo, so the halo stays on the pin side only. Drop analysis draws a memory's
+# current at the middle of its M4 stripes, so a pair straddles that point, and
+# M7 runs over the memories at the partitions' density.
 define_pdn_grid -name memories -macro -cells fakeregfile_64x64 \
   -voltage_domains CORE -halo [list $macro_pin_halo 0 0 0]
-add_pdn_stripe -grid memories -layer M5 -width 0.312 -spacing 0.072 -pitch 2.16 -offset 0.5
+add_pdn_stripe -grid memories -layer M5 -width 0.312 -spacing 0.072 -pitch 2.16 \
+  -offset [expr {fmod($memory_width / 2 - 0.192, 2.16)}]
+add_pdn_stripe -grid memories -layer M7 -width 0.544 -spacing 0.2 -pitch 1.488 \
+  -offset [expr {fmod($memory_width / 2 - 0.372, 1.488)}]
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
+add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid memories -layers {M7 M8}
 pdngen
+
+# Bump pads
+# A pad is drawn over the four M9 straps under its bump. The other net's straps
+# are cut 1 um clear of it, with their M8 vias, and their place is taken by
+# bars of the pad's net. Three 2 um rungs tie the bars, since the kit's rules
+# allow no M9 wider than 4 um in both directions.
+set m9 [[$db getTech] findLayer M9]
+
+# Cut a net's M9 straps and their M8 vias out of a box
+proc cut_straps {net x_low y_low x_high y_high} {
+  global m9
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box xMax] <= $x_low || [$box xMin] >= $x_high || [$box yMax] <= $y_low || [$box yMin] >= $y_high} continue
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} { set via [$box getTechVia] }
+        if {[[$via getTopLayer] getName] eq "M9"} {
+          odb::dbSBox_destroy $box
+        }
+        continue
+      }
+      if {[$box getTechLayer] ne $m9} continue
+      set type [$box getWireShapeType]
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+      odb::dbSBox_destroy $box
+      if {$y1 < $y_low} { odb::dbSBox_create $wire $m9 $x1 $y1 $x2 $y_low $type }
+      if {$y2 > $y_high} { odb::dbSBox_create $wire $m9 $x1 $y_high $x2 $y2 $type }
+    }
+  }
+}
+
+# Draw one pad
+proc draw_pad {net other x y} {
+  global m9 pad_half strap_pitch strap_width
+  set clearance 1.0
+  cut_straps $other [dbu [expr {$x - $pad_half}]] [dbu [expr {$y - $pad_half - $clearance}]] \
+    [dbu [expr {$x + $pad_half}]] [dbu [expr {$y + $pad_half + $clearance}]]
+  set wire [lindex [$net getSWires] 0]
+  foreach step {-1.5 -0.5 0.5 1.5} {
+    set bar [expr {$x + $step * $strap_pitch}]
+    odb::dbSBox_create $wire $m9 [dbu [expr {$bar - $strap_width / 2}]] [dbu [expr {$y - $pad_half}]] \
+      [dbu [expr {$bar + $strap_width / 2}]] [dbu [expr {$y + $pad_half}]] STRIPE
+  }
+  foreach rung [list [expr {$y - $pad_half + 1.0}] $y [expr {$y + $pad_half - 1.0}]] {
+    odb::dbSBox_create $wire $m9 [dbu [expr {$x - $pad_half}]] [dbu [expr {$rung - 1.0}]] \
+      [dbu [expr {$x + $pad_half}]] [dbu [expr {$rung + 1.0}]] STRIPE
+  }
+}
+
+# Place the bumps
+# Two rows fall on each partition, 21.8 um either side of its middle, and the
+# nets alternate as a checkerboard, so each partition has a bump of each net on
+# its middle line, where its current is drawn.
+set lowest_band [lindex $bands end]
+set first_row [expr {([lindex $lowest_band 0] + [lindex $lowest_band 1] - $bump_pitch_y) / 2}]
+set core_top [expr {$margin + $core_height}]
+set core_right [expr {$margin + $core_width}]
+set vdd [$block findNet VDD]
+set vss [$block findNet VSS]
+set bumps 0
+for {set row 0} {$first_row + $row * $bump_pitch_y + $pad_half <= $core_top} {incr row} {
+  set y [expr {$first_row + $row * $bump_pitch_y}]
+  for {set column 0} {$first_column + $column * $bump_pitch_x + $pad_half <= $core_right} {incr column} {
+    set x [expr {$first_column + $column * $bump_pitch_x}]
+    if {($row + $column) % 2 == 0} {
+      draw_pad $vdd $vss $x $y
+      set net VDD
+    } else {
+      draw_pad $vss $vdd $x $y
+      set net VSS
+    }
+    puts [format "bump %d %d %s %.3f %.3f" $row $column $net $x $y]
+    incr bumps
+  }
+}
+puts "drew $bumps bump pads"
 global_connect
