@@ -28,5 +28,9 @@ write_verilog -remove_cells {TAPCELL_ASAP7_75t_R DECAP* FILLER*} $stage_dir/fina
 # Time the extracted layout
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $stage_dir/final.spef
-read_spef $stage_dir/final.spef
+# Read the SPEF once for each corner, since a single read left the fast
+# corner's figures several ps off sign-off's.
+foreach corner {slow fast} {
+  read_spef -corner $corner $stage_dir/final.spef
+}
 report_stage final
