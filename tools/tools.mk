@@ -140,6 +140,16 @@ define simulate_bench
 	exit $$status
 endef
 
+# Partition run of the RTL with forced slip references: $(call simulate_forced_ref,OUT_DIR,FILES)
+# The run must end with FORCED REF PASS.
+define simulate_forced_ref
+	mkdir -p $(1)
+	poppy sim --top forced_ref_tb --seed 1 --threads 4 $(2) models/ICGx1_ASAP7_75t_R.v models/fakeregfile_*.v \
+	  tb/jcpr_model_part.sv tests/forced_ref_tb.sv > $(1)/forced_ref.log 2>&1; \
+	status=$$?; grep -E "^(phase|ERROR|FORCED REF)" $(1)/forced_ref.log; \
+	[ $$status -eq 0 ] && [ "$$(tail -1 $(1)/forced_ref.log)" = "FORCED REF PASS" ]
+endef
+
 # Four-state reset run of the RTL from unknown state: $(call simulate_reset_x,OUT_DIR,FILES)
 # The run must end with RESET X PASS.
 define simulate_reset_x
