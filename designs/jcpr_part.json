@@ -58,7 +58,9 @@
       "+test=core_reset +seed=6",
       "+test=apb_reset +seed=7",
       "+test=registers +seed=8",
-      "+test=stress +seed=9"
+      "+test=stress +seed=9",
+      "+test=steps +seed=10",
+      "+test=settle +seed=11"
     ],
     "timescale": "1ns/1ps"
   },

@@ -24,6 +24,11 @@ module jcpr_model_part
   localparam int EST_LINE = 30;
   localparam int TURN = 4 * QUARTER_FINE;
   localparam int TRACK_QUARTER = QUARTER_FINE << TRACK_FRAC;
+  localparam int TRACK_TURN = TURN << TRACK_FRAC;
+  localparam int TRACK_LOW = -(1 << (TRACK_W - 1));
+  localparam int TRACK_HIGH = (1 << (TRACK_W - 1)) - 1;
+  localparam int COARSE_EIGHTHS = 8 << TRACK_FRAC;
+  localparam int SETTLE_COUNT = 100;
 
   // Slice, classify and turn points
 
@@ -91,6 +96,34 @@ module jcpr_model_part
   // Give candidate offsets in eighths of a fine step
   function automatic int candidate(input int index);
     return 2 * index - 3;
+  endfunction
+
+  // Take the estimate step in -2N .. 2N-1
+  function automatic int estimate_step(input int now, input int last);
+    int step;
+    step = (now - last) % EST_STEPS;
+    if (step < 0) step += EST_STEPS;
+    return (step >= 2 * ANGLES) ? step - EST_STEPS : step;
+  endfunction
+
+  // Bring an accumulator value into -128N .. 128N-1 by a whole turn
+  function automatic int wrap_turn(input int value);
+    int wrapped;
+    wrapped = (value + TRACK_TURN / 2) % TRACK_TURN;
+    if (wrapped < 0) wrapped += TRACK_TURN;
+    return wrapped - TRACK_TURN / 2;
+  endfunction
+
+  // Store a value in the accumulator's width, and report one that does not fit
+  function automatic int track_register(input int value);
+    if (value < TRACK_LOW || value > TRACK_HIGH)
+      $error("model: accumulator value %0d beyond %0d bits", value, TRACK_W);
+    return int'($signed(TRACK_W'(value)));
+  endfunction
+
+  // Give the quadrant of a slip reference's point
+  function automatic int reference_quadrant(input logic [3:0] reference, input int p);
+    return quadrant(reference[2*p+1] ? 0 : -1, reference[2*p] ? 0 : -1);
   endfunction
 
   // Register the reset
@@ -234,10 +267,30 @@ module jcpr_model_part
   int         ri3 [SUBCARRIERS][2], rq3 [SUBCARRIERS][2], ep3 [SUBCARRIERS];
   int         ri4 [SUBCARRIERS][2], rq4 [SUBCARRIERS][2], ep4 [SUBCARRIERS];
   int         tx4 [SUBCARRIERS][2][4], ty4 [SUBCARRIERS][2][4];
-  int         ref_i4 [SUBCARRIERS][2], ref_q4 [SUBCARRIERS][2];
+  logic [3:0] slip_ref [SUBCARRIERS];
   int         ri5 [SUBCARRIERS][2], rq5 [SUBCARRIERS][2], ep5 [SUBCARRIERS];
   int         dist5 [SUBCARRIERS][4], qe5 [SUBCARRIERS];
-  int         track [SUBCARRIERS], qc [SUBCARRIERS];
+  int         track [SUBCARRIERS], qc [SUBCARRIERS], rq [SUBCARRIERS], ue [SUBCARRIERS];
+  int         base [SUBCARRIERS];
+  int         settle;
+  logic       settled, ready, remove;
+
+  // Count the edges after reset until the partition is settled
+  always_ff @(posedge clk) settle <= reset ? 0 : (settle == SETTLE_COUNT ? settle : settle + 1);
+
+  assign settled = (settle == SETTLE_COUNT);
+
+  // Mark the last estimate as loaded by a settled symbol
+  always_ff @(posedge clk) ready <= reset ? 1'b0 : (v0 ? settled : ready);
+
+  assign remove = settled && ready;
+
+  // Remove the estimate step of a valid symbol entering R1
+  always_comb begin
+    for (int k = 0; k < SUBCARRIERS; k++)
+      base[k] = wrap_turn((v0 && remove)
+                          ? track[k] - COARSE_EIGHTHS * estimate_step(uk0[k], ue[k]) : track[k]);
+  end
 
   // Refine each subcarrier
 
@@ -268,10 +321,10 @@ module jcpr_model_part
         uk0[k] <= (delay_p[k] >= 5'(EST_LINE)) ? int'(est_p) : int'(est_line[EST_LINE - delay_p[k]]);
       end
 
-      // R1: form the angle from the estimate and the tracked offset
+      // R1: form the angle from the estimate, the offset and the reference quarter
       if (v0) begin
         int theta;
-        theta = (8 * uk0[k] + (track[k] >>> TRACK_FRAC)) % TURN;
+        theta = (8 * uk0[k] + (base[k] >>> TRACK_FRAC) + QUARTER_FINE * rq[k]) % TURN;
         if (theta < 0) theta += TURN;
         tq1[k] <= theta / QUARTER_FINE;
         cos1[k] <= int'(COS_TABLE[theta % QUARTER_FINE]);
@@ -317,8 +370,8 @@ module jcpr_model_part
             tx4[k][p][c] <= (i6 * g + sg * q6 * t) >>> 6;
             ty4[k][p][c] <= (q6 * g - sg * i6 * t) >>> 6;
           end
-          ref_i4[k][p] <= level8(ri3[k][p]);
-          ref_q4[k][p] <= level8(rq3[k][p]);
+          slip_ref[k][2*p+1] <= (ri3[k][p] >= 0);
+          slip_ref[k][2*p] <= (rq3[k][p] >= 0);
         end
         ri4[k] <= ri3[k];
         rq4[k] <= rq3[k];
@@ -337,33 +390,26 @@ module jcpr_model_part
           end
           dist5[k][c] <= sum;
         end
-        qe_x = (quadrant(ri4[k][0], rq4[k][0]) - quadrant(ref_i4[k][0] - 2, ref_q4[k][0] - 2)) & 3;
-        qe_y = (quadrant(ri4[k][1], rq4[k][1]) - quadrant(ref_i4[k][1] - 2, ref_q4[k][1] - 2)) & 3;
+        qe_x = (quadrant(ri4[k][0], rq4[k][0]) - reference_quadrant(slip_ref[k], 0)) & 3;
+        qe_y = (quadrant(ri4[k][1], rq4[k][1]) - reference_quadrant(slip_ref[k], 1)) & 3;
         qe5[k] <= (qe_x == qe_y) ? qe_x : 0;
         ri5[k] <= ri4[k];
         rq5[k] <= rq4[k];
         ep5[k] <= ep4[k];
       end
 
-      // R6: decide, turn back on a slip and drive the output
-      if (reset) begin
-        track[k] <= 0;
-        qc[k] <= 0;
-      end
+      // R6: decide, turn on a slip or a reference and drive the output
       slip_out[k] <= 1'b0;
       if (v5r) begin
         int best, nt, no, nq, slip;
         best = 0;
         for (int c = 1; c < 4; c++) if (dist5[k][c] < dist5[k][best]) best = c;
-        nt = track[k] + candidate(best);
+        nt = base[k] + candidate(best);
         no = nt >>> TRACK_FRAC;
         slip = 1;
-        if (qe5[k] == 1) begin
-          nt += TRACK_QUARTER;
-          nq = qc[k] - 1;
-        end else if (qe5[k] == 3) begin
-          nt -= TRACK_QUARTER;
-          nq = qc[k] + 1;
+        if (qe5[k] != 0) begin
+          nq = qc[k] - qe5[k];
+          rq[k] <= (rq[k] + qe5[k]) & 3;
         end else if (no > int'(threshold_p)) begin
           nt -= TRACK_QUARTER;
           nq = qc[k] + 1;
@@ -374,16 +420,26 @@ module jcpr_model_part
           nq = qc[k];
           slip = 0;
         end
-        if (!reset) begin
-          track[k] <= nt;
-          qc[k] <= nq & 3;
-          slip_out[k] <= slip[0];
-        end
+        track[k] <= track_register(nt);
+        qc[k] <= nq & 3;
+        slip_out[k] <= slip[0];
         for (int p = 0; p < 2; p++) begin
           int out_i, out_q;
           rotate_quarter(ri5[k][p], rq5[k][p], nq - ep5[k], 127, out_i, out_q);
           sym_out[16*(2*k+p) +: 16] <= {8'(out_i), 8'(out_q)};
         end
+      end else begin
+        track[k] <= track_register(base[k]);
+      end
+      if (v0) ue[k] <= uk0[k];
+
+      // Clear the refinement state in reset, valid or not
+      if (reset) begin
+        track[k] <= 0;
+        qc[k] <= 0;
+        rq[k] <= 0;
+        ue[k] <= 0;
+        slip_out[k] <= 1'b0;
       end
     end
   end

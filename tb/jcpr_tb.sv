@@ -8,11 +8,17 @@ module jcpr_tb;
   localparam int SUBCARRIERS = 16;
   localparam int LATENCY = BLOCK_LATENCY;
   localparam int FRAME = 64;
+  localparam int UNROTATED = 6;
   localparam real PI = 3.14159265358979;
   localparam real DEGREE = PI / 180.0;
   localparam real COARSE_STEP = PI / 2.0 / real'(ANGLES);
   localparam real FINE_STEP = COARSE_STEP / 8.0;
   localparam int LEVEL [4] = '{-96, -32, 32, 96};
+  localparam real WALK_STEP = 0.02;
+  // Noise of 3 against a half decision distance of 32 makes no errors of its own, so
+  // every error of the walk is tracking lag. Six seeds gave 0 to 2.1e-4, and an angle
+  // that moves with each step of the estimate gave 3.4e-3 and more.
+  localparam real WALK_SER_LIMIT = 1.0e-3;
 
   localparam logic [11:0] INFO_ADDRESS = 12'h000;
   localparam logic [11:0] HALF_ADDRESS = 12'h004;
@@ -211,6 +217,7 @@ module jcpr_tb;
 
   typedef struct {
     logic [511:0] ideal;
+    logic [511:0] received;
     longint       edge_number;
     bit           counted;
     logic [15:0]  masked;
@@ -224,6 +231,9 @@ module jcpr_tb;
   int     slips_expected [SUBCARRIERS];
   longint valid_out_cycles = 0;
   bit     scoreboard = 1'b1;
+  int     unrotated_left = 0;
+  bit     slip_pairs_checked = 1'b0;
+  bit     slip_last [SUBCARRIERS];
 
   function automatic real gaussian();
     real u1, u2;
@@ -314,6 +324,7 @@ module jcpr_tb;
         eq_valid = 1'b1;
         eq_strobe = (frame_count == 0);
         frame_count = (frame_count + 1) % FRAME;
+        entry.received = eq_sym;
         entry.edge_number = cycle + 1;
         entry.counted = counting && !zero_input && !full_scale && !clipped;
         if (scoreboard) sent.push_back(entry);
@@ -327,7 +338,12 @@ module jcpr_tb;
   always @(negedge clk) begin
     if (check_core && dm_valid === 1'b1) begin
       valid_out_cycles++;
-      for (int k = 0; k < SUBCARRIERS; k++) if (dm_slip[k]) slip_count[k]++;
+      for (int k = 0; k < SUBCARRIERS; k++) begin
+        if (dm_slip[k]) slip_count[k]++;
+        if (slip_pairs_checked && dm_slip[k] && slip_last[k])
+          fail($sformatf("subcarrier %0d flagged slips on two successive symbols", k));
+        slip_last[k] = dm_slip[k];
+      end
       if (scoreboard) begin
         if (sent.size() == 0) begin
           fail("output symbol with no symbol sent");
@@ -336,6 +352,13 @@ module jcpr_tb;
           entry = sent.pop_front();
           if (cycle - entry.edge_number != LATENCY)
             fail($sformatf("latency %0d cycles", cycle - entry.edge_number));
+          // With the tracking state cleared and the estimate at 0, the angle is zero until the
+          // first decision returns
+          if (unrotated_left > 0) begin
+            unrotated_left--;
+            if (dm_sym !== entry.received || dm_slip !== '0)
+              fail($sformatf("symbol %0d after the reset left turned or flagged", UNROTATED - unrotated_left));
+          end
           if (entry.counted) begin
             for (int s = 0; s < 32; s++) begin
               int ideal_i, ideal_q, got_i, got_q;
@@ -358,6 +381,8 @@ module jcpr_tb;
 
   // Drive APB transfers
 
+  localparam int APB_WAIT_LIMIT = 20;
+
   bit apb_abort = 1'b0;
   bit apb_start_now = 1'b0;
 
@@ -374,13 +399,17 @@ module jcpr_tb;
     penable = 1'b1;
     read_data = 'x;
     error = 1'bx;
-    forever begin
+    for (int wait_cycles = 0; ; wait_cycles++) begin
       @(negedge pclk);
       if (apb_abort) break;
       if (pready === 1'b1) begin
         read_data = prdata;
         error = pslverr;
         @(negedge pclk);
+        break;
+      end
+      if (wait_cycles == APB_WAIT_LIMIT) begin
+        fail($sformatf("pready low for %0d cycles of a transfer to %h", APB_WAIT_LIMIT, address));
         break;
       end
     end
@@ -604,6 +633,7 @@ module jcpr_tb;
     apb_write(HALF_ADDRESS, 0);
     for (int k = 4; k < SUBCARRIERS; k++) apb_write(DELAY_ADDRESS + 12'(4 * k), 10 * (k / 4));
     start = phase_centre;
+    traffic = 1'b0;
     phase_step = 0.0;
     phase_pull = 1.0;
     phase_drift = COARSE_STEP / 6.0;
@@ -675,10 +705,37 @@ module jcpr_tb;
     run_cycles(200);
     excursion_target[again] = 0.0;
     run_cycles(300);
+    gap_probability = 0.0;
+    threshold_clamp();
     counting = 1'b0;
     drain();
     check_decisions(0.002);
     check_slips('0, 0);
+  endtask
+
+  // Writes below the lowest threshold must read back 4N, and a subcarrier held between
+  // 45 and 90 degrees off must then turn once on the way out and once on the way back.
+  task automatic threshold_clamp();
+    int k, start_count;
+    real held;
+    k = $urandom_range(SUBCARRIERS - 1);
+    held = 45.0 + 5.0 * real'($urandom_range(1, 8));
+    $display("phase: threshold written 10 and 0, subcarrier %0d held %0.0f degrees off", k, held);
+    apb_expect(1'b1, THRESHOLD_ADDRESS, 10, 0, 1'b0);
+    apb_expect(1'b0, THRESHOLD_ADDRESS, '0, 4 * ANGLES, 1'b0);
+    apb_expect(1'b1, THRESHOLD_ADDRESS, 0, 0, 1'b0);
+    apb_expect(1'b0, THRESHOLD_ADDRESS, '0, 4 * ANGLES, 1'b0);
+    slip_pairs_checked = 1'b1;
+    start_count = slip_count[k];
+    excursion_target[k] = held * DEGREE;
+    run_cycles($rtoi(excursion_target[k] / excursion_rate) + 300);
+    if (slip_count[k] != start_count + 1)
+      fail($sformatf("subcarrier %0d turned %0d times on the way out", k, slip_count[k] - start_count));
+    excursion_target[k] = 0.0;
+    slips_expected[k] += 2;
+    run_cycles($rtoi(held * DEGREE / excursion_rate) + 100);
+    slip_pairs_checked = 1'b0;
+    apb_write(THRESHOLD_ADDRESS, THRESHOLD_RESET);
   endtask
 
   task automatic test_half();
@@ -759,6 +816,59 @@ module jcpr_tb;
     join
   endtask
 
+  // Pulse rst_n low for 3 ns, from half a nanosecond after a rising edge of pclk
+  task automatic short_core_reset();
+    #500ps;
+    rst_n = 1'b0;
+    #3ns;
+    rst_n = 1'b1;
+  endtask
+
+  function automatic int tracked_offset(input int k);
+    case (k / 4)
+      0: return model.g_part[0].u_part.track[k % 4] >>> TRACK_FRAC;
+      1: return model.g_part[1].u_part.track[k % 4] >>> TRACK_FRAC;
+      2: return model.g_part[2].u_part.track[k % 4] >>> TRACK_FRAC;
+      default: return model.g_part[3].u_part.track[k % 4] >>> TRACK_FRAC;
+    endcase
+  endfunction
+
+  // Hold one subcarrier 30 degrees off, reset the core in a gap of 100 cycles after
+  // every symbol has left, and check the first symbols after it.
+  // Until the partition has settled after a core reset, the angle follows the estimate
+  // alone. The phase is therefore first put on test angle 0, behind a reset in a gap, so
+  // that the first symbols after the second reset leave unturned and no slip is flagged.
+  task automatic reset_in_gap();
+    int k, offset, expected;
+    k = $urandom_range(SUBCARRIERS - 1);
+    expected = $rtoi(30.0 * DEGREE / FINE_STEP + 0.5);
+    drain();
+    move_phase_centre(0.0);
+    core_reset(8);
+    run_cycles(20);
+    scoreboard = 1'b1;
+    traffic = 1'b1;
+    excursion_target[k] = 30.0 * DEGREE;
+    run_cycles(300);
+    offset = tracked_offset(k);
+    $display("phase: subcarrier %0d, 30 degrees off, tracks %0d fine steps; core reset in a gap of 100 cycles",
+             k, offset);
+    if (offset < expected - 3 || offset > expected + 3)
+      fail($sformatf("subcarrier %0d tracks %0d fine steps, not about %0d", k, offset, expected));
+    traffic = 1'b0;
+    run_cycles(LATENCY + 5);
+    core_reset(8);
+    run_cycles(100 - LATENCY - 5 - 9);
+    unrotated_left = UNROTATED;
+    traffic = 1'b1;
+    run_cycles(100);
+    if (unrotated_left != 0) fail("no symbols after the reset in a gap");
+    excursion_target[k] = 0.0;
+    run_cycles(200);
+    drain();
+    scoreboard = 1'b0;
+  endtask
+
   task automatic test_core_reset();
     scoreboard = 1'b0;
     traffic = 1'b1;
@@ -793,6 +903,29 @@ module jcpr_tb;
     $display("phase: core reset with symbols in every cycle after its release");
     core_reset(9);
     run_cycles(300);
+    $display("phase: core reset of 3 ns while a write of HALF waits for its acknowledge");
+    wait_apb_ready();
+    fork
+      apb_expect(1'b1, HALF_ADDRESS, 3, 0, 1'b1);
+      begin
+        @(posedge model.req);
+        short_core_reset();
+      end
+    join
+    wait_apb_ready();
+    apb_expect(1'b0, HALF_ADDRESS, '0, 8, 1'b0);
+    apb_expect(1'b1, HALF_ADDRESS, 4, 0, 1'b0);
+    apb_expect(1'b0, HALF_ADDRESS, '0, 4, 1'b0);
+    $display("phase: transfer started in the first pclk cycle after a 3 ns core reset");
+    @(posedge pclk);
+    short_core_reset();
+    apb_start_now = 1'b1;
+    apb_expect(1'b1, HALF_ADDRESS, 6, 0, 1'b1);
+    wait_apb_ready();
+    apb_expect(1'b0, HALF_ADDRESS, '0, 8, 1'b0);
+    apb_expect(1'b1, THRESHOLD_ADDRESS, 4 * ANGLES + 5, 0, 1'b0);
+    apb_expect(1'b0, THRESHOLD_ADDRESS, '0, 4 * ANGLES + 5, 1'b0);
+    run_cycles(100);
     $display("phase: both resets held off in scan mode");
     wait_apb_ready();
     apb_write(HALF_ADDRESS, 5);
@@ -811,7 +944,7 @@ module jcpr_tb;
     run_cycles(10);
     apb_expect(1'b0, HALF_ADDRESS, '0, 5, 1'b0);
     run_cycles(100);
-    drain();
+    reset_in_gap();
     check_slips('0, 0);
   endtask
 
@@ -954,6 +1087,56 @@ module jcpr_tb;
     drain();
   endtask
 
+  // Count the steps of the common estimate
+  int estimate_steps = 0;
+
+  always @(negedge clk) if (counting && model.u != model.estimate_line[1]) estimate_steps++;
+
+  function automatic void clear_tally();
+    symbols_counted = 0;
+    for (int q = 0; q < 4; q++) quadrant_tally[q] = 0;
+  endfunction
+
+  // The phase first sits halfway between test angles 0 and 1, so that the estimate
+  // toggles between them, and then walks freely. Starting next to the estimate's reset
+  // value keeps the start after reset, whose first angle is zero, out of the count.
+  task automatic test_steps();
+    real rate;
+    longint best;
+    move_phase_centre(COARSE_STEP / 2.0);
+    traffic = 1'b1;
+    run_cycles(300);
+    $display("phase: common phase halfway between two test angles");
+    counting = 1'b1;
+    run_cycles(1500);
+    counting = 1'b0;
+    drain();
+    $display("phase: %0d steps of the estimate", estimate_steps);
+    if (estimate_steps < 10) fail($sformatf("only %0d steps of the estimate", estimate_steps));
+    check_decisions(0.0);
+    check_slips('0, 0);
+
+    $display("phase: free random walk of %0.2f rad per symbol", WALK_STEP);
+    clear_tally();
+    estimate_steps = 0;
+    phase_pull = 0.0;
+    phase_step = WALK_STEP;
+    traffic = 1'b1;
+    run_cycles(100);
+    counting = 1'b1;
+    run_cycles(3000);
+    counting = 1'b0;
+    drain();
+    best = 0;
+    for (int q = 0; q < 4; q++) if (quadrant_tally[q] > best) best = quadrant_tally[q];
+    rate = real'(symbols_counted - best) / real'(symbols_counted);
+    $display("phase: %0d steps of the estimate, phase moved %0.1f degrees", estimate_steps,
+             (common_phase[(symbols_in + 63) % 64] - COARSE_STEP / 2.0) / DEGREE);
+    $display("FIGURE walk_symbol_error_rate %0.5f", rate);
+    check_decisions(WALK_SER_LIMIT);
+    check_slips('0, 0);
+  endtask
+
   // Measure the phase feedback latency and the unwrap at the ports.
   // A lone valid symbol after a gap stays in the window sums for 2h + 1 edges, so
   // the window centred on it is the middle of the span in which eq_phase is not zero.
@@ -1012,6 +1195,192 @@ module jcpr_tb;
     check_slips('0, 0);
   endtask
 
+  // Watch refinement inputs across the settle edge
+
+  localparam int R1_EDGE = LATENCY - 6;
+  localparam int SETTLED_ARRIVAL = SETTLE_EDGES + 6 - R1_EDGE;
+  localparam int WATCH_EDGES = 200;
+
+  longint release_cycle = 0;
+  bit     settle_watch = 1'b0;
+  bit     r1_valid [WATCH_EDGES];
+  bit     r1_step [WATCH_EDGES];
+  int     wrap_cases = 0;
+
+  // Give a subcarrier's valid bit and estimate at R1, its last estimate and its accumulator
+  function automatic void refine_state(input int k, output bit valid, output int estimate, output int last,
+                                       output int track);
+    case (k / 4)
+      0: begin
+        valid = model.g_part[0].u_part.v0;
+        estimate = model.g_part[0].u_part.uk0[k % 4];
+        last = model.g_part[0].u_part.ue[k % 4];
+        track = model.g_part[0].u_part.track[k % 4];
+      end
+      1: begin
+        valid = model.g_part[1].u_part.v0;
+        estimate = model.g_part[1].u_part.uk0[k % 4];
+        last = model.g_part[1].u_part.ue[k % 4];
+        track = model.g_part[1].u_part.track[k % 4];
+      end
+      2: begin
+        valid = model.g_part[2].u_part.v0;
+        estimate = model.g_part[2].u_part.uk0[k % 4];
+        last = model.g_part[2].u_part.ue[k % 4];
+        track = model.g_part[2].u_part.track[k % 4];
+      end
+      default: begin
+        valid = model.g_part[3].u_part.v0;
+        estimate = model.g_part[3].u_part.uk0[k % 4];
+        last = model.g_part[3].u_part.ue[k % 4];
+        track = model.g_part[3].u_part.track[k % 4];
+      end
+    endcase
+  endfunction
+
+  // Record partition 0 at R1 by edge after the core reset, and count the steps of half a
+  // turn from an offset of a fine step or more, and of nine coarse steps from one below
+  // -8 fine steps, where the wrap decides whether the subcarrier turns once or twice at
+  // threshold 39
+  always @(negedge clk) begin
+    if (settle_watch) begin
+      longint edge_number;
+      bit     valid;
+      int     estimate, last, track;
+      edge_number = cycle - release_cycle + 1;
+      if (edge_number >= 0 && edge_number < WATCH_EDGES) begin
+        refine_state(0, valid, estimate, last, track);
+        r1_valid[edge_number] = valid;
+        r1_step[edge_number] = valid && estimate != last;
+      end
+    end
+    if (check_core) begin
+      for (int k = 0; k < SUBCARRIERS; k++) begin
+        bit valid;
+        int estimate, last, track;
+        refine_state(k, valid, estimate, last, track);
+        if (valid && (estimate - last + EST_STEPS) % EST_STEPS == 2 * ANGLES && track >= 1 << TRACK_FRAC)
+          wrap_cases++;
+        if (valid && (estimate - last + EST_STEPS) % EST_STEPS == 2 * ANGLES - 1 && track < -(8 << TRACK_FRAC))
+          wrap_cases++;
+      end
+    end
+  end
+
+  // Reset the core and send symbols arriving from edge start to stop - 1 and from resume
+  // on, exactly on test angle first_angle before edge step_edge and on later_angle from it
+  task automatic settle_case(input string name, input int start, input int stop, input int resume,
+                             input int step_edge, input int first_angle, input int later_angle,
+                             input int expected_step, input bit expected_before);
+    int first_step;
+    bit valid_before;
+    $display("phase: core reset, %s", name);
+    drain();
+    move_phase_centre(COARSE_STEP * real'(first_angle));
+    core_reset(8);
+    release_cycle = cycle;
+    for (int e = 0; e < WATCH_EDGES; e++) begin
+      r1_valid[e] = 1'b0;
+      r1_step[e] = 1'b0;
+    end
+    settle_watch = 1'b1;
+
+    // Set traffic and phase for the symbol arriving at the next edge
+    for (int e = 2; e <= WATCH_EDGES; e++) begin
+      @(posedge clk);
+      traffic = (e >= start && e < stop) || e >= resume;
+      if (e == step_edge) move_phase_centre(COARSE_STEP * real'(later_angle));
+    end
+    settle_watch = 1'b0;
+
+    // Find the first estimate step once settled
+    first_step = -1;
+    valid_before = 1'b0;
+    for (int e = 0; e < WATCH_EDGES; e++) begin
+      if (e < SETTLE_EDGES + 6 && r1_valid[e]) valid_before = 1'b1;
+      if (e >= SETTLE_EDGES + 6 && r1_step[e] && first_step < 0) first_step = e;
+    end
+    $display("phase: first estimate step at R1 on edge %0d after the reset, symbols before the settle edge: %0d",
+             first_step, valid_before);
+    if (first_step != expected_step || valid_before != expected_before)
+      fail($sformatf("%s: estimate step at R1 on edge %0d, symbols before %0d; expected %0d and %0d",
+                     name, first_step, valid_before, expected_step, expected_before));
+  endtask
+
+  // After every core reset the estimate steps by one coarse step close to the settle
+  // edge, so that a partition that settles an edge early or late, or removes a step
+  // against an estimate loaded before it settled, leaves a symbol turned differently.
+  // Symbols arriving at edge 41 are the first to reach R1 settled.
+  task automatic test_settle();
+    int settled_r1, late;
+    phase_step = 0.0;
+    phase_pull = 1.0;
+    settled_r1 = SETTLED_ARRIVAL + R1_EDGE;
+    late = SETTLED_ARRIVAL + 19;
+    settle_case("symbols from edge 20, step on the first settled symbol",
+                20, WATCH_EDGES, WATCH_EDGES, SETTLED_ARRIVAL, 0, 1, settled_r1, 1'b1);
+    settle_case("symbols from edge 20, step on the second settled symbol",
+                20, WATCH_EDGES, WATCH_EDGES, SETTLED_ARRIVAL + 1, 0, 1, settled_r1 + 1, 1'b1);
+    settle_case("first symbol on the settle edge, one coarse step from the reset estimate",
+                SETTLED_ARRIVAL, WATCH_EDGES, WATCH_EDGES, 0, 1, 1, settled_r1, 1'b0);
+    settle_case("first symbol after the settle edge, one coarse step from the reset estimate",
+                late, WATCH_EDGES, WATCH_EDGES, 0, 1, 1, late + R1_EDGE, 1'b0);
+    settle_case("symbols up to edge 34, then again after the settle edge two coarse steps on",
+                20, SETTLED_ARRIVAL - 6, late, late, 1, 3, late + R1_EDGE, 1'b1);
+    drain();
+    wrap_after_steps(-2 * ANGLES);
+    wrap_after_steps(2 * ANGLES - 1);
+  endtask
+
+  // A turn of the phase on five symbols of every 30 makes the estimates 30 edges apart
+  // differ by exactly that turn, so moving a subcarrier's delay from 0 to 30 steps its
+  // estimate at R1 by the whole turn in one edge. A falling phase leaves the accumulators
+  // a few fine steps positive, and a rising one near -37, where at threshold 39 only the
+  // wrap keeps a step of half a turn, or of nine coarse steps, from turning twice.
+  task automatic wrap_after_steps(input int turn);
+    int          period, done;
+    real         offset;
+    logic [15:0] moved;
+    offset = real'($urandom_range(30, 40)) / 100.0;
+    if ($urandom_range(1) == 1) offset = -offset;
+    $display("phase: core reset, then h = 0, threshold %0d, common phase %0.2f of a coarse step past a test angle",
+             THRESHOLD_MAX, offset);
+    move_phase_centre(COARSE_STEP * offset);
+    core_reset(8);
+    run_cycles(20);
+    wait_apb_ready();
+    apb_expect(1'b1, HALF_ADDRESS, 0, 0, 1'b0);
+    apb_expect(1'b1, THRESHOLD_ADDRESS, THRESHOLD_MAX, 0, 1'b0);
+    traffic = 1'b1;
+    run_cycles(200);
+    wrap_cases = 0;
+    moved = '0;
+    for (int n = 0; n < 4; n++) moved[4 * n + $urandom_range(3)] = 1'b1;
+    $display("phase: turns of %0d coarse steps every 30 symbols, delays of subcarriers %h moved from 0 to 30",
+             turn, moved);
+    fork
+      // Turn the phase on five symbols of every 30, by two coarse steps at most
+      for (int e = 0; e < 420; e++) begin
+        @(posedge clk);
+        period = e / 30;
+        done = (e % 30 < 5) ? turn * (e % 30 + 1) / 5 : turn;
+        move_phase_centre(COARSE_STEP * (offset + real'(period * turn + done)));
+      end
+      // Move one delay in each partition
+      begin
+        run_cycles(120);
+        for (int k = 0; k < SUBCARRIERS; k++)
+          if (moved[k]) begin
+            apb_write(DELAY_ADDRESS + 12'(4 * k), 30);
+            run_cycles(40);
+          end
+      end
+    join
+    drain();
+    $display("phase: %0d steps of %0d coarse steps that the wrap decides", wrap_cases, turn);
+    if (wrap_cases == 0) fail($sformatf("no step of %0d coarse steps that the wrap decides", turn));
+  endtask
+
   // Select and run one test
 
   initial begin
@@ -1032,6 +1401,8 @@ module jcpr_tb;
       "registers": test_registers();
       "stress": test_stress();
       "feedback": test_feedback();
+      "steps": test_steps();
+      "settle": test_settle();
       default: fail($sformatf("unknown test %s", test));
     endcase
     run_cycles(20);
