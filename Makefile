@@ -5,11 +5,12 @@ SHELL := /bin/bash
 
 include flow/flow.mk
 include checks.mk
+include eco/eco.mk
 
 SIGNOFF_OUT := build/signoff-runs
 BENCH_DIR := build/bench
 
-.PHONY: ci lint bench ci-function ci-layout ci-early signoff clean
+.PHONY: ci lint bench bench-forced-ref ci-function ci-layout ci-early signoff clean
 
 # Lint the RTL
 lint:
@@ -19,6 +20,10 @@ lint:
 # Run every bench run in the simulator
 bench:
 	$(call simulate_bench,$(BENCH_DIR))
+
+# Turn a partition by forced slip references, as pilots will
+bench-forced-ref:
+	$(call simulate_forced_ref,$(BENCH_DIR),$(RTL_FILES))
 
 # Check the function by sign-off: lock, design, bench, coverage and mutants
 ci-function:
@@ -36,13 +41,15 @@ ci-early: $(PART_DIR)/place.def $(TOP_DIR)/synth/jcpr.v
 # Everything that CI runs
 ci: lint ci-function ci-layout ci-early
 
-# Rebuild both levels to GDS, sign off each, then run the project's checks
+# Rebuild both levels of both revisions to GDS, sign off each, then run the project's checks
 # Each step runs even when an earlier one fails, and the target fails if any did.
 signoff:
 	status=0; \
-	$(MAKE) gds-part abstract-part gds-top || status=1; \
+	$(MAKE) gds-part abstract-part gds-top eco-part eco-top || status=1; \
 	signoff run signoff/jcpr_part.toml --out $(SIGNOFF_OUT)/jcpr_part.full || status=1; \
 	signoff run signoff/jcpr.toml --out $(SIGNOFF_OUT)/jcpr.full || status=1; \
+	signoff run signoff/jcpr_part_pilot.toml --out $(SIGNOFF_OUT)/jcpr_part_pilot.full || status=1; \
+	signoff run signoff/jcpr_pilot.toml --out $(SIGNOFF_OUT)/jcpr_pilot.full || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 

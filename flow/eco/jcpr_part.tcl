@@ -1,0 +1,18 @@
+# Partition ECO settings
+
+# Registers whose next state changes in the pilot revision
+# The slip references take a multiplexer in front, and the pilot tracker's
+# registers are new.
+set eco_registers {g_refine*.u_refine.slip_ref* u_pilot.*}
+
+# Prefix of new cells and nets
+set eco_prefix pilot_
+
+# Buffer for an input port that gets its first load
+set eco_port_buffer BUFx2_ASAP7_75t_R
+
+# New flops on one clock leaf net, at most
+set eco_leaf_sinks 4
+
+# Nets of more pins than this do not pull new cells in placement
+set eco_pull_fanout 24

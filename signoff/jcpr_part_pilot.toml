@@ -1,0 +1,84 @@
+# Partition jcpr_part, pilot revision: ECO on the base's routed partition
+include = "signoff/jcpr_part.limits.toml"
+design = "build/eco/src/designs/jcpr_part.json"
+
+[files]
+synth = "build/flow-eco/jcpr_part/synth/jcpr_part.v"
+def = "build/flow-eco/jcpr_part/final.def"
+gds = "build/flow-eco/jcpr_part/final.gds"
+
+# Modes, each with its own constraints
+[[mode]]
+name = "func"
+sdc = ["constraints/jcpr_part.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/jcpr_part.shift.sdc"]
+
+# Port budgets of the partition, as in the base revision
+[[timing.port]]
+name = ["sym_in*", "valid_in", "strobe_in", "est_in*", "align_delay*", "threshold*", "part_index*", "rst_n", "scan_in*", "scan_en"]
+modes = ["func"]
+input_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = ["metric_out*", "sym_out*", "valid_out", "strobe_out", "slip_out*", "scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.47]
+
+# Shift at 100 MHz, half the period outside
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# Drive and load as at the top's pins
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Memories with the project's own models, since the kit's have other ports
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["models/fakeregfile_32x46.v"]
+
+# The top's history memory, which the top's bench around the partition needs
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+# Scan is stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement; the ECO puts the pilot tracker's flops into an existing chain"
+
+# The ECO keeps the base's pins, outline, macros and clock tree
+# It starts from the base's routed partition before fill. Run with
+# -D base=FOLDER where the ECO was made on another base's flow folder.
+[vars]
+base = "build/flow"
+
+[frozen]
+start = "$base/jcpr_part/hold.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_pilot.*", "_38638_", "_38676_"]
+reason = "the pilot tracker's new flops hang on existing clock leaf nets, and the inverters that fed the slip references in the base drive nothing in the pilot revision and are removed"
+
+# ECO limits of the pilot revision
+[[goal]]
+figure = "cells_added"
+max = 150
+
+[[goal]]
+figure = "cells_moved_pct"
+value = "100.0 * cells_moved / placed_cells"
+max = 1.0
