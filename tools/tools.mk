@@ -121,17 +121,19 @@ define equivalence
 	  status=$$?; sed -nE 's/^.*\[eqcheck\] ((Verdict|diagnosis).*)/\1/p' eqcheck.out; exit $$status
 endef
 
-# Testbench runs in the four-state simulator: $(call simulate_bench,OUT_DIR)
-# The runs are those of design.json; each must end with BENCH PASS.
-BENCH_RUNS = $(shell python3 -c 'import json; print("\n".join(r.replace(" ", ",") for r in json.load(open("design.json"))["bench"]["plusargs"]))')
+# Testbench runs in the four-state simulator: $(call simulate_bench,OUT_DIR,SOURCE_DIR)
+# The runs are those of SOURCE_DIR/design.json (the project's root if empty),
+# with that tree's tb/jcpr_tb.f; each must end with BENCH PASS.
+bench_runs = $(shell python3 -c 'import json; print("\n".join(r.replace(" ", ",") for r in json.load(open("$(or $(1),.)/design.json"))["bench"]["plusargs"]))')
 
 define simulate_bench
 	mkdir -p $(1)
+	out=$$(readlink -f $(1)); cd $(or $(2),.); \
 	status=0; \
-	for run in $(BENCH_RUNS); do \
+	for run in $(call bench_runs,$(2)); do \
 	  args=$$(echo $$run | tr ',' ' '); \
 	  seed=$$(echo $$args | sed -n 's/.*seed=\([0-9]*\).*/\1/p'); \
-	  log=$(1)/$$(echo $$run | tr -d '+').log; \
+	  log=$$out/$$(echo $$run | tr -d '+').log; \
 	  poppy sim -f tb/jcpr_tb.f --top jcpr_tb --seed $${seed:-1} --threads 4 $$args +period_ns=0.941 > $$log 2>&1; \
 	  result=$$(tail -1 $$log); \
 	  echo "bench $$run: $$result"; \
