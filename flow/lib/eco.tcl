@@ -24,6 +24,10 @@ set base_names {}
 foreach inst [$block getInsts] {
   dict set base_names [$inst getName] 1
 }
+set base_nets {}
+foreach net [$block getNets] {
+  dict set base_nets [$net getName] 1
+}
 
 # Read the new netlist
 # Each cell keeps its master and the net on every pin, and each net its driver.
@@ -466,6 +470,24 @@ puts [format "eco: worst setup slack %.1f ps on estimated wires" $eco_setup_slac
 if {$eco_setup_slack < 0} {
   repair_timing -setup -setup_margin 0
 }
+
+# Repair hold on the new paths
+# The base's nets are marked dont_touch as well, so that only the ECO's own
+# nets take delay cells. The hold stage after the ECO pads every end under
+# its margin, base ends too, which would spend the ECO's cell budget.
+foreach net [$block getNets] {
+  if {[dict exists $base_nets [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+set eco_hold_slack [worst_slack -min]
+puts [format "eco: worst hold slack %.1f ps on estimated wires" $eco_hold_slack]
+if {$eco_hold_slack < $routed_hold_margin} {
+  repair_timing -hold -hold_margin $routed_hold_margin -setup_margin 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
 }
@@ -578,4 +600,18 @@ foreach line $removed {
   puts $record "removed $line"
 }
 close $record
+
+# Name the ECO's own cells and nets for the hold stage
+# The hold stage after the ECO may change only these, so that it does not
+# pad the base's paths.
+set scope [open $stage_dir/eco_scope.txt w]
+foreach inst $added {
+  puts $scope "cell [$inst getName]"
+}
+foreach net [$block getNets] {
+  if {![dict exists $base_nets [$net getName]]} {
+    puts $scope "net [$net getName]"
+  }
+}
+close $scope
 puts "eco: [llength $added] cells added, [llength $removed] removed, [dict size $touched] nets rerouted"

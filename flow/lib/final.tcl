@@ -29,8 +29,11 @@ write_verilog -remove_cells {TAPCELL_ASAP7_75t_R DECAP* FILLER*} $stage_dir/fina
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $stage_dir/final.spef
 # Read the SPEF once for each corner, since a single read left the fast
-# corner's figures several ps off sign-off's.
+# corner's figures several ps off sign-off's. The constraints are read again
+# after it, because the port budgets take the clock arrivals on the routed
+# tree when they are read.
 foreach corner {slow fast} {
   read_spef -corner $corner $stage_dir/final.spef
 }
+read_sdc [flow_sdc]
 report_stage final

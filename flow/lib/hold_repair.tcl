@@ -46,8 +46,37 @@ if {$fast_hold_slack >= $routed_hold_margin} {
   save_stage hold
   exit
 }
+# Keep an ECO's repair to its own cells and nets
+# After an ECO, every other cell and net is marked dont_touch, so that the
+# repair does not pad the frozen base's paths.
+set scope_file $stage_dir/eco_scope.txt
+set protected {}
+if {[file exists $scope_file]} {
+  set scope {}
+  set source [open $scope_file]
+  while {[gets $source line] >= 0} {
+    dict set scope $line 1
+  }
+  close $source
+  foreach inst [$block getInsts] {
+    if {![dict exists $scope "cell [$inst getName]"]} {
+      $inst setDoNotTouch 1
+      lappend protected $inst
+    }
+  }
+  foreach net [$block getNets] {
+    if {![dict exists $scope "net [$net getName]"]} {
+      $net setDoNotTouch 1
+      lappend protected $net
+    }
+  }
+  puts "hold repair: [llength $protected] cells and nets of the base left untouched"
+}
 global_route -start_incremental
 repair_timing -hold -hold_margin $routed_hold_margin -setup_margin $routed_hold_setup_margin
+foreach object $protected {
+  $object setDoNotTouch 0
+}
 
 # Sort new and resized cells from the rest
 set changed_cells {}
