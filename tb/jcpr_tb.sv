@@ -211,6 +211,7 @@ module jcpr_tb;
   bit  full_scale = 1'b0;
   bit  zero_input = 1'b0;
   bit  clipped = 1'b0;
+  real x_gain = 1.0;
   bit  counting = 1'b0;
 
   // Keep the transmitted symbols
@@ -308,8 +309,10 @@ module jcpr_tb;
           c = $cos(phase);
           s = $sin(phase);
           for (int p = 0; p < 2; p++) begin
-            int i_level, q_level, symbol;
+            int  i_level, q_level, symbol;
+            real gain;
             symbol = 2 * k + p;
+            gain = (p == 0) ? x_gain : 1.0;
             i_level = LEVEL[$urandom_range(3)];
             q_level = LEVEL[$urandom_range(3)];
             entry.ideal[16*symbol +: 16] = {8'(i_level), 8'(q_level)};
@@ -317,8 +320,8 @@ module jcpr_tb;
             else if (full_scale) eq_sym[16*symbol +: 16] = 16'($urandom);
             else if (clipped) eq_sym[16*symbol +: 16] = {$urandom_range(1) ? 8'h7f : 8'h80, $urandom_range(1) ? 8'h7f : 8'h80};
             else
-              eq_sym[16*symbol +: 16] = {to_byte(i_level * c - q_level * s + noise * gaussian()),
-                                         to_byte(i_level * s + q_level * c + noise * gaussian())};
+              eq_sym[16*symbol +: 16] = {to_byte(gain * (i_level * c - q_level * s) + noise * gaussian()),
+                                         to_byte(gain * (i_level * s + q_level * c) + noise * gaussian())};
           end
         end
         eq_valid = 1'b1;
@@ -1078,12 +1081,19 @@ module jcpr_tb;
     run_cycles(400);
     $display("phase: phase ramps both ways, h = 4");
     phase_step = 0.0;
+    phase_pull = 1.0;
     gap_probability = 0.0;
     apb_write(HALF_ADDRESS, 4);
     phase_drift = 0.02;
     run_cycles(300);
     phase_drift = -0.03;
     run_cycles(300);
+    // The falling ramp outruns the trackers' slew, so they lag and often pick candidate -3.
+    // Clipped X corners then derotate to test values of 33 to 35, past the outer level.
+    $display("phase: X polarization overdriven eight times on the falling ramp");
+    x_gain = 8.0;
+    run_cycles(300);
+    x_gain = 1.0;
     drain();
   endtask
 
