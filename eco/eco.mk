@@ -1,9 +1,9 @@
 # Pilot revision
 
 ECO_SRC := build/eco/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES := eco/pilot_rtl.patch eco/pilot_bench.patch
 
-.PHONY: eco-sources
+.PHONY: eco-sources bench-pilot
 
 # Copy the base sources and apply the pilot revision's patches
 # The design descriptions name their files from the project's root, so their
@@ -14,8 +14,12 @@ $(ECO_SRC)/design.json: $(RTL_FILES) $(wildcard tb/* tests/* models/*) design.js
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb tests models designs design.json $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --quiet < $$patch || exit 1; done
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; done
 	sed -i -E 's#"(rtl|tb|tests|models)/#"$(ECO_SRC)/\1/#g' $(ECO_SRC)/design.json $(ECO_SRC)/designs/jcpr_part.json
+
+# Run every bench run of the pilot revision in the simulator
+bench-pilot: $(ECO_SRC)/design.json
+	$(call simulate_bench,build/bench-pilot,$(ECO_SRC))
 
 # Pilot revision's sources, in the base order with the new files behind
 ECO_NEW_RTL := $(filter-out $(RTL_FILES),$(shell sed -n 's|^+++ b/\(rtl/.*\.sv\)$$|\1|p' $(ECO_PATCHES)))
