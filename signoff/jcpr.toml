@@ -54,6 +54,7 @@ name = "jcpr_part"
 lef = "build/flow/jcpr_part/views/jcpr_part.lef"
 gds = "build/flow/jcpr_part/final.gds"
 lib = { slow = "build/flow/jcpr_part/views/jcpr_part_slow.lib", fast = "build/flow/jcpr_part/views/jcpr_part_fast.lib", typical = "build/flow/jcpr_part/views/jcpr_part_typical.lib" }
+report = "build/signoff-runs/jcpr_part.full/report.json"
 
 # APB bits that the register map ignores
 [[allow]]

@@ -54,6 +54,7 @@ name = "jcpr_part"
 lef = "build/flow-eco/jcpr_part/views/jcpr_part.lef"
 gds = "build/flow-eco/jcpr_part/final.gds"
 lib = { slow = "build/flow-eco/jcpr_part/views/jcpr_part_slow.lib", fast = "build/flow-eco/jcpr_part/views/jcpr_part_fast.lib", typical = "build/flow-eco/jcpr_part/views/jcpr_part_typical.lib" }
+report = "build/signoff-runs/jcpr_part_pilot.full/report.json"
 
 # APB bits that the register map ignores
 [[allow]]
