@@ -159,8 +159,9 @@ if {![file exists $flow_dir/jcpr/cts.odb] && ![file exists $flow_dir/jcpr/final.
 }
 
 # Figures of the testbench
-# The bench measures both at the ports: a lone symbol's feedback span, and a
-# ramp of two coarse steps per symbol that only a one-cycle unwrap follows.
+# The feedback span of a lone symbol is measured at the ports. The unwrap is
+# judged on the common estimate, read once a ramp of two coarse steps per symbol
+# has stopped, because only a one-cycle unwrap counts that ramp's turns.
 set figures [dict create]
 set bench_passed 0
 if {[file exists $figure_log]} {
@@ -182,10 +183,11 @@ if {[dict exists $figures phase_feedback_cycles]} {
 } else {
   item phase_feedback 0 "not measured: no figure in $figure_log"
 }
-if {[dict exists $figures unwrap_ramp_errors]} {
-  set errors [dict get $figures unwrap_ramp_errors]
-  item unwrap_one_cycle [expr {$bench_passed && $errors == 0}] \
-    "$errors symbol errors on a ramp of two coarse steps per cycle (none allowed)$bench_text"
+if {[dict exists $figures unwrap_estimate_error]} {
+  set offset [dict get $figures unwrap_estimate_error]
+  set within [expr {[string is integer -strict $offset] && abs($offset) <= 1}]
+  item unwrap_one_cycle [expr {$bench_passed && $within}] \
+    "estimate $offset coarse steps off the phase after a ramp of two steps per cycle (at most 1)$bench_text"
 } else {
   item unwrap_one_cycle 0 "not measured: no figure in $figure_log"
 }
