@@ -188,13 +188,21 @@ reason = "at N = 5 a metric is at most (4 x 441) >> 3 = 220, so a window sum of 
 base = "build/flow"
 
 [frozen]
-start = "$base/jcpr/final.def"
-keep = ["ports", "netlist", "placement", "pins", "pin_order", "outline", "clock_tree"]
+start = "$base/jcpr/hold.def"
+keep = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
+reason = "the pilot revision's top is the base top, merged with the pilot partition's GDS; the start is the base top before fill, because the final layout is that top itself, and the netlist is not kept since fill follows the start"
 
-# ECO limits of the pilot revision
+# ECO limits of the pilot revision at the top
+# The top's own cells stay as they are. Cells added are not bounded here,
+# because the fill of the final stage comes after the start; the partition's
+# configuration bounds the ECO's added cells.
 [[goal]]
-figure = "cells_added"
-max = 150
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
 
 [[goal]]
 figure = "cells_moved_pct"
