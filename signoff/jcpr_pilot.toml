@@ -113,69 +113,80 @@ from = ["u_regfile.read_data*", "u_regfile.error*"]
 reason = "read data and error are held from the acknowledge until the request drops; the APB side takes them only once the synchronized acknowledge is high"
 
 # Supply feed points
-# The top's drop is the specification's share from the M9 straps to the
-# partitions' pins, so every M9 strap is fed every 40 um along its length.
+# The top's drop is the specification's share from the bumps to the partitions'
+# pins. Each bump pad is fed at two points on each of the four M9 bars under it.
 [power]
 sources.VDD = [
-  ["M9", 7.68, 20.0], ["M9", 29.28, 20.0], ["M9", 50.88, 20.0],
-  ["M9", 72.48, 20.0], ["M9", 94.08, 20.0], ["M9", 115.68, 20.0],
-  ["M9", 137.28, 20.0], ["M9", 158.88, 20.0], ["M9", 180.48, 20.0],
-  ["M9", 7.68, 60.0], ["M9", 29.28, 60.0], ["M9", 50.88, 60.0],
-  ["M9", 72.48, 60.0], ["M9", 94.08, 60.0], ["M9", 115.68, 60.0],
-  ["M9", 137.28, 60.0], ["M9", 158.88, 60.0], ["M9", 180.48, 60.0],
-  ["M9", 7.68, 100.0], ["M9", 29.28, 100.0], ["M9", 50.88, 100.0],
-  ["M9", 72.48, 100.0], ["M9", 94.08, 100.0], ["M9", 115.68, 100.0],
-  ["M9", 137.28, 100.0], ["M9", 158.88, 100.0], ["M9", 180.48, 100.0],
-  ["M9", 7.68, 140.0], ["M9", 29.28, 140.0], ["M9", 50.88, 140.0],
-  ["M9", 72.48, 140.0], ["M9", 94.08, 140.0], ["M9", 115.68, 140.0],
-  ["M9", 137.28, 140.0], ["M9", 158.88, 140.0], ["M9", 180.48, 140.0],
-  ["M9", 7.68, 180.0], ["M9", 29.28, 180.0], ["M9", 50.88, 180.0],
-  ["M9", 72.48, 180.0], ["M9", 94.08, 180.0], ["M9", 115.68, 180.0],
-  ["M9", 137.28, 180.0], ["M9", 158.88, 180.0], ["M9", 180.48, 180.0],
-  ["M9", 7.68, 220.0], ["M9", 29.28, 220.0], ["M9", 50.88, 220.0],
-  ["M9", 72.48, 220.0], ["M9", 94.08, 220.0], ["M9", 115.68, 220.0],
-  ["M9", 137.28, 220.0], ["M9", 158.88, 220.0], ["M9", 180.48, 220.0],
-  ["M9", 7.68, 260.0], ["M9", 29.28, 260.0], ["M9", 50.88, 260.0],
-  ["M9", 72.48, 260.0], ["M9", 94.08, 260.0], ["M9", 115.68, 260.0],
-  ["M9", 137.28, 260.0], ["M9", 158.88, 260.0], ["M9", 180.48, 260.0],
-  ["M9", 7.68, 300.0], ["M9", 29.28, 300.0], ["M9", 50.88, 300.0],
-  ["M9", 72.48, 300.0], ["M9", 94.08, 300.0], ["M9", 115.68, 300.0],
-  ["M9", 137.28, 300.0], ["M9", 158.88, 300.0], ["M9", 180.48, 300.0],
-  ["M9", 7.68, 340.0], ["M9", 29.28, 340.0], ["M9", 50.88, 340.0],
-  ["M9", 72.48, 340.0], ["M9", 94.08, 340.0], ["M9", 115.68, 340.0],
-  ["M9", 137.28, 340.0], ["M9", 158.88, 340.0], ["M9", 180.48, 340.0]
+  ["M9", 12.507, 16.375], ["M9", 16.907, 16.375], ["M9", 21.307, 16.375], ["M9", 25.707, 16.375],
+  ["M9", 12.507, 23.675], ["M9", 16.907, 23.675], ["M9", 21.307, 23.675], ["M9", 25.707, 23.675],
+  ["M9", 91.707, 16.375], ["M9", 96.107, 16.375], ["M9", 100.507, 16.375], ["M9", 104.907, 16.375],
+  ["M9", 91.707, 23.675], ["M9", 96.107, 23.675], ["M9", 100.507, 23.675], ["M9", 104.907, 23.675],
+  ["M9", 52.107, 60.025], ["M9", 56.507, 60.025], ["M9", 60.907, 60.025], ["M9", 65.307, 60.025],
+  ["M9", 52.107, 67.325], ["M9", 56.507, 67.325], ["M9", 60.907, 67.325], ["M9", 65.307, 67.325],
+  ["M9", 131.307, 60.025], ["M9", 135.707, 60.025], ["M9", 140.107, 60.025], ["M9", 144.507, 60.025],
+  ["M9", 131.307, 67.325], ["M9", 135.707, 67.325], ["M9", 140.107, 67.325], ["M9", 144.507, 67.325],
+  ["M9", 12.507, 103.675], ["M9", 16.907, 103.675], ["M9", 21.307, 103.675], ["M9", 25.707, 103.675],
+  ["M9", 12.507, 110.975], ["M9", 16.907, 110.975], ["M9", 21.307, 110.975], ["M9", 25.707, 110.975],
+  ["M9", 91.707, 103.675], ["M9", 96.107, 103.675], ["M9", 100.507, 103.675], ["M9", 104.907, 103.675],
+  ["M9", 91.707, 110.975], ["M9", 96.107, 110.975], ["M9", 100.507, 110.975], ["M9", 104.907, 110.975],
+  ["M9", 52.107, 147.325], ["M9", 56.507, 147.325], ["M9", 60.907, 147.325], ["M9", 65.307, 147.325],
+  ["M9", 52.107, 154.625], ["M9", 56.507, 154.625], ["M9", 60.907, 154.625], ["M9", 65.307, 154.625],
+  ["M9", 131.307, 147.325], ["M9", 135.707, 147.325], ["M9", 140.107, 147.325], ["M9", 144.507, 147.325],
+  ["M9", 131.307, 154.625], ["M9", 135.707, 154.625], ["M9", 140.107, 154.625], ["M9", 144.507, 154.625],
+  ["M9", 12.507, 190.975], ["M9", 16.907, 190.975], ["M9", 21.307, 190.975], ["M9", 25.707, 190.975],
+  ["M9", 12.507, 198.275], ["M9", 16.907, 198.275], ["M9", 21.307, 198.275], ["M9", 25.707, 198.275],
+  ["M9", 91.707, 190.975], ["M9", 96.107, 190.975], ["M9", 100.507, 190.975], ["M9", 104.907, 190.975],
+  ["M9", 91.707, 198.275], ["M9", 96.107, 198.275], ["M9", 100.507, 198.275], ["M9", 104.907, 198.275],
+  ["M9", 52.107, 234.625], ["M9", 56.507, 234.625], ["M9", 60.907, 234.625], ["M9", 65.307, 234.625],
+  ["M9", 52.107, 241.925], ["M9", 56.507, 241.925], ["M9", 60.907, 241.925], ["M9", 65.307, 241.925],
+  ["M9", 131.307, 234.625], ["M9", 135.707, 234.625], ["M9", 140.107, 234.625], ["M9", 144.507, 234.625],
+  ["M9", 131.307, 241.925], ["M9", 135.707, 241.925], ["M9", 140.107, 241.925], ["M9", 144.507, 241.925],
+  ["M9", 12.507, 278.275], ["M9", 16.907, 278.275], ["M9", 21.307, 278.275], ["M9", 25.707, 278.275],
+  ["M9", 12.507, 285.575], ["M9", 16.907, 285.575], ["M9", 21.307, 285.575], ["M9", 25.707, 285.575],
+  ["M9", 91.707, 278.275], ["M9", 96.107, 278.275], ["M9", 100.507, 278.275], ["M9", 104.907, 278.275],
+  ["M9", 91.707, 285.575], ["M9", 96.107, 285.575], ["M9", 100.507, 285.575], ["M9", 104.907, 285.575],
+  ["M9", 52.107, 321.925], ["M9", 56.507, 321.925], ["M9", 60.907, 321.925], ["M9", 65.307, 321.925],
+  ["M9", 52.107, 329.225], ["M9", 56.507, 329.225], ["M9", 60.907, 329.225], ["M9", 65.307, 329.225],
+  ["M9", 131.307, 321.925], ["M9", 135.707, 321.925], ["M9", 140.107, 321.925], ["M9", 144.507, 321.925],
+  ["M9", 131.307, 329.225], ["M9", 135.707, 329.225], ["M9", 140.107, 329.225], ["M9", 144.507, 329.225]
 ]
 sources.VSS = [
-  ["M9", 5.08, 20.0], ["M9", 26.68, 20.0], ["M9", 48.28, 20.0],
-  ["M9", 69.88, 20.0], ["M9", 91.48, 20.0], ["M9", 113.08, 20.0],
-  ["M9", 134.68, 20.0], ["M9", 156.28, 20.0], ["M9", 177.88, 20.0],
-  ["M9", 5.08, 60.0], ["M9", 26.68, 60.0], ["M9", 48.28, 60.0],
-  ["M9", 69.88, 60.0], ["M9", 91.48, 60.0], ["M9", 113.08, 60.0],
-  ["M9", 134.68, 60.0], ["M9", 156.28, 60.0], ["M9", 177.88, 60.0],
-  ["M9", 5.08, 100.0], ["M9", 26.68, 100.0], ["M9", 48.28, 100.0],
-  ["M9", 69.88, 100.0], ["M9", 91.48, 100.0], ["M9", 113.08, 100.0],
-  ["M9", 134.68, 100.0], ["M9", 156.28, 100.0], ["M9", 177.88, 100.0],
-  ["M9", 5.08, 140.0], ["M9", 26.68, 140.0], ["M9", 48.28, 140.0],
-  ["M9", 69.88, 140.0], ["M9", 91.48, 140.0], ["M9", 113.08, 140.0],
-  ["M9", 134.68, 140.0], ["M9", 156.28, 140.0], ["M9", 177.88, 140.0],
-  ["M9", 5.08, 180.0], ["M9", 26.68, 180.0], ["M9", 48.28, 180.0],
-  ["M9", 69.88, 180.0], ["M9", 91.48, 180.0], ["M9", 113.08, 180.0],
-  ["M9", 134.68, 180.0], ["M9", 156.28, 180.0], ["M9", 177.88, 180.0],
-  ["M9", 5.08, 220.0], ["M9", 26.68, 220.0], ["M9", 48.28, 220.0],
-  ["M9", 69.88, 220.0], ["M9", 91.48, 220.0], ["M9", 113.08, 220.0],
-  ["M9", 134.68, 220.0], ["M9", 156.28, 220.0], ["M9", 177.88, 220.0],
-  ["M9", 5.08, 260.0], ["M9", 26.68, 260.0], ["M9", 48.28, 260.0],
-  ["M9", 69.88, 260.0], ["M9", 91.48, 260.0], ["M9", 113.08, 260.0],
-  ["M9", 134.68, 260.0], ["M9", 156.28, 260.0], ["M9", 177.88, 260.0],
-  ["M9", 5.08, 300.0], ["M9", 26.68, 300.0], ["M9", 48.28, 300.0],
-  ["M9", 69.88, 300.0], ["M9", 91.48, 300.0], ["M9", 113.08, 300.0],
-  ["M9", 134.68, 300.0], ["M9", 156.28, 300.0], ["M9", 177.88, 300.0],
-  ["M9", 5.08, 340.0], ["M9", 26.68, 340.0], ["M9", 48.28, 340.0],
-  ["M9", 69.88, 340.0], ["M9", 91.48, 340.0], ["M9", 113.08, 340.0],
-  ["M9", 134.68, 340.0], ["M9", 156.28, 340.0], ["M9", 177.88, 340.0]
+  ["M9", 52.107, 16.375], ["M9", 56.507, 16.375], ["M9", 60.907, 16.375], ["M9", 65.307, 16.375],
+  ["M9", 52.107, 23.675], ["M9", 56.507, 23.675], ["M9", 60.907, 23.675], ["M9", 65.307, 23.675],
+  ["M9", 131.307, 16.375], ["M9", 135.707, 16.375], ["M9", 140.107, 16.375], ["M9", 144.507, 16.375],
+  ["M9", 131.307, 23.675], ["M9", 135.707, 23.675], ["M9", 140.107, 23.675], ["M9", 144.507, 23.675],
+  ["M9", 12.507, 60.025], ["M9", 16.907, 60.025], ["M9", 21.307, 60.025], ["M9", 25.707, 60.025],
+  ["M9", 12.507, 67.325], ["M9", 16.907, 67.325], ["M9", 21.307, 67.325], ["M9", 25.707, 67.325],
+  ["M9", 91.707, 60.025], ["M9", 96.107, 60.025], ["M9", 100.507, 60.025], ["M9", 104.907, 60.025],
+  ["M9", 91.707, 67.325], ["M9", 96.107, 67.325], ["M9", 100.507, 67.325], ["M9", 104.907, 67.325],
+  ["M9", 52.107, 103.675], ["M9", 56.507, 103.675], ["M9", 60.907, 103.675], ["M9", 65.307, 103.675],
+  ["M9", 52.107, 110.975], ["M9", 56.507, 110.975], ["M9", 60.907, 110.975], ["M9", 65.307, 110.975],
+  ["M9", 131.307, 103.675], ["M9", 135.707, 103.675], ["M9", 140.107, 103.675], ["M9", 144.507, 103.675],
+  ["M9", 131.307, 110.975], ["M9", 135.707, 110.975], ["M9", 140.107, 110.975], ["M9", 144.507, 110.975],
+  ["M9", 12.507, 147.325], ["M9", 16.907, 147.325], ["M9", 21.307, 147.325], ["M9", 25.707, 147.325],
+  ["M9", 12.507, 154.625], ["M9", 16.907, 154.625], ["M9", 21.307, 154.625], ["M9", 25.707, 154.625],
+  ["M9", 91.707, 147.325], ["M9", 96.107, 147.325], ["M9", 100.507, 147.325], ["M9", 104.907, 147.325],
+  ["M9", 91.707, 154.625], ["M9", 96.107, 154.625], ["M9", 100.507, 154.625], ["M9", 104.907, 154.625],
+  ["M9", 52.107, 190.975], ["M9", 56.507, 190.975], ["M9", 60.907, 190.975], ["M9", 65.307, 190.975],
+  ["M9", 52.107, 198.275], ["M9", 56.507, 198.275], ["M9", 60.907, 198.275], ["M9", 65.307, 198.275],
+  ["M9", 131.307, 190.975], ["M9", 135.707, 190.975], ["M9", 140.107, 190.975], ["M9", 144.507, 190.975],
+  ["M9", 131.307, 198.275], ["M9", 135.707, 198.275], ["M9", 140.107, 198.275], ["M9", 144.507, 198.275],
+  ["M9", 12.507, 234.625], ["M9", 16.907, 234.625], ["M9", 21.307, 234.625], ["M9", 25.707, 234.625],
+  ["M9", 12.507, 241.925], ["M9", 16.907, 241.925], ["M9", 21.307, 241.925], ["M9", 25.707, 241.925],
+  ["M9", 91.707, 234.625], ["M9", 96.107, 234.625], ["M9", 100.507, 234.625], ["M9", 104.907, 234.625],
+  ["M9", 91.707, 241.925], ["M9", 96.107, 241.925], ["M9", 100.507, 241.925], ["M9", 104.907, 241.925],
+  ["M9", 52.107, 278.275], ["M9", 56.507, 278.275], ["M9", 60.907, 278.275], ["M9", 65.307, 278.275],
+  ["M9", 52.107, 285.575], ["M9", 56.507, 285.575], ["M9", 60.907, 285.575], ["M9", 65.307, 285.575],
+  ["M9", 131.307, 278.275], ["M9", 135.707, 278.275], ["M9", 140.107, 278.275], ["M9", 144.507, 278.275],
+  ["M9", 131.307, 285.575], ["M9", 135.707, 285.575], ["M9", 140.107, 285.575], ["M9", 144.507, 285.575],
+  ["M9", 12.507, 321.925], ["M9", 16.907, 321.925], ["M9", 21.307, 321.925], ["M9", 25.707, 321.925],
+  ["M9", 12.507, 329.225], ["M9", 16.907, 329.225], ["M9", 21.307, 329.225], ["M9", 25.707, 329.225],
+  ["M9", 91.707, 321.925], ["M9", 96.107, 321.925], ["M9", 100.507, 321.925], ["M9", 104.907, 321.925],
+  ["M9", 91.707, 329.225], ["M9", 96.107, 329.225], ["M9", 100.507, 329.225], ["M9", 104.907, 329.225]
 ]
 
-# Phase feedback saturation
+
+# Refinement code for the pilot revision
 [[coverage.exclude]]
 module = "jcpr"
 text = ["? '1"]
