@@ -18,7 +18,11 @@ The spine holds the four 32x46 metric memories in one column, facing west
 back with them the two 128x64 symbol memories, mirrored (MY) to face east
 toward the refinement. Each column is 67.2 um tall (four 16.8 um memories or
 two 33.6 um ones). The 128-bit raw symbol bus crosses the spine on M6 above
-the memories, whose obstructions end at M4.
+the memories, whose obstructions end at M4. The spine's x position is
+snapped to 0.432 um, the common multiple of the site and of the M3, M4 and
+M5 pitches, so that the memories' pin edges always meet the routing tracks
+in the same phase. At other phases the router can leave hundreds of M4
+spacing violations along the symbol memories' pins.
 
 The outline is set from the scan netlist:
 
@@ -163,6 +167,12 @@ partition's insertion delay, read from its routed timing view at each
 corner, so that the registers on both ends of a top-to-partition wire are
 clocked together and the roughly 650 top-to-partition bits need few hold
 buffers. ``pclk`` reaches only the APB slave in the north strip.
+
+Hold is repaired after the tree and on the global routes, and once more on
+the detailed routes, whose wires come out faster than their global routes.
+That last repair aims 10 ps past zero at the top, where the flow's extraction
+reads the west inputs up to 8 ps better than sign-off's, and 5 ps in the
+partition. A level that already meets the margin is left as routed.
 
 Inside each level the memories' clock pins hang on the register tree, not on
 a macro tree of their own, because a separate macro tree clocks them well

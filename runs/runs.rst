@@ -143,6 +143,94 @@ for reference. Cells exclude taps; area is the core.
      - 0 (router)
      - 11,000
      - 180.5 x 358.8
+   * - ``r08_review_cases.rst``
+     - 42486b1
+     - both
+     - bench: 11 runs, coverage, mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 24,209 (partition, synthesized)
+     - n/a
+   * - ``r09_closure.rst``
+     - 772aba6
+     - top
+     - hold stage on the r07 layout (slack check)
+     - +15.3
+     - 0
+     - +6.9
+     - 0 (global route)
+     - 0 (router)
+     - 11,281
+     - 180.5 x 358.8
+   * - ``r09_closure.rst``
+     - 77b2d34
+     - top
+     - bump array (power, ir, drc)
+     - n/a
+     - n/a
+     - n/a
+     - 0 (global route)
+     - 0 (router)
+     - n/a
+     - 180.5 x 358.8
+   * - ``r10_pilot_eco.rst``
+     - d34ebd8
+     - partition (pilot)
+     - ECO to GDS (flow reports)
+     - +23.0 (flow)
+     - 0
+     - +8.6 (flow, FF)
+     - 0 (incremental)
+     - 0 (router)
+     - 27,311
+     - 133.0 x 78.0
+   * - ``r11_signoff.rst``
+     - ac2187b
+     - partition
+     - sign-off: PASS
+     - +28.9
+     - 0
+     - +6.8
+     - 0 (global route)
+     - 0
+     - 27,214
+     - 133.0 x 78.0
+   * - ``r11_signoff.rst``
+     - ac2187b
+     - top
+     - sign-off: PASS
+     - +9.5
+     - 0
+     - +12.2
+     - 0 (global route)
+     - 0
+     - 11,693
+     - 181.2 x 362.1
+   * - ``r11_signoff.rst``
+     - ac2187b
+     - partition (pilot)
+     - sign-off: PASS
+     - +28.9
+     - 0
+     - +6.9
+     - 0 (global route)
+     - 0
+     - 27,311
+     - 133.0 x 78.0
+   * - ``r11_signoff.rst``
+     - ac2187b
+     - top (pilot)
+     - sign-off: PASS
+     - +9.5
+     - 0
+     - +12.2
+     - 0 (global route)
+     - 0
+     - 11,693
+     - 181.2 x 362.1
 
 Rows r01 to r03 stop before global routing; their overflow column holds the
 placer's final density overflow. From r04 on, timing is the sign-off's, with
