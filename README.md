@@ -72,6 +72,14 @@ OCV (10% on the memories) and the specification's uncertainty, at SS 0.63 V
   for example a residual frequency offset above about 2.5 MHz at 1.0625 GBd
   per subcarrier, is not followed. Under a random walk of 0.02 rad per symbol the
   bench measures no symbol errors (six seeds: 0 to 2.1e-4).
+- Once a tracker has lost the phase, for example under a ramp of two
+  coarse steps per symbol, it can settle in a false lock of the decision
+  loop about 29 degrees (13 fine steps) off and stay there for 900 cycles or
+  more, until its offset crosses the slip threshold: after such a ramp the
+  `feedback` test measured a symbol error rate of 0.32 for 300 cycles with
+  the phase held. The refinement of commit 9f23bdd followed the estimate and
+  re-acquired at once; a pull of the offset back toward the estimate would
+  close this, and was not built.
 - The first 100 edges after a core reset, and traffic that stopped before
   then, leave the angle following the estimate as it comes, so a subcarrier
   can start up to half a coarse step off and slew in.
