@@ -1,4 +1,4 @@
-# Shared flow settings and helpers
+# Shared flow settings and procedures
 
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
