@@ -81,3 +81,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_symbols_per_cycle"
 min = 32
+
+# outline of four partitions at 50% utilization, 8 um channels and the
+# top's columns (48.2 um of width and 43.4 um of height beside the stack)
+[[goal]]
+figure = "die_area_um2"
+max = 65300

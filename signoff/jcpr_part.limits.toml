@@ -30,3 +30,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# outline at 50% utilization of the placed partition (cells, taps and macros
+# over the core), with room for about 2.5% more cells
+[[goal]]
+figure = "die_area_um2"
+max = 10500
