@@ -29,6 +29,16 @@ module jcpr_refine
   localparam logic signed [STEP_W-1:0] HALF_ESTIMATES = STEP_W'(2 * ANGLES);
   localparam logic signed [STEP_W-1:0] ESTIMATES = STEP_W'(4 * ANGLES);
 
+  // Phase following, in eighths of a fine step
+  localparam int STORE_W = 8;
+  localparam int RATE_W = 10;
+  localparam int SUM_W = STORE_W + STEP_W + 1;
+  localparam logic signed [SUM_W-1:0] STORE_MAX = 127;
+  localparam logic signed [STORE_W-1:0] GIVE_MAX = 8;
+  localparam logic signed [RATE_W:0] RATE_MAX = 511;
+  localparam logic signed [TRACK_W-1:0] DEAD_ZONE = 33;
+  localparam logic signed [TRACK_W-1:0] PULL = 2;
+
   // Fine angle table
   function automatic logic [QUARTER_FINE-1:0][6:0] fine_table(input bit sine);
     logic [QUARTER_FINE-1:0][6:0] values;
@@ -98,40 +108,83 @@ module jcpr_refine
   logic [1:0] ref_quarter;
   logic [EST_W-1:0] last_estimate;
 
-  // R0: raw symbols and estimate
+  // R0: raw symbols, estimate and its step from the last valid symbol
   logic [15:0] rx;
   logic [15:0] ry;
   logic [EST_W-1:0] uk;
+  logic [EST_W-1:0] previous_estimate;
+  logic signed [STEP_W-1:0] step_raw;
+  logic signed [STEP_W-1:0] step_next;
+  logic signed [STEP_W-1:0] step;
+
+  assign previous_estimate = angle_valid ? uk : last_estimate;
+  assign step_raw = STEP_W'(estimate) - STEP_W'(previous_estimate);
+
+  always_comb begin
+    if (step_raw >= HALF_ESTIMATES) begin
+      step_next = step_raw - ESTIMATES;
+    end else if (step_raw < -HALF_ESTIMATES) begin
+      step_next = step_raw + ESTIMATES;
+    end else begin
+      step_next = step_raw;
+    end
+  end
 
   always @(posedge stage_clock[0]) begin
     rx <= symbol[15:0];
     ry <= symbol[31:16];
     uk <= estimate;
+    step <= step_next;
   end
 
-  // R1: estimate step and accumulator base
-  logic signed [STEP_W-1:0] step_raw;
-  logic signed [STEP_W-1:0] step;
-  logic signed [BASE_W-1:0] base_raw;
-  logic signed [TRACK_W-1:0] base;
+  // R1: returned step, learnt rate and pull toward the estimate
+  logic signed [STORE_W-1:0] store;
+  logic signed [RATE_W-1:0] rate;
+  logic signed [TRACK_W-1:0] filtered;
+  logic signed [SUM_W-1:0] store_sum;
+  logic signed [STORE_W-1:0] store_step;
+  logic signed [STORE_W-1:0] give_raw;
+  logic signed [STORE_W-1:0] give;
+  logic signed [RATE_W-1:0] rate_biased;
+  logic signed [RATE_W-7:0] drift;
+  logic signed [TRACK_W-1:0] pull;
+  logic signed [TRACK_W:0] filter_error;
 
-  assign step_raw = STEP_W'(uk) - STEP_W'(last_estimate);
-
+  // Add the step to the store, saturating
   always_comb begin
-    if (step_raw >= HALF_ESTIMATES) begin
-      step = step_raw - ESTIMATES;
-    end else if (step_raw < -HALF_ESTIMATES) begin
-      step = step_raw + ESTIMATES;
+    store_sum = SUM_W'(store) + SUM_W'(step) * SUM_W'(64);
+    if (store_sum > STORE_MAX) begin
+      store_step = STORE_W'(STORE_MAX);
+    end else if (store_sum < -STORE_MAX) begin
+      store_step = STORE_W'(-STORE_MAX);
     end else begin
-      step = step_raw;
+      store_step = STORE_W'(store_sum);
     end
   end
+
+  // Give back a quarter of the store, rounded toward zero, at most one fine step
+  assign give_raw = (store_step < 0) ? -((-store_step) >>> 2) : (store_step >>> 2);
+  assign give = (give_raw > GIVE_MAX) ? GIVE_MAX : (give_raw < -GIVE_MAX) ? -GIVE_MAX : give_raw;
+
+  // Take the rate in eighths, rounded toward zero
+  assign rate_biased = (rate < 0) ? rate + RATE_W'(63) : rate;
+  assign drift = (RATE_W - 6)'(rate_biased >>> 6);
+
+  // Pull the offset toward the estimate beyond the dead zone
+  assign pull = (filtered > DEAD_ZONE) ? -PULL : (filtered < -DEAD_ZONE) ? PULL : '0;
+  assign filter_error = (TRACK_W + 1)'(track) - (TRACK_W + 1)'(filtered);
+
+  // R1: accumulator base and adjustment
+  logic signed [BASE_W-1:0] base_raw;
+  logic signed [TRACK_W-1:0] base;
+  logic signed [TRACK_W-1:0] adjustment;
+  logic signed [TRACK_W-1:0] adjusted_base;
 
   // Remove the step in the edge that takes the new estimate, within half a turn
   always_comb begin
     base_raw = BASE_W'(track);
     if (angle_valid && remove_steps) begin
-      base_raw = base_raw - BASE_W'(step * 64);
+      base_raw = base_raw - BASE_W'(step) * BASE_W'(64);
     end
     if (base_raw >= HALF_TURN_TRACK) begin
       base = TRACK_W'(base_raw - TURN_TRACK);
@@ -142,9 +195,13 @@ module jcpr_refine
     end
   end
 
+  // Add the adjustments behind the threshold check, off its path
+  assign adjustment = (angle_valid && remove_steps) ? TRACK_W'(give) + TRACK_W'(drift) + pull : '0;
+  assign adjusted_base = base + adjustment;
+
   // R1: angle from the estimate and the tracked offset
-  // While steps are removed, the angle of uk plus the base equals, modulo a
-  // turn, that of the last estimate plus the accumulator, which keeps the step off this path.
+  // While steps are removed, the angle takes the last estimate and the
+  // accumulator before this edge, which keeps the step and the adjustments off this path.
   logic signed [OFFSET_W-1:0] offset;
   logic [EST_W-1:0] angle_estimate;
   logic signed [ANGLE_W-1:0] angle_sum;
@@ -323,6 +380,9 @@ module jcpr_refine
   logic [1:0] next_quarter;
   logic [1:0] turn;
   logic [1:0] next_ref_quarter;
+  logic threshold_turn;
+  logic signed [RATE_W:0] rate_sum;
+  logic signed [RATE_W-1:0] next_rate;
   logic slip;
 
   // Find the least distance, lowest index on a tie
@@ -358,21 +418,36 @@ module jcpr_refine
         best = 2'(c);
       end
     end
-    next_track = candidate_track[best];
+    next_track = candidate_track[best] + adjustment;
     next_ref_quarter = ref_quarter;
     turn = 2'd0;
+    threshold_turn = 1'b0;
     if (qe != 2'd0) begin
       next_ref_quarter = ref_quarter + qe;
       turn = 2'd0 - qe;
     end else if (beyond_high[best]) begin
       next_track = next_track - QUARTER_TRACK;
       turn = 2'd1;
+      threshold_turn = 1'b1;
     end else if (beyond_low[best]) begin
       next_track = next_track + QUARTER_TRACK;
       turn = 2'd3;
+      threshold_turn = 1'b1;
     end
     slip = (turn != 2'd0);
     next_quarter = qc + turn;
+  end
+
+  // Learn the rate from the loop's steps
+  always_comb begin
+    rate_sum = (RATE_W + 1)'(rate) + (RATE_W + 1)'(2 * signed'({1'b0, best})) - (RATE_W + 1)'(3);
+    if (rate_sum > RATE_MAX) begin
+      next_rate = RATE_W'(RATE_MAX);
+    end else if (rate_sum < -RATE_MAX) begin
+      next_rate = RATE_W'(-RATE_MAX);
+    end else begin
+      next_rate = RATE_W'(rate_sum);
+    end
   end
 
   // Update the tracking state
@@ -386,7 +461,35 @@ module jcpr_refine
       qc <= next_quarter;
       ref_quarter <= next_ref_quarter;
     end else if (angle_valid) begin
-      track <= base;
+      track <= adjusted_base;
+    end
+  end
+
+  // Update the phase following state
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      store <= '0;
+    end else if (angle_valid && remove_steps) begin
+      store <= store_step - give;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      rate <= '0;
+    end else if (valid && remove_steps) begin
+      rate <= next_rate;
+    end
+  end
+
+  // Restart the filter on a turn, whose quarter would otherwise start the pull
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      filtered <= '0;
+    end else if (valid && threshold_turn) begin
+      filtered <= '0;
+    end else if (angle_valid && remove_steps) begin
+      filtered <= filtered + TRACK_W'(filter_error >>> 2);
     end
   end
 
