@@ -15,8 +15,9 @@ set macro_libs [dict create slow $memory_libs fast $memory_libs typical $memory_
 set utilization 0.50
 set max_aspect 2.0
 set min_core_height 74.0
-# Growth from the scan netlist to placement: repair, hold buffers at the memory inputs and a later change.
-set placement_growth 1.15
+# Growth from the scan netlist to the placed cells and taps, as measured on the
+# placed partition (3,879.8 um2 of scan cells gave 4,027.6 um2)
+set placement_growth 1.04
 set core_margin 1.08
 set spine_fraction 0.40
 set macro_halo 1.0
