@@ -29,9 +29,15 @@ foreach inst [$block getInsts] {
 }
 set column_area [expr {($cell_area * $placement_growth + $memory_area) / $utilization}]
 set stack_height [expr {4 * $partition_height + 3 * $channel_height}]
-# Keep every column row at least 14 um long, or it gets no tap.
-set west_width [expr {max(30.0, $west_share * $column_area / $stack_height)}]
-set east_width [expr {max(16.0, (1.0 - $west_share) * $column_area / $stack_height)}]
+# Size each column by its cells, or by the narrowest rows that still get taps
+# The rows of the west column that run beside the history memories end at the
+# memories' pin halo, so that column also holds a memory and its halos.
+set memory_master [$db findMaster fakeregfile_64x64]
+set memory_width [microns [$memory_master getWidth]]
+set memory_height [microns [$memory_master getHeight]]
+set west_rows [expr {$min_tap_row + $macro_pin_halo + $memory_width + $partition_halo}]
+set west_width [expr {max($west_rows, $west_share * $column_area / $stack_height)}]
+set east_width [expr {max($min_tap_row, (1.0 - $west_share) * $column_area / $stack_height)}]
 set west_width [expr {ceil($west_width / $site_width) * $site_width}]
 set east_width [expr {ceil($east_width / $site_width) * $site_width}]
 set core_width [expr {$west_width + $partition_width + $east_width}]
@@ -78,8 +84,6 @@ foreach inst [$block getInsts] {
   }
 }
 set memories [lsort -dictionary $memories]
-set memory_width 8.360
-set memory_height 28.000
 set memory_x [snap [expr {$partition_x - $partition_halo - $memory_width}] $site_width]
 set stack_middle [expr {$stack_top - $stack_height / 2}]
 set memory_pitch [expr {ceil($memory_height / $row_height) * $row_height}]
@@ -165,7 +169,7 @@ set partition_middle [expr {$partition_x + $partition_width / 2}]
 set strap_width 3.4
 set strap_pitch 4.4
 set bump_pitch_x [expr {9 * $strap_pitch}]
-set bump_pitch_y 43.65
+set bump_pitch_y [expr {($partition_height + $channel_height) / 2}]
 set pad_half 8.3
 set first_column [expr {$partition_middle - 2 * $bump_pitch_x}]
 set m9_offset [expr {fmod($first_column - $strap_pitch / 2 - $margin, 2 * $strap_pitch)}]

@@ -18,8 +18,12 @@ foreach corner {slow fast typical} {
 set utilization 0.50
 set placement_growth 1.15
 set channel_height 8.0
-set north_strip_height 16.2
-set west_share 0.75
+# The north strip carries the north pins' wires west to the APB slave and the
+# register file, which the placer puts at the top of the west column.
+set north_strip_height 8.1
+set west_share 0.70
+# A row shorter than this gets no tap cell.
+set min_tap_row 14.0
 set partition_halo 1.0
 set macro_halo 1.0
 set macro_pin_halo 2.0
