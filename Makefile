@@ -6,11 +6,12 @@ SHELL := /bin/bash
 include flow/flow.mk
 include checks.mk
 include eco/eco.mk
+include handoff.mk
 
 SIGNOFF_OUT := build/signoff-runs
 BENCH_DIR := build/bench
 
-.PHONY: ci lint bench bench-forced-ref ci-function ci-layout ci-early signoff clean
+.PHONY: ci lint bench bench-forced-ref ci-function ci-layout ci-early signoff clean handoff
 
 # Lint the RTL
 lint:

@@ -7,7 +7,7 @@ RESET_X_RTL ?= rtl
 
 .PHONY: check-reset-x check-scan check-flat-timing check-targets checks
 
-checks: check-reset-x check-scan check-flat-timing check-targets
+checks: check-reset-x check-scan check-flat-timing check-targets check-supply-grid
 
 # No control output unknown after reset
 check-reset-x:
@@ -95,3 +95,47 @@ check-targets: $(call latest_netlist,jcpr) $(call latest_netlist,jcpr_part)
 	  grep -E "^(PASS|FAIL|targets)" $(TARGET_DIR)/$$level.log || { tail -5 $(TARGET_DIR)/$$level.log; status=1; }; \
 	done; \
 	exit $$status
+
+# Supply grid of the pilot revision against the base's
+# The pilot's top DEF is a copy of the base top's, so the top comparison holds
+# by construction. It still runs, to catch a top that was rebuilt another way.
+.PHONY: check-supply-grid check-supply-grid-negative
+
+SUPPLY_DIR := $(CHECK_DIR)/supply
+CHECK_PILOT_DIR ?= $(ECO_FLOW_DIR)
+SUPPLY_PART_LEFS = $(PART_MACRO_LEFS)
+SUPPLY_BASE_TOP_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(CHECK_FLOW_DIR)/jcpr_part/views/jcpr_part.lef
+SUPPLY_PILOT_TOP_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(CHECK_PILOT_DIR)/jcpr_part/views/jcpr_part.lef
+
+# $(call compare_supply,LEVEL,BASE_LAYOUT,BASE_LEFS,PILOT_LAYOUT,PILOT_LEFS,LOG)
+define compare_supply
+LEVEL=$(1) BASE_LAYOUT=$(2) BASE_LEFS="$(3)" PILOT_LAYOUT=$(4) PILOT_LEFS="$(5)" \
+  openroad -python -threads 4 -no_splash -exit scripts/compare_supply.py > $(6) 2>&1
+endef
+
+check-supply-grid: scripts/compare_supply.py
+	@mkdir -p $(SUPPLY_DIR); status=0; \
+	for level in jcpr_part jcpr; do \
+	  if [ $$level = jcpr ]; then base_lefs="$(SUPPLY_BASE_TOP_LEFS)"; pilot_lefs="$(SUPPLY_PILOT_TOP_LEFS)"; \
+	  else base_lefs="$(SUPPLY_PART_LEFS)"; pilot_lefs="$(SUPPLY_PART_LEFS)"; fi; \
+	  log=$(SUPPLY_DIR)/$$level.log; \
+	  $(call compare_supply,$$level,$(CHECK_FLOW_DIR)/$$level/final.def,$$base_lefs,$(CHECK_PILOT_DIR)/$$level/final.def,$$pilot_lefs,$$log) \
+	    || status=1; \
+	  grep -E "^(PASS|FAIL|  only)" $$log || { tail -5 $$log; status=1; }; \
+	done; \
+	exit $$status
+
+# The comparison must fail on the base partition with one VDD strap moved
+# This passes only on a FAIL line with exactly the moved strap's two shapes, so
+# that a crash or an unread layout does not count as a found difference.
+check-supply-grid-negative: scripts/compare_supply.py scripts/shift_supply_strap.py
+	@mkdir -p $(SUPPLY_DIR)
+	python3 scripts/shift_supply_strap.py $(CHECK_FLOW_DIR)/jcpr_part/final.def $(SUPPLY_DIR)/jcpr_part_shifted.def VDD 0.5
+	@log=$(SUPPLY_DIR)/jcpr_part_shifted.log; \
+	$(call compare_supply,jcpr_part_shifted,$(CHECK_FLOW_DIR)/jcpr_part/final.def,$(SUPPLY_PART_LEFS),$(SUPPLY_DIR)/jcpr_part_shifted.def,$(SUPPLY_PART_LEFS),$$log); \
+	status=$$?; grep -E "^(PASS|FAIL|  only)" $$log || tail -5 $$log; \
+	if [ $$status -ne 0 ] && grep -qE "^FAIL supply_grid jcpr_part_shifted: .*, 2 differences \(1 only in base, 1 only in pilot\)" $$log; then \
+	  echo "PASS supply_grid_negative: the moved strap was found"; \
+	else \
+	  echo "FAIL supply_grid_negative: the comparison did not report the moved strap alone (exit $$status)"; exit 1; \
+	fi
