@@ -7,7 +7,7 @@ RESET_X_RTL ?= rtl
 
 .PHONY: check-reset-x check-scan check-flat-timing check-targets checks
 
-checks: check-reset-x check-scan check-flat-timing check-targets check-supply-grid
+checks: check-reset-x check-scan check-flat-timing check-targets check-supply-grid check-power-sources
 
 # No control output unknown after reset
 check-reset-x:
@@ -139,3 +139,8 @@ check-supply-grid-negative: scripts/compare_supply.py scripts/shift_supply_strap
 	else \
 	  echo "FAIL supply_grid_negative: the comparison did not report the moved strap alone (exit $$status)"; exit 1; \
 	fi
+
+# Feed points of the top's sign-off configurations against the floorplan's bumps
+.PHONY: check-power-sources
+check-power-sources: $(CHECK_FLOW_DIR)/jcpr/floorplan.odb scripts/power_sources.py
+	python3 scripts/power_sources.py $(CHECK_FLOW_DIR)/jcpr/floorplan.log --check signoff/jcpr.toml signoff/jcpr_pilot.toml

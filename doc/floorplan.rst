@@ -24,24 +24,37 @@ M5 pitches, so that the memories' pin edges always meet the routing tracks
 in the same phase. At other phases the router can leave hundreds of M4
 spacing violations along the symbol memories' pins.
 
-The outline is set from the scan netlist:
+The outline is set from the scan netlist for 50% utilization of the placed
+partition, counted as the floorplan check counts it: cells, taps and
+memories over the core. The growth from the scan netlist to placement is
+the one measured on the placed partition, not an allowance, because an
+allowance that did not come (1.15 in the first pass) left the partition at
+47.4%.
 
 ========================================  =============================
-Item                                      Value (N = 5, run r03)
+Item                                      Value (N = 5)
 ========================================  =============================
-standard cells, flops at their scan area  3,595.5 um2
-growth to placement                       x 1.15 (repair, hold buffers
-                                          at memory inputs, the pilot
-                                          change)
+standard cells, flops at their scan area  3,879.8 um2
+growth to placement, measured             x 1.04 (3,879.8 um2 of scan
+                                          cells gave 4,027.6 um2 of
+                                          placed cells and taps)
 memories                                  970.4 um2
 target utilization                        50%
-core area                                 (3,595.5 x 1.15 + 970.4) / 0.5
-                                          = 10,210 um2
-core height                               at least 74 um for the spine
-                                          with halos; 77.22 um
-core width                                132.25 um
-die                                       134.41 x 79.38 um, 1.69:1
+core area                                 (3,879.8 x 1.04 + 970.4) / 0.5
+                                          = 10,011 um2
+core height                               sqrt(core area / 2) x 1.08,
+                                          at least 74 um for the spine
+                                          with halos; 76.41 um
+core width                                131.06 um
+die, with 1.08 um margins                 133.22 x 78.57 um, 1.70:1,
+                                          10,467 um2 (goal 10,500)
+placed                                    49.9% (floorplan check)
 ========================================  =============================
+
+The factor 1.08 on the height keeps the aspect ratio below 2:1 with room
+to spare, and the spine needs only 69.2 um (67.2 um of memories and 1 um
+halos). The placed figure already holds the reserved room for the pilot
+change (a soft blockage, below), so the ECO's cells come on top of it.
 
 Rows stop 2 um from the memories' pin sides and 1 um above and below them.
 No row segment beside the spine is shorter than 14 um, so every row gets tap
@@ -67,16 +80,50 @@ Top
 
 The four partitions are stacked north to south as strips, partition 0 at the
 north, with 8 um channels between them (at most 10 um). The stack is
-4 x 79.38 + 3 x 8 = 341.5 um tall.
+4 x 78.57 + 3 x 8 = 338.3 um tall.
 
-A west column of 30 um holds the top's input registers beside their pins,
-the metric sum, the window logic with the two 64x64 history memories at mid
-height facing west, and the ``eq_phase`` registers beside their pins, which
-sit at mid height with ``eq_valid`` and ``eq_strobe``. An east column of
-16 um holds the output registers; it is kept at 14 um or more so that its
-rows get taps. A north strip of 16.2 um holds the APB slave, the register
-file, the scan ports and the clock and reset inputs. Each partition's 128
-symbol bits enter and leave at the height of that partition.
+A west column holds the top's input registers beside their pins, the metric
+sum, the window logic with the two 64x64 history memories at mid height
+facing west, and the ``eq_phase`` registers beside their pins, which sit at
+mid height with ``eq_valid`` and ``eq_strobe``. An east column holds the
+output registers. A north strip carries the APB, scan, clock and reset pins.
+Each partition's 128 symbol bits enter and leave at the height of that
+partition.
+
+The widths come from what each column holds and routes. The routed top of
+the first pass (columns of 30 and 16 um, a 16.2 um strip) used at most
+7.5% of any layer's tracks in a column, and its cells filled 9.9% of the
+west column and 8.1% of the east one, so neither cells nor wires set the
+widths. The rules that do:
+
+===========  ========  ===================================================
+Region       Size      Reason
+===========  ========  ===================================================
+west column  25.38 um  a history memory (8.36 um) with its partition-side
+                       halo (1 um) and pin halo (2 um), beside rows of at
+                       least 14 um, the shortest row that gets a tap cell
+east column  14.04 um  the shortest row that gets a tap cell; its 530
+                       output registers fill under 10% of it
+north strip  8.1 um    the 127 north pins' wires run west along it on M4
+                       and M6 to the APB slave and register file at the top
+                       of the west column; 30 rows give over 100 tracks on
+                       those two layers
+channels     8 um      clock, reset and scan to the east column, and the
+                       supply straps between the partitions
+===========  ========  ===================================================
+
+The congestion map of the routed top at these widths (``scripts/column_usage.tcl``
+on the routed DEF, routed length against track capacity, as a mean and in
+the fullest 5.4 um square, run r12) confirms the choice:
+
+===========  ======================  ======================================
+Region       Cells                   Tracks used, mean / fullest square
+===========  ======================  ======================================
+west column  12.3% of the free area  at most 9.4% / 39.1% (M5)
+east column  9.6%                    at most 4.8% / 16.8% (M4)
+north strip  0.6%                    at most 3.9% / 10.7% (M6)
+channels     under 1%                at most 1.0% / 4.6%
+===========  ======================  ======================================
 
 The top routes signals on M2 to M7. M7 is vertical, so the top crosses a
 partition only on M7; clock, reset and scan reach the east column through the
@@ -107,11 +154,12 @@ The bump array is the interface to the package:
 Item        Value
 ==========  =================================================================
 array       4 columns by 8 rows, 16 bumps a net
-pitch       39.6 um in x, 43.65 um in y (two rows a partition)
+pitch       39.6 um in x; in y half the partition pitch, 43.285 um
+            (two rows a partition)
 columns     one on the partitions' middle, two west of it and one east:
-            x = 19.107, 58.707, 98.307 and 137.907 um
-rows        the first 21.825 um below the middle of the lowest partition:
-            y = 20.025 + 43.65 n um, n = 0 to 7
+            x = 13.869, 53.469, 93.069 and 132.669 um
+rows        the first 21.64 um below the middle of the lowest partition:
+            y = 19.802 + 43.285 n um, n = 0 to 7
 nets        a checkerboard, VDD where the row and column numbers (from 0 at
             the south-west) add up to an even number
 pad         16.6 x 16.6 um on M9, centred on the bump
@@ -120,19 +168,19 @@ pad         16.6 x 16.6 um on M9, centred on the bump
 The net of each bump, by row and by the column's x in um:
 
 ======  ========  =======  =======  =======  =======
-Row     y (um)    19.107   58.707   98.307   137.907
+Row     y (um)    13.869   53.469   93.069   132.669
 ======  ========  =======  =======  =======  =======
-7       325.575   VSS      VDD      VSS      VDD
-6       281.925   VDD      VSS      VDD      VSS
-5       238.275   VSS      VDD      VSS      VDD
-4       194.625   VDD      VSS      VDD      VSS
-3       150.975   VSS      VDD      VSS      VDD
-2       107.325   VDD      VSS      VDD      VSS
-1       63.675    VSS      VDD      VSS      VDD
-0       20.025    VDD      VSS      VDD      VSS
+7       322.798   VSS      VDD      VSS      VDD
+6       279.512   VDD      VSS      VDD      VSS
+5       236.227   VSS      VDD      VSS      VDD
+4       192.942   VDD      VSS      VDD      VSS
+3       149.657   VSS      VDD      VSS      VDD
+2       106.372   VDD      VSS      VDD      VSS
+1       63.087    VSS      VDD      VSS      VDD
+0       19.802    VDD      VSS      VDD      VSS
 ======  ========  =======  =======  =======  =======
 
-Each partition thus has a VDD and a VSS bump on its middle line, 21.8 um
+Each partition thus has a VDD and a VSS bump on its middle line, 21.6 um
 either side of its centre, and its current reaches the pins along M9 and M7.
 A column beside that line would make the current cross to it on M8, the only
 horizontal layer above the partitions.
@@ -141,7 +189,11 @@ A pad is drawn over the four M9 straps under its bump. The other net's straps
 are cut 1 um clear of the pad, together with their M8 vias, and bars of the
 pad's net take their place. The M9 rules allow no shape wider than 4 um in
 both directions, so the pad is slotted: four 3.4 um bars tied by three 2 um
-rungs. Drop analysis feeds each pad at two points on each bar.
+rungs. Drop analysis feeds each pad at two points on each bar, midway
+between the rungs. The floorplan lists these points, and
+``scripts/power_sources.py`` writes them into the top's sign-off
+configurations; ``make checks`` fails when the configurations and the
+floorplan disagree.
 
 Port budgets of the partition
 -----------------------------

@@ -288,6 +288,13 @@ for {set row 0} {$first_row + $row * $bump_pitch_y + $pad_half <= $core_top} {in
       set net VSS
     }
     puts [format "bump %d %d %s %.3f %.3f" $row $column $net $x $y]
+    # List the feed points for drop analysis, midway between the rungs of each bar
+    foreach step {-1.5 -0.5 0.5 1.5} {
+      foreach side {-1 1} {
+        puts [format "feed %s %.3f %.3f" $net [expr {$x + $step * $strap_pitch}] \
+          [expr {$y + $side * ($pad_half - 1.0) / 2}]]
+      }
+    }
     incr bumps
   }
 }
