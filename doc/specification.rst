@@ -324,16 +324,17 @@ Each local subcarrier has its own refinement, which works on both
 polarizations together. Its state, all reset 0: the tracking accumulator
 ``track`` (``TRACK_W``-bit two's complement in eighths of a fine step), the
 quarter count ``qc`` (2 bits), the reference quarter ``rq`` (2 bits), the
-last estimate ``ue`` (``EST_W`` bits), the returned-step store ``acc``
-(8 bits, -127 to 127 eighths), the rate ``rate`` (10 bits, -511 to 511, in
-64ths of an eighth a symbol) and the filtered offset ``fo`` (``TRACK_W``
-bits, eighths). The tracked offset is ``off = track >>> 3`` fine steps, the
-subcarrier's deviation from the common estimate. ``rq`` holds the quarter
-turns that the slip check's reference has ordered, and ``ue`` the estimate
-of the last valid symbol that entered R1. ``acc`` holds the part of the
-estimate's steps that the angle has not yet followed, ``rate`` the phase
-slope that the tracking loop has learnt, and ``fo`` a low-pass copy of
-``track`` that the pull toward the estimate watches (see `Phase following`_).
+last estimate ``ue`` (``EST_W`` bits), the step store ``acc`` (8 bits,
+-127 to 127 eighths), the pending adjustment ``pend`` (6 bits, eighths), the
+rate ``rate`` (10 bits, -511 to 511, in 64ths of an eighth a symbol) and the
+filtered offset ``fo`` (``TRACK_W`` bits, eighths). The tracked offset is
+``off = track >>> 3`` fine steps, the subcarrier's deviation from the common
+estimate. ``rq`` holds the quarter turns that the slip check's reference has
+ordered, and ``ue`` the estimate of the last valid symbol that entered R1.
+``acc`` holds the estimate steps that were removed and not yet given back,
+``rate`` the phase slope that the tracking loop has learnt, and ``fo`` a
+low-pass copy of ``track`` that the pull toward the estimate watches (see
+`Phase following`_).
 
 A data register of a refinement stage loads only when the valid bit entering
 that stage is 1, and holds otherwise (clock gated). The valid and strobe bits
@@ -346,11 +347,11 @@ that stage is 1, and holds otherwise (clock gated). The valid and strobe bits
   from the last valid symbol to this one. ``du`` loads with the symbol.
 * Edge 65 (R1): for a valid symbol (``v0 = 1``) while steps are removed
   (``remove``, below), ``du`` is removed from the accumulator in the same
-  edge, which gives ``base``, and the adjustments of `Phase following`_
-  (``adj``) are added behind the threshold check. The angle is
-  ``theta = (8 ua + (track >>> 3) + 8N rq) mod 32N``, with ``ua = ue`` while steps are removed and ``ua = uk`` otherwise, so it
-  takes the accumulator before this edge's step and adjustments (they show
-  from the next symbol on). Registered: the angle's quadrant
+  edge, together with the adjustments of `Phase following`_ decided on the
+  previous valid symbol (``pend``), which gives ``base``. The angle is
+  ``theta = (8 ua + (track >>> 3) + 8N rq) mod 32N``, with ``ua = ue``
+  while steps are removed and ``ua = uk`` otherwise, so it takes the
+  accumulator before this edge's step and adjustments. Registered: the angle's quadrant
   ``tq = theta div 8N``, the coefficients ``C(j)`` and ``S(j)`` for
   ``j = theta mod 8N``, the raw symbols, and the epoch ``ep = qc``; and
   ``ue`` takes ``uk``.
@@ -384,26 +385,27 @@ turn.
 
 At every edge, the accumulator and the slip decision follow, with every
 value taken before the edge (``tz(x, n)`` divides by ``2^n`` rounding toward
-zero, ``clamp(x, m)`` limits x to ``-m .. m``):
+zero, ``clamp(x, m)`` limits x to ``-m .. m``, and ``min`` takes the
+smaller magnitude):
 
 .. code-block:: text
 
    if v0 and remove:
-     base  = wrap(track - 64 du)
-     a     = clamp(acc + 64 du, 127)
-     give  = clamp(tz(a, 2), 8)
+     base  = wrap(track - 64 du + pend)
+     give  = acc > 0 and base < -33 ?  min(acc, 8, -base - 33)
+           : acc < 0 and base >  33 ? -min(-acc, 8, base - 33)
+           : 0
      drift = tz(rate, 6)
      pull  = fo > 33 ? -2 : (fo < -33 ? 2 : 0)
-     adj   = give + drift + pull
-     acc  <= a - give
+     acc  <= clamp(acc - give + 64 du, 127)
+     pend <= give + drift + pull
      fo   <= fo + ((track - fo) >>> 2)
    else:
-     base  = track;  adj = 0
+     base  = track
    if v5 (a valid symbol at R6):
      best  = candidate with the least dist (the lowest index on a tie)
      nt    = base + c(best)                  (c in eighths of a fine step)
      no    = nt >>> 3
-     nt    = nt + adj
      if   qe != 0:            nq = qc - qe;  rq <= rq + qe (mod 4); slip = 1
      elif no >  threshold:    nt = nt - 64N; nq = qc + 1; slip = 1
      elif no < -threshold:    nt = nt + 64N; nq = qc - 1; slip = 1
@@ -414,7 +416,7 @@ zero, ``clamp(x, m)`` limits x to ``-m .. m``):
      sym_out (this subcarrier, X and Y) <= rotq(r, (nq - ep) mod 4)
      slip_out (this subcarrier) <= slip
    else:
-     track <= base + adj;  qc, rq and the subcarrier's sym_out hold;  slip_out <= 0
+     track <= base;  qc, rq and the subcarrier's sym_out hold;  slip_out <= 0
 
 ``wrap`` adds or subtracts a full turn (256N eighths) to bring the value
 into ``-128N .. 128N-1``, which changes no angle.
@@ -454,35 +456,37 @@ The common estimate carries the laser phase, which every subcarrier shares,
 and the tracking loop carries only what one subcarrier adds to it. Three
 adjustments of ``track`` make the angle follow the estimate without taking
 its steps whole. They act only while steps are removed, so before the
-partition has settled the angle follows the estimate as it comes.
+partition has settled the angle follows the estimate as it comes, and each
+joins the accumulator with the next valid symbol (``pend``).
 
-* Returned steps. A step ``du`` of the estimate is first removed from the
+* Steps given back. A step ``du`` of the estimate is removed from the
   accumulator, so it does not move the angle of the symbol on which it
-  arrives, and is then given back through ``acc``: a quarter of the
-  outstanding amount a symbol, at most one fine step (8 eighths). A settled
-  step of the estimate therefore moves no symbol's angle by more than one
-  fine step, a lasting step is followed in full within about 12 symbols, and
-  a toggle of the estimate between two angles, as when the phase lies
-  halfway between them, averages out. More than 127 eighths outstanding
-  (two coarse steps in a few symbols) are left in the offset for the pull.
-* Learnt rate. ``rate`` sums the loop's own steps, and ``tz(rate, 6)`` is
-  added to the accumulator for every valid symbol, at most 7 eighths. A
-  phase ramp, such as a frequency offset left by the equalizer, is thus
-  followed without a standing lag once learnt. Under a random walk the loop's
-  steps cancel and ``rate`` stays near 0.
+  arrives, and is kept in ``acc``. It is given back only while the offset
+  lies beyond a dead zone of 33 eighths (4 1/8 fine steps, just over half a
+  coarse step) on the side that the step left it, at most one fine step a
+  symbol, at most what is stored, and no further than the dead zone's edge.
+  When the phase lies halfway between two test angles, the estimate toggles
+  between them and leaves the offset within half a coarse step of either,
+  so a toggle moves the angle not at all. When the phase really moves by a
+  coarse step, the offset leaves the dead zone and the angle follows at up
+  to one fine step a symbol.
+* Learnt rate. ``rate`` sums the loop's own steps, and ``tz(rate, 6)``, at
+  most 7 eighths, joins the accumulator with every valid symbol. A phase
+  ramp, such as a frequency offset left by the equalizer, is thus followed
+  without a standing lag once learnt. Under a random walk the loop's steps
+  cancel and ``rate`` stays near 0.
 * Pull toward the estimate. ``fo`` follows ``track`` with a time constant of
-  four symbols. While ``fo`` lies beyond a dead zone of 33 eighths (just over
-  half a coarse step, 4 1/8 fine steps), the accumulator moves 2 eighths a
-  symbol toward 0. The estimate's halfway toggle leaves the offset within
-  half a coarse step of either angle, so it never starts the pull. A tracker
-  that has settled in a decision-directed false lock (about 29 degrees, 13
-  fine steps, off) is drawn out of it and follows the estimate again. The
-  pull acts on the accumulator only, never on ``rq``, so an estimate a
-  quarter turn off that a pilot has corrected through ``rq`` stays corrected.
-  It is weaker than the loop (3 eighths a symbol), so a subcarrier's own
-  deviation from the estimate, up to the threshold, is still followed and
-  held, and a subcarrier that strays beyond the threshold is turned back and
-  flagged once.
+  four symbols. While ``fo`` lies beyond the dead zone, the accumulator
+  moves 2 eighths a symbol toward 0, whatever put the offset there. A
+  tracker that has settled in a decision-directed false lock (about
+  29 degrees, 13 fine steps, off) is drawn out of it and follows the
+  estimate again. The pull acts on the accumulator only, never on ``rq``, so
+  an estimate a quarter turn off that a pilot has corrected through ``rq``
+  stays corrected. It is weaker than the loop (3 eighths a symbol), so a
+  subcarrier's own deviation from the estimate, up to the threshold, is
+  still followed and held, and a subcarrier that strays beyond the threshold
+  is turned back and flagged once. The filter restarts from 0 on such a
+  turn, whose quarter would otherwise start the pull the wrong way.
 
 The bounds that the testbench holds the design to:
 
@@ -490,8 +494,9 @@ The bounds that the testbench holds the design to:
 Case                                       Bound
 =========================================  ===============================================
 settled estimate step                      moves no symbol's angle by more than one fine
-                                           step
-halfway phase, window of 1 to 33 symbols   no symbol errors
+                                           step, and none while the offset stays within
+                                           the dead zone
+halfway phase                              no symbol errors
 false lock after the phase is lost         no symbol errors from 400 valid symbols after
                                            the phase holds again
 phase ramp                                 followed without symbol errors up to one fine

@@ -37,7 +37,8 @@ module jcpr_refine
   localparam logic signed [STORE_W-1:0] GIVE_MAX = 8;
   localparam logic signed [RATE_W:0] RATE_MAX = 511;
   localparam logic signed [TRACK_W-1:0] DEAD_ZONE = 33;
-  localparam logic signed [TRACK_W-1:0] PULL = 2;
+  localparam logic signed [2:0] PULL = 2;
+  localparam int PENDING_W = 6;
 
   // Fine angle table
   function automatic logic [QUARTER_FINE-1:0][6:0] fine_table(input bit sine);
@@ -143,16 +144,16 @@ module jcpr_refine
   logic signed [TRACK_W-1:0] filtered;
   logic signed [SUM_W-1:0] store_sum;
   logic signed [STORE_W-1:0] store_step;
-  logic signed [STORE_W-1:0] give_raw;
+  logic signed [TRACK_W-1:0] room;
   logic signed [STORE_W-1:0] give;
   logic signed [RATE_W-1:0] rate_biased;
   logic signed [RATE_W-7:0] drift;
-  logic signed [TRACK_W-1:0] pull;
+  logic signed [2:0] pull;
   logic signed [TRACK_W:0] filter_error;
 
-  // Add the step to the store, saturating
+  // Add the step to the store and take the give-back out, saturating
   always_comb begin
-    store_sum = SUM_W'(store) + SUM_W'(step) * SUM_W'(64);
+    store_sum = SUM_W'(store) - SUM_W'(give) + SUM_W'(step) * SUM_W'(64);
     if (store_sum > STORE_MAX) begin
       store_step = STORE_W'(STORE_MAX);
     end else if (store_sum < -STORE_MAX) begin
@@ -161,10 +162,6 @@ module jcpr_refine
       store_step = STORE_W'(store_sum);
     end
   end
-
-  // Give back a quarter of the store, rounded toward zero, at most one fine step
-  assign give_raw = (store_step < 0) ? -((-store_step) >>> 2) : (store_step >>> 2);
-  assign give = (give_raw > GIVE_MAX) ? GIVE_MAX : (give_raw < -GIVE_MAX) ? -GIVE_MAX : give_raw;
 
   // Take the rate in eighths, rounded toward zero
   assign rate_biased = (rate < 0) ? rate + RATE_W'(63) : rate;
@@ -177,14 +174,13 @@ module jcpr_refine
   // R1: accumulator base and adjustment
   logic signed [BASE_W-1:0] base_raw;
   logic signed [TRACK_W-1:0] base;
-  logic signed [TRACK_W-1:0] adjustment;
-  logic signed [TRACK_W-1:0] adjusted_base;
+  logic signed [PENDING_W-1:0] pending;
 
   // Remove the step in the edge that takes the new estimate, within half a turn
   always_comb begin
     base_raw = BASE_W'(track);
     if (angle_valid && remove_steps) begin
-      base_raw = base_raw - BASE_W'(step) * BASE_W'(64);
+      base_raw = base_raw - BASE_W'(step) * BASE_W'(64) + BASE_W'(pending);
     end
     if (base_raw >= HALF_TURN_TRACK) begin
       base = TRACK_W'(base_raw - TURN_TRACK);
@@ -195,9 +191,28 @@ module jcpr_refine
     end
   end
 
-  // Add the adjustments behind the threshold check, off its path
-  assign adjustment = (angle_valid && remove_steps) ? TRACK_W'(give) + TRACK_W'(drift) + pull : '0;
-  assign adjusted_base = base + adjustment;
+  // Give back stored steps while the offset lies beyond the dead zone
+  // The amount is at most one fine step, what was stored before this symbol's
+  // step, and what brings the offset back to the dead zone, so a halfway toggle
+  // of the estimate gives back nothing.
+  always_comb begin
+    room = '0;
+    give = '0;
+    if (store > 0 && base < -DEAD_ZONE) begin
+      room = -base - DEAD_ZONE;
+      give = (store < GIVE_MAX) ? store : GIVE_MAX;
+      if (room < TRACK_W'(give)) begin
+        give = STORE_W'(room);
+      end
+    end else if (store < 0 && base > DEAD_ZONE) begin
+      room = base - DEAD_ZONE;
+      give = (store > -GIVE_MAX) ? store : -GIVE_MAX;
+      if (room < -TRACK_W'(give)) begin
+        give = -STORE_W'(room);
+      end
+    end
+  end
+
 
   // R1: angle from the estimate and the tracked offset
   // While steps are removed, the angle takes the last estimate and the
@@ -418,7 +433,7 @@ module jcpr_refine
         best = 2'(c);
       end
     end
-    next_track = candidate_track[best] + adjustment;
+    next_track = candidate_track[best];
     next_ref_quarter = ref_quarter;
     turn = 2'd0;
     threshold_turn = 1'b0;
@@ -461,16 +476,20 @@ module jcpr_refine
       qc <= next_quarter;
       ref_quarter <= next_ref_quarter;
     end else if (angle_valid) begin
-      track <= adjusted_base;
+      track <= base;
     end
   end
 
   // Update the phase following state
+  // The adjustments of one symbol join the accumulator with the next, which
+  // keeps them off the accumulator's own path.
   always @(posedge clk) begin
     if (!rst_n) begin
       store <= '0;
+      pending <= '0;
     end else if (angle_valid && remove_steps) begin
-      store <= store_step - give;
+      store <= store_step;
+      pending <= PENDING_W'(give) + PENDING_W'(drift) + PENDING_W'(pull);
     end
   end
 
