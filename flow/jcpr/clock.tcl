@@ -8,6 +8,40 @@ set clock_sink_cluster_diameter 40
 set min_clock_layer M4
 set max_clock_layer M7
 
+# Own trunk
+# The core clock runs down a trunk of its own to the partitions' clock pins
+# and to taps for the registers, and the tree builder makes only the leaves
+# below the taps. Its settings above serve those leaves and pclk.
+set clock_tree_script clock_trunk.tcl
+set trunk_clock clk
+
+# Trunk cells
+# The way from the clock port to the partition pins sets the latency of every
+# register, so it takes SLVT cells. One span from the root to the middle
+# channel is faster than two, so no spine repeater is placed.
+set trunk_buffer_cell BUFx12f_ASAP7_75t_SL
+set partition_buffer_cell BUFx16f_ASAP7_75t_SL
+set trunk_buffer_distance 250
+
+# Register tree
+# Three levels in each column, with two taps a band in the west column and
+# one in the east, give every tap about 70 registers.
+set tree_buffer_cell BUFx24_ASAP7_75t_R
+set tap_buffer_cell BUFx12_ASAP7_75t_R
+set clock_tree_levels 3
+set clock_band_taps {west 2 east 1}
+
+# Aim and trims
+# A pad buffer goes in for a shortfall of more than 25 ps. The trims stop
+# within 2 ps of the aim. Leaf tree roots stay at BUFx4 or larger, to keep
+# the edges into the leaf buffers sharp.
+set pad_buffer_cell BUFx12_ASAP7_75t_R
+set clock_pad_step 25
+set clock_node_cells {BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+set clock_trim_cells {BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+set clock_trim_tolerance 2
+set clock_trim_rounds 3
+
 # Estimate clock wires on M5
 # The platform's clock wire figure (51 ohm/um) is nearly three times M5's.
 set_wire_rc -clock -layer M5

@@ -37,12 +37,17 @@ foreach inst [$block getInsts] {
 }
 
 # Build the tree
-clock_tree_synthesis \
-  -root_buf $clock_root_buffer \
-  -buf_list $clock_buffers \
-  -max_skew $clock_max_skew \
-  -sink_clustering_size $clock_sink_cluster_size \
-  -sink_clustering_max_diameter $clock_sink_cluster_diameter
+# A level whose clock settings name a tree script of its own builds the tree there.
+if {[info exists clock_tree_script]} {
+  source $project_dir/flow/$design/$clock_tree_script
+} else {
+  clock_tree_synthesis \
+    -root_buf $clock_root_buffer \
+    -buf_list $clock_buffers \
+    -max_skew $clock_max_skew \
+    -sink_clustering_size $clock_sink_cluster_size \
+    -sink_clustering_max_diameter $clock_sink_cluster_diameter
+}
 
 # Hang the memories on the register tree
 # Each memory gets a leaf buffer of its own beside the leaf buffer of the
