@@ -74,6 +74,11 @@ if {[file exists $scope_file]} {
 }
 global_route -start_incremental
 repair_timing -hold -hold_margin $routed_hold_margin -setup_margin $routed_hold_setup_margin
+
+# Repair the slew of the new cells' nets
+# A weak hold cell on a long routed net came out at 0.3206 ns against the
+# 0.32 ns limit, so slew and load are repaired with a margin behind it.
+repair_design -slew_margin 10 -cap_margin 10
 foreach object $protected {
   $object setDoNotTouch 0
 }
