@@ -9,7 +9,10 @@ The last column names the test or run that shows the fix; ``runs/`` and the
 testbench hold the results, and ``README.md`` says which of them have run.
 A second review of the plan, after the RTL freeze, worked the cases in rows
 14 to 18. Where the design already handled a case, the fix column says so,
-and the test was added all the same.
+and the test was added all the same. After the first full pass, the plan's
+second-pass decisions (refinement, outline, top clock, margins) were read
+against the requirements, the specification, the floorplan and the run
+records, and rows 19 to 23 hold what that reading found.
 
 .. list-table::
    :header-rows: 1
@@ -193,3 +196,61 @@ and the test was added all the same.
        threshold, so one turn always brings the offset back within it.
      - Bench runs ``registers`` and ``slips``: writes of 0 and 10, and a
        subcarrier held 50 to 85 degrees off.
+   * - 19
+     - A top area goal of 64,500 um2 cannot be met: the top adds 48.2 um of
+       width and 43.4 um of height to the partition stack, so four
+       partitions at their goal give 64,965 um2 at the present height and
+       64,549 um2 even at the spine's minimum height.
+     - serious
+     - Partition goal at most 10,500 um2 (50% of the placed area with about
+       2.5% growth), top goal at most 65,300 um2, which holds for partition
+       heights up to about 80.5 um. The top's columns were then sized by
+       what they hold (``floorplan.rst``).
+     - Sign-off's goals check at both levels; the outline derivation in
+       ``floorplan.rst``.
+   * - 20
+     - Balancing the partitions' clock pins with the top's port registers
+       removes the early tap: the partition flops then clock about 268 ps
+       late, about 640 top-to-partition bits fail hold at the fast corner,
+       and the partition-to-top wires lose 268 ps of the top's 470 ps share.
+     - serious
+     - The port registers are balanced among themselves on the trunk's
+       taps; each partition pin stays tapped early by its insertion delay.
+     - Flat timing at both corners; the port-register skew check; the hold
+       cell count on the west inputs in the run record.
+   * - 21
+     - A pull of the whole angle toward the estimate fights the reference
+       quarter: with the estimate a quarter off and a pilot setting ``rq``,
+       the output is right but the angle is 40 fine steps from the
+       estimate, the pull drives the offset to the threshold, a flagged turn
+       follows, and the pull starts again.
+     - serious
+     - The pull acts on the tracked offset only, never on ``rq``.
+     - The forced-reference test and the pilot runs with the pull on,
+       including the gaps case whose estimate unwraps a quarter off.
+   * - 22
+     - Limiting every estimate step to one fine step contradicts the settle
+       rule: after a core reset with the phase at 50 degrees the estimate
+       steps from its hold value 0 to 54 degrees, one fine step would reach
+       the angle and the rest would stay in the offset past a 50 degree
+       threshold, so every reset would end in a flagged turn or a slow lone
+       acquisition.
+     - serious
+     - The one-step property and every phase-following adjustment hold for
+       settled symbols only, under the same settle rule as the step
+       removal.
+     - Bench run ``core_reset``: resets in traffic with the phase away from
+       a test angle.
+   * - 23
+     - A dead zone of one coarse step keeps the estimate from following a
+       ramp: at one fine step a symbol the estimate steps every 8 symbols,
+       and with one fine step followed a step and 3/8 from the loop the
+       angle error sits between 9 and 27 degrees, beyond a corner point's
+       16.9 degrees.
+     - serious
+     - The dead zone is just over half a coarse step (33 eighths), stored
+       steps are given back beyond it at up to one fine step a symbol, and a
+       rate learnt from the loop follows the ramp; the specification states
+       the largest ramp followed without errors.
+     - Bench runs ``ramp`` and ``laser``, against the refinement of commit
+       9f23bdd on the same draws (``make bench-compare``).
