@@ -412,7 +412,7 @@ smaller magnitude):
      else:                    nq = qc;       slip = 0
      track <= nt;  qc <= nq (mod 4)
      if remove: rate <= clamp(rate + c(best), 511)
-     if the threshold turned nt: fo <= 0    (this takes priority over fo above)
+     if the threshold turned nt: fo <= 0; rate <= 0   (these take priority)
      sym_out (this subcarrier, X and Y) <= rotq(r, (nq - ep) mod 4)
      slip_out (this subcarrier) <= slip
    else:
@@ -485,8 +485,10 @@ joins the accumulator with the next valid symbol (``pend``).
   stays corrected. It is weaker than the loop (3 eighths a symbol), so a
   subcarrier's own deviation from the estimate, up to the threshold, is
   still followed and held, and a subcarrier that strays beyond the threshold
-  is turned back and flagged once. The filter restarts from 0 on such a
-  turn, whose quarter would otherwise start the pull the wrong way.
+  is turned back and flagged once. The filter and the rate restart from 0
+  on such a turn: the filter's old value would start the pull the wrong way,
+  and a rate learnt while the subcarrier strayed would carry it on past its
+  new offset, against the loop, so that it never turned back.
 
 The bounds that the testbench holds the design to:
 

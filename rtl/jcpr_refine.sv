@@ -493,8 +493,11 @@ module jcpr_refine
     end
   end
 
+  // Forget the rate on a turn, which would otherwise push on past the new offset
   always @(posedge clk) begin
     if (!rst_n) begin
+      rate <= '0;
+    end else if (valid && threshold_turn) begin
       rate <= '0;
     end else if (valid && remove_steps) begin
       rate <= next_rate;
