@@ -152,6 +152,26 @@ define simulate_forced_ref
 	[ $$status -eq 0 ] && [ "$$(tail -1 $(1)/forced_ref.log)" = "FORCED REF PASS" ]
 endef
 
+# Bench runs of a file list, for comparisons: $(call simulate_runs,OUT_DIR,FILE_LIST,RUNS,PLUSARGS)
+# RUNS are design.json entries with commas for spaces, and PLUSARGS go to every run.
+# Each run prints its verdict and figures. A run that ends without a verdict fails the call,
+# while a failed run does not, since an earlier design is expected to fail some checks.
+define simulate_runs
+	mkdir -p $(1)
+	status=0; \
+	for run in $(3); do \
+	  args=$$(echo $$run | tr ',' ' '); \
+	  seed=$$(echo $$args | sed -n 's/.*seed=\([0-9]*\).*/\1/p'); \
+	  log=$(1)/$$(echo $$run | tr -d '+').log; \
+	  poppy sim -f $(2) --top jcpr_tb --seed $${seed:-1} --threads 4 $$args $(4) +period_ns=0.941 > $$log 2>&1; \
+	  result=$$(tail -1 $$log); \
+	  echo "bench $$run$(if $(4), $(4)): $$result"; \
+	  grep -E "^(ERROR|FIGURE)" $$log | head -8 | sed 's/^/  /'; \
+	  case "$$result" in "BENCH PASS"|"BENCH FAIL") ;; *) status=1 ;; esac; \
+	done; \
+	exit $$status
+endef
+
 # Four-state reset run of the RTL from unknown state: $(call simulate_reset_x,OUT_DIR,FILES)
 # The run must end with RESET X PASS.
 define simulate_reset_x
