@@ -53,14 +53,14 @@
       "+test=workload +seed=1",
       "+test=gaps +seed=2",
       "+test=slips +seed=3",
-      "+test=half +seed=4",
-      "+test=delay +seed=5",
-      "+test=core_reset +seed=6",
-      "+test=apb_reset +seed=7",
-      "+test=registers +seed=8",
+      "+test=half +then=feedback +seed=4",
+      "+test=registers +then=delay +seed=5",
+      "+test=core_reset +then=settle +seed=6",
+      "+test=apb_reset +then=traffic_resets +seed=7",
       "+test=stress +seed=9",
       "+test=steps +seed=10",
-      "+test=settle +seed=11"
+      "+test=laser +seed=13",
+      "+test=ramp +seed=14"
     ],
     "timescale": "1ns/1ps"
   },

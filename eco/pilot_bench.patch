@@ -1,11 +1,11 @@
 --- a/design.json
 +++ b/design.json
 @@ -72,7 +72,8 @@
-       "+test=registers +seed=8",
        "+test=stress +seed=9",
        "+test=steps +seed=10",
--      "+test=settle +seed=11"
-+      "+test=settle +seed=11",
+       "+test=laser +seed=13",
+-      "+test=ramp +seed=14"
++      "+test=ramp +seed=14",
 +      "+test=pilots +seed=12"
      ],
      "timescale": "1ns/1ps"
@@ -13,11 +13,11 @@
 --- a/designs/jcpr_part.json
 +++ b/designs/jcpr_part.json
 @@ -61,7 +61,8 @@
-       "+test=registers +seed=8",
        "+test=stress +seed=9",
        "+test=steps +seed=10",
--      "+test=settle +seed=11"
-+      "+test=settle +seed=11",
+       "+test=laser +seed=13",
+-      "+test=ramp +seed=14"
++      "+test=ramp +seed=14",
 +      "+test=pilots +seed=12"
      ],
      "timescale": "1ns/1ps"
@@ -42,17 +42,17 @@
    input  logic [EST_W-1:0]         est_in,
    output logic [PART_METRIC_W-1:0] metric_out,
    output logic [127:0]             sym_out,
-@@ -29,6 +30,8 @@
-   localparam int TRACK_HIGH = (1 << (TRACK_W - 1)) - 1;
-   localparam int COARSE_EIGHTHS = 8 << TRACK_FRAC;
-   localparam int SETTLE_COUNT = 100;
+@@ -34,6 +35,8 @@
+   localparam int RATE_MAX = 511;
+   localparam int DEAD_ZONE = 33;
+   localparam int PULL = 2;
 +  localparam int PILOT_SPACING = 32;
 +  localparam logic [6:0] PILOT_SEED = 7'h7f;
  
    // Slice, classify and turn points
  
-@@ -292,6 +295,44 @@
-                           ? track[k] - COARSE_EIGHTHS * estimate_step(uk0[k], ue[k]) : track[k]);
+@@ -334,6 +337,44 @@
+     end
    end
  
 +  // Track the pilot positions at R4
@@ -96,7 +96,7 @@
    // Refine each subcarrier
  
    always_ff @(posedge clk) begin
-@@ -373,6 +414,7 @@
+@@ -452,6 +493,7 @@
            slip_ref[k][2*p+1] <= (ri3[k][p] >= 0);
            slip_ref[k][2*p] <= (rq3[k][p] >= 0);
          end
@@ -126,15 +126,15 @@
    localparam real WALK_STEP = 0.02;
    // Noise of 3 against a half decision distance of 32 makes no errors of its own, so
    // every error of the walk is tracking lag. Six seeds gave 0 to 2.1e-4, and an angle
-@@ -222,6 +225,7 @@
-     longint       edge_number;
+@@ -227,6 +230,7 @@
      bit           counted;
+     int           group;
      logic [15:0]  masked;
 +    logic [15:0]  turned;
    } sent_t;
  
-   sent_t  sent [$];
-@@ -235,6 +239,11 @@
+   // Keep the decisions of one stretch by symbol, with the wrong ones for each quadrant
+@@ -252,6 +256,11 @@
    int     unrotated_left = 0;
    bit     slip_pairs_checked = 1'b0;
    bit     slip_last [SUBCARRIERS];
@@ -143,10 +143,10 @@
 +  bit     turn_pending [SUBCARRIERS];
 +  bit     turned_out [SUBCARRIERS];
 +  int     turned_back [SUBCARRIERS];
+   bit     drop_lost = 1'b0;
+   longint symbols_lost = 0;
  
-   function automatic real gaussian();
-     real u1, u2;
-@@ -257,10 +266,18 @@
+@@ -276,10 +285,18 @@
      return (x < -64) ? 0 : (x < 0) ? 1 : (x < 64) ? 2 : 3;
    endfunction
  
@@ -167,7 +167,7 @@
  
    initial begin
      for (int k = 0; k < SUBCARRIERS; k++) begin
-@@ -270,6 +287,11 @@
+@@ -289,6 +306,11 @@
        excursion_quiet[k] = 0;
        slip_count[k] = 0;
        slips_expected[k] = 0;
@@ -177,9 +177,9 @@
 +      turned_out[k] = 1'b0;
 +      turned_back[k] = 0;
      end
+     for (int g = 0; g < GROUPS; g++) clear_group(g);
      void'($value$plusargs("seed=%d", seed));
-     void'($urandom(seed));
-@@ -289,13 +311,25 @@
+@@ -309,13 +331,25 @@
        end else begin
          sent_t entry;
          int    index;
@@ -205,7 +205,7 @@
            if (excursion[k] < excursion_target[k])
              excursion[k] = (excursion_target[k] - excursion[k] < excursion_rate) ? excursion_target[k]
                                                                                    : excursion[k] + excursion_rate;
-@@ -305,7 +339,7 @@
+@@ -325,7 +359,7 @@
            if (excursion[k] != 0.0) excursion_quiet[k] = 200;
            else if (excursion_quiet[k] > 0) excursion_quiet[k]--;
            entry.masked[k] = (excursion_quiet[k] > 0);
@@ -214,7 +214,7 @@
            c = $cos(phase);
            s = $sin(phase);
            for (int p = 0; p < 2; p++) begin
-@@ -313,8 +347,13 @@
+@@ -333,8 +367,13 @@
              real gain;
              symbol = 2 * k + p;
              gain = (p == 0) ? x_gain : 1.0;
@@ -228,7 +228,7 @@
              entry.ideal[16*symbol +: 16] = {8'(i_level), 8'(q_level)};
              if (zero_input) eq_sym[16*symbol +: 16] = '0;
              else if (full_scale) eq_sym[16*symbol +: 16] = 16'($urandom);
-@@ -325,8 +364,10 @@
+@@ -345,8 +384,10 @@
            end
          end
          eq_valid = 1'b1;
@@ -239,8 +239,8 @@
 +        pilot_state = pilot_step(pilot_state);
          entry.received = eq_sym;
          entry.edge_number = cycle + 1;
-         entry.counted = counting && !zero_input && !full_scale && !clipped;
-@@ -336,13 +377,56 @@
+         entry.ordinal = symbols_in;
+@@ -358,13 +399,56 @@
      end
    end
  
@@ -298,7 +298,7 @@
          if (slip_pairs_checked && dm_slip[k] && slip_last[k])
            fail($sformatf("subcarrier %0d flagged slips on two successive symbols", k));
          slip_last[k] = dm_slip[k];
-@@ -362,10 +446,19 @@
+@@ -389,13 +473,22 @@
              if (dm_sym !== entry.received || dm_slip !== '0)
                fail($sformatf("symbol %0d after the reset left turned or flagged", UNROTATED - unrotated_left));
            end
@@ -312,6 +312,9 @@
 +            end
 +          end
            if (entry.counted) begin
+             decision_t decision;
+             decision.ordinal = entry.ordinal;
+             decision.wrong = '{0, 0, 0, 0};
              for (int s = 0; s < 32; s++) begin
                int ideal_i, ideal_q, got_i, got_q;
 -              if (entry.masked[s/2]) continue;
@@ -319,7 +322,7 @@
                ideal_i = int'($signed(entry.ideal[16*s+8 +: 8]));
                ideal_q = int'($signed(entry.ideal[16*s +: 8]));
                got_i = LEVEL[level_of(dm_sym[16*s+8 +: 8])];
-@@ -380,6 +473,10 @@
+@@ -417,6 +510,10 @@
          end
        end
      end
@@ -330,7 +333,7 @@
    end
  
    // Drive APB transfers
-@@ -1391,6 +1488,91 @@
+@@ -1748,6 +1845,91 @@
      if (wrap_cases == 0) fail($sformatf("no step of %0d coarse steps that the wrap decides", turn));
    endtask
  
@@ -419,14 +422,14 @@
 +    check_slips('0, 0);
 +  endtask
 +
-   // Select and run one test
+   // Select and run the tests
  
-   initial begin
-@@ -1413,6 +1595,7 @@
-       "feedback": test_feedback();
-       "steps": test_steps();
-       "settle": test_settle();
+   task automatic run_test(input string name);
+@@ -1767,6 +1949,7 @@
+       "laser": test_laser();
+       "ramp": test_ramp();
+       "traffic_resets": test_traffic_resets();
 +      "pilots": test_pilots();
-       default: fail($sformatf("unknown test %s", test));
+       default: fail($sformatf("unknown test %s", name));
      endcase
-     run_cycles(20);
+   endtask

@@ -29,6 +29,11 @@ module jcpr_model_part
   localparam int TRACK_HIGH = (1 << (TRACK_W - 1)) - 1;
   localparam int COARSE_EIGHTHS = 8 << TRACK_FRAC;
   localparam int SETTLE_COUNT = 100;
+  localparam int FINE_EIGHTHS = 1 << TRACK_FRAC;
+  localparam int STORE_MAX = 127;
+  localparam int RATE_MAX = 511;
+  localparam int DEAD_ZONE = 33;
+  localparam int PULL = 2;
 
   // Slice, classify and turn points
 
@@ -106,6 +111,23 @@ module jcpr_model_part
     return (step >= 2 * ANGLES) ? step - EST_STEPS : step;
   endfunction
 
+  // Limit a value to -limit .. limit
+  function automatic int clamp(input int value, input int limit);
+    return (value > limit) ? limit : (value < -limit) ? -limit : value;
+  endfunction
+
+  // Divide by 2^shift, rounding toward zero
+  function automatic int toward_zero(input int value, input int shift);
+    return (value < 0) ? -((-value) >>> shift) : value >>> shift;
+  endfunction
+
+  // Give the smallest of three values
+  function automatic int smallest(input int a, input int b, input int c);
+    int least;
+    least = (a < b) ? a : b;
+    return (c < least) ? c : least;
+  endfunction
+
   // Bring an accumulator value into -128N .. 128N-1 by a whole turn
   function automatic int wrap_turn(input int value);
     int wrapped;
@@ -114,10 +136,15 @@ module jcpr_model_part
     return wrapped - TRACK_TURN / 2;
   endfunction
 
+  // Count the model's own check failures, which the testbench reports
+  int faults = 0;
+
   // Store a value in the accumulator's width, and report one that does not fit
   function automatic int track_register(input int value);
-    if (value < TRACK_LOW || value > TRACK_HIGH)
+    if (value < TRACK_LOW || value > TRACK_HIGH) begin
       $error("model: accumulator value %0d beyond %0d bits", value, TRACK_W);
+      faults++;
+    end
     return int'($signed(TRACK_W'(value)));
   endfunction
 
@@ -260,7 +287,7 @@ module jcpr_model_part
 
   logic       v0, v1, v2r, v3r, v4r, v5r;
   logic       s0, s1, s2r, s3r, s4r, s5r;
-  int         raw_i0 [SUBCARRIERS][2], raw_q0 [SUBCARRIERS][2], uk0 [SUBCARRIERS];
+  int         raw_i0 [SUBCARRIERS][2], raw_q0 [SUBCARRIERS][2], uk0 [SUBCARRIERS], du0 [SUBCARRIERS];
   int         raw_i1 [SUBCARRIERS][2], raw_q1 [SUBCARRIERS][2];
   int         tq1 [SUBCARRIERS], cos1 [SUBCARRIERS], sin1 [SUBCARRIERS], ep1 [SUBCARRIERS];
   int         pi2 [SUBCARRIERS][2], pq2 [SUBCARRIERS][2], tq2 [SUBCARRIERS], ep2 [SUBCARRIERS];
@@ -271,7 +298,12 @@ module jcpr_model_part
   int         ri5 [SUBCARRIERS][2], rq5 [SUBCARRIERS][2], ep5 [SUBCARRIERS];
   int         dist5 [SUBCARRIERS][4], qe5 [SUBCARRIERS];
   int         track [SUBCARRIERS], qc [SUBCARRIERS], rq [SUBCARRIERS], ue [SUBCARRIERS];
-  int         base [SUBCARRIERS];
+  int         acc [SUBCARRIERS], rate [SUBCARRIERS], fo [SUBCARRIERS];
+  int         pend_give [SUBCARRIERS], pend_own [SUBCARRIERS];
+  int         base [SUBCARRIERS], give [SUBCARRIERS], drift [SUBCARRIERS], pull [SUBCARRIERS];
+  int         angle_last [SUBCARRIERS], own_steps [SUBCARRIERS];
+  bit         angle_known [SUBCARRIERS], given_outside [SUBCARRIERS], outside_last [SUBCARRIERS];
+  int         angles_checked = 0;
   int         settle;
   logic       settled, ready, remove;
 
@@ -285,11 +317,21 @@ module jcpr_model_part
 
   assign remove = settled && ready;
 
-  // Remove the estimate step of a valid symbol entering R1
+  // Remove the estimate step of a valid symbol entering R1 and add the last symbol's adjustments
+  // The pending adjustment is kept as the part given back and the loop's own part, so that
+  // the angle check below can tell them apart.
   always_comb begin
-    for (int k = 0; k < SUBCARRIERS; k++)
-      base[k] = wrap_turn((v0 && remove)
-                          ? track[k] - COARSE_EIGHTHS * estimate_step(uk0[k], ue[k]) : track[k]);
+    for (int k = 0; k < SUBCARRIERS; k++) begin
+      base[k] = (v0 && remove) ? wrap_turn(track[k] - COARSE_EIGHTHS * du0[k] + pend_give[k] + pend_own[k])
+                               : track[k];
+      give[k] = 0;
+      if (acc[k] > 0 && base[k] < -DEAD_ZONE)
+        give[k] = smallest(acc[k], FINE_EIGHTHS, -base[k] - DEAD_ZONE);
+      else if (acc[k] < 0 && base[k] > DEAD_ZONE)
+        give[k] = -smallest(-acc[k], FINE_EIGHTHS, base[k] - DEAD_ZONE);
+      drift[k] = toward_zero(rate[k], 6);
+      pull[k] = (fo[k] > DEAD_ZONE) ? -PULL : (fo[k] < -DEAD_ZONE) ? PULL : 0;
+    end
   end
 
   // Refine each subcarrier
@@ -311,20 +353,24 @@ module jcpr_model_part
     strobe_out <= reset ? 1'b0 : s5r;
 
     for (int k = 0; k < SUBCARRIERS; k++) begin
+      int own;
 
-      // R0: take the raw symbols and this subcarrier's estimate
+      // R0: take the raw symbols, this subcarrier's estimate and its step from the last valid symbol
       if (valid_line[LINE]) begin
+        int estimate;
+        estimate = (delay_p[k] >= 5'(EST_LINE)) ? int'(est_p) : int'(est_line[EST_LINE - delay_p[k]]);
         for (int p = 0; p < 2; p++) begin
           raw_i0[k][p] <= part_i(sym_line[LINE], 2*k + p);
           raw_q0[k][p] <= part_q(sym_line[LINE], 2*k + p);
         end
-        uk0[k] <= (delay_p[k] >= 5'(EST_LINE)) ? int'(est_p) : int'(est_line[EST_LINE - delay_p[k]]);
+        uk0[k] <= estimate;
+        du0[k] <= estimate_step(estimate, v0 ? uk0[k] : ue[k]);
       end
 
-      // R1: form the angle from the estimate, the offset and the reference quarter
+      // R1: form the angle from the estimate, the offset before this edge and the reference quarter
       if (v0) begin
         int theta;
-        theta = (8 * uk0[k] + (base[k] >>> TRACK_FRAC) + QUARTER_FINE * rq[k]) % TURN;
+        theta = (8 * (remove ? ue[k] : uk0[k]) + (track[k] >>> TRACK_FRAC) + QUARTER_FINE * rq[k]) % TURN;
         if (theta < 0) theta += TURN;
         tq1[k] <= theta / QUARTER_FINE;
         cos1[k] <= int'(COS_TABLE[theta % QUARTER_FINE]);
@@ -332,6 +378,39 @@ module jcpr_model_part
         raw_i1[k] <= raw_i0[k];
         raw_q1[k] <= raw_q0[k];
         ep1[k] <= qc[k];
+      end
+      if (v0 && remove) begin
+        acc[k] <= clamp(acc[k] - give[k] + COARSE_EIGHTHS * du0[k], STORE_MAX);
+        pend_give[k] <= give[k];
+        pend_own[k] <= drift[k] + pull[k];
+        fo[k] <= fo[k] + ((track[k] - fo[k]) >>> 2);
+      end
+
+      // Check that the estimate moves a settled symbol's angle by one fine step at most, and
+      // only while the offset lies beyond the dead zone. The angle in eighths, less the loop's
+      // own steps since the last settled symbol and taken modulo a quarter turn, leaves what
+      // the estimate gave.
+      own = own_steps[k];
+      if (v0 && remove) begin
+        int angle, given;
+        angle = COARSE_EIGHTHS * ue[k] + track[k] + TRACK_QUARTER * rq[k];
+        if (angle_known[k]) begin
+          given = (angle - angle_last[k] - own) % TRACK_QUARTER;
+          if (given < 0) given += TRACK_QUARTER;
+          if (given >= TRACK_QUARTER / 2) given -= TRACK_QUARTER;
+          if (given > FINE_EIGHTHS || given < -FINE_EIGHTHS || (given != 0 && !outside_last[k])) begin
+            $error("model: subcarrier %0d angle moved %0d eighths by the estimate", k, given);
+            faults++;
+          end
+          angles_checked++;
+        end
+        angle_last[k] <= angle;
+        angle_known[k] <= 1'b1;
+        outside_last[k] <= given_outside[k];
+        given_outside[k] <= (base[k] > DEAD_ZONE || base[k] < -DEAD_ZONE);
+        own = pend_own[k];
+      end else if (v0) begin
+        angle_known[k] <= 1'b0;
       end
 
       // R2: multiply by the coefficients
@@ -402,26 +481,36 @@ module jcpr_model_part
       slip_out[k] <= 1'b0;
       if (v5r) begin
         int best, nt, no, nq, slip;
+        bit threshold_turn;
         best = 0;
         for (int c = 1; c < 4; c++) if (dist5[k][c] < dist5[k][best]) best = c;
         nt = base[k] + candidate(best);
         no = nt >>> TRACK_FRAC;
         slip = 1;
+        threshold_turn = 0;
         if (qe5[k] != 0) begin
           nq = qc[k] - qe5[k];
           rq[k] <= (rq[k] + qe5[k]) & 3;
         end else if (no > int'(threshold_p)) begin
           nt -= TRACK_QUARTER;
           nq = qc[k] + 1;
+          threshold_turn = 1;
         end else if (no < -int'(threshold_p)) begin
           nt += TRACK_QUARTER;
           nq = qc[k] - 1;
+          threshold_turn = 1;
         end else begin
           nq = qc[k];
           slip = 0;
         end
         track[k] <= track_register(nt);
         qc[k] <= nq & 3;
+        if (remove) rate[k] <= clamp(rate[k] + candidate(best), RATE_MAX);
+        own += candidate(best);
+        if (threshold_turn) begin
+          fo[k] <= 0;
+          rate[k] <= 0;
+        end
         slip_out[k] <= slip[0];
         for (int p = 0; p < 2; p++) begin
           int out_i, out_q;
@@ -432,6 +521,7 @@ module jcpr_model_part
         track[k] <= track_register(base[k]);
       end
       if (v0) ue[k] <= uk0[k];
+      own_steps[k] <= own;
 
       // Clear the refinement state in reset, valid or not
       if (reset) begin
@@ -439,6 +529,14 @@ module jcpr_model_part
         qc[k] <= 0;
         rq[k] <= 0;
         ue[k] <= 0;
+        acc[k] <= 0;
+        pend_give[k] <= 0;
+        pend_own[k] <= 0;
+        rate[k] <= 0;
+        fo[k] <= 0;
+        angle_known[k] <= 1'b0;
+        given_outside[k] <= 1'b0;
+        outside_last[k] <= 1'b0;
         slip_out[k] <= 1'b0;
       end
     end

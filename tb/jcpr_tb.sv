@@ -30,8 +30,10 @@ module jcpr_tb;
   // Read from the plusargs
 
   string test = "workload";
+  string then_test = "";
   int    seed = 1;
   real   period_ns = 0.941;
+  bit    model_check = 1'b1;
 
   // Drive the ports
 
@@ -169,7 +171,7 @@ module jcpr_tb;
   endtask
 
   always @(negedge clk) begin
-    if (check_core) begin
+    if (check_core && model_check) begin
       if (model_dm_valid === 1'b1) sym_known = 1'b1;
       if (dm_valid !== model_dm_valid) fail($sformatf("dm_valid %b, model %b", dm_valid, model_dm_valid));
       if (dm_strobe !== model_dm_strobe) fail($sformatf("dm_strobe %b, model %b", dm_strobe, model_dm_strobe));
@@ -181,12 +183,12 @@ module jcpr_tb;
           if (dm_sym[16*s +: 16] !== model_dm_sym[16*s +: 16])
             fail($sformatf("dm_sym symbol %0d %h, model %h", s, dm_sym[16*s +: 16], model_dm_sym[16*s +: 16]));
       end
-      if (dm_valid === 1'b0 && dm_slip !== '0) fail("dm_slip raised without dm_valid");
     end
+    if (check_core && dm_valid === 1'b0 && dm_slip !== '0) fail("dm_slip raised without dm_valid");
   end
 
   always @(negedge pclk) begin
-    if (check_apb) begin
+    if (check_apb && model_check) begin
       if (pready !== model_pready) fail($sformatf("pready %b, model %b", pready, model_pready));
       if (pslverr !== model_pslverr) fail($sformatf("pslverr %b, model %b", pslverr, model_pslverr));
       if (prdata !== model_prdata) fail($sformatf("prdata %h, model %h", prdata, model_prdata));
@@ -213,6 +215,7 @@ module jcpr_tb;
   bit  clipped = 1'b0;
   real x_gain = 1.0;
   bit  counting = 1'b0;
+  int  count_group = 0;
 
   // Keep the transmitted symbols
 
@@ -220,14 +223,28 @@ module jcpr_tb;
     logic [511:0] ideal;
     logic [511:0] received;
     longint       edge_number;
+    longint       ordinal;
     bit           counted;
+    int           group;
     logic [15:0]  masked;
   } sent_t;
+
+  // Keep the decisions of one stretch by symbol, with the wrong ones for each quadrant
+  typedef struct {
+    longint ordinal;
+    int     wrong [4];
+  } decision_t;
+
+  localparam int GROUPS = 4;
 
   sent_t  sent [$];
   longint symbols_in = 0;
   longint symbols_counted = 0;
   longint quadrant_tally [4] = '{0, 0, 0, 0};
+  longint group_counted [GROUPS];
+  longint group_tally [GROUPS][4];
+  decision_t kept [$];
+  bit     keep_decisions = 1'b0;
   int     slip_count [SUBCARRIERS];
   int     slips_expected [SUBCARRIERS];
   longint valid_out_cycles = 0;
@@ -235,6 +252,8 @@ module jcpr_tb;
   int     unrotated_left = 0;
   bit     slip_pairs_checked = 1'b0;
   bit     slip_last [SUBCARRIERS];
+  bit     drop_lost = 1'b0;
+  longint symbols_lost = 0;
 
   function automatic real gaussian();
     real u1, u2;
@@ -271,6 +290,7 @@ module jcpr_tb;
       slip_count[k] = 0;
       slips_expected[k] = 0;
     end
+    for (int g = 0; g < GROUPS; g++) clear_group(g);
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     // Keep the common phase within a sixth of a coarse step of one test angle. Each step
@@ -329,7 +349,9 @@ module jcpr_tb;
         frame_count = (frame_count + 1) % FRAME;
         entry.received = eq_sym;
         entry.edge_number = cycle + 1;
+        entry.ordinal = symbols_in;
         entry.counted = counting && !zero_input && !full_scale && !clipped;
+        entry.group = count_group;
         if (scoreboard) sent.push_back(entry);
         symbols_in++;
       end
@@ -348,6 +370,11 @@ module jcpr_tb;
         slip_last[k] = dm_slip[k];
       end
       if (scoreboard) begin
+        // Drop the symbols that a core reset took out of the pipeline
+        while (drop_lost && sent.size() > 0 && cycle - sent[0].edge_number > LATENCY) begin
+          void'(sent.pop_front());
+          symbols_lost++;
+        end
         if (sent.size() == 0) begin
           fail("output symbol with no symbol sent");
         end else begin
@@ -363,6 +390,9 @@ module jcpr_tb;
               fail($sformatf("symbol %0d after the reset left turned or flagged", UNROTATED - unrotated_left));
           end
           if (entry.counted) begin
+            decision_t decision;
+            decision.ordinal = entry.ordinal;
+            decision.wrong = '{0, 0, 0, 0};
             for (int s = 0; s < 32; s++) begin
               int ideal_i, ideal_q, got_i, got_q;
               if (entry.masked[s/2]) continue;
@@ -370,12 +400,19 @@ module jcpr_tb;
               ideal_q = int'($signed(entry.ideal[16*s +: 8]));
               got_i = LEVEL[level_of(dm_sym[16*s+8 +: 8])];
               got_q = LEVEL[level_of(dm_sym[16*s +: 8])];
-              symbols_counted++;
+              if (entry.group == 0) symbols_counted++;
+              else group_counted[entry.group]++;
               for (int q = 0; q < 4; q++) begin
-                if (got_i == ideal_i && got_q == ideal_q) quadrant_tally[q]++;
+                if (got_i == ideal_i && got_q == ideal_q) begin
+                  if (entry.group == 0) quadrant_tally[q]++;
+                  else group_tally[entry.group][q]++;
+                end else begin
+                  decision.wrong[q]++;
+                end
                 {ideal_i, ideal_q} = {-ideal_q, ideal_i};
               end
             end
+            if (keep_decisions) kept.push_back(decision);
           end
         end
       end
@@ -554,6 +591,35 @@ module jcpr_tb;
     rate = real'(symbols_counted - best) / real'(symbols_counted);
     $display("phase: symbol error rate %0.5f over %0d symbols", rate, symbols_counted);
     if (rate > limit) fail($sformatf("symbol error rate %0.5f above %0.5f", rate, limit));
+    if (sent.size() != 0) fail($sformatf("%0d symbols never left", sent.size()));
+  endtask
+
+  function automatic void clear_group(input int group);
+    group_counted[group] = 0;
+    for (int q = 0; q < 4; q++) group_tally[group][q] = 0;
+  endfunction
+
+  // Give the symbol errors of a group against its best quadrant
+  function automatic longint group_errors(input int group);
+    longint best;
+    best = 0;
+    for (int q = 0; q < 4; q++) if (group_tally[group][q] > best) best = group_tally[group][q];
+    return group_counted[group] - best;
+  endfunction
+
+  // Count a group's symbol errors and print them and their rate as figures
+  task automatic report_group(input int group, input string name, output longint errors);
+    real rate;
+    errors = group_errors(group);
+    if (group_counted[group] < 1000) begin
+      fail($sformatf("only %0d symbols counted for %s", group_counted[group], name));
+      rate = 1.0;
+    end else begin
+      rate = real'(errors) / real'(group_counted[group]);
+    end
+    $display("phase: %0d symbol errors in %0d symbols", errors, group_counted[group]);
+    $display("FIGURE %s_symbol_errors %0d", name, errors);
+    $display("FIGURE %s_symbol_error_rate %0.6f", name, rate);
     if (sent.size() != 0) fail($sformatf("%0d symbols never left", sent.size()));
   endtask
 
@@ -794,6 +860,7 @@ module jcpr_tb;
     drain();
     check_decisions(0.01);
     check_slips('0, 0);
+    offset_at_window_of_one();
   endtask
 
   // Reset the core for the shortest allowed time in one phase of a write of HALF.
@@ -826,6 +893,16 @@ module jcpr_tb;
     #3ns;
     rst_n = 1'b1;
   endtask
+
+  function automatic int model_faults();
+    return model.g_part[0].u_part.faults + model.g_part[1].u_part.faults
+         + model.g_part[2].u_part.faults + model.g_part[3].u_part.faults;
+  endfunction
+
+  function automatic int model_angles_checked();
+    return model.g_part[0].u_part.angles_checked + model.g_part[1].u_part.angles_checked
+         + model.g_part[2].u_part.angles_checked + model.g_part[3].u_part.angles_checked;
+  endfunction
 
   function automatic int tracked_offset(input int k);
     case (k / 4)
@@ -949,6 +1026,95 @@ module jcpr_tb;
     run_cycles(100);
     reset_in_gap();
     check_slips('0, 0);
+  endtask
+
+  // Symbols that arrive from edge 41 after the release of a core reset on reach the refinement
+  // settled. Before that the angle takes every step of the estimate whole, so a toggle of the
+  // estimate on the last symbol before the settle edge turns the angle by a coarse step against
+  // an offset of up to half a coarse step. The loop closes those 96 eighths at 3 eighths a
+  // symbol, which gives 40 + 32 symbols from the release.
+  localparam int RESET_BOUND = 72;
+  localparam int RESET_SPACING = 400;
+  localparam int TRAFFIC_RESETS = 4;
+
+  // Reset the core in traffic with the common phase 0.4 to 0.6 of a coarse step past test angle
+  // 0 or 1, and score the decisions after each reset. The first estimate after the reset then
+  // steps by up to two coarse steps from the last estimate's reset value 0, and the angle must
+  // take that step whole. The phase stays below 45 degrees, because from 45 degrees on the
+  // unwrap leaves its reset index by a quadrant slip and the estimate comes out a quarter turn
+  // off, which the pilot revision's pilots would then turn back. Symbols in flight at a reset
+  // are lost, and the phase moves with the reset, so that none of them is scored. A first
+  // reset in a gap keeps the earlier test's phase from stepping the estimate in traffic.
+  task automatic test_traffic_resets();
+    longint start [TRAFFIC_RESETS];
+    longint stop [TRAFFIC_RESETS + 1];
+    int     slips_before, last_error;
+    drain();
+    slips_before = total_slips();
+    symbols_lost = 0;
+    kept.delete();
+    keep_decisions = 1'b1;
+    drop_lost = 1'b1;
+    scoreboard = 1'b1;
+    clear_group(1);
+    count_group = 1;
+    counting = 1'b1;
+    move_phase_centre(0.0);
+    core_reset(8);
+    run_cycles(20);
+    traffic = 1'b1;
+    run_cycles(200);
+    for (int r = 0; r < TRAFFIC_RESETS; r++) begin
+      real centre;
+      centre = COARSE_STEP * (real'($urandom_range(1)) + 0.4 + real'($urandom_range(20)) / 100.0);
+      $display("phase: core reset in traffic, common phase moved to %0.1f degrees, %0.2f of a coarse step past a test angle",
+               centre / DEGREE, centre / COARSE_STEP - $floor(centre / COARSE_STEP));
+      stop[r] = symbols_in;
+      move_phase_centre(centre);
+      core_reset(8);
+      start[r] = symbols_in;
+      run_cycles(RESET_SPACING);
+    end
+    stop[TRAFFIC_RESETS] = symbols_in;
+    traffic = 1'b0;
+    counting = 1'b0;
+    count_group = 0;
+    drain();
+    keep_decisions = 1'b0;
+    drop_lost = 1'b0;
+    scoreboard = 1'b0;
+
+    // Score each reset from its bound on, against the quadrant that those decisions take
+    last_error = -1;
+    for (int r = 0; r < TRAFFIC_RESETS; r++) begin
+      longint wrong [4];
+      longint counted, last;
+      int     best;
+      wrong = '{0, 0, 0, 0};
+      counted = 0;
+      foreach (kept[j]) begin
+        if (kept[j].ordinal < start[r] + RESET_BOUND || kept[j].ordinal >= stop[r + 1]) continue;
+        counted++;
+        for (int q = 0; q < 4; q++) wrong[q] += kept[j].wrong[q];
+      end
+      best = 0;
+      for (int q = 1; q < 4; q++) if (wrong[q] < wrong[best]) best = q;
+      last = -1;
+      foreach (kept[j])
+        if (kept[j].ordinal >= start[r] && kept[j].ordinal < stop[r + 1] && kept[j].wrong[best] > 0)
+          last = kept[j].ordinal - start[r];
+      $display("phase: reset %0d, %0d symbol errors in %0d valid symbols from %0d after the reset on; last error %0d symbols after it",
+               r, wrong[best], counted, RESET_BOUND, last);
+      if (last > last_error) last_error = int'(last);
+      if (counted < RESET_SPACING - LATENCY - RESET_BOUND - 20)
+        fail($sformatf("only %0d valid symbols scored after reset %0d", counted, r));
+      if (wrong[best] != 0)
+        fail($sformatf("%0d symbol errors from %0d valid symbols after reset %0d", wrong[best], RESET_BOUND, r));
+    end
+    $display("phase: %0d symbols lost in the resets, %0d slip flags", symbols_lost, total_slips() - slips_before);
+    $display("FIGURE reset_last_error_symbols %0d", last_error);
+    if (total_slips() != slips_before)
+      fail($sformatf("%0d slip flags after core resets in traffic", total_slips() - slips_before));
   endtask
 
   // Reset the APB side in one phase of a write of THRESHOLD, then start a read in
@@ -1102,6 +1268,30 @@ module jcpr_tb;
 
   always @(negedge clk) if (counting && model.u != model.estimate_line[1]) estimate_steps++;
 
+  // With a window of one symbol the estimate moves with the noise, and a phase 0.4 of a
+  // coarse step off a test angle makes it step often. The error rate is recorded only.
+  task automatic offset_at_window_of_one();
+    longint errors;
+    int     slips_before;
+    slips_before = total_slips();
+    estimate_steps = 0;
+    apb_write(HALF_ADDRESS, 0);
+    move_phase_centre(COARSE_STEP * ($floor(phase_centre / COARSE_STEP + 0.5) + 0.4));
+    $display("phase: h = 0, common phase at %0.1f degrees, 0.4 of a coarse step off a test angle",
+             phase_centre / DEGREE);
+    clear_group(1);
+    count_group = 1;
+    traffic = 1'b1;
+    run_cycles(200);
+    counting = 1'b1;
+    run_cycles(1000);
+    counting = 1'b0;
+    count_group = 0;
+    drain();
+    $display("phase: %0d steps of the estimate, %0d slip flags", estimate_steps, total_slips() - slips_before);
+    report_group(1, "delay_h0_offset", errors);
+  endtask
+
   function automatic void clear_tally();
     symbols_counted = 0;
     for (int q = 0; q < 4; q++) quadrant_tally[q] = 0;
@@ -1123,6 +1313,8 @@ module jcpr_tb;
     drain();
     $display("phase: %0d steps of the estimate", estimate_steps);
     if (estimate_steps < 10) fail($sformatf("only %0d steps of the estimate", estimate_steps));
+    $display("phase: %0d settled angles checked against one fine step in the model", model_angles_checked());
+    if (model_angles_checked() == 0) fail("no settled angle checked in the model");
     check_decisions(0.0);
     check_slips('0, 0);
 
@@ -1147,6 +1339,97 @@ module jcpr_tb;
     check_slips('0, 0);
   endtask
 
+  // Laser phase walks of "Laser Phase Noise Effects and Joint Carrier Phase Recovery in
+  // Coherent Optical Transmissions With Digital Subcarrier Multiplexing", section "DEPN and
+  // J-CPR": external-cavity lasers of 100 kHz and lasers of 1 MHz at both ends. A walk steps
+  // with a variance of 2 pi dv T a symbol, where dv is the linewidth of both lasers together.
+  localparam real SYMBOL_RATE = 1.0625e9;
+  localparam int  LASER_SETTLE = 300;
+  localparam int  LASER_SYMBOLS = 4000;
+  // The specification compares the refinement with that of commit 9f23bdd on the same draws,
+  // which make bench-compare does over several seeds. A run alone, in either simulator, is held
+  // to the mean error rate of commit 9f23bdd on seeds 13 and 21 to 25 of this walk in the
+  // simulator of make bench: 3434 errors in 768,000 symbols. Commit 9f23bdd itself exceeds it
+  // on about a third of single draws.
+  localparam real LASER_SER_LIMIT = 0.00447;
+
+  function automatic real laser_step(input real linewidth);
+    return $sqrt(2.0 * PI * linewidth / SYMBOL_RATE);
+  endfunction
+
+  // Send a free laser phase walk and count its decisions in a group
+  task automatic laser_walk(input real linewidth, input int group);
+    phase_step = laser_step(linewidth);
+    $display("phase: free laser phase walk of %0.0f kHz combined, %0.3f rad per symbol", linewidth / 1.0e3, phase_step);
+    clear_group(group);
+    count_group = group;
+    traffic = 1'b1;
+    run_cycles(LASER_SETTLE);
+    counting = 1'b1;
+    run_cycles(LASER_SYMBOLS);
+    counting = 1'b0;
+    count_group = 0;
+    drain();
+  endtask
+
+  // The walk of two 1 MHz lasers is recorded only, since the refinement does not follow it.
+  task automatic test_laser();
+    longint errors;
+    $display("phase: h = 5, walk-off delays 0");
+    apb_write(HALF_ADDRESS, 5);
+    phase_pull = 0.0;
+    laser_walk(200.0e3, 1);
+    report_group(1, "laser_200k", errors);
+    if (real'(errors) > LASER_SER_LIMIT * real'(group_counted[1]))
+      fail($sformatf("symbol error rate %0.5f in the 200 kHz walk, above the %0.5f of commit 9f23bdd",
+                     real'(errors) / real'(group_counted[1]), LASER_SER_LIMIT));
+    check_slips('0, 0);
+    laser_walk(2.0e6, 2);
+    report_group(2, "laser_2m", errors);
+  endtask
+
+  // Ramps of 8, 10 and 12 eighths of a fine step per symbol follow each other. The first
+  // symbols of each segment, while the rate is learnt, are not counted. Only the ramp of one
+  // fine step has a bound of its own. The steeper ones are recorded, and make bench-compare
+  // holds them to the refinement of commit 9f23bdd on the same draws.
+  localparam int RAMP_SEGMENT = 2500;
+  localparam int RAMP_LEARN = 300;
+
+  task automatic test_ramp();
+    phase_step = 0.0;
+    phase_pull = 1.0;
+    traffic = 1'b1;
+    run_cycles(300);
+    for (int segment = 0; segment < 3; segment++) begin
+      $display("phase: phase ramp of %0d eighths of a fine step per symbol", 8 + 2 * segment);
+      clear_group(segment + 1);
+      count_group = segment + 1;
+      phase_drift = FINE_STEP * real'(8 + 2 * segment) / 8.0;
+      run_cycles(RAMP_LEARN);
+      counting = 1'b1;
+      run_cycles(RAMP_SEGMENT - RAMP_LEARN);
+      counting = 1'b0;
+    end
+    count_group = 0;
+    phase_drift = 0.0;
+    drain();
+    $display("phase: %0d slip flags during the ramps", total_slips());
+    for (int segment = 0; segment < 3; segment++) begin
+      longint errors;
+      $display("phase: ramp of %0d eighths per symbol", 8 + 2 * segment);
+      report_group(segment + 1, $sformatf("ramp_%0d_eighths", 8 + 2 * segment), errors);
+      if (segment == 0 && errors != 0)
+        fail($sformatf("%0d symbol errors on the ramp of one fine step per symbol", errors));
+    end
+  endtask
+
+  function automatic int total_slips();
+    int total;
+    total = 0;
+    for (int k = 0; k < SUBCARRIERS; k++) total += slip_count[k];
+    return total;
+  endfunction
+
   // Read the common estimate, which must not be holding
   task automatic read_estimate(output int estimate);
     logic [31:0] value;
@@ -1159,6 +1442,34 @@ module jcpr_tb;
 
   localparam int RAMP_CYCLES = 301;
   localparam int RAMP_SETTLE = 100;
+  localparam int HOLD_BOUND = 400;
+  localparam int HOLD_CYCLES = 1200;
+
+  // Check the decisions after the phase holds again, against the quadrant that the last
+  // of them take. Errors before the bound are allowed; the last one is given as a figure.
+  task automatic check_hold(input longint start);
+    longint wrong [4];
+    longint counted, last;
+    int     best;
+    wrong = '{0, 0, 0, 0};
+    counted = 0;
+    foreach (kept[j]) begin
+      if (kept[j].ordinal - start < HOLD_BOUND) continue;
+      counted++;
+      for (int q = 0; q < 4; q++) wrong[q] += kept[j].wrong[q];
+    end
+    best = 0;
+    for (int q = 1; q < 4; q++) if (wrong[q] < wrong[best]) best = q;
+    last = -1;
+    foreach (kept[j]) if (kept[j].wrong[best] > 0 && kept[j].ordinal - start > last) last = kept[j].ordinal - start;
+    $display("phase: %0d symbol errors in %0d valid symbols from %0d after the hold on; last error %0d symbols after the hold",
+             wrong[best], counted, HOLD_BOUND, last);
+    $display("FIGURE hold_last_error_symbols %0d", last);
+    if (counted < HOLD_CYCLES - HOLD_BOUND - 10)
+      fail($sformatf("only %0d valid symbols scored after the hold", counted));
+    if (wrong[best] != 0)
+      fail($sformatf("%0d symbol errors from %0d valid symbols after the phase held", wrong[best], HOLD_BOUND));
+  endtask
 
   // Measure the phase feedback latency at the ports and the unwrap on the estimate.
   // A lone valid symbol after a gap stays in the window sums for 2h + 1 edges, so
@@ -1168,6 +1479,7 @@ module jcpr_tb;
     longint arrival, rise, fall;
     int     start_estimate, end_estimate, advance, estimate_error;
     real    start_phase;
+    longint hold_start;
     h = 5;
     d = 7;
     $display("phase: one valid symbol after a gap, h = %0d, d = %0d", h, d);
@@ -1203,9 +1515,9 @@ module jcpr_tb;
     // turns. The derotation does not follow such a ramp, so the unwrap is judged on the
     // estimate once the phase holds again. The ramp length makes an unwrap that steps
     // every other cycle end a multiple of N steps off.
-    // Decisions and slips are not counted after the ramp either. The trackers come out of
-    // it at random offsets, and some were seen to sit near -13 fine steps, a false lock of
-    // the decision loop, for more than 900 cycles before a slip freed them.
+    // The trackers come out of the ramp at random offsets, some in a false lock of the
+    // decision loop near -13 fine steps, from which the pull must free them. Decisions are
+    // therefore scored from the hold on, and must be right from 400 valid symbols on.
     $display("phase: phase held before the ramp, h = 0, d = 0");
     apb_write(HALF_ADDRESS, 0);
     for (int k = 0; k < SUBCARRIERS; k++) apb_write(DELAY_ADDRESS + 12'(4 * k), 0);
@@ -1221,6 +1533,11 @@ module jcpr_tb;
     phase_drift = 2.0 * COARSE_STEP;
     run_cycles(RAMP_CYCLES);
     phase_drift = 0.0;
+    hold_start = symbols_in;
+    kept.delete();
+    keep_decisions = 1'b1;
+    count_group = 1;
+    counting = 1'b1;
     advance = $rtoi($floor((phase_centre - start_phase) / COARSE_STEP + 0.5));
     $display("phase: phase held after an advance of %0d coarse steps", advance);
     run_cycles(RAMP_SETTLE);
@@ -1234,13 +1551,21 @@ module jcpr_tb;
     if (estimate_error > 1 || estimate_error < -1)
       fail($sformatf("estimate %0d coarse steps off the phase's advance after the ramp", estimate_error));
 
+    run_cycles(HOLD_CYCLES - RAMP_SETTLE);
+    counting = 1'b0;
+    count_group = 0;
     drain();
+    keep_decisions = 1'b0;
+    check_hold(hold_start);
   endtask
 
   // Watch refinement inputs across the settle edge
 
+  // Take the settle count from the specification rather than the package, so that the
+  // bench also builds with the RTL of commits whose package has no such constant
+  localparam int SETTLE_COUNT = 100;
   localparam int R1_EDGE = LATENCY - 6;
-  localparam int SETTLED_ARRIVAL = SETTLE_EDGES + 6 - R1_EDGE;
+  localparam int SETTLED_ARRIVAL = SETTLE_COUNT + 6 - R1_EDGE;
   localparam int WATCH_EDGES = 200;
 
   longint release_cycle = 0;
@@ -1339,8 +1664,8 @@ module jcpr_tb;
     first_step = -1;
     valid_before = 1'b0;
     for (int e = 0; e < WATCH_EDGES; e++) begin
-      if (e < SETTLE_EDGES + 6 && r1_valid[e]) valid_before = 1'b1;
-      if (e >= SETTLE_EDGES + 6 && r1_step[e] && first_step < 0) first_step = e;
+      if (e < SETTLE_COUNT + 6 && r1_valid[e]) valid_before = 1'b1;
+      if (e >= SETTLE_COUNT + 6 && r1_step[e] && first_step < 0) first_step = e;
     end
     $display("phase: first estimate step at R1 on edge %0d after the reset, symbols before the settle edge: %0d",
              first_step, valid_before);
@@ -1423,16 +1748,10 @@ module jcpr_tb;
     if (wrap_cases == 0) fail($sformatf("no step of %0d coarse steps that the wrap decides", turn));
   endtask
 
-  // Select and run one test
+  // Select and run the tests
 
-  initial begin
-    void'($value$plusargs("test=%s", test));
-    void'($value$plusargs("seed=%d", seed));
-    void'($urandom(seed + 1000));
-    $display("phase: test %s, seed %0d, clock period %0g ns", test, seed, period_ns);
-    power_up();
-    $display("phase: reset released at cycle %0d", cycle);
-    case (test)
+  task automatic run_test(input string name);
+    case (name)
       "workload": test_workload();
       "gaps": test_gaps();
       "slips": test_slips();
@@ -1445,9 +1764,32 @@ module jcpr_tb;
       "feedback": test_feedback();
       "steps": test_steps();
       "settle": test_settle();
-      default: fail($sformatf("unknown test %s", test));
+      "laser": test_laser();
+      "ramp": test_ramp();
+      "traffic_resets": test_traffic_resets();
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // A second test given by +then runs in the same run after the first
+  initial begin
+    string model_setting;
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("then=%s", then_test));
+    void'($value$plusargs("seed=%d", seed));
+    if ($value$plusargs("model=%s", model_setting)) model_check = (model_setting != "off");
+    void'($urandom(seed + 1000));
+    $display("phase: test %s, seed %0d, clock period %0g ns", test, seed, period_ns);
+    if (!model_check) $display("phase: outputs not compared with the model");
+    power_up();
+    $display("phase: reset released at cycle %0d", cycle);
+    run_test(test);
+    if (then_test != "") begin
+      $display("phase: test %s", then_test);
+      run_test(then_test);
+    end
     run_cycles(20);
+    if (model_faults() != 0) fail($sformatf("%0d failed checks in the model", model_faults()));
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) $display("BENCH PASS");
     else begin
