@@ -131,7 +131,7 @@
    output logic [31:0]      sym_out,
    output logic             slip_out
  );
-@@ -281,7 +283,7 @@
+@@ -353,7 +355,7 @@
      tx <= tx_next;
      ty <= ty_next;
      point4 <= point3;

@@ -70,8 +70,8 @@ base = "build/flow"
 [frozen]
 start = "$base/jcpr_part/hold.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_pilot.*", "_38638_", "_38676_"]
-reason = "the pilot tracker's new flops hang on existing clock leaf nets, and the inverters that fed the slip references in the base drive nothing in the pilot revision and are removed"
+except = ["u_pilot.*"]
+reason = "the pilot tracker's new flops hang on existing clock leaf nets"
 
 # ECO limits of the pilot revision
 [[goal]]
