@@ -168,8 +168,7 @@ add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1
 set partition_middle [expr {$partition_x + $partition_width / 2}]
 set strap_width 3.4
 set strap_pitch 4.4
-set bump_pitch_x [expr {9 * $strap_pitch}]
-set bump_pitch_y [expr {($partition_height + $channel_height) / 2}]
+set bump_pitch_x [expr {7 * $strap_pitch}]
 set pad_half 8.3
 set first_column [expr {$partition_middle - 2 * $bump_pitch_x}]
 set m9_offset [expr {fmod($first_column - $strap_pitch / 2 - $margin, 2 * $strap_pitch)}]
@@ -183,18 +182,13 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Partition straps
-# Over the partitions M7 runs at twice the core pitch. Drop analysis draws the
-# current of each M6 pin at its middle, so a band of twelve straps, nets
-# alternating every 0.744 um, covers the partition's middle and each net reaches
-# that point from both sides.
-set strap_offset [expr {fmod($partition_width / 2 - 0.372, 5.4)}]
+# Over the partitions M7 is filled with pairs of straps every 1.488 um, so that
+# every M6 supply pin of a partition meets its net's M7 every 1.488 um along
+# its length. Drop analysis draws a partition's current at its pins' middle,
+# and a band of straps over the middle alone left the top at 1.55%.
+set strap_offset [expr {fmod($partition_width / 2 - 0.372, 1.488)}]
 define_pdn_grid -name partitions -macro -cells jcpr_part -voltage_domains CORE -halo {0.5 0.5 0.5 0.5}
-add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.2 -pitch 5.4 -offset $strap_offset
-foreach {net step} {VDD -1.116 VSS -1.86 VDD -2.604 VSS -3.348 VDD -4.092
-  VSS 1.116 VDD 1.86 VSS 2.604 VDD 3.348 VSS 4.092} {
-  add_pdn_stripe -grid partitions -layer M7 -width 0.544 -pitch 5.4 -nets $net -number_of_straps 1 \
-    -offset [expr {$partition_width / 2 + $step}]
-}
+add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.2 -pitch 1.488 -offset $strap_offset
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid partitions -layers {M7 M8}
 
@@ -266,18 +260,20 @@ proc draw_pad {net other x y} {
 }
 
 # Place the bumps
-# Two rows fall on each partition, 21.8 um either side of its middle, and the
-# nets alternate as a checkerboard, so each partition has a bump of each net on
-# its middle line, where its current is drawn.
-set lowest_band [lindex $bands end]
-set first_row [expr {([lindex $lowest_band 0] + [lindex $lowest_band 1] - $bump_pitch_y) / 2}]
-set core_top [expr {$margin + $core_height}]
+# Two rows fall on each partition, either side of its middle, and the nets
+# alternate as a checkerboard, so each partition has a bump of each net on its
+# middle line, where its current is drawn.
 set core_right [expr {$margin + $core_width}]
 set vdd [$block findNet VDD]
 set vss [$block findNet VSS]
 set bumps 0
-for {set row 0} {$first_row + $row * $bump_pitch_y + $pad_half <= $core_top} {incr row} {
-  set y [expr {$first_row + $row * $bump_pitch_y}]
+set row_ys {}
+foreach band [lreverse $bands] {
+  set middle [expr {([lindex $band 0] + [lindex $band 1]) / 2}]
+  lappend row_ys [expr {$middle - $bump_row_offset}] [expr {$middle + $bump_row_offset}]
+}
+for {set row 0} {$row < [llength $row_ys]} {incr row} {
+  set y [lindex $row_ys $row]
   for {set column 0} {$first_column + $column * $bump_pitch_x + $pad_half <= $core_right} {incr column} {
     set x [expr {$first_column + $column * $bump_pitch_x}]
     if {($row + $column) % 2 == 0} {

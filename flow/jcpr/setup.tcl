@@ -24,6 +24,11 @@ set north_strip_height 8.1
 set west_share 0.70
 # A row shorter than this gets no tap cell.
 set min_tap_row 14.0
+
+# Bump rows, in um either side of each partition's middle
+# Rows 16 um off the middle left the top's drop 0.3 mV lower than rows at half
+# the partition pitch (21.6 um) and 0.4 mV lower than rows 12 um off it.
+set bump_row_offset 16.0
 set partition_halo 1.0
 set macro_halo 1.0
 set macro_pin_halo 2.0
