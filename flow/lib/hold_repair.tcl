@@ -39,13 +39,9 @@ foreach inst [$block getInsts] {
 
 # Repair hold at the fast corner
 # Repair also pads ends that already meet the margin, so a level whose
-# fast-corner hold meets it is left as routed.
+# fast-corner hold meets it gets no hold cells here.
 set fast_hold_slack [worst_slack -min -corner fast]
-if {$fast_hold_slack >= $routed_hold_margin} {
-  puts [format "hold repair: fast-corner hold slack %.1f ps meets the margin, level left as routed" $fast_hold_slack]
-  save_stage hold
-  exit
-}
+set repair_hold [expr {$fast_hold_slack < $routed_hold_margin}]
 # Keep an ECO's repair to its own cells and nets
 # After an ECO, every other cell and net is marked dont_touch, so that the
 # repair does not pad the frozen base's paths.
@@ -73,11 +69,16 @@ if {[file exists $scope_file]} {
   puts "hold repair: [llength $protected] cells and nets of the base left untouched"
 }
 global_route -start_incremental
-repair_timing -hold -hold_margin $routed_hold_margin -setup_margin $routed_hold_setup_margin
+if {$repair_hold} {
+  repair_timing -hold -hold_margin $routed_hold_margin -setup_margin $routed_hold_setup_margin
+} else {
+  puts [format "hold repair: fast-corner hold slack %.1f ps meets the margin, no hold cells added" $fast_hold_slack]
+}
 
-# Repair the slew of the new cells' nets
-# A weak hold cell on a long routed net came out at 0.3206 ns against the
-# 0.32 ns limit, so slew and load are repaired with a margin behind it.
+# Repair slew and load on the routed wires
+# Weak hold cells from the earlier stages came out at 0.3206 and 0.3247 ns on
+# long routed nets against the 0.32 ns limit, so slew and load are repaired
+# with a margin on the extracted routes, whether or not hold needed cells.
 repair_design -slew_margin 10 -cap_margin 10
 foreach object $protected {
   $object setDoNotTouch 0
@@ -96,6 +97,12 @@ foreach inst [$block getInsts] {
   }
 }
 puts "hold repair: [llength $changed_cells] new or changed cells"
+if {[llength $changed_cells] == 0} {
+  global_route -end_incremental
+  puts "hold repair: level left as routed"
+  save_stage hold
+  exit
+}
 
 # Legalize only the new and resized cells
 # Every other cell is locked for the legalizer and placed again after it, so
