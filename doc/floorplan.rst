@@ -34,25 +34,27 @@ allowance that did not come (1.15 in the first pass) left the partition at
 ========================================  =============================
 Item                                      Value (N = 5)
 ========================================  =============================
-standard cells, flops at their scan area  3,879.8 um2
+standard cells, flops at their scan area  3,896.0 um2
 growth to placement, measured             x 1.04 (3,879.8 um2 of scan
                                           cells gave 4,027.6 um2 of
                                           placed cells and taps)
 memories                                  970.4 um2
 target utilization                        50%
-core area                                 (3,879.8 x 1.04 + 970.4) / 0.5
-                                          = 10,011 um2
+core area                                 (3,896.0 x 1.04 + 970.4) / 0.5
+                                          = 10,044 um2
 core height                               sqrt(core area / 2) x 1.08,
                                           at least 74 um for the spine
-                                          with halos; 76.41 um
-core width                                131.06 um
-die, with 1.08 um margins                 133.22 x 78.57 um, 1.70:1,
-                                          10,467 um2 (goal 10,500)
-placed                                    49.9% (floorplan check)
+                                          with halos; 76.68 um
+core width                                131.00 um
+die, with 1.08 um margins                 133.16 x 78.84 um, 1.69:1,
+                                          10,498 um2 (goal 10,500)
+placed                                    50.0% (floorplan check)
 ========================================  =============================
 
-The factor 1.08 on the height keeps the aspect ratio below 2:1 with room
-to spare, and the spine needs only 69.2 um (67.2 um of memories and 1 um
+The die comes within 2 um2 of the goal, so any further growth of the
+partition's logic must come out of its utilization, not its outline. The
+factor 1.08 on the height keeps the aspect ratio below 2:1 with room to
+spare, and the spine needs only 69.2 um (67.2 um of memories and 1 um
 halos). The placed figure already holds the reserved room for the pilot
 change (a soft blockage, below), so the ECO's cells come on top of it.
 
@@ -80,7 +82,7 @@ Top
 
 The four partitions are stacked north to south as strips, partition 0 at the
 north, with 8 um channels between them (at most 10 um). The stack is
-4 x 78.57 + 3 x 8 = 338.3 um tall.
+4 x 78.84 + 3 x 8 = 339.4 um tall.
 
 A west column holds the top's input registers beside their pins, the metric
 sum, the window logic with the two 64x64 history memories at mid height
@@ -136,12 +138,13 @@ Power enters through a flip-chip bump array on M9 and runs down M9, M8 and M7
 straps to the partitions' M6 supply pins. M8 and M9 carry no signals, so both
 are filled with alternating VDD and VSS straps: M8 2.0 um wide (its maximum)
 every 3 um, and M9 3.4 um wide every 4.4 um. M7 is 0.544 um wide, every
-10.8 um over the columns and every 5.4 um over the partitions. Drop analysis
-draws each partition's current at the middle of its M6 pins, so a band of
-twelve M7 straps, the nets alternating every 0.744 um, covers that line and
-feeds each pin from both sides. In the same way a pair of the history
-memories' M5 straps straddles the middle of their M4 stripes, and M7 runs
-over the memories every 0.744 um.
+10.8 um over the columns. Over the partitions it is filled with pairs of
+straps every 1.488 um, so that every M6 supply pin of a partition meets its
+net's M7 every 1.488 um along its length: drop analysis draws a partition's
+current at the middle of its pins, and a band of twelve M7 straps over that
+line alone left the top at 1.55% (run r12). In the same way a pair of the
+history memories' M5 straps straddles the middle of their M4 stripes, and M7
+runs over the memories every 0.744 um.
 
 The vias between M6 and M7 use a cut pitch of 0.078 um and those between M8
 and M9 one of 0.114 um, since the default arrays break the cut spacing rules.
@@ -153,13 +156,11 @@ The bump array is the interface to the package:
 ==========  =================================================================
 Item        Value
 ==========  =================================================================
-array       4 columns by 8 rows, 16 bumps a net
-pitch       39.6 um in x; in y half the partition pitch, 43.285 um
-            (two rows a partition)
-columns     one on the partitions' middle, two west of it and one east:
-            x = 13.869, 53.469, 93.069 and 132.669 um
-rows        the first 21.64 um below the middle of the lowest partition:
-            y = 19.802 + 43.285 n um, n = 0 to 7
+array       5 columns by 8 rows, 20 bumps a net
+pitch       30.8 um in x (seven M9 strap pitches); in y, two rows a
+            partition, 16 um either side of its middle
+columns     one on the partitions' middle, two either side of it:
+            x = 31.442, 62.242, 93.042, 123.842 and 154.642 um
 nets        a checkerboard, VDD where the row and column numbers (from 0 at
             the south-west) add up to an even number
 pad         16.6 x 16.6 um on M9, centred on the bump
@@ -167,23 +168,26 @@ pad         16.6 x 16.6 um on M9, centred on the bump
 
 The net of each bump, by row and by the column's x in um:
 
-======  ========  =======  =======  =======  =======
-Row     y (um)    13.869   53.469   93.069   132.669
-======  ========  =======  =======  =======  =======
-7       322.798   VSS      VDD      VSS      VDD
-6       279.512   VDD      VSS      VDD      VSS
-5       236.227   VSS      VDD      VSS      VDD
-4       192.942   VDD      VSS      VDD      VSS
-3       149.657   VSS      VDD      VSS      VDD
-2       106.372   VDD      VSS      VDD      VSS
-1       63.087    VSS      VDD      VSS      VDD
-0       19.802    VDD      VSS      VDD      VSS
-======  ========  =======  =======  =======  =======
+======  ========  =======  =======  =======  =======  =======
+Row     y (um)    31.442   62.242   93.042   123.842  154.642
+======  ========  =======  =======  =======  =======  =======
+7       318.130   VSS      VDD      VSS      VDD      VSS
+6       286.130   VDD      VSS      VDD      VSS      VDD
+5       231.190   VSS      VDD      VSS      VDD      VSS
+4       199.190   VDD      VSS      VDD      VSS      VDD
+3       144.520   VSS      VDD      VSS      VDD      VSS
+2       112.520   VDD      VSS      VDD      VSS      VDD
+1       57.580    VSS      VDD      VSS      VDD      VSS
+0       25.580    VDD      VSS      VDD      VSS      VDD
+======  ========  =======  =======  =======  =======  =======
 
-Each partition thus has a VDD and a VSS bump on its middle line, 21.6 um
+Each partition thus has a VDD and a VSS bump on its middle line, 16 um
 either side of its centre, and its current reaches the pins along M9 and M7.
 A column beside that line would make the current cross to it on M8, the only
-horizontal layer above the partitions.
+horizontal layer above the partitions. The row offset and the column pitch
+were chosen by sign-off's drop analysis on variants of the top (run r12):
+rows at half the partition pitch gave 1.43%, rows 12 um off the middle
+1.46%, rows 16 um off it 1.39%, and five columns instead of four 1.34%.
 
 A pad is drawn over the four M9 straps under its bump. The other net's straps
 are cut 1 um clear of the pad, together with their M8 vias, and bars of the

@@ -564,3 +564,16 @@ memory read-after-write distance    alignment 1 + d, history 1 to 33,
 
 Each partition thus uses two 128x64 and four 32x46 memories, and the top two
 64x64, 26 in all.
+
+RTL freezes
+-----------
+
+The RTL was frozen at commit 9f23bdd, and again at commit 42486b1 after the
+cases of the plan's second review. It was reopened once more, for the
+refinement alone, because its angle then moved only by the tracking loop:
+after the ``feedback`` run's phase ramp, a tracker sat in a false lock
+about 29 degrees off, with a symbol error rate of 0.32 over 300 cycles while
+the phase held, and the common estimate no longer carried the laser phase.
+The change is `Phase following`_ (record ``runs/r14_refinement.rst``), and
+no other module changed. The RTL is frozen again at commit 0d7ae9e; the
+pilot revision's change stays the patch ``eco/pilot_rtl.patch``.
