@@ -16,3 +16,8 @@ set eco_leaf_sinks 4
 
 # Nets of more pins than this do not pull new cells in placement
 set eco_pull_fanout 24
+
+# Hold margin of the ECO's own paths after routing, in ps
+# With the partition's 5 ps the new scan path into u_pilot.framed came out at
+# +2.9 ps in sign-off, whose extraction reads these paths about 2 ps worse.
+set eco_hold_margin 8

@@ -601,10 +601,11 @@ foreach line $removed {
 }
 close $record
 
-# Name the ECO's own cells and nets for the hold stage
+# Name the ECO's own cells and nets and their hold margin for the hold stage
 # The hold stage after the ECO may change only these, so that it does not
 # pad the base's paths.
 set scope [open $stage_dir/eco_scope.txt w]
+puts $scope "margin $eco_hold_margin"
 foreach inst $added {
   puts $scope "cell [$inst getName]"
 }

@@ -37,20 +37,19 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair hold at the fast corner
-# Repair also pads ends that already meet the margin, so a level whose
-# fast-corner hold meets it gets no hold cells here.
-set fast_hold_slack [worst_slack -min -corner fast]
-set repair_hold [expr {$fast_hold_slack < $routed_hold_margin}]
 # Keep an ECO's repair to its own cells and nets
 # After an ECO, every other cell and net is marked dont_touch, so that the
-# repair does not pad the frozen base's paths.
+# repair does not pad the frozen base's paths, and the ECO's own margin holds.
 set scope_file $stage_dir/eco_scope.txt
 set protected {}
 if {[file exists $scope_file]} {
   set scope {}
   set source [open $scope_file]
   while {[gets $source line] >= 0} {
+    if {[regexp {^margin (\S+)$} $line -> margin]} {
+      set routed_hold_margin $margin
+      continue
+    }
     dict set scope $line 1
   }
   close $source
@@ -68,6 +67,12 @@ if {[file exists $scope_file]} {
   }
   puts "hold repair: [llength $protected] cells and nets of the base left untouched"
 }
+
+# Repair hold at the fast corner
+# Repair also pads ends that already meet the margin, so a level whose
+# fast-corner hold meets it gets no hold cells here.
+set fast_hold_slack [worst_slack -min -corner fast]
+set repair_hold [expr {$fast_hold_slack < $routed_hold_margin}]
 global_route -start_incremental
 if {$repair_hold} {
   repair_timing -hold -hold_margin $routed_hold_margin -setup_margin $routed_hold_setup_margin
