@@ -1,0 +1,318 @@
+Joint carrier phase recovery: hand-off
+======================================
+
+``jcpr`` recovers the carrier phase of 16 subcarriers in two polarizations,
+32 symbols a cycle at 1.0625 GHz, in ASAP7. It is a hardened top level that
+holds four copies of the hardened partition ``jcpr_part`` and 26 memory
+macros. You receive both levels as layouts, netlists, parasitics and
+constraints, in two revisions. The function is described in
+``doc/specification.rst``, and the ports, registers and resets in
+``doc/interface.rst``.
+
+Revisions
+---------
+
+The two revisions differ only inside the partition. In the base revision
+the refinement checks each subcarrier for a quarter-turn slip against its
+own decisions, and pilot symbols, if the transmitter sends any, are treated
+as data. In the pilot revision the slip check compares with the known QPSK
+pilot points on the pilot positions, so a subcarrier that is locked a
+quarter turn off is turned back at its first pilot. The pilot revision is
+an ECO on the base's routed partition that keeps its pins, outline, macros,
+power grid, placement and clock tree, and its top is the base top merged
+with the pilot partition's GDS (``doc/pilot_revision.rst``). Both revisions
+therefore have the same ports, register map, outline, pins, bumps and clock
+tree, and either one drops into the same place in the chip.
+
+Use the base revision unless the transmitter inserts pilots exactly as
+``doc/pilot_revision.rst`` defines them. The pilot format awaits the
+customer's approval, so plan on the base revision until it is approved. In
+the pilot revision ``eq_strobe`` sets the pilot positions and must mark the
+first symbol of each frame, and data on a pilot position can turn its
+subcarrier by a false quarter turn. In the base revision ``eq_strobe`` has no
+effect on the function. Software cannot tell the revisions apart, because
+the register map, ``INFO`` included, is the same in both.
+
+Outline, pins and layers
+------------------------
+
+The four partitions are stacked north to south, partition 0 at the north,
+with 8 um channels between them. A west column holds the top's input
+registers, window logic and two history memories, an east column holds the
+output registers, and a north strip carries the APB, scan, clock and reset
+pins. Both levels keep 1.08 um between die and core.
+
+=============  ===================  =========================================
+Level          Die (um)             Metal layers
+=============  ===================  =========================================
+``jcpr_part``  133.16 x 78.84       M1 to M6, signals on M2 to M6, supply
+                                    pins on M6
+``jcpr``       174.74 x 350.73      M1 to M9, signals on M2 to M7, supply
+                                    only on M8 and M9
+=============  ===================  =========================================
+
+The partition's outline is derived in ``doc/floorplan.rst``, and the top's
+follows from the column widths and the north strip given there. The LEF and
+DEF in the hand-off are the reference for both. Over the partitions the top's M7
+is filled with supply straps, so no top signal crosses a partition, and M8
+and M9 hold supply straps over the whole top, so the chip can route nothing
+over ``jcpr``. The pins on the west and
+east edges are on M4, and the top's north pins on M5.
+
+=====  ================================================  ==========================
+Edge   ``jcpr``                                          ``jcpr_part``
+=====  ================================================  ==========================
+west   ``eq_sym``, each partition's 128 bits level with  all inputs,
+       that partition, and ``eq_valid``, ``eq_strobe``   ``metric_out``,
+       and ``eq_phase`` near the stack's middle          ``scan_out``
+east   ``dm_sym`` and ``dm_slip`` level with their       ``sym_out``,
+       partition, ``dm_valid`` and ``dm_strobe`` level   ``valid_out``,
+       with partition 0                                  ``strobe_out``,
+                                                         ``slip_out``
+north  clocks, resets, APB and scan, 127 pins            none
+=====  ================================================  ==========================
+
+Bumps and supply
+----------------
+
+Power enters through a flip-chip bump array on M9 and reaches the
+partitions' M6 supply pins through M9, M8 and M7 straps. There is one
+voltage domain, with the nets ``VDD`` and ``VSS``. The array has 5 columns
+and 8 rows, 20 bumps a net in a checkerboard. The columns are 30.8 um apart,
+the middle one on the partitions' middle, and each partition has two rows,
+16 um either side of its middle. Each pad is 16.6 x 16.6 um on M9, slotted
+into four 3.4 um bars tied by three 2 um rungs.
+
+The coordinates and nets of the bumps are in the bump table of
+``doc/floorplan.rst``, in the top's die coordinates from its south-west
+corner. All bumps must be connected in the package, because drop analysis
+feeds each pad at two points on each of its bars.
+
+The block may lose 3% of the supply in static IR drop, shared evenly
+between the levels. Each partition may drop 1.5% from its M6 pins, and the
+top 1.5% from its M9 straps at the bumps to the partitions' pins. Any drop
+ahead of the bumps, in the package and the chip, is yours to budget. Power
+and drop analysis take each memory as 2.5 mW.
+
+Clocks, resets and modes
+------------------------
+
+``clk`` runs at 1.0625 GHz (941 ps) and clocks the data path and the
+register file, with the reset ``rst_n``. ``pclk`` runs at 100 MHz,
+asynchronous to ``clk``, and clocks only the APB slave, with the reset
+``presetn``. Both resets are active low. Each is asserted asynchronously
+into a two-flop synchronizer in its own domain and released through it, and
+the core reset then passes through a register pipeline to the core
+registers of both levels. ``eq_valid`` and ``eq_strobe`` are taken from the
+sixth rising edge of ``clk`` after ``rst_n`` rises. Hold ``rst_n`` low for at
+least 8 rising edges of ``clk``, and ``presetn`` for at least 2 of ``pclk``.
+APB transfers complete with PSLVERR until the core shows itself out of
+reset, 32 ``clk`` edges after its reset ends. Either reset can be applied
+alone, and ``doc/interface.rst`` gives the outcome of each.
+
+The two modes are set by ``scan_en`` and ``scan_mode``:
+
+=====  ===========  =====================  ======================================
+Mode   Scan pins    Clocks                 Constraints
+=====  ===========  =====================  ======================================
+func   both at 0    ``clk`` 941 ps,        ``constraints/jcpr.func.sdc``,
+                    ``pclk`` 10 ns         ``constraints/jcpr_part.func.sdc``
+shift  both at 1    both 10 ns             ``constraints/jcpr.shift.sdc``,
+                                           ``constraints/jcpr_part.shift.sdc``
+=====  ===========  =====================  ======================================
+
+Both modes set 28 ps of setup and 8 ps of hold uncertainty, 5% derates on
+cells and wires (10% on the memories), and a BUFx4 driver and a 4 fF load on
+each port. Paths between ``clk`` and ``pclk``, and from the reset pins, are
+bounded to 941 ps without clock latency, and their hold is not timed.
+
+The port delays count from the mean clock arrival at the port registers,
+not from the clock pin. The constraints take that reference from the
+sign-off command's SDC procedure ``at_mean_arrival``, which your timing tool
+needs as well, or you must give the same reference another way. Your clock
+must reach the equalizer's and the demapper's registers at the same time as
+the port registers of ``jcpr``, or the difference comes out of the budgets
+below. The minimum delay of all ports is 0.
+
+The clock reaches the top's port registers 466 ps (slow corner) and 284 ps
+(fast corner) after the ``clk`` pin, with a skew of 21.3 and 14.9 ps over
+the 1,104 core port registers (flat timing of runs r15).
+
+==========================================  =====  =======  ===============================
+Ports                                       Mode   Delay    Clock
+==========================================  =====  =======  ===============================
+``eq_sym``, ``eq_valid``, ``eq_strobe`` in  func   612 ps   ``clk``
+``eq_phase`` out                            func   612 ps   ``clk``
+``dm_sym``, ``dm_valid``, ``dm_strobe``,    func   425 ps   ``clk``
+``dm_slip`` out
+APB ports                                   func   5 ns     ``pclk``
+``scan_in``, ``scan_out``, no data          func   470 ps   ``clk``, chain 19 on ``pclk``
+partition ports, outside the partition      func   470 ps   ``clk``
+partition ports, pin to port register       func   443 ps   ``clk``
+all ports of both levels                    shift  5 ns     ``clk``, APB and chain 19 on
+                                                            ``pclk``
+==========================================  =====  =======  ===============================
+
+The two partition figures split the 913 ps between a partition's port
+register and the top's, as ``doc/floorplan.rst`` derives.
+
+Partition clock pins
+--------------------
+
+In the top, ``clk`` runs from its north pin down a trunk of placed buffers
+beside the partition stack to the channel nearest its middle. There one
+branch feeds the four partition clock pins through branches of equal
+length, and the other feeds a tree in each column for the top's registers.
+The register branch is padded and its lower nodes resized so that the top's
+registers are clocked later than the partition pins by the partition's
+insertion delay, aiming within 2 ps at the slow and the fast corner. That
+delay is read from the partition's timing view at each corner, as the
+midpoint of its shortest and longest clock paths at the pin's slew. The
+flops at both ends of a top-to-partition wire are therefore clocked
+together, which the 470 and 443 ps split and the hold budget of 0 at the
+partition ports assume.
+
+If you re-time or rebuild the top, keep the following:
+
+* The partition clock pins stay on their own early branch. A tree builder
+  that balances them with the top's registers clocks the partition flops
+  late, and about 640 top-to-partition bits then fail hold at the fast
+  corner (row 20 of ``doc/design_review.rst``).
+* Time the top with propagated clocks and the partitions' timing views,
+  which carry the insertion delay at the clock pin, or flat across both
+  levels.
+* If the partition is rebuilt and its insertion delay changes, the trunk
+  must be aimed again. The pilot partition keeps the base's clock tree, so
+  the base top serves both revisions.
+* The trunk's buffers (``clktrunk_*``) are kept out of repair, since a
+  resized trunk buffer moves all the top's registers.
+
+Scan
+----
+
+There are 20 scan chains, and each stays within one clock domain. At each
+level, the flops of a clock are split into chains of equal length.
+
+==========  ==================================================  ========
+Chains      Flops                                               Clock
+==========  ==================================================  ========
+0 to 15     partition n, from ``scan_in[4n+c]`` to              ``clk``
+            ``scan_out[4n+c]`` through the top (c = 0 to 3)
+16 to 18    the top's core flops                                ``clk``
+19          the top's APB flops                                 ``pclk``
+==========  ==================================================  ========
+
+``scan_en`` selects shift at the scan flops and is the test enable of the
+clock gates, which are open while it is 1. ``scan_mode`` bypasses both reset
+synchronizers, holds the resets inactive and enables the scan outputs, so
+``scan_out`` is 0 while ``scan_mode`` is 0. All flops are on a chain except
+those of the two reset synchronizers, because ASAP7 has no scan flop with an
+asynchronous reset.
+
+ASAP7's scan flops have an inverting output only, and each chain runs from
+one flop's QN to the next flop's SI. Each flop therefore passes on the
+complement of what it holds, and a chain with an odd number of inversions
+inverts from ``scan_in`` to ``scan_out``. Your patterns must follow this. The
+scan check of ``make checks`` traces each chain in the final netlists and
+prints its length, its clock and whether it inverts (``build/checks/scan/``).
+The pilot revision adds the 15 new flops of each partition to an existing
+chain, so its chain lengths differ from the base's and each revision needs
+its own patterns.
+
+Memories
+--------
+
+Each partition holds four ``fakeregfile_32x46`` for the metric alignment and
+two ``fakeregfile_128x64`` for the symbol delay line, and the top two
+``fakeregfile_64x64`` for the window history. The kit gives these macros a
+typical timing view only, so sign-off derates their delays by 10% rather
+than the 5% of the cells. A 218 ps clock-to-output, for example, is timed as
+240 ps. Figures that rest on their views (timing through a memory, power,
+and IR drop at 2.5 mW a memory) are estimates. The kit has no layout for
+these macros, so their cells in the GDS are empty. The chip needs real
+memories of the same outline and pins in their place, with matching views.
+For simulation, the project's models of the memories and of the clock gate
+cell are in ``models/``.
+
+Known limits and open items
+---------------------------
+
+``README.md`` keeps the current list under "Known limits", and
+``signoff/pending`` the open sign-off items. They include the following:
+
+* The block is built with 5 coarse test angles. With 6, the error rate rose
+  to 0.28 to 0.54% on three of five seeds.
+* With a window of one symbol (h = 0), the common estimate is noisy while
+  the phase lies between two test angles.
+* For 100 edges after a core reset, the angle follows the common estimate
+  as it comes, so a subcarrier can start up to half a coarse step off.
+* With pilot traffic, bursts in which one partition alone fills the window
+  made the estimate unwrap a quarter turn off on 2 of 12 seeds, in both
+  revisions.
+* The partition's surviving mutants are equivalent by the project's own
+  analysis, which sign-off did not prove.
+* In the simulator of ``make bench`` the ``laser`` run fails its limit on
+  its one draw (seed 13), while it passes in sign-off's simulator and over
+  six seeds on the same draws (record ``runs/r14_refinement.rst``).
+* A 2 MHz combined laser linewidth is followed worse than by the
+  estimate-following refinement of the first freeze.
+
+For phase ramps and for the recovery after a lost phase, the bounds that
+the testbench holds the design to are in the section "Phase following" of
+``doc/specification.rst``.
+
+Rebuilding and signing off
+--------------------------
+
+You need the installed ASAP7 platform (``$FLOW_HOME``), OpenROAD, KLayout,
+Verilator, the ``signoff`` command, and the tools that ``tools/README.rst``
+lists. All results go under ``build/``, which is never committed and can be
+a symbolic link to a cache folder on a local disk. From a clean checkout,
+run ``make gds-part abstract-part gds-top eco-part eco-top``, then
+``make signoff``, ``make checks`` and ``make handoff``.
+
+======================  =================================  ==============================================
+Target                  Writes                             Contents
+======================  =================================  ==============================================
+``make gds-part``       ``build/flow/jcpr_part/``          partition from synthesis to routed DEF and GDS
+``make abstract-part``  ``build/flow/jcpr_part/views/``    LEF and slow, fast and typical timing views
+``make gds-top``        ``build/flow/jcpr/``               top to routed DEF, GDS with partitions merged
+``make eco-part``       ``build/eco/src/``,                patched sources, ECO on the base's routed
+                        ``build/flow-eco/jcpr_part/``      partition, its GDS and views
+``make eco-top``        ``build/flow-eco/jcpr/``           base top with the pilot partition merged
+``make signoff``        ``build/signoff-runs/*.full/``     all of the above, four sign-off runs, checks
+``make checks``         ``build/checks/``                  reset X, scan shift, flat timing, targets,
+                                                           supply grids, feed points
+``make handoff``        ``build/handoff/``                 the hand-off and its ``MANIFEST.txt``
+======================  =================================  ==============================================
+
+``make signoff`` runs the whole sign-off of ``jcpr_part``, ``jcpr``,
+``jcpr_part_pilot`` and ``jcpr_pilot`` in this order, because each top reads
+its partition's report, and then ``make -k checks``. It runs each step even
+when an earlier one fails, and fails if any did. ``make eco-top`` stops if
+the pilot partition's LEF differs from the base's. The records give about
+40 minutes for a whole sign-off of the partition and about 55 for the top,
+one at a time on 8 cores (``runs/r04_first_signoff.rst``). ``make checks``
+repeats the checks that ``make signoff`` ends with.
+
+``make handoff`` builds nothing. It stops if a layout is older than its
+sources or a SPEF is older than its DEF, then copies the listed files,
+writes the final netlists from each DEF, and writes ``MANIFEST.txt`` with the
+SHA-256, size and source of each file, the commit, and whether the working
+tree was clean. Hand off only from a clean working tree.
+
+===============================  ===============================================
+Folder in ``build/handoff/``     Contents
+===============================  ===============================================
+``base/jcpr_part``,              GDS, DEF, synthesized netlist, final netlists
+``pilot/jcpr_part``              with and without physical-only cells, func and
+                                 shift SDC, SPEF at SS, TT and FF, LEF and
+                                 timing views
+``base/jcpr``, ``pilot/jcpr``    the same without LEF and timing views
+``pilot/eco``                    ECO scripts, RTL and bench patches
+``records``                      runs table, sign-off figures, pending items
+``logs``                         logs of the netlist writing
+===============================  ===============================================
+
+The hand-off holds no LEF abstract or timing view of ``jcpr`` itself. The
+figures of the last sign-off are in ``README.md`` and ``runs/runs.rst``.
