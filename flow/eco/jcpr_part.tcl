@@ -17,7 +17,10 @@ set eco_leaf_sinks 4
 # Nets of more pins than this do not pull new cells in placement
 set eco_pull_fanout 24
 
+# Buffer that takes the scan chain into the new flops
+set eco_scan_buffer BUFx2_ASAP7_75t_R
+
 # Hold margin of the ECO's own paths after routing, in ps
-# With the partition's 5 ps the new scan path into u_pilot.framed came out at
-# +2.9 ps in sign-off, whose extraction reads these paths about 2 ps worse.
+# Sign-off's extraction reads these short paths about 2 ps worse than the
+# flow's, so the ECO aims past the partition's 5 ps.
 set eco_hold_margin 8

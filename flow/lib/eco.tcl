@@ -428,6 +428,19 @@ if {$best eq ""} {
 set next_input [scan_successor $best]
 set previous [[$best findITerm QN] getNet]
 set chain_nets [list $previous]
+
+# Take the chain into the new flops through a buffer of the ECO's own
+# The base flop's output net is outside the hold stage's scope, so a new SI
+# straight on it could get no hold cell; the buffer's own net can.
+set scan_link [odb::dbInst_create $block [$db findMaster $eco_scan_buffer] ${eco_prefix}scan_link]
+set scan_link_net [odb::dbNet_create $block ${eco_prefix}scan_link]
+[$scan_link findITerm A] connect $previous
+[$scan_link findITerm Y] connect $scan_link_net
+lassign [center $best] link_x link_y
+$scan_link setLocation [expr {round($link_x)}] [expr {round($link_y)}]
+$scan_link setPlacementStatus PLACED
+set previous $scan_link_net
+lappend chain_nets $scan_link_net
 set left $new_flops
 set here $best
 set order {}
@@ -503,6 +516,9 @@ foreach inst [$block getInsts] {
   if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [[$inst getMaster] getName]} {
     lappend repaired $inst
   }
+}
+if {$scan_link ni $repaired} {
+  lappend repaired $scan_link
 }
 puts "eco: repair added or sized [llength $repaired] cells"
 set locked_cells {}
