@@ -432,7 +432,7 @@ set chain_nets [list $previous]
 # Take the chain into the new flops through a buffer of the ECO's own
 # The base flop's output net is outside the hold stage's scope, so a new SI
 # straight on it could get no hold cell; the buffer's own net can.
-set scan_link [odb::dbInst_create $block [$db findMaster $eco_scan_buffer] ${eco_prefix}scan_link]
+set scan_link [odb::dbInst_create $block [$db findMaster $eco_scan_buffer] ${eco_prefix}scan_buffer]
 set scan_link_net [odb::dbNet_create $block ${eco_prefix}scan_link]
 [$scan_link findITerm A] connect $previous
 [$scan_link findITerm Y] connect $scan_link_net
