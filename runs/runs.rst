@@ -231,6 +231,61 @@ for reference. Cells exclude taps; area is the core.
      - 0
      - 11,693
      - 181.2 x 362.1
+   * - ``r12_outline_grid.rst``
+     - 616c6a4
+     - top
+     - sign-off: FAIL (static drop on VSS 1.55%)
+     - +19.7
+     - 0
+     - +12.1
+     - 0 (global route)
+     - 0
+     - n/a
+     - 172.6 x 348.2
+   * - ``r13_top_clock.rst``
+     - 92e3380
+     - top, r11 layouts
+     - routed; sign-off timing and clocks only
+     - +16.7
+     - 0
+     - +12.2
+     - 0 (global route)
+     - 0
+     - n/a
+     - 181.2 x 362.1
+   * - ``r14_refinement.rst``
+     - 0d7ae9e
+     - partition
+     - bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``r15_signoff.rst``
+     - 9be1279
+     - partition
+     - sign-off: PASS
+     - +29.6
+     - 0
+     - +10.2
+     - 0 (global route)
+     - 0
+     - 29,533
+     - 131.0 x 76.7
+   * - ``r15_signoff.rst``
+     - 9be1279
+     - top
+     - sign-off: PASS
+     - +13.4
+     - 0
+     - +12.3
+     - 0 (global route)
+     - 0
+     - 10,920
+     - 172.6 x 348.6
 
 Rows r01 to r03 stop before global routing; their overflow column holds the
 placer's final density overflow. From r04 on, timing is the sign-off's, with
