@@ -6,17 +6,20 @@ The base revision's layouts were rebuilt from the committed scripts
 for the pilot revision) and signed off in the four configurations of
 ``make signoff``, each with ``--record``. The base layouts were built at
 commit 9be1279; the rebuild that followed the ECO's later changes gave
-byte-identical DEFs of both base levels.
+byte-identical DEFs of both base levels. The pilot revision is the ECO of
+commit 75eebb2 on that base.
 
 Results
 -------
 
-==================  ==================  =======  =======  ======  ========  ========
-Configuration       Verdict             Setup    Hold     Drop    Die       Cells
-==================  ==================  =======  =======  ======  ========  ========
-``jcpr_part``       PASS, 28 checks     +29.6    +10.2    0.71%   10,499    29,533
-``jcpr``            PASS, 29 checks     +13.4    +12.3    1.35%   61,288    10,920
-==================  ==================  =======  =======  ======  ========  ========
+===================  ===============  =====  =====  =====  ======  ======
+Configuration        Verdict          Setup  Hold   Drop   Die     Cells
+===================  ===============  =====  =====  =====  ======  ======
+``jcpr_part``        PASS, 28 checks  +29.6  +10.2  0.71%  10,499  29,533
+``jcpr``             PASS, 29 checks  +13.4  +12.3  1.35%  61,288  10,920
+``jcpr_part_pilot``  PASS, 29 checks  +30.4  +8.8   0.71%  10,499  29,644
+``jcpr_pilot``       PASS, 30 checks  +13.4  +12.3  1.35%  61,288  10,920
+===================  ===============  =====  =====  =====  ======  ======
 
 Setup is the worst at SS and hold the worst at FF, in ps, over both modes;
 the drop is the worse rail; the die is in um2 against the goals of 10,500
@@ -40,6 +43,35 @@ cannot be crossed, a tie rule that keeps the lower index, a base that
 equals the accumulator when no valid symbol enters, a settle counter that
 still reaches 100 on edge 100, and the reset of an input register that the
 top's own reset pipeline already holds at 0.
+
+Pilot revision
+--------------
+
+The ECO adds 113 cells to the routed partition (107 from the patch's cones,
+the scan buffer and the repairs, and the hold stage's cells at the ECO's own
+8 ps margin), removes the base's two hold cells that fed slip reference
+registers and drive nothing behind the pilot multiplexer, and moves none.
+Sign-off's frozen check finds no change to ports, pins, pin order, outline,
+placement or clock tree at either level, and the project's supply-grid check
+finds the supply wires and vias of both levels identical to the base's.
+
+Two rounds came before this one. The first ECO on the new base left the new
+scan path into ``u_pilot.framed`` at +2.9 ps of hold (FF), because its scan
+input sat on a base net that the hold stage may not touch; the chain now
+enters the new flops through a buffer of the ECO's own (commit a441b85). The
+second named that buffer as its net, and sign-off's netlist reader stopped
+on it::
+
+  ERROR rtl  yosys exited with 1: ... ERROR: Cannot add cell
+             `\pilot_scan_link' because a signal with the same name was
+             already created
+
+Commit 75eebb2 names the cell apart; the pilot partition then gave hold
++8.8 ps on a path of the base.
+
+The ``pilots`` run passes on the ECO's netlists in sign-off's gate
+simulation, and fails on the base RTL (three subcarriers not flagged at
+their first pilot and not turned by pilots).
 
 Own checks
 ----------

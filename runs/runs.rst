@@ -286,6 +286,28 @@ for reference. Cells exclude taps; area is the core.
      - 0
      - 10,920
      - 172.6 x 348.6
+   * - ``r15_signoff.rst``
+     - 75eebb2
+     - partition (pilot)
+     - sign-off: PASS
+     - +30.4
+     - 0
+     - +8.8
+     - 0 (global route)
+     - 0
+     - 29,644
+     - 131.0 x 76.7
+   * - ``r15_signoff.rst``
+     - 75eebb2
+     - top (pilot)
+     - sign-off: PASS
+     - +13.4
+     - 0
+     - +12.3
+     - 0 (global route)
+     - 0
+     - 10,920
+     - 172.6 x 348.6
 
 Rows r01 to r03 stop before global routing; their overflow column holds the
 placer's final density overflow. From r04 on, timing is the sign-off's, with
