@@ -17,7 +17,8 @@ Both levels of the base revision are **signed off** after a second pass:
 `jcpr_part` and `jcpr` each gave SIGNOFF PASS in both modes on layouts
 rebuilt from the committed scripts, with their goals on die area met (runs
 r15, `runs/r15_signoff.rst`). The pilot revision, the ECO on the new base's
-routed partition, is in the same record. The project's own checks pass
+routed partition, also gave SIGNOFF PASS at both levels (113 cells added,
+none moved). The project's own checks pass
 (reset X, scan shift, flat timing, targets, supply grids, feed points). One
 bench run fails in the simulator of `make bench` and passes in sign-off's;
 `signoff/pending` lists it.
