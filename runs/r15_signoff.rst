@@ -101,9 +101,25 @@ The flat fast-corner hold's worst paths are the west inputs
 mean clock arrival over the whole hierarchy and the top's own sign-off reads
 +12.3 ps.
 
-What was not run
-----------------
+Clean rebuild
+-------------
 
-``make signoff`` as one command from an empty build folder was started on
-this commit's successor in a fresh clone; its outcome is recorded below if
-it finished.
+``make signoff`` ran as one command in a fresh clone of commit 75eebb2 with
+an empty build folder: synthesis, both levels of both revisions to GDS, the
+four whole sign-off runs and ``make -k checks``. ``jcpr_part``, ``jcpr`` and
+``jcpr_part_pilot`` gave SIGNOFF PASS, and every own check passed with the
+figures above. ``jcpr_pilot`` failed one check alone::
+
+  FAIL  record  cell_area_um2: 1344.2, recorded as 1375.9 (within 27.5)
+                die_area_um2: 61288, recorded as 66794 (within 1.34e+03)
+
+Its rows of ``runs/signoff.csv`` at that commit were still those of runs
+r11, since the pilot top had not yet been recorded on the new layouts. The
+commits after it record them and change only documents and records; in the
+same clone, brought up to commit ebdcf91, the run of ``jcpr_pilot`` alone
+gave SIGNOFF PASS (31 checks, record included), and ``make handoff`` then
+wrote the hand-off of both revisions (55 files, manifest at commit ebdcf91,
+working tree clean). The clean rebuild's DEFs of the base partition, the
+base top and the pilot partition are byte for byte those signed off above.
+Release 1.0 still needs one clean ``make signoff`` of a single commit with
+all four configurations passing; it was not run again.

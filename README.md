@@ -21,7 +21,13 @@ routed partition, also gave SIGNOFF PASS at both levels (113 cells added,
 none moved). The project's own checks pass
 (reset X, scan shift, flat timing, targets, supply grids, feed points). One
 bench run fails in the simulator of `make bench` and passes in sign-off's;
-`signoff/pending` lists it.
+`signoff/pending` lists it. A clean `make signoff` in a fresh clone of
+commit 75eebb2 reproduced every layout byte for byte and passed three
+configurations, and failed `jcpr_pilot` on its record check alone, whose
+committed figures were then still the first pass's; the commits after it
+record them, and that configuration then passed on its own. Release 1.0,
+one clean `make signoff` of a single commit passing all four, is not cut
+yet. CI (`.ci/run`) passed in a fresh clone of commit 5660802.
 
 The RTL was reopened after the first pass for the refinement alone, whose
 angle no longer followed the common estimate and could sit in a false lock
