@@ -4,14 +4,15 @@ CHECK_DIR := build/checks
 CHECK_FLOW_DIR := build/flow
 SIGNOFF_RUN_DIR := build/signoff-runs
 RESET_X_RTL ?= rtl
+RESET_X_DIR ?= $(CHECK_DIR)/reset_x
 
-.PHONY: check-reset-x check-scan check-flat-timing check-targets checks
+.PHONY: check-reset-x check-scan check-flat-timing check-targets checks checks-pilot
 
-checks: check-reset-x check-scan check-flat-timing check-targets check-supply-grid check-power-sources
+checks: check-reset-x check-scan check-flat-timing check-targets check-supply-grid check-power-sources checks-pilot
 
 # No control output unknown after reset
 check-reset-x:
-	$(call simulate_reset_x,$(CHECK_DIR)/reset_x,$(RESET_X_RTL)/jcpr_pkg.sv $(filter-out %/jcpr_pkg.sv,$(wildcard $(RESET_X_RTL)/*.sv)))
+	$(call simulate_reset_x,$(RESET_X_DIR),$(RESET_X_RTL)/jcpr_pkg.sv $(filter-out %/jcpr_pkg.sv,$(wildcard $(RESET_X_RTL)/*.sv)))
 
 # Placed netlists and parasitics estimated from placement
 # They stand in for a level whose final netlist does not exist yet.
@@ -94,6 +95,20 @@ check-targets: $(call latest_netlist,jcpr) $(call latest_netlist,jcpr_part)
 	    > $(TARGET_DIR)/$$level.log 2>&1 || status=1; \
 	  grep -E "^(PASS|FAIL|targets)" $(TARGET_DIR)/$$level.log || { tail -5 $(TARGET_DIR)/$$level.log; status=1; }; \
 	done; \
+	exit $$status
+
+# Pilot revision: reset X on its RTL, scan shift and flat timing on its netlists
+# The pilot top is the base top around the ECO partition, so the top's netlist
+# is the base's and its parasitics are those of the pilot top's sign-off run.
+checks-pilot:
+	@test -d $(ECO_SRC)/rtl || { echo "FAIL checks_pilot: no pilot RTL in $(ECO_SRC)/rtl"; exit 1; }
+	@test -f $(ECO_FLOW_DIR)/jcpr_part/final.v || { echo "FAIL checks_pilot: no pilot netlist in $(ECO_FLOW_DIR)/jcpr_part"; exit 1; }
+	@echo "pilot revision: reset X, scan shift, flat timing"; status=0; \
+	$(MAKE) --no-print-directory check-reset-x RESET_X_RTL=$(ECO_SRC)/rtl RESET_X_DIR=$(CHECK_DIR)/reset_x-pilot || status=1; \
+	$(MAKE) --no-print-directory check-scan SCAN_DIR=$(CHECK_DIR)/scan-pilot \
+	  SCAN_PART_NETLIST=$(ECO_FLOW_DIR)/jcpr_part/final.v SCAN_TOP_NETLIST=$(CHECK_FLOW_DIR)/jcpr/final.v || status=1; \
+	$(MAKE) --no-print-directory check-flat-timing FLAT_DIR=$(CHECK_DIR)/flat-pilot \
+	  FLAT_PART_NETLIST=$(ECO_FLOW_DIR)/jcpr_part/final.v PART_RUN=jcpr_part_pilot.full TOP_RUN=jcpr_pilot.full || status=1; \
 	exit $$status
 
 # Supply grid of the pilot revision against the base's

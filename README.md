@@ -121,7 +121,7 @@ whole sign-off runs of the four configurations on one rebuild.
 | `make gds-part abstract-part gds-top` | the base revision's two levels to GDS, with the partition's views |
 | `make eco-part eco-top` | the pilot revision: the ECO on the base's routed partition, its GDS and views, and the top's GDS with it |
 | `make bench-pilot` | the pilot revision's testbench runs |
-| `make checks` | the project's own checks: reset X, scan shift, flat timing, targets, the supply grids of both revisions, the feed points against the floorplan |
+| `make checks` | the project's own checks: reset X, scan shift, flat timing, targets, the supply grids of both revisions, the feed points against the floorplan, and reset X, scan shift and flat timing of the pilot revision (`make checks-pilot`) |
 | `make handoff` | the hand-off views of both revisions under `build/handoff/`, with a manifest (`doc/handoff.rst`) |
 | `make signoff` | both revisions of both levels from a clean checkout to GDS, the whole sign-off of each, and the own checks (outside CI) |
 
