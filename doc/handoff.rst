@@ -234,6 +234,16 @@ memories of the same outline and pins in their place, with matching views.
 For simulation, the project's models of the memories and of the clock gate
 cell are in ``models/``.
 
+Release
+-------
+
+Release 1.0 is commit 0060a20, tagged ``v1.0``. A clean ``make signoff`` of
+that commit gave SIGNOFF PASS for both levels of both revisions, and the
+project's own checks passed (``runs/r16_release.rst``). Build the hand-off
+from a clean checkout of the tag, as described under "Rebuilding and signing
+off", and check that ``MANIFEST.txt`` names that commit and a clean working
+tree.
+
 Known limits and open items
 ---------------------------
 
@@ -282,7 +292,8 @@ Target                  Writes                             Contents
 ``make eco-top``        ``build/flow-eco/jcpr/``           base top with the pilot partition merged
 ``make signoff``        ``build/signoff-runs/*.full/``     all of the above, four sign-off runs, checks
 ``make checks``         ``build/checks/``                  reset X, scan shift, flat timing, targets,
-                                                           supply grids, feed points
+                                                           supply grids, feed points, and reset X,
+                                                           scan shift and flat timing of the pilot
 ``make handoff``        ``build/handoff/``                 the hand-off and its ``MANIFEST.txt``
 ======================  =================================  ==============================================
 
@@ -290,10 +301,11 @@ Target                  Writes                             Contents
 ``jcpr_part_pilot`` and ``jcpr_pilot`` in this order, because each top reads
 its partition's report, and then ``make -k checks``. It runs each step even
 when an earlier one fails, and fails if any did. ``make eco-top`` stops if
-the pilot partition's LEF differs from the base's. The records give about
-40 minutes for a whole sign-off of the partition and about 55 for the top,
-one at a time on 8 cores (``runs/r04_first_signoff.rst``). ``make checks``
-repeats the checks that ``make signoff`` ends with.
+the pilot partition's LEF differs from the base's. On the 15-core machine
+of the records, with the layout steps at 8 threads, the whole of ``make
+signoff`` took about an hour from an empty ``build/``
+(``runs/r16_release.rst``). ``make checks`` repeats the checks that ``make
+signoff`` ends with.
 
 ``make handoff`` builds nothing. It stops if a layout is older than its
 sources or a SPEF is older than its DEF, then copies the listed files,

@@ -308,6 +308,50 @@ for reference. Cells exclude taps; area is the core.
      - 0
      - 10,920
      - 172.6 x 348.6
+   * - ``r16_release.rst``
+     - 0060a20
+     - partition
+     - make signoff: PASS
+     - +29.6
+     - 0
+     - +10.2
+     - 0 (global route)
+     - 0
+     - 29,533
+     - 131.0 x 76.7
+   * - ``r16_release.rst``
+     - 0060a20
+     - top
+     - make signoff: PASS
+     - +13.4
+     - 0
+     - +12.3
+     - 0 (global route)
+     - 0
+     - 10,920
+     - 172.6 x 348.6
+   * - ``r16_release.rst``
+     - 0060a20
+     - partition (pilot)
+     - make signoff: PASS
+     - +30.4
+     - 0
+     - +8.8
+     - 0 (global route)
+     - 0
+     - 29,644
+     - 131.0 x 76.7
+   * - ``r16_release.rst``
+     - 0060a20
+     - top (pilot)
+     - make signoff: PASS
+     - +13.4
+     - 0
+     - +12.3
+     - 0 (global route)
+     - 0
+     - 10,920
+     - 172.6 x 348.6
 
 Rows r01 to r03 stop before global routing; their overflow column holds the
 placer's final density overflow. From r04 on, timing is the sign-off's, with

@@ -13,21 +13,17 @@ symbols in the slip check (`doc/pilot_revision.rst`).
 
 ![Routed partition: search lanes west, memory spine, refinement east](runs/pictures/jcpr_part.final.png)
 
-Both levels of the base revision are **signed off** after a second pass:
-`jcpr_part` and `jcpr` each gave SIGNOFF PASS in both modes on layouts
-rebuilt from the committed scripts, with their goals on die area met (runs
-r15, `runs/r15_signoff.rst`). The pilot revision, the ECO on the new base's
-routed partition, also gave SIGNOFF PASS at both levels (113 cells added,
-none moved). The project's own checks pass
-(reset X, scan shift, flat timing, targets, supply grids, feed points). One
-bench run fails in the simulator of `make bench` and passes in sign-off's;
-`signoff/pending` lists it. A clean `make signoff` in a fresh clone of
-commit 75eebb2 reproduced every layout byte for byte and passed three
-configurations, and failed `jcpr_pilot` on its record check alone, whose
-committed figures were then still the first pass's; the commits after it
-record them, and that configuration then passed on its own. Release 1.0,
-one clean `make signoff` of a single commit passing all four, is not cut
-yet. CI (`.ci/run`) passed in a fresh clone of commit 5660802.
+**Release 1.0** is commit 0060a20 (tag `v1.0`). Both revisions are
+**signed off** at both levels: one clean `make signoff` of that commit,
+from an empty build folder, gave SIGNOFF PASS for `jcpr_part`, `jcpr`,
+`jcpr_part_pilot` and `jcpr_pilot`, and every one of the project's own
+checks passed, those of the pilot revision included (runs r16,
+`runs/r16_release.rst`). The pilot revision is the ECO on the base's routed
+partition (113 cells added, none moved), and `make handoff` wrote the
+hand-off of both revisions from that run. One bench run fails in the
+simulator of `make bench` and passes in sign-off's; `signoff/pending` lists
+it, and "Known limits" below lists the rest that is open. CI (`.ci/run`)
+runs the test command `make ci`.
 
 The RTL was reopened after the first pass for the refinement alone, whose
 angle no longer followed the common estimate and could sit in a false lock
@@ -39,44 +35,45 @@ revision's change is the patch `eco/pilot_rtl.patch`.
 
 ## Targets and results
 
-Figures name their run record under `runs/` and the commit of the scripts
-the layouts were built from. Timing is sign-off's, with extracted
-parasitics, 5% OCV (10% on the memories, whose views are typical only, so
-figures through them are estimates) and the specification's uncertainty, at
-SS 0.63 V 100 C and at the fast corner, in both modes. Runs r15 are the
-whole sign-off runs of the four configurations on one rebuild.
+Figures name their run record under `runs/` and the commit they come from.
+Runs r16 are the release run, the clean `make signoff` of commit 0060a20,
+and every figure marked r16 comes from it; the few other rows name the run
+that made them. Timing is sign-off's, with extracted parasitics, 5% OCV
+(10% on the memories, whose views are typical only, so figures through
+them are estimates) and the specification's uncertainty, at SS 0.63 V
+100 C and at the fast corner, in both modes.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, partition | 941 ps, setup and hold at every corner | +29.6 ps setup (SS), +10.2 ps hold (FF), both modes | r15, 9be1279 |
-| Core clock, top | 941 ps, setup and hold at every corner | +13.4 ps setup (SS), +12.3 ps hold (FF), both modes | r15, 9be1279 |
-| Flat timing across the levels | no miss | +17.2 ps setup (SS), +2.4 ps hold (FF) | r15 layouts, own check |
-| Port-register clock skew | the tree's own 25 ps bound | 21.3 ps (SS), 14.9 ps (FF) over 1,104 registers, 466 and 284 ps insertion; sign-off's port skew 10.1 ps | r15, own check |
-| Scan shift | 100 MHz | met in both levels' shift mode; 20 chains of 18,250 flops (pilot 18,310) shift through | r15, own check |
-| Throughput | 32 symbols per cycle | 32 (`FIGURE symbols_per_cycle`) | r15, 9be1279 |
+| Core clock, partition | 941 ps, setup and hold at every corner | +29.6 ps setup (SS), +10.2 ps hold (FF), both modes | r16, 0060a20 |
+| Core clock, top | 941 ps, setup and hold at every corner | +13.4 ps setup (SS), +12.3 ps hold (FF), both modes | r16, 0060a20 |
+| Flat timing across the levels | no miss | base +17.2 ps setup (SS), +2.4 ps hold (FF); pilot +17.2 ps and +5.7 ps | r16, own check |
+| Port-register clock skew | the tree's own 25 ps bound | 21.3 ps (SS), 14.9 ps (FF) over 1,104 registers, 466 and 284 ps insertion; sign-off's port skew 10.1 ps | r16, own check |
+| Scan shift | 100 MHz | met in both levels' shift mode; 20 chains of 18,250 flops (pilot 18,310) shift through | r16, own check |
+| Throughput | 32 symbols per cycle | 32 (`FIGURE symbols_per_cycle`) | r16, 0060a20 |
 | Test angles | 3 to 6, 4 planned | 5 | r01, 9f23bdd |
-| Partition size | about 30,000 cells (plan at N = 5: about 27,000) | 26,016 synthesized, 29,533 placed | r15, 9be1279 |
-| Top size, own | about 9,000 cells (plan at N = 5: about 11,700) | 5,080 synthesized, 10,920 placed | r15, 9be1279 |
-| All placed cells | about 129,000 (plan at N = 5: about 121,000) | 129,052 (four partitions and the top) | r15, 9be1279 |
-| Partition utilization | 50% | 50.0% placed (51.7% final) | r12, r15 |
-| Partition outline | at most 2:1; die at most 10,500 um2 | 133.16 x 78.84 um, 1.69:1, 10,499 um2 | r15, 9be1279 |
-| Top outline | die at most 65,300 um2 | 174.74 x 350.73 um, 61,288 um2 | r15, 9be1279 |
-| Channels | at most 10 um | 7.80 to 8.14 um | r15 layouts, own check |
-| SLVT share | at most 35% | 11.5% partition, 11.4% top | r15 layouts, own check |
-| Static IR drop | 1.5% per level, 3% in all; at most 1.4% per level for margin | partition 0.71%, top 1.35% (VDD) and 1.34% (VSS) | r15, 9be1279 |
-| Phase feedback latency | 18 + h + d cycles | 12 + h + d (24 at h = 5, d = 7) | r15 layouts, own check |
-| Quadrant unwrap | one cycle | 0 steps off after 30 turns at two steps a cycle | r15, own check |
-| Laser phase walk, 200 kHz combined | no worse than the estimate-following refinement (9f23bdd) on the same draws | 1,927 errors against 3,434 over six seeds; seed 13 alone 670 against 539 | r14, 0d7ae9e |
-| Phase ramp | followed without errors, at least one fine step a symbol | 0 errors at 1 fine step a symbol (6.6 MHz); 9f23bdd 59 | r14, 0d7ae9e |
-| False lock after a lost phase | ends within the stated bound (400 symbols) | last error 2 symbols after the hold | r15, 9be1279 |
-| DRC, LVS, routing | clean | clean at both levels | r15, 9be1279 |
-| Memories | 26 | 26 (6 per partition, 2 in the top) | r15, 9be1279 |
-| Coverage, mutants | 90%; 85% and 70% | partition 99.5% lines, 99.2% branches, mutants 86.7% and 90%; top 99.7%, 99.5%, 100% and 100% | r15, 9be1279 |
-| ECO cells added | at most 150 per partition | 113 (2 dead hold cells of the base removed) | r15, 75eebb2 |
-| ECO cells moved | at most 1% | 0 | r15, 75eebb2 |
-| ECO frozen items | macros, pins, grid, clock tree | ports, pins, pin order, outline, placement and clock tree unchanged (sign-off); supply wires and vias of both levels identical to the base's (own check, seen to fail on a moved strap) | r15, 75eebb2 |
-| Pilot partition timing | as the base | +30.4 ps setup (SS), +8.8 ps hold (FF) | r15, 75eebb2 |
-| Pilot cases | pass on the ECO netlist | pass on the ECO netlists (gate simulation); `pilots` fails on the base RTL | r15, 75eebb2 |
+| Partition size | about 30,000 cells (plan at N = 5: about 27,000) | 26,016 synthesized, 29,533 placed | r16, 0060a20 |
+| Top size, own | about 9,000 cells (plan at N = 5: about 11,700) | 5,080 synthesized, 10,920 placed | r16, 0060a20 |
+| All placed cells | about 129,000 (plan at N = 5: about 121,000) | 129,052 (four partitions and the top) | r16, 0060a20 |
+| Partition utilization | 50% | 50.0% placed (51.7% final) | r16, 0060a20 |
+| Partition outline | at most 2:1; die at most 10,500 um2 | 133.16 x 78.84 um, 1.69:1, 10,499 um2 | r16, 0060a20 |
+| Top outline | die at most 65,300 um2 | 174.74 x 350.73 um, 61,288 um2 | r16, 0060a20 |
+| Channels | at most 10 um | 7.80 to 8.14 um | r16, own check |
+| SLVT share | at most 35% | 11.5% partition, 11.4% top | r16, own check |
+| Static IR drop | 1.5% per level, 3% in all; at most 1.4% per level for margin | partition 0.71%, top 1.35% (VDD) and 1.34% (VSS) | r16, 0060a20 |
+| Phase feedback latency | 18 + h + d cycles | 12 + h + d (24 at h = 5, d = 7) | r16, own check |
+| Quadrant unwrap | one cycle | 0 steps off after 30 turns at two steps a cycle | r16, own check |
+| Laser phase walk, 200 kHz combined | no worse than the estimate-following refinement (9f23bdd) on the same draws | 1,927 errors against 3,434 over six seeds; seed 13 alone 670 against 539 | r16 (`make bench-compare`), 0060a20 |
+| Phase ramp | followed without errors, at least one fine step a symbol | 0 errors at 1 fine step a symbol (6.6 MHz); 9f23bdd 59 | r16 (`make bench-compare`), 0060a20 |
+| False lock after a lost phase | ends within the stated bound (400 symbols) | last error 2 symbols after the hold | r16, 0060a20 |
+| DRC, LVS, routing | clean | clean at both levels | r16, 0060a20 |
+| Memories | 26 | 26 (6 per partition, 2 in the top) | r16, 0060a20 |
+| Coverage, mutants | 90%; 85% and 70% | partition 99.5% lines, 99.2% branches, mutants 86.7% and 90%; top 99.7%, 99.5%, 100% and 100% | r16, 0060a20 |
+| ECO cells added | at most 150 per partition | 113 (2 dead hold cells of the base removed) | r16, 0060a20 |
+| ECO cells moved | at most 1% | 0 | r16, 0060a20 |
+| ECO frozen items | macros, pins, grid, clock tree | ports, pins, pin order, outline, placement and clock tree unchanged (sign-off); supply wires and vias of both levels identical to the base's (own check, seen to fail on a moved strap) | r16, 0060a20 |
+| Pilot partition timing | as the base | +30.4 ps setup (SS), +8.8 ps hold (FF) | r16, 0060a20 |
+| Pilot cases | pass on the ECO netlist | pass on the ECO netlists (gate simulation, r16, 0060a20); `pilots` fails on the base RTL (r15, 75eebb2) | r16, r15 |
 
 ## Known limits
 
