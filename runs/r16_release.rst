@@ -115,6 +115,11 @@ What stays open
 
 The failing ``laser`` draw of ``make bench`` stays in ``signoff/pending``.
 It passes in sign-off's simulator, which the release run used. The other
-known limits are those of ``README.md``. CI (``.ci/run``) last passed on
-the landing of commit bfcf9c4, which the release commit changes only in
-``checks.mk`` and ``README.md``.
+known limits are those of ``README.md``.
+
+CI
+--
+
+``.ci/run`` passed in a fresh clone of commit 9b45b43, which records this
+release and changes only documents and records after 0060a20, with an empty
+``HOME``: 4 passed, 0 failed, 11 min 51 s of wall time.

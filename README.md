@@ -22,8 +22,9 @@ checks passed, those of the pilot revision included (runs r16,
 partition (113 cells added, none moved), and `make handoff` wrote the
 hand-off of both revisions from that run. One bench run fails in the
 simulator of `make bench` and passes in sign-off's; `signoff/pending` lists
-it, and "Known limits" below lists the rest that is open. CI (`.ci/run`)
-runs the test command `make ci`.
+it, and "Known limits" below lists the rest that is open. CI (`.ci/run`),
+which runs the test command `make ci`, passed in a fresh clone of commit
+9b45b43, the record of the release.
 
 The RTL was reopened after the first pass for the refinement alone, whose
 angle no longer followed the common estimate and could sit in a false lock
