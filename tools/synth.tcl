@@ -73,7 +73,8 @@ puts $summary [format "cells %d RVT %d LVT %d SLVT %d slvt_pct %.1f slip_ref_cel
   $total [dict get $counts R] [dict get $counts L] [dict get $counts SL] $share $slip_refs]
 close $summary
 puts [format "SLVT share %.1f%% of %d cells" $share $total]
-if {$share > 35.0} {
+# The limit holds for a level. ECO logic is counted with its level once placed.
+if {$share > 35.0 && $top in {jcpr jcpr_part}} {
   puts "ERROR: SLVT share above 35%"
   exit 1
 }

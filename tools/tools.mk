@@ -2,6 +2,9 @@
 
 THREADS := 8
 
+# Threads of each simulator run, less where runs go side by side
+SIM_THREADS ?= 4
+
 # Synthesis: $(call synthesize,TOP,SDC,OUT_DIR,BLACKBOXES,FILES)
 # Names that match nothing only warn in synthesis (SDC-002 and the like), so the log is searched for them.
 define synthesize
@@ -134,7 +137,7 @@ define simulate_bench
 	  args=$$(echo $$run | tr ',' ' '); \
 	  seed=$$(echo $$args | sed -n 's/.*seed=\([0-9]*\).*/\1/p'); \
 	  log=$$out/$$(echo $$run | tr -d '+').log; \
-	  poppy sim -f tb/jcpr_tb.f --top jcpr_tb --seed $${seed:-1} --threads 4 $$args +period_ns=0.941 > $$log 2>&1; \
+	  poppy sim -f tb/jcpr_tb.f --top jcpr_tb --seed $${seed:-1} --threads $(SIM_THREADS) $$args +period_ns=0.941 > $$log 2>&1; \
 	  result=$$(tail -1 $$log); \
 	  echo "bench $$run: $$result"; \
 	  [ "$$result" = "BENCH PASS" ] || status=1; \
@@ -146,8 +149,8 @@ endef
 # The run must end with FORCED REF PASS.
 define simulate_forced_ref
 	mkdir -p $(1)
-	poppy sim --top forced_ref_tb --seed 1 --threads 4 $(2) models/ICGx1_ASAP7_75t_R.v models/fakeregfile_*.v \
-	  tb/jcpr_model_part.sv tests/forced_ref_tb.sv > $(1)/forced_ref.log 2>&1; \
+	poppy sim --top forced_ref_tb --seed 1 --threads $(SIM_THREADS) $(2) models/ICGx1_ASAP7_75t_R.v models/fakeregfile_*.v \
+	  tb/jcpr_model_part.sv tb/jcpr_random.sv tests/forced_ref_tb.sv > $(1)/forced_ref.log 2>&1; \
 	status=$$?; grep -E "^(phase|ERROR|FORCED REF)" $(1)/forced_ref.log; \
 	[ $$status -eq 0 ] && [ "$$(tail -1 $(1)/forced_ref.log)" = "FORCED REF PASS" ]
 endef
@@ -163,7 +166,7 @@ define simulate_runs
 	  args=$$(echo $$run | tr ',' ' '); \
 	  seed=$$(echo $$args | sed -n 's/.*seed=\([0-9]*\).*/\1/p'); \
 	  log=$(1)/$$(echo $$run | tr -d '+').log; \
-	  poppy sim -f $(2) --top jcpr_tb --seed $${seed:-1} --threads 4 $$args $(4) +period_ns=0.941 > $$log 2>&1; \
+	  poppy sim -f $(2) --top jcpr_tb --seed $${seed:-1} --threads $(SIM_THREADS) $$args $(4) +period_ns=0.941 > $$log 2>&1; \
 	  result=$$(tail -1 $$log); \
 	  echo "bench $$run$(if $(4), $(4)): $$result"; \
 	  grep -E "^(ERROR|FIGURE)" $$log | head -8 | sed 's/^/  /'; \
@@ -176,8 +179,8 @@ endef
 # The run must end with RESET X PASS.
 define simulate_reset_x
 	mkdir -p $(1)
-	poppy sim --top reset_x_tb --seed 1 --threads 4 $(2) models/ICGx1_ASAP7_75t_R.v models/fakeregfile_*.v \
-	  tests/reset_x_tb.sv > $(1)/reset_x.log 2>&1; \
+	poppy sim --top reset_x_tb --seed 1 --threads $(SIM_THREADS) $(2) models/ICGx1_ASAP7_75t_R.v models/fakeregfile_*.v \
+	  tb/jcpr_random.sv tests/reset_x_tb.sv > $(1)/reset_x.log 2>&1; \
 	status=$$?; grep -E "^(phase|apb|checked|ERROR|RESET X)" $(1)/reset_x.log; \
 	[ $$status -eq 0 ] && [ "$$(tail -1 $(1)/reset_x.log)" = "RESET X PASS" ]
 endef
@@ -185,7 +188,7 @@ endef
 # Scan shift run of the stitched netlists: $(call simulate_scan_shift,OUT_DIR,NETLISTS)
 # OUT_DIR holds the cell models and chains.svh of the trace. The run must end with SCAN PASS.
 define simulate_scan_shift
-	poppy sim --top scan_shift_tb --threads 4 -nospecify +incdir+$(1) $(1)/cells.v \
+	poppy sim --top scan_shift_tb --threads $(SIM_THREADS) -nospecify +incdir+$(1) $(1)/cells.v \
 	  models/fakeregfile_32x46.v models/fakeregfile_64x64.v models/fakeregfile_128x64.v $(2) tests/scan_shift_tb.sv \
 	  > $(1)/shift.log 2>&1; \
 	run_status=$$?; grep -E "^(shift|PASS|FAIL|SCAN)" $(1)/shift.log; \
@@ -195,6 +198,6 @@ endef
 # Testbench run that measures the latency targets: $(call simulate_figures,LOG,FILE_LIST)
 define simulate_figures
 	mkdir -p $(dir $(1))
-	poppy sim -f $(2) --top jcpr_tb --seed 11 --threads 4 +test=feedback +seed=11 +period_ns=0.941 > $(1) 2>&1; \
+	poppy sim -f $(2) --top jcpr_tb --seed 11 --threads $(SIM_THREADS) +test=feedback +seed=11 +period_ns=0.941 > $(1) 2>&1; \
 	grep -E "^(phase|FIGURE|ERROR|BENCH)" $(1); true
 endef
