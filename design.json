@@ -55,10 +55,13 @@
     "files": [
       "tb/jcpr_model_part.sv",
       "tb/jcpr_model.sv",
+      "tb/jcpr_random.sv",
       "tb/jcpr_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/laser_burst_seed13.txt"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",

@@ -43,10 +43,13 @@
       "rtl/jcpr_ram_64x64.sv",
       "tb/jcpr_model_part.sv",
       "tb/jcpr_model.sv",
+      "tb/jcpr_random.sv",
       "tb/jcpr_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/laser_burst_seed13.txt"
+    ],
     "seconds": 40,
     "instance": "dut.u_part0",
     "plusargs": [

@@ -1,6 +1,6 @@
 --- a/design.json
 +++ b/design.json
-@@ -72,7 +72,8 @@
+@@ -74,7 +74,8 @@
        "+test=stress +seed=9",
        "+test=steps +seed=10",
        "+test=laser +seed=13",
@@ -12,7 +12,7 @@
    },
 --- a/designs/jcpr_part.json
 +++ b/designs/jcpr_part.json
-@@ -61,7 +61,8 @@
+@@ -63,7 +63,8 @@
        "+test=stress +seed=9",
        "+test=steps +seed=10",
        "+test=laser +seed=13",
@@ -116,7 +116,7 @@
  rtl/jcpr_ram_64x64.sv
 --- a/tb/jcpr_tb.sv
 +++ b/tb/jcpr_tb.sv
-@@ -14,6 +14,9 @@
+@@ -15,6 +15,9 @@
    localparam real COARSE_STEP = PI / 2.0 / real'(ANGLES);
    localparam real FINE_STEP = COARSE_STEP / 8.0;
    localparam int LEVEL [4] = '{-96, -32, 32, 96};
@@ -126,7 +126,7 @@
    localparam real WALK_STEP = 0.02;
    // Noise of 3 against a half decision distance of 32 makes no errors of its own, so
    // every error of the walk is tracking lag. Six seeds gave 0 to 2.1e-4, and an angle
-@@ -227,6 +230,7 @@
+@@ -251,6 +254,7 @@
      bit           counted;
      int           group;
      logic [15:0]  masked;
@@ -134,7 +134,7 @@
    } sent_t;
  
    // Keep the decisions of one stretch by symbol, with the wrong ones for each quadrant
-@@ -252,6 +256,11 @@
+@@ -276,6 +280,11 @@
    int     unrotated_left = 0;
    bit     slip_pairs_checked = 1'b0;
    bit     slip_last [SUBCARRIERS];
@@ -146,7 +146,7 @@
    bit     drop_lost = 1'b0;
    longint symbols_lost = 0;
  
-@@ -276,10 +285,18 @@
+@@ -293,10 +302,18 @@
      return (x < -64) ? 0 : (x < 0) ? 1 : (x < 64) ? 2 : 3;
    endfunction
  
@@ -165,9 +165,9 @@
 +  logic [6:0] pilot_state = '0;
 +  bit         pilot_framed = 1'b0;
  
-   initial begin
-     for (int k = 0; k < SUBCARRIERS; k++) begin
-@@ -289,6 +306,11 @@
+   // Draws of the laser run restart the generator from a seed of their own, and can
+   // take the common phase from a recorded walk instead of drawing it
+@@ -325,6 +342,11 @@
        excursion_quiet[k] = 0;
        slip_count[k] = 0;
        slips_expected[k] = 0;
@@ -179,7 +179,7 @@
      end
      for (int g = 0; g < GROUPS; g++) clear_group(g);
      void'($value$plusargs("seed=%d", seed));
-@@ -309,13 +331,25 @@
+@@ -357,7 +379,14 @@
        end else begin
          sent_t entry;
          int    index;
@@ -192,8 +192,11 @@
 +          pilot_framed = 1'b1;
 +        end
          phase_centre += phase_drift;
-         common_phase[index] = common_phase[(index + 63) % 64] + phase_step * gaussian()
-                             - phase_pull * (common_phase[(index + 63) % 64] - phase_centre);
+         if (replaying) begin
+           if (replay_position < replayed_walk.size()) common_phase[index] = replayed_walk[replay_position];
+@@ -368,8 +397,13 @@
+                               - phase_pull * (common_phase[(index + 63) % 64] - phase_centre);
+         end
          entry.masked = '0;
 +        entry.turned = '0;
          for (int k = 0; k < SUBCARRIERS; k++) begin
@@ -205,7 +208,7 @@
            if (excursion[k] < excursion_target[k])
              excursion[k] = (excursion_target[k] - excursion[k] < excursion_rate) ? excursion_target[k]
                                                                                    : excursion[k] + excursion_rate;
-@@ -325,7 +359,7 @@
+@@ -379,7 +413,7 @@
            if (excursion[k] != 0.0) excursion_quiet[k] = 200;
            else if (excursion_quiet[k] > 0) excursion_quiet[k]--;
            entry.masked[k] = (excursion_quiet[k] > 0);
@@ -214,21 +217,21 @@
            c = $cos(phase);
            s = $sin(phase);
            for (int p = 0; p < 2; p++) begin
-@@ -333,8 +367,13 @@
+@@ -387,8 +421,13 @@
              real gain;
              symbol = 2 * k + p;
              gain = (p == 0) ? x_gain : 1.0;
 +            // Draw data on pilots too, so that a seed sends the base revision's traffic around them
-             i_level = LEVEL[$urandom_range(3)];
-             q_level = LEVEL[$urandom_range(3)];
+             i_level = LEVEL[symbol_random.range(3)];
+             q_level = LEVEL[symbol_random.range(3)];
 +            if (pilot) begin
 +              i_level = pilot_state[0] ? -PILOT_LEVEL : PILOT_LEVEL;
 +              q_level = pilot_state[1] ? -PILOT_LEVEL : PILOT_LEVEL;
 +            end
              entry.ideal[16*symbol +: 16] = {8'(i_level), 8'(q_level)};
-             if (zero_input) eq_sym[16*symbol +: 16] = '0;
-             else if (full_scale) eq_sym[16*symbol +: 16] = 16'($urandom);
-@@ -345,8 +384,10 @@
+             if (zero_input) begin
+               eq_sym[16*symbol +: 16] = '0;
+@@ -409,8 +448,10 @@
            end
          end
          eq_valid = 1'b1;
@@ -240,7 +243,7 @@
          entry.received = eq_sym;
          entry.edge_number = cycle + 1;
          entry.ordinal = symbols_in;
-@@ -358,13 +399,56 @@
+@@ -426,13 +467,56 @@
      end
    end
  
@@ -298,7 +301,7 @@
          if (slip_pairs_checked && dm_slip[k] && slip_last[k])
            fail($sformatf("subcarrier %0d flagged slips on two successive symbols", k));
          slip_last[k] = dm_slip[k];
-@@ -389,13 +473,22 @@
+@@ -457,13 +541,22 @@
              if (dm_sym !== entry.received || dm_slip !== '0)
                fail($sformatf("symbol %0d after the reset left turned or flagged", UNROTATED - unrotated_left));
            end
@@ -322,7 +325,7 @@
                ideal_i = int'($signed(entry.ideal[16*s+8 +: 8]));
                ideal_q = int'($signed(entry.ideal[16*s +: 8]));
                got_i = LEVEL[level_of(dm_sym[16*s+8 +: 8])];
-@@ -417,6 +510,10 @@
+@@ -485,6 +578,10 @@
          end
        end
      end
@@ -333,8 +336,8 @@
    end
  
    // Drive APB transfers
-@@ -1748,6 +1845,91 @@
-     if (wrap_cases == 0) fail($sformatf("no step of %0d coarse steps that the wrap decides", turn));
+@@ -1904,6 +2001,91 @@
+     $display("phase: %0d steps of %0d coarse steps that the wrap decides", wrap_cases, turn);
    endtask
  
 +  // Turn a subcarrier at the transmitter by whole quarters from its next symbol on
@@ -347,7 +350,7 @@
 +  // Send the next strobe well inside a frame, away from the pilot period's start
 +  task automatic restart_frame();
 +    int target;
-+    target = $urandom_range(5, PILOT_SPACING - 5);
++    target = test_random.range(PILOT_SPACING - 5, 5);
 +    do @(posedge clk); while (frame_count % PILOT_SPACING != target);
 +    frame_count = 0;
 +    $display("phase: strobe sent %0d symbols into a pilot period", target);
@@ -386,8 +389,8 @@
 +      pilot_slips_before[k] = pilot_slip_count[k];
 +    end
 +
-+    quarter = $urandom_range(3);
-+    half = 4 + $urandom_range(11);
++    quarter = test_random.range(3);
++    half = 4 + test_random.range(11);
 +    $display("phase: subcarrier %0d turned a quarter and subcarrier %0d half a turn at the transmitter", quarter, half);
 +    counting = 1'b1;
 +    turn_subcarrier(quarter, 1);
@@ -395,7 +398,7 @@
 +    run_cycles(LATENCY + 2 * PILOT_SPACING);
 +
 +    restart_frame();
-+    do late = $urandom_range(SUBCARRIERS - 1); while (late == quarter || late == half);
++    do late = test_random.range(SUBCARRIERS - 1); while (late == quarter || late == half);
 +    $display("phase: subcarrier %0d turned a quarter the other way at the transmitter after the strobe", late);
 +    turn_subcarrier(late, -1);
 +    run_cycles(LATENCY + 3 * PILOT_SPACING);
@@ -425,7 +428,7 @@
    // Select and run the tests
  
    task automatic run_test(input string name);
-@@ -1767,6 +1949,7 @@
+@@ -1923,6 +2105,7 @@
        "laser": test_laser();
        "ramp": test_ramp();
        "traffic_resets": test_traffic_resets();

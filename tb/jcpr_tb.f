@@ -27,4 +27,5 @@ models/fakeregfile_32x46.v
 models/fakeregfile_64x64.v
 tb/jcpr_model_part.sv
 tb/jcpr_model.sv
+tb/jcpr_random.sv
 tb/jcpr_tb.sv

@@ -4,6 +4,7 @@
 
 module jcpr_tb;
   import jcpr_pkg::*;
+  import jcpr_random_pkg::*;
 
   localparam int SUBCARRIERS = 16;
   localparam int LATENCY = BLOCK_LATENCY;
@@ -135,9 +136,11 @@ module jcpr_tb;
   end
 
   // A pclk edge that would land within 3 ps of a clk edge is moved by 7 ps, so that
-  // no synchronizer ever samples in the same time step as its source changes.
+  // no synchronizer ever samples in the same time step as its source changes. Falling
+  // edges also keep clear of the symbol updates 1 ps after each falling clk edge, so
+  // that a test step that follows an APB transfer never shares their time step.
   initial begin
-    longint nominal, rise, now;
+    longint nominal, rise, fall, now;
     nominal = 3217;
     now = 0;
     #1ps;
@@ -147,9 +150,12 @@ module jcpr_tb;
       rise = nominal;
       phase = (rise - clk_low_ps) % clk_period_ps;
       if (phase < 3 || phase > clk_period_ps - 3) rise += 7;
+      fall = rise + 5000;
+      phase = fall % clk_period_ps;
+      if (phase < 4 || phase > clk_period_ps - 3) fall += 7;
       #((rise - now) * 1ps) pclk = 1'b1;
-      #5000ps pclk = 1'b0;
-      now = rise + 5000;
+      #((fall - rise) * 1ps) pclk = 1'b0;
+      now = fall;
       nominal += 10000;
     end
   end
@@ -194,6 +200,24 @@ module jcpr_tb;
       if (prdata !== model_prdata) fail($sformatf("prdata %h, model %h", prdata, model_prdata));
     end
   end
+
+  // Draw and fold the stimulus
+  // The symbol process and the test process draw from generators of their own.
+
+  localparam int SYMBOL_STREAM = 1;
+  localparam int TEST_STREAM = 2;
+
+  jcpr_random      symbol_random;
+  jcpr_random      test_random;
+  longint unsigned core_checksum = 0;
+  longint unsigned apb_checksum = 0;
+
+  function automatic longint unsigned fold(input longint unsigned sum, input longint unsigned word);
+    return scramble((sum ^ word) + 64'h9E3779B97F4A7C15);
+  endfunction
+
+  // The APB inputs only change on falling pclk edges or between edges
+  always @(posedge pclk) apb_checksum = fold(apb_checksum, {presetn, psel, penable, pwrite, paddr, pwdata});
 
   // Shape the traffic
 
@@ -255,13 +279,6 @@ module jcpr_tb;
   bit     drop_lost = 1'b0;
   longint symbols_lost = 0;
 
-  function automatic real gaussian();
-    real u1, u2;
-    u1 = (real'($urandom) + 1.0) / 4294967297.0;
-    u2 = real'($urandom) / 4294967296.0;
-    return $sqrt(-2.0 * $ln(u1)) * $cos(2.0 * PI * u2);
-  endfunction
-
   function automatic logic [7:0] to_byte(input real value);
     int rounded;
     rounded = $rtoi($floor(value + 0.5));
@@ -281,6 +298,25 @@ module jcpr_tb;
   real common_phase [64];
   int  frame_count = 0;
 
+  // Draws of the laser run restart the generator from a seed of their own, and can
+  // take the common phase from a recorded walk instead of drawing it
+  bit  reseed_pending = 1'b0;
+  int  draw_seed = 1;
+  bit  replaying = 1'b0;
+  real replayed_walk [$];
+  int  replay_position = 0;
+
+  // Keep the common phase within a sixth of a coarse step of one test angle. Each step
+  // of the coarse estimate costs a burst of errors while the tracking loop slews,
+  // which would swamp the count.
+  task automatic draw_phase_centre();
+    int angle, hundredths;
+    angle = symbol_random.range(4 * ANGLES - 1);
+    hundredths = symbol_random.range(100);
+    phase_centre = COARSE_STEP * (real'(angle) + real'(hundredths) / 300.0 - 1.0 / 6.0);
+    for (int j = 0; j < 64; j++) common_phase[j] = phase_centre;
+  endtask
+
   initial begin
     for (int k = 0; k < SUBCARRIERS; k++) begin
       walkoff[k] = 0;
@@ -292,27 +328,45 @@ module jcpr_tb;
     end
     for (int g = 0; g < GROUPS; g++) clear_group(g);
     void'($value$plusargs("seed=%d", seed));
-    void'($urandom(seed));
-    // Keep the common phase within a sixth of a coarse step of one test angle. Each step
-    // of the coarse estimate costs a burst of errors while the tracking loop slews,
-    // which would swamp the count.
-    phase_centre = COARSE_STEP * (real'($urandom_range(4 * ANGLES - 1)) + real'($urandom_range(100)) / 300.0 - 1.0 / 6.0);
-    for (int j = 0; j < 64; j++) common_phase[j] = phase_centre;
+    symbol_random = new(seed, SYMBOL_STREAM);
+    draw_phase_centre();
     forever begin
+      bit gap;
       @(negedge clk);
-      scan_in = 20'($urandom);
-      if (!traffic || gap_left > 0 || real'($urandom_range(9999)) < gap_probability * 10000.0) begin
+      // Drive 1 ps after the falling edge, once every test step of that edge has run.
+      // The order of processes woken by one edge differs between simulators.
+      #1ps;
+      if (reseed_pending) begin
+        symbol_random.reseed(draw_seed, SYMBOL_STREAM);
+        draw_phase_centre();
+        frame_count = 0;
+        reseed_pending = 1'b0;
+      end
+      scan_in = 20'(symbol_random.draw());
+      gap = !traffic || gap_left > 0;
+      if (!gap) begin
+        int chance;
+        chance = symbol_random.range(9999);
+        gap = real'(chance) < gap_probability * 10000.0;
+      end
+      if (gap) begin
         if (gap_left > 0) gap_left--;
         eq_valid = 1'b0;
-        eq_strobe = ($urandom_range(19) == 0);
-        for (int w = 0; w < 16; w++) eq_sym[32*w +: 32] = $urandom;
+        eq_strobe = (symbol_random.range(19) == 0);
+        for (int w = 0; w < 16; w++) eq_sym[32*w +: 32] = symbol_random.draw();
       end else begin
         sent_t entry;
         int    index;
         index = int'(symbols_in % 64);
         phase_centre += phase_drift;
-        common_phase[index] = common_phase[(index + 63) % 64] + phase_step * gaussian()
-                            - phase_pull * (common_phase[(index + 63) % 64] - phase_centre);
+        if (replaying) begin
+          if (replay_position < replayed_walk.size()) common_phase[index] = replayed_walk[replay_position];
+          else fail($sformatf("recorded walk ends after %0d symbols", replayed_walk.size()));
+          replay_position++;
+        end else begin
+          common_phase[index] = common_phase[(index + 63) % 64] + phase_step * symbol_random.gaussian()
+                              - phase_pull * (common_phase[(index + 63) % 64] - phase_centre);
+        end
         entry.masked = '0;
         for (int k = 0; k < SUBCARRIERS; k++) begin
           real phase, c, s;
@@ -333,15 +387,25 @@ module jcpr_tb;
             real gain;
             symbol = 2 * k + p;
             gain = (p == 0) ? x_gain : 1.0;
-            i_level = LEVEL[$urandom_range(3)];
-            q_level = LEVEL[$urandom_range(3)];
+            i_level = LEVEL[symbol_random.range(3)];
+            q_level = LEVEL[symbol_random.range(3)];
             entry.ideal[16*symbol +: 16] = {8'(i_level), 8'(q_level)};
-            if (zero_input) eq_sym[16*symbol +: 16] = '0;
-            else if (full_scale) eq_sym[16*symbol +: 16] = 16'($urandom);
-            else if (clipped) eq_sym[16*symbol +: 16] = {$urandom_range(1) ? 8'h7f : 8'h80, $urandom_range(1) ? 8'h7f : 8'h80};
-            else
-              eq_sym[16*symbol +: 16] = {to_byte(gain * (i_level * c - q_level * s) + noise * gaussian()),
-                                         to_byte(gain * (i_level * s + q_level * c) + noise * gaussian())};
+            if (zero_input) begin
+              eq_sym[16*symbol +: 16] = '0;
+            end else if (full_scale) begin
+              eq_sym[16*symbol +: 16] = 16'(symbol_random.draw());
+            end else if (clipped) begin
+              bit i_high, q_high;
+              i_high = symbol_random.range(1);
+              q_high = symbol_random.range(1);
+              eq_sym[16*symbol +: 16] = {i_high ? 8'h7f : 8'h80, q_high ? 8'h7f : 8'h80};
+            end else begin
+              real i_noise, q_noise;
+              i_noise = noise * symbol_random.gaussian();
+              q_noise = noise * symbol_random.gaussian();
+              eq_sym[16*symbol +: 16] = {to_byte(gain * (i_level * c - q_level * s) + i_noise),
+                                         to_byte(gain * (i_level * s + q_level * c) + q_noise)};
+            end
           end
         end
         eq_valid = 1'b1;
@@ -355,6 +419,10 @@ module jcpr_tb;
         if (scoreboard) sent.push_back(entry);
         symbols_in++;
       end
+
+      // Fold what the core will sample at the next rising edge
+      for (int w = 0; w < 8; w++) core_checksum = fold(core_checksum, eq_sym[64*w +: 64]);
+      core_checksum = fold(core_checksum, {eq_valid, eq_strobe, rst_n, scan_en, scan_mode, scan_in});
     end
   end
 
@@ -542,8 +610,8 @@ module jcpr_tb;
   // every tracker hold a real offset instead of dithering around zero.
   task automatic offset_phase_centre();
     real fraction;
-    fraction = 0.2 + real'($urandom_range(100)) / 1000.0;
-    if ($urandom_range(1) == 1) fraction = -fraction;
+    fraction = 0.2 + real'(test_random.range(100)) / 1000.0;
+    if (test_random.range(1) == 1) fraction = -fraction;
     move_phase_centre(COARSE_STEP * ($floor(phase_centre / COARSE_STEP + 0.5) + fraction));
     $display("phase: common phase at %0.1f degrees, %0.2f of a coarse step off a test angle",
              phase_centre / DEGREE, fraction);
@@ -559,9 +627,9 @@ module jcpr_tb;
   endtask
 
   task automatic random_walkoff();
-    for (int k = 0; k < SUBCARRIERS; k++) walkoff[k] = $urandom_range(30);
-    walkoff[$urandom_range(SUBCARRIERS - 1)] = 30;
-    walkoff[$urandom_range(SUBCARRIERS - 1)] = 0;
+    for (int k = 0; k < SUBCARRIERS; k++) walkoff[k] = test_random.range(30);
+    walkoff[test_random.range(SUBCARRIERS - 1)] = 30;
+    walkoff[test_random.range(SUBCARRIERS - 1)] = 0;
   endtask
 
   task automatic check_estimate_running();
@@ -740,7 +808,7 @@ module jcpr_tb;
     int middle;
     int again;
     int sign [SUBCARRIERS];
-    move_phase_centre(COARSE_STEP * real'(4 * ANGLES - 1 - $urandom_range(1)));
+    move_phase_centre(COARSE_STEP * real'(4 * ANGLES - 1 - test_random.range(1)));
     traffic = 1'b1;
     run_cycles(200);
     counting = 1'b1;
@@ -764,8 +832,8 @@ module jcpr_tb;
       for (int n = 0; n < 4; n++) excursion_target[4 * n + round] = 0.0;
       run_cycles(4 * (QUARTER_FINE - middle) + 40);
     end
-    threshold = 4 * ANGLES + $urandom_range(4);
-    again = $urandom_range(SUBCARRIERS - 1);
+    threshold = 4 * ANGLES + test_random.range(4);
+    again = test_random.range(SUBCARRIERS - 1);
     $display("phase: threshold %0d, excursion of %0d fine steps on subcarrier %0d", threshold, threshold + 6, again);
     apb_write(THRESHOLD_ADDRESS, threshold);
     gap_probability = 0.1;
@@ -787,8 +855,8 @@ module jcpr_tb;
   task automatic threshold_clamp();
     int k, start_count;
     real held;
-    k = $urandom_range(SUBCARRIERS - 1);
-    held = 45.0 + 5.0 * real'($urandom_range(1, 8));
+    k = test_random.range(SUBCARRIERS - 1);
+    held = 45.0 + 5.0 * real'(test_random.range(8, 1));
     $display("phase: threshold written 10 and 0, subcarrier %0d held %0.0f degrees off", k, held);
     apb_expect(1'b1, THRESHOLD_ADDRESS, 10, 0, 1'b0);
     apb_expect(1'b0, THRESHOLD_ADDRESS, '0, 4 * ANGLES, 1'b0);
@@ -849,8 +917,8 @@ module jcpr_tb;
       apb_write(HALF_ADDRESS, h);
       for (int j = 0; j < 4; j++) begin
         int k;
-        k = (4 * j + i * 2 + $urandom_range(1)) % SUBCARRIERS;
-        walkoff[k] = (j == 0) ? 0 : (j == 1) ? 30 : $urandom_range(30);
+        k = (4 * j + i * 2 + test_random.range(1)) % SUBCARRIERS;
+        walkoff[k] = (j == 0) ? 0 : (j == 1) ? 30 : test_random.range(30);
         apb_write(DELAY_ADDRESS + 12'(4 * k), 30 - walkoff[k]);
         apb_expect(1'b0, DELAY_ADDRESS + 12'(4 * k), '0, 30 - walkoff[k], 1'b0);
       end
@@ -920,7 +988,7 @@ module jcpr_tb;
   // that the first symbols after the second reset leave unturned and no slip is flagged.
   task automatic reset_in_gap();
     int k, offset, expected;
-    k = $urandom_range(SUBCARRIERS - 1);
+    k = test_random.range(SUBCARRIERS - 1);
     expected = $rtoi(30.0 * DEGREE / FINE_STEP + 0.5);
     drain();
     move_phase_centre(0.0);
@@ -1066,7 +1134,10 @@ module jcpr_tb;
     run_cycles(200);
     for (int r = 0; r < TRAFFIC_RESETS; r++) begin
       real centre;
-      centre = COARSE_STEP * (real'($urandom_range(1)) + 0.4 + real'($urandom_range(20)) / 100.0);
+      int  angle, hundredths;
+      angle = test_random.range(1);
+      hundredths = test_random.range(20);
+      centre = COARSE_STEP * (real'(angle) + 0.4 + real'(hundredths) / 100.0);
       $display("phase: core reset in traffic, common phase moved to %0.1f degrees, %0.2f of a coarse step past a test angle",
                centre / DEGREE, centre / COARSE_STEP - $floor(centre / COARSE_STEP));
       stop[r] = symbols_in;
@@ -1346,16 +1417,73 @@ module jcpr_tb;
   localparam real SYMBOL_RATE = 1.0625e9;
   localparam int  LASER_SETTLE = 300;
   localparam int  LASER_SYMBOLS = 4000;
-  // The specification compares the refinement with that of commit 9f23bdd on the same draws,
-  // which make bench-compare does over several seeds. A run alone, in either simulator, is held
-  // to the mean error rate of commit 9f23bdd on seeds 13 and 21 to 25 of this walk in the
-  // simulator of make bench: 3434 errors in 768,000 symbols. Commit 9f23bdd itself exceeds it
-  // on about a third of single draws.
-  localparam real LASER_SER_LIMIT = 0.00447;
+
+  // The 200 kHz walk runs on six seeds and on a burst case. The burst case replays the
+  // common phase that release 1.0's testbench drew for seed 13 in the simulator of make
+  // bench, in which the refinement lags two bursts of the walk, with symbols and noise
+  // drawn from seed 13.
+  localparam int    LASER_DRAWS = 7;
+  localparam int    LASER_SEEDS [LASER_DRAWS] = '{13, 21, 22, 23, 24, 25, 13};
+  localparam int    LASER_BURST = LASER_DRAWS - 1;
+  localparam string LASER_BURST_FILE = "tests/cases/laser_burst_seed13.txt";
+
+  // Each draw may make no more symbol errors than the refinement of commit 9f23bdd makes on
+  // it, and all draws together no more than its total. Counted by
+  // make bench-compare COMPARE_COMMIT=9f23bdd, which runs this testbench on the RTL of
+  // commit 9f23bdd with the model off, in the simulator of make bench.
+  localparam int LASER_LIMITS [LASER_DRAWS] = '{407, 516, 740, 480, 444, 494, 584};
+  localparam int LASER_TOTAL_LIMIT = 3665;
 
   function automatic real laser_step(input real linewidth);
     return $sqrt(2.0 * PI * linewidth / SYMBOL_RATE);
   endfunction
+
+  // Read a recorded walk, one common phase in radians a line
+  task automatic read_walk(input string file_name);
+    int    file;
+    string line;
+    real   value;
+    replayed_walk.delete();
+    file = $fopen(file_name, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot read %s", file_name));
+      return;
+    end
+    while (!$feof(file)) begin
+      line = "";
+      void'($fgets(line, file));
+      if (line.len() == 0 || line[0] == "#") continue;
+      if ($sscanf(line, "%f", value) == 1) replayed_walk.push_back(value);
+    end
+    $fclose(file);
+    $display("phase: %0d symbols of recorded walk in %s", replayed_walk.size(), file_name);
+  endtask
+
+  // Reset the core between draws, so that each draw depends on its own symbols alone, and
+  // set h = 5 again once the partitions have settled. A write of HALF 20 cycles after the APB
+  // side saw the core up left both refinements in another state for the whole walk, with up
+  // to half as many errors again. From 50 cycles on the counts no longer change.
+  localparam int RESTART_CYCLES = 150;
+
+  task automatic restart_core();
+    drain();
+    core_reset(8);
+    run_cycles(RESTART_CYCLES);
+    wait_apb_ready();
+    apb_write(HALF_ADDRESS, 5);
+    run_cycles(20);
+  endtask
+
+  // Restart the generators from a draw's seed on the next falling clk edge, with the
+  // symbol that this edge sends
+  task automatic start_draw(input int draw_number, input bit replay);
+    @(negedge clk);
+    draw_seed = LASER_SEEDS[draw_number];
+    test_random.reseed(draw_seed, TEST_STREAM);
+    replaying = replay;
+    replay_position = 0;
+    reseed_pending = 1'b1;
+  endtask
 
   // Send a free laser phase walk and count its decisions in a group
   task automatic laser_walk(input real linewidth, input int group);
@@ -1372,18 +1500,35 @@ module jcpr_tb;
     drain();
   endtask
 
-  // The walk of two 1 MHz lasers is recorded only, since the refinement does not follow it.
+  // The walk of two 1 MHz lasers is recorded only, on seed 13, since the refinement does
+  // not follow it.
   task automatic test_laser();
-    longint errors;
-    $display("phase: h = 5, walk-off delays 0");
-    apb_write(HALF_ADDRESS, 5);
+    longint errors, total;
+    read_walk(LASER_BURST_FILE);
     phase_pull = 0.0;
-    laser_walk(200.0e3, 1);
-    report_group(1, "laser_200k", errors);
-    if (real'(errors) > LASER_SER_LIMIT * real'(group_counted[1]))
-      fail($sformatf("symbol error rate %0.5f in the 200 kHz walk, above the %0.5f of commit 9f23bdd",
-                     real'(errors) / real'(group_counted[1]), LASER_SER_LIMIT));
+    total = 0;
+    for (int draw = 0; draw < LASER_DRAWS; draw++) begin
+      string name;
+      name = (draw == LASER_BURST) ? "burst" : $sformatf("seed%0d", LASER_SEEDS[draw]);
+      restart_core();
+      $display("phase: draw %s after a core reset, h = 5, walk-off delays 0", name);
+      start_draw(draw, draw == LASER_BURST);
+      laser_walk(200.0e3, 1);
+      replaying = 1'b0;
+      report_group(1, $sformatf("laser_200k_%s", name), errors);
+      total += errors;
+      if (errors > LASER_LIMITS[draw])
+        fail($sformatf("%0d symbol errors in the 200 kHz walk, draw %s, more than the %0d of commit 9f23bdd",
+                       errors, name, LASER_LIMITS[draw]));
+    end
+    $display("phase: %0d symbol errors in the 200 kHz walk over %0d draws", total, LASER_DRAWS);
+    $display("FIGURE laser_200k_total_symbol_errors %0d", total);
+    if (total > LASER_TOTAL_LIMIT)
+      fail($sformatf("%0d symbol errors in the 200 kHz walk over all draws, more than the %0d of commit 9f23bdd",
+                     total, LASER_TOTAL_LIMIT));
     check_slips('0, 0);
+    restart_core();
+    start_draw(0, 1'b0);
     laser_walk(2.0e6, 2);
     report_group(2, "laser_2m", errors);
   endtask
@@ -1704,12 +1849,24 @@ module jcpr_tb;
   // estimate at R1 by the whole turn in one edge. A falling phase leaves the accumulators
   // a few fine steps positive, and a rising one near -37, where at threshold 39 only the
   // wrap keeps a step of half a turn, or of nine coarse steps, from turning twice.
+  // Whether a step reaches the wrap depends on where in the turn period each delay
+  // write lands, which some draws miss, so a draw without one is followed by another,
+  // up to three in all.
   task automatic wrap_after_steps(input int turn);
+    for (int attempt = 1; attempt <= 3; attempt++) begin
+      wrap_attempt(turn);
+      if (wrap_cases > 0) break;
+      $display("phase: no step of %0d coarse steps that the wrap decides in draw %0d", turn, attempt);
+    end
+    if (wrap_cases == 0) fail($sformatf("no step of %0d coarse steps that the wrap decides", turn));
+  endtask
+
+  task automatic wrap_attempt(input int turn);
     int          period, done;
     real         offset;
     logic [15:0] moved;
-    offset = real'($urandom_range(30, 40)) / 100.0;
-    if ($urandom_range(1) == 1) offset = -offset;
+    offset = real'(test_random.range(40, 30)) / 100.0;
+    if (test_random.range(1) == 1) offset = -offset;
     $display("phase: core reset, then h = 0, threshold %0d, common phase %0.2f of a coarse step past a test angle",
              THRESHOLD_MAX, offset);
     move_phase_centre(COARSE_STEP * offset);
@@ -1722,7 +1879,7 @@ module jcpr_tb;
     run_cycles(200);
     wrap_cases = 0;
     moved = '0;
-    for (int n = 0; n < 4; n++) moved[4 * n + $urandom_range(3)] = 1'b1;
+    for (int n = 0; n < 4; n++) moved[4 * n + test_random.range(3)] = 1'b1;
     $display("phase: turns of %0d coarse steps every 30 symbols, delays of subcarriers %h moved from 0 to 30",
              turn, moved);
     fork
@@ -1745,7 +1902,6 @@ module jcpr_tb;
     join
     drain();
     $display("phase: %0d steps of %0d coarse steps that the wrap decides", wrap_cases, turn);
-    if (wrap_cases == 0) fail($sformatf("no step of %0d coarse steps that the wrap decides", turn));
   endtask
 
   // Select and run the tests
@@ -1778,7 +1934,7 @@ module jcpr_tb;
     void'($value$plusargs("then=%s", then_test));
     void'($value$plusargs("seed=%d", seed));
     if ($value$plusargs("model=%s", model_setting)) model_check = (model_setting != "off");
-    void'($urandom(seed + 1000));
+    test_random = new(seed, TEST_STREAM);
     $display("phase: test %s, seed %0d, clock period %0g ns", test, seed, period_ns);
     if (!model_check) $display("phase: outputs not compared with the model");
     power_up();
@@ -1790,6 +1946,10 @@ module jcpr_tb;
     end
     run_cycles(20);
     if (model_faults() != 0) fail($sformatf("%0d failed checks in the model", model_faults()));
+    // Read the checksums on a rising clk edge, which no update of either shares. Sign-off
+    // reads a figure as a decimal number.
+    @(posedge clk);
+    $display("FIGURE stimulus_checksum %0d", fold(core_checksum, apb_checksum));
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) $display("BENCH PASS");
     else begin
@@ -1801,11 +1961,15 @@ module jcpr_tb;
 
   // Stop a hung run
 
+  // The laser run takes about 38,000 clk cycles. Runs that wait on APB transfers take
+  // their time from pclk, so a fast clk still gets 50 us.
   initial begin
-    real clock_ns;
+    real clock_ns, limit_ns;
     clock_ns = 0.941;
     void'($value$plusargs("period_ns=%f", clock_ns));
-    #((clock_ns > 2.5 ? 16000.0 * clock_ns : 40000.0) * 1ns);
+    limit_ns = 48000.0 * clock_ns;
+    if (limit_ns < 50000.0) limit_ns = 50000.0;
+    #(limit_ns * 1ns);
     $display("ERROR: watchdog expired at cycle %0d", cycle);
     $display("BENCH FAIL");
     $finish;

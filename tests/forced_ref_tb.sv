@@ -4,6 +4,7 @@
 
 module forced_ref_tb;
   import jcpr_pkg::*;
+  import jcpr_random_pkg::*;
 
   localparam int SUBCARRIERS = SUBCARRIERS_PER_PART;
   localparam int LEVEL [4] = '{-96, -32, 32, 96};
@@ -116,13 +117,6 @@ module forced_ref_tb;
     return (x < -64) ? 0 : (x < 0) ? 1 : (x < 64) ? 2 : 3;
   endfunction
 
-  function automatic real gaussian();
-    real u1, u2;
-    u1 = (real'($urandom) + 1.0) / 4294967297.0;
-    u2 = real'($urandom) / 4294967296.0;
-    return $sqrt(-2.0 * $ln(u1)) * $cos(2.0 * PI * u2);
-  endfunction
-
   function automatic logic [7:0] to_byte(input real value);
     int rounded;
     rounded = $rtoi($floor(value + 0.5));
@@ -139,32 +133,39 @@ module forced_ref_tb;
     longint       edge_number;
   } sent_t;
 
-  sent_t sent [$];
-  bit    traffic = 1'b0;
+  sent_t      sent [$];
+  bit         traffic = 1'b0;
+  jcpr_random symbol_random;
 
   initial begin
+    symbol_random = new(1, 1);
     forever begin
       @(negedge clk);
-      strobe_in = ($urandom_range(15) == 0);
+      strobe_in = (symbol_random.range(15) == 0);
       valid_in = traffic;
       if (traffic) begin
         sent_t entry;
         for (int s = 0; s < 2 * SUBCARRIERS; s++) begin
           logic [15:0] point, channel;
-          real         angle, i, q;
-          point = {8'(LEVEL[$urandom_range(3)]), 8'(LEVEL[$urandom_range(3)])};
+          real         angle, i, q, i_noise, q_noise;
+          int          i_level, q_level;
+          i_level = LEVEL[symbol_random.range(3)];
+          q_level = LEVEL[symbol_random.range(3)];
+          point = {8'(i_level), 8'(q_level)};
           entry.ideal[16*s +: 16] = point;
           channel = turn_point(point, (s / 2 == LOCKED_OFF) ? 1 : 0);
           angle = (s / 2 == OFFSET) ? OFFSET_ANGLE : 0.0;
           i = real'($signed(channel[15:8]));
           q = real'($signed(channel[7:0]));
-          sym_in[16*s +: 16] = {to_byte(i * $cos(angle) - q * $sin(angle) + NOISE * gaussian()),
-                                to_byte(i * $sin(angle) + q * $cos(angle) + NOISE * gaussian())};
+          i_noise = NOISE * symbol_random.gaussian();
+          q_noise = NOISE * symbol_random.gaussian();
+          sym_in[16*s +: 16] = {to_byte(i * $cos(angle) - q * $sin(angle) + i_noise),
+                                to_byte(i * $sin(angle) + q * $cos(angle) + q_noise)};
         end
         entry.edge_number = cycle + 1;
         sent.push_back(entry);
       end else begin
-        for (int w = 0; w < 4; w++) sym_in[32*w +: 32] = $urandom;
+        for (int w = 0; w < 4; w++) sym_in[32*w +: 32] = symbol_random.draw();
       end
     end
   end

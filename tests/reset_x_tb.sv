@@ -3,6 +3,7 @@
 `timescale 1ns/1ps
 
 module reset_x_tb;
+  import jcpr_random_pkg::*;
 
   localparam int CORE_RESET_EDGES = 4;
   localparam int APB_RESET_EDGES = 2;
@@ -126,13 +127,16 @@ module reset_x_tb;
   // Drive symbols
   // Invalid cycles carry unknown symbols, which must never reach a control output.
 
-  bit traffic = 1'b0;
+  bit         traffic = 1'b0;
+  jcpr_random symbol_random = new(1, 1);
 
   always @(negedge clk) begin
-    if (traffic && $urandom_range(3) != 0) begin
+    int unsigned chance;
+    chance = symbol_random.range(3);
+    if (traffic && chance != 0) begin
       eq_valid = 1'b1;
-      eq_strobe = ($urandom_range(15) == 0);
-      for (int w = 0; w < 16; w++) eq_sym[32*w +: 32] = $urandom;
+      eq_strobe = (symbol_random.range(15) == 0);
+      for (int w = 0; w < 16; w++) eq_sym[32*w +: 32] = symbol_random.draw();
     end else if (core_since_reset >= 0) begin
       eq_valid = 1'b0;
       eq_strobe = 1'b0;
@@ -171,7 +175,6 @@ module reset_x_tb;
   // Reset both domains in turn
 
   initial begin
-    void'($urandom(1));
     $display("phase: all inputs unknown");
     run_cycles(3);
 
