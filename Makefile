@@ -11,7 +11,7 @@ include handoff.mk
 SIGNOFF_OUT := build/signoff-runs
 BENCH_DIR := build/bench
 
-.PHONY: ci lint bench bench-forced-ref bench-compare ci-function ci-layout ci-early signoff clean handoff
+.PHONY: ci lint bench bench-forced-ref bench-compare bench-compare-release laser-burst-case ci-function ci-layout ci-early signoff clean handoff
 
 # Lint the RTL
 lint:
@@ -27,17 +27,21 @@ bench-forced-ref:
 	$(call simulate_forced_ref,$(BENCH_DIR),$(RTL_FILES))
 
 # Compare the refinement with that of an earlier commit on the same draws
-# The earlier RTL runs without the model, which it does not follow. The 200 kHz laser walk
-# is compared by its symbol errors summed over several seeds, because single draws scatter
-# widely, and the ramps of 10 and 12 eighths a symbol run by run. Other runs can be added to
-# see their verdicts, as in
+# The earlier RTL runs without the model, which it does not follow. The laser run's 200 kHz
+# walk is compared draw by draw and in total, and the ramps of 10 and 12 eighths a symbol run
+# by run. Other runs can be added to see their verdicts, as in
 # make bench-compare COMPARE_COMMIT=42486b1 COMPARE_RUNS="+test=laser,+seed=13 +test=feedback,+seed=11".
 comma := ,
+# COMPARE_SOURCE names the tree of the present design, such as a patched copy of a revision,
+# and a present figure above the earlier one fails the comparison unless COMPARE_JUDGE is 0.
 COMPARE_COMMIT ?= 9f23bdd
-COMPARE_SEEDS ?= 13 21 22 23 24 25
-COMPARE_RUNS ?= $(foreach seed,$(COMPARE_SEEDS),+test=laser$(comma)+seed=$(seed)) $(filter +test=ramp%,$(call bench_runs))
-COMPARE_RTL = build/compare/rtl-$(COMPARE_COMMIT)
-COMPARE_DIR = build/compare/runs-$(COMPARE_COMMIT)
+COMPARE_SOURCE ?= .
+COMPARE_JUDGE ?= 1
+COMPARE_RUNS ?= $(filter +test=laser% +test=ramp%,$(call bench_runs))
+COMPARE_NAME = $(COMPARE_COMMIT)$(if $(filter-out .,$(COMPARE_SOURCE)),-$(notdir $(COMPARE_SOURCE)))
+COMPARE_RTL = build/compare/rtl-$(COMPARE_NAME)
+COMPARE_DIR = build/compare/runs-$(COMPARE_NAME)
+COMPARE_MORE = $(if $(filter 0,$(COMPARE_JUDGE)),MORE,FAIL)
 
 bench-compare:
 	rm -rf $(COMPARE_RTL) $(COMPARE_DIR)
@@ -46,7 +50,9 @@ bench-compare:
 	  git show $(COMPARE_COMMIT):$$file > $(COMPARE_RTL)/$$(basename $$file) || exit 1; \
 	done
 	{ ls $(COMPARE_RTL)/jcpr_pkg.sv; ls $(COMPARE_RTL)/*.sv | grep -v /jcpr_pkg.sv; grep -v '^rtl/' tb/jcpr_tb.f; } > $(COMPARE_DIR)/jcpr_tb.f
-	$(call simulate_runs,$(COMPARE_DIR)/present,tb/jcpr_tb.f,$(COMPARE_RUNS),)
+	sed 's#^#$(COMPARE_SOURCE)/#' $(COMPARE_SOURCE)/tb/jcpr_tb.f > $(COMPARE_DIR)/present.f
+	@echo "bench-compare: present design in $(COMPARE_SOURCE), earlier RTL of commit $(COMPARE_COMMIT)"
+	$(call simulate_runs,$(COMPARE_DIR)/present,$(COMPARE_DIR)/present.f,$(COMPARE_RUNS),)
 	$(call simulate_runs,$(COMPARE_DIR)/earlier,$(COMPARE_DIR)/jcpr_tb.f,$(COMPARE_RUNS),+model=off)
 	@for run in $(COMPARE_RUNS); do \
 	  log=$$(echo $$run | tr -d '+').log; \
@@ -56,34 +62,81 @@ bench-compare:
 	    <(sed -n 's/^FIGURE //p' $(COMPARE_DIR)/earlier/$$log | sort) | column -t | sed 's/^/  /'; \
 	done
 	@figure() { sed -n "s/^FIGURE $$1 //p" $(COMPARE_DIR)/$$2/$$(echo $$3 | tr -d '+').log | tail -1; }; \
-	status=0; runs=0; present_total=0; earlier_total=0; \
-	echo "200 kHz laser walk, symbol errors: seed, present RTL, $(COMPARE_COMMIT)"; \
+	draws() { sed -n 's/^FIGURE laser_200k_\(.*\)_symbol_errors [0-9]*$$/\1/p' $(COMPARE_DIR)/$$1/$$(echo $$2 | tr -d '+').log \
+	  | grep -vx total; }; \
+	status=0; \
 	for run in $(filter +test=laser%,$(COMPARE_RUNS)); do \
-	  present=$$(figure laser_200k_symbol_errors present $$run); \
-	  earlier=$$(figure laser_200k_symbol_errors earlier $$run); \
-	  if [ -z "$$present" ] || [ -z "$$earlier" ]; then echo "  $$run: no figure"; status=1; continue; fi; \
-	  echo "  $${run##*seed=} $$present $$earlier"; \
-	  runs=$$((runs + 1)); present_total=$$((present_total + present)); earlier_total=$$((earlier_total + earlier)); \
+	  echo "$$run, 200 kHz laser walk, symbol errors: draw, present RTL, $(COMPARE_COMMIT)"; \
+	  if [ "$$(draws present $$run)" != "$$(draws earlier $$run)" ] || [ -z "$$(draws present $$run)" ]; then \
+	    echo "FAIL $$run: the two runs give different draws or none"; status=1; continue; \
+	  fi; \
+	  present_total=0; earlier_total=0; \
+	  for draw in $$(draws present $$run); do \
+	    present=$$(figure laser_200k_$${draw}_symbol_errors present $$run); \
+	    earlier=$$(figure laser_200k_$${draw}_symbol_errors earlier $$run); \
+	    echo "  $$draw $$present $$earlier"; \
+	    present_total=$$((present_total + present)); earlier_total=$$((earlier_total + earlier)); \
+	    if [ $$present -gt $$earlier ]; then echo "$(COMPARE_MORE) $$run, draw $$draw: $$present symbol errors, more than $$earlier"; status=$$((status | $(COMPARE_JUDGE))); fi; \
+	  done; \
+	  echo "  total $$present_total $$earlier_total"; \
+	  if [ $$present_total -gt $$earlier_total ]; then echo "$(COMPARE_MORE) $$run, all draws: $$present_total symbol errors, more than $$earlier_total"; status=$$((status | $(COMPARE_JUDGE))); \
+	  else echo "PASS $$run, all draws: $$present_total symbol errors, at most $$earlier_total"; fi; \
 	done; \
-	echo "  total $$present_total $$earlier_total"; \
-	if [ $$runs -eq 0 ]; then echo "FAIL no laser run compared"; status=1; \
-	elif [ $$present_total -gt $$earlier_total ]; then echo "FAIL laser walk: $$present_total symbol errors, more than $$earlier_total"; status=1; \
-	else echo "PASS laser walk: $$present_total symbol errors over $$runs seeds, at most $$earlier_total"; fi; \
 	for run in $(filter +test=ramp%,$(COMPARE_RUNS)); do \
 	  for eighths in 10 12; do \
 	    present=$$(figure ramp_$${eighths}_eighths_symbol_errors present $$run); \
 	    earlier=$$(figure ramp_$${eighths}_eighths_symbol_errors earlier $$run); \
 	    if [ -z "$$present" ] || [ -z "$$earlier" ]; then echo "FAIL $$run: no figure at $$eighths eighths"; status=1; \
-	    elif [ $$present -gt $$earlier ]; then echo "FAIL $$run, $$eighths eighths: $$present symbol errors, more than $$earlier"; status=1; \
+	    elif [ $$present -gt $$earlier ]; then echo "$(COMPARE_MORE) $$run, $$eighths eighths: $$present symbol errors, more than $$earlier"; status=$$((status | $(COMPARE_JUDGE))); \
 	    else echo "PASS $$run, $$eighths eighths: $$present symbol errors, at most $$earlier"; fi; \
 	  done; \
 	done; \
 	exit $$status
 
+# Write the laser run's burst case, the common phase of the 200 kHz walk that release 1.0
+# (commit 0060a20) draws for seed 13 in the simulator of make bench
+# Release 1.0's testbench and RTL run in a copy, with a line that prints the common phase of
+# each symbol of the walk added to the testbench. The copy must repeat release 1.0's 670
+# symbol errors, or it drew another walk. The case is written once and kept.
+BURST_COMMIT := 0060a20
+BURST_DIR := build/laser-burst
+BURST_CASE := tests/cases/laser_burst_seed13.txt
+
+laser-burst-case:
+	rm -rf $(BURST_DIR)
+	mkdir -p $(BURST_DIR)
+	for file in $$(git ls-tree -r --name-only $(BURST_COMMIT) rtl/ tb/ models/); do \
+	  mkdir -p $(BURST_DIR)/$$(dirname $$file); \
+	  git show $(BURST_COMMIT):$$file > $(BURST_DIR)/$$file || exit 1; \
+	done
+	sed -i '/- phase_pull \* (common_phase\[(index + 63) % 64\] - phase_centre);$$/a\        if (count_group == 1) $$display("WALK %0d %0.17e", symbols_in, common_phase[index]);' \
+	  $(BURST_DIR)/tb/jcpr_tb.sv
+	grep -c 'display("WALK' $(BURST_DIR)/tb/jcpr_tb.sv | grep -qx 1
+	sed 's#^#$(BURST_DIR)/#' $(BURST_DIR)/tb/jcpr_tb.f > $(BURST_DIR)/jcpr_tb.f
+	$(call simulate_runs,$(BURST_DIR)/runs,$(BURST_DIR)/jcpr_tb.f,+test=laser$(comma)+seed=13,)
+	grep -q '^FIGURE laser_200k_symbol_errors 670$$' $(BURST_DIR)/runs/test=laser,seed=13.log
+	mkdir -p $(dir $(BURST_CASE))
+	{ echo "# Common phase in radians of each symbol of the laser run's 200 kHz walk, settle included,"; \
+	  echo "# as the testbench and RTL of commit $(BURST_COMMIT) draw it for seed 13 in the simulator of make bench."; \
+	  echo "# Generated by make laser-burst-case. Do not edit."; \
+	  sed -n 's/^WALK [0-9]* //p' $(BURST_DIR)/runs/test=laser,seed=13.log; } > $(BURST_CASE)
+	@echo "$(BURST_CASE): $$(grep -vc '^#' $(BURST_CASE)) symbols"
+
+# Compare the shipping refinement, release 1.1's follow change, on the same draws
+# It is held to the refinement of commit 9f23bdd, as the specification's section "Phase
+# following" asks, and compared with release 1.0's (commit 0060a20) for the record.
+bench-compare-release: follow-sources
+	status=0; \
+	$(MAKE) --no-print-directory bench-compare COMPARE_SOURCE=$(FOLLOW_SRC) COMPARE_COMMIT=9f23bdd || status=1; \
+	$(MAKE) --no-print-directory bench-compare COMPARE_SOURCE=$(FOLLOW_SRC) COMPARE_COMMIT=0060a20 COMPARE_JUDGE=0 || status=1; \
+	exit $$status
+
 # Check the function by sign-off: lock, design, bench, coverage and mutants
-ci-function:
-	signoff run signoff/jcpr_part.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/jcpr_part.function
-	signoff run signoff/jcpr.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/jcpr.function
+# CI judges the shipping base revision, release 1.1's follow change, whose
+# partition is the one that changed; make signoff runs every configuration.
+ci-function: follow-sources
+	signoff run signoff/jcpr_part_follow.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/jcpr_part_follow.function
+	signoff run signoff/jcpr_follow.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/jcpr_follow.function
 
 # Place the partition and hold it to the floorplan
 ci-layout: place-part check-floorplan-part equivalence-part
@@ -96,16 +149,20 @@ ci-early: $(PART_DIR)/place.def $(TOP_DIR)/synth/jcpr.v
 # Everything that CI runs
 ci: lint ci-function ci-layout ci-early
 
-# Rebuild both levels of both revisions to GDS, sign off each, then run the project's checks
-# Each step runs even when an earlier one fails, and the target fails if any did.
+# Rebuild every level of every configuration to GDS, sign off each, then run the project's checks
+# Release 1.0's base is the start of the follow ECO (the base revision of 1.1),
+# which is the start of the pilot ECO (the pilot revision of 1.1). Each step
+# runs even when an earlier one fails, and the target fails if any did.
+SIGNOFF_CONFIGURATIONS := jcpr_part jcpr jcpr_part_follow jcpr_follow jcpr_part_pilot jcpr_pilot
+
 signoff:
 	status=0; \
-	$(MAKE) gds-part abstract-part gds-top eco-part eco-top || status=1; \
-	signoff run signoff/jcpr_part.toml --out $(SIGNOFF_OUT)/jcpr_part.full || status=1; \
-	signoff run signoff/jcpr.toml --out $(SIGNOFF_OUT)/jcpr.full || status=1; \
-	signoff run signoff/jcpr_part_pilot.toml --out $(SIGNOFF_OUT)/jcpr_part_pilot.full || status=1; \
-	signoff run signoff/jcpr_pilot.toml --out $(SIGNOFF_OUT)/jcpr_pilot.full || status=1; \
+	$(MAKE) gds-part abstract-part gds-top follow-part follow-top eco-part eco-top || status=1; \
+	for configuration in $(SIGNOFF_CONFIGURATIONS); do \
+	  signoff run signoff/$$configuration.toml --out $(SIGNOFF_OUT)/$$configuration.full || status=1; \
+	done; \
 	$(MAKE) -k checks || status=1; \
+	$(MAKE) bench-compare-release || status=1; \
 	exit $$status
 
 clean:

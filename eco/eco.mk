@@ -1,84 +1,139 @@
-# Pilot revision
+# Release 1.1: the follow ECO on the base, and the pilot ECO on it
 
+# Patches of each revision
+# The follow change is the base revision of release 1.1. The pilot revision
+# carries it too, with its own patches applied after it.
+FOLLOW_PATCHES := eco/follow_rtl.patch eco/follow_bench.patch
+PILOT_PATCHES := eco/pilot_rtl.patch eco/pilot_bench.patch
+FOLLOW_SRC := build/eco/follow-src
 ECO_SRC := build/eco/src
-ECO_PATCHES := eco/pilot_rtl.patch eco/pilot_bench.patch
+ECO_COPIED := rtl tb tests models designs design.json doc
 
-.PHONY: eco-sources bench-pilot
+.PHONY: eco-sources follow-sources bench-follow bench-pilot
 
-# Copy the base sources and apply the pilot revision's patches
+# Copy the base sources and apply a revision's patches: $(call eco_sources,DIR,PATCHES)
 # The design descriptions name their files from the project's root, so their
 # paths are moved into the copy.
+define eco_sources
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp -r $(ECO_COPIED) $(1)/
+	for patch in $(2); do patch -d $(1) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; done
+	sed -i -E 's#"(rtl|tb|tests|models)/#"$(1)/\1/#g' $(1)/design.json $(1)/designs/jcpr_part.json
+endef
+
+ECO_SOURCE_INPUTS := $(RTL_FILES) $(wildcard tb/* tests/* tests/cases/* models/* doc/*) design.json designs/jcpr_part.json
+
+follow-sources: $(FOLLOW_SRC)/design.json
 eco-sources: $(ECO_SRC)/design.json
 
-$(ECO_SRC)/design.json: $(RTL_FILES) $(wildcard tb/* tests/* models/*) design.json designs/jcpr_part.json $(ECO_PATCHES)
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb tests models designs design.json $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; done
-	sed -i -E 's#"(rtl|tb|tests|models)/#"$(ECO_SRC)/\1/#g' $(ECO_SRC)/design.json $(ECO_SRC)/designs/jcpr_part.json
+$(FOLLOW_SRC)/design.json: $(ECO_SOURCE_INPUTS) $(FOLLOW_PATCHES)
+	$(call eco_sources,$(FOLLOW_SRC),$(FOLLOW_PATCHES))
 
-# Run every bench run of the pilot revision in the simulator
+$(ECO_SRC)/design.json: $(ECO_SOURCE_INPUTS) $(FOLLOW_PATCHES) $(PILOT_PATCHES)
+	$(call eco_sources,$(ECO_SRC),$(FOLLOW_PATCHES) $(PILOT_PATCHES))
+
+# Run every bench run of a revision in the simulator
+bench-follow: $(FOLLOW_SRC)/design.json
+	$(call simulate_bench,build/bench-follow,$(FOLLOW_SRC))
+
 bench-pilot: $(ECO_SRC)/design.json
 	$(call simulate_bench,build/bench-pilot,$(ECO_SRC))
 
-# Pilot revision's sources, in the base order with the new files behind
-ECO_NEW_RTL := $(filter-out $(RTL_FILES),$(shell sed -n 's|^+++ b/\(rtl/.*\.sv\)$$|\1|p' $(ECO_PATCHES)))
-ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES) $(ECO_NEW_RTL))
+# Each revision's sources, in the base order with new files behind
+patched_rtl = $(addprefix $(1)/,$(RTL_FILES) $(filter-out $(RTL_FILES),$(shell sed -n 's|^+++ b/\(rtl/.*\.sv\)$$|\1|p' $(2))))
+FOLLOW_RTL_FILES := $(call patched_rtl,$(FOLLOW_SRC),$(FOLLOW_PATCHES))
+ECO_RTL_FILES := $(call patched_rtl,$(ECO_SRC),$(FOLLOW_PATCHES) $(PILOT_PATCHES))
 
-# Folders of the ECO
-# The ECO starts from the base's routed partition in ECO_BASE, and writes
-# everything it makes into ECO_FLOW_DIR.
+# Folders of the ECOs
+# Each ECO starts from the routed partition of the stage before it and writes
+# everything it makes into a flow folder of its own.
+FOLLOW_FLOW_DIR ?= build/flow-follow
+FOLLOW_BASE ?= $(FLOW_DIR)
 ECO_FLOW_DIR ?= build/flow-eco
-ECO_BASE ?= $(FLOW_DIR)
+ECO_BASE ?= $(FOLLOW_FLOW_DIR)
+FOLLOW_PART_DIR := $(FOLLOW_FLOW_DIR)/jcpr_part
+FOLLOW_TOP_DIR := $(FOLLOW_FLOW_DIR)/jcpr
 ECO_PART_DIR := $(ECO_FLOW_DIR)/jcpr_part
 ECO_TOP_DIR := $(ECO_FLOW_DIR)/jcpr
 ECO_PART_VIEWS := $(ECO_PART_DIR)/views
 
-.PHONY: eco-synth eco-part eco-top
+.PHONY: follow-synth follow-part follow-top eco-synth eco-part eco-top
 
-# Synthesis of the pilot revision
-# This netlist is the reference for the ECO's equivalence.
+# Synthesis of each revision's partition
+# This netlist is the reference for the revision's equivalence.
+follow-synth: $(FOLLOW_PART_DIR)/synth/jcpr_part.v
 eco-synth: $(ECO_PART_DIR)/synth/jcpr_part.v
+
+$(FOLLOW_PART_DIR)/synth/jcpr_part.v: $(FOLLOW_SRC)/design.json constraints/jcpr_part.func.sdc tools/synth.tcl
+	$(call synthesize,jcpr_part,constraints/jcpr_part.func.sdc,$(FOLLOW_PART_DIR)/synth,,$(FOLLOW_RTL_FILES))
 
 $(ECO_PART_DIR)/synth/jcpr_part.v: $(ECO_SRC)/design.json constraints/jcpr_part.func.sdc tools/synth.tcl
 	$(call synthesize,jcpr_part,constraints/jcpr_part.func.sdc,$(ECO_PART_DIR)/synth,,$(ECO_RTL_FILES))
 
-# ECO on the routed partition
-# The ECO stage edits the base's hold database and routes the touched nets.
-# Hold repair, fill, GDS and views then run as in the base flow.
-ECO_BASE_DATABASE := $(ECO_BASE)/jcpr_part/hold.odb
+# Netlist of the follow ECO
+# The store restart is synthesized alone and spliced in front of the base's
+# own data inputs of the stores, so that the base keeps every gate of the
+# logic that did not change. The pilot ECO takes its whole synthesized netlist.
+$(FOLLOW_PART_DIR)/logic/jcpr_follow_eco.v: flow/eco/follow_logic.sv flow/eco/follow_logic.sdc rtl/jcpr_pkg.sv tools/synth.tcl
+	$(call synthesize,jcpr_follow_eco,flow/eco/follow_logic.sdc,$(FOLLOW_PART_DIR)/logic,,rtl/jcpr_pkg.sv flow/eco/follow_logic.sv)
 
-$(ECO_PART_DIR)/route.odb: export BASE_DATABASE = $(ECO_BASE_DATABASE)
-$(ECO_PART_DIR)/route.odb: $(ECO_BASE_DATABASE) $(ECO_PART_DIR)/synth/jcpr_part.v flow/lib/eco.tcl flow/eco/jcpr_part.tcl $(PART_FLOW)
-	$(call layout,jcpr_part,eco,$(ECO_PART_DIR),$(ECO_PART_DIR)/synth/jcpr_part.v,)
+$(FOLLOW_PART_DIR)/base.v: $(FOLLOW_BASE)/jcpr_part/hold.odb
+	$(call layout_netlist,$<,$@)
 
-$(ECO_PART_DIR)/hold.odb: $(ECO_PART_DIR)/route.odb flow/lib/hold_repair.tcl
-	$(call layout,jcpr_part,hold_repair,$(ECO_PART_DIR),,)
+$(FOLLOW_PART_DIR)/eco_netlist.v: $(FOLLOW_PART_DIR)/base.v $(FOLLOW_PART_DIR)/logic/jcpr_follow_eco.v flow/eco/follow_ports.txt scripts/eco_splice.py
+	python3 scripts/eco_splice.py --base $(FOLLOW_PART_DIR)/base.v --logic $(FOLLOW_PART_DIR)/logic/jcpr_follow_eco.v \
+	  --map flow/eco/follow_ports.txt --out $@
 
-$(ECO_PART_DIR)/final.odb: $(ECO_PART_DIR)/hold.odb flow/lib/final.tcl
-	$(call layout,jcpr_part,final,$(ECO_PART_DIR),,)
+# ECO stage of one revision: $(call eco_stage,NAME,PART_DIR,BASE_FLOW_DIR,NETLIST,TOP_DIR)
+# The ECO edits the base's hold database and routes the touched nets. Hold
+# repair, fill, GDS and views then run as in the base flow. The top's layout
+# is the base top's, and only its GDS is merged again with the new partition,
+# whose abstract must equal the one the top was made with, since pins,
+# outline and macros are frozen.
+define eco_stage
+$(2)/route.odb: export BASE_DATABASE = $(3)/jcpr_part/hold.odb
+$(2)/route.odb: export ECO_NAME = $(1)
+$(2)/route.odb: $(3)/jcpr_part/hold.odb $(4) flow/lib/eco.tcl flow/eco/$(1).tcl $$(PART_FLOW)
+	$$(call layout,jcpr_part,eco,$(2),$(4),)
 
-$(ECO_PART_DIR)/final.gds: $(ECO_PART_DIR)/final.odb flow/lib/gds_merge.py
-	$(call merge_gds,jcpr_part,$(ECO_PART_DIR),$(PART_MACRO_LEFS),)
+$(2)/hold.odb: $(2)/route.odb flow/lib/hold_repair.tcl
+	$$(call layout,jcpr_part,hold_repair,$(2),,)
 
-$(ECO_PART_VIEWS)/jcpr_part.lef: $(ECO_PART_DIR)/final.odb flow/lib/abstract.tcl
-	$(call timing_view,jcpr_part,slow,$(ECO_PART_DIR),)
-	$(call timing_view,jcpr_part,fast,$(ECO_PART_DIR),)
-	$(call timing_view,jcpr_part,typical,$(ECO_PART_DIR),)
+$(2)/final.odb: $(2)/hold.odb flow/lib/final.tcl
+	$$(call layout,jcpr_part,final,$(2),,)
 
+$(2)/final.gds: $(2)/final.odb flow/lib/gds_merge.py
+	$$(call merge_gds,jcpr_part,$(2),$$(PART_MACRO_LEFS),)
+
+$(2)/views/jcpr_part.lef: $(2)/final.odb flow/lib/abstract.tcl
+	$$(call timing_view,jcpr_part,slow,$(2),)
+	$$(call timing_view,jcpr_part,fast,$(2),)
+	$$(call timing_view,jcpr_part,typical,$(2),)
+
+$(5)/final.def: $(FLOW_DIR)/jcpr/final.def
+	mkdir -p $(5)/synth
+	cp $(FLOW_DIR)/jcpr/synth/jcpr.v $(5)/synth/jcpr.v
+	cp $$< $$@
+
+$(5)/final.gds: $(5)/final.def $(2)/final.gds $(2)/views/jcpr_part.lef flow/lib/gds_merge.py
+	cmp $(FLOW_DIR)/jcpr_part/views/jcpr_part.lef $(2)/views/jcpr_part.lef
+	$$(call merge_gds,jcpr,$(5),$$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(2)/views/jcpr_part.lef,$(2)/final.gds)
+endef
+
+$(eval $(call eco_stage,follow,$(FOLLOW_PART_DIR),$(FOLLOW_BASE),$(FOLLOW_PART_DIR)/eco_netlist.v,$(FOLLOW_TOP_DIR)))
+$(eval $(call eco_stage,pilot,$(ECO_PART_DIR),$(ECO_BASE),$(ECO_PART_DIR)/synth/jcpr_part.v,$(ECO_TOP_DIR)))
+
+follow-part: $(FOLLOW_PART_DIR)/final.gds $(FOLLOW_PART_DIR)/views/jcpr_part.lef $(FOLLOW_PART_DIR)/synth/jcpr_part.v
+follow-top: $(FOLLOW_TOP_DIR)/final.gds
 eco-part: $(ECO_PART_DIR)/final.gds $(ECO_PART_VIEWS)/jcpr_part.lef
-
-# Top of the pilot revision
-# The top's layout is the base's, and only its GDS is merged again with the
-# ECO partition. The partition's abstract must equal the one that the top was
-# made with, which the ECO keeps, since pins, outline and macros are frozen.
-$(ECO_TOP_DIR)/final.def: $(ECO_BASE)/jcpr/final.def
-	mkdir -p $(ECO_TOP_DIR)/synth
-	cp $(ECO_BASE)/jcpr/synth/jcpr.v $(ECO_TOP_DIR)/synth/jcpr.v
-	cp $< $@
-
-$(ECO_TOP_DIR)/final.gds: $(ECO_TOP_DIR)/final.def $(ECO_PART_DIR)/final.gds $(ECO_PART_VIEWS)/jcpr_part.lef flow/lib/gds_merge.py
-	cmp $(ECO_BASE)/jcpr_part/views/jcpr_part.lef $(ECO_PART_VIEWS)/jcpr_part.lef
-	$(call merge_gds,jcpr,$(ECO_TOP_DIR),$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(ECO_PART_VIEWS)/jcpr_part.lef,$(ECO_PART_DIR)/final.gds)
-
 eco-top: $(ECO_TOP_DIR)/final.gds
+
+# Count the follow change's cone as the pilot ECO would copy it
+# Every gate in the fan-in of the changed stores is copied unless a net of the
+# base is proved equal to its output; this gave the count that chose the
+# spliced logic above.
+.PHONY: follow-cone
+follow-cone: $(FOLLOW_PART_DIR)/synth/jcpr_part.v $(FOLLOW_PART_DIR)/base.v scripts/eco_match.py
+	python3 scripts/eco_match.py --base $(FOLLOW_PART_DIR)/base.v --new $(FOLLOW_PART_DIR)/synth/jcpr_part.v \
+	  --liberty $(EQ_LIBS) --registers 'g_refine*.u_refine.store*' --out $(FOLLOW_PART_DIR)/cone_map.txt

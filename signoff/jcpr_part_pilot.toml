@@ -1,4 +1,4 @@
-# Partition jcpr_part, pilot revision: ECO on the base's routed partition
+# Partition jcpr_part, release 1.1 pilot revision: pilot ECO on the follow partition
 include = "signoff/jcpr_part.limits.toml"
 design = "build/eco/src/designs/jcpr_part.json"
 
@@ -62,10 +62,10 @@ stage = "layout"
 reason = "scan chains are stitched after the first global placement; the ECO puts the pilot tracker's flops into an existing chain"
 
 # The ECO keeps the base's pins, outline, macros and clock tree
-# It starts from the base's routed partition before fill. Run with
+# It starts from the follow ECO's routed partition before fill. Run with
 # -D base=FOLDER where the ECO was made on another base's flow folder.
 [vars]
-base = "build/flow"
+base = "build/flow-follow"
 
 [frozen]
 start = "$base/jcpr_part/hold.def"

@@ -24,3 +24,6 @@ set eco_scan_buffer BUFx2_ASAP7_75t_R
 # Sign-off's extraction reads these short paths about 2 ps worse than the
 # flow's, so the ECO aims past the partition's 5 ps.
 set eco_hold_margin 8
+
+# Cells of the new netlist are copied, never taken from the layout by name
+set eco_reuse_named 0

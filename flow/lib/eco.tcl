@@ -1,7 +1,7 @@
 # Functional ECO stage
 
 source [file dirname [info script]]/common.tcl
-source $project_dir/flow/eco/$design.tcl
+source $project_dir/flow/eco/$::env(ECO_NAME).tcl
 
 # Load the base's routed partition
 # The hold stage is the last one before fill, so the new cells find free sites
@@ -158,6 +158,14 @@ proc mapped_net {eco_net} {
   }
   lassign [dict get $eco_drivers $eco_net] cell pin
   set master [eco_master $cell]
+  if {$::eco_reuse_named && ![$master isSequential] && ![$master isBlock]} {
+    set inst [$block findInst $cell]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] eq [$master getName]} {
+      set net [[$inst findITerm $pin] getNet]
+      dict set net_map $eco_net $net
+      return $net
+    }
+  }
   if {[$master isSequential] || [$master isBlock]} {
     set inst [$block findInst $cell]
     if {$inst eq "NULL"} {
@@ -384,81 +392,88 @@ foreach flop $new_flops {
 # They go in after the nearest scan flop whose chain goes on to another scan
 # flop, each SI on the QN of the flop before, as the chains are stitched. A
 # synchronizer's first stage keeps its second stage next in the chain.
-set link_sum_x 0.0
-set link_sum_y 0.0
-foreach flop $new_flops {
-  lassign [center $flop] x y
-  set link_sum_x [expr {$link_sum_x + $x}]
-  set link_sum_y [expr {$link_sum_y + $y}]
-}
-set middle [list [expr {$link_sum_x / [llength $new_flops]}] [expr {$link_sum_y / [llength $new_flops]}]]
-
-proc scan_successor {inst} {
-  set net [[$inst findITerm QN] getNet]
-  if {$net eq "NULL"} {
-    return ""
-  }
-  set next {}
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-      lappend next $iterm
-    }
-  }
-  if {[llength $next] != 1} {
-    return ""
-  }
-  return [lindex $next 0]
-}
-
-set best ""
-set best_distance -1
-foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]] || $inst in $new_flops} continue
-  if {[string match *sync_first* [$inst getName]]} continue
-  lassign [center $inst] x y
-  set gap [expr {abs($x - [lindex $middle 0]) + abs($y - [lindex $middle 1])}]
-  if {$best_distance >= 0 && $gap >= $best_distance} continue
-  if {[scan_successor $inst] eq ""} continue
-  set best $inst
-  set best_distance $gap
-}
-if {$best eq ""} {
-  error "no scan flop to insert the new flops after"
-}
-set next_input [scan_successor $best]
-set previous [[$best findITerm QN] getNet]
-set chain_nets [list $previous]
-
-# Take the chain into the new flops through a buffer of the ECO's own
-# The base flop's output net is outside the hold stage's scope, so a new SI
-# straight on it could get no hold cell; the buffer's own net can.
-set scan_link [odb::dbInst_create $block [$db findMaster $eco_scan_buffer] ${eco_prefix}scan_buffer]
-set scan_link_net [odb::dbNet_create $block ${eco_prefix}scan_link]
-[$scan_link findITerm A] connect $previous
-[$scan_link findITerm Y] connect $scan_link_net
-lassign [center $best] link_x link_y
-$scan_link setLocation [expr {round($link_x)}] [expr {round($link_y)}]
-$scan_link setPlacementStatus PLACED
-set previous $scan_link_net
-lappend chain_nets $scan_link_net
-set left $new_flops
-set here $best
+# An ECO without new flops leaves the chains as they are.
+set chain_nets {}
 set order {}
-while {[llength $left] > 0} {
-  set nearest [lindex [lsort -real -index 1 [lmap flop $left { list $flop [distance $here $flop] }]] 0 0]
-  set left [lsearch -all -inline -not -exact $left $nearest]
-  [$nearest findITerm SI] connect $previous
-  set previous [[$nearest findITerm QN] getNet]
-  if {$previous eq "NULL"} {
-    set previous [odb::dbNet_create $block [$nearest getName]_scan]
-    [$nearest findITerm QN] connect $previous
+set best ""
+set scan_link ""
+if {[llength $new_flops] > 0} {
+  set link_sum_x 0.0
+  set link_sum_y 0.0
+  foreach flop $new_flops {
+    lassign [center $flop] x y
+    set link_sum_x [expr {$link_sum_x + $x}]
+    set link_sum_y [expr {$link_sum_y + $y}]
   }
-  lappend order [$nearest getName]
-  set here $nearest
+  set middle [list [expr {$link_sum_x / [llength $new_flops]}] [expr {$link_sum_y / [llength $new_flops]}]]
+
+  proc scan_successor {inst} {
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    set next {}
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend next $iterm
+      }
+    }
+    if {[llength $next] != 1} {
+      return ""
+    }
+    return [lindex $next 0]
+  }
+
+  set best ""
+  set best_distance -1
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]] || $inst in $new_flops} continue
+    if {[string match *sync_first* [$inst getName]]} continue
+    lassign [center $inst] x y
+    set gap [expr {abs($x - [lindex $middle 0]) + abs($y - [lindex $middle 1])}]
+    if {$best_distance >= 0 && $gap >= $best_distance} continue
+    if {[scan_successor $inst] eq ""} continue
+    set best $inst
+    set best_distance $gap
+  }
+  if {$best eq ""} {
+    error "no scan flop to insert the new flops after"
+  }
+  set next_input [scan_successor $best]
+  set previous [[$best findITerm QN] getNet]
+  set chain_nets [list $previous]
+
+  # Take the chain into the new flops through a buffer of the ECO's own
+  # The base flop's output net is outside the hold stage's scope, so a new SI
+  # straight on it could get no hold cell; the buffer's own net can.
+  set scan_link [odb::dbInst_create $block [$db findMaster $eco_scan_buffer] ${eco_prefix}scan_buffer]
+  set scan_link_net [odb::dbNet_create $block ${eco_prefix}scan_link]
+  [$scan_link findITerm A] connect $previous
+  [$scan_link findITerm Y] connect $scan_link_net
+  lassign [center $best] link_x link_y
+  $scan_link setLocation [expr {round($link_x)}] [expr {round($link_y)}]
+  $scan_link setPlacementStatus PLACED
+  set previous $scan_link_net
+  lappend chain_nets $scan_link_net
+  set left $new_flops
+  set here $best
+  set order {}
+  while {[llength $left] > 0} {
+    set nearest [lindex [lsort -real -index 1 [lmap flop $left { list $flop [distance $here $flop] }]] 0 0]
+    set left [lsearch -all -inline -not -exact $left $nearest]
+    [$nearest findITerm SI] connect $previous
+    set previous [[$nearest findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block [$nearest getName]_scan]
+      [$nearest findITerm QN] connect $previous
+    }
+    lappend order [$nearest getName]
+    set here $nearest
+  }
+  $next_input disconnect
+  $next_input connect $previous
+  puts "eco: [llength $order] flops into the chain after [$best getName], before [[$next_input getInst] getName]"
 }
-$next_input disconnect
-$next_input connect $previous
-puts "eco: [llength $order] flops into the chain after [$best getName], before [[$next_input getInst] getName]"
 
 # Repair setup on the new paths
 # The copied cells come at the sizes of synthesis, with the wires of the
@@ -517,7 +532,7 @@ foreach inst [$block getInsts] {
     lappend repaired $inst
   }
 }
-if {$scan_link ni $repaired} {
+if {$scan_link ne "" && $scan_link ni $repaired} {
   lappend repaired $scan_link
 }
 puts "eco: repair added or sized [llength $repaired] cells"
@@ -604,8 +619,10 @@ set record [open $reports/eco_changes.txt w]
 puts $record "cells_added [llength $added]"
 puts $record "cells_removed [llength $removed]"
 puts $record "nets_rerouted [dict size $touched]"
-puts $record "chain_after [$best getName]"
-puts $record "chain_order [join $order { }]"
+if {$best ne ""} {
+  puts $record "chain_after [$best getName]"
+  puts $record "chain_order [join $order { }]"
+}
 foreach line $leaves_used {
   puts $record "clock $line"
 }
