@@ -6,9 +6,13 @@ SIGNOFF_RUN_DIR := build/signoff-runs
 RESET_X_RTL ?= rtl
 RESET_X_DIR ?= $(CHECK_DIR)/reset_x
 
-.PHONY: check-reset-x check-scan check-flat-timing check-targets checks checks-pilot
+.PHONY: check-reset-x check-scan check-flat-timing check-targets checks checks-base checks-follow checks-pilot
 
-checks: check-reset-x check-scan check-flat-timing check-targets check-supply-grid check-power-sources checks-pilot
+# The shipping revisions of release 1.1 are the follow and pilot ECOs. The
+# 1.0 base is their start and keeps its own checks.
+checks: checks-base checks-follow checks-pilot check-targets check-supply-grid check-power-sources
+
+checks-base: check-reset-x check-scan check-flat-timing
 
 # No control output unknown after reset
 check-reset-x:
@@ -56,7 +60,10 @@ PART_RUN ?= jcpr_part.full
 FLAT_ROUTED := $(and $(wildcard $(CHECK_FLOW_DIR)/jcpr/final.v),$(wildcard $(CHECK_FLOW_DIR)/jcpr_part/final.v))
 FLAT_TOP_NETLIST := $(if $(FLAT_ROUTED),$(CHECK_FLOW_DIR)/jcpr/final.v,$(PLACED_DIR)/jcpr.v)
 FLAT_PART_NETLIST := $(if $(FLAT_ROUTED),$(CHECK_FLOW_DIR)/jcpr_part/final.v,$(PLACED_DIR)/jcpr_part.v)
+FLAT_SDC ?= constraints/jcpr.func.sdc
 
+# A first session finds the clock reference among the top's own registers and
+# writes a copy of the constraints with it, which the second session reads.
 check-flat-timing: $(FLAT_TOP_NETLIST) $(FLAT_PART_NETLIST)
 	@mkdir -p $(FLAT_DIR); status=0; \
 	for corner in slow fast; do \
@@ -74,9 +81,19 @@ check-flat-timing: $(FLAT_TOP_NETLIST) $(FLAT_PART_NETLIST)
 	  if [ ! -f $$top_spef ] || [ ! -f $$part_spef ]; then \
 	    echo "FAIL flat_timing_$$corner: no parasitics in $$top_spef and $$part_spef"; status=1; continue; \
 	  fi; \
-	  echo "flat timing: $$corner corner, one session"; \
-	  CORNER=$$corner VIEWS=$$views TOP_NETLIST=$(FLAT_TOP_NETLIST) PART_NETLIST=$(FLAT_PART_NETLIST) \
-	    TOP_SPEF=$$top_spef PART_SPEF=$$part_spef REPORT_DIR=$(FLAT_DIR) \
+	  design="CORNER=$$corner VIEWS=$$views TOP_NETLIST=$(FLAT_TOP_NETLIST) PART_NETLIST=$(FLAT_PART_NETLIST) \
+	    TOP_SPEF=$$top_spef PART_SPEF=$$part_spef REPORT_DIR=$(FLAT_DIR)"; \
+	  reference_sdc=$(FLAT_DIR)/constraints_$$corner.sdc; rm -f $$reference_sdc; \
+	  echo "flat timing: $$corner corner, clock reference session"; \
+	  env $$design STEP=reference SDC=$(FLAT_SDC) REFERENCE_SDC=$$reference_sdc \
+	    sta -no_splash -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$$corner.reference.log 2>&1; \
+	  grep -E "^(FAIL|flat timing: .*(reference|clock tree))" $(FLAT_DIR)/$$corner.reference.log; \
+	  if [ ! -s $$reference_sdc ]; then \
+	    tail -5 $(FLAT_DIR)/$$corner.reference.log; \
+	    echo "FAIL flat_timing_$$corner: no clock reference in $$reference_sdc"; status=1; continue; \
+	  fi; \
+	  echo "flat timing: $$corner corner, timing session"; \
+	  env $$design STEP=timing SDC=$$reference_sdc \
 	    sta -no_splash -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$$corner.log 2>&1 || status=1; \
 	  grep -E "^(PASS|FAIL|flat timing)" $(FLAT_DIR)/$$corner.log || { tail -5 $(FLAT_DIR)/$$corner.log; status=1; }; \
 	done; \
@@ -97,30 +114,36 @@ check-targets: $(call latest_netlist,jcpr) $(call latest_netlist,jcpr_part)
 	done; \
 	exit $$status
 
-# Pilot revision: reset X on its RTL, scan shift and flat timing on its netlists
-# The pilot top is the base top around the ECO partition, so the top's netlist
-# is the base's and its parasitics are those of the pilot top's sign-off run.
-checks-pilot:
-	@test -d $(ECO_SRC)/rtl || { echo "FAIL checks_pilot: no pilot RTL in $(ECO_SRC)/rtl"; exit 1; }
-	@test -f $(ECO_FLOW_DIR)/jcpr_part/final.v || { echo "FAIL checks_pilot: no pilot netlist in $(ECO_FLOW_DIR)/jcpr_part"; exit 1; }
-	@echo "pilot revision: reset X, scan shift, flat timing"; status=0; \
-	$(MAKE) --no-print-directory check-reset-x RESET_X_RTL=$(ECO_SRC)/rtl RESET_X_DIR=$(CHECK_DIR)/reset_x-pilot || status=1; \
-	$(MAKE) --no-print-directory check-scan SCAN_DIR=$(CHECK_DIR)/scan-pilot \
-	  SCAN_PART_NETLIST=$(ECO_FLOW_DIR)/jcpr_part/final.v SCAN_TOP_NETLIST=$(CHECK_FLOW_DIR)/jcpr/final.v || status=1; \
-	$(MAKE) --no-print-directory check-flat-timing FLAT_DIR=$(CHECK_DIR)/flat-pilot \
-	  FLAT_PART_NETLIST=$(ECO_FLOW_DIR)/jcpr_part/final.v PART_RUN=jcpr_part_pilot.full TOP_RUN=jcpr_pilot.full || status=1; \
+# Each 1.1 revision: reset X on its RTL, scan shift and flat timing on its netlists
+# Its top is the 1.0 top around the revision's partition, so the top's netlist
+# is the base's and its parasitics are those of the revision top's sign-off run.
+# $(call revision_checks,NAME,SOURCE_DIR,FLOW_DIR)
+define revision_checks
+	@test -d $(2)/rtl || { echo "FAIL checks_$(1): no $(1) RTL in $(2)/rtl"; exit 1; }
+	@test -f $(3)/jcpr_part/final.v || { echo "FAIL checks_$(1): no $(1) netlist in $(3)/jcpr_part"; exit 1; }
+	@echo "$(1) revision: reset X, scan shift, flat timing"; status=0; \
+	$(MAKE) --no-print-directory check-reset-x RESET_X_RTL=$(2)/rtl RESET_X_DIR=$(CHECK_DIR)/reset_x-$(1) || status=1; \
+	$(MAKE) --no-print-directory check-scan SCAN_DIR=$(CHECK_DIR)/scan-$(1) \
+	  SCAN_PART_NETLIST=$(3)/jcpr_part/final.v SCAN_TOP_NETLIST=$(CHECK_FLOW_DIR)/jcpr/final.v || status=1; \
+	$(MAKE) --no-print-directory check-flat-timing FLAT_DIR=$(CHECK_DIR)/flat-$(1) \
+	  FLAT_PART_NETLIST=$(3)/jcpr_part/final.v PART_RUN=jcpr_part_$(1).full TOP_RUN=jcpr_$(1).full || status=1; \
 	exit $$status
+endef
 
-# Supply grid of the pilot revision against the base's
-# The pilot's top DEF is a copy of the base top's, so the top comparison holds
-# by construction. It still runs, to catch a top that was rebuilt another way.
+checks-follow:
+	$(call revision_checks,follow,$(FOLLOW_SRC),$(FOLLOW_FLOW_DIR))
+
+checks-pilot:
+	$(call revision_checks,pilot,$(ECO_SRC),$(ECO_FLOW_DIR))
+
+# Supply grid of each ECO stage against its start
+# Both 1.1 tops are copies of the 1.0 top's DEF, so the top comparisons hold
+# by construction. They still run, to catch a top that was rebuilt another way.
 .PHONY: check-supply-grid check-supply-grid-negative
 
 SUPPLY_DIR := $(CHECK_DIR)/supply
-CHECK_PILOT_DIR ?= $(ECO_FLOW_DIR)
 SUPPLY_PART_LEFS = $(PART_MACRO_LEFS)
-SUPPLY_BASE_TOP_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(CHECK_FLOW_DIR)/jcpr_part/views/jcpr_part.lef
-SUPPLY_PILOT_TOP_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(CHECK_PILOT_DIR)/jcpr_part/views/jcpr_part.lef
+supply_top_lefs = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(1)/jcpr_part/views/jcpr_part.lef
 
 # $(call compare_supply,LEVEL,BASE_LAYOUT,BASE_LEFS,PILOT_LAYOUT,PILOT_LEFS,LOG)
 define compare_supply
@@ -130,13 +153,18 @@ endef
 
 check-supply-grid: scripts/compare_supply.py
 	@mkdir -p $(SUPPLY_DIR); status=0; \
-	for level in jcpr_part jcpr; do \
-	  if [ $$level = jcpr ]; then base_lefs="$(SUPPLY_BASE_TOP_LEFS)"; pilot_lefs="$(SUPPLY_PILOT_TOP_LEFS)"; \
-	  else base_lefs="$(SUPPLY_PART_LEFS)"; pilot_lefs="$(SUPPLY_PART_LEFS)"; fi; \
-	  log=$(SUPPLY_DIR)/$$level.log; \
-	  $(call compare_supply,$$level,$(CHECK_FLOW_DIR)/$$level/final.def,$$base_lefs,$(CHECK_PILOT_DIR)/$$level/final.def,$$pilot_lefs,$$log) \
-	    || status=1; \
-	  grep -E "^(PASS|FAIL|  only)" $$log || { tail -5 $$log; status=1; }; \
+	for stage in "follow $(CHECK_FLOW_DIR) $(FOLLOW_FLOW_DIR)" "pilot $(FOLLOW_FLOW_DIR) $(ECO_FLOW_DIR)"; do \
+	  set -- $$stage; \
+	  echo "supply grid: $$1 ECO, $$3 against $$2"; \
+	  for level in jcpr_part jcpr; do \
+	    if [ $$level = jcpr ]; then start_lefs="$(call supply_top_lefs,$(CHECK_FLOW_DIR))"; eco_lefs="$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $$3/jcpr_part/views/jcpr_part.lef"; \
+	    else start_lefs="$(SUPPLY_PART_LEFS)"; eco_lefs="$(SUPPLY_PART_LEFS)"; fi; \
+	    if [ $$level = jcpr ]; then start_def=$(CHECK_FLOW_DIR)/jcpr/final.def; else start_def=$$2/jcpr_part/final.def; fi; \
+	    log=$(SUPPLY_DIR)/$$1_$$level.log; \
+	    $(call compare_supply,$$level,$$start_def,$$start_lefs,$$3/$$level/final.def,$$eco_lefs,$$log) \
+	      || status=1; \
+	    grep -E "^(PASS|FAIL|  only)" $$log || { tail -5 $$log; status=1; }; \
+	  done; \
 	done; \
 	exit $$status
 
@@ -158,4 +186,4 @@ check-supply-grid-negative: scripts/compare_supply.py scripts/shift_supply_strap
 # Feed points of the top's sign-off configurations against the floorplan's bumps
 .PHONY: check-power-sources
 check-power-sources: $(CHECK_FLOW_DIR)/jcpr/floorplan.odb scripts/power_sources.py
-	python3 scripts/power_sources.py $(CHECK_FLOW_DIR)/jcpr/floorplan.log --check signoff/jcpr.toml signoff/jcpr_pilot.toml
+	python3 scripts/power_sources.py $(CHECK_FLOW_DIR)/jcpr/floorplan.log --check signoff/jcpr.toml signoff/jcpr_follow.toml signoff/jcpr_pilot.toml

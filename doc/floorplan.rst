@@ -240,10 +240,31 @@ The clock gates (``jcpr_clock_gate``, the kit's ICG cell) gate the symbol path
 and the refinement by valid, with ``scan_en`` as their test enable. The metric
 path is never gated.
 
+Flat timing
+-----------
+
+``make check-flat-timing`` links the final netlists of the top and of the four
+partitions with their parasitics and times the whole hierarchy with the top's
+functional constraints at the slow and fast corners. The check fails on
+negative slack, and flat timing must keep at least 5 ps of setup and hold
+slack at both corners, which you read from its PASS lines.
+
+The constraints count the port budgets from the top register whose clock
+arrival is nearest the mean over the top's own registers, because that is
+the reference the top is signed off with, where the partitions are timing
+views. Linked flat, the partitions' flops would join that mean at their own
+insertion delay and move the reference, so the check picks the register from
+the top's registers alone and times the design with a copy of the
+constraints that names it. You will find the chosen pins and the copy in
+``build/checks/flat`` beside the reports.
+
 Static IR drop
 --------------
 
 The block may drop 3% of the supply. Since the drops of the levels add, the
 limit is shared: 1.5% inside each partition, measured from its M6 pins, and
-1.5% in the top, from its M9 straps to the partitions' pins. Each memory is
-taken as 2.5 mW.
+1.5% in the top, from its M9 straps to the partitions' pins. The
+specification takes each memory as 2.5 mW for drop analysis. Sign-off adds
+these 2.5 mW to the memory's own power in the kit's typical view (5.85 mW),
+so each memory counts 8.35 mW in the drop figures, which are therefore
+conservative.
