@@ -12,7 +12,9 @@ A second review of the plan, after the RTL freeze, worked the cases in rows
 and the test was added all the same. After the first full pass, the plan's
 second-pass decisions (refinement, outline, top clock, margins) were read
 against the requirements, the specification, the floorplan and the run
-records, and rows 19 to 23 hold what that reading found.
+records, and rows 19 to 23 hold what that reading found. The plan of
+release 1.1 (the follow ECO) was read the same way against the testbench and
+the ECO scripts, and rows 24 to 28 hold what that reading found.
 
 .. list-table::
    :header-rows: 1
@@ -254,3 +256,69 @@ records, and rows 19 to 23 hold what that reading found.
        the largest ramp followed without errors.
      - Bench runs ``ramp`` and ``laser``, against the refinement of commit
        9f23bdd on the same draws (``make bench-compare``).
+   * - 24
+     - Each laser draw was held to 0.00447 (572 errors in 128,000 symbols),
+       the first freeze's mean over six draws. The first freeze itself made
+       611, 706 and 592 errors on three of those draws, so a design equal to
+       it fails a single draw about half the time, and seven draws pass
+       together only about 6% of the time.
+     - serious
+     - Each draw, the burst case included, is held to the first freeze's
+       count on the same draw, and the set to its total. The counts are
+       measured on the testbench's own generator and typed in with the run
+       that gave them.
+     - Bench run ``laser`` over six seeds and the burst case, in both
+       simulators (record r17); the burst case fails on the refinement of
+       release 1.0.
+   * - 25
+     - A fix at the cause might give back more than one fine step a symbol,
+       or give back inside the dead zone. The specification's one-step bound
+       and the model's per-symbol check would then fail every laser, ramp
+       and halfway run; giving back inside the dead zone already failed the
+       halfway case once (SER 0.00069).
+     - serious
+     - If needed, the bound becomes at most two fine steps a symbol, still
+       none inside the dead zone, with the specification and the model's
+       check changed together. The fix that was taken (a store that starts
+       again on a step against it) gives back at one fine step a symbol, so
+       the bound and the check stay as they are.
+     - The model's per-symbol check in every bench run of the 1.1 revisions;
+       the halfway case ``steps`` at 0 errors.
+   * - 26
+     - The ECO script copied the whole fan-in cone of each changed register.
+       A change to the give-back touches the stores of four refinements,
+       about 212 cells a partition against 150, before repair cells.
+     - serious
+     - The changed cone was synthesized and counted first (415 gates to
+       copy, 281 nets found in the base). The follow ECO therefore splices a
+       small synthesized restart logic in front of each store's existing
+       data input and keeps every base gate. Each stage is held to 150 cells
+       and 1% moved against its own start, and the pilot revision's total
+       against 1.0 is reported.
+     - Goals ``cells_added`` and ``cells_moved_pct`` of both ECO
+       configurations; equivalence of each stage (record r18).
+   * - 27
+     - The follow refinement exists only in the patched copy, while the
+       same-draws comparison and the own checks read ``rtl/`` and
+       ``build/flow/``, so a clean ``make signoff`` of 1.1 would judge release
+       1.0.
+     - serious
+     - ``make signoff`` runs the own checks on the 1.1 revisions' sources
+       and layouts, and the same-draws comparison on the patched copy
+       against the refinements of release 1.0 and commit 9f23bdd.
+     - The release run's record, which lists the sources and layouts that
+       each check read.
+   * - 28
+     - The pilot bench patch had ``$urandom`` lines as context and drew values
+       of its own, so a new generator breaks it and leaves the pilot runs
+       simulator-dependent. Two draws in one expression have no fixed
+       order. The flat hold miss lies on west-port-to-top-register paths,
+       where the partition's view plays no part. An ECO top folder holds no
+       ``hold.def`` to start from.
+     - minor
+     - The pilot bench patch is rebased and draws from the generator, one
+       draw per statement, with a stimulus checksum printed in both
+       simulators. The flat check takes the constraints' clock reference and
+       keeps +5 ps. Both 1.1 tops start from the 1.0 top's ``hold.def``.
+     - Identical ``FIGURE`` lines and checksum in both simulators; flat
+       timing at both corners; the frozen check of both 1.1 tops.

@@ -12,17 +12,29 @@ constraints, in two revisions. The function is described in
 Revisions
 ---------
 
-The two revisions differ only inside the partition. In the base revision
-the refinement checks each subcarrier for a quarter-turn slip against its
-own decisions, and pilot symbols, if the transmitter sends any, are treated
-as data. In the pilot revision the slip check compares with the known QPSK
-pilot points on the pilot positions, so a subcarrier that is locked a
-quarter turn off is turned back at its first pilot. The pilot revision is
-an ECO on the base's routed partition that keeps its pins, outline, macros,
-power grid, placement and clock tree, and its top is the base top merged
-with the pilot partition's GDS (``doc/pilot_revision.rst``). Both revisions
-therefore have the same ports, register map, outline, pins, bumps and clock
-tree, and either one drops into the same place in the chip.
+Release 1.1 ships two revisions, and they differ only inside the partition.
+In the base revision the refinement checks each subcarrier for a
+quarter-turn slip against its own decisions, and pilot symbols, if the
+transmitter sends any, are treated as data. In the pilot revision the slip
+check compares with the known QPSK pilot points on the pilot positions, so a
+subcarrier that is locked a quarter turn off is turned back at its first
+pilot (``doc/pilot_revision.rst``).
+
+Both revisions of 1.1 carry the follow change over release 1.0. In release
+1.0 a step of the common estimate against the steps still stored in a
+refinement was netted against them, and the stored steps had often been
+followed already by the tracking loop. When the laser phase turned fast, too
+little was then left to give back, and the angle lagged by up to 27 degrees
+(``runs/r17_follow.rst``). In 1.1 such a step starts the store again at one
+coarse step in its direction, so the angle follows the estimate through the
+turn. The change is an ECO on release 1.0's routed partition (the follow
+ECO), and the pilot revision is a second ECO on that one. Each keeps the
+pins, outline, macros, power grid, placement and clock tree of its start,
+and both tops are the 1.0 top merged with their partition's GDS
+(``runs/r18_eco.rst``). All revisions therefore have the same ports,
+register map, outline, pins, bumps and clock tree, and any one drops into
+the same place in the chip. Release 1.0's base revision stays buildable from
+the sources as they are, since it is the start of both ECOs.
 
 Use the base revision unless the transmitter inserts pilots exactly as
 ``doc/pilot_revision.rst`` defines them. The pilot format awaits the
@@ -31,7 +43,7 @@ the pilot revision ``eq_strobe`` sets the pilot positions and must mark the
 first symbol of each frame, and data on a pilot position can turn its
 subcarrier by a false quarter turn. In the base revision ``eq_strobe`` has no
 effect on the function. Software cannot tell the revisions apart, because
-the register map, ``INFO`` included, is the same in both.
+the register map, ``INFO`` included, is the same in all of them.
 
 Outline, pins and layers
 ------------------------
@@ -91,8 +103,33 @@ feeds each pad at two points on each of its bars.
 The block may lose 3% of the supply in static IR drop, shared evenly
 between the levels. Each partition may drop 1.5% from its M6 pins, and the
 top 1.5% from its M9 straps at the bumps to the partitions' pins. Any drop
-ahead of the bumps, in the package and the chip, is yours to budget. Power
-and drop analysis take each memory as 2.5 mW.
+ahead of the bumps, in the package and the chip, is yours to budget. The
+specification assumes 2.5 mW a memory for drop analysis. Sign-off's power and
+drop analysis add these 2.5 mW to each memory's own power in the kit's
+typical view (5.85 mW), so each memory counts 8.35 mW and the drop figures
+are conservative.
+
+Power
+-----
+
+Sign-off estimates the power of each level at the typical corner (TT
+libraries, 0.7 V, 25 C, with the parasitics extracted at that corner), with
+the switching activity of the bench's sustained workload run. The figures
+below are estimates, because the memories have a typical view only and the
+kit gives them no real power model. The first column counts each memory as
+sign-off does (8.35 mW), and the second at the specification's 2.5 mW.
+
+==========================  =================  ======================
+Level                       Sign-off (mW)      Memories at 2.5 mW (mW)
+==========================  =================  ======================
+partition ``jcpr_part``     68.1               32.9
+top's own logic             6.8                6.8
+block, with four partitions 295.7              143.5
+==========================  =================  ======================
+
+These are release 1.0's figures (run r16). Each partition's logic takes about
+17.9 mW of it, its six memories 50.1 mW as sign-off counts them, and the top's
+two memories 16.7 mW.
 
 Clocks, resets and modes
 ------------------------
@@ -228,7 +265,7 @@ two ``fakeregfile_128x64`` for the symbol delay line, and the top two
 typical timing view only, so sign-off derates their delays by 10% rather
 than the 5% of the cells. A 218 ps clock-to-output, for example, is timed as
 240 ps. Figures that rest on their views (timing through a memory, power,
-and IR drop at 2.5 mW a memory) are estimates. The kit has no layout for
+and IR drop) are estimates. The kit has no layout for
 these macros, so their cells in the GDS are empty. The chip needs real
 memories of the same outline and pins in their place, with matching views.
 For simulation, the project's models of the memories and of the clock gate

@@ -504,9 +504,12 @@ false lock after the phase is lost         no symbol errors from 400 valid symbo
 phase ramp                                 followed without symbol errors up to one fine
                                            step a symbol (2.25 degrees, 6.6 MHz of
                                            offset at N = 5 and 1.0625 GBd)
-laser phase walk                           no more symbol errors than the
+laser phase walk (200 kHz)                 on each draw (seeds 13 and 21 to 25, and the
+                                           burst case) and over the seven together, no
+                                           more symbol errors than the
                                            estimate-following refinement of the first
-                                           freeze on the same draws, and no slip flag
+                                           freeze (commit 9f23bdd) on the same draw, and
+                                           no slip flag
 subcarrier strayed beyond the threshold    turned back and flagged exactly once
 =========================================  ===============================================
 

@@ -22,7 +22,7 @@ define eco_sources
 	sed -i -E 's#"(rtl|tb|tests|models)/#"$(1)/\1/#g' $(1)/design.json $(1)/designs/jcpr_part.json
 endef
 
-ECO_SOURCE_INPUTS := $(RTL_FILES) $(wildcard tb/* tests/* tests/cases/* models/* doc/*) design.json designs/jcpr_part.json
+ECO_SOURCE_INPUTS := $(RTL_FILES) $(wildcard tb/* tests/* tests/cases/* models/*) doc/specification.rst design.json designs/jcpr_part.json
 
 follow-sources: $(FOLLOW_SRC)/design.json
 eco-sources: $(ECO_SRC)/design.json
