@@ -72,6 +72,7 @@ define layout_netlist
 endef
 
 # Equivalence with the RTL: $(call equivalence,LEVEL,SDC,SYNTH_NETLIST,NETLIST,WORK_DIR,FILES)
+# EQ_BUDGET_S bounds the proof's wall time; the ECOs' proofs, run outside CI, get more.
 # Without the stages of synthesis the search runs out of time, so synthesis
 # runs again here to write them, and must give SYNTH_NETLIST once more.
 # eqcheck refuses paths through a symbolic link and inputs in its own folder:
@@ -79,6 +80,7 @@ endef
 # With scan_en held low the scan flops act as plain flops. The scan outputs
 # are taken off the reference and off a copy of the netlist, since the RTL
 # ties them low and the layout drives them from the chains.
+EQ_BUDGET_S ?= 240
 EQ_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQ_LIBS = $(foreach vt,LVT RVT SLVT, \
             $(wildcard $(foreach group,AO INVBUF OA SIMPLE,$(EQ_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)) \
@@ -116,7 +118,7 @@ define equivalence
 	  echo "constants: {scan_en: 0}"; \
 	  echo "hints: ['in/stages']"; \
 	  echo "threads: $(THREADS)"; \
-	  echo "budget_wall_s: 240"; \
+	  echo "budget_wall_s: $(EQ_BUDGET_S)"; \
 	  echo "report_json: 'report.json'"; \
 	  echo "log_file: 'eqcheck.log'"; } > $(5)/job.yaml
 	@echo "equivalence: proof of $(1), up to 4 minutes"
