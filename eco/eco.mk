@@ -137,3 +137,16 @@ eco-top: $(ECO_TOP_DIR)/final.gds
 follow-cone: $(FOLLOW_PART_DIR)/synth/jcpr_part.v $(FOLLOW_PART_DIR)/base.v scripts/eco_match.py
 	python3 scripts/eco_match.py --base $(FOLLOW_PART_DIR)/base.v --new $(FOLLOW_PART_DIR)/synth/jcpr_part.v \
 	  --liberty $(EQ_LIBS) --registers 'g_refine*.u_refine.store*' --out $(FOLLOW_PART_DIR)/cone_map.txt
+
+# Equivalence of each ECO's routed partition with its revision's RTL
+# The hold database is the ECO's logic; the final stage adds only fill.
+.PHONY: equivalence-follow equivalence-pilot
+equivalence-follow: EQ_BUDGET_S = 900
+equivalence-follow: $(FOLLOW_PART_DIR)/hold.odb $(FOLLOW_PART_DIR)/synth/jcpr_part.v
+	$(call layout_netlist,$<,$(EQ_DIR)/jcpr_part.follow.v)
+	$(call equivalence,jcpr_part,constraints/jcpr_part.func.sdc,$(FOLLOW_PART_DIR)/synth/jcpr_part.v,$(EQ_DIR)/jcpr_part.follow.v,$(EQ_DIR)/jcpr_part_follow,$(FOLLOW_RTL_FILES))
+
+equivalence-pilot: EQ_BUDGET_S = 900
+equivalence-pilot: $(ECO_PART_DIR)/hold.odb $(ECO_PART_DIR)/synth/jcpr_part.v
+	$(call layout_netlist,$<,$(EQ_DIR)/jcpr_part.pilot.v)
+	$(call equivalence,jcpr_part,constraints/jcpr_part.func.sdc,$(ECO_PART_DIR)/synth/jcpr_part.v,$(EQ_DIR)/jcpr_part.pilot.v,$(EQ_DIR)/jcpr_part_pilot,$(ECO_RTL_FILES))

@@ -2,21 +2,18 @@ name,figure,value
 jcpr,bench_cycles,3755
 jcpr,bench_delay_h0_offset_symbol_error_rate,0
 jcpr,bench_delay_h0_offset_symbol_errors,0
-jcpr,bench_hold_last_error_symbols,2
-jcpr,bench_laser_200k_symbol_error_rate,0.001141
-jcpr,bench_laser_200k_symbol_errors,146
-jcpr,bench_laser_2m_symbol_error_rate,0.229508
-jcpr,bench_laser_2m_symbol_errors,29377
+jcpr,bench_hold_last_error_symbols,26
 jcpr,bench_phase_feedback_cycles,24
 jcpr,bench_phase_feedback_delay,7
 jcpr,bench_phase_feedback_half,5
-jcpr,bench_ramp_10_eighths_symbol_error_rate,4.3e-05
-jcpr,bench_ramp_10_eighths_symbol_errors,3
-jcpr,bench_ramp_12_eighths_symbol_error_rate,0.015426
-jcpr,bench_ramp_12_eighths_symbol_errors,1086
+jcpr,bench_ramp_10_eighths_symbol_error_rate,1.4e-05
+jcpr,bench_ramp_10_eighths_symbol_errors,1
+jcpr,bench_ramp_12_eighths_symbol_error_rate,0.016065
+jcpr,bench_ramp_12_eighths_symbol_errors,1131
 jcpr,bench_ramp_8_eighths_symbol_error_rate,0
 jcpr,bench_ramp_8_eighths_symbol_errors,0
-jcpr,bench_reset_last_error_symbols,35
+jcpr,bench_reset_last_error_symbols,44
+jcpr,bench_stimulus_checksum,1.32165e+19
 jcpr,bench_symbols_per_cycle,32
 jcpr,bench_unwrap_estimate_error,0
 jcpr,bench_walk_symbol_error_rate,0
@@ -28,29 +25,75 @@ jcpr,exceptions,16
 jcpr,hold_slack_ns,0.012334
 jcpr,max_delays_ns,0.941
 jcpr,period_ns,0.941
-jcpr,power_mw,295.714
+jcpr,power_mw,296.398
 jcpr,setup_slack_ns,0.013422
 jcpr,synth_cells,5080
 jcpr,timed_endpoints,9612
 jcpr,wire_length_um,83819.5
+jcpr_follow,bench_cycles,3755
+jcpr_follow,bench_delay_h0_offset_symbol_error_rate,0
+jcpr_follow,bench_delay_h0_offset_symbol_errors,0
+jcpr_follow,bench_hold_last_error_symbols,26
+jcpr_follow,bench_laser_200k_burst_symbol_error_rate,0.002234
+jcpr_follow,bench_laser_200k_burst_symbol_errors,286
+jcpr_follow,bench_laser_200k_seed13_symbol_error_rate,0.000758
+jcpr_follow,bench_laser_200k_seed13_symbol_errors,97
+jcpr_follow,bench_laser_200k_seed21_symbol_error_rate,0.00225
+jcpr_follow,bench_laser_200k_seed21_symbol_errors,288
+jcpr_follow,bench_laser_200k_seed22_symbol_error_rate,0.001164
+jcpr_follow,bench_laser_200k_seed22_symbol_errors,149
+jcpr_follow,bench_laser_200k_seed23_symbol_error_rate,0.000531
+jcpr_follow,bench_laser_200k_seed23_symbol_errors,68
+jcpr_follow,bench_laser_200k_seed24_symbol_error_rate,0.001047
+jcpr_follow,bench_laser_200k_seed24_symbol_errors,134
+jcpr_follow,bench_laser_200k_seed25_symbol_error_rate,0.000648
+jcpr_follow,bench_laser_200k_seed25_symbol_errors,83
+jcpr_follow,bench_laser_200k_total_symbol_errors,1105
+jcpr_follow,bench_laser_2m_symbol_error_rate,0.525477
+jcpr_follow,bench_laser_2m_symbol_errors,67261
+jcpr_follow,bench_phase_feedback_cycles,24
+jcpr_follow,bench_phase_feedback_delay,7
+jcpr_follow,bench_phase_feedback_half,5
+jcpr_follow,bench_ramp_10_eighths_symbol_error_rate,1.4e-05
+jcpr_follow,bench_ramp_10_eighths_symbol_errors,1
+jcpr_follow,bench_ramp_12_eighths_symbol_error_rate,0.020866
+jcpr_follow,bench_ramp_12_eighths_symbol_errors,1469
+jcpr_follow,bench_ramp_8_eighths_symbol_error_rate,0
+jcpr_follow,bench_ramp_8_eighths_symbol_errors,0
+jcpr_follow,bench_reset_last_error_symbols,44
+jcpr_follow,bench_stimulus_checksum,1.32165e+19
+jcpr_follow,bench_symbols_per_cycle,32
+jcpr_follow,bench_unwrap_estimate_error,0
+jcpr_follow,bench_walk_symbol_error_rate,0
+jcpr_follow,cell_area_um2,1344.23
+jcpr_follow,cells_moved_pct,0
+jcpr_follow,core_area_um2,60157.6
+jcpr_follow,die_area_um2,61288
+jcpr_follow,excepted_endpoints,1004
+jcpr_follow,exceptions,16
+jcpr_follow,hold_slack_ns,0.012334
+jcpr_follow,max_delays_ns,0.941
+jcpr_follow,period_ns,0.941
+jcpr_follow,power_mw,296.41
+jcpr_follow,setup_slack_ns,0.013422
+jcpr_follow,synth_cells,5080
+jcpr_follow,timed_endpoints,9612
+jcpr_follow,wire_length_um,83819.5
 jcpr_part,bench_cycles,3755
 jcpr_part,bench_delay_h0_offset_symbol_error_rate,0
 jcpr_part,bench_delay_h0_offset_symbol_errors,0
-jcpr_part,bench_hold_last_error_symbols,2
-jcpr_part,bench_laser_200k_symbol_error_rate,0.001141
-jcpr_part,bench_laser_200k_symbol_errors,146
-jcpr_part,bench_laser_2m_symbol_error_rate,0.229508
-jcpr_part,bench_laser_2m_symbol_errors,29377
+jcpr_part,bench_hold_last_error_symbols,26
 jcpr_part,bench_phase_feedback_cycles,24
 jcpr_part,bench_phase_feedback_delay,7
 jcpr_part,bench_phase_feedback_half,5
-jcpr_part,bench_ramp_10_eighths_symbol_error_rate,4.3e-05
-jcpr_part,bench_ramp_10_eighths_symbol_errors,3
-jcpr_part,bench_ramp_12_eighths_symbol_error_rate,0.015426
-jcpr_part,bench_ramp_12_eighths_symbol_errors,1086
+jcpr_part,bench_ramp_10_eighths_symbol_error_rate,1.4e-05
+jcpr_part,bench_ramp_10_eighths_symbol_errors,1
+jcpr_part,bench_ramp_12_eighths_symbol_error_rate,0.016065
+jcpr_part,bench_ramp_12_eighths_symbol_errors,1131
 jcpr_part,bench_ramp_8_eighths_symbol_error_rate,0
 jcpr_part,bench_ramp_8_eighths_symbol_errors,0
-jcpr_part,bench_reset_last_error_symbols,35
+jcpr_part,bench_reset_last_error_symbols,44
+jcpr_part,bench_stimulus_checksum,1.32165e+19
 jcpr_part,bench_symbols_per_cycle,32
 jcpr_part,bench_unwrap_estimate_error,0
 jcpr_part,bench_walk_symbol_error_rate,0
@@ -61,63 +104,139 @@ jcpr_part,excepted_endpoints,0
 jcpr_part,exceptions,2
 jcpr_part,hold_slack_ns,0.010229
 jcpr_part,period_ns,0.941
-jcpr_part,power_mw,68.0592
+jcpr_part,power_mw,68.2418
 jcpr_part,setup_slack_ns,0.029645
 jcpr_part,synth_cells,26016
 jcpr_part,timed_endpoints,17498
 jcpr_part,wire_length_um,114962
+jcpr_part_follow,bench_cycles,3755
+jcpr_part_follow,bench_delay_h0_offset_symbol_error_rate,0
+jcpr_part_follow,bench_delay_h0_offset_symbol_errors,0
+jcpr_part_follow,bench_hold_last_error_symbols,26
+jcpr_part_follow,bench_laser_200k_burst_symbol_error_rate,0.002234
+jcpr_part_follow,bench_laser_200k_burst_symbol_errors,286
+jcpr_part_follow,bench_laser_200k_seed13_symbol_error_rate,0.000758
+jcpr_part_follow,bench_laser_200k_seed13_symbol_errors,97
+jcpr_part_follow,bench_laser_200k_seed21_symbol_error_rate,0.00225
+jcpr_part_follow,bench_laser_200k_seed21_symbol_errors,288
+jcpr_part_follow,bench_laser_200k_seed22_symbol_error_rate,0.001164
+jcpr_part_follow,bench_laser_200k_seed22_symbol_errors,149
+jcpr_part_follow,bench_laser_200k_seed23_symbol_error_rate,0.000531
+jcpr_part_follow,bench_laser_200k_seed23_symbol_errors,68
+jcpr_part_follow,bench_laser_200k_seed24_symbol_error_rate,0.001047
+jcpr_part_follow,bench_laser_200k_seed24_symbol_errors,134
+jcpr_part_follow,bench_laser_200k_seed25_symbol_error_rate,0.000648
+jcpr_part_follow,bench_laser_200k_seed25_symbol_errors,83
+jcpr_part_follow,bench_laser_200k_total_symbol_errors,1105
+jcpr_part_follow,bench_laser_2m_symbol_error_rate,0.525477
+jcpr_part_follow,bench_laser_2m_symbol_errors,67261
+jcpr_part_follow,bench_phase_feedback_cycles,24
+jcpr_part_follow,bench_phase_feedback_delay,7
+jcpr_part_follow,bench_phase_feedback_half,5
+jcpr_part_follow,bench_ramp_10_eighths_symbol_error_rate,1.4e-05
+jcpr_part_follow,bench_ramp_10_eighths_symbol_errors,1
+jcpr_part_follow,bench_ramp_12_eighths_symbol_error_rate,0.020866
+jcpr_part_follow,bench_ramp_12_eighths_symbol_errors,1469
+jcpr_part_follow,bench_ramp_8_eighths_symbol_error_rate,0
+jcpr_part_follow,bench_ramp_8_eighths_symbol_errors,0
+jcpr_part_follow,bench_reset_last_error_symbols,44
+jcpr_part_follow,bench_stimulus_checksum,1.32165e+19
+jcpr_part_follow,bench_symbols_per_cycle,32
+jcpr_part_follow,bench_unwrap_estimate_error,0
+jcpr_part_follow,bench_walk_symbol_error_rate,0
+jcpr_part_follow,cell_area_um2,4178.32
+jcpr_part_follow,cells_moved_pct,0
+jcpr_part_follow,core_area_um2,10045.4
+jcpr_part_follow,die_area_um2,10498.6
+jcpr_part_follow,excepted_endpoints,0
+jcpr_part_follow,exceptions,2
+jcpr_part_follow,hold_slack_ns,0.010215
+jcpr_part_follow,period_ns,0.941
+jcpr_part_follow,power_mw,68.2448
+jcpr_part_follow,setup_slack_ns,0.021201
+jcpr_part_follow,synth_cells,26060
+jcpr_part_follow,timed_endpoints,17498
+jcpr_part_follow,wire_length_um,115379
 jcpr_part_pilot,bench_cycles,3755
 jcpr_part_pilot,bench_delay_h0_offset_symbol_error_rate,0
 jcpr_part_pilot,bench_delay_h0_offset_symbol_errors,0
-jcpr_part_pilot,bench_hold_last_error_symbols,29
-jcpr_part_pilot,bench_laser_200k_symbol_error_rate,0.00125
-jcpr_part_pilot,bench_laser_200k_symbol_errors,160
-jcpr_part_pilot,bench_laser_2m_symbol_error_rate,0.246695
-jcpr_part_pilot,bench_laser_2m_symbol_errors,31577
+jcpr_part_pilot,bench_hold_last_error_symbols,30
+jcpr_part_pilot,bench_laser_200k_burst_symbol_error_rate,0.002242
+jcpr_part_pilot,bench_laser_200k_burst_symbol_errors,287
+jcpr_part_pilot,bench_laser_200k_seed13_symbol_error_rate,0.00075
+jcpr_part_pilot,bench_laser_200k_seed13_symbol_errors,96
+jcpr_part_pilot,bench_laser_200k_seed21_symbol_error_rate,0.002477
+jcpr_part_pilot,bench_laser_200k_seed21_symbol_errors,317
+jcpr_part_pilot,bench_laser_200k_seed22_symbol_error_rate,0.001148
+jcpr_part_pilot,bench_laser_200k_seed22_symbol_errors,147
+jcpr_part_pilot,bench_laser_200k_seed23_symbol_error_rate,0.000703
+jcpr_part_pilot,bench_laser_200k_seed23_symbol_errors,90
+jcpr_part_pilot,bench_laser_200k_seed24_symbol_error_rate,0.001125
+jcpr_part_pilot,bench_laser_200k_seed24_symbol_errors,144
+jcpr_part_pilot,bench_laser_200k_seed25_symbol_error_rate,0.000812
+jcpr_part_pilot,bench_laser_200k_seed25_symbol_errors,104
+jcpr_part_pilot,bench_laser_200k_total_symbol_errors,1185
+jcpr_part_pilot,bench_laser_2m_symbol_error_rate,0.183094
+jcpr_part_pilot,bench_laser_2m_symbol_errors,23436
 jcpr_part_pilot,bench_phase_feedback_cycles,24
 jcpr_part_pilot,bench_phase_feedback_delay,7
 jcpr_part_pilot,bench_phase_feedback_half,5
-jcpr_part_pilot,bench_ramp_10_eighths_symbol_error_rate,1.4e-05
-jcpr_part_pilot,bench_ramp_10_eighths_symbol_errors,1
-jcpr_part_pilot,bench_ramp_12_eighths_symbol_error_rate,0.020057
-jcpr_part_pilot,bench_ramp_12_eighths_symbol_errors,1412
+jcpr_part_pilot,bench_ramp_10_eighths_symbol_error_rate,2.8e-05
+jcpr_part_pilot,bench_ramp_10_eighths_symbol_errors,2
+jcpr_part_pilot,bench_ramp_12_eighths_symbol_error_rate,0.02331
+jcpr_part_pilot,bench_ramp_12_eighths_symbol_errors,1641
 jcpr_part_pilot,bench_ramp_8_eighths_symbol_error_rate,0
 jcpr_part_pilot,bench_ramp_8_eighths_symbol_errors,0
-jcpr_part_pilot,bench_reset_last_error_symbols,35
+jcpr_part_pilot,bench_reset_last_error_symbols,44
+jcpr_part_pilot,bench_stimulus_checksum,1.58134e+19
 jcpr_part_pilot,bench_symbols_per_cycle,32
 jcpr_part_pilot,bench_unwrap_estimate_error,0
 jcpr_part_pilot,bench_walk_symbol_error_rate,0
-jcpr_part_pilot,cell_area_um2,4183.16
+jcpr_part_pilot,cell_area_um2,4191.69
 jcpr_part_pilot,cells_moved_pct,0
 jcpr_part_pilot,core_area_um2,10045.4
 jcpr_part_pilot,die_area_um2,10498.6
 jcpr_part_pilot,excepted_endpoints,0
 jcpr_part_pilot,exceptions,2
-jcpr_part_pilot,hold_slack_ns,0.008837
+jcpr_part_pilot,hold_slack_ns,0.010218
 jcpr_part_pilot,period_ns,0.941
-jcpr_part_pilot,power_mw,68.1426
-jcpr_part_pilot,setup_slack_ns,0.03039
-jcpr_part_pilot,synth_cells,26531
+jcpr_part_pilot,power_mw,68.2992
+jcpr_part_pilot,setup_slack_ns,0.021097
+jcpr_part_pilot,synth_cells,26306
 jcpr_part_pilot,timed_endpoints,17558
-jcpr_part_pilot,wire_length_um,116975
+jcpr_part_pilot,wire_length_um,117343
 jcpr_pilot,bench_cycles,3755
 jcpr_pilot,bench_delay_h0_offset_symbol_error_rate,0
 jcpr_pilot,bench_delay_h0_offset_symbol_errors,0
-jcpr_pilot,bench_hold_last_error_symbols,29
-jcpr_pilot,bench_laser_200k_symbol_error_rate,0.00125
-jcpr_pilot,bench_laser_200k_symbol_errors,160
-jcpr_pilot,bench_laser_2m_symbol_error_rate,0.246695
-jcpr_pilot,bench_laser_2m_symbol_errors,31577
+jcpr_pilot,bench_hold_last_error_symbols,30
+jcpr_pilot,bench_laser_200k_burst_symbol_error_rate,0.002242
+jcpr_pilot,bench_laser_200k_burst_symbol_errors,287
+jcpr_pilot,bench_laser_200k_seed13_symbol_error_rate,0.00075
+jcpr_pilot,bench_laser_200k_seed13_symbol_errors,96
+jcpr_pilot,bench_laser_200k_seed21_symbol_error_rate,0.002477
+jcpr_pilot,bench_laser_200k_seed21_symbol_errors,317
+jcpr_pilot,bench_laser_200k_seed22_symbol_error_rate,0.001148
+jcpr_pilot,bench_laser_200k_seed22_symbol_errors,147
+jcpr_pilot,bench_laser_200k_seed23_symbol_error_rate,0.000703
+jcpr_pilot,bench_laser_200k_seed23_symbol_errors,90
+jcpr_pilot,bench_laser_200k_seed24_symbol_error_rate,0.001125
+jcpr_pilot,bench_laser_200k_seed24_symbol_errors,144
+jcpr_pilot,bench_laser_200k_seed25_symbol_error_rate,0.000812
+jcpr_pilot,bench_laser_200k_seed25_symbol_errors,104
+jcpr_pilot,bench_laser_200k_total_symbol_errors,1185
+jcpr_pilot,bench_laser_2m_symbol_error_rate,0.183094
+jcpr_pilot,bench_laser_2m_symbol_errors,23436
 jcpr_pilot,bench_phase_feedback_cycles,24
 jcpr_pilot,bench_phase_feedback_delay,7
 jcpr_pilot,bench_phase_feedback_half,5
-jcpr_pilot,bench_ramp_10_eighths_symbol_error_rate,1.4e-05
-jcpr_pilot,bench_ramp_10_eighths_symbol_errors,1
-jcpr_pilot,bench_ramp_12_eighths_symbol_error_rate,0.020057
-jcpr_pilot,bench_ramp_12_eighths_symbol_errors,1412
+jcpr_pilot,bench_ramp_10_eighths_symbol_error_rate,2.8e-05
+jcpr_pilot,bench_ramp_10_eighths_symbol_errors,2
+jcpr_pilot,bench_ramp_12_eighths_symbol_error_rate,0.02331
+jcpr_pilot,bench_ramp_12_eighths_symbol_errors,1641
 jcpr_pilot,bench_ramp_8_eighths_symbol_error_rate,0
 jcpr_pilot,bench_ramp_8_eighths_symbol_errors,0
-jcpr_pilot,bench_reset_last_error_symbols,35
+jcpr_pilot,bench_reset_last_error_symbols,44
+jcpr_pilot,bench_stimulus_checksum,1.58134e+19
 jcpr_pilot,bench_symbols_per_cycle,32
 jcpr_pilot,bench_unwrap_estimate_error,0
 jcpr_pilot,bench_walk_symbol_error_rate,0
@@ -130,7 +249,7 @@ jcpr_pilot,exceptions,16
 jcpr_pilot,hold_slack_ns,0.012334
 jcpr_pilot,max_delays_ns,0.941
 jcpr_pilot,period_ns,0.941
-jcpr_pilot,power_mw,296.056
+jcpr_pilot,power_mw,296.623
 jcpr_pilot,setup_slack_ns,0.013422
 jcpr_pilot,synth_cells,5080
 jcpr_pilot,timed_endpoints,9612
