@@ -151,8 +151,10 @@ ci: lint ci-function ci-layout ci-early
 
 # Rebuild every level of every configuration to GDS, sign off each, then run the project's checks
 # Release 1.0's base is the start of the follow ECO (the base revision of 1.1),
-# which is the start of the pilot ECO (the pilot revision of 1.1). Each step
-# runs even when an earlier one fails, and the target fails if any did.
+# which is the start of the pilot ECO (the pilot revision of 1.1). After the
+# checks come the same-draws comparison of the follow refinement and the
+# proofs of both ECO partitions against their RTL. Each step runs even when
+# an earlier one fails, and the target fails if any did.
 SIGNOFF_CONFIGURATIONS := jcpr_part jcpr jcpr_part_follow jcpr_follow jcpr_part_pilot jcpr_pilot
 
 signoff:
@@ -163,6 +165,8 @@ signoff:
 	done; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) bench-compare-release || status=1; \
+	$(MAKE) equivalence-follow || status=1; \
+	$(MAKE) equivalence-pilot || status=1; \
 	exit $$status
 
 clean:
