@@ -119,17 +119,20 @@ below are estimates, because the memories have a typical view only and the
 kit gives them no real power model. The first column counts each memory as
 sign-off does (8.35 mW), and the second at the specification's 2.5 mW.
 
-==========================  =================  ======================
-Level                       Sign-off (mW)      Memories at 2.5 mW (mW)
-==========================  =================  ======================
-partition ``jcpr_part``     68.1               32.9
-top's own logic             6.8                6.8
-block, with four partitions 295.7              143.5
-==========================  =================  ======================
+=============================  ==============  ==============  =======================
+Level                          1.1 base (mW)   1.1 pilot (mW)  1.1 base, memories at
+                                                               2.5 mW (mW)
+=============================  ==============  ==============  =======================
+partition ``jcpr_part``        68.2            68.3            33.1
+its logic                      18.1            18.2            18.1
+top's own logic                6.7             6.7             6.7
+block, with four partitions    296.4           296.6           144.2
+=============================  ==============  ==============  =======================
 
-These are release 1.0's figures (run r16). Each partition's logic takes about
-17.9 mW of it, its six memories 50.1 mW as sign-off counts them, and the top's
-two memories 16.7 mW.
+The figures are those of the release run of 1.1 (run r19). Each partition's
+six memories count 50.1 mW as sign-off takes them, and the top's two
+16.7 mW. Release 1.0 gave 68.1 mW a partition and 295.7 mW for the block
+(run r16), on the workload of its own testbench.
 
 Clocks, resets and modes
 ------------------------
@@ -274,12 +277,13 @@ cell are in ``models/``.
 Release
 -------
 
-Release 1.0 is commit 0060a20, tagged ``v1.0``. A clean ``make signoff`` of
-that commit gave SIGNOFF PASS for both levels of both revisions, and the
-project's own checks passed (``runs/r16_release.rst``). Build the hand-off
-from a clean checkout of the tag, as described under "Rebuilding and signing
-off", and check that ``MANIFEST.txt`` names that commit and a clean working
-tree.
+Releases are named by commit, since a tag does not travel with the branch.
+Release 1.1 is commit 5a9eb73: a clean ``make signoff`` of that commit
+gave SIGNOFF PASS for both levels of both 1.1 revisions, and the project's
+own checks passed on them (``runs/r19_release.rst``). Release 1.0 is commit
+0060a20 (``runs/r16_release.rst``). Build the hand-off from a clean checkout
+of the release commit, as described under "Rebuilding and signing off", and
+check that ``MANIFEST.txt`` names that commit and a clean working tree.
 
 Known limits and open items
 ---------------------------
@@ -298,11 +302,16 @@ Known limits and open items
   revisions.
 * The partition's surviving mutants are equivalent by the project's own
   analysis, which sign-off did not prove.
-* In the simulator of ``make bench`` the ``laser`` run fails its limit on
-  its one draw (seed 13), while it passes in sign-off's simulator and over
-  six seeds on the same draws (record ``runs/r14_refinement.rst``).
+* Release 1.0's refinement fails the laser run on two of its seven draws.
+  It stays in the project as the start of both ECOs, and its sign-off lists
+  that run as open.
 * A 2 MHz combined laser linewidth is followed worse than by the
-  estimate-following refinement of the first freeze.
+  estimate-following refinement of the first freeze, in the base revision.
+  The pilot revision follows it much better, since each pilot corrects the
+  quarter.
+* A ramp of 12 eighths of a fine step a symbol, beyond the bound, makes more
+  errors in release 1.1 than in release 1.0 (1,469 against 1,131 on the same
+  draw), and far fewer than the first freeze.
 
 For phase ramps and for the recovery after a lost phase, the bounds that
 the testbench holds the design to are in the section "Phase following" of
@@ -315,34 +324,41 @@ You need the installed ASAP7 platform (``$FLOW_HOME``), OpenROAD, KLayout,
 Verilator, the ``signoff`` command, and the tools that ``tools/README.rst``
 lists. All results go under ``build/``, which is never committed and can be
 a symbolic link to a cache folder on a local disk. From a clean checkout,
-run ``make gds-part abstract-part gds-top eco-part eco-top``, then
-``make signoff``, ``make checks`` and ``make handoff``.
+run ``make signoff``, which builds every level of every revision, and then
+``make handoff``.
 
-======================  =================================  ==============================================
-Target                  Writes                             Contents
-======================  =================================  ==============================================
-``make gds-part``       ``build/flow/jcpr_part/``          partition from synthesis to routed DEF and GDS
-``make abstract-part``  ``build/flow/jcpr_part/views/``    LEF and slow, fast and typical timing views
-``make gds-top``        ``build/flow/jcpr/``               top to routed DEF, GDS with partitions merged
-``make eco-part``       ``build/eco/src/``,                patched sources, ECO on the base's routed
-                        ``build/flow-eco/jcpr_part/``      partition, its GDS and views
-``make eco-top``        ``build/flow-eco/jcpr/``           base top with the pilot partition merged
-``make signoff``        ``build/signoff-runs/*.full/``     all of the above, four sign-off runs, checks
-``make checks``         ``build/checks/``                  reset X, scan shift, flat timing, targets,
-                                                           supply grids, feed points, and reset X,
-                                                           scan shift and flat timing of the pilot
-``make handoff``        ``build/handoff/``                 the hand-off and its ``MANIFEST.txt``
-======================  =================================  ==============================================
+=========================  ===================================  ==============================================
+Target                     Writes                               Contents
+=========================  ===================================  ==============================================
+``make gds-part``          ``build/flow/jcpr_part/``            release 1.0's partition from synthesis to
+                                                                routed DEF and GDS, the start of the ECOs
+``make abstract-part``     ``build/flow/jcpr_part/views/``      its LEF and slow, fast and typical views
+``make gds-top``           ``build/flow/jcpr/``                 the top to routed DEF, GDS with partitions
+``make follow-part``       ``build/eco/follow-src/``,           1.1 base: patched sources, the follow ECO on
+                           ``build/flow-follow/jcpr_part/``     1.0's routed partition, its GDS and views
+``make follow-top``        ``build/flow-follow/jcpr/``          1.0's top with the follow partition merged
+``make eco-part``          ``build/eco/src/``,                  1.1 pilot: patched sources, the pilot ECO on
+                           ``build/flow-eco/jcpr_part/``        the follow partition, its GDS and views
+``make eco-top``           ``build/flow-eco/jcpr/``             1.0's top with the pilot partition merged
+``make signoff``           ``build/signoff-runs/*.full/``       all of the above, six sign-off runs, checks,
+                                                                the same-draws comparison, the ECO proofs
+``make checks``            ``build/checks/``                    reset X, scan shift and flat timing of each
+                                                                revision, targets, supply grids, feed points
+``make handoff``           ``build/handoff/``                   the hand-off and its ``MANIFEST.txt``
+=========================  ===================================  ==============================================
 
 ``make signoff`` runs the whole sign-off of ``jcpr_part``, ``jcpr``,
-``jcpr_part_pilot`` and ``jcpr_pilot`` in this order, because each top reads
-its partition's report, and then ``make -k checks``. It runs each step even
-when an earlier one fails, and fails if any did. ``make eco-top`` stops if
-the pilot partition's LEF differs from the base's. On the 15-core machine
-of the records, with the layout steps at 8 threads, the whole of ``make
-signoff`` took about an hour from an empty ``build/``
-(``runs/r16_release.rst``). ``make checks`` repeats the checks that ``make
-signoff`` ends with.
+``jcpr_part_follow``, ``jcpr_follow``, ``jcpr_part_pilot`` and ``jcpr_pilot``
+in this order, because each top reads its partition's report. Release 1.0's
+two are the ECOs' start and end OPEN on the listed laser run. Then come
+``make -k checks``, the same-draws comparison of the 1.1 refinement with
+commit 9f23bdd's and release 1.0's (``make bench-compare-release``), and the
+proofs of both ECO partitions against their RTL (``make equivalence-follow``
+and ``make equivalence-pilot``). It runs each step even when an earlier one
+fails, and fails if any did. ``make follow-top`` and ``make eco-top`` stop if
+the partition's LEF differs from release 1.0's. The whole of ``make
+signoff`` took 1 h 40 min from an empty ``build/`` on the 15-core machine of
+the records (``runs/r19_release.rst``).
 
 ``make handoff`` builds nothing. It stops if a layout is older than its
 sources or a SPEF is older than its DEF, then copies the listed files,
@@ -353,12 +369,12 @@ tree was clean. Hand off only from a clean working tree.
 ===============================  ===============================================
 Folder in ``build/handoff/``     Contents
 ===============================  ===============================================
-``base/jcpr_part``,              GDS, DEF, synthesized netlist, final netlists
-``pilot/jcpr_part``              with and without physical-only cells, func and
-                                 shift SDC, SPEF at SS, TT and FF, LEF and
-                                 timing views
+``base/jcpr_part``,              release 1.1's two revisions: GDS, DEF,
+``pilot/jcpr_part``              synthesized netlist, final netlists with and
+                                 without physical-only cells, func and shift
+                                 SDC, SPEF at SS, TT and FF, LEF and timing views
 ``base/jcpr``, ``pilot/jcpr``    the same without LEF and timing views
-``pilot/eco``                    ECO scripts, RTL and bench patches
+``eco``                          both ECOs' scripts, logic, port map and patches
 ``records``                      runs table, sign-off figures, pending items
 ``logs``                         logs of the netlist writing
 ===============================  ===============================================

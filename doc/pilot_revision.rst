@@ -5,7 +5,10 @@ The pilot revision uses known pilot symbols in the refinement's slip check.
 It is made as an ECO on the base revision's routed partition, after the
 netlist freeze, and both revisions ship. Only the partition changes, and it
 keeps its pins, macros, power grid and clock tree. The base revision treats
-pilots as data.
+pilots as data. In release 1.1 the base revision is itself the follow ECO on
+release 1.0's partition, and the pilot ECO runs on it, so the pilot revision
+carries the follow change as well (``doc/handoff.rst``, section
+"Revisions").
 
 Pilot positions
 ---------------
@@ -54,8 +57,9 @@ ECO limits
 ==========================  ==================================================
 Item                        Limit
 ==========================  ==================================================
-cells added                 at most 150 per partition
-cells moved                 at most 1% of the partition's cells
+cells added                 at most 150 per partition, against the ECO's start
+cells moved                 at most 1% of the partition's cells, against the
+                            ECO's start
 frozen                      macros, pins, power grid, clock tree
 new flip-flops              on existing clock leaf nets and scan chains
 ==========================  ==================================================

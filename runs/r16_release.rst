@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 0060a20, tagged ``v1.0``. ``make signoff`` ran as one
+Release 1.0 is commit 0060a20. ``make signoff`` ran as one
 command in a fresh clone of that commit with an empty build folder (a link
 to a cache folder on the local disk): synthesis of both levels, both
 revisions of both levels to GDS, the four whole sign-off runs and

@@ -51,7 +51,8 @@ gates of the new logic                   74            80
 new flops                                0             15
 port and scan buffers                    0             3
 cells added by the ECO's repair          35            0
-cells added in all                       109           98
+cells added by the hold stage            0             8
+cells added in all (sign-off)            109           106
 base cells removed                       0             2
 base cells moved                         0             0
 nets rerouted                            228           144
@@ -62,9 +63,11 @@ fast hold WNS after the ECO (flow)       10.5 ps       10.5 ps
 The release 1.0 partition reads 22.8 ps of setup in the flow's own timing.
 The restart gate sits on the store's path, which was among the slower ones,
 so the ECO's repair sized and buffered the new cells (the base's are held)
-until the estimated slack was met. The pilot revision's total against the
-1.0 base is 207 cells added, 2 removed and none moved; each stage is held to
-150 cells and 1% moved against its own start.
+until the estimated slack was met. The hold stage after the pilot ECO may touch only
+the ECO's own cells and nets, and it sized or added 11 there to hold its
+8 ps margin, 8 of them new. The pilot revision's total against the 1.0 base
+is 215 cells added, 2 removed and none moved; each stage is held to 150
+cells and 1% moved against its own start.
 
 Sign-off of the ECO layouts before the release run, with
 ``--only`` of the logic and timing checks (runs ``try_follow_part`` and

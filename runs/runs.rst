@@ -352,6 +352,105 @@ for reference. Cells exclude taps; area is the core.
      - 0
      - 10,920
      - 172.6 x 348.6
+   * - ``r17_follow.rst``
+     - 0060a20, altered copies
+     - refinement (bench)
+     - laser bursts: cause and four fixes on release 1.0's draws
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``r18_eco.rst``
+     - ec55d37
+     - partition (follow ECO)
+     - ECO on 1.0's routed partition, flow timing
+     - +12.8
+     - 0
+     - +10.5
+     - n/a (incremental)
+     - 0
+     - 29,642
+     - 131.0 x 76.7
+   * - ``r18_eco.rst``
+     - ec55d37
+     - partition (pilot ECO)
+     - ECO on the follow partition, flow timing
+     - +12.4
+     - 0
+     - +10.5
+     - n/a (incremental)
+     - 0
+     - 29,746
+     - 131.0 x 76.7
+   * - ``r19_release.rst``
+     - 5a9eb73
+     - partition (1.0)
+     - make signoff: OPEN (listed laser run)
+     - +29.6
+     - 0
+     - +10.2
+     - 0 (global route)
+     - 0
+     - 29,533
+     - 131.0 x 76.7
+   * - ``r19_release.rst``
+     - 5a9eb73
+     - top (1.0)
+     - make signoff: OPEN (listed laser run)
+     - +13.4
+     - 0
+     - +12.3
+     - 0 (global route)
+     - 0
+     - 10,920
+     - 172.6 x 348.6
+   * - ``r19_release.rst``
+     - 5a9eb73
+     - partition (1.1 base)
+     - make signoff: PASS
+     - +21.2
+     - 0
+     - +10.2
+     - 0 (global route)
+     - 0
+     - 29,642
+     - 131.0 x 76.7
+   * - ``r19_release.rst``
+     - 5a9eb73
+     - top (1.1 base)
+     - make signoff: PASS
+     - +13.4
+     - 0
+     - +12.3
+     - 0 (global route)
+     - 0
+     - 10,920
+     - 172.6 x 348.6
+   * - ``r19_release.rst``
+     - 5a9eb73
+     - partition (1.1 pilot)
+     - make signoff: PASS
+     - +21.1
+     - 0
+     - +10.2
+     - 0 (global route)
+     - 0
+     - 29,746
+     - 131.0 x 76.7
+   * - ``r19_release.rst``
+     - 5a9eb73
+     - top (1.1 pilot)
+     - make signoff: PASS
+     - +13.4
+     - 0
+     - +12.3
+     - 0 (global route)
+     - 0
+     - 10,920
+     - 172.6 x 348.6
 
 Rows r01 to r03 stop before global routing; their overflow column holds the
 placer's final density overflow. From r04 on, timing is the sign-off's, with
