@@ -163,10 +163,8 @@ ECO proofs
 
 ``make equivalence-follow`` and ``make equivalence-pilot`` wrote each ECO
 partition's netlist from its hold database (the final stage adds only fill)
-and proved it equal to its revision's RTL::
-
-  Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
-  Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
+and proved it equal to its revision's RTL: both proofs ended equivalent,
+with exit status 0 (the proof tool's own lines are in ``tools/README.rst``).
 
 Sign-off's own ``equiv`` and ``rtl`` checks passed on both ECO partitions
 as well. Its ``rtl`` check leaves some compare points of each partition to
