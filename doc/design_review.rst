@@ -268,7 +268,7 @@ the ECO scripts, and rows 24 to 28 hold what that reading found.
        measured on the testbench's own generator and typed in with the run
        that gave them.
      - Bench run ``laser`` over six seeds and the burst case, in both
-       simulators (record r17); the burst case fails on the refinement of
+       simulators (record r19); the burst case fails on the refinement of
        release 1.0.
    * - 25
      - A fix at the cause might give back more than one fine step a symbol,
@@ -320,5 +320,6 @@ the ECO scripts, and rows 24 to 28 hold what that reading found.
        draw per statement, with a stimulus checksum printed in both
        simulators. The flat check takes the constraints' clock reference and
        keeps +5 ps. Both 1.1 tops start from the 1.0 top's ``hold.def``.
-     - Identical ``FIGURE`` lines and checksum in both simulators; flat
-       timing at both corners; the frozen check of both 1.1 tops.
+     - Identical ``FIGURE`` lines and checksum in both simulators (record
+       r19); flat timing at both corners; the frozen check of both 1.1
+       tops.
