@@ -6,6 +6,7 @@ SHELL := /bin/bash
 include flow/flow.mk
 include checks.mk
 include eco/eco.mk
+include grade.mk
 include handoff.mk
 
 SIGNOFF_OUT := build/signoff-runs

@@ -7,19 +7,24 @@ FOLLOW_PATCHES := eco/follow_rtl.patch eco/follow_bench.patch
 PILOT_PATCHES := eco/pilot_rtl.patch eco/pilot_bench.patch
 FOLLOW_SRC := build/eco/follow-src
 ECO_SRC := build/eco/src
+ECO_PATCHES ?= $(FOLLOW_PATCHES) $(PILOT_PATCHES)
+SOURCE_PERIOD_NS ?=
 ECO_COPIED := rtl tb tests models designs design.json doc
 
 .PHONY: eco-sources follow-sources bench-follow bench-pilot
 
-# Copy the base sources and apply a revision's patches: $(call eco_sources,DIR,PATCHES)
+# Copy the base sources and apply a revision's patches: $(call eco_sources,DIR,PATCHES,PERIOD_NS)
 # The design descriptions name their files from the project's root, so their
-# paths are moved into the copy.
+# paths are moved into the copy. A speed grade other than 1.0625 GHz gives its
+# core clock period, which the descriptions then state for the bench.
 define eco_sources
 	rm -rf $(1)
 	mkdir -p $(1)
 	cp -r $(ECO_COPIED) $(1)/
 	for patch in $(2); do patch -d $(1) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; done
 	sed -i -E 's#"(rtl|tb|tests|models)/#"$(1)/\1/#g' $(1)/design.json $(1)/designs/jcpr_part.json
+	$(if $(3),sed -i -E 's/"(period|target)_ns": 0\.941/"\1_ns": $(3)/' $(1)/design.json $(1)/designs/jcpr_part.json)
+	$(if $(3),grep -c '"target_ns": $(3)' $(1)/design.json $(1)/designs/jcpr_part.json | grep -vq ':1$$' && exit 1 || true)
 endef
 
 ECO_SOURCE_INPUTS := $(RTL_FILES) $(wildcard tb/* tests/* tests/cases/* models/*) doc/specification.rst design.json designs/jcpr_part.json
@@ -30,8 +35,8 @@ eco-sources: $(ECO_SRC)/design.json
 $(FOLLOW_SRC)/design.json: $(ECO_SOURCE_INPUTS) $(FOLLOW_PATCHES)
 	$(call eco_sources,$(FOLLOW_SRC),$(FOLLOW_PATCHES))
 
-$(ECO_SRC)/design.json: $(ECO_SOURCE_INPUTS) $(FOLLOW_PATCHES) $(PILOT_PATCHES)
-	$(call eco_sources,$(ECO_SRC),$(FOLLOW_PATCHES) $(PILOT_PATCHES))
+$(ECO_SRC)/design.json: $(ECO_SOURCE_INPUTS) $(ECO_PATCHES)
+	$(call eco_sources,$(ECO_SRC),$(ECO_PATCHES),$(SOURCE_PERIOD_NS))
 
 # Run every bench run of a revision in the simulator
 bench-follow: $(FOLLOW_SRC)/design.json
@@ -43,7 +48,7 @@ bench-pilot: $(ECO_SRC)/design.json
 # Each revision's sources, in the base order with new files behind
 patched_rtl = $(addprefix $(1)/,$(RTL_FILES) $(filter-out $(RTL_FILES),$(shell sed -n 's|^+++ b/\(rtl/.*\.sv\)$$|\1|p' $(2))))
 FOLLOW_RTL_FILES := $(call patched_rtl,$(FOLLOW_SRC),$(FOLLOW_PATCHES))
-ECO_RTL_FILES := $(call patched_rtl,$(ECO_SRC),$(FOLLOW_PATCHES) $(PILOT_PATCHES))
+ECO_RTL_FILES := $(call patched_rtl,$(ECO_SRC),$(ECO_PATCHES))
 
 # Folders of the ECOs
 # Each ECO starts from the routed partition of the stage before it and writes
@@ -65,11 +70,11 @@ ECO_PART_VIEWS := $(ECO_PART_DIR)/views
 follow-synth: $(FOLLOW_PART_DIR)/synth/jcpr_part.v
 eco-synth: $(ECO_PART_DIR)/synth/jcpr_part.v
 
-$(FOLLOW_PART_DIR)/synth/jcpr_part.v: $(FOLLOW_SRC)/design.json constraints/jcpr_part.func.sdc tools/synth.tcl
-	$(call synthesize,jcpr_part,constraints/jcpr_part.func.sdc,$(FOLLOW_PART_DIR)/synth,,$(FOLLOW_RTL_FILES))
+$(FOLLOW_PART_DIR)/synth/jcpr_part.v: $(FOLLOW_SRC)/design.json $(PART_SDC) tools/synth.tcl
+	$(call synthesize,jcpr_part,$(PART_SDC),$(FOLLOW_PART_DIR)/synth,,$(FOLLOW_RTL_FILES))
 
-$(ECO_PART_DIR)/synth/jcpr_part.v: $(ECO_SRC)/design.json constraints/jcpr_part.func.sdc tools/synth.tcl
-	$(call synthesize,jcpr_part,constraints/jcpr_part.func.sdc,$(ECO_PART_DIR)/synth,,$(ECO_RTL_FILES))
+$(ECO_PART_DIR)/synth/jcpr_part.v: $(ECO_SRC)/design.json $(PART_SDC) tools/synth.tcl
+	$(call synthesize,jcpr_part,$(PART_SDC),$(ECO_PART_DIR)/synth,,$(ECO_RTL_FILES))
 
 # Netlist of the follow ECO
 # The store restart is synthesized alone and spliced in front of the base's
@@ -144,9 +149,9 @@ follow-cone: $(FOLLOW_PART_DIR)/synth/jcpr_part.v $(FOLLOW_PART_DIR)/base.v scri
 equivalence-follow: EQ_BUDGET_S = 900
 equivalence-follow: $(FOLLOW_PART_DIR)/hold.odb $(FOLLOW_PART_DIR)/synth/jcpr_part.v
 	$(call layout_netlist,$<,$(EQ_DIR)/jcpr_part.follow.v)
-	$(call equivalence,jcpr_part,constraints/jcpr_part.func.sdc,$(FOLLOW_PART_DIR)/synth/jcpr_part.v,$(EQ_DIR)/jcpr_part.follow.v,$(EQ_DIR)/jcpr_part_follow,$(FOLLOW_RTL_FILES))
+	$(call equivalence,jcpr_part,$(PART_SDC),$(FOLLOW_PART_DIR)/synth/jcpr_part.v,$(EQ_DIR)/jcpr_part.follow.v,$(EQ_DIR)/jcpr_part_follow,$(FOLLOW_RTL_FILES))
 
 equivalence-pilot: EQ_BUDGET_S = 900
 equivalence-pilot: $(ECO_PART_DIR)/hold.odb $(ECO_PART_DIR)/synth/jcpr_part.v
 	$(call layout_netlist,$<,$(EQ_DIR)/jcpr_part.pilot.v)
-	$(call equivalence,jcpr_part,constraints/jcpr_part.func.sdc,$(ECO_PART_DIR)/synth/jcpr_part.v,$(EQ_DIR)/jcpr_part.pilot.v,$(EQ_DIR)/jcpr_part_pilot,$(ECO_RTL_FILES))
+	$(call equivalence,jcpr_part,$(PART_SDC),$(ECO_PART_DIR)/synth/jcpr_part.v,$(EQ_DIR)/jcpr_part.pilot.v,$(EQ_DIR)/jcpr_part_pilot,$(ECO_RTL_FILES))

@@ -8,6 +8,16 @@ TOP_DIR := $(FLOW_DIR)/jcpr
 PART_VIEWS := $(PART_DIR)/views
 EQ_DIR := build/eq
 RTL_FILES ?= rtl/jcpr_pkg.sv $(filter-out rtl/jcpr_pkg.sv,$(wildcard rtl/*.sv))
+
+# Speed grade
+# The 1.0625 GHz grade builds with the level's own settings. Another grade
+# (FLOW_GRADE) builds in a flow folder of its own, with the constraints and
+# the settings of flow/FLOW_GRADE/ read after the level's.
+FLOW_GRADE ?=
+PART_SDC ?= constraints/jcpr_part.func.sdc
+TOP_SDC ?= constraints/jcpr.func.sdc
+GRADE_SETTINGS := $(if $(FLOW_GRADE),$(wildcard flow/$(FLOW_GRADE)/*.tcl))
+export FLOW_GRADE
 PRE_STITCH ?= 0
 SHELL := /bin/bash
 
@@ -19,11 +29,11 @@ SHELL := /bin/bash
 synth-part: $(PART_DIR)/synth/jcpr_part.v
 synth-top: $(TOP_DIR)/synth/jcpr.v
 
-$(PART_DIR)/synth/jcpr_part.v: $(RTL_FILES) constraints/jcpr_part.func.sdc tools/synth.tcl
-	$(call synthesize,jcpr_part,constraints/jcpr_part.func.sdc,$(PART_DIR)/synth,,$(RTL_FILES))
+$(PART_DIR)/synth/jcpr_part.v: $(RTL_FILES) $(PART_SDC) tools/synth.tcl
+	$(call synthesize,jcpr_part,$(PART_SDC),$(PART_DIR)/synth,,$(RTL_FILES))
 
-$(TOP_DIR)/synth/jcpr.v: $(RTL_FILES) constraints/jcpr.func.sdc tools/synth.tcl
-	$(call synthesize,jcpr,constraints/jcpr.func.sdc,$(TOP_DIR)/synth,jcpr_part,$(RTL_FILES))
+$(TOP_DIR)/synth/jcpr.v: $(RTL_FILES) $(TOP_SDC) tools/synth.tcl
+	$(call synthesize,jcpr,$(TOP_SDC),$(TOP_DIR)/synth,jcpr_part,$(RTL_FILES))
 
 # Partition layout
 floorplan-part: $(PART_DIR)/scan.odb
@@ -34,7 +44,7 @@ final-part: $(PART_DIR)/final.odb
 gds-part: $(PART_DIR)/final.gds
 abstract-part: $(PART_VIEWS)/jcpr_part.lef
 
-PART_FLOW := flow/lib/common.tcl $(wildcard flow/jcpr_part/*.tcl) constraints/jcpr_part.func.sdc
+PART_FLOW := flow/lib/common.tcl $(wildcard flow/jcpr_part/*.tcl) $(PART_SDC) $(GRADE_SETTINGS)
 
 $(PART_DIR)/floorplan.odb: $(PART_DIR)/synth/jcpr_part.v flow/lib/floorplan.tcl $(PART_FLOW)
 	$(call layout,jcpr_part,floorplan,$(PART_DIR),$<,)
@@ -82,7 +92,7 @@ route-top: $(TOP_DIR)/route.odb
 final-top: $(TOP_DIR)/final.odb
 gds-top: $(TOP_DIR)/final.gds
 
-TOP_FLOW := flow/lib/common.tcl $(wildcard flow/jcpr/*.tcl) constraints/jcpr.func.sdc
+TOP_FLOW := flow/lib/common.tcl $(wildcard flow/jcpr/*.tcl) $(TOP_SDC) $(GRADE_SETTINGS)
 
 $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/synth/jcpr.v $(PART_VIEWS)/jcpr_part.lef flow/lib/floorplan.tcl $(TOP_FLOW)
 	$(call layout,jcpr,floorplan,$(TOP_DIR),$<,$(PART_VIEWS))
@@ -132,7 +142,7 @@ check-floorplan-top: $(TOP_DIR)/place.odb
 # Equivalence of the placed partition with the RTL
 equivalence-part: $(PART_DIR)/place.odb
 	$(call layout_netlist,$<,$(EQ_DIR)/jcpr_part.place.v)
-	$(call equivalence,jcpr_part,constraints/jcpr_part.func.sdc,$(PART_DIR)/synth/jcpr_part.v,$(EQ_DIR)/jcpr_part.place.v,$(EQ_DIR)/jcpr_part,$(RTL_FILES))
+	$(call equivalence,jcpr_part,$(PART_SDC),$(PART_DIR)/synth/jcpr_part.v,$(EQ_DIR)/jcpr_part.place.v,$(EQ_DIR)/jcpr_part,$(RTL_FILES))
 
 # Pictures
 pictures: $(PART_DIR)/final.odb $(TOP_DIR)/final.odb flow/lib/picture.tcl

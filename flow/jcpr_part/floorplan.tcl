@@ -24,6 +24,10 @@ set core_area [expr {($cell_area * $placement_growth + $macro_area) / $utilizati
 set core_height [expr {max($min_core_height, sqrt($core_area / $max_aspect) * $core_margin)}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+# Keep the outline of the 1.0625 GHz grade where the settings name its core
+if {[info exists fixed_core_size]} {
+  lassign $fixed_core_size core_width core_height
+}
 puts [format "cells %.1f um2 (scan), macros %.1f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
 
 # Outline

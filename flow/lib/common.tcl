@@ -8,7 +8,24 @@ set stage_dir $::env(STAGE_DIR)
 file mkdir $stage_dir $stage_dir/reports
 set_thread_count 8
 
+# Speed grade
+# A grade other than 1.0625 GHz names a folder of settings under flow/ that
+# are read after those of the level, the clock tree and the ECO.
+set grade [expr {[info exists ::env(FLOW_GRADE)] ? $::env(FLOW_GRADE) : ""}]
+proc grade_settings {name} {
+  global grade project_dir
+  if {$grade eq ""} return
+  set file $project_dir/flow/$grade/$name.tcl
+  if {[file exists $file]} {
+    uplevel #0 [list source $file]
+  }
+}
+
 source $project_dir/flow/$design/setup.tcl
+if {$grade ne "" && ![file exists $project_dir/flow/$grade/$design.tcl]} {
+  error "grade $grade has no settings for $design in flow/$grade"
+}
+grade_settings $design
 
 # Physical views
 proc read_physical {} {

@@ -11,6 +11,7 @@ set reports $stage_dir/reports
 set block [ord::get_db_block]
 
 source $project_dir/flow/$design/clock.tcl
+grade_settings ${design}_clock
 set_routing_layers -clock $min_clock_layer-$max_clock_layer
 
 # Take the memories off the clock

@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/common.tcl
 source $project_dir/flow/eco/$::env(ECO_NAME).tcl
+grade_settings eco_$::env(ECO_NAME)
 
 # Load the base's routed partition
 # The hold stage is the last one before fill, so the new cells find free sites
@@ -11,6 +12,7 @@ read_corners
 set_wire_values
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 source $project_dir/flow/$design/clock.tcl
+grade_settings ${design}_clock
 set_routing_layers -clock $min_clock_layer-$max_clock_layer
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -493,8 +495,33 @@ foreach inst [$block getInsts] {
 # The repair runs only on a miss, because with a margin it also buffers base
 # nets whose estimated wires read worse than their routed ones, and every
 # buffer counts against the ECO's cell budget.
-set eco_setup_slack [worst_slack -max]
-puts [format "eco: worst setup slack %.1f ps on estimated wires" $eco_setup_slack]
+# With the scope set to eco, only paths that pass through the new cells are
+# judged, and the base's nets are held as well, since a base closed near its
+# margin reads below zero on estimated wires and would take buffers.
+if {![info exists eco_setup_scope]} {
+  set eco_setup_scope all
+}
+if {$eco_setup_scope eq "eco"} {
+  set eco_pins {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $base_names [$inst getName]] && ![[$inst getMaster] isBlock]} {
+      foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]]] {
+        lappend eco_pins $pin
+      }
+    }
+  }
+  set eco_paths [find_timing_paths -path_delay max -through $eco_pins -group_path_count 1]
+  set eco_setup_slack [expr {[llength $eco_paths] ? [get_property [lindex $eco_paths 0] slack] : 1e9}]
+  foreach net [$block getNets] {
+    if {[dict exists $base_nets [$net getName]]} {
+      $net setDoNotTouch 1
+    }
+  }
+  puts [format "eco: worst setup slack %.1f ps through the new cells on estimated wires, base nets held" $eco_setup_slack]
+} else {
+  set eco_setup_slack [worst_slack -max]
+  puts [format "eco: worst setup slack %.1f ps on estimated wires" $eco_setup_slack]
+}
 if {$eco_setup_slack < 0} {
   repair_timing -setup -setup_margin 0
 }

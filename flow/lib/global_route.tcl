@@ -5,6 +5,7 @@ source [file dirname [info script]]/common.tcl
 load_routed_stage cts
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 source $project_dir/flow/$design/clock.tcl
+grade_settings ${design}_clock
 set_routing_layers -clock $min_clock_layer-$max_clock_layer
 set reports $stage_dir/reports
 

@@ -8,6 +8,7 @@ set ::clock_tree_built 1
 set_wire_values
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 source $project_dir/flow/$design/clock.tcl
+grade_settings ${design}_clock
 set_routing_layers -clock $min_clock_layer-$max_clock_layer
 set reports $stage_dir/reports
 set block [ord::get_db_block]
