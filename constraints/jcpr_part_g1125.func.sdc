@@ -5,15 +5,16 @@
 # As in the 1.0625 GHz grade, the wire between a top port register and a
 # partition port register has one core clock period (888 ps) less 28 ps of
 # setup uncertainty, 860 ps. The split is set from placed timing of both
-# levels (see the floorplan document): the top keeps 445 ps as input and output
-# delay, and the partition keeps the remaining 415 ps from a pin to its port
+# levels (see the floorplan document), which gives the top's metric sum more
+# than the partition's port paths need: the top keeps 490 ps as input and output
+# delay, and the partition keeps the remaining 370 ps from a pin to its port
 # register and back. Hold is budgeted from 0 ps outside, as in the other grade.
 
 set_units -time ps -capacitance fF
 
 # Core clock
 set period 888
-set port_budget 445
+set port_budget 490
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]

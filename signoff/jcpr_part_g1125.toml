@@ -23,12 +23,12 @@ sdc = ["constraints/jcpr_part.shift.sdc"]
 [[timing.port]]
 name = ["sym_in*", "valid_in", "strobe_in", "est_in*", "align_delay*", "threshold*", "part_index*", "rst_n", "scan_in*", "scan_en"]
 modes = ["func"]
-input_ns = [0.0, 0.445]
+input_ns = [0.0, 0.49]
 
 [[timing.port]]
 name = ["metric_out*", "sym_out*", "valid_out", "strobe_out", "slip_out*", "scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.445]
+output_ns = [0.0, 0.49]
 
 # Shift at 100 MHz, half the period outside
 [[timing.port]]
