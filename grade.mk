@@ -23,10 +23,13 @@ grade-sources: $(GRADE_SRC)/design.json
 grade-pilot-sources: $(GRADE_PILOT_SRC)/design.json
 
 $(GRADE_SRC)/design.json: $(ECO_SOURCE_INPUTS) $(GRADE_PATCHES)
-	$(call eco_sources,$(GRADE_SRC),$(GRADE_PATCHES),$(GRADE_PERIOD_NS))
+	$(call eco_sources,$(GRADE_SRC),$(GRADE_PATCHES),$(GRADE_PERIOD_NS),$(GRADE))
 
+# The pilot ECO's own rule makes these sources where the grade's pilot runs.
+ifneq ($(ECO_SRC),$(GRADE_PILOT_SRC))
 $(GRADE_PILOT_SRC)/design.json: $(ECO_SOURCE_INPUTS) $(GRADE_PILOT_PATCHES)
-	$(call eco_sources,$(GRADE_PILOT_SRC),$(GRADE_PILOT_PATCHES),$(GRADE_PERIOD_NS))
+	$(call eco_sources,$(GRADE_PILOT_SRC),$(GRADE_PILOT_PATCHES),$(GRADE_PERIOD_NS),$(GRADE))
+endif
 
 # Make a target of the base flow for the grade
 grade_make = $(MAKE) --no-print-directory FLOW_DIR=$(GRADE_FLOW_DIR) FLOW_GRADE=$(GRADE) \
@@ -48,6 +51,93 @@ grade-top: grade-part
 # around the new partition, from the grade top's layout
 grade-pilot: grade-top grade-pilot-sources
 	$(grade_make) ECO_BASE=$(GRADE_FLOW_DIR) ECO_FLOW_DIR=$(GRADE_PILOT_FLOW_DIR) ECO_SRC=$(GRADE_PILOT_SRC) \
-	  ECO_PATCHES="$(GRADE_PILOT_PATCHES)" SOURCE_PERIOD_NS=$(GRADE_PERIOD_NS) eco-part eco-top
+	  ECO_PATCHES="$(GRADE_PILOT_PATCHES)" SOURCE_PERIOD_NS=$(GRADE_PERIOD_NS) SOURCE_GRADE=$(GRADE) eco-part eco-top
 
 grade-layouts: grade-top grade-pilot
+
+# Bench of the grade in the four-state simulator
+# Sign-off runs the bench at 888 ps in its own simulator. Here every run of
+# both revisions runs at 888 ps as well, must pass, and must print the same
+# FIGURE lines, the stimulus checksum among them, as sign-off's run of the
+# same revision at each level.
+GRADE_BENCH_DIR := build/bench-$(GRADE)
+SIGNOFF_BENCH = $(SIGNOFF_OUT)/$(1).full/bench
+
+.PHONY: bench-grade bench-grade-base bench-grade-pilot bench-compare-grade
+
+bench-grade-base: grade-sources
+	$(call simulate_bench,$(GRADE_BENCH_DIR)/base,$(GRADE_SRC),$(GRADE_PERIOD_NS))
+
+bench-grade-pilot: grade-pilot-sources
+	$(call simulate_bench,$(GRADE_BENCH_DIR)/pilot,$(GRADE_PILOT_SRC),$(GRADE_PERIOD_NS))
+
+# Compare the FIGURE lines of two folders of bench logs, run by run:
+# $(call same_figures,NAME,RUNS,DIR,LOG_PREFIX,OTHER_DIR,OTHER_LOG_PREFIX)
+define same_figures
+	@status=0; \
+	for run in $(2); do \
+	  log=$$(echo $$run | tr -d '+').log; \
+	  one=$(3)/$(4)$$log; other=$(5)/$(6)$$log; \
+	  if [ ! -s $$one ] || [ ! -s $$other ]; then echo "FAIL $(1) $$run: no log in $$one or $$other"; status=1; continue; fi; \
+	  figures=$$(grep -c '^FIGURE ' $$one); \
+	  if [ $$figures -eq 0 ]; then echo "FAIL $(1) $$run: no FIGURE line in $$one"; status=1; \
+	  elif diff <(grep '^FIGURE ' $$one) <(grep '^FIGURE ' $$other) > /dev/null; then echo "PASS $(1) $$run: $$figures FIGURE lines equal"; \
+	  else echo "FAIL $(1) $$run: FIGURE lines differ"; diff <(grep '^FIGURE ' $$one) <(grep '^FIGURE ' $$other) | head -6 | sed 's/^/  /'; status=1; fi; \
+	done; \
+	exit $$status
+endef
+
+bench-grade: grade-sources grade-pilot-sources
+	status=0; \
+	$(MAKE) --no-print-directory -j2 bench-grade-base bench-grade-pilot || status=1; \
+	for level in jcpr_part jcpr; do \
+	  $(MAKE) --no-print-directory same-figures-grade REVISION=base CONFIGURATION=$${level}_$(GRADE) || status=1; \
+	  $(MAKE) --no-print-directory same-figures-grade REVISION=pilot CONFIGURATION=$${level}_$(GRADE)_pilot || status=1; \
+	done; \
+	exit $$status
+
+.PHONY: same-figures-grade
+same-figures-grade:
+	$(call same_figures,simulators_$(CONFIGURATION),$(call bench_runs,$(if $(filter pilot,$(REVISION)),$(GRADE_PILOT_SRC),$(GRADE_SRC))),$(GRADE_BENCH_DIR)/$(REVISION),,$(call SIGNOFF_BENCH,$(CONFIGURATION)),run.)
+
+# Cycle behaviour against release 1.1
+# The grade's sources of each revision run at 941 ps, where every run must pass
+# and every FIGURE line, the cycle count and the stimulus checksum among them,
+# must equal those of the same revision of release 1.1 on the same runs.
+COMPARE_GRADE_DIR := build/compare-$(GRADE)
+
+.PHONY: compare-grade-runs
+compare-grade-runs: $(COMPARE_GRADE_DIR)/grade-base.done $(COMPARE_GRADE_DIR)/grade-pilot.done \
+  $(COMPARE_GRADE_DIR)/1.1-base.done $(COMPARE_GRADE_DIR)/1.1-pilot.done
+
+$(COMPARE_GRADE_DIR)/grade-base.done: $(GRADE_SRC)/design.json
+	rm -f $@
+	$(call simulate_bench,$(COMPARE_GRADE_DIR)/grade-base,$(GRADE_SRC),0.941)
+	touch $@
+
+$(COMPARE_GRADE_DIR)/grade-pilot.done: $(GRADE_PILOT_SRC)/design.json
+	rm -f $@
+	$(call simulate_bench,$(COMPARE_GRADE_DIR)/grade-pilot,$(GRADE_PILOT_SRC),0.941)
+	touch $@
+
+$(COMPARE_GRADE_DIR)/1.1-base.done: $(FOLLOW_SRC)/design.json
+	rm -f $@
+	$(call simulate_bench,$(COMPARE_GRADE_DIR)/1.1-base,$(FOLLOW_SRC),0.941)
+	touch $@
+
+$(COMPARE_GRADE_DIR)/1.1-pilot.done: $(ECO_SRC)/design.json
+	rm -f $@
+	$(call simulate_bench,$(COMPARE_GRADE_DIR)/1.1-pilot,$(ECO_SRC),0.941)
+	touch $@
+
+bench-compare-grade: grade-sources grade-pilot-sources follow-sources eco-sources
+	rm -f $(COMPARE_GRADE_DIR)/*.done
+	$(MAKE) --no-print-directory -j4 compare-grade-runs
+	status=0; \
+	$(MAKE) --no-print-directory same-figures-compare REVISION=base || status=1; \
+	$(MAKE) --no-print-directory same-figures-compare REVISION=pilot || status=1; \
+	exit $$status
+
+.PHONY: same-figures-compare
+same-figures-compare:
+	$(call same_figures,cycle_behaviour_$(REVISION),$(call bench_runs,$(if $(filter pilot,$(REVISION)),$(GRADE_PILOT_SRC),$(GRADE_SRC))),$(COMPARE_GRADE_DIR)/grade-$(REVISION),,$(COMPARE_GRADE_DIR)/1.1-$(REVISION),)

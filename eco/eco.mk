@@ -9,14 +9,16 @@ FOLLOW_SRC := build/eco/follow-src
 ECO_SRC := build/eco/src
 ECO_PATCHES ?= $(FOLLOW_PATCHES) $(PILOT_PATCHES)
 SOURCE_PERIOD_NS ?=
+SOURCE_GRADE ?=
 ECO_COPIED := rtl tb tests models designs design.json doc
 
 .PHONY: eco-sources follow-sources bench-follow bench-pilot
 
-# Copy the base sources and apply a revision's patches: $(call eco_sources,DIR,PATCHES,PERIOD_NS)
+# Copy the base sources and apply a revision's patches: $(call eco_sources,DIR,PATCHES,PERIOD_NS,GRADE)
 # The design descriptions name their files from the project's root, so their
 # paths are moved into the copy. A speed grade other than 1.0625 GHz gives its
-# core clock period, which the descriptions then state for the bench.
+# core clock period, which the descriptions then state for the bench, and its
+# name, which their flow constraints then carry.
 define eco_sources
 	rm -rf $(1)
 	mkdir -p $(1)
@@ -25,9 +27,10 @@ define eco_sources
 	sed -i -E 's#"(rtl|tb|tests|models)/#"$(1)/\1/#g' $(1)/design.json $(1)/designs/jcpr_part.json
 	$(if $(3),sed -i -E 's/"(period|target)_ns": 0\.941/"\1_ns": $(3)/' $(1)/design.json $(1)/designs/jcpr_part.json)
 	$(if $(3),grep -c '"target_ns": $(3)' $(1)/design.json $(1)/designs/jcpr_part.json | grep -vq ':1$$' && exit 1 || true)
+	$(if $(4),sed -i -E 's#constraints/(jcpr|jcpr_part)\.func\.sdc#constraints/\1_$(4).func.sdc#' $(1)/design.json $(1)/designs/jcpr_part.json)
 endef
 
-ECO_SOURCE_INPUTS := $(RTL_FILES) $(wildcard tb/* tests/* tests/cases/* models/*) doc/specification.rst design.json designs/jcpr_part.json
+ECO_SOURCE_INPUTS := $(BASE_RTL_FILES) $(wildcard tb/* tests/* tests/cases/* models/*) doc/specification.rst design.json designs/jcpr_part.json
 
 follow-sources: $(FOLLOW_SRC)/design.json
 eco-sources: $(ECO_SRC)/design.json
@@ -36,7 +39,7 @@ $(FOLLOW_SRC)/design.json: $(ECO_SOURCE_INPUTS) $(FOLLOW_PATCHES)
 	$(call eco_sources,$(FOLLOW_SRC),$(FOLLOW_PATCHES))
 
 $(ECO_SRC)/design.json: $(ECO_SOURCE_INPUTS) $(ECO_PATCHES)
-	$(call eco_sources,$(ECO_SRC),$(ECO_PATCHES),$(SOURCE_PERIOD_NS))
+	$(call eco_sources,$(ECO_SRC),$(ECO_PATCHES),$(SOURCE_PERIOD_NS),$(SOURCE_GRADE))
 
 # Run every bench run of a revision in the simulator
 bench-follow: $(FOLLOW_SRC)/design.json
@@ -46,7 +49,7 @@ bench-pilot: $(ECO_SRC)/design.json
 	$(call simulate_bench,build/bench-pilot,$(ECO_SRC))
 
 # Each revision's sources, in the base order with new files behind
-patched_rtl = $(addprefix $(1)/,$(RTL_FILES) $(filter-out $(RTL_FILES),$(shell sed -n 's|^+++ b/\(rtl/.*\.sv\)$$|\1|p' $(2))))
+patched_rtl = $(addprefix $(1)/,$(BASE_RTL_FILES) $(filter-out $(BASE_RTL_FILES),$(shell sed -n 's|^+++ b/\(rtl/.*\.sv\)$$|\1|p' $(2))))
 FOLLOW_RTL_FILES := $(call patched_rtl,$(FOLLOW_SRC),$(FOLLOW_PATCHES))
 ECO_RTL_FILES := $(call patched_rtl,$(ECO_SRC),$(ECO_PATCHES))
 

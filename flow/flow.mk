@@ -7,7 +7,8 @@ PART_DIR := $(FLOW_DIR)/jcpr_part
 TOP_DIR := $(FLOW_DIR)/jcpr
 PART_VIEWS := $(PART_DIR)/views
 EQ_DIR := build/eq
-RTL_FILES ?= rtl/jcpr_pkg.sv $(filter-out rtl/jcpr_pkg.sv,$(wildcard rtl/*.sv))
+BASE_RTL_FILES := rtl/jcpr_pkg.sv $(filter-out rtl/jcpr_pkg.sv,$(wildcard rtl/*.sv))
+RTL_FILES ?= $(BASE_RTL_FILES)
 
 # Speed grade
 # The 1.0625 GHz grade builds with the level's own settings. Another grade

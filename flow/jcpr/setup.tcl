@@ -47,6 +47,19 @@ set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 # Placement
 set place_density 0.60
 
+# Path classes of the placement report, the first match on a path's start or end
+set path_classes {
+  memories {*u_macro/*}
+  west_inputs {eq_sym* eq_valid eq_strobe}
+  west_outputs {eq_phase*}
+  east_outputs {dm_*}
+  metric_sum {*u_joint_sum.*}
+  window {*u_window.*}
+  minimum_unwrap {*u_min_search.* *u_unwrap.* *u_estimate_out.*}
+  partition_ports {u_part*}
+  apb_registers {*u_apb_slave.* *u_regfile.*}
+}
+
 # Scan chains
 # The top's own chains, one of them for pclk, and the partitions' chains,
 # which pass through the top from scan_in[4n+c] to scan_out[4n+c]. Every

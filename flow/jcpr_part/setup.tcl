@@ -32,6 +32,16 @@ set pin_layer_vertical M5
 # Placement
 set place_density 0.60
 
+# Path classes of the placement report, the first match on a path's start or end
+set path_classes {
+  memories {*u_macro/*}
+  search_lanes {*u_lane.*}
+  refinement {*u_refine.*}
+  symbol_bus {sym_in* sym_p* *u_symbol_delay.*}
+  metric_alignment {*u_align.* *metric*}
+  ports {*_in* *_out*}
+}
+
 # Scan chains by clock, each named by its scan_in and scan_out bit
 set scan_chains {clk {0 1 2 3}}
 

@@ -188,3 +188,40 @@ proc report_stage {name} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${name}_drv.rpt
   report_design_area
 }
+
+# Report the worst setup paths by class
+# Each path counts once, at its endpoint, in the first class of the level's
+# path_classes whose pattern matches its start or its end.
+proc report_path_classes {file count} {
+  global path_classes design
+  set paths [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
+  set worst [dict create]
+  set counts [dict create]
+  foreach path $paths {
+    set start [get_full_name [get_property $path startpoint]]
+    set end [get_full_name [get_property $path endpoint]]
+    set found other
+    foreach {class patterns} $path_classes {
+      foreach pattern $patterns {
+        if {[string match $pattern $start] || [string match $pattern $end]} {
+          set found $class
+          break
+        }
+      }
+      if {$found ne "other"} break
+    }
+    dict incr counts $found
+    if {![dict exists $worst $found]} {
+      dict set worst $found [list [get_property $path slack] $start $end]
+    }
+  }
+  set report [open $file w]
+  puts $report [format "%s: worst %d setup paths by class" $design [llength $paths]]
+  foreach class [concat [dict keys $path_classes] other] {
+    if {![dict exists $counts $class]} continue
+    lassign [dict get $worst $class] slack start end
+    puts $report [format "%-16s %5d paths, worst %7.1f ps, %s to %s" $class [dict get $counts $class] $slack $start $end]
+  }
+  close $report
+}
+

@@ -19,8 +19,11 @@ global_route -congestion_report_file $reports/grt_congestion.rpt
 estimate_parasitics -global_routing
 report_stage grt_before_repair
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin \
-  -max_buffer_percent $hold_buffer_percent
+# A level whose settings leave hold to the detailed routes gets none here.
+if {![info exists hold_repair_at_global_route] || $hold_repair_at_global_route} {
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin \
+    -max_buffer_percent $hold_buffer_percent
+}
 detailed_placement
 check_placement -verbose
 

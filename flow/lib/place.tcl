@@ -32,6 +32,7 @@ report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -di
 report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/place_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_drv.rpt
 check_setup -verbose > $reports/place_check_setup.rpt
+report_path_classes $reports/place_classes.rpt 20000
 set summary [open $reports/place_summary.txt w]
 puts $summary "wns_ps [worst_slack -max] tns_ps [total_negative_slack -max] hold_wns_ps [worst_slack -min]"
 close $summary
