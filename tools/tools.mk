@@ -129,9 +129,10 @@ define equivalence
 	  status=$$?; sed -nE 's/^.*\[eqcheck\] ((Verdict|diagnosis).*)/\1/p' eqcheck.out; exit $$status
 endef
 
-# Testbench runs in the four-state simulator: $(call simulate_bench,OUT_DIR,SOURCE_DIR)
+# Testbench runs in the four-state simulator: $(call simulate_bench,OUT_DIR,SOURCE_DIR,PERIOD_NS)
 # The runs are those of SOURCE_DIR/design.json (the project's root if empty),
-# with that tree's tb/jcpr_tb.f; each must end with BENCH PASS.
+# with that tree's tb/jcpr_tb.f, at the core clock period given (941 ps if
+# empty); each must end with BENCH PASS.
 bench_runs = $(shell python3 -c 'import json; print("\n".join(r.replace(" ", ",") for r in json.load(open("$(or $(1),.)/design.json"))["bench"]["plusargs"]))')
 
 define simulate_bench
@@ -142,7 +143,7 @@ define simulate_bench
 	  args=$$(echo $$run | tr ',' ' '); \
 	  seed=$$(echo $$args | sed -n 's/.*seed=\([0-9]*\).*/\1/p'); \
 	  log=$$out/$$(echo $$run | tr -d '+').log; \
-	  poppy sim -f tb/jcpr_tb.f --top jcpr_tb --seed $${seed:-1} --threads $(SIM_THREADS) $$args +period_ns=0.941 > $$log 2>&1; \
+	  poppy sim -f tb/jcpr_tb.f --top jcpr_tb --seed $${seed:-1} --threads $(SIM_THREADS) $$args +period_ns=$(or $(3),0.941) > $$log 2>&1; \
 	  result=$$(tail -1 $$log); \
 	  echo "bench $$run: $$result"; \
 	  [ "$$result" = "BENCH PASS" ] || status=1; \
@@ -200,9 +201,10 @@ define simulate_scan_shift
 	[ $$run_status -eq 0 ] && [ "$$(grep -E '^SCAN (PASS|FAIL)' $(1)/shift.log)" = "SCAN PASS" ]
 endef
 
-# Testbench run that measures the latency targets: $(call simulate_figures,LOG,FILE_LIST)
+# Testbench run that measures the latency targets: $(call simulate_figures,LOG,FILE_LIST,PERIOD_NS)
+# The core clock runs at 0.941 ns unless PERIOD_NS is given.
 define simulate_figures
 	mkdir -p $(dir $(1))
-	poppy sim -f $(2) --top jcpr_tb --seed 11 --threads $(SIM_THREADS) +test=feedback +seed=11 +period_ns=0.941 > $(1) 2>&1; \
+	poppy sim -f $(2) --top jcpr_tb --seed 11 --threads $(SIM_THREADS) +test=feedback +seed=11 +period_ns=$(or $(3),0.941) > $(1) 2>&1; \
 	grep -E "^(phase|FIGURE|ERROR|BENCH)" $(1); true
 endef
