@@ -14,7 +14,11 @@ second-pass decisions (refinement, outline, top clock, margins) were read
 against the requirements, the specification, the floorplan and the run
 records, and rows 19 to 23 hold what that reading found. The plan of
 release 1.1 (the follow ECO) was read the same way against the testbench and
-the ECO scripts, and rows 24 to 28 hold what that reading found.
+the ECO scripts, and rows 24 to 28 hold what that reading found. The plan of
+release 2.0 (the 1.125 GHz grade) was read against the requirements, the
+grade's limits, the testbench, the constraints, the ECO scripts and the run
+records of release 1.1, with its figures computed again, and rows 29 to 34
+hold what that reading found.
 
 .. list-table::
    :header-rows: 1
@@ -323,3 +327,82 @@ the ECO scripts, and rows 24 to 28 hold what that reading found.
      - Identical ``FIGURE`` lines and checksum in both simulators (record
        r19); flat timing at both corners; the frozen check of both 1.1
        tops.
+   * - 29
+     - Sign-off runs the bench at the configuration's period, while ``pclk``
+       keeps 10 ns and power-up and the APB transfers wait on ``pclk`` edges.
+       At 888 ps a ``pclk`` period is 11.26 core cycles instead of 10.63, so
+       every run reaches its test at another cycle count, and the cycle
+       count and stimulus checksum differ from release 1.1's. A gate of
+       identical figures would fail a design equal to release 1.1, and a
+       bench at 941 ps would never run the APB crossing at the grade's ratio
+       and would give power an activity about 4.5% low.
+     - serious
+     - The grade's bench runs at 888 ps, passes its own limits there, and
+       prints the same figures in both simulators. The cycle behaviour is
+       shown by running the grade's sources at 941 ps against release 1.1's
+       figures, checksum included, and by equivalence of the grade's
+       netlists.
+     - Sign-off's bench of the four grade configurations; ``make bench-grade``
+       (both simulators at 888 ps); ``make bench-compare-grade`` (941 ps);
+       the proofs of the grade's partition netlists.
+   * - 30
+     - The pilot ECO script repairs setup over the whole partition when its
+       slack on placement wires is below zero, and buffers base nets then.
+       The flow reads 7 to 9 ps worse than sign-off (22.8 against 29.6 ps,
+       12.8 against 21.2, 12.4 against 21.1), so a grade base closed at
+       +5 ps in sign-off would start the ECO at about -2 to -4 ps. The pilot
+       change used 106 of the 150 cells in release 1.1 without any repair,
+       and the follow ECO's repair alone added 35.
+     - serious
+     - The grade's pilot stage judges setup only on paths that end at or
+       pass through its own cells and holds every base net. The ECO was
+       counted on the grade's placed base before the base's closure margin
+       was settled.
+     - Goals ``cells_added`` and ``cells_moved_pct`` of both grade pilot
+       configurations; the ECO's change list.
+   * - 31
+     - The top's +13.4 ps is on the west inputs (``eq_sym`` to the top's
+       symbol register), and its worst hold (+12.3 ps at FF) is on the same
+       paths, which carry about 1,100 hold cells. With 310 ps inside instead
+       of 329 they start at about -6 ps, and a faster cell wins at FF about
+       half of what it wins at SS, so setup bought there is paid in hold. The
+       plan's -40 ps for the top's register paths was not a measured figure.
+     - minor
+     - The top's starting slack is read from its reports by class. The west
+       inputs are budgeted as a setup and hold window at both corners.
+     - The grade top's sign-off at SS and FF in both modes; flat timing; the
+       record of the top's paths at placement and after each fix.
+   * - 32
+     - The drop analysis counts each memory at its kit power plus 2.5 mW.
+       The kit power and the cells scale with the clock and the 2.5 mW does
+       not, so the top's load rises 4.7% and its drop from 1.35% to about
+       1.41%, above the 1.4% kept as margin. The grid is already at its
+       widest and the bumps stay, and the best grid-only change tried before
+       gave 1.43%.
+     - minor
+     - The grade shares the block's 3% as 1.2% for the partition (0.71% in
+       release 1.1) and 1.8% for the top, as its limits state, and keeps
+       0.1% below each share.
+     - Sign-off's static drop at both levels of both grade revisions; the
+       targets check of each shipping revision.
+   * - 33
+     - Rebuilt GDS files differ in their time stamps, as release 1.0's
+       rebuilds showed, so release 1.1's layouts cannot come out byte for
+       byte.
+     - minor
+     - Release 1.1's DEFs and netlists are compared byte for byte with its
+       release run, and its GDS files apart from time stamps.
+     - The record of the release run of 2.0.
+   * - 34
+     - The pilot sources are the follow patches plus the pilot patches. A
+       timing patch after the follow patch would be missing from the netlist
+       that the pilot ECO copies logic from and proves against, and the pilot
+       patch edits the refinement's slip reference, one of the named
+       critical classes, so it might no longer apply.
+     - minor
+     - The grade's pilot sources are built as follow, timing, then pilot
+       patches, with the pilot patch rebased if it no longer applies. The
+       grade closed without a timing patch, so the pilot patch applies as
+       it is.
+     - Equivalence of the grade's pilot partition to its RTL; the pilot
+       cases on its netlist in sign-off's gate-level runs.

@@ -213,6 +213,35 @@ port register. Hold counts from 0 ps, because the top taps each partition's
 clock pin early by the partition's insertion delay. In ``shift`` each side
 keeps half of the 10 ns period.
 
+The 1.125 GHz grade leaves 888 ps less 28 ps, 860 ps, for the same wire. Its
+split was set again from placed timing of both levels at 888 ps (record r20,
+ideal clocks, estimated wires), with the first split of 445 ps for the top
+and 415 ps for the partition:
+
+========================================  ============  =========================
+Worst path through a partition port       Slack         Need
+========================================  ============  =========================
+partition, pin to port register           262 ps        153 ps of the 415 ps
+partition, port register to pin           152 ps        263 ps of the 415 ps
+top, register to partition pin            184 ps        timed through the view
+top, partition metric into the top's sum  58 ps         timed through the view
+========================================  ============  =========================
+
+The top times its side through the partition's timing view, so the split is
+the partition's promise to the top. The partition's ports need at most
+263 ps, while the top's tightest class of partition-port paths is the
+metric that enters its sum logic before the first top register. The
+partition therefore keeps its largest need and about 100 ps for its clock
+tree and routes, 370 ps, and the top gets the remaining 490 ps as the
+partition's input and output delay.
+
+The scan ports of the top carry no data in ``func``. A partition's chain
+runs from a north port through the top straight into the partition, with no
+top register on the way, so in the grade its port keeps the top's 490 ps less
+the 150 ps that the repeated wire from the north edge to the southern
+partition takes at SS, 340 ps. At half a period (444 ps), as in the other
+grade, the southern partition's chain missed by 2.2 ps in ``func``.
+
 Clocking
 --------
 
@@ -228,7 +257,11 @@ Hold is repaired after the tree and on the global routes, and once more on
 the detailed routes, whose wires come out faster than their global routes.
 That last repair aims 10 ps past zero at the top, where the flow's extraction
 reads the west inputs up to 8 ps better than sign-off's, and 5 ps in the
-partition. A level that already meets the margin is left as routed.
+partition. A level that already meets the margin is left as routed. The
+1.125 GHz grade's top repairs hold only there, on the extracted routes: the
+global routes misread the clock at the west port registers by tens of ps,
+and the hold cells added on them cost the west inputs more setup than the
+grade's shorter period leaves.
 
 Inside each level the memories' clock pins hang on the register tree, not on
 a macro tree of their own, because a separate macro tree clocks them well
