@@ -152,22 +152,56 @@ ci: lint ci-function ci-layout ci-early
 
 # Rebuild every level of every configuration to GDS, sign off each, then run the project's checks
 # Release 1.0's base is the start of the follow ECO (the base revision of 1.1),
-# which is the start of the pilot ECO (the pilot revision of 1.1). After the
-# checks come the same-draws comparison of the follow refinement and the
-# proofs of both ECO partitions against their RTL. Each step runs even when
-# an earlier one fails, and the target fails if any did.
-SIGNOFF_CONFIGURATIONS := jcpr_part jcpr jcpr_part_follow jcpr_follow jcpr_part_pilot jcpr_pilot
+# which is the start of the pilot ECO (the pilot revision of 1.1). The
+# 1.125 GHz grade is laid out on its own, and its pilot revision is the pilot
+# ECO on its base. Both chains of layouts are built side by side, the
+# partitions are signed off before the tops, whose runs read the partitions'
+# reports, and independent runs go two at a time with their thread counts
+# fixed. Then come the own checks of the shipping revisions, the comparisons
+# of the bench, the proofs of the ECO and grade partitions and the mutant
+# survivors. Each step runs even when an earlier one fails, and the target
+# fails if any did.
+RELEASE_CONFIGURATIONS := jcpr_part jcpr jcpr_part_follow jcpr_follow jcpr_part_pilot jcpr_pilot
+GRADE_CONFIGURATIONS := jcpr_part_$(GRADE) jcpr_$(GRADE) jcpr_part_$(GRADE)_pilot jcpr_$(GRADE)_pilot
+SIGNOFF_CONFIGURATIONS := $(RELEASE_CONFIGURATIONS) $(GRADE_CONFIGURATIONS)
+SIGNOFF_JOBS ?= 2
+
+.PHONY: release-layouts signoff-partitions signoff-tops signoff-followers
+release-layouts: gds-part abstract-part gds-top follow-part follow-top eco-part eco-top
+
+signoff-run-%:
+	signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$*.full
+
+signoff-partitions: $(addprefix signoff-run-,$(filter jcpr_part%,$(SIGNOFF_CONFIGURATIONS)))
+signoff-tops: $(addprefix signoff-run-,$(filter-out jcpr_part%,$(SIGNOFF_CONFIGURATIONS)))
+
+# Release 1.1's layouts and netlists against its release run
+# The digests were written once from the build folder of run r19 with
+# make release-digests RELEASE_BUILD=FOLDER. A GDS file is compared without
+# the dates in it.
+RELEASE_DIGESTS := runs/r19_digests.txt
+RELEASE_FILES := $(foreach level,jcpr_part jcpr,flow/$(level)/final.def flow/$(level)/final.v flow/$(level)/final.gds) \
+  flow/jcpr_part/synth/jcpr_part.v flow/jcpr/synth/jcpr.v \
+  $(foreach stage,flow-follow flow-eco,$(stage)/jcpr_part/final.def $(stage)/jcpr_part/final.v $(stage)/jcpr_part/final.gds \
+    $(stage)/jcpr_part/synth/jcpr_part.v $(stage)/jcpr/final.def $(stage)/jcpr/final.gds)
+
+.PHONY: release-digests check-release-digests
+release-digests:
+	python3 scripts/release_digest.py write --build $(RELEASE_BUILD) --list $(RELEASE_DIGESTS) $(RELEASE_FILES)
+
+check-release-digests:
+	python3 scripts/release_digest.py check --build build --list $(RELEASE_DIGESTS)
+
+# Checks and proofs that read the layouts and the sign-off runs
+signoff-followers: checks bench-compare-release bench-grade bench-compare-grade check-release-digests \
+  equivalence-follow equivalence-pilot equivalence-grade equivalence-grade-pilot mutants-settled
 
 signoff:
 	status=0; \
-	$(MAKE) gds-part abstract-part gds-top follow-part follow-top eco-part eco-top || status=1; \
-	for configuration in $(SIGNOFF_CONFIGURATIONS); do \
-	  signoff run signoff/$$configuration.toml --out $(SIGNOFF_OUT)/$$configuration.full || status=1; \
-	done; \
-	$(MAKE) -k checks || status=1; \
-	$(MAKE) bench-compare-release || status=1; \
-	$(MAKE) equivalence-follow || status=1; \
-	$(MAKE) equivalence-pilot || status=1; \
+	$(MAKE) -j2 release-layouts grade-layouts || status=1; \
+	$(MAKE) -k -j$(SIGNOFF_JOBS) signoff-partitions || status=1; \
+	$(MAKE) -k -j$(SIGNOFF_JOBS) signoff-tops || status=1; \
+	$(MAKE) -k -j$(SIGNOFF_JOBS) signoff-followers || status=1; \
 	exit $$status
 
 clean:

@@ -49,9 +49,19 @@ grade-top: grade-part
 
 # The pilot ECO on the grade's routed partition, and both of the grade's tops
 # around the new partition, from the grade top's layout
+grade_pilot_make = $(grade_make) ECO_BASE=$(GRADE_FLOW_DIR) ECO_FLOW_DIR=$(GRADE_PILOT_FLOW_DIR) ECO_SRC=$(GRADE_PILOT_SRC) \
+  ECO_PATCHES="$(GRADE_PILOT_PATCHES)" SOURCE_PERIOD_NS=$(GRADE_PERIOD_NS) SOURCE_GRADE=$(GRADE)
+
 grade-pilot: grade-top grade-pilot-sources
-	$(grade_make) ECO_BASE=$(GRADE_FLOW_DIR) ECO_FLOW_DIR=$(GRADE_PILOT_FLOW_DIR) ECO_SRC=$(GRADE_PILOT_SRC) \
-	  ECO_PATCHES="$(GRADE_PILOT_PATCHES)" SOURCE_PERIOD_NS=$(GRADE_PERIOD_NS) SOURCE_GRADE=$(GRADE) eco-part eco-top
+	$(grade_pilot_make) eco-part eco-top
+
+# Equivalence of each revision's final partition with its RTL
+.PHONY: equivalence-grade equivalence-grade-pilot
+equivalence-grade: grade-sources
+	$(grade_make) EQ_DIR=build/eq-$(GRADE) equivalence-final
+
+equivalence-grade-pilot: grade-pilot-sources
+	$(grade_pilot_make) EQ_DIR=build/eq-$(GRADE) equivalence-pilot
 
 grade-layouts: grade-top grade-pilot
 
@@ -141,3 +151,13 @@ bench-compare-grade: grade-sources grade-pilot-sources follow-sources eco-source
 .PHONY: same-figures-compare
 same-figures-compare:
 	$(call same_figures,cycle_behaviour_$(REVISION),$(call bench_runs,$(if $(filter pilot,$(REVISION)),$(GRADE_PILOT_SRC),$(GRADE_SRC))),$(COMPARE_GRADE_DIR)/grade-$(REVISION),,$(COMPARE_GRADE_DIR)/1.1-$(REVISION),)
+
+# Pictures of the grade's layouts, placed and routed, for runs/pictures
+.PHONY: grade-pictures
+grade-pictures: grade-sources
+	$(grade_make) pictures
+	for level in jcpr_part jcpr; do \
+	  for stage in place final; do \
+	    cp $(GRADE_FLOW_DIR)/$$level/$$level.$$stage.png runs/pictures/$${level}_$(GRADE).$$stage.png || exit 1; \
+	  done; \
+	done

@@ -1,8 +1,10 @@
-# Hand-off of both revisions of release 1.1
+# Hand-off of both revisions of both speed grades
 
 HANDOFF_DIR ?= build/handoff
 HANDOFF_BASE_DIR ?= $(FOLLOW_FLOW_DIR)
 HANDOFF_PILOT_DIR ?= $(ECO_FLOW_DIR)
+HANDOFF_GRADE_DIR ?= $(GRADE_FLOW_DIR)
+HANDOFF_GRADE_PILOT_DIR ?= $(GRADE_PILOT_FLOW_DIR)
 HANDOFF_RUN_DIR ?= $(SIGNOFF_RUN_DIR)
 HANDOFF_LEFS = $(PLATFORM_DIR)/lef
 
@@ -51,6 +53,46 @@ pilot/jcpr/jcpr.shift.sdc              constraints/jcpr.shift.sdc               
 pilot/jcpr/jcpr.SS.spef                $(HANDOFF_RUN_DIR)/jcpr_pilot.full/parasitics/SS.spef        signoff run signoff/jcpr_pilot.toml --out $(HANDOFF_RUN_DIR)/jcpr_pilot.full
 pilot/jcpr/jcpr.TT.spef                $(HANDOFF_RUN_DIR)/jcpr_pilot.full/parasitics/TT.spef        signoff run signoff/jcpr_pilot.toml --out $(HANDOFF_RUN_DIR)/jcpr_pilot.full
 pilot/jcpr/jcpr.FF.spef                $(HANDOFF_RUN_DIR)/jcpr_pilot.full/parasitics/FF.spef        signoff run signoff/jcpr_pilot.toml --out $(HANDOFF_RUN_DIR)/jcpr_pilot.full
+g1125-base/jcpr_part/jcpr_part.gds     $(HANDOFF_GRADE_DIR)/jcpr_part/final.gds                     make grade-part
+g1125-base/jcpr_part/jcpr_part.def     $(HANDOFF_GRADE_DIR)/jcpr_part/final.def                     make grade-part
+g1125-base/jcpr_part/jcpr_part.synth.v $(HANDOFF_GRADE_DIR)/jcpr_part/synth/jcpr_part.v             make grade-synth
+g1125-base/jcpr_part/jcpr_part.func.sdc constraints/jcpr_part_g1125.func.sdc                         the repository
+g1125-base/jcpr_part/jcpr_part.shift.sdc constraints/jcpr_part.shift.sdc                              the repository
+g1125-base/jcpr_part/jcpr_part.SS.spef $(HANDOFF_RUN_DIR)/jcpr_part_g1125.full/parasitics/SS.spef   signoff run signoff/jcpr_part_g1125.toml --out $(HANDOFF_RUN_DIR)/jcpr_part_g1125.full
+g1125-base/jcpr_part/jcpr_part.TT.spef $(HANDOFF_RUN_DIR)/jcpr_part_g1125.full/parasitics/TT.spef   signoff run signoff/jcpr_part_g1125.toml --out $(HANDOFF_RUN_DIR)/jcpr_part_g1125.full
+g1125-base/jcpr_part/jcpr_part.FF.spef $(HANDOFF_RUN_DIR)/jcpr_part_g1125.full/parasitics/FF.spef   signoff run signoff/jcpr_part_g1125.toml --out $(HANDOFF_RUN_DIR)/jcpr_part_g1125.full
+g1125-base/jcpr_part/jcpr_part.lef     $(HANDOFF_GRADE_DIR)/jcpr_part/views/jcpr_part.lef           make grade-part
+g1125-base/jcpr_part/jcpr_part_slow.lib $(HANDOFF_GRADE_DIR)/jcpr_part/views/jcpr_part_slow.lib      make grade-part
+g1125-base/jcpr_part/jcpr_part_fast.lib $(HANDOFF_GRADE_DIR)/jcpr_part/views/jcpr_part_fast.lib      make grade-part
+g1125-base/jcpr_part/jcpr_part_typical.lib $(HANDOFF_GRADE_DIR)/jcpr_part/views/jcpr_part_typical.lib   make grade-part
+g1125-base/jcpr/jcpr.gds               $(HANDOFF_GRADE_DIR)/jcpr/final.gds                          make grade-top
+g1125-base/jcpr/jcpr.def               $(HANDOFF_GRADE_DIR)/jcpr/final.def                          make grade-top
+g1125-base/jcpr/jcpr.synth.v           $(HANDOFF_GRADE_DIR)/jcpr/synth/jcpr.v                       make grade-top
+g1125-base/jcpr/jcpr.func.sdc          constraints/jcpr_g1125.func.sdc                              the repository
+g1125-base/jcpr/jcpr.shift.sdc         constraints/jcpr_g1125.shift.sdc                             the repository
+g1125-base/jcpr/jcpr.SS.spef           $(HANDOFF_RUN_DIR)/jcpr_g1125.full/parasitics/SS.spef        signoff run signoff/jcpr_g1125.toml --out $(HANDOFF_RUN_DIR)/jcpr_g1125.full
+g1125-base/jcpr/jcpr.TT.spef           $(HANDOFF_RUN_DIR)/jcpr_g1125.full/parasitics/TT.spef        signoff run signoff/jcpr_g1125.toml --out $(HANDOFF_RUN_DIR)/jcpr_g1125.full
+g1125-base/jcpr/jcpr.FF.spef           $(HANDOFF_RUN_DIR)/jcpr_g1125.full/parasitics/FF.spef        signoff run signoff/jcpr_g1125.toml --out $(HANDOFF_RUN_DIR)/jcpr_g1125.full
+g1125-pilot/jcpr_part/jcpr_part.gds    $(HANDOFF_GRADE_PILOT_DIR)/jcpr_part/final.gds               make grade-pilot
+g1125-pilot/jcpr_part/jcpr_part.def    $(HANDOFF_GRADE_PILOT_DIR)/jcpr_part/final.def               make grade-pilot
+g1125-pilot/jcpr_part/jcpr_part.synth.v $(HANDOFF_GRADE_PILOT_DIR)/jcpr_part/synth/jcpr_part.v       make grade-pilot
+g1125-pilot/jcpr_part/jcpr_part.func.sdc constraints/jcpr_part_g1125.func.sdc                         the repository
+g1125-pilot/jcpr_part/jcpr_part.shift.sdc constraints/jcpr_part.shift.sdc                              the repository
+g1125-pilot/jcpr_part/jcpr_part.SS.spef $(HANDOFF_RUN_DIR)/jcpr_part_g1125_pilot.full/parasitics/SS.spef signoff run signoff/jcpr_part_g1125_pilot.toml --out $(HANDOFF_RUN_DIR)/jcpr_part_g1125_pilot.full
+g1125-pilot/jcpr_part/jcpr_part.TT.spef $(HANDOFF_RUN_DIR)/jcpr_part_g1125_pilot.full/parasitics/TT.spef signoff run signoff/jcpr_part_g1125_pilot.toml --out $(HANDOFF_RUN_DIR)/jcpr_part_g1125_pilot.full
+g1125-pilot/jcpr_part/jcpr_part.FF.spef $(HANDOFF_RUN_DIR)/jcpr_part_g1125_pilot.full/parasitics/FF.spef signoff run signoff/jcpr_part_g1125_pilot.toml --out $(HANDOFF_RUN_DIR)/jcpr_part_g1125_pilot.full
+g1125-pilot/jcpr_part/jcpr_part.lef    $(HANDOFF_GRADE_PILOT_DIR)/jcpr_part/views/jcpr_part.lef     make grade-pilot
+g1125-pilot/jcpr_part/jcpr_part_slow.lib $(HANDOFF_GRADE_PILOT_DIR)/jcpr_part/views/jcpr_part_slow.lib make grade-pilot
+g1125-pilot/jcpr_part/jcpr_part_fast.lib $(HANDOFF_GRADE_PILOT_DIR)/jcpr_part/views/jcpr_part_fast.lib make grade-pilot
+g1125-pilot/jcpr_part/jcpr_part_typical.lib $(HANDOFF_GRADE_PILOT_DIR)/jcpr_part/views/jcpr_part_typical.lib make grade-pilot
+g1125-pilot/jcpr/jcpr.gds              $(HANDOFF_GRADE_PILOT_DIR)/jcpr/final.gds                    make grade-pilot
+g1125-pilot/jcpr/jcpr.def              $(HANDOFF_GRADE_PILOT_DIR)/jcpr/final.def                    make grade-pilot
+g1125-pilot/jcpr/jcpr.synth.v          $(HANDOFF_GRADE_PILOT_DIR)/jcpr/synth/jcpr.v                 make grade-pilot
+g1125-pilot/jcpr/jcpr.func.sdc         constraints/jcpr_g1125.func.sdc                              the repository
+g1125-pilot/jcpr/jcpr.shift.sdc        constraints/jcpr_g1125.shift.sdc                             the repository
+g1125-pilot/jcpr/jcpr.SS.spef          $(HANDOFF_RUN_DIR)/jcpr_g1125_pilot.full/parasitics/SS.spef  signoff run signoff/jcpr_g1125_pilot.toml --out $(HANDOFF_RUN_DIR)/jcpr_g1125_pilot.full
+g1125-pilot/jcpr/jcpr.TT.spef          $(HANDOFF_RUN_DIR)/jcpr_g1125_pilot.full/parasitics/TT.spef  signoff run signoff/jcpr_g1125_pilot.toml --out $(HANDOFF_RUN_DIR)/jcpr_g1125_pilot.full
+g1125-pilot/jcpr/jcpr.FF.spef          $(HANDOFF_RUN_DIR)/jcpr_g1125_pilot.full/parasitics/FF.spef  signoff run signoff/jcpr_g1125_pilot.toml --out $(HANDOFF_RUN_DIR)/jcpr_g1125_pilot.full
 eco/flow/lib/eco.tcl                   flow/lib/eco.tcl                                             the repository
 eco/flow/eco/follow.tcl                flow/eco/follow.tcl                                          the repository
 eco/flow/eco/follow_logic.sv           flow/eco/follow_logic.sv                                     the repository
@@ -58,6 +100,7 @@ eco/flow/eco/follow_logic.sdc          flow/eco/follow_logic.sdc                
 eco/flow/eco/follow_ports.txt          flow/eco/follow_ports.txt                                    the repository
 eco/scripts/eco_splice.py              scripts/eco_splice.py                                        the repository
 eco/flow/eco/pilot.tcl                 flow/eco/pilot.tcl                                           the repository
+eco/flow/g1125/eco_pilot.tcl           flow/g1125/eco_pilot.tcl                                     the repository
 eco/eco/eco.mk                         eco/eco.mk                                                   the repository
 eco/eco/follow_rtl.patch               eco/follow_rtl.patch                                         the repository
 eco/eco/follow_bench.patch             eco/follow_bench.patch                                       the repository
@@ -75,6 +118,10 @@ base/jcpr_part   jcpr_part  $(HANDOFF_BASE_DIR)/jcpr_part/final.def   $(HANDOFF_
 base/jcpr        jcpr       $(HANDOFF_BASE_DIR)/jcpr/final.def        $(HANDOFF_LEFS)/fakeregfile_64x64.lef $(HANDOFF_BASE_DIR)/jcpr_part/views/jcpr_part.lef
 pilot/jcpr_part  jcpr_part  $(HANDOFF_PILOT_DIR)/jcpr_part/final.def  $(HANDOFF_LEFS)/fakeregfile_32x46.lef $(HANDOFF_LEFS)/fakeregfile_128x64.lef
 pilot/jcpr       jcpr       $(HANDOFF_PILOT_DIR)/jcpr/final.def       $(HANDOFF_LEFS)/fakeregfile_64x64.lef $(HANDOFF_PILOT_DIR)/jcpr_part/views/jcpr_part.lef
+g1125-base/jcpr_part   jcpr_part  $(HANDOFF_GRADE_DIR)/jcpr_part/final.def   $(HANDOFF_LEFS)/fakeregfile_32x46.lef $(HANDOFF_LEFS)/fakeregfile_128x64.lef
+g1125-base/jcpr        jcpr       $(HANDOFF_GRADE_DIR)/jcpr/final.def        $(HANDOFF_LEFS)/fakeregfile_64x64.lef $(HANDOFF_GRADE_DIR)/jcpr_part/views/jcpr_part.lef
+g1125-pilot/jcpr_part  jcpr_part  $(HANDOFF_GRADE_PILOT_DIR)/jcpr_part/final.def  $(HANDOFF_LEFS)/fakeregfile_32x46.lef $(HANDOFF_LEFS)/fakeregfile_128x64.lef
+g1125-pilot/jcpr       jcpr       $(HANDOFF_GRADE_PILOT_DIR)/jcpr/final.def       $(HANDOFF_LEFS)/fakeregfile_64x64.lef $(HANDOFF_GRADE_PILOT_DIR)/jcpr_part/views/jcpr_part.lef
 endef
 
 # Layout targets that must be up to date with their sources
@@ -90,6 +137,10 @@ handoff: scripts/handoff.py scripts/handoff_netlists.tcl
 	  $(MAKE) --no-print-directory -q FOLLOW_FLOW_DIR=$(HANDOFF_BASE_DIR) ECO_FLOW_DIR=$(HANDOFF_PILOT_DIR) $$target \
 	    || { echo "handoff: the products of make $$target are older than their sources; run make $$target"; status=1; }; \
 	done; \
+	$(grade_make) -q gds-part abstract-part gds-top \
+	  || { echo "handoff: the grade's base layouts are older than their sources; run make grade-top"; status=1; }; \
+	$(grade_pilot_make) -q eco-part eco-top \
+	  || { echo "handoff: the grade's pilot layouts are older than their sources; run make grade-pilot"; status=1; }; \
 	exit $$status
 # Copy the listed files
 	rm -rf $(HANDOFF_DIR)

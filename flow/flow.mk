@@ -145,6 +145,14 @@ equivalence-part: $(PART_DIR)/place.odb
 	$(call layout_netlist,$<,$(EQ_DIR)/jcpr_part.place.v)
 	$(call equivalence,jcpr_part,$(PART_SDC),$(PART_DIR)/synth/jcpr_part.v,$(EQ_DIR)/jcpr_part.place.v,$(EQ_DIR)/jcpr_part,$(RTL_FILES))
 
+# Equivalence of the final partition with the RTL
+# The hold database is the final logic, since the final stage adds only fill.
+.PHONY: equivalence-final
+equivalence-final: EQ_BUDGET_S = 900
+equivalence-final: $(PART_DIR)/hold.odb
+	$(call layout_netlist,$<,$(EQ_DIR)/jcpr_part.final.v)
+	$(call equivalence,jcpr_part,$(PART_SDC),$(PART_DIR)/synth/jcpr_part.v,$(EQ_DIR)/jcpr_part.final.v,$(EQ_DIR)/jcpr_part_final,$(RTL_FILES))
+
 # Pictures
 pictures: $(PART_DIR)/final.odb $(TOP_DIR)/final.odb flow/lib/picture.tcl
 	$(call picture,jcpr_part,$(PART_DIR),,place)

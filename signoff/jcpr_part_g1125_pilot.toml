@@ -70,8 +70,8 @@ base = "build/flow-g1125"
 [frozen]
 start = "$base/jcpr_part/hold.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_pilot.*", "hold4453", "hold3801"]
-reason = "the pilot tracker's new flops hang on existing clock leaf nets, and the base's two hold cells in front of slip reference registers drive nothing once the multiplexer takes their place, so the ECO removes them (listed by flow/lib/eco.tcl in reports/eco_changes.txt)"
+except = ["u_pilot.*", "hold3914"]
+reason = "the pilot tracker's new flops hang on existing clock leaf nets, and the base's hold cell in front of a slip reference register drives nothing once the multiplexer takes its place, so the ECO removes it (listed by flow/lib/eco.tcl in reports/eco_changes.txt)"
 
 # ECO limits of the pilot revision
 [[goal]]
