@@ -79,6 +79,103 @@ jcpr_follow,setup_slack_ns,0.013422
 jcpr_follow,synth_cells,5080
 jcpr_follow,timed_endpoints,9612
 jcpr_follow,wire_length_um,83819.5
+jcpr_g1125,bench_cycles,3830
+jcpr_g1125,bench_delay_h0_offset_symbol_error_rate,0
+jcpr_g1125,bench_delay_h0_offset_symbol_errors,0
+jcpr_g1125,bench_hold_last_error_symbols,25
+jcpr_g1125,bench_laser_200k_burst_symbol_error_rate,0.002234
+jcpr_g1125,bench_laser_200k_burst_symbol_errors,286
+jcpr_g1125,bench_laser_200k_seed13_symbol_error_rate,0.000758
+jcpr_g1125,bench_laser_200k_seed13_symbol_errors,97
+jcpr_g1125,bench_laser_200k_seed21_symbol_error_rate,0.00225
+jcpr_g1125,bench_laser_200k_seed21_symbol_errors,288
+jcpr_g1125,bench_laser_200k_seed22_symbol_error_rate,0.001164
+jcpr_g1125,bench_laser_200k_seed22_symbol_errors,149
+jcpr_g1125,bench_laser_200k_seed23_symbol_error_rate,0.000531
+jcpr_g1125,bench_laser_200k_seed23_symbol_errors,68
+jcpr_g1125,bench_laser_200k_seed24_symbol_error_rate,0.001047
+jcpr_g1125,bench_laser_200k_seed24_symbol_errors,134
+jcpr_g1125,bench_laser_200k_seed25_symbol_error_rate,0.000648
+jcpr_g1125,bench_laser_200k_seed25_symbol_errors,83
+jcpr_g1125,bench_laser_200k_total_symbol_errors,1105
+jcpr_g1125,bench_laser_2m_symbol_error_rate,0.525477
+jcpr_g1125,bench_laser_2m_symbol_errors,67261
+jcpr_g1125,bench_phase_feedback_cycles,24
+jcpr_g1125,bench_phase_feedback_delay,7
+jcpr_g1125,bench_phase_feedback_half,5
+jcpr_g1125,bench_ramp_10_eighths_symbol_error_rate,0
+jcpr_g1125,bench_ramp_10_eighths_symbol_errors,0
+jcpr_g1125,bench_ramp_12_eighths_symbol_error_rate,0.020767
+jcpr_g1125,bench_ramp_12_eighths_symbol_errors,1462
+jcpr_g1125,bench_ramp_8_eighths_symbol_error_rate,0
+jcpr_g1125,bench_ramp_8_eighths_symbol_errors,0
+jcpr_g1125,bench_reset_last_error_symbols,45
+jcpr_g1125,bench_stimulus_checksum,1.24856e+19
+jcpr_g1125,bench_symbols_per_cycle,32
+jcpr_g1125,bench_unwrap_estimate_error,0
+jcpr_g1125,bench_walk_symbol_error_rate,0
+jcpr_g1125,cell_area_um2,1332.99
+jcpr_g1125,core_area_um2,60157.6
+jcpr_g1125,die_area_um2,61288
+jcpr_g1125,excepted_endpoints,1004
+jcpr_g1125,exceptions,16
+jcpr_g1125,hold_slack_ns,0.010952
+jcpr_g1125,max_delays_ns,0.888
+jcpr_g1125,period_ns,0.888
+jcpr_g1125,power_mw,310.011
+jcpr_g1125,setup_slack_ns,0.028475
+jcpr_g1125,synth_cells,5100
+jcpr_g1125,timed_endpoints,9612
+jcpr_g1125,wire_length_um,86840.1
+jcpr_g1125_pilot,bench_cycles,3830
+jcpr_g1125_pilot,bench_delay_h0_offset_symbol_error_rate,0
+jcpr_g1125_pilot,bench_delay_h0_offset_symbol_errors,0
+jcpr_g1125_pilot,bench_hold_last_error_symbols,36
+jcpr_g1125_pilot,bench_laser_200k_burst_symbol_error_rate,0.002242
+jcpr_g1125_pilot,bench_laser_200k_burst_symbol_errors,287
+jcpr_g1125_pilot,bench_laser_200k_seed13_symbol_error_rate,0.00075
+jcpr_g1125_pilot,bench_laser_200k_seed13_symbol_errors,96
+jcpr_g1125_pilot,bench_laser_200k_seed21_symbol_error_rate,0.002477
+jcpr_g1125_pilot,bench_laser_200k_seed21_symbol_errors,317
+jcpr_g1125_pilot,bench_laser_200k_seed22_symbol_error_rate,0.001148
+jcpr_g1125_pilot,bench_laser_200k_seed22_symbol_errors,147
+jcpr_g1125_pilot,bench_laser_200k_seed23_symbol_error_rate,0.000703
+jcpr_g1125_pilot,bench_laser_200k_seed23_symbol_errors,90
+jcpr_g1125_pilot,bench_laser_200k_seed24_symbol_error_rate,0.001125
+jcpr_g1125_pilot,bench_laser_200k_seed24_symbol_errors,144
+jcpr_g1125_pilot,bench_laser_200k_seed25_symbol_error_rate,0.000812
+jcpr_g1125_pilot,bench_laser_200k_seed25_symbol_errors,104
+jcpr_g1125_pilot,bench_laser_200k_total_symbol_errors,1185
+jcpr_g1125_pilot,bench_laser_2m_symbol_error_rate,0.183094
+jcpr_g1125_pilot,bench_laser_2m_symbol_errors,23436
+jcpr_g1125_pilot,bench_phase_feedback_cycles,24
+jcpr_g1125_pilot,bench_phase_feedback_delay,7
+jcpr_g1125_pilot,bench_phase_feedback_half,5
+jcpr_g1125_pilot,bench_ramp_10_eighths_symbol_error_rate,2.8e-05
+jcpr_g1125_pilot,bench_ramp_10_eighths_symbol_errors,2
+jcpr_g1125_pilot,bench_ramp_12_eighths_symbol_error_rate,0.023253
+jcpr_g1125_pilot,bench_ramp_12_eighths_symbol_errors,1637
+jcpr_g1125_pilot,bench_ramp_8_eighths_symbol_error_rate,0
+jcpr_g1125_pilot,bench_ramp_8_eighths_symbol_errors,0
+jcpr_g1125_pilot,bench_reset_last_error_symbols,45
+jcpr_g1125_pilot,bench_stimulus_checksum,1.29674e+19
+jcpr_g1125_pilot,bench_symbols_per_cycle,32
+jcpr_g1125_pilot,bench_unwrap_estimate_error,0
+jcpr_g1125_pilot,bench_walk_symbol_error_rate,0
+jcpr_g1125_pilot,cell_area_um2,1332.99
+jcpr_g1125_pilot,cells_moved_pct,0
+jcpr_g1125_pilot,core_area_um2,60157.6
+jcpr_g1125_pilot,die_area_um2,61288
+jcpr_g1125_pilot,excepted_endpoints,1004
+jcpr_g1125_pilot,exceptions,16
+jcpr_g1125_pilot,hold_slack_ns,0.010952
+jcpr_g1125_pilot,max_delays_ns,0.888
+jcpr_g1125_pilot,period_ns,0.888
+jcpr_g1125_pilot,power_mw,310.207
+jcpr_g1125_pilot,setup_slack_ns,0.028475
+jcpr_g1125_pilot,synth_cells,5100
+jcpr_g1125_pilot,timed_endpoints,9612
+jcpr_g1125_pilot,wire_length_um,86840.1
 jcpr_part,bench_cycles,3755
 jcpr_part,bench_delay_h0_offset_symbol_error_rate,0
 jcpr_part,bench_delay_h0_offset_symbol_errors,0
@@ -157,6 +254,101 @@ jcpr_part_follow,setup_slack_ns,0.021201
 jcpr_part_follow,synth_cells,26060
 jcpr_part_follow,timed_endpoints,17498
 jcpr_part_follow,wire_length_um,115379
+jcpr_part_g1125,bench_cycles,3830
+jcpr_part_g1125,bench_delay_h0_offset_symbol_error_rate,0
+jcpr_part_g1125,bench_delay_h0_offset_symbol_errors,0
+jcpr_part_g1125,bench_hold_last_error_symbols,25
+jcpr_part_g1125,bench_laser_200k_burst_symbol_error_rate,0.002234
+jcpr_part_g1125,bench_laser_200k_burst_symbol_errors,286
+jcpr_part_g1125,bench_laser_200k_seed13_symbol_error_rate,0.000758
+jcpr_part_g1125,bench_laser_200k_seed13_symbol_errors,97
+jcpr_part_g1125,bench_laser_200k_seed21_symbol_error_rate,0.00225
+jcpr_part_g1125,bench_laser_200k_seed21_symbol_errors,288
+jcpr_part_g1125,bench_laser_200k_seed22_symbol_error_rate,0.001164
+jcpr_part_g1125,bench_laser_200k_seed22_symbol_errors,149
+jcpr_part_g1125,bench_laser_200k_seed23_symbol_error_rate,0.000531
+jcpr_part_g1125,bench_laser_200k_seed23_symbol_errors,68
+jcpr_part_g1125,bench_laser_200k_seed24_symbol_error_rate,0.001047
+jcpr_part_g1125,bench_laser_200k_seed24_symbol_errors,134
+jcpr_part_g1125,bench_laser_200k_seed25_symbol_error_rate,0.000648
+jcpr_part_g1125,bench_laser_200k_seed25_symbol_errors,83
+jcpr_part_g1125,bench_laser_200k_total_symbol_errors,1105
+jcpr_part_g1125,bench_laser_2m_symbol_error_rate,0.525477
+jcpr_part_g1125,bench_laser_2m_symbol_errors,67261
+jcpr_part_g1125,bench_phase_feedback_cycles,24
+jcpr_part_g1125,bench_phase_feedback_delay,7
+jcpr_part_g1125,bench_phase_feedback_half,5
+jcpr_part_g1125,bench_ramp_10_eighths_symbol_error_rate,0
+jcpr_part_g1125,bench_ramp_10_eighths_symbol_errors,0
+jcpr_part_g1125,bench_ramp_12_eighths_symbol_error_rate,0.020767
+jcpr_part_g1125,bench_ramp_12_eighths_symbol_errors,1462
+jcpr_part_g1125,bench_ramp_8_eighths_symbol_error_rate,0
+jcpr_part_g1125,bench_ramp_8_eighths_symbol_errors,0
+jcpr_part_g1125,bench_reset_last_error_symbols,45
+jcpr_part_g1125,bench_stimulus_checksum,1.24856e+19
+jcpr_part_g1125,bench_symbols_per_cycle,32
+jcpr_part_g1125,bench_unwrap_estimate_error,0
+jcpr_part_g1125,bench_walk_symbol_error_rate,0
+jcpr_part_g1125,cell_area_um2,4123.14
+jcpr_part_g1125,core_area_um2,10045.4
+jcpr_part_g1125,die_area_um2,10498.6
+jcpr_part_g1125,excepted_endpoints,0
+jcpr_part_g1125,exceptions,2
+jcpr_part_g1125,hold_slack_ns,0.009321
+jcpr_part_g1125,period_ns,0.888
+jcpr_part_g1125,power_mw,71.386
+jcpr_part_g1125,setup_slack_ns,0.034697
+jcpr_part_g1125,synth_cells,25096
+jcpr_part_g1125,timed_endpoints,17498
+jcpr_part_g1125,wire_length_um,116155
+jcpr_part_g1125_pilot,bench_cycles,3830
+jcpr_part_g1125_pilot,bench_delay_h0_offset_symbol_error_rate,0
+jcpr_part_g1125_pilot,bench_delay_h0_offset_symbol_errors,0
+jcpr_part_g1125_pilot,bench_hold_last_error_symbols,36
+jcpr_part_g1125_pilot,bench_laser_200k_burst_symbol_error_rate,0.002242
+jcpr_part_g1125_pilot,bench_laser_200k_burst_symbol_errors,287
+jcpr_part_g1125_pilot,bench_laser_200k_seed13_symbol_error_rate,0.00075
+jcpr_part_g1125_pilot,bench_laser_200k_seed13_symbol_errors,96
+jcpr_part_g1125_pilot,bench_laser_200k_seed21_symbol_error_rate,0.002477
+jcpr_part_g1125_pilot,bench_laser_200k_seed21_symbol_errors,317
+jcpr_part_g1125_pilot,bench_laser_200k_seed22_symbol_error_rate,0.001148
+jcpr_part_g1125_pilot,bench_laser_200k_seed22_symbol_errors,147
+jcpr_part_g1125_pilot,bench_laser_200k_seed23_symbol_error_rate,0.000703
+jcpr_part_g1125_pilot,bench_laser_200k_seed23_symbol_errors,90
+jcpr_part_g1125_pilot,bench_laser_200k_seed24_symbol_error_rate,0.001125
+jcpr_part_g1125_pilot,bench_laser_200k_seed24_symbol_errors,144
+jcpr_part_g1125_pilot,bench_laser_200k_seed25_symbol_error_rate,0.000812
+jcpr_part_g1125_pilot,bench_laser_200k_seed25_symbol_errors,104
+jcpr_part_g1125_pilot,bench_laser_200k_total_symbol_errors,1185
+jcpr_part_g1125_pilot,bench_laser_2m_symbol_error_rate,0.183094
+jcpr_part_g1125_pilot,bench_laser_2m_symbol_errors,23436
+jcpr_part_g1125_pilot,bench_phase_feedback_cycles,24
+jcpr_part_g1125_pilot,bench_phase_feedback_delay,7
+jcpr_part_g1125_pilot,bench_phase_feedback_half,5
+jcpr_part_g1125_pilot,bench_ramp_10_eighths_symbol_error_rate,2.8e-05
+jcpr_part_g1125_pilot,bench_ramp_10_eighths_symbol_errors,2
+jcpr_part_g1125_pilot,bench_ramp_12_eighths_symbol_error_rate,0.023253
+jcpr_part_g1125_pilot,bench_ramp_12_eighths_symbol_errors,1637
+jcpr_part_g1125_pilot,bench_ramp_8_eighths_symbol_error_rate,0
+jcpr_part_g1125_pilot,bench_ramp_8_eighths_symbol_errors,0
+jcpr_part_g1125_pilot,bench_reset_last_error_symbols,45
+jcpr_part_g1125_pilot,bench_stimulus_checksum,1.29674e+19
+jcpr_part_g1125_pilot,bench_symbols_per_cycle,32
+jcpr_part_g1125_pilot,bench_unwrap_estimate_error,0
+jcpr_part_g1125_pilot,bench_walk_symbol_error_rate,0
+jcpr_part_g1125_pilot,cell_area_um2,4135.72
+jcpr_part_g1125_pilot,cells_moved_pct,0
+jcpr_part_g1125_pilot,core_area_um2,10045.4
+jcpr_part_g1125_pilot,die_area_um2,10498.6
+jcpr_part_g1125_pilot,excepted_endpoints,0
+jcpr_part_g1125_pilot,exceptions,2
+jcpr_part_g1125_pilot,hold_slack_ns,0.0094
+jcpr_part_g1125_pilot,period_ns,0.888
+jcpr_part_g1125_pilot,power_mw,71.435
+jcpr_part_g1125_pilot,setup_slack_ns,0.03409
+jcpr_part_g1125_pilot,synth_cells,25274
+jcpr_part_g1125_pilot,timed_endpoints,17558
+jcpr_part_g1125_pilot,wire_length_um,117768
 jcpr_part_pilot,bench_cycles,3755
 jcpr_part_pilot,bench_delay_h0_offset_symbol_error_rate,0
 jcpr_part_pilot,bench_delay_h0_offset_symbol_errors,0
