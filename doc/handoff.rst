@@ -2,10 +2,10 @@ Joint carrier phase recovery: hand-off
 ======================================
 
 ``jcpr`` recovers the carrier phase of 16 subcarriers in two polarizations,
-32 symbols a cycle at 1.0625 GHz, in ASAP7. It is a hardened top level that
-holds four copies of the hardened partition ``jcpr_part`` and 26 memory
-macros. You receive both levels as layouts, netlists, parasitics and
-constraints, in two revisions. The function is described in
+32 symbols a cycle, in ASAP7. It is a hardened top level that holds four
+copies of the hardened partition ``jcpr_part`` and 26 memory macros. You
+receive both levels as layouts, netlists, parasitics and constraints, in two
+speed grades (1.0625 GHz and 1.125 GHz) of two revisions each. The function is described in
 ``doc/specification.rst``, and the ports, registers and resets in
 ``doc/interface.rst``.
 
@@ -35,6 +35,49 @@ and both tops are the 1.0 top merged with their partition's GDS
 register map, outline, pins, bumps and clock tree, and any one drops into
 the same place in the chip. Release 1.0's base revision stays buildable from
 the sources as they are, since it is the start of both ECOs.
+
+Speed grades
+------------
+
+The 1.0625 GHz grade (941 ps, for 34 GS/s converters) is release 1.1's
+layout. The 1.125 GHz grade (888 ps, for 36 GS/s converters) is a layout of
+its own, synthesized and placed at its own clock from the same base sources
+(release 1.0's RTL with the follow change). Its pilot revision is the same
+pilot ECO, run on the grade's routed partition. Both grades have the same
+function and cycle behaviour at every port, the same register map, memories,
+outline, pins, bumps and supply grid, so the chip can take either grade in
+one footprint. They differ as follows:
+
+=================================  ========================  ========================
+Item                               1.0625 GHz grade          1.125 GHz grade
+=================================  ========================  ========================
+core clock                         941 ps                    888 ps
+west edge delay, in and out        612 ps                    578 ps
+east edge delay                    425 ps                    402 ps
+crossings and reset pins bound     941 ps                    888 ps
+partition port wire, top's share   470 ps                    490 ps
+partition port wire, partition's   443 ps                    370 ps
+scan ports in func                 470 ps                    340 ps
+static drop, partition and top     1.5% and 1.5%             1.2% and 1.8%
+partition cells placed             29,642 (base)             28,509 (base)
+SLVT share, partition and top      11.6% and 11.4%           13.1% and 10.0%
+sign-off configurations            ``jcpr_part_follow``,     ``jcpr_part_g1125``,
+                                   ``jcpr_follow``,          ``jcpr_g1125``,
+                                   ``jcpr_part_pilot``,      ``jcpr_part_g1125_pilot``,
+                                   ``jcpr_pilot``            ``jcpr_g1125_pilot``
+constraints                        ``constraints/jcpr.*``,   ``constraints/jcpr_g1125.*``,
+                                   ``jcpr_part.*``           ``jcpr_part_g1125.func.sdc``,
+                                                             ``jcpr_part.shift.sdc``
+=================================  ========================  ========================
+
+The port budgets of the equalizer and the demapper keep their share of the
+period. The grades' partitions are different layouts, so their views,
+insertion delays and chains differ, and each grade's top is built around its
+own partition: never mix a partition of one grade with the top of the
+other. The 1.125 GHz grade takes more power, because it switches faster and
+its memories' power in the kit scales with the clock. The split of the
+port wire and of the drop are derived in ``doc/floorplan.rst`` and
+``runs/r20_grade.rst``.
 
 Use the base revision unless the transmitter inserts pilots exactly as
 ``doc/pilot_revision.rst`` defines them. The pilot format awaits the
@@ -100,9 +143,12 @@ The coordinates and nets of the bumps are in the bump table of
 corner. All bumps must be connected in the package, because drop analysis
 feeds each pad at two points on each of its bars.
 
-The block may lose 3% of the supply in static IR drop, shared evenly
-between the levels. Each partition may drop 1.5% from its M6 pins, and the
-top 1.5% from its M9 straps at the bumps to the partitions' pins. Any drop
+The block may lose 3% of the supply in static IR drop, shared between the
+levels. In the 1.0625 GHz grade each partition may drop 1.5% from its M6
+pins, and the top 1.5% from its M9 straps at the bumps to the partitions'
+pins. In the 1.125 GHz grade the top's load rises most with the clock, so
+the shares are 1.2% for each partition and 1.8% for the top; the grade
+drops 0.74% in the partition and 1.41% in the top (runs r20 and r21). Any drop
 ahead of the bumps, in the package and the chip, is yours to budget. The
 specification assumes 2.5 mW a memory for drop analysis. Sign-off's power and
 drop analysis add these 2.5 mW to each memory's own power in the kit's
@@ -119,25 +165,30 @@ below are estimates, because the memories have a typical view only and the
 kit gives them no real power model. The first column counts each memory as
 sign-off does (8.35 mW), and the second at the specification's 2.5 mW.
 
-=============================  ==============  ==============  =======================
-Level                          1.1 base (mW)   1.1 pilot (mW)  1.1 base, memories at
-                                                               2.5 mW (mW)
-=============================  ==============  ==============  =======================
-partition ``jcpr_part``        68.2            68.3            33.1
-its logic                      18.1            18.2            18.1
-top's own logic                6.7             6.7             6.7
-block, with four partitions    296.4           296.6           144.2
-=============================  ==============  ==============  =======================
+=============================  =========  =========  ===========  =========  =========  ===========
+Level                          1.0625     1.0625     1.0625 GHz   1.125      1.125      1.125 GHz
+                               GHz base   GHz pilot  base, at     GHz base   GHz pilot  base, at
+                               (mW)       (mW)       2.5 mW (mW)  (mW)       (mW)       2.5 mW (mW)
+=============================  =========  =========  ===========  =========  =========  ===========
+partition ``jcpr_part``        68.2       68.3       33.1         71.4       71.4       34.2
+its logic                      18.1       18.2       18.1         19.2       19.3       19.2
+top's own logic                6.7        6.7        6.7          7.1        7.1        7.1
+block, with four partitions    296.4      296.6      144.2        310.0      310.2      148.9
+=============================  =========  =========  ===========  =========  =========  ===========
 
-The figures are those of the release run of 1.1 (run r19). Each partition's
-six memories count 50.1 mW as sign-off takes them, and the top's two
-16.7 mW. Release 1.0 gave 68.1 mW a partition and 295.7 mW for the block
+The columns "at 2.5 mW" count each memory at the specification's 2.5 mW.
+The 1.0625 GHz figures are those of the release run of 1.1 (run r19), and
+the 1.125 GHz figures those of the grade's sign-off runs (run r21), each at
+its own clock and with its own bench's workload. At 1.0625 GHz each
+partition's six memories count 50.1 mW as sign-off takes them, and the
+top's two 16.7 mW; at 1.125 GHz the kit's memory power rises with the clock
+to 52.2 and 17.4 mW. Release 1.0 gave 68.1 mW a partition and 295.7 mW for the block
 (run r16), on the workload of its own testbench.
 
 Clocks, resets and modes
 ------------------------
 
-``clk`` runs at 1.0625 GHz (941 ps) and clocks the data path and the
+``clk`` runs at 1.0625 GHz (941 ps) or 1.125 GHz (888 ps), by grade, and clocks the data path and the
 register file, with the reset ``rst_n``. ``pclk`` runs at 100 MHz,
 asynchronous to ``clk``, and clocks only the APB slave, with the reset
 ``presetn``. Both resets are active low. Each is asserted asynchronously
@@ -155,16 +206,21 @@ The two modes are set by ``scan_en`` and ``scan_mode``:
 =====  ===========  =====================  ======================================
 Mode   Scan pins    Clocks                 Constraints
 =====  ===========  =====================  ======================================
-func   both at 0    ``clk`` 941 ps,        ``constraints/jcpr.func.sdc``,
-                    ``pclk`` 10 ns         ``constraints/jcpr_part.func.sdc``
+func   both at 0    ``clk`` 941 ps or      ``constraints/jcpr.func.sdc``,
+                    888 ps, ``pclk``       ``constraints/jcpr_part.func.sdc``
+                    10 ns                  (1.125 GHz: ``jcpr_g1125.func.sdc``,
+                                           ``jcpr_part_g1125.func.sdc``)
 shift  both at 1    both 10 ns             ``constraints/jcpr.shift.sdc``,
                                            ``constraints/jcpr_part.shift.sdc``
+                                           (1.125 GHz: ``jcpr_g1125.shift.sdc``,
+                                           ``jcpr_part.shift.sdc``)
 =====  ===========  =====================  ======================================
 
 Both modes set 28 ps of setup and 8 ps of hold uncertainty, 5% derates on
 cells and wires (10% on the memories), and a BUFx4 driver and a 4 fF load on
 each port. Paths between ``clk`` and ``pclk``, and from the reset pins, are
-bounded to 941 ps without clock latency, and their hold is not timed.
+bounded to one core period (941 or 888 ps) without clock latency, and their
+hold is not timed.
 
 The port delays count from the mean clock arrival at the port registers,
 not from the clock pin. The constraints take that reference from the
@@ -174,27 +230,29 @@ must reach the equalizer's and the demapper's registers at the same time as
 the port registers of ``jcpr``, or the difference comes out of the budgets
 below. The minimum delay of all ports is 0.
 
-The clock reaches the top's port registers 466 ps (slow corner) and 284 ps
-(fast corner) after the ``clk`` pin, with a skew of 21.3 and 14.9 ps over
-the 1,104 core port registers (flat timing of runs r15).
+In the 1.0625 GHz grade the clock reaches the top's port registers 466 ps
+(slow corner) and 284 ps (fast corner) after the ``clk`` pin, with a skew of
+21.3 and 14.9 ps over the 1,104 core port registers (flat timing of runs
+r15). The 1.125 GHz grade's figures are in ``README.md`` (run r21).
 
-==========================================  =====  =======  ===============================
-Ports                                       Mode   Delay    Clock
-==========================================  =====  =======  ===============================
-``eq_sym``, ``eq_valid``, ``eq_strobe`` in  func   612 ps   ``clk``
-``eq_phase`` out                            func   612 ps   ``clk``
-``dm_sym``, ``dm_valid``, ``dm_strobe``,    func   425 ps   ``clk``
+==========================================  =====  ==========  ==========  ===============================
+Ports                                       Mode   1.0625 GHz  1.125 GHz   Clock
+==========================================  =====  ==========  ==========  ===============================
+``eq_sym``, ``eq_valid``, ``eq_strobe`` in  func   612 ps      578 ps      ``clk``
+``eq_phase`` out                            func   612 ps      578 ps      ``clk``
+``dm_sym``, ``dm_valid``, ``dm_strobe``,    func   425 ps      402 ps      ``clk``
 ``dm_slip`` out
-APB ports                                   func   5 ns     ``pclk``
-``scan_in``, ``scan_out``, no data          func   470 ps   ``clk``, chain 19 on ``pclk``
-partition ports, outside the partition      func   470 ps   ``clk``
-partition ports, pin to port register       func   443 ps   ``clk``
-all ports of both levels                    shift  5 ns     ``clk``, APB and chain 19 on
-                                                            ``pclk``
-==========================================  =====  =======  ===============================
+APB ports                                   func   5 ns        5 ns        ``pclk``
+``scan_in``, ``scan_out``, no data          func   470 ps      340 ps      ``clk``, chain 19 on ``pclk``
+partition ports, outside the partition      func   470 ps      490 ps      ``clk``
+partition ports, pin to port register       func   443 ps      370 ps      ``clk``
+all ports of both levels                    shift  5 ns        5 ns        ``clk``, APB and chain 19 on
+                                                                           ``pclk``
+==========================================  =====  ==========  ==========  ===============================
 
-The two partition figures split the 913 ps between a partition's port
-register and the top's, as ``doc/floorplan.rst`` derives.
+The two partition figures split the period less the setup uncertainty
+(913 or 860 ps) between a partition's port register and the top's, as
+``doc/floorplan.rst`` derives.
 
 Partition clock pins
 --------------------
@@ -209,8 +267,9 @@ insertion delay, aiming within 2 ps at the slow and the fast corner. That
 delay is read from the partition's timing view at each corner, as the
 midpoint of its shortest and longest clock paths at the pin's slew. The
 flops at both ends of a top-to-partition wire are therefore clocked
-together, which the 470 and 443 ps split and the hold budget of 0 at the
-partition ports assume.
+together, which the split of the port wire and the hold budget of 0 at the
+partition ports assume. Each grade's top is aimed at its own partition's
+insertion delay.
 
 If you re-time or rebuild the top, keep the following:
 
@@ -340,25 +399,35 @@ Target                     Writes                               Contents
 ``make eco-part``          ``build/eco/src/``,                  1.1 pilot: patched sources, the pilot ECO on
                            ``build/flow-eco/jcpr_part/``        the follow partition, its GDS and views
 ``make eco-top``           ``build/flow-eco/jcpr/``             1.0's top with the pilot partition merged
-``make signoff``           ``build/signoff-runs/*.full/``       all of the above, six sign-off runs, checks,
-                                                                the same-draws comparison, the ECO proofs
-``make checks``            ``build/checks/``                    reset X, scan shift and flat timing of each
-                                                                revision, targets, supply grids, feed points
+``make grade-part``        ``build/grade/src/``,                1.125 GHz base: sources with the bench at
+                           ``build/flow-g1125/jcpr_part/``      888 ps, the partition to GDS and views
+``make grade-top``         ``build/flow-g1125/jcpr/``           the grade's top to routed DEF and GDS
+``make grade-pilot``       ``build/grade/pilot-src/``,          1.125 GHz pilot: the pilot ECO on the
+                           ``build/flow-g1125-pilot/``          grade's partition, the top's GDS with it
+``make signoff``           ``build/signoff-runs/*.full/``       all of the above, ten sign-off runs, checks,
+                                                                the bench comparisons, the proofs
+``make checks``            ``build/checks/``                    reset X, scan shift, flat timing and targets
+                                                                of each shipping revision, supply grids of
+                                                                the ECO stages, feed points
 ``make handoff``           ``build/handoff/``                   the hand-off and its ``MANIFEST.txt``
 =========================  ===================================  ==============================================
 
-``make signoff`` runs the whole sign-off of ``jcpr_part``, ``jcpr``,
-``jcpr_part_follow``, ``jcpr_follow``, ``jcpr_part_pilot`` and ``jcpr_pilot``
-in this order, because each top reads its partition's report. Release 1.0's
-two are the ECOs' start and end OPEN on the listed laser run. Then come
-``make -k checks``, the same-draws comparison of the 1.1 refinement with
-commit 9f23bdd's and release 1.0's (``make bench-compare-release``), and the
-proofs of both ECO partitions against their RTL (``make equivalence-follow``
-and ``make equivalence-pilot``). It runs each step even when an earlier one
-fails, and fails if any did. ``make follow-top`` and ``make eco-top`` stop if
-the partition's LEF differs from release 1.0's. The whole of ``make
-signoff`` took 1 h 40 min from an empty ``build/`` on the 15-core machine of
-the records (``runs/r19_release.rst``).
+``make signoff`` builds release 1.1's chain of layouts and the 1.125 GHz
+grade's side by side, then runs the whole sign-off of the ten
+configurations, the partitions before the tops, because each top reads its
+partition's report, two runs at a time. Release 1.0's ``jcpr_part`` and
+``jcpr`` are the start of the 1.1 ECOs and end OPEN on the listed laser run.
+Then come the own checks of the four shipping revisions (``make checks``),
+the same-draws comparison of the 1.1 refinement with commit 9f23bdd's and
+release 1.0's (``make bench-compare-release``), the grade's bench at 888 ps
+in both simulators (``make bench-grade``), the grade's sources at 941 ps
+against release 1.1's (``make bench-compare-grade``), release 1.1's layouts
+and netlists against its release run (``make check-release-digests``), the
+proofs of the ECO and grade partitions against their RTL, and the mutant
+survivors (``make mutants-settled``). It runs each step even when an
+earlier one fails, and fails if any did. ``make follow-top`` and ``make
+eco-top`` stop if the partition's LEF differs from its start's. The record
+of the release run gives its wall time.
 
 ``make handoff`` builds nothing. It stops if a layout is older than its
 sources or a SPEF is older than its DEF, then copies the listed files,
@@ -374,6 +443,8 @@ Folder in ``build/handoff/``     Contents
                                  without physical-only cells, func and shift
                                  SDC, SPEF at SS, TT and FF, LEF and timing views
 ``base/jcpr``, ``pilot/jcpr``    the same without LEF and timing views
+``g1125-base/*``,                the same for both revisions of the 1.125 GHz
+``g1125-pilot/*``                grade
 ``eco``                          both ECOs' scripts, logic, port map and patches
 ``records``                      runs table, sign-off figures, pending items
 ``logs``                         logs of the netlist writing

@@ -4,7 +4,8 @@ Runs
 Each row is a run that decided something; its record is the file named in
 the first column. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5%
 OCV, 10% on the memories and 28 ps of setup uncertainty, against the 941 ps
-clock. Before the clock tree is built, clocks are ideal and hold is shown only
+clock, and from record r20 on against the 888 ps clock where the level is
+the 1.125 GHz grade's. Before the clock tree is built, clocks are ideal and hold is shown only
 for reference. Cells exclude taps; area is the core.
 
 .. list-table::
@@ -450,6 +451,84 @@ for reference. Cells exclude taps; area is the core.
      - 0 (global route)
      - 0
      - 10,920
+     - 172.6 x 348.6
+
+   * - ``r20_grade.rst``
+     - f9a41ac
+     - partition (1.125 GHz)
+     - placement, default and high effort
+     - +9.9, +5.3
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 28,509
+     - 131.0 x 76.7
+   * - ``r20_grade.rst``
+     - f9a41ac
+     - top (1.125 GHz)
+     - sign-off slack only: FAIL
+     - -12.1
+     - -12.1
+     - +12.1
+     - 0 (global route)
+     - n/a
+     - n/a
+     - 172.6 x 348.6
+   * - ``r20_grade.rst``
+     - f12025e
+     - top (1.125 GHz)
+     - sign-off slack only: FAIL
+     - -2.2
+     - -2.2
+     - +12.7
+     - 0 (global route)
+     - n/a
+     - n/a
+     - 172.6 x 348.6
+   * - ``r20_grade.rst``
+     - cc8d178
+     - partition (1.125 GHz)
+     - sign-off: PASS
+     - +34.7
+     - 0
+     - +9.3
+     - 0 (global route)
+     - 0
+     - 28,509
+     - 131.0 x 76.7
+   * - ``r20_grade.rst``
+     - cc8d178
+     - partition (1.125 GHz pilot)
+     - sign-off: PASS
+     - +34.1
+     - 0
+     - +9.4
+     - 0 (global route)
+     - 0
+     - 28,601
+     - 131.0 x 76.7
+   * - ``r20_grade.rst``
+     - cc8d178
+     - top (1.125 GHz)
+     - sign-off: PASS
+     - +28.5
+     - 0
+     - +11.0
+     - 0 (global route)
+     - 0
+     - 10,916
+     - 172.6 x 348.6
+   * - ``r20_grade.rst``
+     - cc8d178
+     - top (1.125 GHz pilot)
+     - sign-off: PASS
+     - +28.5
+     - 0
+     - +11.0
+     - 0 (global route)
+     - 0
+     - 10,916
      - 172.6 x 348.6
 
 Rows r01 to r03 stop before global routing; their overflow column holds the
