@@ -6,16 +6,46 @@ SIGNOFF_RUN_DIR := build/signoff-runs
 RESET_X_RTL ?= rtl
 RESET_X_DIR ?= $(CHECK_DIR)/reset_x
 
-.PHONY: check-reset-x check-scan check-flat-timing check-targets checks checks-base checks-follow checks-pilot
+.PHONY: check-reset-x check-scan check-flat-timing check-targets checks checks-base \
+        checks-follow checks-pilot checks-g1125 checks-g1125-pilot \
+        check-targets-follow check-targets-pilot check-targets-g1125 check-targets-g1125-pilot
 
-# The shipping revisions of release 1.1 are the follow and pilot ECOs. The
-# 1.0 base is their start and keeps its own checks.
-checks: checks-base checks-follow checks-pilot check-targets check-supply-grid check-power-sources
+# Shipping revisions
+# Release 1.1 ships the follow ECO on release 1.0 and the pilot ECO on the
+# follow revision. The 1.125 GHz grade ships its own base and the pilot ECO on
+# it. Release 1.0 is only the start of the 1.1 ECOs and keeps its own checks.
+SHIPPING_REVISIONS := follow pilot g1125 g1125-pilot
+
+checks: checks-base $(addprefix checks-,$(SHIPPING_REVISIONS)) check-supply-grid check-power-sources
 
 checks-base: check-reset-x check-scan check-flat-timing
 
+# Inputs of each shipping revision
+# A row holds its sources, the flow folder of both levels, the top's netlist,
+# the sign-off configurations of the partition and the top, the top's
+# functional constraints, and the partition's placement. An ECO top is its
+# start's top layout around the new partition, so its netlist is the start's,
+# and an ECO partition is placed only in its start (-).
+#                    sources              flow folder               top netlist                       partition              top                top constraints              placement
+revision_follow      = $(FOLLOW_SRC)      $(FOLLOW_FLOW_DIR)        $(CHECK_FLOW_DIR)/jcpr/final.v    jcpr_part_follow       jcpr_follow        constraints/jcpr.func.sdc    -
+revision_pilot       = $(ECO_SRC)         $(ECO_FLOW_DIR)           $(CHECK_FLOW_DIR)/jcpr/final.v    jcpr_part_pilot        jcpr_pilot         constraints/jcpr.func.sdc    -
+revision_g1125       = $(GRADE_SRC)       $(GRADE_FLOW_DIR)         $(GRADE_FLOW_DIR)/jcpr/final.v    jcpr_part_g1125        jcpr_g1125         $(GRADE_TOP_SDC)             $(GRADE_FLOW_DIR)/jcpr_part/place.def
+revision_g1125-pilot = $(GRADE_PILOT_SRC) $(GRADE_PILOT_FLOW_DIR)   $(GRADE_FLOW_DIR)/jcpr/final.v    jcpr_part_g1125_pilot  jcpr_g1125_pilot   $(GRADE_TOP_SDC)             -
+
+revision_sources = $(word 1,$(revision_$(1)))
+revision_flow = $(word 2,$(revision_$(1)))
+revision_top_netlist = $(word 3,$(revision_$(1)))
+revision_part_config = $(word 4,$(revision_$(1)))
+revision_top_config = $(word 5,$(revision_$(1)))
+revision_sdc = $(word 6,$(revision_$(1)))
+revision_placement = $(filter-out -,$(word 7,$(revision_$(1))))
+
+# Core clock period that the revision's sources state for the bench
+revision_period = $(shell python3 -c 'import json, sys; print(*[clock["period_ns"] for clock in json.load(open(sys.argv[1]))["clocks"] if clock["port"] == "clk"])' $(call revision_sources,$(1))/design.json 2>/dev/null)
+
 # No control output unknown after reset
 check-reset-x:
+	@test -s $(RESET_X_RTL)/jcpr_pkg.sv || { echo "FAIL reset_x: no RTL in $(RESET_X_RTL)"; exit 1; }
 	$(call simulate_reset_x,$(RESET_X_DIR),$(RESET_X_RTL)/jcpr_pkg.sv $(filter-out %/jcpr_pkg.sv,$(wildcard $(RESET_X_RTL)/*.sv)))
 
 # Placed netlists and parasitics estimated from placement
@@ -58,17 +88,25 @@ FLAT_DIR := $(CHECK_DIR)/flat
 TOP_RUN ?= jcpr.full
 PART_RUN ?= jcpr_part.full
 FLAT_ROUTED := $(and $(wildcard $(CHECK_FLOW_DIR)/jcpr/final.v),$(wildcard $(CHECK_FLOW_DIR)/jcpr_part/final.v))
+FLAT_VIEWS ?= $(if $(FLAT_ROUTED),routed,placed)
 FLAT_TOP_NETLIST := $(if $(FLAT_ROUTED),$(CHECK_FLOW_DIR)/jcpr/final.v,$(PLACED_DIR)/jcpr.v)
 FLAT_PART_NETLIST := $(if $(FLAT_ROUTED),$(CHECK_FLOW_DIR)/jcpr_part/final.v,$(PLACED_DIR)/jcpr_part.v)
 FLAT_SDC ?= constraints/jcpr.func.sdc
+# Setup and hold slack kept at each corner, as "Floorplan, clocking and power",
+# section "Flat timing", asks
+FLAT_SLACK_PS := 5
 
 # A first session finds the clock reference among the top's own registers and
 # writes a copy of the constraints with it, which the second session reads.
+# The port-register figures of an earlier run are removed first, so that the
+# targets check never reads figures that this run did not write.
 check-flat-timing: $(FLAT_TOP_NETLIST) $(FLAT_PART_NETLIST)
 	@mkdir -p $(FLAT_DIR); status=0; \
+	test -s $(FLAT_SDC) || { echo "FAIL flat_timing: no constraints $(FLAT_SDC)"; exit 1; }; \
 	for corner in slow fast; do \
+	  rm -f $(FLAT_DIR)/port_registers_$$corner.txt; \
 	  case $$corner in slow) kit_corner=SS ;; *) kit_corner=FF ;; esac; \
-	  if [ -n "$(FLAT_ROUTED)" ]; then \
+	  if [ "$(FLAT_VIEWS)" = routed ]; then \
 	    views=routed; \
 	    top_spef=$(SIGNOFF_RUN_DIR)/$(TOP_RUN)/parasitics/$$kit_corner.spef; \
 	    part_spef=$(SIGNOFF_RUN_DIR)/$(PART_RUN)/parasitics/$$kit_corner.spef; \
@@ -78,15 +116,16 @@ check-flat-timing: $(FLAT_TOP_NETLIST) $(FLAT_PART_NETLIST)
 	    part_spef=$(PLACED_DIR)/jcpr_part.spef; \
 	    echo "flat timing: no final netlist at both levels, so the placed ones run with estimated parasitics and ideal clocks"; \
 	  fi; \
-	  if [ ! -f $$top_spef ] || [ ! -f $$part_spef ]; then \
-	    echo "FAIL flat_timing_$$corner: no parasitics in $$top_spef and $$part_spef"; status=1; continue; \
+	  missing=$$(for spef in $$top_spef $$part_spef; do [ -s $$spef ] || echo $$spef; done); \
+	  if [ -n "$$missing" ]; then \
+	    echo "FAIL flat_timing_$$corner: no parasitics" $$missing; status=1; continue; \
 	  fi; \
 	  design="CORNER=$$corner VIEWS=$$views TOP_NETLIST=$(FLAT_TOP_NETLIST) PART_NETLIST=$(FLAT_PART_NETLIST) \
-	    TOP_SPEF=$$top_spef PART_SPEF=$$part_spef REPORT_DIR=$(FLAT_DIR)"; \
+	    TOP_SPEF=$$top_spef PART_SPEF=$$part_spef REPORT_DIR=$(FLAT_DIR) REQUIRED_SLACK_PS=$(FLAT_SLACK_PS)"; \
 	  reference_sdc=$(FLAT_DIR)/constraints_$$corner.sdc; rm -f $$reference_sdc; \
 	  echo "flat timing: $$corner corner, clock reference session"; \
 	  env $$design STEP=reference SDC=$(FLAT_SDC) REFERENCE_SDC=$$reference_sdc \
-	    sta -no_splash -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$$corner.reference.log 2>&1; \
+	    sta -threads 4 -no_splash -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$$corner.reference.log 2>&1; \
 	  grep -E "^(FAIL|flat timing: .*(reference|clock tree))" $(FLAT_DIR)/$$corner.reference.log; \
 	  if [ ! -s $$reference_sdc ]; then \
 	    tail -5 $(FLAT_DIR)/$$corner.reference.log; \
@@ -94,50 +133,96 @@ check-flat-timing: $(FLAT_TOP_NETLIST) $(FLAT_PART_NETLIST)
 	  fi; \
 	  echo "flat timing: $$corner corner, timing session"; \
 	  env $$design STEP=timing SDC=$$reference_sdc \
-	    sta -no_splash -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$$corner.log 2>&1 || status=1; \
+	    sta -threads 4 -no_splash -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$$corner.log 2>&1 || status=1; \
 	  grep -E "^(PASS|FAIL|flat timing)" $(FLAT_DIR)/$$corner.log || { tail -5 $(FLAT_DIR)/$$corner.log; status=1; }; \
 	done; \
 	exit $$status
 
-# Targets that sign-off does not measure
-TARGET_DIR := $(CHECK_DIR)/targets
-FIGURE_FILES ?= tb/jcpr_tb.f
-
-check-targets: $(call latest_netlist,jcpr) $(call latest_netlist,jcpr_part)
-	$(call simulate_figures,$(TARGET_DIR)/feedback.log,$(FIGURE_FILES))
-	@status=0; \
-	for level in jcpr_part jcpr; do \
-	  LEVEL=$$level FLOW_DIR=$(CHECK_FLOW_DIR) SIGNOFF_DIR=$(SIGNOFF_RUN_DIR) PLACED_DIR=$(PLACED_DIR) PART_RUN=$(PART_RUN) TOP_RUN=$(TOP_RUN) \
-	    FIGURE_LOG=$(TARGET_DIR)/feedback.log FLAT_DIR=$(FLAT_DIR) openroad -no_splash -exit scripts/check_targets.tcl \
-	    > $(TARGET_DIR)/$$level.log 2>&1 || status=1; \
-	  grep -E "^(PASS|FAIL|targets)" $(TARGET_DIR)/$$level.log || { tail -5 $(TARGET_DIR)/$$level.log; status=1; }; \
-	done; \
-	exit $$status
-
-# Each 1.1 revision: reset X on its RTL, scan shift and flat timing on its netlists
-# Its top is the 1.0 top around the revision's partition, so the top's netlist
-# is the base's and its parasitics are those of the revision top's sign-off run.
-# $(call revision_checks,NAME,SOURCE_DIR,FLOW_DIR)
+# Each shipping revision: reset X on its RTL, scan shift and flat timing on
+# its netlists with its own constraints and parasitics, then its targets
+# $(call revision_checks,NAME)
 define revision_checks
-	@test -d $(2)/rtl || { echo "FAIL checks_$(1): no $(1) RTL in $(2)/rtl"; exit 1; }
-	@test -f $(3)/jcpr_part/final.v || { echo "FAIL checks_$(1): no $(1) netlist in $(3)/jcpr_part"; exit 1; }
-	@echo "$(1) revision: reset X, scan shift, flat timing"; status=0; \
-	$(MAKE) --no-print-directory check-reset-x RESET_X_RTL=$(2)/rtl RESET_X_DIR=$(CHECK_DIR)/reset_x-$(1) || status=1; \
-	$(MAKE) --no-print-directory check-scan SCAN_DIR=$(CHECK_DIR)/scan-$(1) \
-	  SCAN_PART_NETLIST=$(3)/jcpr_part/final.v SCAN_TOP_NETLIST=$(CHECK_FLOW_DIR)/jcpr/final.v || status=1; \
-	$(MAKE) --no-print-directory check-flat-timing FLAT_DIR=$(CHECK_DIR)/flat-$(1) \
-	  FLAT_PART_NETLIST=$(3)/jcpr_part/final.v PART_RUN=jcpr_part_$(1).full TOP_RUN=jcpr_$(1).full || status=1; \
+	@echo "$(1) revision: reset X, scan shift, flat timing, targets"; status=0; \
+	$(MAKE) --no-print-directory check-reset-x RESET_X_RTL=$(call revision_sources,$(1))/rtl \
+	  RESET_X_DIR=$(CHECK_DIR)/reset_x-$(1) || status=1; \
+	missing=$$(for netlist in $(call revision_flow,$(1))/jcpr_part/final.v $(call revision_top_netlist,$(1)); do \
+	  [ -s $$netlist ] || echo $$netlist; done); \
+	if [ -n "$$missing" ]; then \
+	  rm -f $(CHECK_DIR)/flat-$(1)/port_registers_*.txt; \
+	  echo "FAIL checks_$(1): no final netlist" $$missing", so neither scan shift nor flat timing ran"; status=1; \
+	else \
+	  $(MAKE) --no-print-directory check-scan SCAN_DIR=$(CHECK_DIR)/scan-$(1) \
+	    SCAN_PART_NETLIST=$(call revision_flow,$(1))/jcpr_part/final.v SCAN_TOP_NETLIST=$(call revision_top_netlist,$(1)) \
+	    || status=1; \
+	  $(MAKE) --no-print-directory check-flat-timing FLAT_DIR=$(CHECK_DIR)/flat-$(1) FLAT_VIEWS=routed \
+	    FLAT_PART_NETLIST=$(call revision_flow,$(1))/jcpr_part/final.v FLAT_TOP_NETLIST=$(call revision_top_netlist,$(1)) \
+	    FLAT_SDC=$(call revision_sdc,$(1)) PART_RUN=$(call revision_part_config,$(1)).full \
+	    TOP_RUN=$(call revision_top_config,$(1)).full || status=1; \
+	fi; \
+	$(MAKE) --no-print-directory check-targets-$(1) || status=1; \
 	exit $$status
 endef
 
 checks-follow:
-	$(call revision_checks,follow,$(FOLLOW_SRC),$(FOLLOW_FLOW_DIR))
+	$(call revision_checks,follow)
 
 checks-pilot:
-	$(call revision_checks,pilot,$(ECO_SRC),$(ECO_FLOW_DIR))
+	$(call revision_checks,pilot)
+
+checks-g1125:
+	$(call revision_checks,g1125)
+
+checks-g1125-pilot:
+	$(call revision_checks,g1125-pilot)
+
+# Targets that sign-off does not measure, on each shipping revision
+# The bench of the revision's sources runs at the period they state. The
+# partition is measured at its own placement, where it has one, and at its
+# final layout; the rest is read from the top's layout, both final netlists,
+# the revision's flat timing and its sign-off runs.
+# $(call revision_targets,NAME)
+define revision_targets
+	@mkdir -p $(CHECK_DIR)/targets-$(1); \
+	sed 's#^#$(call revision_sources,$(1))/#' $(call revision_sources,$(1))/tb/jcpr_tb.f > $(CHECK_DIR)/targets-$(1)/jcpr_tb.f \
+	  || echo "FAIL targets_$(1): no testbench file list in $(call revision_sources,$(1))/tb"
+	$(call simulate_figures,$(CHECK_DIR)/targets-$(1)/feedback.log,$(CHECK_DIR)/targets-$(1)/jcpr_tb.f,$(call revision_period,$(1)))
+	@status=0; flow=$(call revision_flow,$(1)); placement=$(call revision_placement,$(1)); \
+	for layout in $$placement $$flow/jcpr_part/final.def; do \
+	  log=$(CHECK_DIR)/targets-$(1)/jcpr_part_$$(basename $$layout .def).log; \
+	  REVISION=$(1) LEVEL=jcpr_part LAYOUT=$$layout PLACEMENT=$$placement \
+	    openroad -threads 4 -no_splash -exit scripts/check_targets.tcl > $$log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL|targets)" $$log || { tail -5 $$log; status=1; }; \
+	done; \
+	log=$(CHECK_DIR)/targets-$(1)/jcpr.log; \
+	REVISION=$(1) LEVEL=jcpr LAYOUT=$$flow/jcpr/final.def PART_LEF=$$flow/jcpr_part/views/jcpr_part.lef \
+	  PART_NETLIST=$$flow/jcpr_part/final.v TOP_NETLIST=$(call revision_top_netlist,$(1)) \
+	  PART_CONFIG=signoff/$(call revision_part_config,$(1)).toml TOP_CONFIG=signoff/$(call revision_top_config,$(1)).toml \
+	  PART_RUN=$(SIGNOFF_RUN_DIR)/$(call revision_part_config,$(1)).full TOP_RUN=$(SIGNOFF_RUN_DIR)/$(call revision_top_config,$(1)).full \
+	  FLAT_DIR=$(CHECK_DIR)/flat-$(1) FIGURE_LOG=$(CHECK_DIR)/targets-$(1)/feedback.log PERIOD_NS=$(call revision_period,$(1)) \
+	  openroad -threads 4 -no_splash -exit scripts/check_targets.tcl > $$log 2>&1 || status=1; \
+	grep -E "^(PASS|FAIL|targets)" $$log || { tail -5 $$log; status=1; }; \
+	exit $$status
+endef
+
+check-targets:
+	@status=0; \
+	for revision in $(SHIPPING_REVISIONS); do $(MAKE) --no-print-directory check-targets-$$revision || status=1; done; \
+	exit $$status
+
+check-targets-follow:
+	$(call revision_targets,follow)
+
+check-targets-pilot:
+	$(call revision_targets,pilot)
+
+check-targets-g1125:
+	$(call revision_targets,g1125)
+
+check-targets-g1125-pilot:
+	$(call revision_targets,g1125-pilot)
 
 # Supply grid of each ECO stage against its start
-# Both 1.1 tops are copies of the 1.0 top's DEF, so the top comparisons hold
+# Every ECO top is a copy of its start's top DEF, so the top comparisons hold
 # by construction. They still run, to catch a top that was rebuilt another way.
 .PHONY: check-supply-grid check-supply-grid-negative
 
@@ -151,17 +236,19 @@ LEVEL=$(1) BASE_LAYOUT=$(2) BASE_LEFS="$(3)" PILOT_LAYOUT=$(4) PILOT_LEFS="$(5)"
   openroad -python -threads 4 -no_splash -exit scripts/compare_supply.py > $(6) 2>&1
 endef
 
+# One stage a row: name, start's flow folder, the ECO's flow folder, log folder
 check-supply-grid: scripts/compare_supply.py
-	@mkdir -p $(SUPPLY_DIR); status=0; \
-	for stage in "follow $(CHECK_FLOW_DIR) $(FOLLOW_FLOW_DIR)" "pilot $(FOLLOW_FLOW_DIR) $(ECO_FLOW_DIR)"; do \
-	  set -- $$stage; \
+	@status=0; \
+	for stage in "follow $(CHECK_FLOW_DIR) $(FOLLOW_FLOW_DIR) $(SUPPLY_DIR)" \
+	             "pilot $(FOLLOW_FLOW_DIR) $(ECO_FLOW_DIR) $(SUPPLY_DIR)" \
+	             "g1125-pilot $(GRADE_FLOW_DIR) $(GRADE_PILOT_FLOW_DIR) $(SUPPLY_DIR)-g1125-pilot"; do \
+	  set -- $$stage; mkdir -p $$4; \
 	  echo "supply grid: $$1 ECO, $$3 against $$2"; \
 	  for level in jcpr_part jcpr; do \
-	    if [ $$level = jcpr ]; then start_lefs="$(call supply_top_lefs,$(CHECK_FLOW_DIR))"; eco_lefs="$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $$3/jcpr_part/views/jcpr_part.lef"; \
+	    if [ $$level = jcpr ]; then start_lefs="$(call supply_top_lefs,$$2)"; eco_lefs="$(call supply_top_lefs,$$3)"; \
 	    else start_lefs="$(SUPPLY_PART_LEFS)"; eco_lefs="$(SUPPLY_PART_LEFS)"; fi; \
-	    if [ $$level = jcpr ]; then start_def=$(CHECK_FLOW_DIR)/jcpr/final.def; else start_def=$$2/jcpr_part/final.def; fi; \
-	    log=$(SUPPLY_DIR)/$$1_$$level.log; \
-	    $(call compare_supply,$$level,$$start_def,$$start_lefs,$$3/$$level/final.def,$$eco_lefs,$$log) \
+	    log=$$4/$$1_$$level.log; \
+	    $(call compare_supply,$$level,$$2/$$level/final.def,$$start_lefs,$$3/$$level/final.def,$$eco_lefs,$$log) \
 	      || status=1; \
 	    grep -E "^(PASS|FAIL|  only)" $$log || { tail -5 $$log; status=1; }; \
 	  done; \
@@ -183,7 +270,15 @@ check-supply-grid-negative: scripts/compare_supply.py scripts/shift_supply_strap
 	  echo "FAIL supply_grid_negative: the comparison did not report the moved strap alone (exit $$status)"; exit 1; \
 	fi
 
-# Feed points of the top's sign-off configurations against the floorplan's bumps
+# Feed points of the tops' sign-off configurations against their floorplan's bumps
+# The grade's tops are held to the grade's own floorplan. The floorplans are
+# read as they are and never made here, since a stale one would otherwise be
+# rebuilt under the layouts that were signed off.
 .PHONY: check-power-sources
-check-power-sources: $(CHECK_FLOW_DIR)/jcpr/floorplan.odb scripts/power_sources.py
-	python3 scripts/power_sources.py $(CHECK_FLOW_DIR)/jcpr/floorplan.log --check signoff/jcpr.toml signoff/jcpr_follow.toml signoff/jcpr_pilot.toml
+check-power-sources: scripts/power_sources.py
+	@status=0; \
+	python3 scripts/power_sources.py $(CHECK_FLOW_DIR)/jcpr/floorplan.log \
+	  --check signoff/jcpr.toml signoff/jcpr_follow.toml signoff/jcpr_pilot.toml || status=1; \
+	python3 scripts/power_sources.py $(GRADE_FLOW_DIR)/jcpr/floorplan.log \
+	  --check signoff/jcpr_g1125.toml signoff/jcpr_g1125_pilot.toml || status=1; \
+	exit $$status

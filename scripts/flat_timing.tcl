@@ -151,14 +151,15 @@ file mkdir $::env(REPORT_DIR)
 set prefix $::env(REPORT_DIR)/flat_$corner
 report_checks -path_delay max -group_path_count 5 -digits 1 > $prefix.setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $prefix.hold.rpt
+set required $::env(REQUIRED_SLACK_PS)
 set failures 0
 foreach {check delay} {setup max hold min} {
   set wns [expr {[worst_slack -$delay] * 1.0}]
   set tns [expr {[total_negative_slack -$delay] * 1.0}]
-  set passed [expr {$wns >= 0.0}]
+  set passed [expr {$wns >= $required}]
   if {!$passed} { incr failures }
-  puts [format "%-4s flat_timing_%s_%s WNS %.1f ps TNS %.1f ps (%s views)" \
-    [expr {$passed ? "PASS" : "FAIL"}] $corner $check $wns $tns $views]
+  puts [format "%-4s flat_timing_%s_%s WNS %.1f ps TNS %.1f ps (at least %+.1f ps, %s views)" \
+    [expr {$passed ? "PASS" : "FAIL"}] $corner $check $wns $tns $required $views]
 }
 puts "flat timing: worst paths in $prefix.setup.rpt and $prefix.hold.rpt"
 
@@ -184,6 +185,7 @@ if {$views eq "routed"} {
   set figures [open $::env(REPORT_DIR)/port_registers_$corner.txt w]
   puts $figures [format "registers %d insertion_ps %.1f skew_ps %.1f" [llength $arrivals] \
     [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+  puts $figures [list top_netlist $top_netlist part_netlist $part_netlist]
   close $figures
 }
 exit [expr {$failures ? 1 : 0}]

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Supply feed points of the top's sign-off configurations, from the floorplan's bump list."""
 
+import os
 import re
 import sys
 
@@ -33,6 +34,10 @@ def block(feeds):
 
 
 def main():
+    for path in [FLOORPLAN_LOG] + CONFIGS:
+        if not os.path.isfile(path):
+            print(f"FAIL power_sources: no {path}")
+            return 1
     feeds = read_feeds(FLOORPLAN_LOG)
     if not feeds["VDD"] or not feeds["VSS"] or len(feeds["VDD"]) != len(feeds["VSS"]):
         print(f"FAIL power_sources: {len(feeds['VDD'])} VDD and {len(feeds['VSS'])} VSS feed points in {FLOORPLAN_LOG}")
