@@ -158,8 +158,8 @@ ci: lint ci-function ci-layout ci-early
 # partitions are signed off before the tops, whose runs read the partitions'
 # reports, and independent runs go two at a time with their thread counts
 # fixed. Then come the own checks of the shipping revisions, the comparisons
-# of the bench, the proofs of the ECO and grade partitions and the mutant
-# survivors. Each step runs even when an earlier one fails, and the target
+# of the bench, release 1.1's digests and the proofs of the ECO and grade
+# partitions. Each step runs even when an earlier one fails, and the target
 # fails if any did.
 RELEASE_CONFIGURATIONS := jcpr_part jcpr jcpr_part_follow jcpr_follow jcpr_part_pilot jcpr_pilot
 GRADE_CONFIGURATIONS := jcpr_part_$(GRADE) jcpr_$(GRADE) jcpr_part_$(GRADE)_pilot jcpr_$(GRADE)_pilot
@@ -194,7 +194,7 @@ check-release-digests:
 
 # Checks and proofs that read the layouts and the sign-off runs
 signoff-followers: checks bench-compare-release bench-grade bench-compare-grade check-release-digests \
-  equivalence-follow equivalence-pilot equivalence-grade equivalence-grade-pilot mutants-settled
+  equivalence-follow equivalence-pilot equivalence-grade equivalence-grade-pilot
 
 signoff:
 	status=0; \

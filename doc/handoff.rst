@@ -422,9 +422,9 @@ the same-draws comparison of the 1.1 refinement with commit 9f23bdd's and
 release 1.0's (``make bench-compare-release``), the grade's bench at 888 ps
 in both simulators (``make bench-grade``), the grade's sources at 941 ps
 against release 1.1's (``make bench-compare-grade``), release 1.1's layouts
-and netlists against its release run (``make check-release-digests``), the
-proofs of the ECO and grade partitions against their RTL, and the mutant
-survivors (``make mutants-settled``). It runs each step even when an
+and netlists against its release run (``make check-release-digests``), and
+the proofs of the ECO and grade partitions against their RTL. It runs each
+step even when an
 earlier one fails, and fails if any did. ``make follow-top`` and ``make
 eco-top`` stop if the partition's LEF differs from its start's. The record
 of the release run gives its wall time.

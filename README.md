@@ -166,7 +166,7 @@ at the fast corner, in both modes, each grade at its own period.
 | `make check-release-digests` | holds release 1.1's DEFs, netlists and GDS (without dates) to its release run |
 | `make checks` | the project's own checks of the four shipping revisions: reset X, scan shift, flat timing and targets of each, the supply grids of the three ECO stages, the feed points against the floorplans |
 | `make handoff` | the hand-off views of both revisions of both grades under `build/handoff/`, with a manifest (`doc/handoff.rst`) |
-| `make signoff` | every level of every configuration of both grades from a clean checkout to GDS, the whole sign-off of each, the own checks, the bench comparisons, the proofs and the mutant survivors (outside CI) |
+| `make signoff` | every level of every configuration of both grades from a clean checkout to GDS, the whole sign-off of each, the own checks, the bench comparisons, release 1.1's digests and the proofs (outside CI) |
 
 `build/` holds every result and can be a link to a cache folder. The flow
 needs the installed ASAP7 platform (`$FLOW_HOME`), OpenROAD, KLayout,
