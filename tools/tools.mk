@@ -208,3 +208,6 @@ define simulate_figures
 	poppy sim -f $(2) --top jcpr_tb --seed 11 --threads $(SIM_THREADS) +test=feedback +seed=11 +period_ns=$(or $(3),0.941) > $(1) 2>&1; \
 	grep -E "^(phase|FIGURE|ERROR|BENCH)" $(1); true
 endef
+
+# Proofs and tests of the partition's mutant survivors
+include tools/mutants.mk
