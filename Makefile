@@ -7,6 +7,7 @@ include flow/flow.mk
 include checks.mk
 include eco/eco.mk
 include grade.mk
+include tests/mutants.mk
 include handoff.mk
 
 SIGNOFF_OUT := build/signoff-runs

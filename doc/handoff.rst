@@ -359,8 +359,13 @@ Known limits and open items
 * With pilot traffic, bursts in which one partition alone fills the window
   made the estimate unwrap a quarter turn off on 2 of 12 seeds, in both
   revisions.
-* The partition's surviving mutants are equivalent by the project's own
-  analysis, which sign-off did not prove.
+* Of the partition's six surviving mutants, two are proved equal to the
+  RTL and two are killed by tests of the project's own; two stay open,
+  equal from reset by argument (``runs/r21_mutants.rst``).
+* The refinement wraps its accumulator on every edge, while the
+  specification and the model wrap it only on an edge that takes and
+  removes a symbol; they differ only beyond the register file's threshold
+  range or after a quarter turn from a pilot.
 * Release 1.0's refinement fails the laser run on two of its seven draws.
   It stays in the project as the start of both ECOs, and its sign-off lists
   that run as open.

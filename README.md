@@ -127,11 +127,20 @@ at the fast corner, in both modes, each grade at its own period.
   alone in the window made the estimate unwrap a quarter off on 2 of 12
   seeds, in both revisions, when the pilot symbols replaced the random data
   draw. The pilot bench draws the data anyway.
-- The partition's mutant check passes at 26 of 30 and 18 of 20. The six
-  survivors (two saturation compares, the tie rule, the base that equals
-  the accumulator without a valid symbol, the settle counter, an input
-  register's reset) change nothing at the outputs by our own analysis
-  (`runs/r15_signoff.rst`); sign-off did not prove them so.
+- The partition's mutant check passes at 26 of 30 and 18 of 20. Of the six
+  survivors, `make mutants-settled` proves 12 and 30 equal to the RTL and
+  kills 11 and 108 by tests of their own (`tests/reset_strobe_tb.sv`,
+  `tests/track_wrap_tb.sv`), which drive the partition's ports beyond what
+  the top gives them. Mutants 16 and 110 stay open: they are equal from
+  reset by argument, and the proof tool found no answer (record r21,
+  `signoff/pending`).
+- The refinement wraps its accumulator into half a turn on every edge,
+  while the specification and the partition model wrap it only on an edge
+  that takes and removes a symbol. They differ when a symbol leaves beyond
+  half a turn with no symbol behind it, which needs a threshold of 80 or
+  more at the partition's port (the register file allows at most 39) or a
+  quarter turn from a pilot. No bench run of either revision reaches it;
+  whether pilot traffic can was not checked (record r21).
 - The partition's die is within 2 um2 of its goal, so further logic must
   come out of its utilization. The 1.125 GHz grade keeps the die and places
   at 49.4%, because it is synthesized at high effort (record r20).
