@@ -26,6 +26,10 @@ SHELL := /bin/bash
         floorplan-top place-top cts-top route-top final-top gds-top \
         check-floorplan-part check-floorplan-top equivalence-part pictures
 
+# A stage writes its DEF beside its database, so a DEF that another rule
+# reads is made by the stage's rule.
+%.def: %.odb ;
+
 # Synthesis
 synth-part: $(PART_DIR)/synth/jcpr_part.v
 synth-top: $(TOP_DIR)/synth/jcpr.v
