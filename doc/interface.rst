@@ -12,7 +12,7 @@ Ports
 =====================  =====  ======  =====================================================
 Port                   Dir    Edge    Use
 =====================  =====  ======  =====================================================
-``clk``                in     north   core clock, 1.0625 GHz
+``clk``                in     north   core clock, 1.0625 GHz or 1.125 GHz by speed grade
 ``rst_n``              in     north   core reset, active low, asynchronous assertion
 ``pclk``               in     north   APB clock, 100 MHz, asynchronous to ``clk``
 ``presetn``            in     north   APB reset, active low, asynchronous assertion
@@ -40,7 +40,9 @@ Port                   Dir    Edge    Use
 
 Port budgets in ``func``, against the mean clock arrival at the port
 registers: west inputs 612 ps input delay, ``eq_phase`` 612 ps output delay,
-east outputs 425 ps output delay, APB ports 5 ns against ``pclk``. In
+east outputs 425 ps output delay, APB ports 5 ns against ``pclk``. The
+1.125 GHz grade keeps the same shares of its 888 ps period: 578 ps at the
+west edge and 402 ps at the east edge. In
 ``shift``, the scan ports have 5 ns against the 100 MHz clocks. Every data
 port is registered in the top close to its pin. ``eq_phase`` leaves a
 register directly, so the equalizer's update loop can cross the boundary
