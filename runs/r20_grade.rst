@@ -80,6 +80,23 @@ worst hold (FF), top            +12.1 ps          +12.7 ps
 hold cells in the hold stage    1,187             3,307
 ==============================  ================  ================
 
+The top's classes at placement did not move with this fix, which acts after
+the clock tree. Its placement report, with ideal clocks and estimated wires::
+
+  memories           152 paths, worst    -5.6 ps, u_window.u_hist0.u_macro/rdata_out[24] to u_window.window_sum[53]$_SDFF_PP0_/D
+  west_inputs        514 paths, worst   150.2 ps, eq_strobe to strobe_w$_SDFF_PP0_/D
+  east_outputs      1590 paths, worst   219.9 ps, dm_valid$_SDFF_PP0_/QN to dm_valid
+  metric_sum         367 paths, worst    34.2 ps, u_part0/metric_out[30] to u_joint_sum.pair_sum[42]$_SDFF_PP0_/D
+  window             279 paths, worst   105.6 ps, u_apb_slave.address[8]$_DFFE_PP_/QN to u_window.window_sum[66]$_SDFF_PP0_/D
+  minimum_unwrap     238 paths, worst    42.8 ps, u_unwrap.idx[2]$_SDFFE_PP0P_/QN to u_unwrap.quad[1]$_SDFFE_PP0P_/D
+
+The history memory's read into the window sum is the only class below zero
+there, by 5.6 ps with the memory's 10% derate; the tree and the repair
+behind it closed it, and it is not among sign-off's worst paths. The west
+inputs, the worst class in sign-off, stand at +150 ps at placement, since
+their window is set by the clock tree and the hold cells, not by the
+placement.
+
 No shorter insertion delay at the port registers was needed. The top's
 registers stay clocked the partition's insertion delay after the partition
 pins, as in the other grade.
