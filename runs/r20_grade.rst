@@ -152,12 +152,16 @@ Configuration                Setup    Hold    Drop    Die     Cells   Added  Mov
 ===========================  =======  ======  ======  ======  ======  =====  =====
 ``jcpr_part_g1125``          +34.7    +9.3    0.74%   10,499  28,509
 ``jcpr_part_g1125_pilot``    +34.1    +9.4    0.74%   10,499  28,601  93     0
+``jcpr_g1125``               +28.5    +11.0   1.41%   61,288  10,916
+``jcpr_g1125_pilot``         +28.5    +11.0   1.42%   61,288  10,916  0      0
 ===========================  =======  ======  ======  ======  ======  =====  =====
 
 Setup is the worst at SS and hold the worst at FF, in ps, over both modes;
-the drop is the worse rail against the grade's 1.2% share; the die is in um2
-against the goal of 10,500 um2; cells are placed cells. Both ended SIGNOFF
-PASS. The tops' runs are in the release record.
+the drop is the worse rail against the grade's 1.2% and 1.8% shares; the
+die is in um2 against the goals of 10,500 and 65,300 um2; cells are placed
+cells. All four ended SIGNOFF PASS. With the final split the tops' worst
+paths are still west inputs (``eq_sym[58]`` to ``sym_w[58]``, +28.5 ps),
+and the top's hold is +11.0 ps at FF.
 
 Not done: no timing patch of the RTL was needed, so none was made, and the
 pilot patch applies as it is. The port registers' insertion delay was not
