@@ -289,7 +289,9 @@ views. Linked flat, the partitions' flops would join that mean at their own
 insertion delay and move the reference, so the check picks the register from
 the top's registers alone and times the design with a copy of the
 constraints that names it. You will find the chosen pins and the copy in
-``build/checks/flat`` beside the reports.
+``build/checks/flat`` beside the reports. ``make checks`` runs it on each
+shipping revision, with the grade's own constraints for the 1.125 GHz grade,
+into ``build/checks/flat-REVISION``.
 
 Static IR drop
 --------------
@@ -301,3 +303,11 @@ specification takes each memory as 2.5 mW for drop analysis. Sign-off adds
 these 2.5 mW to the memory's own power in the kit's typical view (5.85 mW),
 so each memory counts 8.35 mW in the drop figures, which are therefore
 conservative.
+
+In the 1.125 GHz grade the kit's memory power and the cells' power rise with
+the clock while the 2.5 mW do not, so each memory counts 8.7 mW and the
+top's load, which is mostly memories, rises most. The top's grid is already
+at its widest and the bumps stay, so the grade shares the 3% as 1.2% inside
+each partition and 1.8% in the top. The project keeps 0.1% below each share.
+The grade drops 0.74% in the partition and 1.41% in the top (record r20),
+against 0.71% and 1.35% at 1.0625 GHz.
