@@ -147,8 +147,8 @@ The block may lose 3% of the supply in static IR drop, shared between the
 levels. In the 1.0625 GHz grade each partition may drop 1.5% from its M6
 pins, and the top 1.5% from its M9 straps at the bumps to the partitions'
 pins. In the 1.125 GHz grade the top's load rises most with the clock, so
-the shares are 1.2% for each partition and 1.8% for the top; the grade
-drops 0.74% in the partition and 1.41% in the top (runs r20 and r21). Any drop
+the shares are 1.2% for each partition and 1.8% for the top. The grade
+drops 0.74% in the partition and 1.41% in the top (run r20). Any drop
 ahead of the bumps, in the package and the chip, is yours to budget. The
 specification assumes 2.5 mW a memory for drop analysis. Sign-off's power and
 drop analysis add these 2.5 mW to each memory's own power in the kit's
@@ -178,7 +178,7 @@ block, with four partitions    296.4      296.6      144.2        310.0      310
 
 The columns "at 2.5 mW" count each memory at the specification's 2.5 mW.
 The 1.0625 GHz figures are those of the release run of 1.1 (run r19), and
-the 1.125 GHz figures those of the grade's sign-off runs (run r21), each at
+the 1.125 GHz figures those of the grade's sign-off runs (run r20), each at
 its own clock and with its own bench's workload. At 1.0625 GHz each
 partition's six memories count 50.1 mW as sign-off takes them, and the
 top's two 16.7 mW; at 1.125 GHz the kit's memory power rises with the clock
@@ -233,7 +233,9 @@ below. The minimum delay of all ports is 0.
 In the 1.0625 GHz grade the clock reaches the top's port registers 466 ps
 (slow corner) and 284 ps (fast corner) after the ``clk`` pin, with a skew of
 21.3 and 14.9 ps over the 1,104 core port registers (flat timing of runs
-r15). The 1.125 GHz grade's figures are in ``README.md`` (run r21).
+r15). In the 1.125 GHz grade the clock reaches them 446 ps and 275 ps after
+the pin, with a skew of 24.5 and 18.0 ps, within the tree's 25 ps bound
+(own checks of run r20).
 
 ==========================================  =====  ==========  ==========  ===============================
 Ports                                       Mode   1.0625 GHz  1.125 GHz   Clock

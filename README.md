@@ -67,7 +67,7 @@ at the fast corner, in both modes, each grade at its own period.
 | Core clock, partition | 941 ps or 888 ps, setup and hold at every corner; +5 ps kept | base +21.2 ps setup (SS), +10.2 ps hold (FF); pilot +21.1 and +10.2 ps | base +34.7 ps setup (SS), +9.3 ps hold (FF); pilot +34.1 and +9.4 ps | r19, 5a9eb73; r20, cc8d178 |
 | Core clock, top | as above | +13.4 ps setup (SS), +12.3 ps hold (FF), both revisions | +28.5 ps setup (SS), +11.0 ps hold (FF), both revisions | r19, 5a9eb73; r20, cc8d178 |
 | Flat timing across the levels | no miss; +5 ps kept | base +13.4 ps setup (SS), +10.2 ps hold (FF); pilot the same | base +28.5 ps setup (SS), +9.3 ps hold (FF); pilot +28.5 and +9.4 ps | r19, own check; r20, own check, 14e2a16 |
-| Port-register clock skew | the tree's own 25 ps bound | 21.3 ps (SS), 14.9 ps (FF) over 1,104 registers, 466 and 284 ps insertion | 24.5 ps (SS), 18.0 ps (FF) | r19, own check; r20, own check, 14e2a16 |
+| Port-register clock skew | the tree's own 25 ps bound | 21.3 ps (SS), 14.9 ps (FF) over 1,104 registers, 466 and 284 ps insertion | 24.5 ps (SS), 18.0 ps (FF) over 1,104 registers, 446 and 275 ps insertion | r19, own check; r20, own check, 14e2a16 |
 | Scan shift | 100 MHz | met in both levels' shift mode; 20 chains of 18,250 flops (pilot 18,310) shift through | met in both levels' shift mode; 20 chains shift through in both revisions | r19; r20, own check, 14e2a16 |
 | Throughput | 32 symbols per cycle | 32 (`FIGURE symbols_per_cycle`) | 32 | r19, 5a9eb73; r20, cc8d178 |
 | Test angles | 3 to 6, 4 planned | 5 | 5 | r01, 9f23bdd |
