@@ -339,12 +339,15 @@ Release
 -------
 
 Releases are named by commit, since a tag does not travel with the branch.
-Release 1.1 is commit 5a9eb73: a clean ``make signoff`` of that commit
-gave SIGNOFF PASS for both levels of both 1.1 revisions, and the project's
-own checks passed on them (``runs/r19_release.rst``). Release 1.0 is commit
-0060a20 (``runs/r16_release.rst``). Build the hand-off from a clean checkout
-of the release commit, as described under "Rebuilding and signing off", and
-check that ``MANIFEST.txt`` names that commit and a clean working tree.
+Release 2.0 is commit c51c063: a clean ``make signoff`` of that commit gave
+SIGNOFF PASS for both levels of both revisions of both speed grades, and the
+project's own checks passed on all four shipping revisions
+(``runs/r22_release.rst``). Its 1.0625 GHz grade is release 1.1, commit
+5a9eb73 (``runs/r19_release.rst``), rebuilt byte for byte; release 1.0 is
+commit 0060a20 (``runs/r16_release.rst``). Build the hand-off from a clean
+checkout of the release commit, as described under "Rebuilding and signing
+off", and check that ``MANIFEST.txt`` names that commit and a clean working
+tree.
 
 Known limits and open items
 ---------------------------
@@ -433,8 +436,9 @@ and netlists against its release run (``make check-release-digests``), and
 the proofs of the ECO and grade partitions against their RTL. It runs each
 step even when an
 earlier one fails, and fails if any did. ``make follow-top`` and ``make
-eco-top`` stop if the partition's LEF differs from its start's. The record
-of the release run gives its wall time.
+eco-top`` stop if the partition's LEF differs from its start's. It took
+1 h 50 min from an empty ``build/`` on the 15-core machine of the records
+(``runs/r22_release.rst``).
 
 ``make handoff`` builds nothing. It stops if a layout is older than its
 sources or a SPEF is older than its DEF, then copies the listed files,

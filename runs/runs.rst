@@ -530,6 +530,105 @@ for reference. Cells exclude taps; area is the core.
      - 0
      - 10,916
      - 172.6 x 348.6
+   * - ``r21_mutants.rst``
+     - ec9b2be
+     - partition mutants (1.1 base)
+     - proofs and tests: 4 of 6 settled
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``r22_release.rst``
+     - c51c063
+     - partition (1.1 base)
+     - make signoff: PASS
+     - +21.2
+     - 0
+     - +10.2
+     - 0 (global route)
+     - 0
+     - 29,642
+     - 131.0 x 76.7
+   * - ``r22_release.rst``
+     - c51c063
+     - top (1.1 base)
+     - make signoff: PASS
+     - +13.4
+     - 0
+     - +12.3
+     - 0 (global route)
+     - 0
+     - 10,920
+     - 172.6 x 348.6
+   * - ``r22_release.rst``
+     - c51c063
+     - partition (1.1 pilot)
+     - make signoff: PASS
+     - +21.1
+     - 0
+     - +10.2
+     - 0 (global route)
+     - 0
+     - 29,746
+     - 131.0 x 76.7
+   * - ``r22_release.rst``
+     - c51c063
+     - top (1.1 pilot)
+     - make signoff: PASS
+     - +13.4
+     - 0
+     - +12.3
+     - 0 (global route)
+     - 0
+     - 10,920
+     - 172.6 x 348.6
+   * - ``r22_release.rst``
+     - c51c063
+     - partition (1.125 GHz)
+     - make signoff: PASS
+     - +34.7
+     - 0
+     - +9.3
+     - 0 (global route)
+     - 0
+     - 28,509
+     - 131.0 x 76.7
+   * - ``r22_release.rst``
+     - c51c063
+     - top (1.125 GHz)
+     - make signoff: PASS
+     - +28.5
+     - 0
+     - +11.0
+     - 0 (global route)
+     - 0
+     - 10,916
+     - 172.6 x 348.6
+   * - ``r22_release.rst``
+     - c51c063
+     - partition (1.125 GHz pilot)
+     - make signoff: PASS
+     - +34.1
+     - 0
+     - +9.4
+     - 0 (global route)
+     - 0
+     - 28,601
+     - 131.0 x 76.7
+   * - ``r22_release.rst``
+     - c51c063
+     - top (1.125 GHz pilot)
+     - make signoff: PASS
+     - +28.5
+     - 0
+     - +11.0
+     - 0 (global route)
+     - 0
+     - 10,916
+     - 172.6 x 348.6
 
 Rows r01 to r03 stop before global routing; their overflow column holds the
 placer's final density overflow. From r04 on, timing is the sign-off's, with

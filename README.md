@@ -14,32 +14,39 @@ uses known pilot symbols in the slip check (`doc/pilot_revision.rst`).
 
 ![Routed partition of the 1.125 GHz grade: search lanes west, memory spine, refinement east](runs/pictures/jcpr_part_g1125.final.png)
 
-**Release 1.1** is commit 5a9eb73, the 1.0625 GHz grade. Both revisions are
-**signed off** at both levels: one clean `make signoff` of that commit, from
-an empty build folder, gave SIGNOFF PASS for `jcpr_part_follow`,
-`jcpr_follow`, `jcpr_part_pilot` and `jcpr_pilot`, and every one of the
-project's own checks on those revisions passed (runs r19,
-`runs/r19_release.rst`). Release 1.1 carries the follow change: a step of
-the common estimate against the steps still stored in a refinement starts
-the store again, so the angle follows fast turns of the laser phase
-(`runs/r17_follow.rst`). It is an ECO on release 1.0's routed partition (109
-cells added, none moved), and the pilot revision is an ECO on that one (106
-added, 2 removed, none moved), so release 1.0's sources and scripts still
-build the start of both (`runs/r18_eco.rst`). Release 1.0's own
-configurations, `jcpr_part` and `jcpr`, stay in `make signoff` as that start
-and end SIGNOFF OPEN on the laser run that its refinement fails, as
+**Release 2.0** is commit c51c063. It holds two speed grades of both
+revisions, and all of them are **signed off** at both levels: one clean
+`make signoff` of that commit, from an empty build folder, gave SIGNOFF PASS
+for the 1.0625 GHz grade's `jcpr_part_follow`, `jcpr_follow`,
+`jcpr_part_pilot` and `jcpr_pilot` and for the 1.125 GHz grade's
+`jcpr_part_g1125`, `jcpr_g1125`, `jcpr_part_g1125_pilot` and
+`jcpr_g1125_pilot`. Every one of the project's own checks on the four
+shipping revisions passed, the grade's sources at 941 ps gave release 1.1's
+figures in every bench run, all four partitions were proved equal to their
+RTL, and release 1.1's layouts and netlists came out as in its own release
+run (runs r22, `runs/r22_release.rst`).
+
+The 1.0625 GHz grade is release 1.1 (commit 5a9eb73). It carries the follow
+change: a step of the common estimate against the steps still stored in a
+refinement starts the store again, so the angle follows fast turns of the
+laser phase (`runs/r17_follow.rst`). It is an ECO on release 1.0's routed
+partition (109 cells added, none moved), and the pilot revision is an ECO
+on that one (106 added, 2 removed, none moved), so release 1.0's sources and
+scripts still build the start of both (`runs/r18_eco.rst`). Release 1.0's
+own configurations, `jcpr_part` and `jcpr`, stay in `make signoff` as that
+start and end SIGNOFF OPEN on the laser run that its refinement fails, as
 `signoff/pending` lists.
 
-**The 1.125 GHz grade** is a new layout of release 1.1's base sources at
-888 ps, in the same outline, with the pilot ECO of release 1.1 on its routed
-partition (`runs/r20_grade.rst`). All four of its configurations,
-`jcpr_part_g1125`, `jcpr_g1125`, `jcpr_part_g1125_pilot` and
-`jcpr_g1125_pilot`, gave SIGNOFF PASS in whole sign-off runs (r20), and the
-own checks of both its revisions passed. It becomes release 2.0 once one
-clean `make signoff` of one commit signs off both grades.
+The 1.125 GHz grade is a new layout of release 1.1's base sources at 888 ps,
+in the same outline, with the pilot ECO of release 1.1 on its routed
+partition (93 cells added, 1 removed, none moved; `runs/r20_grade.rst`).
+`make handoff` wrote the hand-off of all four revisions from the release
+run, and CI (`.ci/run`, which runs the test command `make ci`) passed in a
+fresh clone of the same commit.
 
 | Release | Commit | Revisions | Record |
 |---|---|---|---|
+| 2.0 | c51c063 | 1.0625 GHz: release 1.1's base and pilot; 1.125 GHz: base (own layout at 888 ps), pilot (pilot ECO on it) | `runs/r22_release.rst` |
 | 1.1 | 5a9eb73 | base (follow ECO on 1.0), pilot (pilot ECO on the follow partition) | `runs/r19_release.rst` |
 | 1.0 | 0060a20 | base, pilot (ECO on the base) | `runs/r16_release.rst` |
 
@@ -51,10 +58,11 @@ commit 0d7ae9e.
 ## Targets and results
 
 Figures name their run record under `runs/` and the commit they come from.
-Runs r19 are the release run of 1.1, the clean `make signoff` of commit
-5a9eb73; runs r20 are the whole sign-off runs of the 1.125 GHz grade's
-layouts of commit cc8d178, and its own checks of commit 14e2a16. "Base" and
-"pilot" are each grade's revisions: in the 1.0625 GHz grade the follow ECO
+Runs r22 are the release run of 2.0, the clean `make signoff` of commit
+c51c063, and every figure marked r22 comes from it; it gave every figure of
+the 1.0625 GHz grade exactly as release 1.1's own release run (r19) did.
+The few other rows name the run that made them. "Base" and "pilot" are each
+grade's revisions: in the 1.0625 GHz grade the follow ECO
 (`jcpr_part_follow`, `jcpr_follow`) and the pilot ECO on it, in the
 1.125 GHz grade its own layout (`jcpr_part_g1125`, `jcpr_g1125`) and the
 pilot ECO on it. Timing is sign-off's, with extracted parasitics, 5% OCV
@@ -62,40 +70,40 @@ pilot ECO on it. Timing is sign-off's, with extracted parasitics, 5% OCV
 are estimates) and the specification's uncertainty, at SS 0.63 V 100 C and
 at the fast corner, in both modes, each grade at its own period.
 
-| Target | Specification | 1.0625 GHz grade (release 1.1) | 1.125 GHz grade | Runs |
+| Target | Specification | 1.0625 GHz grade (release 1.1) | 1.125 GHz grade | Run, commit |
 |---|---|---|---|---|
-| Core clock, partition | 941 ps or 888 ps, setup and hold at every corner; +5 ps kept | base +21.2 ps setup (SS), +10.2 ps hold (FF); pilot +21.1 and +10.2 ps | base +34.7 ps setup (SS), +9.3 ps hold (FF); pilot +34.1 and +9.4 ps | r19, 5a9eb73; r20, cc8d178 |
-| Core clock, top | as above | +13.4 ps setup (SS), +12.3 ps hold (FF), both revisions | +28.5 ps setup (SS), +11.0 ps hold (FF), both revisions | r19, 5a9eb73; r20, cc8d178 |
-| Flat timing across the levels | no miss; +5 ps kept | base +13.4 ps setup (SS), +10.2 ps hold (FF); pilot the same | base +28.5 ps setup (SS), +9.3 ps hold (FF); pilot +28.5 and +9.4 ps | r19, own check; r20, own check, 14e2a16 |
-| Port-register clock skew | the tree's own 25 ps bound | 21.3 ps (SS), 14.9 ps (FF) over 1,104 registers, 466 and 284 ps insertion | 24.5 ps (SS), 18.0 ps (FF) over 1,104 registers, 446 and 275 ps insertion | r19, own check; r20, own check, 14e2a16 |
-| Scan shift | 100 MHz | met in both levels' shift mode; 20 chains of 18,250 flops (pilot 18,310) shift through | met in both levels' shift mode; 20 chains shift through in both revisions | r19; r20, own check, 14e2a16 |
-| Throughput | 32 symbols per cycle | 32 (`FIGURE symbols_per_cycle`) | 32 | r19, 5a9eb73; r20, cc8d178 |
+| Core clock, partition | 941 ps or 888 ps, setup and hold at every corner; +5 ps kept | base +21.2 ps setup (SS), +10.2 ps hold (FF); pilot +21.1 and +10.2 ps | base +34.7 ps setup (SS), +9.3 ps hold (FF); pilot +34.1 and +9.4 ps | r22, c51c063 |
+| Core clock, top | as above | +13.4 ps setup (SS), +12.3 ps hold (FF), both revisions | +28.5 ps setup (SS), +11.0 ps hold (FF), both revisions | r22, c51c063 |
+| Flat timing across the levels | no miss; +5 ps kept | base +13.4 ps setup (SS), +10.2 ps hold (FF); pilot the same | base +28.5 ps setup (SS), +9.3 ps hold (FF); pilot +28.5 and +9.4 ps | r22, c51c063, own check |
+| Port-register clock skew | the tree's own 25 ps bound | 21.3 ps (SS), 14.9 ps (FF) over 1,104 registers, 466 and 284 ps insertion | 24.5 ps (SS), 18.0 ps (FF) over 1,104 registers, 446 and 275 ps insertion | r22, c51c063, own check |
+| Scan shift | 100 MHz | met in both levels' shift mode; 20 chains of 18,250 flops (pilot 18,310) shift through | met in both levels' shift mode; 20 chains shift through in both revisions | r22, c51c063, own check |
+| Throughput | 32 symbols per cycle | 32 (`FIGURE symbols_per_cycle`) | 32 | r22, c51c063 |
 | Test angles | 3 to 6, 4 planned | 5 | 5 | r01, 9f23bdd |
-| Partition size | about 30,000 cells (plan at N = 5: about 27,000) | base 26,060 synthesized, 29,642 placed; pilot 26,306 and 29,746 | base 25,096 synthesized, 28,509 placed; pilot 25,274 and 28,601 | r19, 5a9eb73; r20, cc8d178 |
-| Top size, own | about 9,000 cells (plan at N = 5: about 11,700) | 5,080 synthesized, 10,920 placed | 5,100 synthesized, 10,916 placed | r19, 5a9eb73; r20, cc8d178 |
-| All placed cells | about 129,000 (plan at N = 5: about 121,000) | base 129,488, pilot 129,904 | base 124,952, pilot 125,320 | r19, 5a9eb73; r20, cc8d178 |
-| Partition utilization | 50% | 50.0% placed (release 1.0's placement, which the ECOs keep); 51.7% final (pilot 51.9%) | 49.4% placed; 51.2% final (pilot 51.3%) | r19; r20, own check, 14e2a16 |
-| Partition outline | at most 2:1; die at most 10,500 um2 | 133.16 x 78.84 um, 1.69:1, 10,499 um2 | the same | r19, 5a9eb73; r20, cc8d178 |
-| Top outline | die at most 65,300 um2 | 174.74 x 350.73 um, 61,288 um2 | the same | r19, 5a9eb73; r20, cc8d178 |
-| Channels | at most 10 um | 7.80 to 8.14 um | the same | r19, own check; r20, own check |
-| SLVT share | at most 35% | partition 11.6% in both revisions; top 11.4% | partition 13.1% (pilot 13.0%); top 10.0% | r19, r20, own check, 14e2a16 |
-| Static IR drop | 3% in all; shared 1.5% and 1.5% (1.0625 GHz), 1.2% and 1.8% (1.125 GHz); 0.1% kept below each share | partition 0.71%, top 1.35% (pilot 1.35%) | partition 0.74%, top 1.41% (pilot 1.42%) | r19, 5a9eb73; r20, cc8d178 |
-| Power (estimate) | none stated | base 68.2 mW a partition, 296.4 mW the block (typical corner, workload activity); 144.2 mW with the memories at 2.5 mW | base 71.4 mW a partition, 310.0 mW the block; 148.9 mW with the memories at 2.5 mW (`doc/handoff.rst`) | r19, 5a9eb73; r20, cc8d178 |
-| Phase feedback latency | 18 + h + d cycles | 12 + h + d (24 at h = 5, d = 7) | the same | r19, own check; r20, own check |
-| Quadrant unwrap | one cycle | 0 steps off after 30 turns at two steps a cycle | the same | r19, own check; r20, own check |
-| Laser phase walk, 200 kHz combined | on each draw and in total, no more errors than the first freeze's refinement (9f23bdd) on the same draw | base 1,105 errors over seven draws against 3,665, every draw below its own count (burst case 286 against 584); pilot 1,185; release 1.0 2,411, over on seed 21 and the burst case | base 1,105, pilot 1,185, as in release 1.1 | r19, 5a9eb73; r20, cc8d178 |
-| Same draws in both simulators | identical stimulus and figures | stimulus checksum and all FIGURE lines identical in the simulator of `make bench` and sign-off's | the same at 888 ps, every run of both revisions at both levels (`make bench-grade`) | r19; r20 |
-| Cycle behaviour of the grade | equal to release 1.1 at every port | | every run of both revisions at 941 ps gives release 1.1's FIGURE lines, cycle count and stimulus checksum included (`make bench-compare-grade`); both partitions proved equal to their RTL | r20 |
-| Phase ramp | followed without errors, at least one fine step a symbol | 0 errors at 1 fine step a symbol (6.6 MHz); largest without errors on eight seeds 9 eighths (7.5 MHz) | 0 errors at 1 fine step a symbol | r19, 5a9eb73; r17; r20 |
-| False lock after a lost phase | ends within the stated bound (400 symbols) | last error 26 symbols after the hold (pilot 30) | 25 (pilot 36) | r19, 5a9eb73; r20, cc8d178 |
-| DRC, LVS, routing | clean | clean at both levels of both revisions | the same | r19, 5a9eb73; r20, cc8d178 |
-| Memories | 26 | 26 (6 per partition, 2 in the top) | the same | r19; r20 |
-| Coverage, mutants | 90%; 85% and 70% | base partition 99.5% lines, 99.2% branches, mutants 86.7% and 90%; top 99.7%, 99.5%, 100% and 100%; pilot partition 99.5%, 99.2%, 90% and 95% | base partition 99.5%, 99.2%, 86.7% and 90%; top 99.7%, 99.5%, 100% and 100%; pilot partition 99.5%, 99.2%, 90% and 95% | r19, 5a9eb73; r20, cc8d178 |
-| ECO cells added | at most 150 per partition and stage | follow ECO 109; pilot ECO 106 on the follow partition (2 cells of the base removed); pilot against release 1.0: 215 | pilot ECO 93 on the grade's partition (1 cell of the base removed) | r19, 5a9eb73; r20, cc8d178 |
-| ECO cells moved | at most 1% | 0 in both stages | 0 | r19, 5a9eb73; r20, cc8d178 |
-| ECO frozen items | macros, pins, grid, clock tree | ports, pins, pin order, outline, placement and clock tree unchanged in both stages at both levels (sign-off); supply wires and vias of both levels identical to each stage's start (own check, seen to fail on a moved strap) | the same for the grade's pilot ECO | r19, 5a9eb73; r20, cc8d178, 14e2a16 |
-| ECO equivalence | proved to the changed RTL | both ECO partitions proved equal to their RTL (EQUIVALENT), and sign-off's equivalence checks pass | the grade's base and pilot partitions proved equal to their RTL | r19, 5a9eb73; r20 |
-| Pilot cases | pass on the ECO netlist | pass on the pilot ECO's netlists (gate simulation); `pilots` fails on the base RTL (r15, 75eebb2) | pass on the grade's pilot netlists (gate simulation) | r19, r15; r20 |
+| Partition size | about 30,000 cells (plan at N = 5: about 27,000) | base 26,060 synthesized, 29,642 placed; pilot 26,306 and 29,746 | base 25,096 synthesized, 28,509 placed; pilot 25,274 and 28,601 | r22, c51c063 |
+| Top size, own | about 9,000 cells (plan at N = 5: about 11,700) | 5,080 synthesized, 10,920 placed | 5,100 synthesized, 10,916 placed | r22, c51c063 |
+| All placed cells | about 129,000 (plan at N = 5: about 121,000) | base 129,488, pilot 129,904 | base 124,952, pilot 125,320 | r22, c51c063 |
+| Partition utilization | 50% | 50.0% placed (release 1.0's placement, which the ECOs keep); 51.7% final (pilot 51.9%) | 49.4% placed; 51.2% final (pilot 51.3%) | r22, c51c063, own check |
+| Partition outline | at most 2:1; die at most 10,500 um2 | 133.16 x 78.84 um, 1.69:1, 10,499 um2 | the same | r22, c51c063 |
+| Top outline | die at most 65,300 um2 | 174.74 x 350.73 um, 61,288 um2 | the same | r22, c51c063 |
+| Channels | at most 10 um | 7.80 to 8.14 um | the same | r22, c51c063, own check |
+| SLVT share | at most 35% | partition 11.6% in both revisions; top 11.4% | partition 13.1% (pilot 13.0%); top 10.0% | r22, c51c063, own check |
+| Static IR drop | 3% in all; shared 1.5% and 1.5% (1.0625 GHz), 1.2% and 1.8% (1.125 GHz); 0.1% kept below each share | partition 0.71%, top 1.35% (pilot 1.35%) | partition 0.74%, top 1.41% (pilot 1.42%) | r22, c51c063 |
+| Power (estimate) | none stated | base 68.2 mW a partition, 296.4 mW the block (typical corner, workload activity); 144.2 mW with the memories at 2.5 mW | base 71.4 mW a partition, 310.0 mW the block; 148.9 mW with the memories at 2.5 mW (`doc/handoff.rst`) | r22, c51c063 |
+| Phase feedback latency | 18 + h + d cycles | 12 + h + d (24 at h = 5, d = 7) | the same | r22, c51c063, own check |
+| Quadrant unwrap | one cycle | 0 steps off after 30 turns at two steps a cycle | the same | r22, c51c063, own check |
+| Laser phase walk, 200 kHz combined | on each draw and in total, no more errors than the first freeze's refinement (9f23bdd) on the same draw | base 1,105 errors over seven draws against 3,665, every draw below its own count (burst case 286 against 584); pilot 1,185; release 1.0 2,411, over on seed 21 and the burst case | base 1,105, pilot 1,185, as in release 1.1 | r22, c51c063 |
+| Same draws in both simulators | identical stimulus and figures | stimulus checksum and all FIGURE lines identical in the simulator of `make bench` and sign-off's | the same at 888 ps, every run of both revisions at both levels (`make bench-grade`) | r19, 5a9eb73 (1.0625 GHz); r22, c51c063 |
+| Cycle behaviour of the grade | equal to release 1.1 at every port | the reference | every run of both revisions at 941 ps gives release 1.1's FIGURE lines, cycle count and stimulus checksum included (`make bench-compare-grade`); both partitions proved equal to their RTL | r22, c51c063 |
+| Phase ramp | followed without errors, at least one fine step a symbol | 0 errors at 1 fine step a symbol (6.6 MHz); largest without errors on eight seeds 9 eighths (7.5 MHz) | 0 errors at 1 fine step a symbol | r22, c51c063; r17 |
+| False lock after a lost phase | ends within the stated bound (400 symbols) | last error 26 symbols after the hold (pilot 30) | 25 (pilot 36) | r22, c51c063 |
+| DRC, LVS, routing | clean | clean at both levels of both revisions | the same | r22, c51c063 |
+| Memories | 26 | 26 (6 per partition, 2 in the top) | the same | r22, c51c063 |
+| Coverage, mutants | 90%; 85% and 70% | base partition 99.5% lines, 99.2% branches, mutants 86.7% and 90%; top 99.7%, 99.5%, 100% and 100%; pilot partition 99.5%, 99.2%, 90% and 95% | base partition 99.5%, 99.2%, 86.7% and 90%; top 99.7%, 99.5%, 100% and 100%; pilot partition 99.5%, 99.2%, 90% and 95% | r22, c51c063 |
+| ECO cells added | at most 150 per partition and stage | follow ECO 109; pilot ECO 106 on the follow partition (2 cells of the base removed); pilot against release 1.0: 215 | pilot ECO 93 on the grade's partition (1 cell of the base removed) | r22, c51c063 |
+| ECO cells moved | at most 1% | 0 in both stages | 0 | r22, c51c063 |
+| ECO frozen items | macros, pins, grid, clock tree | ports, pins, pin order, outline, placement and clock tree unchanged in both stages at both levels (sign-off); supply wires and vias of both levels identical to each stage's start (own check, seen to fail on a moved strap) | the same for the grade's pilot ECO | r22, c51c063 |
+| ECO equivalence | proved to the changed RTL | both ECO partitions proved equal to their RTL (EQUIVALENT), and sign-off's equivalence checks pass | the grade's base and pilot partitions proved equal to their RTL | r22, c51c063 |
+| Pilot cases | pass on the ECO netlist | pass on the pilot ECO's netlists (gate simulation); `pilots` fails on the base RTL (r15, 75eebb2) | pass on the grade's pilot netlists (gate simulation) | r22, c51c063; r15 |
 
 ## Known limits
 
