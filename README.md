@@ -180,6 +180,7 @@ at the fast corner, in both modes, each grade at its own period.
 | `make bench-grade` | every bench run of both grade revisions at 888 ps, held to sign-off's figures of the same runs |
 | `make bench-compare-grade` | every bench run of the grade's sources and of release 1.1's at 941 ps, held to equal figures |
 | `make equivalence-grade`, `make equivalence-grade-pilot` | proves each grade partition equal to its revision's RTL |
+| `make mutants-settled` | proves or kills each of the partition's six mutant survivors; fails while two stay open (record r21) |
 | `make check-release-digests` | holds release 1.1's DEFs, netlists and GDS (without dates) to its release run |
 | `make checks` | the project's own checks of the four shipping revisions: reset X, scan shift, flat timing and targets of each, the supply grids of the three ECO stages, the feed points against the floorplans |
 | `make handoff` | the hand-off views of both revisions of both grades under `build/handoff/`, with a manifest (`doc/handoff.rst`) |
