@@ -211,3 +211,6 @@ endef
 
 # Proofs and tests of the partition's mutant survivors
 include tools/mutants.mk
+
+# Tool command lines of the accumulator wrap test
+include tools/wrap.mk
