@@ -8,6 +8,7 @@ include checks.mk
 include eco/eco.mk
 include grade.mk
 include tests/mutants.mk
+include tests/wrap.mk
 include handoff.mk
 
 SIGNOFF_OUT := build/signoff-runs

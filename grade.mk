@@ -1,12 +1,13 @@
 # Release 2.0: the 1.125 GHz speed grade
 
 # The grade is a new implementation of release 1.1's base sources at 888 ps,
-# made by this Makefile again with the grade's flow folder, constraints,
-# settings and sources. Its pilot revision is release 1.1's pilot ECO on the
-# grade's routed partition. Release 1.1's folders and rules stay as they are.
+# with the specification's accumulator wrap, made by this Makefile again with
+# the grade's flow folder, constraints, settings and sources. Its base
+# partition carries spare cells, and its pilot revision is a metal-only ECO on
+# them. Release 1.1's folders and rules stay as they are.
 GRADE := g1125
 GRADE_PERIOD_NS := 0.888
-GRADE_PATCHES := $(FOLLOW_PATCHES)
+GRADE_PATCHES := $(FOLLOW_PATCHES) eco/wrap_rtl.patch
 GRADE_PILOT_PATCHES := $(GRADE_PATCHES) $(PILOT_PATCHES)
 GRADE_SRC := build/grade/src
 GRADE_PILOT_SRC := build/grade/pilot-src
