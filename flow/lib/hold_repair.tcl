@@ -86,6 +86,15 @@ if {$repair_hold} {
 # long routed nets against the 0.32 ns limit, so slew and load are repaired
 # with a margin on the extracted routes, whether or not hold needed cells.
 repair_design -slew_margin 10 -cap_margin 10
+
+# Repair hold again where the slew repair sped up a hold cell
+# Sizing a weak hold cell up for slew can take more than its margin off a
+# memory input, so hold is judged once more before the routes are made.
+set fast_hold_slack [worst_slack -min -corner fast]
+if {$fast_hold_slack < $routed_hold_margin} {
+  puts [format "hold repair: fast-corner hold slack %.1f ps after the slew repair, repairing hold again" $fast_hold_slack]
+  repair_timing -hold -hold_margin $routed_hold_margin -setup_margin $routed_hold_setup_margin
+}
 foreach object $protected {
   $object setDoNotTouch 0
 }
