@@ -20,6 +20,15 @@ repair_design
 save_stage repair
 
 # Legalize
+# The spare cells were held in their clusters until now, and the legalizer
+# may move them to free sites near by.
+if {[info exists spare_pool]} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_c* [$inst getName]]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose
