@@ -129,6 +129,26 @@ define equivalence
 	  status=$$?; sed -nE 's/^.*\[eqcheck\] ((Verdict|diagnosis).*)/\1/p' eqcheck.out; exit $$status
 endef
 
+# Mapping of ECO logic onto the spare cell types: $(call spare_map,LOGIC,TOP,SETTINGS,NETLIST)
+# LOGIC holds the gates as expressions, and SETTINGS names the types.
+define spare_map
+	mkdir -p $(dir $(4))
+	gatesyn tools/spare_map.tcl $(1) $(2) $(3) $(4) > $(4).log 2>&1 || { tail -20 $(4).log; exit 1; }
+	grep -E "FLOW-040|spare_map:" $(4).log
+endef
+
+# Proof of mapped ECO logic against the cells it was cut from: $(call spare_map_proof,CELLS,MAPPED,TOP,WORK_DIR)
+# Registers pair by name. The new flops' scan enable is tied low in MAPPED.
+define spare_map_proof
+	rm -rf $(4)
+	mkdir -p $(4)/in
+	cp $(1) $(4)/in/cells.v
+	cp $(2) $(4)/in/mapped.v
+	cd "$$(readlink -f $(4))" && eqcheck in/cells.v in/mapped.v --top $(3) $(addprefix --lib ,$(EQ_LIBS)) \
+	  --paired --clock clk --threads 4 --wall 300 --report report.json --log eqcheck.log > eqcheck.out 2>&1; \
+	  status=$$?; grep -E "^(EQUIVALENT|NOT-EQUIVALENT|REJECTED|INCONCLUSIVE|  first difference)" eqcheck.out; exit $$status
+endef
+
 # Testbench runs in the four-state simulator: $(call simulate_bench,OUT_DIR,SOURCE_DIR,PERIOD_NS)
 # The runs are those of SOURCE_DIR/design.json (the project's root if empty),
 # with that tree's tb/jcpr_tb.f, at the core clock period given (941 ps if
