@@ -43,11 +43,17 @@ read_sdc -read_dir /opt/signoff $sdc
 # Synthesize
 # A speed grade other than 1.0625 GHz searches harder (SYNTH_EFFORT), which
 # at 888 ps gave a netlist 1.6% smaller than the default effort did.
+# A revision made on another's layout builds its operators as that one did
+# (SYNTH_LIKE names the other's choices), so that the proof pairs them.
+set synth_options {}
 if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
-  synthesize -effort $::env(SYNTH_EFFORT)
-} else {
-  synthesize
+  lappend synth_options -effort $::env(SYNTH_EFFORT)
 }
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
+  lappend synth_options -like $::env(SYNTH_LIKE)
+}
+synthesize {*}$synth_options
+report_choices > $out_dir/choices.txt
 report_results > $out_dir/synth.rpt
 report_checks -path_count 10 > $out_dir/synth_timing.rpt
 write_netlist $out_dir/$top.v

@@ -12,7 +12,7 @@ SYNTH_EFFORT = $(if $(FLOW_GRADE),high)
 # Names that match nothing only warn in synthesis (SDC-002 and the like), so the log is searched for them.
 define synthesize
 	mkdir -p $(3)
-	SYNTH_EFFORT=$(SYNTH_EFFORT) gatesyn tools/synth.tcl $(1) $(2) $(3) "$(4)" $(5) > $(3)/synth.log 2>&1 || { tail -20 $(3)/synth.log; exit 1; }
+	SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LIKE=$(SYNTH_LIKE) gatesyn tools/synth.tcl $(1) $(2) $(3) "$(4)" $(5) > $(3)/synth.log 2>&1 || { tail -20 $(3)/synth.log; exit 1; }
 	! grep -E "SDC-0|matches nothing|not found" $(3)/synth.log
 	grep -E "FLOW-040|SLVT share" $(3)/synth.log
 endef
@@ -99,7 +99,7 @@ define equivalence
 	  body = re.sub(r"\boutput\s+(\[\d+:\d+\]\s*)?scan_out\s*;", r"wire \1scan_out;", body, count=1); \
 	  open(sys.argv[2], "w").write(head + ");" + body)' $(4) $(5)/in/netlist.v
 	@echo "equivalence: synthesis stages of $(1)"
-	SYNTH_EFFORT=$(SYNTH_EFFORT) gatesyn tools/synth_stages.tcl $(5)/in/stages $(1) $(2) $(5)/synth "" $(6) > $(5)/synth.log 2>&1 \
+	SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LIKE=$(SYNTH_LIKE) gatesyn tools/synth_stages.tcl $(5)/in/stages $(1) $(2) $(5)/synth "" $(6) > $(5)/synth.log 2>&1 \
 	  || { tail -20 $(5)/synth.log; exit 1; }
 	cmp -s $(3) $(5)/synth/$(1).v \
 	  || { echo "$(3) differs from a new synthesis of the RTL, so synthesis is out of date"; exit 1; }
