@@ -112,11 +112,26 @@ report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/cts_hold_
 report_worst_slack -max
 report_worst_slack -min
 
+# Note the buffered ports
+set keep_ports [expr {[info exists keep_port_buffers] && $keep_port_buffers}]
+if {$keep_ports} {
+  source [file dirname [info script]]/port_buffers.tcl
+  set port_buffer_list [buffered_ports]
+}
+
 # Repair setup and hold at both corners
 repair_timing -setup -setup_margin $setup_margin
 if {$hold_repair_at_tree} {
   repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin \
     -max_buffer_percent $hold_buffer_percent
+}
+
+# Restore the port buffers
+# Setup repair can take a port's only buffer out as a move of its own, and
+# sign-off wants one at every switching port, so a level that sets
+# keep_port_buffers gets a buffer back where one went.
+if {$keep_ports} {
+  restore_port_buffers $port_buffer_list
 }
 detailed_placement
 check_placement -verbose

@@ -18,11 +18,24 @@ global_route -congestion_report_file $reports/grt_congestion.rpt
 # Repair on the routed wires
 estimate_parasitics -global_routing
 report_stage grt_before_repair
+
+# Note the buffered ports
+set keep_ports [expr {[info exists keep_port_buffers] && $keep_port_buffers}]
+if {$keep_ports} {
+  source [file dirname [info script]]/port_buffers.tcl
+  set port_buffer_list [buffered_ports]
+}
+
 repair_timing -setup -setup_margin $setup_margin
 # A level whose settings leave hold to the detailed routes gets none here.
 if {![info exists hold_repair_at_global_route] || $hold_repair_at_global_route} {
   repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin \
     -max_buffer_percent $hold_buffer_percent
+}
+
+# Restore the port buffers, as in the tree stage
+if {$keep_ports} {
+  restore_port_buffers $port_buffer_list
 }
 detailed_placement
 check_placement -verbose
