@@ -16,14 +16,20 @@ set spare_pool {
   INVx1     16
   BUFx2      4
   HB1xp67    6
-  NAND2x1    8
-  NOR2x1     9
+  NAND2x1   10
+  NOR2x1     8
   NAND3x1    1
   NOR3x1     1
-  AOI21x1   15
-  OAI21x1    4
-  AOI22x1    2
-  OAI22x1    1
+  AOI21x1    5
+  OAI21x1    7
+  AOI22x1    5
+  OAI22x1    2
   XOR2x1     1
-  XNOR2x1    1
+  XNOR2x1    2
 }
+
+# Registers west of the spine that the pilot change reads
+# The pilot tracker takes the strobe entering R4 and the partition's reset,
+# whose registers lie west of the memory spine, so each taps into every
+# cluster through a spare buffer.
+set spare_taps {refine_strobe[3]$_SDFF_PP0_ reset_n$_DFF_P_}

@@ -144,7 +144,7 @@ foreach centre $centres {
     set tie_name spare_c${cluster}_tie_$tie_count
     set tie [odb::dbInst_create $block $tie_master $tie_name]
     lappend protected $tie
-    set tie_net [new_net $tie_name]
+    set tie_net [new_net ${tie_name}_low]
     [$tie findITerm L] connect $tie_net
     set group {}
     foreach entry [lrange $order $first [expr {$first + $gates_per_tie - 1}]] {
@@ -182,10 +182,27 @@ foreach centre $centres {
     if {$cluster == 0} {
       lappend protected $port_net
     }
-    [$buffer findITerm Y] connect [new_net $name]
+    [$buffer findITerm Y] connect [new_net ${name}_out]
     place_group [list $buffer] $centre_x $centre_y $parity
   }
-  puts [format "spares: cluster %d, %d gates and 2 part_index buffers on %d tie cells" $cluster [llength $order] $tie_count]
+
+  # Tap the registers west of the spine
+  # The pilot change also reads registers that lie west of the memory spine,
+  # which blocks M1 to M4, so each drives a spare buffer in every cluster from
+  # the base on, as part_index does.
+  foreach register $spare_taps {
+    set source [$block findInst $register]
+    if {$source eq "NULL"} {
+      error "spares: no register $register to tap"
+    }
+    set name spare_c${cluster}_tap_[regsub -all {\W} $register {}]
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    lappend protected $buffer
+    [$buffer findITerm A] connect [[$source findITerm QN] getNet]
+    [$buffer findITerm Y] connect [new_net ${name}_out]
+    place_group [list $buffer] $centre_x $centre_y $parity
+  }
+  puts [format "spares: cluster %d, %d gates, 2 part_index buffers and %d taps on %d tie cells" $cluster [llength $order] [llength $spare_taps] $tie_count]
   incr cluster
 }
 global_connect
