@@ -41,8 +41,7 @@ set_port_buffer -none
 # Build at a short period
 # The spares lie in clusters up to 60 um apart and drive like the smallest
 # cells, so the logic is built for a period below the clock's, which leaves
-# room for those wires. Built for area alone it took 126 spares and missed
-# setup by about 100 ps on estimated wires; at 700 ps it took 121 and met.
+# room for those wires. The ECO's settings give the period and say why.
 synthesize -effort high -period $spare_map_period
 report_cell_usage
 write_netlist $out_file.flops
