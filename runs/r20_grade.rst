@@ -17,7 +17,7 @@ synthesis's own estimate with 4,492 um2 of cells, 0.4% more than at 941 ps.
 The partition then placed at 50.2% of the outline's core, over the
 specification's 50%, so faster gates had to be paid for elsewhere::
 
-  Note: [FLOW-040] 26284 cells, 4136 of them registers, area 4492.1; the clock of 888 ps is met with 2 ps to spare
+  synthesis: 26,284 cells, 4,136 of them registers, 4,492.1 um2, the 888 ps clock met with 2 ps to spare
   PASS utilization    50.2% of 10045 um2 (band 45 to 55%)
 
 The cause is the harder clock, not the layout, so the fix went into
