@@ -77,6 +77,68 @@ stripes (five cuts a crossing). The memories in the spine abut, so each of
 these grids keeps its halo on the pin side only; a halo on every side cut
 each memory's straps away inside its neighbour's.
 
+Spare cells of the 1.125 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1.125 GHz grade's base partition carries a pool of spare cells, so that
+its pilot revision is a change of metal and vias only
+(``doc/pilot_revision.rst``). The pool lies in four clusters, one in each
+subcarrier's refinement east of the spine, centred on that subcarrier's
+slip-check registers (``g_refine[k].u_refine.slip_ref*``), where the pilot
+change puts its multiplexers. The flow adds it after the first global
+placement (``flow/lib/spares.tcl``), holds it in place through the
+incremental placement, and lets the legalizer put it on free sites. Every
+spare gate has its inputs on a tie cell (three spares share one), its
+output open and ``dont_touch`` set, so the base's repair steps neither use
+nor remove it. The spare flip-flops are scan flops with D tied low, on the
+``clk`` port's own net before the tree is built, so they become leaves of
+the ungated tree and join the scan chains by location like every other
+flop. Each ``part_index`` pin, which has no other load in the base, drives a
+spare buffer in every cluster, so the pilot change takes the partition's
+number inside the refinement and needs no wire across the spine, which
+blocks M1 to M4 over 67.2 um of the core's 76.68 um.
+
+The pool is sized from the pilot change alone. The new logic, cut from the
+pilot revision's synthesis at the base's register outputs and ports, maps
+onto the pool's types as 118 gates and 15 flops (``make grade-spare-map``),
+and each class of the pool holds at least twice that, so a second version
+of the pilot logic fits if the approved format differs. The change also
+takes both ``part_index`` buffers and two taps as its sources. Within a
+class, the types are dealt so that each cluster can hold its own share of
+the change: a first pool with one NAND3 and two OAI22 a cluster sent the
+pilot's paths from cluster to cluster, and its ECO missed setup by 23 ps
+(record r25). Buffers and delay cells serve timing repair on the ECO's nets.
+
+Two registers that the pilot change reads lie west of the spine: the strobe
+entering R4 (``refine_strobe[3]``) and the partition's synchronized reset.
+Each drives a spare buffer, a tap, in every cluster, so that the ECO reads
+them inside the cluster.
+
+===========  ==========================================  ====  ===========  ========
+Class        Types, per cluster                          Pool  Pilot needs  Area
+===========  ==========================================  ====  ===========  ========
+NAND, NOR    NAND2x1 6, NOR2x1 8, NAND3x1 2, NOR3x1 2    72    36
+AOI, OAI     AOI21x1 5, OAI21x1 8, AOI22x1 3, OAI22x1 6  88    43
+XOR, XNOR    XOR2x1 2, XNOR2x1 1                         12    4
+inverters    INVx1 18                                    72    35
+buffers      BUFx2 4, 2 on ``part_index``, 2 taps        32    4
+delay cells  HB1xp67 6                                   24    0
+flip-flops   SDFHx1 8                                    32    15
+tie cells    TIELOx1 27                                  108
+all                                                      440   137          44.1 um2
+===========  ==========================================  ====  ===========  ========
+
+The pool's 44.1 um2 are 0.44% of the core. The partition keeps its outline
+and places at 50.00% with the pool counted (record r24), the
+specification's 50%. Once placed and legalized, the spares are fixed, since
+later steps move cells off the most sagging rails and buffers nearer to the
+pins that they serve, which took the taps up to 18 um out of their clusters
+in a first layout. The clusters' centres lie at (110.6, 59.6),
+(104.5, 68.2), (116.4, 23.7) and (102.6, 8.8) um, and every spare is placed
+within 5.5 um of its cluster's centre. The top has no pool, because no
+change of its logic is foreseen and its port registers keep only 0.5 ps of
+the tree's skew bound.
+
 Top
 ---
 

@@ -31,6 +31,18 @@ if {[info exists spare_pool]} {
 }
 detailed_placement
 optimize_mirroring
+
+# Hold the spare cells where they stand
+# Later steps move cells off the most sagging rails and buffers nearer to the
+# pins that they serve, which took the port taps up to 18 um out of their
+# clusters. Fixed from here on, the pool stays in its clusters.
+if {[info exists spare_pool]} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_c* [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+    }
+  }
+}
 check_placement -verbose
 save_stage place
 
