@@ -48,10 +48,10 @@ grade-part: grade-sources
 grade-top: grade-part
 	$(grade_make) gds-top
 
-# The pilot ECO on the grade's routed partition, and both of the grade's tops
-# around the new partition, from the grade top's layout
+# The metal-only pilot ECO on the spare cells of the grade's final partition, and
+# the grade's pilot top around the new partition, from the grade top's layout
 grade_pilot_make = $(grade_make) ECO_BASE=$(GRADE_FLOW_DIR) ECO_FLOW_DIR=$(GRADE_PILOT_FLOW_DIR) ECO_SRC=$(GRADE_PILOT_SRC) \
-  ECO_PATCHES="$(GRADE_PILOT_PATCHES)" SOURCE_PERIOD_NS=$(GRADE_PERIOD_NS) SOURCE_GRADE=$(GRADE)
+  ECO_PATCHES="$(GRADE_PILOT_PATCHES)" SOURCE_PERIOD_NS=$(GRADE_PERIOD_NS) SOURCE_GRADE=$(GRADE) ECO_METAL=1
 
 grade-pilot: grade-top grade-pilot-sources
 	$(grade_pilot_make) eco-part eco-top
@@ -62,7 +62,7 @@ equivalence-grade: grade-sources
 	$(grade_make) EQ_DIR=build/eq-$(GRADE) equivalence-final
 
 equivalence-grade-pilot: grade-pilot-sources
-	$(grade_pilot_make) EQ_DIR=build/eq-$(GRADE) equivalence-pilot
+	$(grade_pilot_make) EQ_DIR=build/eq-$(GRADE) spare-equivalence
 
 grade-layouts: grade-top grade-pilot
 
@@ -162,3 +162,11 @@ grade-pictures: grade-sources
 	    cp $(GRADE_FLOW_DIR)/$$level/$$level.$$stage.png runs/pictures/$${level}_$(GRADE).$$stage.png || exit 1; \
 	  done; \
 	done
+
+# Release 2.1: the pilot as a metal-only ECO on the grade's spare cells
+# The pilot logic is cut from the pilot revision's synthesis, mapped onto the
+# spare types, proved equal to the cut, and wired onto the spares of the
+# base's final partition (grade-spare-map shows the mapping and its counts).
+.PHONY: grade-spare-map
+grade-spare-map: grade-pilot-sources
+	$(grade_pilot_make) spare-map

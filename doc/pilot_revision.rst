@@ -63,3 +63,59 @@ cells moved                 at most 1% of the partition's cells, against the
 frozen                      macros, pins, power grid, clock tree
 new flip-flops              on existing clock leaf nets and scan chains
 ==========================  ==================================================
+
+The 1.0625 GHz grade's pilot revision is a placement ECO on the follow
+partition under these limits: it adds its cells, puts its new flip-flops on
+existing leaf nets and chains, and routes the nets that it touches.
+
+Metal-only ECO of the 1.125 GHz grade
+-------------------------------------
+
+The 1.125 GHz grade's base partition carries spare cells beside each
+subcarrier's slip-check registers (``doc/floorplan.rst``, section "Spare
+cells of the 1.125 GHz grade"), and its pilot revision is made on them
+with metal and vias alone. The base's final layout, fill included, keeps
+every cell in its place, and you can approve the pilot format after the
+base's masks are made at the price of the metal masks that the change
+needs.
+
+The pilot revision's RTL is synthesized as usual, and that netlist stays the
+reference of the proof. The logic that changes (the pilot tracker and the
+multiplexers in front of ``slip_ref``) is cut from it at the base's register
+outputs and ports, mapped onto the pool's cell types alone, and proved equal
+to the cut. Each mapped gate takes the nearest free spare of its type, and
+the ECO connects it by the names of the registers, so that only connections
+change. The new flip-flops are spare flip-flops, already leaves of the clock
+tree and links of the scan chains. The partition number comes from the
+spare buffers that the ``part_index`` pins drive in the base. A base cell
+that the change leaves without a load stays in place with its output open.
+The spares are chosen for timing: each mapped gate first takes the nearest
+free spare of its type, and then gates move to other spares or trade places
+while an estimate of the latest arrivals falls (35 ps a driver, 5 ps a load
+and 1.8 ps an um of net, as the x1 spares drive at the slow corner). The
+mapping itself is built for 550 ps, well below the 888 ps clock, since the
+logic that the subcarriers share sits in one cluster and reaches the others
+over up to 60 um.
+
+Only the nets whose pins changed are routed, on M2 and M3, in a session in
+which every other net, clock nets included, is held as fixed special wiring.
+A changed net keeps every shape of its wire that reaches above M3: the
+shapes on a pin that left it are cut off, and so is each shape up to M3 that
+then leads nowhere, while the vias up to M4 and their landings stay. A new
+pin of such a net is joined to the kept wire on M2 or M3, and a net without
+kept wire is routed whole. The ECO's wiring is then spliced into the
+patched layout line by line, and the stage fails unless every held net has
+its old shapes, every kept wire its shapes, every ECO net is one piece on
+all of its pins, no new shape lies above M3, and the rule check of the
+result is clean.
+
+==========================  ==================================================
+Item                        Limit
+==========================  ==================================================
+cells added, removed,       none, against the base's final layout
+moved or resized
+spares used                 at most 150 per partition
+frozen                      cells and fill in their places, pins, ports,
+                            outline, clock tree, and every shape on V3 to M6
+layers that change          M1 (via landing pads only), V1, M2, V2 and M3
+==========================  ==================================================

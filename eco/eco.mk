@@ -129,8 +129,54 @@ $(5)/final.gds: $(5)/final.def $(2)/final.gds $(2)/views/jcpr_part.lef flow/lib/
 	$$(call merge_gds,jcpr,$(5),$$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(2)/views/jcpr_part.lef,$(2)/final.gds)
 endef
 
+# Routing and final stage of a metal-only ECO: $(call metal_eco_stage,PART_DIR,BASE_FLOW_DIR,TOP_DIR)
+# Only the nets whose pins the spare wiring changed are routed, on the layers
+# of ECO_LAYERS, with every other wire held. The final stage adds no fill,
+# since the base's fill stays, and the top is handled as in a placement ECO.
+ECO_LAYERS ?= M2-M3
+define metal_eco_stage
+$(1)/route.def: export ECO_DEF = $(1)/eco.def
+$(1)/route.def: export ECO_NETS = $(1)/reports/eco_nets.txt
+$(1)/route.def: export ECO_LAYERS := $(ECO_LAYERS)
+$(1)/route.def: $(1)/eco.odb flow/lib/eco_route.tcl
+	$$(call layout,jcpr_part,eco_route,$(1),,)
+
+$(1)/final.odb: $(1)/route.def flow/lib/eco_final.tcl
+	$$(call layout,jcpr_part,eco_final,$(1),,)
+
+$(1)/final.gds: $(1)/final.odb flow/lib/gds_merge.py
+	$$(call merge_gds,jcpr_part,$(1),$$(PART_MACRO_LEFS),)
+
+$(1)/views/jcpr_part.lef: $(1)/final.odb flow/lib/abstract.tcl
+	$$(call timing_view,jcpr_part,slow,$(1),)
+	$$(call timing_view,jcpr_part,fast,$(1),)
+	$$(call timing_view,jcpr_part,typical,$(1),)
+
+$(3)/final.def: $(FLOW_DIR)/jcpr/final.def
+	mkdir -p $(3)/synth
+	cp $(FLOW_DIR)/jcpr/synth/jcpr.v $(3)/synth/jcpr.v
+	cp $$< $$@
+
+# The final database is read from the router's DEF, which lists the supply
+# pins in another order, so the abstracts are compared pin by pin.
+$(3)/final.gds: $(3)/final.def $(1)/final.gds $(1)/views/jcpr_part.lef flow/lib/gds_merge.py scripts/same_abstract.py
+	python3 scripts/same_abstract.py $(FLOW_DIR)/jcpr_part/views/jcpr_part.lef $(1)/views/jcpr_part.lef
+	$$(call merge_gds,jcpr,$(3),$$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(1)/views/jcpr_part.lef,$(1)/final.gds)
+endef
+
 $(eval $(call eco_stage,follow,$(FOLLOW_PART_DIR),$(FOLLOW_BASE),$(FOLLOW_PART_DIR)/eco_netlist.v,$(FOLLOW_TOP_DIR)))
+ifeq ($(ECO_METAL),1)
+$(eval $(call metal_eco_stage,$(ECO_PART_DIR),$(ECO_BASE),$(ECO_TOP_DIR)))
+
+# The revision's synthesis builds its operators as the base's did
+# A metal-only ECO keeps the base's gates, so the proof's reference must
+# build the unchanged multipliers as the base did, or their bits stay undecided.
+$(ECO_PART_DIR)/synth/jcpr_part.v spare-equivalence: private SYNTH_LIKE = $(ECO_BASE)/jcpr_part/synth/choices.txt
+$(ECO_PART_DIR)/synth/jcpr_part.v: $(ECO_BASE)/jcpr_part/synth/choices.txt
+$(ECO_BASE)/jcpr_part/synth/choices.txt: $(ECO_BASE)/jcpr_part/synth/jcpr_part.v ;
+else
 $(eval $(call eco_stage,pilot,$(ECO_PART_DIR),$(ECO_BASE),$(ECO_PART_DIR)/synth/jcpr_part.v,$(ECO_TOP_DIR)))
+endif
 
 follow-part: $(FOLLOW_PART_DIR)/final.gds $(FOLLOW_PART_DIR)/views/jcpr_part.lef $(FOLLOW_PART_DIR)/synth/jcpr_part.v
 follow-top: $(FOLLOW_TOP_DIR)/final.gds
@@ -158,3 +204,60 @@ equivalence-pilot: EQ_BUDGET_S = 900
 equivalence-pilot: $(ECO_PART_DIR)/hold.odb $(ECO_PART_DIR)/synth/jcpr_part.v
 	$(call layout_netlist,$<,$(EQ_DIR)/jcpr_part.pilot.v)
 	$(call equivalence,jcpr_part,$(PART_SDC),$(ECO_PART_DIR)/synth/jcpr_part.v,$(EQ_DIR)/jcpr_part.pilot.v,$(EQ_DIR)/jcpr_part_pilot,$(ECO_RTL_FILES))
+
+# Metal-only ECO on the spare cells of a base
+# The changed registers' fan-in is cut out of the revision's synthesis at the
+# base's register outputs and ports, as the placement ECO copies it, mapped
+# onto the spare cell types, proved equal to the cut, and wired onto free
+# spares of the base's final partition. The revision's synthesis stays the
+# reference of its equivalence.
+SPARE_ECO_NAME := pilot_spares
+SPARE_DIR = $(ECO_PART_DIR)/spares
+
+.PHONY: spare-map spare-eco
+
+$(SPARE_DIR)/base.v: $(ECO_BASE)/jcpr_part/final.odb
+	$(call layout_netlist,$<,$@)
+
+$(SPARE_DIR)/pilot_cells.v: $(ECO_PART_DIR)/synth/jcpr_part.v $(SPARE_DIR)/base.v flow/eco/pilot.tcl scripts/eco_cone.py
+	python3 scripts/eco_cone.py --base $(SPARE_DIR)/base.v --new $< --liberty $(EQ_LIBS) --settings flow/eco/pilot.tcl \
+	  --module jcpr_pilot_logic --out $@ --boundary $(SPARE_DIR)/boundary.txt --logic $(SPARE_DIR)/pilot_logic.v
+
+$(SPARE_DIR)/pilot_spares.v: $(SPARE_DIR)/pilot_cells.v flow/eco/$(SPARE_ECO_NAME).tcl tools/spare_map.tcl
+	$(call spare_map,$(SPARE_DIR)/pilot_logic.v,jcpr_pilot_logic,flow/eco/$(SPARE_ECO_NAME).tcl,$@)
+
+$(SPARE_DIR)/proof.done: $(SPARE_DIR)/pilot_spares.v
+	rm -f $@
+	$(call spare_map_proof,$(SPARE_DIR)/pilot_cells.v,$<,jcpr_pilot_logic,$(SPARE_DIR)/proof)
+	touch $@
+
+$(SPARE_DIR)/spare_counts.txt: $(SPARE_DIR)/pilot_spares.v $(ECO_BASE)/jcpr_part/final.def scripts/spare_counts.py
+	python3 scripts/spare_counts.py --netlist $< --boundary $(SPARE_DIR)/boundary.txt \
+	  --settings flow/eco/$(SPARE_ECO_NAME).tcl --def $(ECO_BASE)/jcpr_part/final.def --out $@
+
+spare-map: $(SPARE_DIR)/proof.done $(SPARE_DIR)/spare_counts.txt
+
+# Wire the mapped logic onto the nearest free spares
+# Only connections change. The database and DEF keep every cell, and the
+# nets whose pins changed keep their wires above ECO_LAYERS, with the shapes
+# on their old pins cut off, for the router to join the new pins to.
+$(ECO_PART_DIR)/eco.odb: export BASE_DATABASE = $(ECO_BASE)/jcpr_part/final.odb
+$(ECO_PART_DIR)/eco.odb: export ECO_NAME = $(SPARE_ECO_NAME)
+$(ECO_PART_DIR)/eco.odb: export ECO_BOUNDARY = $(SPARE_DIR)/boundary.txt
+$(ECO_PART_DIR)/eco.odb: export ECO_LAYERS := $(ECO_LAYERS)
+$(ECO_PART_DIR)/eco.odb: $(ECO_BASE)/jcpr_part/final.odb $(SPARE_DIR)/proof.done flow/lib/eco_spares.tcl \
+  flow/lib/spare_cells.tcl flow/eco/$(SPARE_ECO_NAME).tcl $(PART_FLOW)
+	$(call layout,jcpr_part,eco_spares,$(ECO_PART_DIR),$(SPARE_DIR)/pilot_spares.v,)
+
+spare-eco: $(ECO_PART_DIR)/eco.odb
+
+# Equivalence of the wired spares with the revision's RTL
+# The search pairs the new flops by name, so the proof reads a copy of the
+# netlist in which each spare flop bears the name of the register it holds.
+.PHONY: spare-equivalence
+spare-equivalence: EQ_BUDGET_S = 900
+spare-equivalence: $(ECO_PART_DIR)/final.odb $(ECO_PART_DIR)/synth/jcpr_part.v scripts/spare_flop_names.py
+	$(call layout_netlist,$<,$(EQ_DIR)/jcpr_part.metal.v)
+	python3 scripts/spare_flop_names.py --netlist $(EQ_DIR)/jcpr_part.metal.v --boundary $(SPARE_DIR)/boundary.txt \
+	  --spares $(ECO_PART_DIR)/reports/eco_spares.txt --out $(EQ_DIR)/jcpr_part.spares.v
+	$(call equivalence,jcpr_part,$(PART_SDC),$(ECO_PART_DIR)/synth/jcpr_part.v,$(EQ_DIR)/jcpr_part.spares.v,$(EQ_DIR)/jcpr_part_spares,$(ECO_RTL_FILES))

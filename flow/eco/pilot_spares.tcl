@@ -1,0 +1,33 @@
+# Metal-only pilot ECO settings
+
+# Spare cell types by class
+# Only the logic classes take part in the mapping. Buffers and delay cells
+# serve timing repair on the ECO's nets, and new flops take spare flops.
+set spare_classes {
+  nand_nor {NAND2x1 NOR2x1 NAND3x1 NOR3x1}
+  aoi_oai  {AOI21x1 OAI21x1 AOI22x1 OAI22x1}
+  xor_xnor {XOR2x1 XNOR2x1}
+  inverter {INVx1}
+  buffer   {BUFx2}
+  delay    {HB1xp67}
+  flop     {SDFHx1}
+}
+set spare_logic_classes {nand_nor aoi_oai xor_xnor inverter}
+
+# Period of the mapping onto spare types, in ps
+# The clock is 888 ps, but the spares lie in clusters up to 60 um apart, the
+# logic shared by the subcarriers sits in one of them, and the spares drive
+# like the smallest cells. Built for 700 ps the logic took 126 spares, 10
+# gates deep, and missed setup by 59 ps in the routed ECO; built for 550 ps it
+# takes 133, fits each type of the pool, and met with +19.7 ps.
+set spare_map_period 550
+
+# Prefix of new nets
+set eco_prefix pilot_
+
+# Spares that the ECO may take, at most, buffers and delay cells included
+set eco_spare_limit 150
+
+# Cluster of a changed register, from its name
+# Cluster K lies beside the slip-check registers of subcarrier K.
+set spare_cluster_pattern {^g_refine\[(\d+)\]}
