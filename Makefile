@@ -160,7 +160,8 @@ ci: lint ci-function ci-layout ci-early
 # partitions are signed off before the tops, whose runs read the partitions'
 # reports, and independent runs go two at a time with their thread counts
 # fixed. Then come the own checks of the shipping revisions, the comparisons
-# of the bench, release 1.1's digests and the proofs of the ECO and grade
+# of the bench, the accumulator wrap test on the sources and on the grade's
+# final netlists, release 1.1's digests and the proofs of the ECO and grade
 # partitions. Each step runs even when an earlier one fails, and the target
 # fails if any did.
 RELEASE_CONFIGURATIONS := jcpr_part jcpr jcpr_part_follow jcpr_follow jcpr_part_pilot jcpr_pilot
@@ -195,7 +196,8 @@ check-release-digests:
 	python3 scripts/release_digest.py check --build build --list $(RELEASE_DIGESTS)
 
 # Checks and proofs that read the layouts and the sign-off runs
-signoff-followers: checks bench-compare-release bench-grade bench-compare-grade check-release-digests \
+signoff-followers: checks check-eco-nets-negative bench-compare-release bench-grade bench-compare-grade \
+  test-wrap test-wrap-grade-netlists check-release-digests \
   equivalence-follow equivalence-pilot equivalence-grade equivalence-grade-pilot
 
 signoff:

@@ -16,7 +16,7 @@ RESET_X_DIR ?= $(CHECK_DIR)/reset_x
 # it. Release 1.0 is only the start of the 1.1 ECOs and keeps its own checks.
 SHIPPING_REVISIONS := follow pilot g1125 g1125-pilot
 
-checks: checks-base $(addprefix checks-,$(SHIPPING_REVISIONS)) check-supply-grid check-power-sources
+checks: checks-base $(addprefix checks-,$(SHIPPING_REVISIONS)) check-spares check-supply-grid check-spares-used check-power-sources
 
 checks-base: check-reset-x check-scan check-flat-timing
 
@@ -221,36 +221,60 @@ check-targets-g1125:
 check-targets-g1125-pilot:
 	$(call revision_targets,g1125-pilot)
 
+# Spare cells of the grade's base partition, placed and final
+# Every spare of the pool must stand in its cluster beside the slip-check
+# registers, of its own type, with its inputs tied and its outputs open, and
+# every spare flop must sit in a chain on the ungated clock.
+.PHONY: check-spares
+SPARE_POOL_FLOW_DIR ?= $(GRADE_FLOW_DIR)
+SPARE_CHECK_DIR ?= $(CHECK_DIR)/spare_pool
+
+check-spares: scripts/check_spares.tcl flow/g1125/jcpr_part.tcl
+	@mkdir -p $(SPARE_CHECK_DIR); status=0; \
+	for stage in place final; do \
+	  log=$(SPARE_CHECK_DIR)/$$stage.log; \
+	  LAYOUT=$(SPARE_POOL_FLOW_DIR)/jcpr_part/$$stage.def \
+	    openroad -threads 4 -no_splash -exit scripts/check_spares.tcl > $$log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL|spares)" $$log || { tail -5 $$log; status=1; }; \
+	done; \
+	exit $$status
+
 # Supply grid of each ECO stage against its start
 # Every ECO top is a copy of its start's top DEF, so the top comparisons hold
 # by construction. They still run, to catch a top that was rebuilt another way.
-.PHONY: check-supply-grid check-supply-grid-negative
+# The grade's pilot is a metal-only ECO, so its partition is also held to the
+# base's pins and wiring on every net that the ECO's net list does not name,
+# clock nets included. The release 1.1 stages move cells and compare the
+# supply grid only.
+.PHONY: check-supply-grid check-supply-grid-negative check-eco-nets-negative
 
 SUPPLY_DIR := $(CHECK_DIR)/supply
 SUPPLY_PART_LEFS = $(PART_MACRO_LEFS)
 supply_top_lefs = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(1)/jcpr_part/views/jcpr_part.lef
 
-# $(call compare_supply,LEVEL,BASE_LAYOUT,BASE_LEFS,PILOT_LAYOUT,PILOT_LEFS,LOG)
+# $(call compare_supply,LEVEL,BASE_LAYOUT,BASE_LEFS,PILOT_LAYOUT,PILOT_LEFS,LOG[,ECO_NETS])
 define compare_supply
-LEVEL=$(1) BASE_LAYOUT=$(2) BASE_LEFS="$(3)" PILOT_LAYOUT=$(4) PILOT_LEFS="$(5)" \
+LEVEL=$(1) BASE_LAYOUT=$(2) BASE_LEFS="$(3)" PILOT_LAYOUT=$(4) PILOT_LEFS="$(5)" ECO_NETS=$(7) \
   openroad -python -threads 4 -no_splash -exit scripts/compare_supply.py > $(6) 2>&1
 endef
 
-# One stage a row: name, start's flow folder, the ECO's flow folder, log folder
+# One stage a row: name, start's flow folder, the ECO's flow folder, log
+# folder, the ECO's net list for the partition (- for none)
 check-supply-grid: scripts/compare_supply.py
 	@status=0; \
-	for stage in "follow $(CHECK_FLOW_DIR) $(FOLLOW_FLOW_DIR) $(SUPPLY_DIR)" \
-	             "pilot $(FOLLOW_FLOW_DIR) $(ECO_FLOW_DIR) $(SUPPLY_DIR)" \
-	             "g1125-pilot $(GRADE_FLOW_DIR) $(GRADE_PILOT_FLOW_DIR) $(SUPPLY_DIR)-g1125-pilot"; do \
+	for stage in "follow $(CHECK_FLOW_DIR) $(FOLLOW_FLOW_DIR) $(SUPPLY_DIR) -" \
+	             "pilot $(FOLLOW_FLOW_DIR) $(ECO_FLOW_DIR) $(SUPPLY_DIR) -" \
+	             "g1125-pilot $(GRADE_FLOW_DIR) $(GRADE_PILOT_FLOW_DIR) $(SUPPLY_DIR)-g1125-pilot $(GRADE_PILOT_FLOW_DIR)/jcpr_part/reports/eco_nets.txt"; do \
 	  set -- $$stage; mkdir -p $$4; \
 	  echo "supply grid: $$1 ECO, $$3 against $$2"; \
 	  for level in jcpr_part jcpr; do \
 	    if [ $$level = jcpr ]; then start_lefs="$(call supply_top_lefs,$$2)"; eco_lefs="$(call supply_top_lefs,$$3)"; \
 	    else start_lefs="$(SUPPLY_PART_LEFS)"; eco_lefs="$(SUPPLY_PART_LEFS)"; fi; \
+	    eco_nets=; if [ $$level = jcpr_part ] && [ "$$5" != - ]; then eco_nets=$$5; fi; \
 	    log=$$4/$$1_$$level.log; \
-	    $(call compare_supply,$$level,$$2/$$level/final.def,$$start_lefs,$$3/$$level/final.def,$$eco_lefs,$$log) \
+	    $(call compare_supply,$$level,$$2/$$level/final.def,$$start_lefs,$$3/$$level/final.def,$$eco_lefs,$$log,$$eco_nets) \
 	      || status=1; \
-	    grep -E "^(PASS|FAIL|  only)" $$log || { tail -5 $$log; status=1; }; \
+	    grep -E "^(PASS|FAIL|  only|  net|  listed)" $$log || { tail -5 $$log; status=1; }; \
 	  done; \
 	done; \
 	exit $$status
@@ -269,6 +293,80 @@ check-supply-grid-negative: scripts/compare_supply.py scripts/shift_supply_strap
 	else \
 	  echo "FAIL supply_grid_negative: the comparison did not report the moved strap alone (exit $$status)"; exit 1; \
 	fi
+
+# The held net comparison must fail on the grade's base partition with one
+# clock wire moved
+# A copy of the base gets one segment of a clock leaf net moved by 0.1 um and
+# one segment of a signal net moved, which the ECO's net list names and so
+# must hide. This passes only when the supply grid matches and the single
+# FAIL line names the clock net alone with its two shapes, so that a crash,
+# an unread layout or an ignored net list does not count.
+HELD_NETS_DIR = $(CHECK_DIR)/held_nets
+HELD_NETS_BASE = $(GRADE_FLOW_DIR)/jcpr_part/final.def
+
+check-eco-nets-negative: scripts/compare_supply.py scripts/shift_net_wire.py
+	@mkdir -p $(HELD_NETS_DIR); directory=$(HELD_NETS_DIR); \
+	rm -f $$directory/eco_nets.txt $$directory/*.def; \
+	python3 scripts/shift_net_wire.py $(HELD_NETS_BASE) $$directory/clock_moved.def clknet_leaf_ 0.1 \
+	  > $$directory/clock_shift.log 2>&1 && \
+	python3 scripts/shift_net_wire.py $$directory/clock_moved.def $$directory/jcpr_part_moved.def _0 0.1 \
+	  > $$directory/eco_shift.log 2>&1; \
+	status=$$?; cat $$directory/clock_shift.log $$directory/eco_shift.log 2>/dev/null; \
+	[ $$status -eq 0 ] || { echo "FAIL eco_nets_negative: the wires were not moved"; exit 1; }; \
+	clock_net=$$(sed -n 's/^shift wire: \([^ ]*\) on .*/\1/p' $$directory/clock_shift.log); \
+	sed -n 's/^shift wire: \([^ ]*\) on .*/\1/p' $$directory/eco_shift.log > $$directory/eco_nets.txt; \
+	log=$$directory/jcpr_part_moved.log; \
+	$(call compare_supply,jcpr_part_moved,$(HELD_NETS_BASE),$(SUPPLY_PART_LEFS),$$directory/jcpr_part_moved.def,$(SUPPLY_PART_LEFS),$$log,$$directory/eco_nets.txt); \
+	status=$$?; grep -E "^(PASS|FAIL|  only|  net|  listed)" $$log || tail -5 $$log; \
+	found=$$(grep "^FAIL held_nets jcpr_part_moved: " $$log); \
+	if [ $$status -ne 0 ] && [ -n "$$clock_net" ] && grep -q "^PASS supply_grid jcpr_part_moved: " $$log \
+	   && [ $$(grep -c "^FAIL" $$log) -eq 1 ] && [ "$${found##*: }" = "$$clock_net" ] \
+	   && echo "$$found" | grep -qF ", 1 with differences (2 shapes, 0 pins): "; then \
+	  echo "PASS eco_nets_negative: the moved wire of $$clock_net was found, and the listed net's was not reported"; \
+	else \
+	  echo "FAIL eco_nets_negative: the comparison did not report the moved clock wire alone (exit $$status)"; exit 1; \
+	fi
+
+# Spares that the grade's pilot ECO takes
+# Sign-off has no figure for spares used, so it is measured here. The ECO's
+# record names the spares that it used, and the two final DEFs must hold the
+# same cells in the same places, fill included.
+.PHONY: check-spares-used check-spares-used-negative
+
+SPARES_DIR = $(CHECK_DIR)/spares
+SPARE_LIMIT := 150
+GRADE_PILOT_REPORTS = $(GRADE_PILOT_FLOW_DIR)/jcpr_part/reports
+
+# $(call spares_used,BASE_LAYOUT,PILOT_LAYOUT,SPARES,CHANGES,LOG)
+define spares_used
+python3 scripts/spares_used.py --limit $(SPARE_LIMIT) $(1) $(2) $(3) $(4) > $(5) 2>&1
+endef
+
+check-spares-used: scripts/spares_used.py
+	@mkdir -p $(SPARES_DIR); log=$(SPARES_DIR)/g1125-pilot.log; \
+	$(call spares_used,$(GRADE_FLOW_DIR)/jcpr_part/final.def,$(GRADE_PILOT_FLOW_DIR)/jcpr_part/final.def,$(GRADE_PILOT_REPORTS)/eco_spares.txt,$(GRADE_PILOT_REPORTS)/eco_changes.txt,$$log); \
+	status=$$?; cat $$log; exit $$status
+
+# The spares check must fail on the base against itself with a record of one
+# spare too many, and again with a record that names a cell outside the pool
+check-spares-used-negative: scripts/spares_used.py
+	@mkdir -p $(SPARES_DIR); directory=$(SPARES_DIR); base=$(GRADE_FLOW_DIR)/jcpr_part/final.def; status=0; \
+	printf 'cells_added 0\ncells_removed 0\n' > $$directory/changes.txt; \
+	seq 0 $(SPARE_LIMIT) | sed 's/^/spare_c0_NAND2x1_/' > $$directory/too_many.txt; \
+	cell=$$(sed -n '/^COMPONENTS/,/^END COMPONENTS/s/^ *- \([^ ]*\) .*/\1/p' $$base | grep -v -m1 '^spare_'); \
+	echo "$$cell" > $$directory/not_spare.txt; \
+	for case in "too_many:$$(($(SPARE_LIMIT) + 1)) spares used, more than $(SPARE_LIMIT)" \
+	            "not_spare:1 used cells are not spares: $$cell"; do \
+	  name=$${case%%:*}; expected="FAIL spares_used: $${case#*:}"; log=$$directory/$$name.log; \
+	  $(call spares_used,$$base,$$base,$$directory/$$name.txt,$$directory/changes.txt,$$log); \
+	  result=$$?; grep -E "^(PASS|FAIL)" $$log || tail -5 $$log; \
+	  if [ $$result -ne 0 ] && [ -n "$$cell" ] && grep -qxF "$$expected" $$log; then \
+	    echo "PASS spares_used_negative: $$name was found"; \
+	  else \
+	    echo "FAIL spares_used_negative: $$name was not reported (exit $$result)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 # Feed points of the tops' sign-off configurations against their floorplan's bumps
 # The grade's tops are held to the grade's own floorplan. The floorplans are

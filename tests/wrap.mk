@@ -88,3 +88,11 @@ wrap_netlist_run = echo "test-wrap-netlist: $(WRAP_NETLIST) with the $(WRAP_REVI
     $(WRAP_CELL_MODELS) $(wildcard $(WRAP_SRC)/$(WRAP_REVISION)/models/fakeregfile_*.v) $(WRAP_NETLIST)),$(call wrap_plusargs,$(WRAP_REVISION),$(1))) ); \
   line=$$( $(call wrap_judge,$(WRAP_DIR)/netlist/$(WRAP_REVISION)-$(1).log,wrap_edge netlist $(WRAP_REVISION) threshold $(1),$(2)) ); \
   echo "$$line"; case "$$line" in PASS*) ;; *) status=1 ;; esac;
+
+# The test on both final netlists of the 1.125 GHz grade
+.PHONY: test-wrap-grade-netlists
+test-wrap-grade-netlists:
+	@status=0; \
+	$(MAKE) --no-print-directory test-wrap-netlist WRAP_REVISION=grade-base WRAP_NETLIST=$(GRADE_FLOW_DIR)/jcpr_part/final.v || status=1; \
+	$(MAKE) --no-print-directory test-wrap-netlist WRAP_REVISION=grade-pilot WRAP_NETLIST=$(GRADE_PILOT_FLOW_DIR)/jcpr_part/final.v || status=1; \
+	exit $$status
