@@ -170,3 +170,10 @@ grade-pictures: grade-sources
 .PHONY: grade-spare-map
 grade-spare-map: grade-pilot-sources
 	$(grade_pilot_make) spare-map
+
+# The worst hundred placed paths of the grade's partition by class, and the
+# worst placed path from the refinement's pending step into sym_out
+.PHONY: grade-place-classes
+grade-place-classes: $(GRADE_FLOW_DIR)/jcpr_part/place.odb
+	$(grade_make) PATH_COUNT=100 PATH_FROM='g_refine*.u_refine.pending*' PATH_TO='g_refine*.u_refine.sym_out*' place-classes-part
+

@@ -49,6 +49,14 @@ final-part: $(PART_DIR)/final.odb
 gds-part: $(PART_DIR)/final.gds
 abstract-part: $(PART_VIEWS)/jcpr_part.lef
 
+# Worst placed paths by class, PATH_COUNT of them
+.PHONY: place-classes-part
+place-classes-part: export PATH_COUNT ?= 100
+place-classes-part: export PATH_FROM ?=
+place-classes-part: export PATH_TO ?=
+place-classes-part: $(PART_DIR)/place.odb flow/lib/place_classes.tcl
+	$(call layout,jcpr_part,place_classes,$(PART_DIR),,)
+
 PART_FLOW := flow/lib/common.tcl $(wildcard flow/jcpr_part/*.tcl) $(PART_SDC) $(GRADE_SETTINGS)
 
 $(PART_DIR)/floorplan.odb: $(PART_DIR)/synth/jcpr_part.v flow/lib/floorplan.tcl $(PART_FLOW)
