@@ -251,6 +251,19 @@ $(ECO_PART_DIR)/eco.odb: $(ECO_BASE)/jcpr_part/final.odb $(SPARE_DIR)/proof.done
 
 spare-eco: $(ECO_PART_DIR)/eco.odb
 
+# Netlist of the metal-only ECO before layout
+# The base's synthesis with the mapped logic spliced in under the names of its
+# spares: the netlist that the ECO's layout is made from, as the base's layout
+# is made from the base's synthesis. Sign-off proves the final layout equal to
+# it and to the revision's RTL.
+$(ECO_PART_DIR)/eco_synth.v: $(ECO_PART_DIR)/eco.odb $(ECO_BASE)/jcpr_part/synth/jcpr_part.v scripts/spare_synth_netlist.py
+	python3 scripts/spare_synth_netlist.py --base $(ECO_BASE)/jcpr_part/synth/jcpr_part.v --logic $(SPARE_DIR)/pilot_spares.v \
+	  --boundary $(SPARE_DIR)/boundary.txt --spares $(ECO_PART_DIR)/reports/eco_spares.txt --out $@
+
+ifeq ($(ECO_METAL),1)
+eco-part: $(ECO_PART_DIR)/eco_synth.v
+endif
+
 # Equivalence of the wired spares with the revision's RTL
 # The search pairs the new flops by name, so the proof reads a copy of the
 # netlist in which each spare flop bears the name of the register it holds.

@@ -774,8 +774,8 @@ dict for {port register} $boundary_outputs {
 
 # Cut the changed nets' wires
 # Their shapes above the ECO's layers stay as they are, and the router joins
-# the new pins to what is left below. A net without a load is left open,
-# unless its wire still reaches above those layers.
+# the new pins to what is left below. A net without a load stays on its
+# driver alone, without wire unless its wire still reaches above those layers.
 set shapes_cut [spare_cut_wires [dict keys $changed] $top_layer]
 set opened [spare_open_unloaded $changed $top_layer]
 
@@ -816,13 +816,15 @@ if {$used_count > $eco_spare_limit} {
 }
 
 # Note the nets whose wiring changes
-# An open net that keeps its wire is one of them.
+# An open net, left on its driver alone, is one of them, and some keep their
+# wire above the ECO's layers.
 set eco_nets {}
 set kept_open {}
 foreach name [lsort [dict keys $changed]] {
-  if {[$block findNet $name] ne "NULL"} {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
     lappend eco_nets $name
-    if {$name in $opened} {
+    if {$name in $opened && [$net getWire] ne "NULL"} {
       lappend kept_open $name
     }
   }

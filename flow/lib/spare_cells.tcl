@@ -100,26 +100,21 @@ proc spare_move_pin {iterm net changed_name} {
 }
 
 # Leave a changed net that drives nothing open
-# Its driver stays in place with an open output, and the net goes, so that no
-# net of a single pin is left to route. A net whose wire still reaches above
-# the top layer of the ECO stays instead, on its driver alone, because those
-# layers must not change. Returns every net left without a load.
+# The net stays on its driver alone, so that the driver keeps its output net
+# as in the base, and no cell, a tie cell whose spares are all used included,
+# reads as removed from the netlist. Its wire goes, unless it still reaches
+# above the top layer of the ECO, whose layers must not change. Returns every
+# net left without a load.
 proc spare_open_unloaded {changed top_layer} {
-  global spare_cleared
   set block [ord::get_db_block]
   set opened {}
   foreach name [dict keys $changed] {
     set net [$block findNet $name]
     if {$net eq "NULL" || [has_load $net]} continue
     lappend opened $name
-    if {[$net getWire] ne "NULL" && [wire_reaches_above [$net getWire] $top_layer]} continue
-    spare_clear_flag $net
-    foreach iterm [$net getITerms] {
-      spare_clear_flag [$iterm getInst]
-      $iterm disconnect
+    if {[$net getWire] ne "NULL" && ![wire_reaches_above [$net getWire] $top_layer]} {
+      odb::dbWire_destroy [$net getWire]
     }
-    set spare_cleared [lsearch -all -inline -not -exact $spare_cleared $net]
-    odb::dbNet_destroy $net
   }
   return $opened
 }
