@@ -18,7 +18,12 @@ the ECO scripts, and rows 24 to 28 hold what that reading found. The plan of
 release 2.0 (the 1.125 GHz grade) was read against the requirements, the
 grade's limits, the testbench, the constraints, the ECO scripts and the run
 records of release 1.1, with its figures computed again, and rows 29 to 34
-hold what that reading found.
+hold what that reading found. The plan of release 2.1 (spare cells and a
+metal-only pilot revision of the 1.125 GHz grade) was read against the
+specification's refinement, the pilot revision's document, the grade's ECO
+and scan scripts, its pilot configuration and the records of release 2.0 and
+the mutant work, with the pool's cost computed again, and rows 35 to 40 hold
+what that reading found.
 
 .. list-table::
    :header-rows: 1
@@ -406,3 +411,90 @@ hold what that reading found.
        it is.
      - Equivalence of the grade's pilot partition to its RTL; the pilot
        cases on its netlist in sign-off's gate-level runs.
+   * - 35
+     - Threshold 39, tracked offset +317 eighths, a symbol entering R1 with
+       an estimate step of -5 while a pilot with ``qe != 0`` and ``c = +3``
+       leaves R6: ``base = 637`` and ``nt = 640`` with no threshold turn. On
+       the next edge a valid symbol is at R6 and none enters R1, so the RTL
+       wraps ``base`` to -640 where the specification keeps +640, and the
+       symbol leaves half a turn from the model's. Gating the wrap changes
+       ``track``, ``qc`` and all of ``sym_out`` through R1 and R6, several
+       hundred cells, so no ECO within 150 cells can make it on release
+       1.1's partitions.
+     - serious
+     - The grade's base takes the specification's wrap as an RTL patch of
+       its own (``eco/wrap_rtl.patch``), after the follow patch and before
+       the pilot patch. The 1.0625 GHz grade keeps the RTL's behaviour,
+       listed in ``signoff/pending`` with the test's figures. The pool is
+       sized for the pilot change alone.
+     - ``make test-wrap``: the partition test ``tests/wrap_edge_tb.sv``
+       beside the pilot revision's model fails on release 1.1 and passes
+       on both grade revisions; the grade's 941 ps comparison on every
+       bench run (``make bench-compare-grade``).
+   * - 36
+     - The ECO reroutes the routed database with an incremental global
+       route and a detailed route over M2 to M6. The router moves
+       neighbouring nets and clock trunks whatever their wire type or
+       ``dont_touch`` say, and a rip-up on DRT-1231 destroys wires of
+       untouched nets. Held layers then fail sign-off's frozen check, or
+       clock wires move unseen, since the clock-tree check compares cells,
+       places and sinks only.
+     - serious
+     - Only the ECO's nets are routed, in a session in which every other
+       net, clock nets included, is held as fixed special wiring. The
+       project's comparison of the supply grid is extended to every net
+       outside the ECO, clock nets included.
+     - Sign-off's frozen check (base layers, held layers, clock tree) of
+       the grade's pilot configurations; ``make check-supply-grid`` on every
+       net outside the ECO, seen to fail on one moved clock wire
+       (``make check-eco-nets-negative``).
+   * - 37
+     - The pilot tracker needs ``part_index[1:0]``, whose pins lie on the
+       west edge on M4 with no load in the base, while the refinement's
+       spares lie east of the memory spine, which blocks M1 to M4 over 67.2
+       of the core's 76.68 um. A metal-only ECO must then draw M4 and its
+       vias across the spine, so most metal masks change, or it cannot
+       route with M4 held.
+     - serious
+     - In the grade's base each ``part_index`` pin drives a spare buffer in
+       every refinement cluster, so the ECO needs no wire across the spine.
+       The ECO's record names the masks that change, with M1 to M3 and
+       their vias as the aim.
+     - The pilot configuration's held layers; the ECO record's table of
+       changed layers.
+   * - 38
+     - The pilot configuration's frozen start is the base's ``hold.def``,
+       which has no fill, while a comparison of base layers counts fill.
+       Its ``except`` entries then match nothing, which sign-off fails.
+     - minor
+     - The metal-only ECO starts from the base's final database, and the
+       frozen start is that database's DEF, with no ``except`` list.
+     - Sign-off's frozen check of the grade's pilot partition.
+   * - 39
+     - Synthesizing the whole pilot RTL onto the pool's cell types and
+       using it as the proof's reference rebuilds every unchanged multiplier
+       differently, and the proof leaves multiplier bits undecided, which
+       fails.
+     - minor
+     - The normal synthesis of the pilot RTL stays the reference of the
+       mapping: the new logic is cut from it, mapped onto the pool's types,
+       proved equal to the cut and spliced in by register names. Sign-off's
+       equivalence check takes the ECO's own netlist (the base's synthesis
+       with the mapped logic spliced in), since the normal synthesis builds
+       subcarrier 1's four multipliers otherwise than the base did and left
+       27 of their product bits undecided against the base's gates.
+     - The mapping's proof (``make grade-spare-map``); sign-off's
+       equivalence check against the ECO's own netlist and its rtl check
+       against the pilot RTL; the proof tool's run on the ECO partition
+       against the pilot RTL (``make equivalence-grade-pilot``).
+   * - 40
+     - A pool in the top, or a grid of spares for fixes not yet known,
+       serves no change that the plan names, and the top's spare flip-flops
+       would add leaves to a tree that keeps 0.5 ps of its port-register
+       skew bound.
+     - minor
+     - No pool in the top. The partition's pool lies in the refinement
+       clusters only, sized at twice the pilot change so that a second
+       version of the pilot logic fits if the approved format differs.
+     - The top's port-register skew in the targets check; the pool table in
+       the floorplan document.

@@ -42,11 +42,21 @@ Speed grades
 The 1.0625 GHz grade (941 ps, for 34 GS/s converters) is release 1.1's
 layout. The 1.125 GHz grade (888 ps, for 36 GS/s converters) is a layout of
 its own, synthesized and placed at its own clock from the same base sources
-(release 1.0's RTL with the follow change). Its pilot revision is the same
-pilot ECO, run on the grade's routed partition. Both grades have the same
-function and cycle behaviour at every port, the same register map, memories,
-outline, pins, bumps and supply grid, so the chip can take either grade in
-one footprint. They differ as follows:
+(release 1.0's RTL with the follow change) and the specification's
+accumulator wrap (``eco/wrap_rtl.patch``). Its base partition carries spare
+cells beside each subcarrier's slip-check registers, and its pilot revision
+is a metal-only ECO on them: every cell of the base's final layout keeps its
+place, and the pilot revision needs new M1, V1, M2, V2 and M3 masks only, on
+the base's set (``runs/r25_metal_eco.rst``). Both grades have the same
+register map, memories, outline, pins, bumps and supply grid, so the chip
+can take either grade in one footprint, and the same cycle behaviour at
+every port in every bench run. They differ on one edge that no bench run
+reaches: where the accumulator of a refinement stands at exactly half a turn
+on an edge without a new estimate, the 1.0625 GHz grade wraps it and turns
+the subcarrier's symbols by half a turn, while the 1.125 GHz grade keeps it,
+as the specification's refinement does (``make test-wrap``; in the base
+revision only a threshold of 80 or more at the partition's port reaches it,
+which the register file does not give). They differ as follows:
 
 =================================  ========================  ========================
 Item                               1.0625 GHz grade          1.125 GHz grade
@@ -61,6 +71,13 @@ scan ports in func                 470 ps                    340 ps
 static drop, partition and top     1.5% and 1.5%             1.2% and 1.8%
 partition cells placed             29,642 (base)             28,509 (base)
 SLVT share, partition and top      11.6% and 11.4%           13.1% and 10.0%
+accumulator wrap                   on every edge             only on an edge that
+                                                             removes a step
+spare cells                        none                      440 in four clusters of
+                                                             the partition, 137 used
+                                                             by the pilot revision
+pilot revision                     placement ECO (106 cells  metal-only ECO: new M1,
+                                   added, 2 removed)         V1, M2, V2 and M3 masks
 sign-off configurations            ``jcpr_part_follow``,     ``jcpr_part_g1125``,
                                    ``jcpr_follow``,          ``jcpr_g1125``,
                                    ``jcpr_part_pilot``,      ``jcpr_part_g1125_pilot``,

@@ -109,6 +109,13 @@ its old shapes, every kept wire its shapes, every ECO net is one piece on
 all of its pins, no new shape lies above M3, and the rule check of the
 result is clean.
 
+The ECO's netlist before layout is the base's synthesis with the mapped logic
+spliced in under the names of its spares, and sign-off proves the final
+layout equal to it and, by its rtl check, to the pilot RTL. The revision's
+normal synthesis builds subcarrier 1's four multipliers otherwise than the
+base did, so sign-off's equivalence against it left 27 of their product bits
+undecided against the base's gates.
+
 ==========================  ==================================================
 Item                        Limit
 ==========================  ==================================================
