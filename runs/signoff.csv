@@ -114,19 +114,19 @@ jcpr_g1125,bench_stimulus_checksum,1.24856e+19
 jcpr_g1125,bench_symbols_per_cycle,32
 jcpr_g1125,bench_unwrap_estimate_error,0
 jcpr_g1125,bench_walk_symbol_error_rate,0
-jcpr_g1125,cell_area_um2,1332.99
+jcpr_g1125,cell_area_um2,1321.24
 jcpr_g1125,core_area_um2,60157.6
 jcpr_g1125,die_area_um2,61288
 jcpr_g1125,excepted_endpoints,1004
 jcpr_g1125,exceptions,16
-jcpr_g1125,hold_slack_ns,0.010952
+jcpr_g1125,hold_slack_ns,0.009773
 jcpr_g1125,max_delays_ns,0.888
 jcpr_g1125,period_ns,0.888
-jcpr_g1125,power_mw,310.011
-jcpr_g1125,setup_slack_ns,0.028475
+jcpr_g1125,power_mw,309.526
+jcpr_g1125,setup_slack_ns,0.027326
 jcpr_g1125,synth_cells,5100
 jcpr_g1125,timed_endpoints,9612
-jcpr_g1125,wire_length_um,86840.1
+jcpr_g1125,wire_length_um,83741.1
 jcpr_g1125_pilot,bench_cycles,3830
 jcpr_g1125_pilot,bench_delay_h0_offset_symbol_error_rate,0
 jcpr_g1125_pilot,bench_delay_h0_offset_symbol_errors,0
@@ -162,20 +162,19 @@ jcpr_g1125_pilot,bench_stimulus_checksum,1.29674e+19
 jcpr_g1125_pilot,bench_symbols_per_cycle,32
 jcpr_g1125_pilot,bench_unwrap_estimate_error,0
 jcpr_g1125_pilot,bench_walk_symbol_error_rate,0
-jcpr_g1125_pilot,cell_area_um2,1332.99
-jcpr_g1125_pilot,cells_moved_pct,0
+jcpr_g1125_pilot,cell_area_um2,1321.24
 jcpr_g1125_pilot,core_area_um2,60157.6
 jcpr_g1125_pilot,die_area_um2,61288
 jcpr_g1125_pilot,excepted_endpoints,1004
 jcpr_g1125_pilot,exceptions,16
-jcpr_g1125_pilot,hold_slack_ns,0.010952
+jcpr_g1125_pilot,hold_slack_ns,0.009773
 jcpr_g1125_pilot,max_delays_ns,0.888
 jcpr_g1125_pilot,period_ns,0.888
-jcpr_g1125_pilot,power_mw,310.207
-jcpr_g1125_pilot,setup_slack_ns,0.028475
+jcpr_g1125_pilot,power_mw,309.749
+jcpr_g1125_pilot,setup_slack_ns,0.027326
 jcpr_g1125_pilot,synth_cells,5100
 jcpr_g1125_pilot,timed_endpoints,9612
-jcpr_g1125_pilot,wire_length_um,86840.1
+jcpr_g1125_pilot,wire_length_um,83741.1
 jcpr_part,bench_cycles,3755
 jcpr_part,bench_delay_h0_offset_symbol_error_rate,0
 jcpr_part,bench_delay_h0_offset_symbol_errors,0
@@ -336,19 +335,18 @@ jcpr_part_g1125_pilot,bench_stimulus_checksum,1.29674e+19
 jcpr_part_g1125_pilot,bench_symbols_per_cycle,32
 jcpr_part_g1125_pilot,bench_unwrap_estimate_error,0
 jcpr_part_g1125_pilot,bench_walk_symbol_error_rate,0
-jcpr_part_g1125_pilot,cell_area_um2,4135.72
-jcpr_part_g1125_pilot,cells_moved_pct,0
+jcpr_part_g1125_pilot,cell_area_um2,4168.66
 jcpr_part_g1125_pilot,core_area_um2,10045.4
 jcpr_part_g1125_pilot,die_area_um2,10498.6
 jcpr_part_g1125_pilot,excepted_endpoints,0
 jcpr_part_g1125_pilot,exceptions,2
-jcpr_part_g1125_pilot,hold_slack_ns,0.0094
+jcpr_part_g1125_pilot,hold_slack_ns,0.010445
 jcpr_part_g1125_pilot,period_ns,0.888
-jcpr_part_g1125_pilot,power_mw,71.435
-jcpr_part_g1125_pilot,setup_slack_ns,0.03409
-jcpr_part_g1125_pilot,synth_cells,25274
-jcpr_part_g1125_pilot,timed_endpoints,17558
-jcpr_part_g1125_pilot,wire_length_um,117768
+jcpr_part_g1125_pilot,power_mw,71.3273
+jcpr_part_g1125_pilot,setup_slack_ns,0.024299
+jcpr_part_g1125_pilot,synth_cells,25327
+jcpr_part_g1125_pilot,timed_endpoints,17592
+jcpr_part_g1125_pilot,wire_length_um,117946
 jcpr_part_pilot,bench_cycles,3755
 jcpr_part_pilot,bench_delay_h0_offset_symbol_error_rate,0
 jcpr_part_pilot,bench_delay_h0_offset_symbol_errors,0
