@@ -88,3 +88,20 @@ memories            +140.1          +134.4
 
 The routed base meets +24.5 ps of setup and +10.5 ps of hold in the flow's
 final stage (slow and fast corners).
+
+Sign-off
+--------
+
+The grade's base partition and top, on commit 6e09c07 (the base is that of
+cf1e401), from ``build/signoff-runs``:
+
+===================  ==============  ============  ============  ===========
+Configuration        Verdict         Setup (SS)    Hold          Drop
+===================  ==============  ============  ============  ===========
+``jcpr_part_g1125``  SIGNOFF PASS    +30.9 ps      +10.4 ps      0.74%
+``jcpr_g1125``       SIGNOFF PASS    +27.3 ps      +9.8 ps       1.41%
+===================  ==============  ============  ============  ===========
+
+The partition places 29,060 cells (25,194 synthesized), and the top's run
+wrote its new figures to ``runs/signoff.csv`` (``--record``), since the
+top's wire length moved by 3.6% with the new partition.
