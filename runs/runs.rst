@@ -629,6 +629,72 @@ for reference. Cells exclude taps; area is the core.
      - 0
      - 10,916
      - 172.6 x 348.6
+   * - ``r23_wrap.rst``
+     - bdb34f8
+     - partition RTL (both grades)
+     - make test-wrap: 5 of 5 runs as listed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``r24_spares.rst``
+     - 832e590
+     - partition (1.125 GHz base with spares)
+     - placement, worst 100 paths
+     - +3.3
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 27,362
+     - 131.0 x 76.7
+   * - ``r24_spares.rst``
+     - 6e09c07
+     - partition (1.125 GHz base with spares)
+     - sign-off: PASS
+     - +30.9
+     - 0
+     - +10.4
+     - 0 (global route)
+     - 0
+     - 29,060
+     - 131.0 x 76.7
+   * - ``r24_spares.rst``
+     - 6e09c07
+     - top (1.125 GHz base)
+     - sign-off: PASS
+     - +27.3
+     - 0
+     - +9.8
+     - 0 (global route)
+     - 0
+     - 10,612
+     - 172.6 x 348.6
+   * - ``r25_metal_eco.rst``
+     - 6e09c07
+     - partition (1.125 GHz metal-only pilot)
+     - sign-off: PASS
+     - +24.3
+     - 0
+     - +10.4
+     - 0 (global route)
+     - 0
+     - 29,060
+     - 131.0 x 76.7
+   * - ``r25_metal_eco.rst``
+     - ea35686
+     - top (1.125 GHz metal-only pilot)
+     - sign-off: PASS
+     - +27.3
+     - 0
+     - +9.8
+     - 0 (global route)
+     - 0
+     - 10,612
+     - 172.6 x 348.6
 
 Rows r01 to r03 stop before global routing; their overflow column holds the
 placer's final density overflow. From r04 on, timing is the sign-off's, with
