@@ -172,8 +172,10 @@ $(eval $(call metal_eco_stage,$(ECO_PART_DIR),$(ECO_BASE),$(ECO_TOP_DIR)))
 # A metal-only ECO keeps the base's gates, so the proof's reference must
 # build the unchanged multipliers as the base did, or their bits stay undecided.
 $(ECO_PART_DIR)/synth/jcpr_part.v spare-equivalence: private SYNTH_LIKE = $(ECO_BASE)/jcpr_part/synth/choices.txt
-$(ECO_PART_DIR)/synth/jcpr_part.v: $(ECO_BASE)/jcpr_part/synth/choices.txt
-$(ECO_BASE)/jcpr_part/synth/choices.txt: $(ECO_BASE)/jcpr_part/synth/jcpr_part.v ;
+# The base's synthesis writes its choices just before its netlist, so the
+# netlist stands for both: a rule for the choices alone would be out of date
+# by that half second, and make -q would call the pilot out of date.
+$(ECO_PART_DIR)/synth/jcpr_part.v: $(ECO_BASE)/jcpr_part/synth/jcpr_part.v
 else
 $(eval $(call eco_stage,pilot,$(ECO_PART_DIR),$(ECO_BASE),$(ECO_PART_DIR)/synth/jcpr_part.v,$(ECO_TOP_DIR)))
 endif
