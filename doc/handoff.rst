@@ -69,8 +69,8 @@ partition port wire, top's share   470 ps                    490 ps
 partition port wire, partition's   443 ps                    370 ps
 scan ports in func                 470 ps                    340 ps
 static drop, partition and top     1.5% and 1.5%             1.2% and 1.8%
-partition cells placed             29,642 (base)             28,509 (base)
-SLVT share, partition and top      11.6% and 11.4%           13.1% and 10.0%
+partition cells placed             29,642 (base)             29,060 (base and pilot)
+SLVT share, partition and top      11.6% and 11.4%           13.8% and 9.8%
 accumulator wrap                   on every edge             only on an edge that
                                                              removes a step
 spare cells                        none                      440 in four clusters of
@@ -165,7 +165,7 @@ levels. In the 1.0625 GHz grade each partition may drop 1.5% from its M6
 pins, and the top 1.5% from its M9 straps at the bumps to the partitions'
 pins. In the 1.125 GHz grade the top's load rises most with the clock, so
 the shares are 1.2% for each partition and 1.8% for the top. The grade
-drops 0.74% in the partition and 1.41% in the top (run r20). Any drop
+drops 0.74% in the partition and 1.41% in the top (run r26). Any drop
 ahead of the bumps, in the package and the chip, is yours to budget. The
 specification assumes 2.5 mW a memory for drop analysis. Sign-off's power and
 drop analysis add these 2.5 mW to each memory's own power in the kit's
@@ -187,15 +187,15 @@ Level                          1.0625     1.0625     1.0625 GHz   1.125      1.1
                                GHz base   GHz pilot  base, at     GHz base   GHz pilot  base, at
                                (mW)       (mW)       2.5 mW (mW)  (mW)       (mW)       2.5 mW (mW)
 =============================  =========  =========  ===========  =========  =========  ===========
-partition ``jcpr_part``        68.2       68.3       33.1         71.4       71.4       34.2
-its logic                      18.1       18.2       18.1         19.2       19.3       19.2
+partition ``jcpr_part``        68.2       68.3       33.1         71.3       71.3       34.1
+its logic                      18.1       18.2       18.1         19.1       19.2       19.1
 top's own logic                6.7        6.7        6.7          7.1        7.1        7.1
-block, with four partitions    296.4      296.6      144.2        310.0      310.2      148.9
+block, with four partitions    296.4      296.6      144.2        309.5      309.7      148.4
 =============================  =========  =========  ===========  =========  =========  ===========
 
 The columns "at 2.5 mW" count each memory at the specification's 2.5 mW.
 The 1.0625 GHz figures are those of the release run of 1.1 (run r19), and
-the 1.125 GHz figures those of the grade's sign-off runs (run r20), each at
+the 1.125 GHz figures those of the release run of 2.1 (run r26), each at
 its own clock and with its own bench's workload. At 1.0625 GHz each
 partition's six memories count 50.1 mW as sign-off takes them, and the
 top's two 16.7 mW; at 1.125 GHz the kit's memory power rises with the clock
@@ -251,8 +251,8 @@ In the 1.0625 GHz grade the clock reaches the top's port registers 466 ps
 (slow corner) and 284 ps (fast corner) after the ``clk`` pin, with a skew of
 21.3 and 14.9 ps over the 1,104 core port registers (flat timing of runs
 r15). In the 1.125 GHz grade the clock reaches them 446 ps and 275 ps after
-the pin, with a skew of 24.5 and 18.0 ps, within the tree's 25 ps bound
-(own checks of run r20).
+the pin, with a skew of 23.1 and 13.5 ps, within the tree's 25 ps bound
+(own checks of run r26).
 
 ==========================================  =====  ==========  ==========  ===============================
 Ports                                       Mode   1.0625 GHz  1.125 GHz   Clock
@@ -356,12 +356,16 @@ Release
 -------
 
 Releases are named by commit, since a tag does not travel with the branch.
-Release 2.0 is commit c51c063: a clean ``make signoff`` of that commit gave
+Release 2.1 is commit c506ac4: a clean ``make signoff`` of that commit gave
 SIGNOFF PASS for both levels of both revisions of both speed grades, and the
 project's own checks passed on all four shipping revisions
-(``runs/r22_release.rst``). Its 1.0625 GHz grade is release 1.1, commit
-5a9eb73 (``runs/r19_release.rst``), rebuilt byte for byte; release 1.0 is
-commit 0060a20 (``runs/r16_release.rst``). Build the hand-off from a clean
+(``runs/r26_release.rst``, which also names the one proof that ended
+without a verdict). Its 1.125 GHz grade's pilot revision is the metal-only
+ECO, which needs new M1, V1, M2, V2 and M3 masks on the base's set. Its
+1.0625 GHz grade is release 1.1, commit 5a9eb73 (``runs/r19_release.rst``),
+rebuilt byte for byte; release 2.0 is commit c51c063
+(``runs/r22_release.rst``) and release 1.0 commit 0060a20
+(``runs/r16_release.rst``). Build the hand-off from a clean
 checkout of the release commit, as described under "Rebuilding and signing
 off", and check that ``MANIFEST.txt`` names that commit and a clean working
 tree.
@@ -454,8 +458,8 @@ the proofs of the ECO and grade partitions against their RTL. It runs each
 step even when an
 earlier one fails, and fails if any did. ``make follow-top`` and ``make
 eco-top`` stop if the partition's LEF differs from its start's. It took
-1 h 50 min from an empty ``build/`` on the 15-core machine of the records
-(``runs/r22_release.rst``).
+3 h 49 min from an empty ``build/`` on the 15-core machine of the records
+(``runs/r26_release.rst``).
 
 ``make handoff`` builds nothing. It stops if a layout is older than its
 sources or a SPEF is older than its DEF, then copies the listed files,

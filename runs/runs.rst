@@ -695,6 +695,50 @@ for reference. Cells exclude taps; area is the core.
      - 0
      - 10,612
      - 172.6 x 348.6
+   * - ``r26_release.rst``
+     - c506ac4
+     - partition (1.125 GHz base)
+     - make signoff: PASS
+     - +30.9
+     - 0
+     - +10.4
+     - 0 (global route)
+     - 0
+     - 29,060
+     - 131.0 x 76.7
+   * - ``r26_release.rst``
+     - c506ac4
+     - top (1.125 GHz base)
+     - make signoff: PASS
+     - +27.3
+     - 0
+     - +9.8
+     - 0 (global route)
+     - 0
+     - 10,612
+     - 172.6 x 348.6
+   * - ``r26_release.rst``
+     - c506ac4
+     - partition (1.125 GHz metal-only pilot)
+     - make signoff: PASS
+     - +24.3
+     - 0
+     - +10.4
+     - 0 (global route)
+     - 0
+     - 29,060
+     - 131.0 x 76.7
+   * - ``r26_release.rst``
+     - c506ac4
+     - top (1.125 GHz metal-only pilot)
+     - make signoff: PASS
+     - +27.3
+     - 0
+     - +9.8
+     - 0 (global route)
+     - 0
+     - 10,612
+     - 172.6 x 348.6
 
 Rows r01 to r03 stop before global routing; their overflow column holds the
 placer's final density overflow. From r04 on, timing is the sign-off's, with

@@ -12,19 +12,37 @@ bumps: 1.0625 GHz (34 GS/s converters) and 1.125 GHz (36 GS/s). Two
 revisions of each ship: the base revision, and the pilot revision, which
 uses known pilot symbols in the slip check (`doc/pilot_revision.rst`).
 
-![Routed partition of the 1.125 GHz grade: search lanes west, memory spine, refinement east](runs/pictures/jcpr_part_g1125.final.png)
+![Placed partition of the 1.125 GHz grade: search lanes west, memory spine, refinement east, with the four clusters of spare cells in green](runs/pictures/jcpr_part_g1125.place.png)
 
-**Release 2.0** is commit c51c063. It holds two speed grades of both
-revisions, and all of them are **signed off** at both levels: one clean
-`make signoff` of that commit, from an empty build folder, gave SIGNOFF PASS
-for the 1.0625 GHz grade's `jcpr_part_follow`, `jcpr_follow`,
-`jcpr_part_pilot` and `jcpr_pilot` and for the 1.125 GHz grade's
-`jcpr_part_g1125`, `jcpr_g1125`, `jcpr_part_g1125_pilot` and
-`jcpr_g1125_pilot`. Every one of the project's own checks on the four
-shipping revisions passed, the grade's sources at 941 ps gave release 1.1's
-figures in every bench run, all four partitions were proved equal to their
-RTL, and release 1.1's layouts and netlists came out as in its own release
-run (runs r22, `runs/r22_release.rst`).
+**Release 2.1** is commit c506ac4. It holds two speed grades of both
+revisions, all of them **signed off** at both levels: one clean `make
+signoff` of that commit, from an empty build folder, gave SIGNOFF PASS for
+the 1.0625 GHz grade's `jcpr_part_follow`, `jcpr_follow` and
+`jcpr_part_pilot` and for the 1.125 GHz grade's `jcpr_part_g1125`,
+`jcpr_g1125`, `jcpr_part_g1125_pilot` and `jcpr_g1125_pilot` (run r26,
+`runs/r26_release.rst`). Its run of `jcpr_pilot` failed the mutant check
+only because a bench script could not be started ("Text file busy" from
+the operating system, under load); a second run of that configuration in
+the same clone gave SIGNOFF PASS with 31 checks. Every one of the project's own checks on the four
+shipping revisions passed, and so did the bench comparisons and the wrap
+test; of the proofs, the proof tool's run on the 1.125 GHz pilot partition
+ended INCONCLUSIVE, listed in `signoff/pending`, where sign-off's
+equivalence and rtl checks of that partition pass. The 1.0625 GHz grade is
+release 1.1 unchanged: its layouts and netlists came out as in its own
+release run (r19).
+
+In 2.1 the 1.125 GHz grade's base partition carries 440 spare cells in four
+clusters beside the slip-check registers (the picture shows them in
+green), and its pilot revision is a **metal-only ECO** on them: no cell is
+added, removed or moved, 137 spares are used, and only the M1, V1, M2, V2
+and M3 masks change, so approving the pilot format after the base's masks
+are made costs those five masks (`runs/r25_metal_eco.rst`). The grade's base
+also takes the specification's accumulator wrap (`eco/wrap_rtl.patch`): the
+accumulator wraps only on an edge that removes a step. That is the one place
+where the grades differ: every bench run gives the same figures in both, and
+the partition test `make test-wrap` passes on both grade revisions and fails
+on release 1.1's, which keeps its wrap on every edge (listed in
+`signoff/pending`; `runs/r23_wrap.rst`).
 
 The 1.0625 GHz grade is release 1.1 (commit 5a9eb73). It carries the follow
 change: a step of the common estimate against the steps still stored in a
@@ -37,15 +55,17 @@ own configurations, `jcpr_part` and `jcpr`, stay in `make signoff` as that
 start and end SIGNOFF OPEN on the laser run that its refinement fails, as
 `signoff/pending` lists.
 
-The 1.125 GHz grade is a new layout of release 1.1's base sources at 888 ps,
-in the same outline, with the pilot ECO of release 1.1 on its routed
-partition (93 cells added, 1 removed, none moved; `runs/r20_grade.rst`).
-`make handoff` wrote the hand-off of all four revisions from the release
-run, and CI (`.ci/run`, which runs the test command `make ci`) passed in a
-fresh clone of the same commit.
+The 1.125 GHz grade is a new layout of release 1.1's base sources with the
+wrap patch at 888 ps, in the same outline (`runs/r20_grade.rst`,
+`runs/r24_spares.rst`). `make handoff` wrote the hand-off of all four
+revisions from the release run's build, at commit 36cc1be, which changes
+only a make rule that had left the grade's pilot looking out of date to its
+check; CI (`.ci/run`, which runs the test command `make ci`) passed in a
+fresh clone of commit c506ac4.
 
 | Release | Commit | Revisions | Record |
 |---|---|---|---|
+| 2.1 | c506ac4 | 1.0625 GHz: release 1.1's base and pilot; 1.125 GHz: base (own layout at 888 ps with the specification's wrap and spare cells), pilot (metal-only ECO on its spares) | `runs/r26_release.rst` |
 | 2.0 | c51c063 | 1.0625 GHz: release 1.1's base and pilot; 1.125 GHz: base (own layout at 888 ps), pilot (pilot ECO on it) | `runs/r22_release.rst` |
 | 1.1 | 5a9eb73 | base (follow ECO on 1.0), pilot (pilot ECO on the follow partition) | `runs/r19_release.rst` |
 | 1.0 | 0060a20 | base, pilot (ECO on the base) | `runs/r16_release.rst` |
@@ -58,52 +78,53 @@ commit 0d7ae9e.
 ## Targets and results
 
 Figures name their run record under `runs/` and the commit they come from.
-Runs r22 are the release run of 2.0, the clean `make signoff` of commit
-c51c063, and every figure marked r22 comes from it; it gave every figure of
+Runs r26 are the release run of 2.1, the clean `make signoff` of commit
+c506ac4, and every figure marked r26 comes from it; it gave every figure of
 the 1.0625 GHz grade exactly as release 1.1's own release run (r19) did.
 The few other rows name the run that made them. "Base" and "pilot" are each
 grade's revisions: in the 1.0625 GHz grade the follow ECO
 (`jcpr_part_follow`, `jcpr_follow`) and the pilot ECO on it, in the
-1.125 GHz grade its own layout (`jcpr_part_g1125`, `jcpr_g1125`) and the
-pilot ECO on it. Timing is sign-off's, with extracted parasitics, 5% OCV
+1.125 GHz grade its own layout with spare cells (`jcpr_part_g1125`,
+`jcpr_g1125`) and the metal-only pilot ECO on it. Timing is sign-off's, with extracted parasitics, 5% OCV
 (10% on the memories, whose views are typical only, so figures through them
 are estimates) and the specification's uncertainty, at SS 0.63 V 100 C and
 at the fast corner, in both modes, each grade at its own period.
 
 | Target | Specification | 1.0625 GHz grade (release 1.1) | 1.125 GHz grade | Run, commit |
 |---|---|---|---|---|
-| Core clock, partition | 941 ps or 888 ps, setup and hold at every corner; +5 ps kept | base +21.2 ps setup (SS), +10.2 ps hold (FF); pilot +21.1 and +10.2 ps | base +34.7 ps setup (SS), +9.3 ps hold (FF); pilot +34.1 and +9.4 ps | r22, c51c063 |
-| Core clock, top | as above | +13.4 ps setup (SS), +12.3 ps hold (FF), both revisions | +28.5 ps setup (SS), +11.0 ps hold (FF), both revisions | r22, c51c063 |
-| Flat timing across the levels | no miss; +5 ps kept | base +13.4 ps setup (SS), +10.2 ps hold (FF); pilot the same | base +28.5 ps setup (SS), +9.3 ps hold (FF); pilot +28.5 and +9.4 ps | r22, c51c063, own check |
-| Port-register clock skew | the tree's own 25 ps bound | 21.3 ps (SS), 14.9 ps (FF) over 1,104 registers, 466 and 284 ps insertion | 24.5 ps (SS), 18.0 ps (FF) over 1,104 registers, 446 and 275 ps insertion | r22, c51c063, own check |
-| Scan shift | 100 MHz | met in both levels' shift mode; 20 chains of 18,250 flops (pilot 18,310) shift through | met in both levels' shift mode; 20 chains shift through in both revisions | r22, c51c063, own check |
-| Throughput | 32 symbols per cycle | 32 (`FIGURE symbols_per_cycle`) | 32 | r22, c51c063 |
+| Core clock, partition | 941 ps or 888 ps, setup and hold at every corner; +5 ps kept | base +21.2 ps setup (SS), +10.2 ps hold (FF); pilot +21.1 and +10.2 ps | base +30.9 ps setup (SS), +10.4 ps hold (FF); pilot +24.3 and +10.4 ps | r26, c506ac4 |
+| Core clock, top | as above | +13.4 ps setup (SS), +12.3 ps hold (FF), both revisions | +27.3 ps setup (SS), +9.8 ps hold (FF), both revisions | r26, c506ac4 |
+| Flat timing across the levels | no miss; +5 ps kept | base +13.4 ps setup (SS), +10.2 ps hold (FF); pilot the same | base +27.3 ps setup (SS), +9.8 ps hold (FF); pilot +24.3 and +9.8 ps | r26, c506ac4, own check |
+| Port-register clock skew | the tree's own 25 ps bound | 21.3 ps (SS), 14.9 ps (FF) over 1,104 registers, 466 and 284 ps insertion | 23.1 ps (SS), 13.5 ps (FF) over 1,104 registers, 446 and 275 ps insertion | r26, c506ac4, own check |
+| Scan shift | 100 MHz | met in both levels' shift mode; 20 chains of 18,250 flops (pilot 18,310) shift through | met in both levels' shift mode; 20 chains shift through in both revisions, the spare flops in them | r26, c506ac4, own check |
+| Throughput | 32 symbols per cycle | 32 (`FIGURE symbols_per_cycle`) | 32 | r26, c506ac4 |
 | Test angles | 3 to 6, 4 planned | 5 | 5 | r01, 9f23bdd |
-| Partition size | about 30,000 cells (plan at N = 5: about 27,000) | base 26,060 synthesized, 29,642 placed; pilot 26,306 and 29,746 | base 25,096 synthesized, 28,509 placed; pilot 25,274 and 28,601 | r22, c51c063 |
-| Top size, own | about 9,000 cells (plan at N = 5: about 11,700) | 5,080 synthesized, 10,920 placed | 5,100 synthesized, 10,916 placed | r22, c51c063 |
-| All placed cells | about 129,000 (plan at N = 5: about 121,000) | base 129,488, pilot 129,904 | base 124,952, pilot 125,320 | r22, c51c063 |
-| Partition utilization | 50% | 50.0% placed (release 1.0's placement, which the ECOs keep); 51.7% final (pilot 51.9%) | 49.4% placed; 51.2% final (pilot 51.3%) | r22, c51c063, own check |
-| Partition outline | at most 2:1; die at most 10,500 um2 | 133.16 x 78.84 um, 1.69:1, 10,499 um2 | the same | r22, c51c063 |
-| Top outline | die at most 65,300 um2 | 174.74 x 350.73 um, 61,288 um2 | the same | r22, c51c063 |
-| Channels | at most 10 um | 7.80 to 8.14 um | the same | r22, c51c063, own check |
-| SLVT share | at most 35% | partition 11.6% in both revisions; top 11.4% | partition 13.1% (pilot 13.0%); top 10.0% | r22, c51c063, own check |
-| Static IR drop | 3% in all; shared 1.5% and 1.5% (1.0625 GHz), 1.2% and 1.8% (1.125 GHz); 0.1% kept below each share | partition 0.71%, top 1.35% (pilot 1.35%) | partition 0.74%, top 1.41% (pilot 1.42%) | r22, c51c063 |
-| Power (estimate) | none stated | base 68.2 mW a partition, 296.4 mW the block (typical corner, workload activity); 144.2 mW with the memories at 2.5 mW | base 71.4 mW a partition, 310.0 mW the block; 148.9 mW with the memories at 2.5 mW (`doc/handoff.rst`) | r22, c51c063 |
-| Phase feedback latency | 18 + h + d cycles | 12 + h + d (24 at h = 5, d = 7) | the same | r22, c51c063, own check |
-| Quadrant unwrap | one cycle | 0 steps off after 30 turns at two steps a cycle | the same | r22, c51c063, own check |
-| Laser phase walk, 200 kHz combined | on each draw and in total, no more errors than the first freeze's refinement (9f23bdd) on the same draw | base 1,105 errors over seven draws against 3,665, every draw below its own count (burst case 286 against 584); pilot 1,185; release 1.0 2,411, over on seed 21 and the burst case | base 1,105, pilot 1,185, as in release 1.1 | r22, c51c063 |
-| Same draws in both simulators | identical stimulus and figures | stimulus checksum and all FIGURE lines identical in the simulator of `make bench` and sign-off's | the same at 888 ps, every run of both revisions at both levels (`make bench-grade`) | r19, 5a9eb73 (1.0625 GHz); r22, c51c063 |
-| Cycle behaviour of the grade | equal to release 1.1 at every port | the reference | every run of both revisions at 941 ps gives release 1.1's FIGURE lines, cycle count and stimulus checksum included (`make bench-compare-grade`); both partitions proved equal to their RTL | r22, c51c063 |
-| Phase ramp | followed without errors, at least one fine step a symbol | 0 errors at 1 fine step a symbol (6.6 MHz); largest without errors on eight seeds 9 eighths (7.5 MHz) | 0 errors at 1 fine step a symbol | r22, c51c063; r17 |
-| False lock after a lost phase | ends within the stated bound (400 symbols) | last error 26 symbols after the hold (pilot 30) | 25 (pilot 36) | r22, c51c063 |
-| DRC, LVS, routing | clean | clean at both levels of both revisions | the same | r22, c51c063 |
-| Memories | 26 | 26 (6 per partition, 2 in the top) | the same | r22, c51c063 |
-| Coverage, mutants | 90%; 85% and 70% | base partition 99.5% lines, 99.2% branches, mutants 86.7% and 90%; top 99.7%, 99.5%, 100% and 100%; pilot partition 99.5%, 99.2%, 90% and 95% | base partition 99.5%, 99.2%, 86.7% and 90%; top 99.7%, 99.5%, 100% and 100%; pilot partition 99.5%, 99.2%, 90% and 95% | r22, c51c063 |
-| ECO cells added | at most 150 per partition and stage | follow ECO 109; pilot ECO 106 on the follow partition (2 cells of the base removed); pilot against release 1.0: 215 | pilot ECO 93 on the grade's partition (1 cell of the base removed) | r22, c51c063 |
-| ECO cells moved | at most 1% | 0 in both stages | 0 | r22, c51c063 |
-| ECO frozen items | macros, pins, grid, clock tree | ports, pins, pin order, outline, placement and clock tree unchanged in both stages at both levels (sign-off); supply wires and vias of both levels identical to each stage's start (own check, seen to fail on a moved strap) | the same for the grade's pilot ECO | r22, c51c063 |
-| ECO equivalence | proved to the changed RTL | both ECO partitions proved equal to their RTL (EQUIVALENT), and sign-off's equivalence checks pass | the grade's base and pilot partitions proved equal to their RTL | r22, c51c063 |
-| Pilot cases | pass on the ECO netlist | pass on the pilot ECO's netlists (gate simulation); `pilots` fails on the base RTL (r15, 75eebb2) | pass on the grade's pilot netlists (gate simulation) | r22, c51c063; r15 |
+| Partition size | about 30,000 cells (plan at N = 5: about 27,000) | base 26,060 synthesized, 29,642 placed; pilot 26,306 and 29,746 | base 25,194 synthesized, 29,060 placed with 440 spare cells; pilot 25,327 (the base's synthesis with the pilot logic on 133 spares) and 29,060 | r26, c506ac4 |
+| Top size, own | about 9,000 cells (plan at N = 5: about 11,700) | 5,080 synthesized, 10,920 placed | 5,100 synthesized, 10,612 placed | r26, c506ac4 |
+| All placed cells | about 129,000 (plan at N = 5: about 121,000) | base 129,488, pilot 129,904 | base 126,852, pilot 126,852 | r26, c506ac4 |
+| Partition utilization | 50% | 50.0% placed (release 1.0's placement, which the ECOs keep); 51.7% final (pilot 51.9%) | 50.0% placed with the spares (50.00% by the spare check); 51.6% final, both revisions | r26, c506ac4, own check |
+| Partition outline | at most 2:1; die at most 10,500 um2 | 133.16 x 78.84 um, 1.69:1, 10,499 um2 | the same | r26, c506ac4 |
+| Top outline | die at most 65,300 um2 | 174.74 x 350.73 um, 61,288 um2 | the same | r26, c506ac4 |
+| Channels | at most 10 um | 7.80 to 8.14 um | the same | r26, c506ac4, own check |
+| SLVT share | at most 35% | partition 11.6% in both revisions; top 11.4% | partition 13.8% in both revisions; top 9.8% | r26, c506ac4, own check |
+| Static IR drop | 3% in all; shared 1.5% and 1.5% (1.0625 GHz), 1.2% and 1.8% (1.125 GHz); 0.1% kept below each share | partition 0.71%, top 1.35% (pilot 1.35%) | partition 0.74% in both revisions, top 1.41% (pilot 1.41%) | r26, c506ac4 |
+| Power (estimate) | none stated | base 68.2 mW a partition, 296.4 mW the block (typical corner, workload activity); 144.2 mW with the memories at 2.5 mW | base 71.3 mW a partition, 309.5 mW the block; 148.4 mW with the memories at 2.5 mW (`doc/handoff.rst`) | r26, c506ac4 |
+| Phase feedback latency | 18 + h + d cycles | 12 + h + d (24 at h = 5, d = 7) | the same | r26, c506ac4, own check |
+| Quadrant unwrap | one cycle | 0 steps off after 30 turns at two steps a cycle | the same | r26, c506ac4, own check |
+| Laser phase walk, 200 kHz combined | on each draw and in total, no more errors than the first freeze's refinement (9f23bdd) on the same draw | base 1,105 errors over seven draws against 3,665, every draw below its own count (burst case 286 against 584); pilot 1,185; release 1.0 2,411, over on seed 21 and the burst case | base 1,105, pilot 1,185, as in release 1.1 | r26, c506ac4 |
+| Same draws in both simulators | identical stimulus and figures | stimulus checksum and all FIGURE lines identical in the simulator of `make bench` and sign-off's | the same at 888 ps, every run of both revisions at both levels (`make bench-grade`) | r19, 5a9eb73 (1.0625 GHz); r26, c506ac4 |
+| Cycle behaviour of the grade | equal to release 1.1 at every port | the reference | every bench run of both revisions at 941 ps gives release 1.1's FIGURE lines, cycle count and stimulus checksum included (`make bench-compare-grade`); they differ only on the wrap edge that no bench run reaches, where the grade wraps as the specification does (`make test-wrap`) | r26, c506ac4 |
+| Accumulator wrap | the specification's refinement: only on an edge that takes a new estimate and removes its step | fails `make test-wrap` (pilot at threshold 39, base at 80 at the port), listed | passes in both revisions, sources and final netlists | r26, c506ac4; r23 |
+| Phase ramp | followed without errors, at least one fine step a symbol | 0 errors at 1 fine step a symbol (6.6 MHz); largest without errors on eight seeds 9 eighths (7.5 MHz) | 0 errors at 1 fine step a symbol | r26, c506ac4; r17 |
+| False lock after a lost phase | ends within the stated bound (400 symbols) | last error 26 symbols after the hold (pilot 30) | 25 (pilot 36) | r26, c506ac4 |
+| DRC, LVS, routing | clean | clean at both levels of both revisions | the same | r26, c506ac4 |
+| Memories | 26 | 26 (6 per partition, 2 in the top) | the same | r26, c506ac4 |
+| Coverage, mutants | 90%; 85% and 70% | base partition 99.5% lines, 99.2% branches, mutants 86.7% and 90%; top 99.7%, 99.5%, 100% and 100%; pilot partition 99.5%, 99.2%, 90% and 95% | base partition 99.5%, 99.2%, 86.7% and 95%; top 99.7%, 99.5%, 100% and 100%; pilot partition 99.5%, 99.2%, 90% and 100% | r26, c506ac4 |
+| ECO cells added | at most 150 per partition and stage | follow ECO 109; pilot ECO 106 on the follow partition (2 cells of the base removed); pilot against release 1.0: 215 | pilot: a metal-only ECO on the base's spare cells, 0 cells added or removed, 137 of the 440 spares used (at most 150, own check) | r26, c506ac4 |
+| ECO cells moved | at most 1% | 0 in both stages | 0 | r26, c506ac4 |
+| ECO frozen items | macros, pins, grid, clock tree | ports, pins, pin order, outline, placement and clock tree unchanged in both stages at both levels (sign-off); supply wires and vias of both levels identical to each stage's start (own check, seen to fail on a moved strap) | partition: ports, pins, pin order, outline, placement, clock tree, base layers and every shape on V3 to M6 unchanged against the base's final layout, 0 cells resized; top: every layer M1 to M9 unchanged (sign-off); every net outside the ECO, clock nets included, unchanged (own check, seen to fail on one moved clock wire); masks changed M1, V1, M2, V2, M3 | r26, c506ac4 |
+| ECO equivalence | proved to the changed RTL | both ECO partitions proved equal to their RTL (EQUIVALENT), and sign-off's equivalence checks pass | base partition proved equal to its RTL (EQUIVALENT); pilot partition: sign-off's equivalence against the ECO's own netlist and its rtl check against the pilot RTL pass; the proof tool's run ends INCONCLUSIVE, listed | r26, c506ac4 |
+| Pilot cases | pass on the ECO netlist | pass on the pilot ECO's netlists (gate simulation); `pilots` fails on the base RTL (r15, 75eebb2) | pass on the grade's pilot netlists (gate simulation); the wrap test passes on both grade netlists | r26, c506ac4; r15 |
 
 ## Known limits
 
@@ -142,20 +163,36 @@ at the fast corner, in both modes, each grade at its own period.
   the top gives them. Mutants 16 and 110 stay open: they are equal from
   reset by argument, and the proof tool found no answer (record r21,
   `signoff/pending`).
-- The refinement wraps its accumulator into half a turn on every edge,
-  while the specification and the partition model wrap it only on an edge
-  that takes and removes a symbol. They differ when a symbol leaves beyond
-  half a turn with no symbol behind it, which needs a threshold of 80 or
-  more at the partition's port (the register file allows at most 39) or a
-  quarter turn from a pilot. No bench run of either revision reaches it;
-  whether pilot traffic can was not checked (record r21).
+- Release 1.1's refinement (the 1.0625 GHz grade) wraps its accumulator
+  into half a turn on every edge, while the specification and the partition
+  model wrap it only on an edge that takes a new estimate and removes its
+  step. `make test-wrap` shows the case with firmware-legal settings: the
+  pilot revision at threshold 39 turns a symbol of subcarrier 2 by half a
+  turn at cycle 218, and the base revision does so only at a threshold of
+  80 or more at the partition's port. Gating the wrap would change a cone of
+  several hundred cells, beyond the 150 of an ECO, so the 1.0625 GHz grade
+  keeps it, listed in `signoff/pending`; the 1.125 GHz grade takes the
+  specification's wrap (record r23). No bench run of either grade reaches
+  that edge.
 - The partition's die is within 2 um2 of its goal, so further logic must
   come out of its utilization. The 1.125 GHz grade keeps the die and places
-  at 49.4%, because it is synthesized at high effort (record r20).
-- In the 1.125 GHz grade the skew at the top's port registers is 24.5 ps at
-  SS against the tree's 25 ps bound, and the partition's hold at FF is
-  +9.3 ps against the 5 ps kept; little is left for a change of the top's
-  tree.
+  at 50.00% with its 440 spare cells counted (record r24).
+- Sign-off measures no figure of spares used, so the grade's pilot
+  configurations carry goals of 0 cells added, removed, moved and resized
+  but not the goal of at most 150 spares; `make check-spares-used` stands
+  in (137), as `signoff/pending` lists under a 'tool:' reason.
+- The grade's pilot is signed off against its own netlist before layout,
+  the base's synthesis with the mapped logic spliced in: against the
+  revision's normal synthesis, sign-off's equivalence left 27 product bits
+  of subcarrier 1's multipliers undecided, since that synthesis builds them
+  otherwise than the base. Sign-off's rtl check proves the layout against
+  the pilot RTL.
+- The metal-only ECO leaves 72 stubs of kept wire above M3 that led to pins
+  which left their nets; each stays on its own net, since the layers above
+  M3 are frozen (record r25).
+- In the 1.125 GHz grade the skew at the top's port registers is 23.1 ps at
+  SS against the tree's 25 ps bound, and the top's hold at FF is +9.8 ps
+  against the 5 ps kept; little is left for a change of the top's tree.
 - The 1.125 GHz grade's scan ports keep 340 ps in `func`, where the other
   grade keeps 470 ps. They carry no data there, and the specification
   budgets them in `shift` only (`doc/floorplan.rst`).
@@ -176,15 +213,19 @@ at the fast corner, in both modes, each grade at its own period.
 | `make eco-part eco-top` | the 1.1 pilot revision: the pilot ECO on the follow partition, and the top's GDS with it |
 | `make follow-cone` | counts the follow change's cone as a whole-cone ECO would copy it |
 | `make equivalence-follow`, `make equivalence-pilot` | proves each ECO partition equal to its revision's RTL |
-| `make grade-part`, `make grade-top`, `make grade-pilot` | the 1.125 GHz grade: its sources with the bench at 888 ps, both levels to GDS with the partition's views, and the pilot ECO on its partition with both tops |
+| `make grade-part`, `make grade-top`, `make grade-pilot` | the 1.125 GHz grade: its sources (with the wrap patch) with the bench at 888 ps, both levels to GDS with the partition's views and spare cells, and the metal-only pilot ECO on the spares of its final partition with both tops |
+| `make grade-spare-map` | cuts the pilot logic from the pilot synthesis, maps it onto the spare types, proves the mapping and counts the spares it needs |
+| `make grade-place-classes` | the grade partition's worst hundred placed paths by class, and its worst placed path from `pending` into `sym_out` |
+| `make test-wrap`, `make test-wrap-grade-netlists` | the accumulator wrap test beside the partition model: passes on both grade revisions, fails as listed on release 1.1's; and the same on the grade's two final netlists |
 | `make bench-grade` | every bench run of both grade revisions at 888 ps, held to sign-off's figures of the same runs |
 | `make bench-compare-grade` | every bench run of the grade's sources and of release 1.1's at 941 ps, held to equal figures |
 | `make equivalence-grade`, `make equivalence-grade-pilot` | proves each grade partition equal to its revision's RTL |
 | `make mutants-settled` | proves or kills each of the partition's six mutant survivors; fails while two stay open (record r21) |
 | `make check-release-digests` | holds release 1.1's DEFs, netlists and GDS (without dates) to its release run |
-| `make checks` | the project's own checks of the four shipping revisions: reset X, scan shift, flat timing and targets of each, the supply grids of the three ECO stages, the feed points against the floorplans |
+| `make checks` | the project's own checks of the four shipping revisions: reset X, scan shift, flat timing and targets of each, the spare pool of the grade's base, the supply grids of the three ECO stages (and every net outside the metal-only ECO), the spares it used, the feed points against the floorplans |
+| `make check-eco-nets-negative`, `make check-spares-used-negative` | show the net comparison failing on one moved clock wire, and the spares count failing on a record one spare too long or naming a cell outside the pool |
 | `make handoff` | the hand-off views of both revisions of both grades under `build/handoff/`, with a manifest (`doc/handoff.rst`) |
-| `make signoff` | every level of every configuration of both grades from a clean checkout to GDS, the whole sign-off of each, the own checks, the bench comparisons, release 1.1's digests and the proofs (outside CI) |
+| `make signoff` | every level of every configuration of both grades from a clean checkout to GDS, the whole sign-off of each, the own checks, the bench comparisons, the wrap test, release 1.1's digests and the proofs (outside CI) |
 
 `build/` holds every result and can be a link to a cache folder. The flow
 needs the installed ASAP7 platform (`$FLOW_HOME`), OpenROAD, KLayout,
