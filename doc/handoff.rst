@@ -433,8 +433,8 @@ Target                     Writes                               Contents
 ``make grade-part``        ``build/grade/src/``,                1.125 GHz base: sources with the bench at
                            ``build/flow-g1125/jcpr_part/``      888 ps, the partition to GDS and views
 ``make grade-top``         ``build/flow-g1125/jcpr/``           the grade's top to routed DEF and GDS
-``make grade-pilot``       ``build/grade/pilot-src/``,          1.125 GHz pilot: the pilot ECO on the
-                           ``build/flow-g1125-pilot/``          grade's partition, the top's GDS with it
+``make grade-pilot``       ``build/grade/pilot-src/``,          1.125 GHz pilot: the metal-only ECO on the
+                           ``build/flow-g1125-pilot/``          grade's spare cells, the top's GDS with it
 ``make signoff``           ``build/signoff-runs/*.full/``       all of the above, ten sign-off runs, checks,
                                                                 the bench comparisons, the proofs
 ``make checks``            ``build/checks/``                    reset X, scan shift, flat timing and targets
