@@ -168,7 +168,9 @@ then found every layout up to date::
   handoff: build/handoff/MANIFEST.txt lists 112 files, commit 36cc1be4f86d, working tree clean
 
 CI (``.ci/run``, the test command ``make ci``) ran in another fresh clone
-of commit c506ac4 with an empty ``HOME``: 4 passed, 0 failed.
+of commit c506ac4 with an empty ``HOME``: 4 passed, 0 failed. It passed
+again, 4 of 4, on commit abeeaa7, which holds this release's records and
+the make rule of 36cc1be.
 
 What stays open
 ---------------
