@@ -74,8 +74,13 @@ define layout_netlist
 	  || { tail -20 $(2).log; exit 1; }
 endef
 
-# Equivalence with the RTL: $(call equivalence,LEVEL,SDC,SYNTH_NETLIST,NETLIST,WORK_DIR,FILES)
+# Equivalence with the RTL: $(call equivalence,LEVEL,SDC,SYNTH_NETLIST,NETLIST,WORK_DIR,FILES[,paired])
 # EQ_BUDGET_S bounds the proof's wall time; the ECOs' proofs, run outside CI, get more.
+# With "paired" the registers are compared one to one (mode strict), each
+# may hold its partner's complement, since the scan flops have only QN, and
+# the control rule is off, since the scan path reads each flop where the RTL
+# has no reader. A layout whose flops keep the RTL's registers one to one
+# needs this where the search finds no relation between free registers.
 # Without the stages of synthesis the search runs out of time, so synthesis
 # runs again here to write them, and must give SYNTH_NETLIST once more.
 # eqcheck refuses paths through a symbolic link and inputs in its own folder:
@@ -120,14 +125,20 @@ define equivalence
 	  echo "clock: ['clk']"; \
 	  echo "constants: {scan_en: 0}"; \
 	  echo "hints: ['in/stages']"; \
+	  $(if $(filter paired,$(7)),printf '%s\n' "registers: paired" "polarity: either" "controls: plain" "control_rule: off";) \
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: $(EQ_BUDGET_S)"; \
 	  echo "report_json: 'report.json'"; \
 	  echo "log_file: 'eqcheck.log'"; } > $(5)/job.yaml
-	@echo "equivalence: proof of $(1), up to 4 minutes"
+	@echo "equivalence: proof of $(1), up to $(EQ_BUDGET_S) s"
 	cd "$$(readlink -f $(5))" && eqcheck --config job.yaml > eqcheck.out 2>&1; \
-	  status=$$?; sed -nE 's/^.*\[eqcheck\] ((Verdict|diagnosis).*)/\1/p' eqcheck.out; exit $$status
+	  status=$$?; echo $$status > proof.status; \
+	  sed -nE 's/^.*\[eqcheck\] ((Verdict|diagnosis).*)/\1/p' eqcheck.out; exit $$status
 endef
+
+# True where the proof in WORK_DIR ended with the designs proved different: $(call proof_refuted,WORK_DIR)
+# An undecided proof, a refused job or a crash is not a refutation.
+proof_refuted = [ "$$(cat $(1)/proof.status 2>/dev/null)" = 1 ]
 
 # Mapping of ECO logic onto the spare cell types: $(call spare_map,LOGIC,TOP,SETTINGS,NETLIST)
 # LOGIC holds the gates as expressions, and SETTINGS names the types.
