@@ -61,8 +61,20 @@ grade-pilot: grade-top grade-pilot-sources
 equivalence-grade: grade-sources
 	$(grade_make) EQ_DIR=build/eq-$(GRADE) equivalence-final
 
+# The ECO takes 15 of the pool's 32 spare flops (record r25), and the proof
+# drops the other 17 from its copy of the netlist.
 equivalence-grade-pilot: grade-pilot-sources
-	$(grade_pilot_make) EQ_DIR=build/eq-$(GRADE) spare-equivalence
+	$(grade_pilot_make) EQ_DIR=build/eq-$(GRADE) UNUSED_SPARE_FLOPS=17 spare-equivalence
+
+# The same proof must find a copy with one mapped gate changed not equal
+.PHONY: equivalence-grade-pilot-negative
+equivalence-grade-pilot-negative: grade-pilot-sources
+	@$(grade_pilot_make) EQ_DIR=build/eq-$(GRADE) UNUSED_SPARE_FLOPS=17 spare-equivalence-swapped; \
+	if $(call proof_refuted,build/eq-$(GRADE)/jcpr_part_swapped); then \
+	  echo "PASS equivalence_grade_pilot_negative: the copy with one mapped gate changed is proved not equal"; \
+	else \
+	  echo "FAIL equivalence_grade_pilot_negative: the copy with one mapped gate changed was not proved different"; exit 1; \
+	fi
 
 grade-layouts: grade-top grade-pilot
 

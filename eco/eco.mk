@@ -171,7 +171,7 @@ $(eval $(call metal_eco_stage,$(ECO_PART_DIR),$(ECO_BASE),$(ECO_TOP_DIR)))
 # The revision's synthesis builds its operators as the base's did
 # A metal-only ECO keeps the base's gates, so the proof's reference must
 # build the unchanged multipliers as the base did, or their bits stay undecided.
-$(ECO_PART_DIR)/synth/jcpr_part.v spare-equivalence: private SYNTH_LIKE = $(ECO_BASE)/jcpr_part/synth/choices.txt
+$(ECO_PART_DIR)/synth/jcpr_part.v spare-equivalence spare-equivalence-swapped: private SYNTH_LIKE = $(ECO_BASE)/jcpr_part/synth/choices.txt
 # The base's synthesis writes its choices just before its netlist, so the
 # netlist stands for both: a rule for the choices alone would be out of date
 # by that half second, and make -q would call the pilot out of date.
@@ -267,12 +267,29 @@ eco-part: $(ECO_PART_DIR)/eco_synth.v
 endif
 
 # Equivalence of the wired spares with the revision's RTL
-# The search pairs the new flops by name, so the proof reads a copy of the
-# netlist in which each spare flop bears the name of the register it holds.
-.PHONY: spare-equivalence
-spare-equivalence: EQ_BUDGET_S = 900
-spare-equivalence: $(ECO_PART_DIR)/final.odb $(ECO_PART_DIR)/synth/jcpr_part.v scripts/spare_flop_names.py
+# The proof reads a copy of the netlist in which each spare flop bears the
+# name of the register it holds, and the spare flops that the ECO left unused
+# are taken out: each reaches only scan inputs, which no flop reads with
+# scan_en at 0, and the script fails if one reaches any other pin. The
+# registers then pair one to one with the RTL's and are compared so, since
+# among free registers the search found no relation (records r25 and r27).
+SPARE_EQ_NETLIST = $(EQ_DIR)/jcpr_part.paired.v
+UNUSED_SPARE_FLOPS ?=
+
+.PHONY: spare-equivalence spare-equivalence-swapped
+$(SPARE_EQ_NETLIST): $(ECO_PART_DIR)/final.odb scripts/spare_flop_names.py scripts/drop_unused_spares.py
 	$(call layout_netlist,$<,$(EQ_DIR)/jcpr_part.metal.v)
 	python3 scripts/spare_flop_names.py --netlist $(EQ_DIR)/jcpr_part.metal.v --boundary $(SPARE_DIR)/boundary.txt \
 	  --spares $(ECO_PART_DIR)/reports/eco_spares.txt --out $(EQ_DIR)/jcpr_part.spares.v
-	$(call equivalence,jcpr_part,$(PART_SDC),$(ECO_PART_DIR)/synth/jcpr_part.v,$(EQ_DIR)/jcpr_part.spares.v,$(EQ_DIR)/jcpr_part_spares,$(ECO_RTL_FILES))
+	python3 scripts/drop_unused_spares.py --netlist $(EQ_DIR)/jcpr_part.spares.v --out $@ \
+	  $(if $(UNUSED_SPARE_FLOPS),--expect $(UNUSED_SPARE_FLOPS))
+
+spare-equivalence: EQ_BUDGET_S = 900
+spare-equivalence: $(SPARE_EQ_NETLIST) $(ECO_PART_DIR)/synth/jcpr_part.v
+	$(call equivalence,jcpr_part,$(PART_SDC),$(ECO_PART_DIR)/synth/jcpr_part.v,$(SPARE_EQ_NETLIST),$(EQ_DIR)/jcpr_part_spares,$(ECO_RTL_FILES),paired)
+
+# The same proof of a copy with one gate of the mapped logic changed, which must end not equal
+spare-equivalence-swapped: EQ_BUDGET_S = 900
+spare-equivalence-swapped: $(SPARE_EQ_NETLIST) $(ECO_PART_DIR)/synth/jcpr_part.v scripts/swap_mapped_gate.py
+	python3 scripts/swap_mapped_gate.py --netlist $(SPARE_EQ_NETLIST) --out $(EQ_DIR)/jcpr_part.swapped.v
+	$(call equivalence,jcpr_part,$(PART_SDC),$(ECO_PART_DIR)/synth/jcpr_part.v,$(EQ_DIR)/jcpr_part.swapped.v,$(EQ_DIR)/jcpr_part_swapped,$(ECO_RTL_FILES),paired)

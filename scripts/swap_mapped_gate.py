@@ -1,0 +1,41 @@
+#!/usr/bin/env python3
+"""Copy of a netlist with one gate of the ECO's mapped logic turned into another type.
+
+The gate is the spare cell named, or else the first spare cell of type FROM,
+whose output drives a net of the mapped logic (its name starts with the
+ECO's prefix). It becomes type TO,
+which must have the same pins, so that the copy differs from the original in
+one function and in nothing else.
+"""
+import argparse
+import re
+import sys
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--from-cell", default="NAND2x1_ASAP7_75t_R")
+    parser.add_argument("--to-cell", default="NOR2x1_ASAP7_75t_R")
+    parser.add_argument("--prefix", default="pilot__")
+    parser.add_argument("--instance", help="the spare cell to change; the first of type FROM if not given")
+    args = parser.parse_args()
+
+    text = open(args.netlist).read()
+    instance = re.compile(r"^ " + re.escape(args.from_cell) + r" (spare_c\d+_\w+) \(([^;]*)\);", re.M)
+    for match in instance.finditer(text):
+        output = re.search(r"\.Y\(([^()]*)\)", match.group(2))
+        if args.instance and match.group(1) != args.instance:
+            continue
+        if output and output.group(1).startswith(args.prefix):
+            start = match.start() + 1
+            changed = text[:start] + args.to_cell + text[start + len(args.from_cell):]
+            open(args.out, "w").write(changed)
+            print(f"swap_mapped_gate: {match.group(1)} ({output.group(1)}) turned from {args.from_cell} into {args.to_cell}")
+            return
+    sys.exit(f"no {args.from_cell} of the mapped logic in {args.netlist}")
+
+
+if __name__ == "__main__":
+    main()
