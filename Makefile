@@ -152,24 +152,28 @@ ci-early: $(PART_DIR)/place.def $(TOP_DIR)/synth/jcpr.v
 # Everything that CI runs
 ci: lint ci-function ci-layout ci-early
 
-# Rebuild every level of every configuration to GDS, sign off each, then run the project's checks
+# Rebuild every level of every configuration to GDS, sign off each shipping one, then run the project's checks
 # Release 1.0's base is the start of the follow ECO (the base revision of 1.1),
 # which is the start of the pilot ECO (the pilot revision of 1.1). The
 # 1.125 GHz grade is laid out on its own, and its pilot revision is the pilot
 # ECO on its base. Both chains of layouts are built side by side, the
 # partitions are signed off before the tops, whose runs read the partitions'
-# reports, and independent runs go two at a time with their thread counts
-# fixed. Then come the own checks of the shipping revisions, the comparisons
-# of the bench, the accumulator wrap test on the sources and on the grade's
-# final netlists, release 1.1's digests and the proofs of the ECO and grade
-# partitions. Each step runs even when an earlier one fails, and the target
-# fails if any did.
-RELEASE_CONFIGURATIONS := jcpr_part jcpr jcpr_part_follow jcpr_follow jcpr_part_pilot jcpr_pilot
+# reports, and the whole sign-off runs go one at a time, since one of them
+# could not start a bench script with another beside it. Then come the own
+# checks of the shipping revisions, the comparisons of the bench, the
+# accumulator wrap test on the sources and on the grade's final netlists,
+# release 1.1's digests and the proofs of the ECO and grade partitions. Each
+# step runs even when an earlier one fails, and the target fails if any did.
+# Release 1.0's layouts are still built as the start of the ECOs, and their
+# sign-off runs, which end OPEN, have a target of their own
+# (signoff-1-0), so that the release run fits one working day.
+RELEASE_CONFIGURATIONS := jcpr_part_follow jcpr_follow jcpr_part_pilot jcpr_pilot
 GRADE_CONFIGURATIONS := jcpr_part_$(GRADE) jcpr_$(GRADE) jcpr_part_$(GRADE)_pilot jcpr_$(GRADE)_pilot
 SIGNOFF_CONFIGURATIONS := $(RELEASE_CONFIGURATIONS) $(GRADE_CONFIGURATIONS)
-SIGNOFF_JOBS ?= 2
+SIGNOFF_JOBS ?= 1
+FOLLOWER_JOBS ?= 2
 
-.PHONY: release-layouts signoff-partitions signoff-tops signoff-followers
+.PHONY: release-layouts signoff-partitions signoff-tops signoff-followers signoff-1-0
 release-layouts: gds-part abstract-part gds-top follow-part follow-top eco-part eco-top
 
 signoff-run-%:
@@ -177,6 +181,14 @@ signoff-run-%:
 
 signoff-partitions: $(addprefix signoff-run-,$(filter jcpr_part%,$(SIGNOFF_CONFIGURATIONS)))
 signoff-tops: $(addprefix signoff-run-,$(filter-out jcpr_part%,$(SIGNOFF_CONFIGURATIONS)))
+
+# Release 1.0's partition, then its top, on the layouts of make signoff, then its own checks
+signoff-1-0:
+	status=0; \
+	$(MAKE) signoff-run-jcpr_part || status=1; \
+	$(MAKE) signoff-run-jcpr || status=1; \
+	$(MAKE) -k checks-base || status=1; \
+	exit $$status
 
 # Release 1.1's layouts and netlists against its release run
 # The digests were written once from the build folder of run r19 with
@@ -205,7 +217,7 @@ signoff:
 	$(MAKE) -j2 release-layouts grade-layouts || status=1; \
 	$(MAKE) -k -j$(SIGNOFF_JOBS) signoff-partitions || status=1; \
 	$(MAKE) -k -j$(SIGNOFF_JOBS) signoff-tops || status=1; \
-	$(MAKE) -k -j$(SIGNOFF_JOBS) signoff-followers || status=1; \
+	$(MAKE) -k -j$(FOLLOWER_JOBS) signoff-followers || status=1; \
 	exit $$status
 
 clean:

@@ -13,10 +13,11 @@ RESET_X_DIR ?= $(CHECK_DIR)/reset_x
 # Shipping revisions
 # Release 1.1 ships the follow ECO on release 1.0 and the pilot ECO on the
 # follow revision. The 1.125 GHz grade ships its own base and the pilot ECO on
-# it. Release 1.0 is only the start of the 1.1 ECOs and keeps its own checks.
+# it. Release 1.0 is only the start of the 1.1 ECOs and keeps its own checks
+# (checks-base), which read its sign-off runs and go with them.
 SHIPPING_REVISIONS := follow pilot g1125 g1125-pilot
 
-checks: checks-base $(addprefix checks-,$(SHIPPING_REVISIONS)) check-spares check-supply-grid check-spares-used check-power-sources
+checks: $(addprefix checks-,$(SHIPPING_REVISIONS)) check-spares check-supply-grid check-spares-used check-power-sources
 
 checks-base: check-reset-x check-scan check-flat-timing
 

@@ -435,8 +435,10 @@ Target                     Writes                               Contents
 ``make grade-top``         ``build/flow-g1125/jcpr/``           the grade's top to routed DEF and GDS
 ``make grade-pilot``       ``build/grade/pilot-src/``,          1.125 GHz pilot: the metal-only ECO on the
                            ``build/flow-g1125-pilot/``          grade's spare cells, the top's GDS with it
-``make signoff``           ``build/signoff-runs/*.full/``       all of the above, ten sign-off runs, checks,
+``make signoff``           ``build/signoff-runs/*.full/``       all of the above, eight sign-off runs, checks,
                                                                 the bench comparisons, the proofs
+``make signoff-1-0``       ``build/signoff-runs/jcpr*.full/``   release 1.0's two sign-off runs and its own
+                                                                checks
 ``make checks``            ``build/checks/``                    reset X, scan shift, flat timing and targets
                                                                 of each shipping revision, supply grids of
                                                                 the ECO stages, feed points
@@ -444,22 +446,26 @@ Target                     Writes                               Contents
 =========================  ===================================  ==============================================
 
 ``make signoff`` builds release 1.1's chain of layouts and the 1.125 GHz
-grade's side by side, then runs the whole sign-off of the ten
-configurations, the partitions before the tops, because each top reads its
-partition's report, two runs at a time. Release 1.0's ``jcpr_part`` and
-``jcpr`` are the start of the 1.1 ECOs and end OPEN on the listed laser run.
-Then come the own checks of the four shipping revisions (``make checks``),
-the same-draws comparison of the 1.1 refinement with commit 9f23bdd's and
-release 1.0's (``make bench-compare-release``), the grade's bench at 888 ps
-in both simulators (``make bench-grade``), the grade's sources at 941 ps
-against release 1.1's (``make bench-compare-grade``), release 1.1's layouts
-and netlists against its release run (``make check-release-digests``), and
-the proofs of the ECO and grade partitions against their RTL. It runs each
-step even when an
-earlier one fails, and fails if any did. ``make follow-top`` and ``make
-eco-top`` stop if the partition's LEF differs from its start's. It took
-3 h 49 min from an empty ``build/`` on the 15-core machine of the records
-(``runs/r26_release.rst``).
+grade's side by side, then runs the whole sign-off of the eight shipping
+configurations one at a time, the partitions before the tops, because each
+top reads its partition's report. Then come the own checks of the four
+shipping revisions (``make checks``), the same-draws comparison of the 1.1
+refinement with commit 9f23bdd's and release 1.0's (``make
+bench-compare-release``), the grade's bench at 888 ps in both simulators
+(``make bench-grade``), the grade's sources at 941 ps against release
+1.1's (``make bench-compare-grade``), release 1.1's layouts and netlists
+against its release run (``make check-release-digests``), and the proofs of
+the ECO and grade partitions against their RTL. It runs each step even when
+an earlier one fails, and fails if any did. ``make follow-top`` and ``make
+eco-top`` stop if the partition's LEF differs from its start's.
+
+Run nothing else beside ``make signoff``. Two whole sign-off runs side by
+side left one of them unable to start a bench script. Release 1.0's
+``jcpr_part`` and ``jcpr`` are the start of the 1.1 ECOs, and ``make
+signoff`` builds their layouts but does not sign them off. Their runs, which
+end OPEN on the listed laser run, and release 1.0's own checks (reset X, scan
+shift and flat timing) come after it with ``make signoff-1-0``, in
+the same build folder.
 
 ``make handoff`` builds nothing. It stops if a layout is older than its
 sources or a SPEF is older than its DEF, then copies the listed files,
