@@ -739,6 +739,17 @@ for reference. Cells exclude taps; area is the core.
      - 0
      - 10,612
      - 172.6 x 348.6
+   * - ``r27_pilot_proof.rst``
+     - b0b831e
+     - partition proof (1.125 GHz metal-only pilot)
+     - make equivalence-grade-pilot: EQUIVALENT (7 attempts); negative copies: INCONCLUSIVE (4 gates)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Rows r01 to r03 stop before global routing; their overflow column holds the
 placer's final density overflow. From r04 on, timing is the sign-off's, with

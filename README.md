@@ -50,10 +50,10 @@ refinement starts the store again, so the angle follows fast turns of the
 laser phase (`runs/r17_follow.rst`). It is an ECO on release 1.0's routed
 partition (109 cells added, none moved), and the pilot revision is an ECO
 on that one (106 added, 2 removed, none moved), so release 1.0's sources and
-scripts still build the start of both (`runs/r18_eco.rst`). Release 1.0's
-own configurations, `jcpr_part` and `jcpr`, stay in `make signoff` as that
-start and end SIGNOFF OPEN on the laser run that its refinement fails, as
-`signoff/pending` lists.
+scripts still build the start of both (`runs/r18_eco.rst`). `make signoff`
+builds release 1.0's layouts as that start. Their sign-off runs (`jcpr_part`
+and `jcpr`) end SIGNOFF OPEN on the laser run that its refinement fails, as
+`signoff/pending` lists, and run after it with `make signoff-1-0`.
 
 The 1.125 GHz grade is a new layout of release 1.1's base sources with the
 wrap patch at 888 ps, in the same outline (`runs/r20_grade.rst`,
@@ -123,7 +123,7 @@ at the fast corner, in both modes, each grade at its own period.
 | ECO cells added | at most 150 per partition and stage | follow ECO 109; pilot ECO 106 on the follow partition (2 cells of the base removed); pilot against release 1.0: 215 | pilot: a metal-only ECO on the base's spare cells, 0 cells added or removed, 137 of the 440 spares used (at most 150, own check) | r26, c506ac4 |
 | ECO cells moved | at most 1% | 0 in both stages | 0 | r26, c506ac4 |
 | ECO frozen items | macros, pins, grid, clock tree | ports, pins, pin order, outline, placement and clock tree unchanged in both stages at both levels (sign-off); supply wires and vias of both levels identical to each stage's start (own check, seen to fail on a moved strap) | partition: ports, pins, pin order, outline, placement, clock tree, base layers and every shape on V3 to M6 unchanged against the base's final layout, 0 cells resized; top: every layer M1 to M9 unchanged (sign-off); every net outside the ECO, clock nets included, unchanged (own check, seen to fail on one moved clock wire); masks changed M1, V1, M2, V2, M3 | r26, c506ac4 |
-| ECO equivalence | proved to the changed RTL | both ECO partitions proved equal to their RTL (EQUIVALENT), and sign-off's equivalence checks pass | base partition proved equal to its RTL (EQUIVALENT); pilot partition: sign-off's equivalence against the ECO's own netlist and its rtl check against the pilot RTL pass; the proof tool's run ends INCONCLUSIVE, listed | r26, c506ac4 |
+| ECO equivalence | proved to the changed RTL | both ECO partitions proved equal to their RTL (EQUIVALENT), and sign-off's equivalence checks pass | base partition proved equal to its RTL (EQUIVALENT); pilot partition proved equal to the pilot RTL register by register (EQUIVALENT, 4,159 registers paired, the 17 unused spare flops out of the proof's copy), and sign-off's equivalence against the ECO's own netlist and its rtl check against the pilot RTL pass; a copy with one mapped gate changed ends INCONCLUSIVE, not NOT EQUIVALENT, listed | r26, c506ac4; r27, b0b831e |
 | Pilot cases | pass on the ECO netlist | pass on the pilot ECO's netlists (gate simulation); `pilots` fails on the base RTL (r15, 75eebb2) | pass on the grade's pilot netlists (gate simulation); the wrap test passes on both grade netlists | r26, c506ac4; r15 |
 
 ## Known limits
@@ -181,6 +181,13 @@ at the fast corner, in both modes, each grade at its own period.
   configurations carry goals of 0 cells added, removed, moved and resized
   but not the goal of at most 150 spares; `make check-spares-used` stands
   in (137), as `signoff/pending` lists under a 'tool:' reason.
+- The proof of the grade's pilot partition pairs the registers one to one,
+  with the control rule off, on a copy without the 17 spare flops that the
+  ECO left unused; a script checks that each of them reaches only scan
+  inputs. On copies with one mapped gate changed the proof names the gate
+  but ends INCONCLUSIVE, since it finds no run through the 63-edge delay
+  line to a port, so `make equivalence-grade-pilot-negative` fails, as
+  `signoff/pending` lists (record r27).
 - The grade's pilot is signed off against its own netlist before layout,
   the base's synthesis with the mapped logic spliced in: against the
   revision's normal synthesis, sign-off's equivalence left 27 product bits
@@ -219,13 +226,15 @@ at the fast corner, in both modes, each grade at its own period.
 | `make test-wrap`, `make test-wrap-grade-netlists` | the accumulator wrap test beside the partition model: passes on both grade revisions, fails as listed on release 1.1's; and the same on the grade's two final netlists |
 | `make bench-grade` | every bench run of both grade revisions at 888 ps, held to sign-off's figures of the same runs |
 | `make bench-compare-grade` | every bench run of the grade's sources and of release 1.1's at 941 ps, held to equal figures |
-| `make equivalence-grade`, `make equivalence-grade-pilot` | proves each grade partition equal to its revision's RTL |
+| `make equivalence-grade`, `make equivalence-grade-pilot` | proves each grade partition equal to its revision's RTL; the pilot's proof pairs the registers one to one, on a copy without the spare flops that the ECO left unused |
+| `make equivalence-grade-pilot-negative` | the pilot's proof on a copy with one mapped gate changed, which must end NOT EQUIVALENT; fails as listed (record r27) |
 | `make mutants-settled` | proves or kills each of the partition's six mutant survivors; fails while two stay open (record r21) |
 | `make check-release-digests` | holds release 1.1's DEFs, netlists and GDS (without dates) to its release run |
 | `make checks` | the project's own checks of the four shipping revisions: reset X, scan shift, flat timing and targets of each, the spare pool of the grade's base, the supply grids of the three ECO stages (and every net outside the metal-only ECO), the spares it used, the feed points against the floorplans |
 | `make check-eco-nets-negative`, `make check-spares-used-negative` | show the net comparison failing on one moved clock wire, and the spares count failing on a record one spare too long or naming a cell outside the pool |
 | `make handoff` | the hand-off views of both revisions of both grades under `build/handoff/`, with a manifest (`doc/handoff.rst`) |
-| `make signoff` | every level of every configuration of both grades from a clean checkout to GDS, the whole sign-off of each, the own checks, the bench comparisons, the wrap test, release 1.1's digests and the proofs (outside CI) |
+| `make signoff` | every level of every configuration of both grades from a clean checkout to GDS, the whole sign-off of each shipping configuration, one at a time, the own checks, the bench comparisons, the wrap test, release 1.1's digests and the proofs (outside CI); run nothing beside it |
+| `make signoff-1-0` | after `make signoff`, in the same build folder: release 1.0's two sign-off runs, which end OPEN as listed, and its own checks |
 
 `build/` holds every result and can be a link to a cache folder. The flow
 needs the installed ASAP7 platform (`$FLOW_HOME`), OpenROAD, KLayout,
