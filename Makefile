@@ -209,7 +209,7 @@ check-release-digests:
 
 # Checks and proofs that read the layouts and the sign-off runs
 signoff-followers: checks check-eco-nets-negative bench-compare-release bench-grade bench-compare-grade \
-  test-wrap test-wrap-grade-netlists check-release-digests \
+  test-wrap test-wrap-grade-netlists check-release-digests mutants-settled mutants-formal-negative \
   equivalence-follow equivalence-pilot equivalence-grade equivalence-grade-pilot
 
 signoff:

@@ -8,10 +8,11 @@ MUTANT_DIR := build/mutants
 MUTANTS := 11 12 16 30 108 110
 MUTANT_TEST_11 := reset_strobe_tb
 MUTANT_TEST_108 := track_wrap_tb
+MUTANT_FORMAL := 16 110
 
 mutant_files = $(patsubst $(FOLLOW_SRC)/%,$(MUTANT_DIR)/$(1)/src/%,$(FOLLOW_RTL_FILES))
 
-.PHONY: mutants-settled $(addprefix mutant-,$(MUTANTS))
+.PHONY: mutants-settled mutants-formal-negative $(addprefix mutant-,$(MUTANTS)) $(addprefix mutant-negative-,$(MUTANT_FORMAL))
 
 # Settle every mutant and list the verdicts
 # A mutant's own target prints its verdict and keeps it, also when it fails, so
@@ -63,4 +64,152 @@ mutant-$(1): follow-sources
 	@cat $(MUTANT_DIR)/$(1)/verdict
 endef
 
-$(foreach mutant,$(MUTANTS),$(eval $(if $(MUTANT_TEST_$(mutant)),$(call mutant_killed,$(mutant),$(MUTANT_TEST_$(mutant))),$(call mutant_proved,$(mutant)))))
+# Prove a mutant equal to the RTL from reset with SymbiYosys
+# The proof runs on the revision's RTL with the assertions of the mutant's
+# harness in tests/formal bound into the partition. The harness says why its
+# assertions show the mutant equal to the RTL.
+define mutant_formal
+mutant-$(1): follow-sources
+	$$(call mutant_source,$(1))
+	@echo "mutant $(1): formal proof against the RTL from reset"
+	@( $$(call formal_inputs,$(1),proof,$(MUTANT_DIR)/$(1)/src) && $$(call formal_run,$(1),proof) ) \
+	  || echo "mutant $(1): the proof could not be set up or run"
+	@$$(call formal_verdict,$(1)) > $(MUTANT_DIR)/$(1)/verdict
+	@cat $(MUTANT_DIR)/$(1)/verdict
+endef
+
+$(foreach mutant,$(MUTANTS),$(eval $(if $(filter $(mutant),$(MUTANT_FORMAL)),$(call mutant_formal,$(mutant)),$(if $(MUTANT_TEST_$(mutant)),$(call mutant_killed,$(mutant),$(MUTANT_TEST_$(mutant))),$(call mutant_proved,$(mutant))))))
+
+# Formal proofs of mutants
+# Mutants 16 and 110 are equal to the RTL only from reset, which the proof of
+# mutant_proof did not decide in its budget. SymbiYosys proves them on the RTL
+# instead, from a reset state: the state after an edge with the registered
+# reset low, with every register without a reset holding any value. The
+# search lanes, the metric alignment and the symbol, estimate and valid delay
+# lines are black boxes whose outputs take any value on every step, and the
+# clock gates are the revision's cell model, run with multiclock on. Two
+# engines run side by side, k-induction (smtbmc with yices) and PDR (abc pdr),
+# three processes in all, and the first one to decide ends the run. Only sby's
+# PASS settles a mutant: a failed setup, an error, a counterexample, an
+# undecided proof or the end of the budget is a FAIL. A run prints sby's
+# progress and keeps the whole log as TASK.log in its folder.
+FORMAL_DIR := build/formal
+FORMAL_BUDGET_S ?= 1800
+FORMAL_RTL := jcpr_pkg jcpr_clock_gate jcpr_refine jcpr_part
+FORMAL_BOXES := jcpr_search_lane jcpr_metric_align jcpr_symbol_delay jcpr_estimate_delay jcpr_valid_delay
+
+# A copy of the revision's RTL with one mutant's patch: $(call formal_mutant_source,MUTANT,DIR)
+define formal_mutant_source
+	rm -rf $(2) && mkdir -p $(2) && cp -r $(FOLLOW_SRC)/rtl $(2)/ && \
+	patch -d $(2) -p1 --quiet --no-backup-if-mismatch < tests/mutants/mutant_$(1).patch && \
+	! diff -rq $(FOLLOW_SRC)/rtl $(2)/rtl > /dev/null
+endef
+
+# Inputs of one sby task: $(call formal_inputs,MUTANT,TASK,MUTANT_SOURCE_DIR)
+# Writes the black-box stubs from the revision's port lists, the mutant's own
+# inputs and checks (formal_inputs_MUTANT), and TASK.sby: the mutant's sby file
+# with a [files] section of the sources.
+define formal_inputs
+	rm -rf $(FORMAL_DIR)/$(1)/$(2) $(FORMAL_DIR)/$(1)/$(2)-in $(FORMAL_DIR)/$(1)/$(2).log $(FORMAL_DIR)/$(1)/$(2).sby && \
+	mkdir -p $(FORMAL_DIR)/$(1)/$(2)-in && \
+	for module in $(FORMAL_BOXES); do \
+	  { echo "(* blackbox *)" && sed -n '/^module/,/^);/p' $(FOLLOW_SRC)/rtl/$$module.sv && echo "endmodule"; } || exit 1; \
+	done > $(FORMAL_DIR)/$(1)/$(2)-in/blackboxes.sv && \
+	[ "$$(grep -c '^);$$' $(FORMAL_DIR)/$(1)/$(2)-in/blackboxes.sv)" = "$(words $(FORMAL_BOXES))" ] && \
+	! grep -vE '^(\(\* blackbox \*\)|module [a-z0-9_]+( \()?|  import jcpr_pkg::\*;|\(|  (input|output) .*|\);|endmodule)$$' \
+	  $(FORMAL_DIR)/$(1)/$(2)-in/blackboxes.sv && \
+	$(call formal_inputs_$(1),$(FORMAL_DIR)/$(1)/$(2)-in,$(3)) && \
+	{ cat tests/formal/mutant_$(1).sby && echo && echo "[files]" && \
+	  readlink -f $(addprefix $(FOLLOW_SRC)/rtl/,$(addsuffix .sv,$(FORMAL_RTL))) $(FOLLOW_SRC)/models/ICGx1_ASAP7_75t_R.v \
+	    $(FORMAL_DIR)/$(1)/$(2)-in/* tests/formal/mutant_$(1)_check.sv; } > $(FORMAL_DIR)/$(1)/$(2).sby
+endef
+
+# Mutant 16: the two saturation functions, word for word from the RTL and the
+# mutant, and a check that the mutant calls saturate_mutated only on lane 0
+# of subcarrier 2 and changes no file but jcpr_refine.sv and jcpr_part.sv
+define formal_inputs_16
+	[ "$$(diff -rq $(FOLLOW_SRC)/rtl $(2)/rtl | wc -l)" = 2 ] && \
+	grep -qF 'jcpr_refine #(.SUBCARRIER(k)) u_refine (' $(2)/rtl/jcpr_part.sv && \
+	grep -qF '(SUBCARRIER == 2 && p == 0) ? saturate_mutated(-part_i) : saturate(-part_i)' $(2)/rtl/jcpr_refine.sv && \
+	[ "$$(grep -c 'saturate_mutated(' $(2)/rtl/jcpr_refine.sv)" = 2 ] && \
+	{ sed -n '/^  function automatic logic \[7:0\] saturate(/,/^  endfunction/p' $(FOLLOW_SRC)/rtl/jcpr_refine.sv && \
+	  sed -n '/^  function automatic logic \[7:0\] saturate_mutated(/,/^  endfunction/p' $(2)/rtl/jcpr_refine.sv; \
+	} > $(1)/mutant_16_functions.svh && \
+	[ "$$(grep -c '^  endfunction$$' $(1)/mutant_16_functions.svh)" = 2 ]
+endef
+
+# Mutant 110: a check that the mutant counts as its harness does and changes
+# nothing else, and that settle_count has no reader in the RTL but its own
+# update and settled (declaration, reset, increment and compare)
+define formal_inputs_110
+	[ "$$(diff -rq $(FOLLOW_SRC)/rtl $(2)/rtl | wc -l)" = 1 ] && \
+	grep -qF "settle_count <= (settle_count ^ SETTLE_W'(4)) + 1'b1;" $(2)/rtl/jcpr_part.sv && \
+	[ "$$(grep -lw settle_count $(FOLLOW_SRC)/rtl/*.sv)" = "$(FOLLOW_SRC)/rtl/jcpr_part.sv" ] && \
+	[ "$$(grep -cw settle_count $(FOLLOW_SRC)/rtl/jcpr_part.sv)" = 4 ] && \
+	grep -qF "assign settled = (settle_count == SETTLE_W'(SETTLE_EDGES));" $(FOLLOW_SRC)/rtl/jcpr_part.sv
+endef
+
+# Run one sby task: $(call formal_run,MUTANT,TASK)
+# Prints sby's progress lines and keeps its whole output in TASK.log, which
+# ends with sby's exit status (124 where the budget ran out).
+define formal_run
+	echo "mutant $(1): sby task $(2), k-induction and PDR, up to $(FORMAL_BUDGET_S) s" && \
+	{ timeout --kill-after=60 $(FORMAL_BUDGET_S) sby -f -d $(FORMAL_DIR)/$(1)/$(2) $(FORMAL_DIR)/$(1)/$(2).sby $(2); \
+	  echo "sby exit status $$?"; } 2>&1 | tee $(FORMAL_DIR)/$(1)/$(2).log \
+	  | grep --line-buffered -E 'ERROR|Trying induction in step|Checking assertions in step|waiting for solver|Status:|summary:|DONE|sby exit status' \
+	  | sed -u 's/^/  /'; \
+	grep -q '^sby exit status' $(FORMAL_DIR)/$(1)/$(2).log
+endef
+
+# Verdict of a proof: $(call formal_verdict,MUTANT)
+define formal_verdict
+	log=$(FORMAL_DIR)/$(1)/proof.log; \
+	if grep -qx 'sby exit status 0' $$log 2>/dev/null && grep -q 'DONE (PASS, rc=0)' $$log; then \
+	  engine=$$(sed -nE 's/.*summary: engine_[0-9]+ \(([^)]*)\) returned (PASS|pass for induction)$$/\1/p' $$log | head -1); \
+	  seconds=$$(sed -nE 's/.*summary: Elapsed clock time .*\(([0-9]+)\)$$/\1/p' $$log | tail -1); \
+	  case "$$engine" in *pdr*) method=PDR;; *) method=k-induction;; esac; \
+	  echo "PASS mutant $(1): proved equal from reset by $$method ($${engine:-sby}, $$seconds s)"; \
+	else \
+	  echo "FAIL mutant $(1): not proved ($$(grep -o 'DONE ([A-Z]*, rc=[0-9]*)' $$log 2>/dev/null | tail -1 || true) $$(tail -1 $$log 2>/dev/null || echo 'no log'))"; \
+	fi
+endef
+
+# Verdict of a run with a false invariant: $(call formal_refuted,MUTANT)
+# It passes only where sby ends FAIL with a counterexample from the start
+# state (not an induction step) that breaks the assertion marked in the harness.
+define formal_refuted
+	log=$(FORMAL_DIR)/$(1)/negative.log; \
+	line=$$(grep -n 'negative run: this assertion fails' tests/formal/mutant_$(1)_check.sv | cut -d: -f1); \
+	if [ -n "$$line" ] && grep -qx 'sby exit status 2' $$log 2>/dev/null && grep -q 'DONE (FAIL, rc=2)' $$log \
+	   && awk -v at=" at mutant_$(1)_check.sv:$$line." -f tests/formal/refuted.awk $$log; then \
+	  engine=$$(sed -nE 's/.*summary: engine_[0-9]+ \(([^)]*)\) returned FAIL( for basecase)?$$/\1/p' $$log | head -1); \
+	  seconds=$$(sed -nE 's/.*summary: Elapsed clock time .*\(([0-9]+)\)$$/\1/p' $$log | tail -1); \
+	  echo "PASS mutant $(1) negative: the false invariant fails with a counterexample ($${engine:-sby}, $$seconds s)"; \
+	else \
+	  echo "FAIL mutant $(1) negative: the false invariant was not refuted ($$(grep -o 'DONE ([A-Z]*, rc=[0-9]*)' $$log 2>/dev/null | tail -1 || true) $$(tail -1 $$log 2>/dev/null || echo 'no log'))"; \
+	fi
+endef
+
+# Run each formal proof with a false invariant, which must fail
+# A mutant's own target prints its verdict and keeps it in its folder; this
+# target then fails if any false invariant was not refuted.
+mutants-formal-negative: follow-sources $(addprefix mutant-negative-,$(MUTANT_FORMAL))
+	@echo "mutants-formal-negative: verdicts of $(words $(MUTANT_FORMAL)) runs with a false invariant"
+	@status=0; \
+	for mutant in $(MUTANT_FORMAL); do \
+	  cat $(FORMAL_DIR)/$$mutant/negative.verdict 2>/dev/null || echo "FAIL mutant $$mutant negative: no verdict"; \
+	  grep -qs '^PASS' $(FORMAL_DIR)/$$mutant/negative.verdict || status=1; \
+	done; \
+	exit $$status
+
+define mutant_formal_negative
+mutant-negative-$(1): follow-sources
+	@echo "mutant $(1): proof with a false invariant, which must fail"
+	@( $$(call formal_mutant_source,$(1),$(FORMAL_DIR)/$(1)/negative-src) \
+	   && $$(call formal_inputs,$(1),negative,$(FORMAL_DIR)/$(1)/negative-src) && $$(call formal_run,$(1),negative) ) \
+	  || echo "mutant $(1): the run with a false invariant could not be set up or run"
+	@$$(call formal_refuted,$(1)) > $(FORMAL_DIR)/$(1)/negative.verdict
+	@cat $(FORMAL_DIR)/$(1)/negative.verdict
+endef
+
+$(foreach mutant,$(MUTANT_FORMAL),$(eval $(call mutant_formal_negative,$(mutant))))
