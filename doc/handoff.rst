@@ -386,8 +386,9 @@ Known limits and open items
   made the estimate unwrap a quarter turn off on 2 of 12 seeds, in both
   revisions.
 * Of the partition's six surviving mutants, two are proved equal to the
-  RTL and two are killed by tests of the project's own; two stay open,
-  equal from reset by argument (``runs/r21_mutants.rst``).
+  RTL, two are killed by tests of the project's own, and two are equal to
+  the RTL only from reset, proved by k-induction on invariants bound into
+  the RTL (``runs/r21_mutants.rst``, ``runs/r28_mutants.rst``).
 * The refinement wraps its accumulator on every edge, while the
   specification and the model wrap it only on an edge that takes and
   removes a symbol; they differ only beyond the register file's threshold

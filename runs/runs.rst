@@ -750,6 +750,17 @@ for reference. Cells exclude taps; area is the core.
      - n/a
      - n/a
      - n/a
+   * - ``r28_mutants.rst``
+     - 4cb82cb
+     - partition mutants 16 and 110 (1.0625 GHz base RTL)
+     - make mutants-settled: PASS, 6 of 6 (16 and 110 by k-induction, 4 attempts); false invariants: FAIL as required
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Rows r01 to r03 stop before global routing; their overflow column holds the
 placer's final density overflow. From r04 on, timing is the sign-off's, with

@@ -160,9 +160,10 @@ at the fast corner, in both modes, each grade at its own period.
   survivors, `make mutants-settled` proves 12 and 30 equal to the RTL and
   kills 11 and 108 by tests of their own (`tests/reset_strobe_tb.sv`,
   `tests/track_wrap_tb.sv`), which drive the partition's ports beyond what
-  the top gives them. Mutants 16 and 110 stay open: they are equal from
-  reset by argument, and the proof tool found no answer (record r21,
-  `signoff/pending`).
+  the top gives them. Mutants 16 and 110 are equal only from reset: the
+  proof tool found no answer on them (record r21), and SymbiYosys proves
+  them by k-induction on invariants bound into the RTL
+  (`tests/formal`), each seen to fail on a false invariant (record r28).
 - Release 1.1's refinement (the 1.0625 GHz grade) wraps its accumulator
   into half a turn on every edge, while the specification and the partition
   model wrap it only on an edge that takes a new estimate and removes its
@@ -228,12 +229,12 @@ at the fast corner, in both modes, each grade at its own period.
 | `make bench-compare-grade` | every bench run of the grade's sources and of release 1.1's at 941 ps, held to equal figures |
 | `make equivalence-grade`, `make equivalence-grade-pilot` | proves each grade partition equal to its revision's RTL; the pilot's proof pairs the registers one to one, on a copy without the spare flops that the ECO left unused |
 | `make equivalence-grade-pilot-negative` | the pilot's proof on a copy with one mapped gate changed, which must end NOT EQUIVALENT; fails as listed (record r27) |
-| `make mutants-settled` | proves or kills each of the partition's six mutant survivors; fails while two stay open (record r21) |
+| `make mutants-settled`, `make mutants-formal-negative` | proves or kills each of the partition's six mutant survivors (records r21 and r28); runs the proofs of mutants 16 and 110 with a false invariant, which must fail |
 | `make check-release-digests` | holds release 1.1's DEFs, netlists and GDS (without dates) to its release run |
 | `make checks` | the project's own checks of the four shipping revisions: reset X, scan shift, flat timing and targets of each, the spare pool of the grade's base, the supply grids of the three ECO stages (and every net outside the metal-only ECO), the spares it used, the feed points against the floorplans |
 | `make check-eco-nets-negative`, `make check-spares-used-negative` | show the net comparison failing on one moved clock wire, and the spares count failing on a record one spare too long or naming a cell outside the pool |
 | `make handoff` | the hand-off views of both revisions of both grades under `build/handoff/`, with a manifest (`doc/handoff.rst`) |
-| `make signoff` | every level of every configuration of both grades from a clean checkout to GDS, the whole sign-off of each shipping configuration, one at a time, the own checks, the bench comparisons, the wrap test, release 1.1's digests and the proofs (outside CI); run nothing beside it |
+| `make signoff` | every level of every configuration of both grades from a clean checkout to GDS, the whole sign-off of each shipping configuration, one at a time, the own checks, the bench comparisons, the wrap test, release 1.1's digests, the proofs and the mutant survivors (outside CI); run nothing beside it |
 | `make signoff-1-0` | after `make signoff`, in the same build folder: release 1.0's two sign-off runs, which end OPEN as listed, and its own checks |
 
 `build/` holds every result and can be a link to a cache folder. The flow
