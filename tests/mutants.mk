@@ -87,14 +87,15 @@ $(foreach mutant,$(MUTANTS),$(eval $(if $(filter $(mutant),$(MUTANT_FORMAL)),$(c
 # reset low, with every register without a reset holding any value. The
 # search lanes, the metric alignment and the symbol, estimate and valid delay
 # lines are black boxes whose outputs take any value on every step, and the
-# clock gates are the revision's cell model, run with multiclock on. Two
-# engines run side by side, k-induction (smtbmc with yices) and PDR (abc pdr),
-# three processes in all, and the first one to decide ends the run. Only sby's
-# PASS settles a mutant: a failed setup, an error, a counterexample, an
-# undecided proof or the end of the budget is a FAIL. A run prints sby's
+# clock gates are the revision's cell model, run with multiclock on. The proof
+# is k-induction (smtbmc with yices), with its base case and induction step
+# side by side. One engine only: in release run r29, sby stayed on for the
+# whole budget after an answer while it stopped the other engines (record r29).
+# Only sby's PASS settles a mutant: a failed setup, an error, a counterexample,
+# an undecided proof or the end of the budget is a FAIL. A run prints sby's
 # progress and keeps the whole log as TASK.log in its folder.
 FORMAL_DIR := build/formal
-FORMAL_BUDGET_S ?= 1800
+FORMAL_BUDGET_S ?= 600
 FORMAL_RTL := jcpr_pkg jcpr_clock_gate jcpr_refine jcpr_part
 FORMAL_BOXES := jcpr_search_lane jcpr_metric_align jcpr_symbol_delay jcpr_estimate_delay jcpr_valid_delay
 
@@ -153,7 +154,7 @@ endef
 # Prints sby's progress lines and keeps its whole output in TASK.log, which
 # ends with sby's exit status (124 where the budget ran out).
 define formal_run
-	echo "mutant $(1): sby task $(2), k-induction and PDR, up to $(FORMAL_BUDGET_S) s" && \
+	echo "mutant $(1): sby task $(2), up to $(FORMAL_BUDGET_S) s" && \
 	{ timeout --kill-after=60 $(FORMAL_BUDGET_S) sby -f -d $(FORMAL_DIR)/$(1)/$(2) $(FORMAL_DIR)/$(1)/$(2).sby $(2); \
 	  echo "sby exit status $$?"; } 2>&1 | tee $(FORMAL_DIR)/$(1)/$(2).log \
 	  | grep --line-buffered -E 'ERROR|Trying induction in step|Checking assertions in step|waiting for solver|Status:|summary:|DONE|sby exit status' \
@@ -167,8 +168,7 @@ define formal_verdict
 	if grep -qx 'sby exit status 0' $$log 2>/dev/null && grep -q 'DONE (PASS, rc=0)' $$log; then \
 	  engine=$$(sed -nE 's/.*summary: engine_[0-9]+ \(([^)]*)\) returned (PASS|pass for induction)$$/\1/p' $$log | head -1); \
 	  seconds=$$(sed -nE 's/.*summary: Elapsed clock time .*\(([0-9]+)\)$$/\1/p' $$log | tail -1); \
-	  case "$$engine" in *pdr*) method=PDR;; *) method=k-induction;; esac; \
-	  echo "PASS mutant $(1): proved equal from reset by $$method ($${engine:-sby}, $$seconds s)"; \
+		  echo "PASS mutant $(1): proved equal from reset by k-induction ($${engine:-sby}, $$seconds s)"; \
 	else \
 	  echo "FAIL mutant $(1): not proved ($$(grep -o 'DONE ([A-Z]*, rc=[0-9]*)' $$log 2>/dev/null | tail -1 || true) $$(tail -1 $$log 2>/dev/null || echo 'no log'))"; \
 	fi
