@@ -208,6 +208,8 @@ check-release-digests:
 	python3 scripts/release_digest.py check --build build --list $(RELEASE_DIGESTS)
 
 # Checks and proofs that read the layouts and the sign-off runs
+# The proof of a copy with a changed gate runs after them, since it shares the
+# netlist copy of equivalence-grade-pilot.
 signoff-followers: checks check-eco-nets-negative bench-compare-release bench-grade bench-compare-grade \
   test-wrap test-wrap-grade-netlists check-release-digests mutants-settled mutants-formal-negative \
   equivalence-follow equivalence-pilot equivalence-grade equivalence-grade-pilot
@@ -218,6 +220,7 @@ signoff:
 	$(MAKE) -k -j$(SIGNOFF_JOBS) signoff-partitions || status=1; \
 	$(MAKE) -k -j$(SIGNOFF_JOBS) signoff-tops || status=1; \
 	$(MAKE) -k -j$(FOLLOWER_JOBS) signoff-followers || status=1; \
+	$(MAKE) equivalence-grade-pilot-negative-base || status=1; \
 	exit $$status
 
 clean:

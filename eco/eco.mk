@@ -289,7 +289,11 @@ spare-equivalence: $(SPARE_EQ_NETLIST) $(ECO_PART_DIR)/synth/jcpr_part.v
 	$(call equivalence,jcpr_part,$(PART_SDC),$(ECO_PART_DIR)/synth/jcpr_part.v,$(SPARE_EQ_NETLIST),$(EQ_DIR)/jcpr_part_spares,$(ECO_RTL_FILES),paired)
 
 # The same proof of a copy with one gate of the mapped logic changed, which must end not equal
+# SWAP_NAME names the copy and its proof's folder, and SWAP_ARGS chooses the gate
+# (the first NAND2 of the mapped logic, which becomes a NOR2, by default).
+SWAP_NAME ?= swapped
+SWAP_ARGS ?=
 spare-equivalence-swapped: EQ_BUDGET_S = 900
 spare-equivalence-swapped: $(SPARE_EQ_NETLIST) $(ECO_PART_DIR)/synth/jcpr_part.v scripts/swap_mapped_gate.py
-	python3 scripts/swap_mapped_gate.py --netlist $(SPARE_EQ_NETLIST) --out $(EQ_DIR)/jcpr_part.swapped.v
-	$(call equivalence,jcpr_part,$(PART_SDC),$(ECO_PART_DIR)/synth/jcpr_part.v,$(EQ_DIR)/jcpr_part.swapped.v,$(EQ_DIR)/jcpr_part_swapped,$(ECO_RTL_FILES),paired)
+	python3 scripts/swap_mapped_gate.py --netlist $(SPARE_EQ_NETLIST) --out $(EQ_DIR)/jcpr_part.$(SWAP_NAME).v $(SWAP_ARGS)
+	$(call equivalence,jcpr_part,$(PART_SDC),$(ECO_PART_DIR)/synth/jcpr_part.v,$(EQ_DIR)/jcpr_part.$(SWAP_NAME).v,$(EQ_DIR)/jcpr_part_$(SWAP_NAME),$(ECO_RTL_FILES),paired)

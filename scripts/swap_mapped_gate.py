@@ -3,7 +3,8 @@
 
 The gate is the spare cell named, or else the first spare cell of type FROM,
 whose output drives a net of the mapped logic (its name starts with the
-ECO's prefix). It becomes type TO,
+ECO's prefix). With --base-logic, the gate is the instance named, of type
+FROM, in any logic of the netlist. It becomes type TO,
 which must have the same pins, so that the copy differs from the original in
 one function and in nothing else.
 """
@@ -20,15 +21,20 @@ def main():
     parser.add_argument("--to-cell", default="NOR2x1_ASAP7_75t_R")
     parser.add_argument("--prefix", default="pilot__")
     parser.add_argument("--instance", help="the spare cell to change; the first of type FROM if not given")
+    parser.add_argument("--base-logic", action="store_true",
+                        help="change the instance named, which need not be a spare cell of the mapped logic")
     args = parser.parse_args()
+    if args.base_logic and not args.instance:
+        sys.exit("--base-logic needs --instance")
 
     text = open(args.netlist).read()
-    instance = re.compile(r"^ " + re.escape(args.from_cell) + r" (spare_c\d+_\w+) \(([^;]*)\);", re.M)
+    name = re.escape(args.instance) if args.base_logic else r"spare_c\d+_\w+"
+    instance = re.compile(r"^ " + re.escape(args.from_cell) + r" (" + name + r") \(([^;]*)\);", re.M)
     for match in instance.finditer(text):
         output = re.search(r"\.Y\(([^()]*)\)", match.group(2))
         if args.instance and match.group(1) != args.instance:
             continue
-        if output and output.group(1).startswith(args.prefix):
+        if output and (args.base_logic or output.group(1).startswith(args.prefix)):
             start = match.start() + 1
             changed = text[:start] + args.to_cell + text[start + len(args.from_cell):]
             open(args.out, "w").write(changed)
