@@ -10,8 +10,12 @@ Both run on the 1.0625 GHz base revision's RTL, from which the mutants
 were drawn, through ``make mutants-settled``.
 
 Tools: SymbiYosys 0.68, Yosys 0.69 with its built-in SystemVerilog reader,
-yices 2.7.0 and ABC's PDR. Each task runs two engines side by side,
-k-induction (smtbmc with yices) and PDR, and ends on the first answer.
+yices 2.7.0 and ABC's PDR. In this record each task ran two engines side by
+side, k-induction (smtbmc with yices) and PDR, and ended on the first
+answer. After release run r29, in which sby stayed on for its whole budget
+after an answer while it stopped the other processes, the proofs run
+k-induction alone and the false invariants bounded model checking alone
+(commit 275141b); the lines below are from the two-engine setting.
 
 The invariants
 --------------

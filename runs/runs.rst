@@ -761,6 +761,105 @@ for reference. Cells exclude taps; area is the core.
      - n/a
      - n/a
      - n/a
+   * - ``r29_release.rst``
+     - 9177a92
+     - partition (1.0625 GHz base)
+     - sign-off: PASS in its first run; make signoff exit 2 (an own check)
+     - +21.2
+     - 0
+     - +10.2
+     - 0 (global route)
+     - 0
+     - 29,642
+     - 131.0 x 76.7
+   * - ``r29_release.rst``
+     - 9177a92
+     - top (1.0625 GHz base)
+     - sign-off: PASS in its first run; make signoff exit 2 (an own check)
+     - +13.4
+     - 0
+     - +12.3
+     - 0 (global route)
+     - 0
+     - 10,920
+     - 172.6 x 348.6
+   * - ``r29_release.rst``
+     - 9177a92
+     - partition (1.0625 GHz pilot)
+     - sign-off: PASS in its first run; make signoff exit 2 (an own check)
+     - +21.1
+     - 0
+     - +10.2
+     - 0 (global route)
+     - 0
+     - 29,746
+     - 131.0 x 76.7
+   * - ``r29_release.rst``
+     - 9177a92
+     - top (1.0625 GHz pilot)
+     - sign-off: PASS in its first run; make signoff exit 2 (an own check)
+     - +13.4
+     - 0
+     - +12.3
+     - 0 (global route)
+     - 0
+     - 10,920
+     - 172.6 x 348.6
+   * - ``r29_release.rst``
+     - 9177a92
+     - partition (1.125 GHz base)
+     - sign-off: PASS in its first run; make signoff exit 2 (an own check)
+     - +30.9
+     - 0
+     - +10.4
+     - 0 (global route)
+     - 0
+     - 29,060
+     - 131.0 x 76.7
+   * - ``r29_release.rst``
+     - 9177a92
+     - top (1.125 GHz base)
+     - sign-off: PASS in its first run; make signoff exit 2 (an own check)
+     - +27.3
+     - 0
+     - +9.8
+     - 0 (global route)
+     - 0
+     - 10,612
+     - 172.6 x 348.6
+   * - ``r29_release.rst``
+     - 9177a92
+     - partition (1.125 GHz metal-only pilot)
+     - sign-off: PASS in its first run; make signoff exit 2 (an own check)
+     - +24.3
+     - 0
+     - +10.4
+     - 0 (global route)
+     - 0
+     - 29,060
+     - 131.0 x 76.7
+   * - ``r29_release.rst``
+     - 9177a92
+     - top (1.125 GHz metal-only pilot)
+     - sign-off: PASS in its first run; make signoff exit 2 (an own check)
+     - +27.3
+     - 0
+     - +9.8
+     - 0 (global route)
+     - 0
+     - 10,612
+     - 172.6 x 348.6
+   * - ``r30_pilot_negative.rst``
+     - e4a6276
+     - partition proof (1.125 GHz metal-only pilot), copy with a base-logic gate changed
+     - make equivalence-grade-pilot-negative-base: NOT EQUIVALENT, as required
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Rows r01 to r03 stop before global routing; their overflow column holds the
 placer's final density overflow. From r04 on, timing is the sign-off's, with
