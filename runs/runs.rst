@@ -860,6 +860,94 @@ for reference. Cells exclude taps; area is the core.
      - n/a
      - n/a
      - n/a
+   * - ``r31_release.rst``
+     - e4a6276
+     - partition (1.0625 GHz base)
+     - make signoff: PASS (exit 0)
+     - +21.2
+     - 0
+     - +10.2
+     - 0 (global route)
+     - 0
+     - 29,642
+     - 131.0 x 76.7
+   * - ``r31_release.rst``
+     - e4a6276
+     - top (1.0625 GHz base)
+     - make signoff: PASS (exit 0)
+     - +13.4
+     - 0
+     - +12.3
+     - 0 (global route)
+     - 0
+     - 10,920
+     - 172.6 x 348.6
+   * - ``r31_release.rst``
+     - e4a6276
+     - partition (1.0625 GHz pilot)
+     - make signoff: PASS (exit 0)
+     - +21.1
+     - 0
+     - +10.2
+     - 0 (global route)
+     - 0
+     - 29,746
+     - 131.0 x 76.7
+   * - ``r31_release.rst``
+     - e4a6276
+     - top (1.0625 GHz pilot)
+     - make signoff: PASS (exit 0)
+     - +13.4
+     - 0
+     - +12.3
+     - 0 (global route)
+     - 0
+     - 10,920
+     - 172.6 x 348.6
+   * - ``r31_release.rst``
+     - e4a6276
+     - partition (1.125 GHz base)
+     - make signoff: PASS (exit 0)
+     - +30.9
+     - 0
+     - +10.4
+     - 0 (global route)
+     - 0
+     - 29,060
+     - 131.0 x 76.7
+   * - ``r31_release.rst``
+     - e4a6276
+     - top (1.125 GHz base)
+     - make signoff: PASS (exit 0)
+     - +27.3
+     - 0
+     - +9.8
+     - 0 (global route)
+     - 0
+     - 10,612
+     - 172.6 x 348.6
+   * - ``r31_release.rst``
+     - e4a6276
+     - partition (1.125 GHz metal-only pilot)
+     - make signoff: PASS (exit 0)
+     - +24.3
+     - 0
+     - +10.4
+     - 0 (global route)
+     - 0
+     - 29,060
+     - 131.0 x 76.7
+   * - ``r31_release.rst``
+     - e4a6276
+     - top (1.125 GHz metal-only pilot)
+     - make signoff: PASS (exit 0)
+     - +27.3
+     - 0
+     - +9.8
+     - 0 (global route)
+     - 0
+     - 10,612
+     - 172.6 x 348.6
 
 Rows r01 to r03 stop before global routing; their overflow column holds the
 placer's final density overflow. From r04 on, timing is the sign-off's, with
