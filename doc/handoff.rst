@@ -356,13 +356,15 @@ Release
 -------
 
 Releases are named by commit, since a tag does not travel with the branch.
-Release 2.1 is commit c506ac4: a clean ``make signoff`` of that commit gave
-SIGNOFF PASS for both levels of both revisions of both speed grades, and the
-project's own checks passed on all four shipping revisions
-(``runs/r26_release.rst``, which also names the one proof that ended
-without a verdict). Its 1.125 GHz grade's pilot revision is the metal-only
-ECO, which needs new M1, V1, M2, V2 and M3 masks on the base's set. Its
-1.0625 GHz grade is release 1.1, commit 5a9eb73 (``runs/r19_release.rst``),
+Release 2.2 is commit e4a6276: a clean ``make signoff`` of that commit
+exited 0, with SIGNOFF PASS for both levels of both revisions of both speed
+grades in their first run, the project's own checks passing on all four
+shipping revisions and every proof of the run decided
+(``runs/r31_release.rst``). Its layouts are those of release 2.1, commit
+c506ac4 (``runs/r26_release.rst``). Its 1.125 GHz grade's pilot revision is
+the metal-only ECO, which needs new M1, V1, M2, V2 and M3 masks on the
+base's set. Its 1.0625 GHz grade is release 1.1, commit 5a9eb73
+(``runs/r19_release.rst``),
 rebuilt byte for byte; release 2.0 is commit c51c063
 (``runs/r22_release.rst``) and release 1.0 commit 0060a20
 (``runs/r16_release.rst``). Build the hand-off from a clean

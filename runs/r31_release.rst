@@ -125,6 +125,16 @@ itself::
 
   handoff: build/handoff/MANIFEST.txt lists 112 files, commit e4a6276d95cf, working tree clean
 
+CI (``.ci/run``, the test command ``make ci``) ran afterwards, alone, in
+another fresh clone of commit e4a6276 with an empty ``HOME``::
+
+  ci: 4 passed, 0 failed
+
+A first start of CI a minute earlier, with the whole environment cleared
+rather than ``HOME`` alone, was stopped in its first minutes and is not
+counted: its steps failed without the kit's paths, and its clone was
+removed while it ran.
+
 What stays open
 ---------------
 
@@ -133,6 +143,14 @@ What stays open
   listed in ``signoff/pending``; it is not part of ``make signoff``.
 - Sign-off has no figure of spares used, and refuses the pilot top's final
   layout as its own frozen start; both stay listed with 'tool:' reasons.
+  Both were tried again on this run's build with sign-off 1.6d: the pilot
+  partition's report holds 190 figures and none of spares, and a copy of
+  ``jcpr_g1125_pilot``'s configuration with the base top's ``final.def`` as
+  its start, run with ``--only frozen`` into its own folder, stopped in
+  2 s::
+
+    ERROR frozen       0 of 1 items passed, 2 s
+            error run: frozen.start is the final layout itself
 - Release 1.1 keeps its accumulator wrap on every edge (the two wrap rows
   of ``signoff/pending``), and release 1.0's configurations stay OPEN on the
   listed laser run; they were not run here.

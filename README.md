@@ -14,24 +14,30 @@ uses known pilot symbols in the slip check (`doc/pilot_revision.rst`).
 
 ![Placed partition of the 1.125 GHz grade: search lanes west, memory spine, refinement east, with the four clusters of spare cells in green](runs/pictures/jcpr_part_g1125.place.png)
 
-**Release 2.1** is commit c506ac4. It holds two speed grades of both
+**Release 2.2** is commit e4a6276. It holds two speed grades of both
 revisions, all of them **signed off** at both levels: one clean `make
-signoff` of that commit, from an empty build folder, gave SIGNOFF PASS for
-the 1.0625 GHz grade's `jcpr_part_follow`, `jcpr_follow` and
-`jcpr_part_pilot` and for the 1.125 GHz grade's `jcpr_part_g1125`,
-`jcpr_g1125`, `jcpr_part_g1125_pilot` and `jcpr_g1125_pilot` (run r26,
-`runs/r26_release.rst`). Its run of `jcpr_pilot` failed the mutant check
-only because a bench script could not be started ("Text file busy" from
-the operating system, under load); a second run of that configuration in
-the same clone gave SIGNOFF PASS with 31 checks. Every one of the project's own checks on the four
-shipping revisions passed, and so did the bench comparisons and the wrap
-test; of the proofs, the proof tool's run on the 1.125 GHz pilot partition
-ended INCONCLUSIVE, listed in `signoff/pending`, where sign-off's
-equivalence and rtl checks of that partition pass. The 1.0625 GHz grade is
-release 1.1 unchanged: its layouts and netlists came out as in its own
-release run (r19).
+signoff` of that commit, in a fresh clone from an empty build folder with
+nothing beside it, **exited 0** and gave SIGNOFF PASS in their first run
+for the 1.0625 GHz grade's `jcpr_part_follow`, `jcpr_follow`,
+`jcpr_part_pilot` and `jcpr_pilot` and for the 1.125 GHz grade's
+`jcpr_part_g1125`, `jcpr_g1125`, `jcpr_part_g1125_pilot` and
+`jcpr_g1125_pilot` (run r31, `runs/r31_release.rst`). Every one of the
+project's own checks in it passed, and so did the bench comparisons, the wrap
+test and release 1.1's digests (20 of 20 files as in run r19). Every proof
+of the release run is decided: the four partitions are proved equal to
+their RTL, the metal-only pilot register by register (record r27), the six
+mutant survivors are proved or killed (records r21 and r28), and the pilot
+proof ends NOT EQUIVALENT on a copy with one base gate changed (record r30).
+On copies with one gate of the ECO's own logic changed, which `make
+signoff` does not run, that proof still ends INCONCLUSIVE, as
+`signoff/pending` lists.
+`make handoff` built the hand-off from the release commit itself. The
+layouts, netlists and figures are those of release 2.1; the 1.0625 GHz
+grade is release 1.1 unchanged. Release 1.0's two sign-off runs, the start
+of the ECOs, left `make signoff` for `make signoff-1-0` and were not run
+for this release.
 
-In 2.1 the 1.125 GHz grade's base partition carries 440 spare cells in four
+Since 2.1 the 1.125 GHz grade's base partition carries 440 spare cells in four
 clusters beside the slip-check registers (the picture shows them in
 green), and its pilot revision is a **metal-only ECO** on them: no cell is
 added, removed or moved, 137 spares are used, and only the M1, V1, M2, V2
@@ -58,13 +64,13 @@ and `jcpr`) end SIGNOFF OPEN on the laser run that its refinement fails, as
 The 1.125 GHz grade is a new layout of release 1.1's base sources with the
 wrap patch at 888 ps, in the same outline (`runs/r20_grade.rst`,
 `runs/r24_spares.rst`). `make handoff` wrote the hand-off of all four
-revisions from the release run's build, at commit 36cc1be, which changes
-only a make rule that had left the grade's pilot looking out of date to its
-check; CI (`.ci/run`, which runs the test command `make ci`) passed in a
-fresh clone of commit c506ac4.
+revisions from the release run's build, in the same clone; CI (`.ci/run`,
+which runs the test command `make ci`) passed, 4 of 4, in a fresh clone
+of commit e4a6276 with an empty `HOME`.
 
 | Release | Commit | Revisions | Record |
 |---|---|---|---|
+| 2.2 | e4a6276 | as 2.1, with every proof of the release run decided and one clean `make signoff` that exits 0 | `runs/r31_release.rst` |
 | 2.1 | c506ac4 | 1.0625 GHz: release 1.1's base and pilot; 1.125 GHz: base (own layout at 888 ps with the specification's wrap and spare cells), pilot (metal-only ECO on its spares) | `runs/r26_release.rst` |
 | 2.0 | c51c063 | 1.0625 GHz: release 1.1's base and pilot; 1.125 GHz: base (own layout at 888 ps), pilot (pilot ECO on it) | `runs/r22_release.rst` |
 | 1.1 | 5a9eb73 | base (follow ECO on 1.0), pilot (pilot ECO on the follow partition) | `runs/r19_release.rst` |
@@ -78,9 +84,10 @@ commit 0d7ae9e.
 ## Targets and results
 
 Figures name their run record under `runs/` and the commit they come from.
-Runs r26 are the release run of 2.1, the clean `make signoff` of commit
-c506ac4, and every figure marked r26 comes from it; it gave every figure of
-the 1.0625 GHz grade exactly as release 1.1's own release run (r19) did.
+Runs r31 are the release run of 2.2, the clean `make signoff` of commit
+e4a6276, and every figure marked r31 comes from it; it gave every figure of
+release 2.1's release run (r26), and those of the 1.0625 GHz grade exactly
+as release 1.1's own release run (r19) did.
 The few other rows name the run that made them. "Base" and "pilot" are each
 grade's revisions: in the 1.0625 GHz grade the follow ECO
 (`jcpr_part_follow`, `jcpr_follow`) and the pilot ECO on it, in the
@@ -92,39 +99,39 @@ at the fast corner, in both modes, each grade at its own period.
 
 | Target | Specification | 1.0625 GHz grade (release 1.1) | 1.125 GHz grade | Run, commit |
 |---|---|---|---|---|
-| Core clock, partition | 941 ps or 888 ps, setup and hold at every corner; +5 ps kept | base +21.2 ps setup (SS), +10.2 ps hold (FF); pilot +21.1 and +10.2 ps | base +30.9 ps setup (SS), +10.4 ps hold (FF); pilot +24.3 and +10.4 ps | r26, c506ac4 |
-| Core clock, top | as above | +13.4 ps setup (SS), +12.3 ps hold (FF), both revisions | +27.3 ps setup (SS), +9.8 ps hold (FF), both revisions | r26, c506ac4 |
-| Flat timing across the levels | no miss; +5 ps kept | base +13.4 ps setup (SS), +10.2 ps hold (FF); pilot the same | base +27.3 ps setup (SS), +9.8 ps hold (FF); pilot +24.3 and +9.8 ps | r26, c506ac4, own check |
-| Port-register clock skew | the tree's own 25 ps bound | 21.3 ps (SS), 14.9 ps (FF) over 1,104 registers, 466 and 284 ps insertion | 23.1 ps (SS), 13.5 ps (FF) over 1,104 registers, 446 and 275 ps insertion | r26, c506ac4, own check |
-| Scan shift | 100 MHz | met in both levels' shift mode; 20 chains of 18,250 flops (pilot 18,310) shift through | met in both levels' shift mode; 20 chains shift through in both revisions, the spare flops in them | r26, c506ac4, own check |
-| Throughput | 32 symbols per cycle | 32 (`FIGURE symbols_per_cycle`) | 32 | r26, c506ac4 |
+| Core clock, partition | 941 ps or 888 ps, setup and hold at every corner; +5 ps kept | base +21.2 ps setup (SS), +10.2 ps hold (FF); pilot +21.1 and +10.2 ps | base +30.9 ps setup (SS), +10.4 ps hold (FF); pilot +24.3 and +10.4 ps | r31, e4a6276 |
+| Core clock, top | as above | +13.4 ps setup (SS), +12.3 ps hold (FF), both revisions | +27.3 ps setup (SS), +9.8 ps hold (FF), both revisions | r31, e4a6276 |
+| Flat timing across the levels | no miss; +5 ps kept | base +13.4 ps setup (SS), +10.2 ps hold (FF); pilot the same | base +27.3 ps setup (SS), +9.8 ps hold (FF); pilot +24.3 and +9.8 ps | r31, e4a6276, own check |
+| Port-register clock skew | the tree's own 25 ps bound | 21.3 ps (SS), 14.9 ps (FF) over 1,104 registers, 466 and 284 ps insertion | 23.1 ps (SS), 13.5 ps (FF) over 1,104 registers, 446 and 275 ps insertion | r31, e4a6276, own check |
+| Scan shift | 100 MHz | met in both levels' shift mode; 20 chains of 18,250 flops (pilot 18,310) shift through | met in both levels' shift mode; 20 chains shift through in both revisions, the spare flops in them | r31, e4a6276, own check |
+| Throughput | 32 symbols per cycle | 32 (`FIGURE symbols_per_cycle`) | 32 | r31, e4a6276 |
 | Test angles | 3 to 6, 4 planned | 5 | 5 | r01, 9f23bdd |
-| Partition size | about 30,000 cells (plan at N = 5: about 27,000) | base 26,060 synthesized, 29,642 placed; pilot 26,306 and 29,746 | base 25,194 synthesized, 29,060 placed with 440 spare cells; pilot 25,327 (the base's synthesis with the pilot logic on 133 spares) and 29,060 | r26, c506ac4 |
-| Top size, own | about 9,000 cells (plan at N = 5: about 11,700) | 5,080 synthesized, 10,920 placed | 5,100 synthesized, 10,612 placed | r26, c506ac4 |
-| All placed cells | about 129,000 (plan at N = 5: about 121,000) | base 129,488, pilot 129,904 | base 126,852, pilot 126,852 | r26, c506ac4 |
-| Partition utilization | 50% | 50.0% placed (release 1.0's placement, which the ECOs keep); 51.7% final (pilot 51.9%) | 50.0% placed with the spares (50.00% by the spare check); 51.6% final, both revisions | r26, c506ac4, own check |
-| Partition outline | at most 2:1; die at most 10,500 um2 | 133.16 x 78.84 um, 1.69:1, 10,499 um2 | the same | r26, c506ac4 |
-| Top outline | die at most 65,300 um2 | 174.74 x 350.73 um, 61,288 um2 | the same | r26, c506ac4 |
-| Channels | at most 10 um | 7.80 to 8.14 um | the same | r26, c506ac4, own check |
-| SLVT share | at most 35% | partition 11.6% in both revisions; top 11.4% | partition 13.8% in both revisions; top 9.8% | r26, c506ac4, own check |
-| Static IR drop | 3% in all; shared 1.5% and 1.5% (1.0625 GHz), 1.2% and 1.8% (1.125 GHz); 0.1% kept below each share | partition 0.71%, top 1.35% (pilot 1.35%) | partition 0.74% in both revisions, top 1.41% (pilot 1.41%) | r26, c506ac4 |
-| Power (estimate) | none stated | base 68.2 mW a partition, 296.4 mW the block (typical corner, workload activity); 144.2 mW with the memories at 2.5 mW | base 71.3 mW a partition, 309.5 mW the block; 148.4 mW with the memories at 2.5 mW (`doc/handoff.rst`) | r26, c506ac4 |
-| Phase feedback latency | 18 + h + d cycles | 12 + h + d (24 at h = 5, d = 7) | the same | r26, c506ac4, own check |
-| Quadrant unwrap | one cycle | 0 steps off after 30 turns at two steps a cycle | the same | r26, c506ac4, own check |
-| Laser phase walk, 200 kHz combined | on each draw and in total, no more errors than the first freeze's refinement (9f23bdd) on the same draw | base 1,105 errors over seven draws against 3,665, every draw below its own count (burst case 286 against 584); pilot 1,185; release 1.0 2,411, over on seed 21 and the burst case | base 1,105, pilot 1,185, as in release 1.1 | r26, c506ac4 |
-| Same draws in both simulators | identical stimulus and figures | stimulus checksum and all FIGURE lines identical in the simulator of `make bench` and sign-off's | the same at 888 ps, every run of both revisions at both levels (`make bench-grade`) | r19, 5a9eb73 (1.0625 GHz); r26, c506ac4 |
-| Cycle behaviour of the grade | equal to release 1.1 at every port | the reference | every bench run of both revisions at 941 ps gives release 1.1's FIGURE lines, cycle count and stimulus checksum included (`make bench-compare-grade`); they differ only on the wrap edge that no bench run reaches, where the grade wraps as the specification does (`make test-wrap`) | r26, c506ac4 |
-| Accumulator wrap | the specification's refinement: only on an edge that takes a new estimate and removes its step | fails `make test-wrap` (pilot at threshold 39, base at 80 at the port), listed | passes in both revisions, sources and final netlists | r26, c506ac4; r23 |
-| Phase ramp | followed without errors, at least one fine step a symbol | 0 errors at 1 fine step a symbol (6.6 MHz); largest without errors on eight seeds 9 eighths (7.5 MHz) | 0 errors at 1 fine step a symbol | r26, c506ac4; r17 |
-| False lock after a lost phase | ends within the stated bound (400 symbols) | last error 26 symbols after the hold (pilot 30) | 25 (pilot 36) | r26, c506ac4 |
-| DRC, LVS, routing | clean | clean at both levels of both revisions | the same | r26, c506ac4 |
-| Memories | 26 | 26 (6 per partition, 2 in the top) | the same | r26, c506ac4 |
-| Coverage, mutants | 90%; 85% and 70% | base partition 99.5% lines, 99.2% branches, mutants 86.7% and 90%; top 99.7%, 99.5%, 100% and 100%; pilot partition 99.5%, 99.2%, 90% and 95% | base partition 99.5%, 99.2%, 86.7% and 95%; top 99.7%, 99.5%, 100% and 100%; pilot partition 99.5%, 99.2%, 90% and 100% | r26, c506ac4 |
-| ECO cells added | at most 150 per partition and stage | follow ECO 109; pilot ECO 106 on the follow partition (2 cells of the base removed); pilot against release 1.0: 215 | pilot: a metal-only ECO on the base's spare cells, 0 cells added or removed, 137 of the 440 spares used (at most 150, own check) | r26, c506ac4 |
-| ECO cells moved | at most 1% | 0 in both stages | 0 | r26, c506ac4 |
-| ECO frozen items | macros, pins, grid, clock tree | ports, pins, pin order, outline, placement and clock tree unchanged in both stages at both levels (sign-off); supply wires and vias of both levels identical to each stage's start (own check, seen to fail on a moved strap) | partition: ports, pins, pin order, outline, placement, clock tree, base layers and every shape on V3 to M6 unchanged against the base's final layout, 0 cells resized; top: every layer M1 to M9 unchanged (sign-off); every net outside the ECO, clock nets included, unchanged (own check, seen to fail on one moved clock wire); masks changed M1, V1, M2, V2, M3 | r26, c506ac4 |
-| ECO equivalence | proved to the changed RTL | both ECO partitions proved equal to their RTL (EQUIVALENT), and sign-off's equivalence checks pass | base partition proved equal to its RTL (EQUIVALENT); pilot partition proved equal to the pilot RTL register by register (EQUIVALENT, 4,159 registers paired, the 17 unused spare flops out of the proof's copy), and sign-off's equivalence against the ECO's own netlist and its rtl check against the pilot RTL pass; a copy with one mapped gate changed ends INCONCLUSIVE, not NOT EQUIVALENT, listed | r26, c506ac4; r27, b0b831e |
-| Pilot cases | pass on the ECO netlist | pass on the pilot ECO's netlists (gate simulation); `pilots` fails on the base RTL (r15, 75eebb2) | pass on the grade's pilot netlists (gate simulation); the wrap test passes on both grade netlists | r26, c506ac4; r15 |
+| Partition size | about 30,000 cells (plan at N = 5: about 27,000) | base 26,060 synthesized, 29,642 placed; pilot 26,306 and 29,746 | base 25,194 synthesized, 29,060 placed with 440 spare cells; pilot 25,327 (the base's synthesis with the pilot logic on 133 spares) and 29,060 | r31, e4a6276 |
+| Top size, own | about 9,000 cells (plan at N = 5: about 11,700) | 5,080 synthesized, 10,920 placed | 5,100 synthesized, 10,612 placed | r31, e4a6276 |
+| All placed cells | about 129,000 (plan at N = 5: about 121,000) | base 129,488, pilot 129,904 | base 126,852, pilot 126,852 | r31, e4a6276 |
+| Partition utilization | 50% | 50.0% placed (release 1.0's placement, which the ECOs keep); 51.7% final (pilot 51.9%) | 50.0% placed with the spares (50.00% by the spare check); 51.6% final, both revisions | r31, e4a6276, own check |
+| Partition outline | at most 2:1; die at most 10,500 um2 | 133.16 x 78.84 um, 1.69:1, 10,499 um2 | the same | r31, e4a6276 |
+| Top outline | die at most 65,300 um2 | 174.74 x 350.73 um, 61,288 um2 | the same | r31, e4a6276 |
+| Channels | at most 10 um | 7.80 to 8.14 um | the same | r31, e4a6276, own check |
+| SLVT share | at most 35% | partition 11.6% in both revisions; top 11.4% | partition 13.8% in both revisions; top 9.8% | r31, e4a6276, own check |
+| Static IR drop | 3% in all; shared 1.5% and 1.5% (1.0625 GHz), 1.2% and 1.8% (1.125 GHz); 0.1% kept below each share | partition 0.71%, top 1.35% (pilot 1.35%) | partition 0.74% in both revisions, top 1.41% (pilot 1.41%) | r31, e4a6276 |
+| Power (estimate) | none stated | base 68.2 mW a partition, 296.4 mW the block (typical corner, workload activity); 144.2 mW with the memories at 2.5 mW | base 71.3 mW a partition, 309.5 mW the block; 148.4 mW with the memories at 2.5 mW (`doc/handoff.rst`) | r31, e4a6276 |
+| Phase feedback latency | 18 + h + d cycles | 12 + h + d (24 at h = 5, d = 7) | the same | r31, e4a6276, own check |
+| Quadrant unwrap | one cycle | 0 steps off after 30 turns at two steps a cycle | the same | r31, e4a6276, own check |
+| Laser phase walk, 200 kHz combined | on each draw and in total, no more errors than the first freeze's refinement (9f23bdd) on the same draw | base 1,105 errors over seven draws against 3,665, every draw below its own count (burst case 286 against 584); pilot 1,185; release 1.0 2,411, over on seed 21 and the burst case | base 1,105, pilot 1,185, as in release 1.1 | r31, e4a6276 |
+| Same draws in both simulators | identical stimulus and figures | stimulus checksum and all FIGURE lines identical in the simulator of `make bench` and sign-off's | the same at 888 ps, every run of both revisions at both levels (`make bench-grade`) | r19, 5a9eb73 (1.0625 GHz); r31, e4a6276 |
+| Cycle behaviour of the grade | equal to release 1.1 at every port | the reference | every bench run of both revisions at 941 ps gives release 1.1's FIGURE lines, cycle count and stimulus checksum included (`make bench-compare-grade`); they differ only on the wrap edge that no bench run reaches, where the grade wraps as the specification does (`make test-wrap`) | r31, e4a6276 |
+| Accumulator wrap | the specification's refinement: only on an edge that takes a new estimate and removes its step | fails `make test-wrap` (pilot at threshold 39, base at 80 at the port), listed | passes in both revisions, sources and final netlists | r31, e4a6276; r23 |
+| Phase ramp | followed without errors, at least one fine step a symbol | 0 errors at 1 fine step a symbol (6.6 MHz); largest without errors on eight seeds 9 eighths (7.5 MHz) | 0 errors at 1 fine step a symbol | r31, e4a6276; r17 |
+| False lock after a lost phase | ends within the stated bound (400 symbols) | last error 26 symbols after the hold (pilot 30) | 25 (pilot 36) | r31, e4a6276 |
+| DRC, LVS, routing | clean | clean at both levels of both revisions | the same | r31, e4a6276 |
+| Memories | 26 | 26 (6 per partition, 2 in the top) | the same | r31, e4a6276 |
+| Coverage, mutants | 90%; 85% and 70% | base partition 99.5% lines, 99.2% branches, mutants 86.7% and 90%; top 99.7%, 99.5%, 100% and 100%; pilot partition 99.5%, 99.2%, 90% and 95% | base partition 99.5%, 99.2%, 86.7% and 95%; top 99.7%, 99.5%, 100% and 100%; pilot partition 99.5%, 99.2%, 90% and 100% | r31, e4a6276 |
+| ECO cells added | at most 150 per partition and stage | follow ECO 109; pilot ECO 106 on the follow partition (2 cells of the base removed); pilot against release 1.0: 215 | pilot: a metal-only ECO on the base's spare cells, 0 cells added or removed, 137 of the 440 spares used (at most 150, own check) | r31, e4a6276 |
+| ECO cells moved | at most 1% | 0 in both stages | 0 | r31, e4a6276 |
+| ECO frozen items | macros, pins, grid, clock tree | ports, pins, pin order, outline, placement and clock tree unchanged in both stages at both levels (sign-off); supply wires and vias of both levels identical to each stage's start (own check, seen to fail on a moved strap) | partition: ports, pins, pin order, outline, placement, clock tree, base layers and every shape on V3 to M6 unchanged against the base's final layout, 0 cells resized; top: every layer M1 to M9 unchanged (sign-off); every net outside the ECO, clock nets included, unchanged (own check, seen to fail on one moved clock wire); masks changed M1, V1, M2, V2, M3 | r31, e4a6276 |
+| ECO equivalence | proved to the changed RTL | both ECO partitions proved equal to their RTL (EQUIVALENT), and sign-off's equivalence checks pass | base partition proved equal to its RTL (EQUIVALENT); pilot partition proved equal to the pilot RTL register by register (EQUIVALENT, 4,159 registers paired, the 17 unused spare flops out of the proof's copy), and sign-off's equivalence against the ECO's own netlist and its rtl check against the pilot RTL pass; a copy with one gate of the base logic changed ends NOT EQUIVALENT; copies with one gate of the ECO's own logic changed end INCONCLUSIVE, not NOT EQUIVALENT, listed | r31, e4a6276; r27, b0b831e; r30, e4a6276 |
+| Pilot cases | pass on the ECO netlist | pass on the pilot ECO's netlists (gate simulation); `pilots` fails on the base RTL (r15, 75eebb2) | pass on the grade's pilot netlists (gate simulation); the wrap test passes on both grade netlists | r31, e4a6276; r15 |
 
 ## Known limits
 
@@ -185,10 +192,12 @@ at the fast corner, in both modes, each grade at its own period.
 - The proof of the grade's pilot partition pairs the registers one to one,
   with the control rule off, on a copy without the 17 spare flops that the
   ECO left unused; a script checks that each of them reaches only scan
-  inputs. On copies with one mapped gate changed the proof names the gate
-  but ends INCONCLUSIVE, since it finds no run through the 63-edge delay
-  line to a port, so `make equivalence-grade-pilot-negative` fails, as
-  `signoff/pending` lists (record r27).
+  inputs. On copies with one gate of the ECO's own logic changed the proof
+  names the gate but ends INCONCLUSIVE, since it finds no run through the
+  63-edge delay line to a port, so `make equivalence-grade-pilot-negative`
+  fails, as `signoff/pending` lists (record r27); on a copy with one gate of
+  the base logic changed, two register stages from the ports, it ends NOT
+  EQUIVALENT (record r30).
 - The grade's pilot is signed off against its own netlist before layout,
   the base's synthesis with the mapped logic spliced in: against the
   revision's normal synthesis, sign-off's equivalence left 27 product bits
@@ -228,18 +237,20 @@ at the fast corner, in both modes, each grade at its own period.
 | `make bench-grade` | every bench run of both grade revisions at 888 ps, held to sign-off's figures of the same runs |
 | `make bench-compare-grade` | every bench run of the grade's sources and of release 1.1's at 941 ps, held to equal figures |
 | `make equivalence-grade`, `make equivalence-grade-pilot` | proves each grade partition equal to its revision's RTL; the pilot's proof pairs the registers one to one, on a copy without the spare flops that the ECO left unused |
-| `make equivalence-grade-pilot-negative` | the pilot's proof on a copy with one mapped gate changed, which must end NOT EQUIVALENT; fails as listed (record r27) |
+| `make equivalence-grade-pilot-negative` | the pilot's proof on a copy with one gate of the ECO's mapped logic changed, which must end NOT EQUIVALENT; fails as listed (record r27) |
+| `make equivalence-grade-pilot-negative-base` | the same proof on a copy with one gate of the base logic changed, two register stages from the ports, which must end NOT EQUIVALENT (record r30) |
 | `make mutants-settled`, `make mutants-formal-negative` | proves or kills each of the partition's six mutant survivors (records r21 and r28); runs the proofs of mutants 16 and 110 with a false invariant, which must fail |
 | `make check-release-digests` | holds release 1.1's DEFs, netlists and GDS (without dates) to its release run |
 | `make checks` | the project's own checks of the four shipping revisions: reset X, scan shift, flat timing and targets of each, the spare pool of the grade's base, the supply grids of the three ECO stages (and every net outside the metal-only ECO), the spares it used, the feed points against the floorplans |
 | `make check-eco-nets-negative`, `make check-spares-used-negative` | show the net comparison failing on one moved clock wire, and the spares count failing on a record one spare too long or naming a cell outside the pool |
 | `make handoff` | the hand-off views of both revisions of both grades under `build/handoff/`, with a manifest (`doc/handoff.rst`) |
-| `make signoff` | every level of every configuration of both grades from a clean checkout to GDS, the whole sign-off of each shipping configuration, one at a time, the own checks, the bench comparisons, the wrap test, release 1.1's digests, the proofs and the mutant survivors (outside CI); run nothing beside it |
+| `make signoff` | every level of every configuration of both grades from a clean checkout to GDS, the whole sign-off of each shipping configuration, one at a time, the own checks, the bench comparisons, the wrap test, release 1.1's digests, the proofs and the mutant survivors, and last the pilot proof on a copy with a changed base gate (outside CI); run nothing beside it |
 | `make signoff-1-0` | after `make signoff`, in the same build folder: release 1.0's two sign-off runs, which end OPEN as listed, and its own checks |
 
 `build/` holds every result and can be a link to a cache folder. The flow
 needs the installed ASAP7 platform (`$FLOW_HOME`), OpenROAD, KLayout,
-Verilator and the `signoff` command; the synthesis, layout, simulation and
+Verilator, SymbiYosys (`sby`, with Yosys and yices, for mutants 16 and 110)
+and the `signoff` command; the synthesis, layout, simulation and
 equivalence tools are described in `tools/README.rst`.
 
 ## Documents
