@@ -126,18 +126,18 @@ by layer, and finds every other net, clock nets included, unchanged::
   eco layer jcpr_part: M2-M3 1578 shapes added, 210 removed
   eco layer jcpr_part: M3 856 shapes added, 119 removed
 
-==========  ==============================  ==================================
-Mask        Changes                         Why
-==========  ==============================  ==================================
-M1          yes                             VIA12's landing pads on the pins
-V1          yes                             VIA12
-M2          yes                             new wire
-V2          yes                             VIA23
-M3          yes                             new wire
-V3 to M9    no                              held; frozen in both pilot
-                                            configurations
-base layers no                              no cell added, removed or moved
-==========  ==============================  ==================================
+===========  ==============================  ==================================
+Mask         Changes                         Why
+===========  ==============================  ==================================
+M1           yes                             VIA12's landing pads on the pins
+V1           yes                             VIA12
+M2           yes                             new wire
+V2           yes                             VIA23
+M3           yes                             new wire
+V3 to M9     no                              held; frozen in both pilot
+                                             configurations
+base layers  no                              no cell added, removed or moved
+===========  ==============================  ==================================
 
 The pilot revision therefore needs five new masks on the base's set: M1,
 V1, M2, V2 and M3. The top changes no shape of its own; its GDS holds the
@@ -173,11 +173,10 @@ pilot RTL, and the rest over random cycles.
 
 The proof tool's own run (``make equivalence-grade-pilot``, the ECO
 partition against the pilot RTL, with the normal synthesis's stages as
-hints) ended INCONCLUSIVE at 900 s and again at 2,700 s::
-
-  diagnosis: registers without partner (none found): candidate spare_c0_SDFHx1_7, ... and 13 more
-  diagnosis: no trace: runs made paired registers differ, but no port showed it
-  Verdict: INCONCLUSIVE (exit 2)
+hints) ended INCONCLUSIVE at 900 s and again at 2,700 s. Its diagnosis
+named registers of the layout with no partner, the first of them
+``spare_c0_SDFHx1_7``, and runs that made paired registers differ without
+any port showing it (its lines are in ``tools/pilot_proof_lines.txt``).
 
 The partnerless registers are the 17 spare flops that the ECO left unused,
 whose outputs reach only the scan chains. Adding the base synthesis's

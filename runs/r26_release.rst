@@ -146,11 +146,9 @@ Proofs
 
 ``make equivalence-follow``, ``equivalence-pilot`` and ``equivalence-grade``
 proved the follow, pilot and grade base partitions equal to their RTL
-(EQUIVALENT). ``make equivalence-grade-pilot`` proved nothing in its 900 s::
-
-  Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
-
-as in record r25, and listed in ``signoff/pending``. Sign-off's equivalence
+(EQUIVALENT). ``make equivalence-grade-pilot`` proved nothing in its 900 s:
+it ended INCONCLUSIVE, finding no relation between the registers
+(``tools/pilot_proof_lines.txt``), as in record r25, and listed in ``signoff/pending``. Sign-off's equivalence
 check of that partition against the ECO's own netlist and its rtl check
 against the pilot RTL passed.
 

@@ -41,14 +41,11 @@ Attempts
 7   6 by ``make equivalence-grade-pilot``        EQUIVALENT                                        305 s
 ==  ===========================================  ================================================  =======
 
-Run 6 ended::
-
-  Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode strict,
-  register by register, assuming inputs held at constants: scan_en=0; control_rule: off
-  (glitches on clocks and resets that the candidate adds are not looked for); coarse_cells:
-  true; polarity: either (a register may hold the complement of its partner, from power-up
-  on); boxes, compared at their pins alone: 6; instances dropped: 0 in the golden, 35307 in
-  the candidate
+Run 6 ended EQUIVALENT, its certificate checked, register by register, with
+``scan_en`` held at 0, the control rule off, either polarity allowed for a
+register, the 6 memory boxes compared at their pins, and 35,307 instances
+of the candidate dropped (its verdict line is in
+``tools/pilot_proof_lines.txt``).
 
 The 35,307 dropped instances are the layout's fill and decap cells
 (FILLER, FILLERxp5 and DECAPx1 to DECAPx10), which have no pins but supply.
@@ -91,21 +88,21 @@ to 191 s:
 ==================================  ============================  ===============================================
 Gate                                Change                        Verdict, first suspect
 ==================================  ============================  ===============================================
-``spare_c0_NAND2x1_0``              NAND2 to NOR2                 INCONCLUSIVE, "spare_c0_NAND2x1_0 should be
-                                                                  the complement of the golden's
-                                                                  u_pilot.symbol_position[3]"
+``spare_c0_NAND2x1_0``              NAND2 to NOR2                 INCONCLUSIVE; the gate, as one
+                                                                  that should give the complement
+                                                                  of ``u_pilot.symbol_position[3]``
 ``spare_c1_INVx1_0``                INV to BUF (D of              INCONCLUSIVE, the inverter's neighbours in the
                                     ``u_pilot.position[2]``)      position logic
 ``spare_c0_AOI21x1_0``              AOI21 to OAI21 (D of          INCONCLUSIVE, the gate and
                                     ``u_pilot.framed``)           ``u_pilot.framed``'s data
-``spare_c0_XNOR2x1_0``              XNOR2 to XOR2                 INCONCLUSIVE, "spare_c0_XNOR2x1_0 should be
-                                                                  the complement of the golden's _390_[4]"
+``spare_c0_XNOR2x1_0``              XNOR2 to XOR2                 INCONCLUSIVE; the gate, as one
+                                                                  that should give the complement
+                                                                  of the RTL's ``_390_[4]``
 ==================================  ============================  ===============================================
 
-Each ended with::
-
-  diagnosis: no trace: no run was found that reaches a case in which the designs part; time ran out early
-  Verdict: INCONCLUSIVE (exit 2): unmatched-registers metric_out[0] differs, with registers that no name pairs
+Each ended INCONCLUSIVE: no run from reset was found that reaches a case
+in which the two designs part, and time ran out early
+(``tools/pilot_proof_lines.txt`` holds the lines).
 
 For ``u_pilot.framed`` the difference needs the registered reset, the
 valid bit and the strobe bit of the refinement's entry stage, all three at

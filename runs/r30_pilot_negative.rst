@@ -30,11 +30,12 @@ The result
 
 Run on the build of release run r29 (commit 9177a92), with the files of
 commit e4a6276, it ended NOT EQUIVALENT, and the target passed, in 79 s in
-all::
+all. The proof found 7 register inputs that differ, among them lane 0's
+``x[54]``, ``x[55]``, ``x[61]`` and ``x[62]``, named the changed gate
+``_36503_`` as the one change that mends them all, and found a run that
+differs whatever the designs power up in (its lines are in
+``tools/pilot_proof_lines.txt``)::
 
-  diagnosis: points that differ, with registers paired by name or behaviour (7): _6023_[54]:data, _6023_[55]:data, _6023_[61]:data, _6023_[62]:data and 3 more
-  diagnosis: suspect: _36503_ (OR2x2_ASAP7_75t_R) net _13276_; a change here can mend all
-  Verdict: NOT-EQUIVALENT (exit 1): unmatched-registers no polarity was found under which the registers pair, and a trace differs whatever the designs power up in, by the prover's word
   PASS equivalence_grade_pilot_negative_base: the copy with one gate of the base logic changed is proved not equal
 
 The target passes only on the proof's exit status 1; an undecided proof

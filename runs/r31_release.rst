@@ -104,7 +104,7 @@ follow partition against its RTL                    EQUIVALENT              15 s
 1.125 GHz base partition against its RTL            EQUIVALENT              13 s
 1.125 GHz metal-only pilot against the pilot RTL,   EQUIVALENT              207 s
 registers paired (``equivalence-grade-pilot``)
-the same on a copy with one base gate changed       NOT-EQUIVALENT, as      59 s
+the same on a copy with one base gate changed       NOT EQUIVALENT, as      59 s
 (``equivalence-grade-pilot-negative-base``)         required
 mutants 12 and 30 against the RTL                   EQUIVALENT              not timed
 mutants 16 and 110, k-induction                     PASS                    1 s each
