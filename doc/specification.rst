@@ -397,7 +397,8 @@ smaller magnitude):
            : 0
      drift = tz(rate, 6)
      pull  = fo > 33 ? -2 : (fo < -33 ? 2 : 0)
-     acc  <= clamp(acc - give + 64 du, 127)
+     against = du > 0 and acc < 0  or  du < 0 and acc > 0
+     acc  <= against ? 64 sign(du) : clamp(acc - give + 64 du, 127)
      pend <= give + drift + pull
      fo   <= fo + ((track - fo) >>> 2)
    else:
@@ -469,7 +470,14 @@ joins the accumulator with the next valid symbol (``pend``).
   between them and leaves the offset within half a coarse step of either,
   so a toggle moves the angle not at all. When the phase really moves by a
   coarse step, the offset leaves the dead zone and the angle follows at up
-  to one fine step a symbol.
+  to one fine step a symbol. A step against the sign of what is stored
+  starts the store again at one coarse step in that step's direction. What
+  was stored came from earlier steps that the loop has since followed by its
+  own moves, or that the walk took back, and netting the new step against it
+  would leave too little to give back when the walk turns fast. The angle
+  would then follow at the loop's 3/8 of a fine step a symbol while the rate
+  still pushed the old way, as the run record "Follow: bursts of the laser
+  walk" shows.
 * Learnt rate. ``rate`` sums the loop's own steps, and ``tz(rate, 6)``, at
   most 7 eighths, joins the accumulator with every valid symbol. A phase
   ramp, such as a frequency offset left by the equalizer, is thus followed

@@ -163,6 +163,21 @@ module jcpr_refine
     end
   end
 
+  // Start the store again on a step against what it holds
+  // What it holds came from steps that the loop has since followed, or that the
+  // walk took back, so a step netted against it would leave too little to give
+  // back when the walk turns fast.
+  logic signed [STORE_W-1:0] store_next;
+
+  always_comb begin
+    store_next = store_step;
+    if (step > 0 && store < 0) begin
+      store_next = STORE_W'(64);
+    end else if (step < 0 && store > 0) begin
+      store_next = -STORE_W'(64);
+    end
+  end
+
   // Take the rate in eighths, rounded toward zero
   assign rate_biased = (rate < 0) ? rate + RATE_W'(63) : rate;
   assign drift = (RATE_W - 6)'(rate_biased >>> 6);
@@ -177,14 +192,16 @@ module jcpr_refine
   logic signed [PENDING_W-1:0] pending;
 
   // Remove the step in the edge that takes the new estimate, within half a turn
+  // Only that edge wraps, as in the specification. Any other edge takes the
+  // accumulator as it is, also at half a turn.
   always_comb begin
     base_raw = BASE_W'(track);
     if (angle_valid && remove_steps) begin
       base_raw = base_raw - BASE_W'(step) * BASE_W'(64) + BASE_W'(pending);
     end
-    if (base_raw >= HALF_TURN_TRACK) begin
+    if (angle_valid && remove_steps && base_raw >= HALF_TURN_TRACK) begin
       base = TRACK_W'(base_raw - TURN_TRACK);
-    end else if (base_raw < -HALF_TURN_TRACK) begin
+    end else if (angle_valid && remove_steps && base_raw < -HALF_TURN_TRACK) begin
       base = TRACK_W'(base_raw + TURN_TRACK);
     end else begin
       base = TRACK_W'(base_raw);
@@ -488,7 +505,7 @@ module jcpr_refine
       store <= '0;
       pending <= '0;
     end else if (angle_valid && remove_steps) begin
-      store <= store_step;
+      store <= store_next;
       pending <= PENDING_W'(give) + PENDING_W'(drift) + PENDING_W'(pull);
     end
   end
