@@ -1575,6 +1575,103 @@ module jcpr_tb;
     return total;
   endfunction
 
+  // HALF is written while every subcarrier follows one phase ramp, to each of 8 to 12 in
+  // turn at random moments, so that the window both grows and shrinks. A lost quarter
+  // turn stays lost, so each write is judged against the quadrant just before it.
+  localparam int HALF_RAMP_LEARN = 600;
+  localparam int HALF_RAMP_ROUNDS = 12;
+  localparam int HALF_RAMP_LOW = 8;
+  localparam int HALF_RAMP_HIGH = 12;
+  localparam int HALF_RAMP_VALUES = HALF_RAMP_HIGH - HALF_RAMP_LOW + 1;
+  localparam int HALF_RAMP_AFTER = 150;
+  localparam int HALF_RAMP_BEFORE = 100;
+  localparam int HALF_RAMP_RATES = 2;
+
+  task automatic test_half_ramp();
+    real    rate_eighths [HALF_RAMP_RATES] = '{7.464, 8.0};
+    int     writes = HALF_RAMP_RATES * HALF_RAMP_ROUNDS * HALF_RAMP_VALUES;
+    longint start [$];
+    int     value [$];
+    int     slips [$];
+    longint errors [$];
+    longint wrong [4];
+    int     reference;
+    noise = 2.0;
+    phase_step = 0.0;
+    phase_pull = 1.0;
+    traffic = 1'b1;
+    kept.delete();
+    keep_decisions = 1'b1;
+    phase_drift = FINE_STEP * rate_eighths[0] / 8.0;
+    $display("phase: ramp of %0.3f fine steps per symbol, h = %0d", rate_eighths[0] / 8.0, HALF_RESET);
+    run_cycles(HALF_RAMP_LEARN);
+    counting = 1'b1;
+    run_cycles(HALF_RAMP_AFTER);
+
+    // Write HALF at random moments of the ramp
+    for (int r = 0; r < HALF_RAMP_RATES; r++) begin
+      phase_drift = FINE_STEP * rate_eighths[r] / 8.0;
+      $display("phase: %0d writes of HALF on a ramp of %0.3f fine steps per symbol",
+               HALF_RAMP_ROUNDS * HALF_RAMP_VALUES, rate_eighths[r] / 8.0);
+      for (int round = 0; round < HALF_RAMP_ROUNDS; round++) begin
+        for (int h = HALF_RAMP_LOW; h <= HALF_RAMP_HIGH; h++) begin
+          run_cycles(test_random.range(40));
+          start.push_back(symbols_in);
+          value.push_back(h);
+          slips.push_back(total_slips());
+          apb_write(HALF_ADDRESS, h);
+          run_cycles(HALF_RAMP_AFTER);
+        end
+      end
+    end
+    counting = 1'b0;
+    drain();
+    keep_decisions = 1'b0;
+    phase_drift = 0.0;
+
+    // Count the errors and slip flags that follow each write, against the quadrant of
+    // the symbols just before it
+    slips.push_back(total_slips());
+    for (int w = 0; w < writes; w++) begin
+      longint stop;
+      stop = (w + 1 < writes) ? start[w + 1] : symbols_in;
+      wrong = '{0, 0, 0, 0};
+      foreach (kept[j])
+        if (kept[j].ordinal >= start[w] - HALF_RAMP_BEFORE && kept[j].ordinal < start[w])
+          for (int q = 0; q < 4; q++) wrong[q] += kept[j].wrong[q];
+      reference = 0;
+      for (int q = 1; q < 4; q++) if (wrong[q] < wrong[reference]) reference = q;
+      if (w == 0) begin
+        $display("phase: %0d symbol errors before the first write", wrong[reference]);
+        if (wrong[reference] != 0) fail($sformatf("%0d symbol errors on the ramp before HALF was written", wrong[reference]));
+      end
+      errors.push_back(0);
+      foreach (kept[j])
+        if (kept[j].ordinal >= start[w] && kept[j].ordinal < stop) errors[w] += kept[j].wrong[reference];
+    end
+    for (int r = 0; r < HALF_RAMP_RATES; r++) begin
+      for (int h = HALF_RAMP_LOW; h <= HALF_RAMP_HIGH; h++) begin
+        int     failed, flags;
+        longint total;
+        failed = 0;
+        flags = 0;
+        total = 0;
+        for (int w = r * writes / HALF_RAMP_RATES; w < (r + 1) * writes / HALF_RAMP_RATES; w++) begin
+          if (value[w] != h) continue;
+          if (errors[w] != 0 || slips[w + 1] != slips[w]) failed++;
+          total += errors[w];
+          flags += slips[w + 1] - slips[w];
+        end
+        $display("phase: ramp %0.3f, HALF written %0d: %0d of %0d writes followed by errors, %0d symbol errors, %0d slip flags",
+                 rate_eighths[r] / 8.0, h, failed, HALF_RAMP_ROUNDS, total, flags);
+        if (failed != 0)
+          fail($sformatf("%0d symbol errors and %0d slip flags after writes of HALF %0d on the ramp of %0.3f fine steps",
+                         total, flags, h, rate_eighths[r] / 8.0));
+      end
+    end
+    $display("FIGURE half_ramp_slip_flags %0d", total_slips());
+  endtask
+
   // Read the common estimate, which must not be holding
   task automatic read_estimate(output int estimate);
     logic [31:0] value;
@@ -1922,6 +2019,7 @@ module jcpr_tb;
       "settle": test_settle();
       "laser": test_laser();
       "ramp": test_ramp();
+      "half_ramp": test_half_ramp();
       "traffic_resets": test_traffic_resets();
       default: fail($sformatf("unknown test %s", name));
     endcase
