@@ -75,7 +75,6 @@ module jcpr
   logic [4:0]                          half;
   logic [6:0]                          threshold;
   logic [15:0][4:0]                    delay;
-  logic                                half_write;
 
   // Reset synchronizers
   jcpr_core_reset u_core_reset (
@@ -205,7 +204,6 @@ module jcpr
     .clk              (clk),
     .rst_n            (top_rst_n),
     .half             (half),
-    .restart          (half_write),
     .joint_next       (joint_next),
     .joint_valid_next (joint_valid_next),
     .joint            (joint),
@@ -298,8 +296,7 @@ module jcpr
     .hold            (hold),
     .half            (half),
     .threshold       (threshold),
-    .delay           (delay),
-    .half_write      (half_write)
+    .delay           (delay)
   );
 
   // East output register

@@ -17,8 +17,7 @@ module jcpr_regfile
   input  logic                                  hold,
   output logic [4:0]                            half,
   output logic [6:0]                            threshold,
-  output logic [15:0][4:0]                      delay,
-  output logic                                  half_write
+  output logic [15:0][4:0]                      delay
 );
 
   localparam logic [15:0] INFO_ID = 16'h4A43;
@@ -90,7 +89,6 @@ module jcpr_regfile
   assign refused = ~(is_info | is_half | is_threshold | is_estimate | is_delay)
                  | (write & (is_info | is_estimate));
   assign store = access & write & ~refused;
-  assign half_write = store & is_half;
 
   // Clamp written values
   assign half_value = (write_data[4:0] > 5'(HALF_MAX)) ? 5'(HALF_MAX) : write_data[4:0];

@@ -6,7 +6,6 @@ module jcpr_window
   input  logic                                  clk,
   input  logic                                  rst_n,
   input  logic [4:0]                            half,
-  input  logic                                  restart,
   input  logic [ANGLES-1:0][JOINT_W-1:0]        joint_next,
   input  logic                                  joint_valid_next,
   input  logic [ANGLES-1:0][JOINT_W-1:0]        joint,
@@ -27,13 +26,20 @@ module jcpr_window
   logic [63:0] low_read;
   logic [63:0] high_read;
   logic [5:0]  length;
-  logic        full;
   logic [ANGLES-1:0][JOINT_W-1:0] leaving;
   logic        leaving_valid;
   logic [5:0]  fill;
   logic [5:0]  fill_next;
   logic [5:0]  vcount;
   logic [5:0]  vcount_next;
+  logic        growing;
+  logic        refilling;
+  logic        refill_done;
+  logic        refill_over;
+  logic [ANGLES-1:0][WINDOW_W-1:0] refill_sum;
+  logic [5:0]  refill_fill;
+  logic [5:0]  refill_vcount;
+  logic        filled;
 
   // Advance the history pointer
   always @(posedge clk) begin
@@ -46,9 +52,10 @@ module jcpr_window
 
   // Address the history
   // A word is written at the pointer's new value, so the J word taken on the last reset edge
-  // lands at address 0, where the first full window after reset reads it back.
+  // lands at address 0, where the first full window after reset reads it back. The read
+  // fetches the oldest word that the sums will hold after this edge, ready to leave on the next.
   assign write_address = rst_n ? wp + 6'd1 : 6'd0;
-  assign read_address = wp - {half, 1'b0};
+  assign read_address = wp - fill_next + 6'd1;
 
   // Pack the history words
   always_comb begin
@@ -64,8 +71,8 @@ module jcpr_window
   end
 
   // History memories
-  // Each J word is written on the edge that registers it and read back 2h + 1 edges later,
-  // between 1 and 33 cycles, so a read never meets the write of its own address.
+  // Each J word is written on the edge that registers it and read back as it leaves the
+  // sums, between 1 and 33 cycles later, so a read never meets the write of its own address.
   jcpr_ram_64x64 u_hist0 (
     .clk   (clk),
     .wen   (1'b1),
@@ -87,38 +94,66 @@ module jcpr_window
   );
 
   // Select the leaving word
+  // A window shorter than 2h + 1 grows in place, because no word leaves until it is full.
   assign length = {half, 1'b1};
-  assign full = (fill == length);
+  assign growing = (fill < length);
 
   always_comb begin
     for (int i = 0; i < LOW_ANGLES; i++) begin
-      leaving[i] = full ? low_read[i * JOINT_W +: JOINT_W] : '0;
+      leaving[i] = growing ? '0 : low_read[i * JOINT_W +: JOINT_W];
     end
     for (int i = 0; i < HIGH_ANGLES; i++) begin
-      leaving[LOW_ANGLES + i] = full ? high_read[i * JOINT_W +: JOINT_W] : '0;
+      leaving[LOW_ANGLES + i] = growing ? '0 : high_read[i * JOINT_W +: JOINT_W];
     end
   end
 
-  assign leaving_valid = full & low_read[LOW_VALID_BIT];
+  assign leaving_valid = !growing & low_read[LOW_VALID_BIT];
+
+  // Refill a window longer than 2h + 1
+  // The old window keeps sliding at its own length while the refill sums collect the newest
+  // 2h + 1 words, which then replace it, so that the estimate never stands.
+  assign refilling = (fill > length);
+  assign refill_done = refilling && (refill_fill + 6'd1 == length);
+  assign refill_over = refill_fill + 6'd1 > length;
 
   // Count filled and valid words
-  assign fill_next = full ? fill : fill + 6'd1;
-  assign vcount_next = vcount + 6'(joint_valid) - 6'(leaving_valid);
+  assign fill_next = refill_done ? length : (growing ? fill + 6'd1 : fill);
+  assign vcount_next = refill_done ? refill_vcount + 6'(joint_valid)
+                                   : vcount + 6'(joint_valid) - 6'(leaving_valid);
 
   // Update the sums
+  // Only the first fill after reset holds the estimate.
   always @(posedge clk) begin
-    if (!rst_n || restart) begin
+    if (!rst_n) begin
       window_sum <= '0;
       fill <= '0;
       vcount <= '0;
       hold <= 1'b1;
+      filled <= 1'b0;
     end else begin
       for (int i = 0; i < ANGLES; i++) begin
-        window_sum[i] <= window_sum[i] + WINDOW_W'(joint[i]) - WINDOW_W'(leaving[i]);
+        window_sum[i] <= refill_done ? refill_sum[i] + WINDOW_W'(joint[i])
+                                     : window_sum[i] + WINDOW_W'(joint[i]) - WINDOW_W'(leaving[i]);
       end
       fill <= fill_next;
       vcount <= vcount_next;
-      hold <= (fill_next < length) || (vcount_next == 6'd0);
+      hold <= ((fill_next < length) && !filled) || (vcount_next == 6'd0);
+      filled <= filled || !(fill_next < length);
+    end
+  end
+
+  // Collect the refill sums
+  always @(posedge clk) begin
+    if (!rst_n || !refilling || refill_done || refill_over) begin
+      refill_sum <= '0;
+      refill_fill <= '0;
+      refill_vcount <= '0;
+    end else begin
+      for (int i = 0; i < ANGLES; i++) begin
+        refill_sum[i] <= refill_sum[i] + WINDOW_W'(joint[i]);
+      end
+      refill_fill <= refill_fill + 6'd1;
+      refill_vcount <= refill_vcount + 6'(joint_valid);
     end
   end
 

@@ -64,7 +64,6 @@ module jcpr_model
   logic [4:0] half;
   logic [6:0] threshold;
   logic [4:0] delay [SUBCARRIERS];
-  logic       half_write;
 
   // Register the west inputs
 
@@ -130,32 +129,56 @@ module jcpr_model
 
   int         window_sum [ANGLES];
   int         fill, vcount;
-  logic       hold;
+  int         refill_sum [ANGLES];
+  int         refill_fill, refill_vcount;
+  logic       hold, filled;
   int         history [HISTORY][ANGLES];
   logic       history_valid [HISTORY];
   bit   [5:0] history_index;
 
+  // A window shorter than 2h + 1 grows in place, and one longer keeps sliding until the
+  // refill sums hold the newest 2h + 1 words
   always_ff @(posedge clk) begin
     int length, next_fill, next_vcount;
-    logic full;
+    logic growing, refilling, done, over;
     history[history_index] <= joint;
     history_valid[history_index] <= joint_valid;
     history_index <= history_index + 6'd1;
     length = 2 * int'(half) + 1;
-    full = (fill == length);
-    if (reset || half_write) begin
+    growing = (fill < length);
+    refilling = (fill > length);
+    done = refilling && (refill_fill + 1 == length);
+    over = (refill_fill + 1 > length);
+    if (reset) begin
       for (int i = 0; i < ANGLES; i++) window_sum[i] <= 0;
       fill <= 0;
       vcount <= 0;
       hold <= 1'b1;
+      filled <= 1'b0;
     end else begin
-      for (int i = 0; i < ANGLES; i++)
-        window_sum[i] <= window_sum[i] + joint[i] - (full ? history[6'(history_index - length)][i] : 0);
-      next_vcount = vcount + int'(joint_valid) - (full ? int'(history_valid[6'(history_index - length)]) : 0);
-      next_fill = full ? fill : fill + 1;
+      if (done) begin
+        for (int i = 0; i < ANGLES; i++) window_sum[i] <= refill_sum[i] + joint[i];
+        next_vcount = refill_vcount + int'(joint_valid);
+        next_fill = length;
+      end else begin
+        for (int i = 0; i < ANGLES; i++)
+          window_sum[i] <= window_sum[i] + joint[i] - (growing ? 0 : history[6'(history_index - fill)][i]);
+        next_vcount = vcount + int'(joint_valid) - (growing ? 0 : int'(history_valid[6'(history_index - fill)]));
+        next_fill = growing ? fill + 1 : fill;
+      end
       fill <= next_fill;
       vcount <= next_vcount;
-      hold <= (next_fill < length) || (next_vcount == 0);
+      hold <= (next_fill < length && !filled) || (next_vcount == 0);
+      if (next_fill >= length) filled <= 1'b1;
+    end
+    if (reset || !refilling || done || over) begin
+      for (int i = 0; i < ANGLES; i++) refill_sum[i] <= 0;
+      refill_fill <= 0;
+      refill_vcount <= 0;
+    end else begin
+      for (int i = 0; i < ANGLES; i++) refill_sum[i] <= refill_sum[i] + joint[i];
+      refill_fill <= refill_fill + 1;
+      refill_vcount <= refill_vcount + int'(joint_valid);
     end
   end
 
@@ -317,9 +340,6 @@ module jcpr_model
 
   assign up = (up_count == 32);
   wire  access = !reset && armed && req_s && !ack && up;
-
-  // Restart the window at the edge of a HALF write
-  assign half_write = access && held_write && held_address == 10'd1;
 
   function automatic logic [4:0] clamp5(input logic [4:0] value, input int limit);
     return (int'(value) > limit) ? 5'(limit) : value;
