@@ -80,7 +80,8 @@ Address    Name          Type  Field                   Reset      Meaning
 0x004      HALF          RW    [4:0] h                 8          window half-length, 0 to 16
 0x008      THRESHOLD     RW    [6:0] threshold         28         slip threshold in fine steps
 0x00C      ESTIMATE      RO    [4:0] u                 0          common estimate, coarse steps
-                               [8] hold                1          window empty or filling
+                               [8] hold                1          no valid word in the window, or
+                                                                  the window filling after reset
 0x040+4k   DELAY k       RW    [4:0] d                 0          alignment delay of subcarrier k,
                                                                   k = 0 to 15
 =========  ============  ====  ======================  =========  =======================================
@@ -92,9 +93,11 @@ at N = 5). Below ``4N`` a quarter turn would carry the offset past the
 opposite threshold, and the subcarrier would turn on every symbol. The
 threshold's reset value is ``floor(56 N / 10)``, 0.35 pi in fine steps.
 
-A write of HALF restarts the window at the edge at which the register file
-takes it, even if the value is unchanged: the sums, the fill count and the
-valid count clear, and the estimate holds until the window is full again.
+A write of HALF takes effect in the window one edge after the register file
+takes it, and the window keeps its sums. A longer window grows to its new
+length, and a shorter one keeps sliding at its old length until 2h + 1 new J
+words are in, then takes them alone. The estimate keeps following the phase
+throughout, and a write of the value already held changes nothing.
 A write of DELAY k changes the read address of subcarrier k's alignment memory
 one edge later (the partition registers its pins), and that subcarrier's
 metrics are skipped or repeated for at most 31 cycles. A write of THRESHOLD
@@ -211,8 +214,9 @@ Where requests meet
 =================================================  ====================================================
 Case                                               Outcome
 =================================================  ====================================================
-APB write of HALF while symbols flow               The window restarts at the edge of the write;
-                                                   the estimate holds until 2h + 1 J words are in.
+APB write of HALF while symbols flow               The window grows, or slides at its old length
+                                                   until 2h + 1 new J words are in, and the
+                                                   estimate keeps following the phase.
 APB write of DELAY k while symbols flow            Subcarrier k's metrics jump to the new alignment
                                                    one edge later; no other subcarrier changes.
 APB read of ESTIMATE while it changes              Returns the value at the edge at which the core

@@ -229,27 +229,48 @@ Window (edge 11 + d + h)
 
 The window is centred and holds ``2h + 1`` J words. Its state, all reset 0:
 the sums ``S(i)`` (``WINDOW_W`` bits), the fill count ``fill`` (0 to 33), the
-valid count ``vcount`` (0 to 33) and the hold flag ``H`` (reset 1). At an edge
-``e`` with ``L = 2h + 1``, using the J register's value before the edge:
+valid count ``vcount`` (0 to 33), the hold flag ``H`` (reset 1), the flag
+``filled``, and the refill sums ``R(i)`` (``WINDOW_W`` bits) with their own
+counts ``rfill`` and ``rvcount``. The sums always hold the newest ``fill`` J
+words. At an edge ``e`` with ``L = 2h + 1``, where ``h`` is the register
+file's value before the edge, and with every value taken before the edge:
 
 .. code-block:: text
 
-   full      = (fill == L)
-   old(i)    = full ? J(i) of edge e-1-L : 0
-   oldv      = full ? Jv   of edge e-1-L : 0
-   S(i)     <= S(i) + J(i) - old(i)
-   vcount   <= vcount + Jv - oldv
-   fill     <= full ? fill : fill + 1
-   H        <= (next fill < L) or (next vcount == 0)
+   old(i)    = J(i) of edge e-1-fill          (the oldest word in S)
+   oldv      = Jv   of edge e-1-fill
+   if fill > L and rfill + 1 == L:            (refill complete)
+     S(i)   <= R(i) + J(i)
+     vcount <= rvcount + Jv
+     fill   <= L
+   elif fill < L:                             (growing)
+     S(i)   <= S(i) + J(i)
+     vcount <= vcount + Jv
+     fill   <= fill + 1
+   else:                                      (sliding)
+     S(i)   <= S(i) + J(i) - old(i)
+     vcount <= vcount + Jv - oldv
+   H        <= (next fill < L and not filled) or (next vcount == 0)
+   filled   <= filled or (next fill >= L)
+   if fill > L and rfill + 1 < L:
+     R(i) <= R(i) + J(i);  rfill <= rfill + 1;  rvcount <= rvcount + Jv
+   else:
+     R(i), rfill, rvcount <= 0
 
-``h`` is the register file's value before the edge. At the edge at which the
-register file takes a write of ``h`` (see ``interface.rst``), the window
-restarts instead: ``S``, ``fill`` and ``vcount`` become 0 and ``H`` becomes 1,
-and the J word of that edge is not added. The history of J words is kept in
-the two 64x64 memories (angles ``0 .. ceil(N/2)-1`` and ``Jv`` in the first,
-the rest in the second); they are never reset, and the fill count keeps
-unwritten words out of every sum. Every word is read back between 1 and 33
-cycles after it is written.
+A write of ``h`` never clears the window. When ``h`` grows, no word leaves
+until the sums hold the new ``2h + 1`` words, so the middle of the window
+moves back by half a word an edge. When ``h`` shrinks, the window keeps
+sliding at its old length while the refill sums take the J words from the
+edge after the write on. At the edge at which they hold ``2h + 1`` words
+they replace the sums, and the middle of the window moves forward by the
+change of ``h`` at once. A refill that finds ``h`` lowered again below its
+count starts again from 0. The estimate therefore keeps following the phase
+across every write of HALF, and only the first fill after reset holds it.
+
+The history of J words is kept in the two 64x64 memories (angles
+``0 .. ceil(N/2)-1`` and ``Jv`` in the first, the rest in the second). They
+are never reset, and the fill count keeps unwritten words out of every sum.
+Every word is read back between 1 and 33 cycles after it is written.
 
 Phase feedback (edge 12 + d + h)
 --------------------------------
@@ -284,7 +305,7 @@ The unwrap holds the index ``idx`` (0 to N-1) and the quadrant count ``quad``
      idx <= new
 
 The common estimate is ``u = quad * N + idx`` (mod 4N) in coarse steps, and
-is held while the window has no valid word or is not yet full after a start.
+is held while the window has no valid word or is not yet full after reset.
 A jump of more than N/2 steps is a quadrant slip, so the count moves the other
 way. A jump of exactly N/2 is not.
 
@@ -512,6 +533,9 @@ false lock after the phase is lost         no symbol errors from 400 valid symbo
 phase ramp                                 followed without symbol errors up to one fine
                                            step a symbol (2.25 degrees, 6.6 MHz of
                                            offset at N = 5 and 1.0625 GBd)
+phase ramp with writes of HALF (h from 8   on the bench's draw (seed 15), no slip flag
+to 12, at random moments)                  and no symbol errors after any write, at
+                                           0.933 and at one fine step a symbol
 laser phase walk (200 kHz)                 on each draw (seeds 13 and 21 to 25, and the
                                            burst case) and over the seven together, no
                                            more symbol errors than the
