@@ -55,8 +55,9 @@ The bus format and the function are in ``specification.rst``. In summary:
 
 * ``dm_sym``, ``dm_valid``, ``dm_strobe`` show the input of 71 edges earlier
   (``dm_valid`` and ``dm_strobe`` exactly; ``dm_sym`` derotated).
-* ``dm_sym`` holds its value while ``dm_valid`` is 0. It is unknown only
-  before the first valid symbol after power-up.
+* ``dm_sym`` holds its value while ``dm_valid`` is 0, except at the first
+  two edges at which a core reset acts, where its value is free. It is
+  unknown only before the first valid symbol after power-up.
 * ``dm_slip[k]`` is 1 for one valid symbol of subcarrier k on which the
   refinement turned the subcarrier by a quarter turn; it is 0 whenever
   ``dm_valid`` is 0.
@@ -102,8 +103,8 @@ A write of DELAY k changes the read address of subcarrier k's alignment memory
 one edge later (the partition registers its pins), and that subcarrier's
 metrics are skipped or repeated for at most 31 cycles. A write of THRESHOLD
 takes effect in the partitions two edges after the register file takes it.
-ESTIMATE shows ``u`` and ``H`` as they are at the edge at which the core takes
-the read.
+ESTIMATE shows ``u`` and ``H`` as they are just before the edge at which the
+core takes the read.
 
 An access to an address not in the table, or a write to INFO or ESTIMATE,
 completes with PSLVERR at 1 and has no effect; such a read returns 0.
@@ -181,7 +182,8 @@ Resets
 =============================  ===============================================================
 Event                          Outcome
 =============================  ===============================================================
-``rst_n`` low (core reset)     The core logic resets from the third or fourth edge on:
+``rst_n`` low (core reset)     If ``rst_n`` falls between edges 0 and 1, the core logic
+                               resets from edge 4 on:
                                register file to its reset values, window and estimate
                                restart, tracking state, pointers and counts cleared, every
                                valid bit in flight dropped, ``dm_valid``, ``dm_strobe``,
@@ -219,13 +221,16 @@ APB write of HALF while symbols flow               The window grows, or slides a
                                                    estimate keeps following the phase.
 APB write of DELAY k while symbols flow            Subcarrier k's metrics jump to the new alignment
                                                    one edge later; no other subcarrier changes.
-APB read of ESTIMATE while it changes              Returns the value at the edge at which the core
-                                                   takes the read.
+APB read of ESTIMATE while it changes              Returns the value as it is just before the edge at
+                                                   which the core takes the read.
 Transfer during a core reset                       Completes with PSLVERR, no effect.
 Core reset while a transfer waits                  Completes with PSLVERR once the status shows the
-                                                   reset. A write that the core carried out before
-                                                   the reset is cleared by it; the core carries out
-                                                   nothing between the reset and its status rising.
+                                                   reset. If the core carried it out before the
+                                                   reset, it may instead complete normally, with
+                                                   that access's error flag and read data. A write
+                                                   that the core carried out before the reset is
+                                                   cleared by it; the core carries out nothing
+                                                   between the reset and its status rising.
 APB reset during a transfer                        The transfer is abandoned on the bus; the core
                                                    may still carry it out.
 Valid gap of any length                            Invalid symbols enter the window as zero metrics.

@@ -47,8 +47,10 @@ synchronous reset.
 
 There are two modes. In ``func`` both clocks run at speed, with ``scan_en``
 and ``scan_mode`` at 0. In ``shift`` the tester drives ``clk`` and ``pclk`` at
-100 MHz with ``scan_en`` and ``scan_mode`` at 1. ``scan_mode`` bypasses both
-reset synchronizers and holds the resets inactive.
+100 MHz with ``scan_en`` and ``scan_mode`` at 1. ``scan_mode`` forces both
+reset synchronizers' outputs inactive, ahead of the core reset pipeline.
+``pclk`` may stop between transfers, or stay off from power-up; the core runs
+without it.
 
 Notation
 --------
@@ -532,7 +534,8 @@ false lock after the phase is lost         no symbol errors from 400 valid symbo
                                            the phase holds again
 phase ramp                                 followed without symbol errors up to one fine
                                            step a symbol (2.25 degrees, 6.6 MHz of
-                                           offset at N = 5 and 1.0625 GBd)
+                                           offset at N = 5 and 1.0625 GBd), with h at
+                                           most 12
 phase ramp with writes of HALF (h from 8   on the bench's draw (seed 15), no slip flag
 to 12, at random moments)                  and no symbol errors after any write, at
                                            0.933 and at one fine step a symbol
@@ -540,8 +543,9 @@ laser phase walk (200 kHz)                 on each draw (seeds 13 and 21 to 25, 
                                            burst case) and over the seven together, no
                                            more symbol errors than the
                                            estimate-following refinement of the first
-                                           freeze (commit 9f23bdd) on the same draw, and
-                                           no slip flag
+                                           freeze (commit 9f23bdd, this refinement with
+                                           remove held at 0) on the same draw, and no
+                                           slip flag
 subcarrier strayed beyond the threshold    turned back and flagged exactly once
 =========================================  ===============================================
 
@@ -566,20 +570,19 @@ partition's input), which resets the logic. If ``rst_n`` rises between edges
 edge 5, and the first edge of normal operation is edge 6. ``eq_valid`` and
 ``eq_strobe`` are therefore taken from the sixth rising edge of ``clk`` after
 ``rst_n`` rises. ``rst_n`` must be held low for at least 8 rising edges of
-``clk``. Assertion reaches the logic at the third or fourth edge after
-``rst_n`` falls.
+``clk``. If ``rst_n`` falls between edges 0 and 1, the logic's reset is
+first active at edge 4.
 
 Registers without a reset (the symbol data path, the estimate shift registers
 and the memories) keep running during reset. At an edge where the reset is
 active, such a register loads exactly as it would outside reset, from values
-that may themselves be reset values (for example a refinement output register
-whose incoming valid bit is still 1 at the first reset edge loads its symbol,
-turned by the quarter count before the reset), while every register with a
-reset takes its reset value. The refinement's state (accumulator, quarter count,
+that may themselves be reset values, while every register with a reset
+takes its reset value. The refinement's state (accumulator, quarter count,
 reference quarter and last estimate) is clocked by the free clock and
 holds by an enable, so that its reset acts during a gap in valid too. ``dm_sym`` is therefore known
-from the first valid symbol after power-up on; after a core reset in traffic
-it keeps the last symbol that left before it until the next valid symbol.
+from the first valid symbol after power-up on. While ``dm_valid`` is 0 it holds
+its value, except at the first two edges at which a core reset acts, where its
+value is free.
 
 Sizes and latencies
 -------------------
