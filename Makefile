@@ -125,21 +125,20 @@ laser-burst-case:
 	  sed -n 's/^WALK [0-9]* //p' $(BURST_DIR)/runs/test=laser,seed=13.log; } > $(BURST_CASE)
 	@echo "$(BURST_CASE): $$(grep -vc '^#' $(BURST_CASE)) symbols"
 
-# Compare the shipping refinement, release 1.1's follow change, on the same draws
+# Compare the shipping refinement on the same draws
 # It is held to the refinement of commit 9f23bdd, as the specification's section "Phase
 # following" asks, and compared with release 1.0's (commit 0060a20) for the record.
-bench-compare-release: follow-sources
+bench-compare-release:
 	status=0; \
-	$(MAKE) --no-print-directory bench-compare COMPARE_SOURCE=$(FOLLOW_SRC) COMPARE_COMMIT=9f23bdd || status=1; \
-	$(MAKE) --no-print-directory bench-compare COMPARE_SOURCE=$(FOLLOW_SRC) COMPARE_COMMIT=0060a20 COMPARE_JUDGE=0 || status=1; \
+	$(MAKE) --no-print-directory bench-compare COMPARE_COMMIT=9f23bdd || status=1; \
+	$(MAKE) --no-print-directory bench-compare COMPARE_COMMIT=0060a20 COMPARE_JUDGE=0 || status=1; \
 	exit $$status
 
 # Check the function by sign-off: lock, design, bench, coverage and mutants
-# CI judges the shipping base revision, release 1.1's follow change, whose
-# partition is the one that changed; make signoff runs every configuration.
-ci-function: follow-sources
-	signoff run signoff/jcpr_part_follow.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/jcpr_part_follow.function
-	signoff run signoff/jcpr_follow.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/jcpr_follow.function
+# CI judges the base revision at both levels; make signoff runs every configuration.
+ci-function:
+	signoff run signoff/jcpr_part.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/jcpr_part.function
+	signoff run signoff/jcpr.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/jcpr.function
 
 # Place the partition and hold it to the floorplan
 ci-layout: place-part check-floorplan-part equivalence-part
@@ -153,28 +152,24 @@ ci-early: $(PART_DIR)/place.def $(TOP_DIR)/synth/jcpr.v
 ci: lint ci-function ci-layout ci-early
 
 # Rebuild every level of every configuration to GDS, sign off each shipping one, then run the project's checks
-# Release 1.0's base is the start of the follow ECO (the base revision of 1.1),
-# which is the start of the pilot ECO (the pilot revision of 1.1). The
-# 1.125 GHz grade is laid out on its own, and its pilot revision is the pilot
-# ECO on its base. Both chains of layouts are built side by side, the
-# partitions are signed off before the tops, whose runs read the partitions'
-# reports, and the whole sign-off runs go one at a time, since one of them
-# could not start a bench script with another beside it. Then come the own
-# checks of the shipping revisions, the comparisons of the bench, the
-# accumulator wrap test on the sources and on the grade's final netlists,
-# release 1.1's digests and the proofs of the ECO and grade partitions. Each
-# step runs even when an earlier one fails, and the target fails if any did.
-# Release 1.0's layouts are still built as the start of the ECOs, and their
-# sign-off runs, which end OPEN, have a target of their own
-# (signoff-1-0), so that the release run fits one working day.
-RELEASE_CONFIGURATIONS := jcpr_part_follow jcpr_follow jcpr_part_pilot jcpr_pilot
+# Each speed grade lays out its base and then the metal-only pilot ECO on the
+# base's spare cells. Both grades are built side by side, the partitions are
+# signed off before the tops, whose runs read the partitions' reports, and the
+# whole sign-off runs go one at a time, since one of them could not start a
+# bench script with another beside it. Then come the own checks, the
+# comparison of the bench with earlier refinements, the accumulator wrap test
+# on the sources and on the four final netlists, the proofs of the four
+# partitions and of the mutant survivors, and last the pilot proof on a copy
+# with a changed base gate. Each step runs even when an earlier one fails, and
+# the target fails if any did.
+RELEASE_CONFIGURATIONS := jcpr_part jcpr jcpr_part_pilot jcpr_pilot
 GRADE_CONFIGURATIONS := jcpr_part_$(GRADE) jcpr_$(GRADE) jcpr_part_$(GRADE)_pilot jcpr_$(GRADE)_pilot
 SIGNOFF_CONFIGURATIONS := $(RELEASE_CONFIGURATIONS) $(GRADE_CONFIGURATIONS)
 SIGNOFF_JOBS ?= 1
 FOLLOWER_JOBS ?= 2
 
-.PHONY: release-layouts signoff-partitions signoff-tops signoff-followers signoff-1-0
-release-layouts: gds-part abstract-part gds-top follow-part follow-top eco-part eco-top
+.PHONY: release-layouts signoff-partitions signoff-tops signoff-followers
+release-layouts: gds-part abstract-part gds-top eco-part eco-top
 
 signoff-run-%:
 	signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$*.full
@@ -182,37 +177,12 @@ signoff-run-%:
 signoff-partitions: $(addprefix signoff-run-,$(filter jcpr_part%,$(SIGNOFF_CONFIGURATIONS)))
 signoff-tops: $(addprefix signoff-run-,$(filter-out jcpr_part%,$(SIGNOFF_CONFIGURATIONS)))
 
-# Release 1.0's partition, then its top, on the layouts of make signoff, then its own checks
-signoff-1-0:
-	status=0; \
-	$(MAKE) signoff-run-jcpr_part || status=1; \
-	$(MAKE) signoff-run-jcpr || status=1; \
-	$(MAKE) -k checks-base || status=1; \
-	exit $$status
-
-# Release 1.1's layouts and netlists against its release run
-# The digests were written once from the build folder of run r19 with
-# make release-digests RELEASE_BUILD=FOLDER. A GDS file is compared without
-# the dates in it.
-RELEASE_DIGESTS := runs/r19_digests.txt
-RELEASE_FILES := $(foreach level,jcpr_part jcpr,flow/$(level)/final.def flow/$(level)/final.v flow/$(level)/final.gds) \
-  flow/jcpr_part/synth/jcpr_part.v flow/jcpr/synth/jcpr.v \
-  $(foreach stage,flow-follow flow-eco,$(stage)/jcpr_part/final.def $(stage)/jcpr_part/final.v $(stage)/jcpr_part/final.gds \
-    $(stage)/jcpr_part/synth/jcpr_part.v $(stage)/jcpr/final.def $(stage)/jcpr/final.gds)
-
-.PHONY: release-digests check-release-digests
-release-digests:
-	python3 scripts/release_digest.py write --build $(RELEASE_BUILD) --list $(RELEASE_DIGESTS) $(RELEASE_FILES)
-
-check-release-digests:
-	python3 scripts/release_digest.py check --build build --list $(RELEASE_DIGESTS)
-
 # Checks and proofs that read the layouts and the sign-off runs
 # The proof of a copy with a changed gate runs after them, since it shares the
 # netlist copy of equivalence-grade-pilot.
-signoff-followers: checks check-eco-nets-negative bench-compare-release bench-grade bench-compare-grade \
-  test-wrap test-wrap-grade-netlists check-release-digests mutants-settled mutants-formal-negative \
-  equivalence-follow equivalence-pilot equivalence-grade equivalence-grade-pilot
+signoff-followers: checks check-eco-nets-negative bench-compare-release bench-grade \
+  test-wrap test-wrap-final-netlists mutants-settled mutants-formal-negative \
+  equivalence-base equivalence-pilot equivalence-grade equivalence-grade-pilot
 
 signoff:
 	status=0; \

@@ -7,19 +7,14 @@ RESET_X_RTL ?= rtl
 RESET_X_DIR ?= $(CHECK_DIR)/reset_x
 
 .PHONY: check-reset-x check-scan check-flat-timing check-targets checks checks-base \
-        checks-follow checks-pilot checks-g1125 checks-g1125-pilot \
-        check-targets-follow check-targets-pilot check-targets-g1125 check-targets-g1125-pilot
+        checks-pilot checks-g1125 checks-g1125-pilot \
+        check-targets-base check-targets-pilot check-targets-g1125 check-targets-g1125-pilot
 
 # Shipping revisions
-# Release 1.1 ships the follow ECO on release 1.0 and the pilot ECO on the
-# follow revision. The 1.125 GHz grade ships its own base and the pilot ECO on
-# it. Release 1.0 is only the start of the 1.1 ECOs and keeps its own checks
-# (checks-base), which read its sign-off runs and go with them.
-SHIPPING_REVISIONS := follow pilot g1125 g1125-pilot
+# Each speed grade ships its base and the metal-only pilot ECO on it.
+SHIPPING_REVISIONS := base pilot g1125 g1125-pilot
 
 checks: $(addprefix checks-,$(SHIPPING_REVISIONS)) check-spares check-supply-grid check-spares-used check-power-sources
-
-checks-base: check-reset-x check-scan check-flat-timing
 
 # Inputs of each shipping revision
 # A row holds its sources, the flow folder of both levels, the top's netlist,
@@ -28,7 +23,7 @@ checks-base: check-reset-x check-scan check-flat-timing
 # start's top layout around the new partition, so its netlist is the start's,
 # and an ECO partition is placed only in its start (-).
 #                    sources              flow folder               top netlist                       partition              top                top constraints              placement
-revision_follow      = $(FOLLOW_SRC)      $(FOLLOW_FLOW_DIR)        $(CHECK_FLOW_DIR)/jcpr/final.v    jcpr_part_follow       jcpr_follow        constraints/jcpr.func.sdc    -
+revision_base        = .                  $(CHECK_FLOW_DIR)         $(CHECK_FLOW_DIR)/jcpr/final.v    jcpr_part              jcpr               constraints/jcpr.func.sdc    $(CHECK_FLOW_DIR)/jcpr_part/place.def
 revision_pilot       = $(ECO_SRC)         $(ECO_FLOW_DIR)           $(CHECK_FLOW_DIR)/jcpr/final.v    jcpr_part_pilot        jcpr_pilot         constraints/jcpr.func.sdc    -
 revision_g1125       = $(GRADE_SRC)       $(GRADE_FLOW_DIR)         $(GRADE_FLOW_DIR)/jcpr/final.v    jcpr_part_g1125        jcpr_g1125         $(GRADE_TOP_SDC)             $(GRADE_FLOW_DIR)/jcpr_part/place.def
 revision_g1125-pilot = $(GRADE_PILOT_SRC) $(GRADE_PILOT_FLOW_DIR)   $(GRADE_FLOW_DIR)/jcpr/final.v    jcpr_part_g1125_pilot  jcpr_g1125_pilot   $(GRADE_TOP_SDC)             -
@@ -164,8 +159,8 @@ define revision_checks
 	exit $$status
 endef
 
-checks-follow:
-	$(call revision_checks,follow)
+checks-base:
+	$(call revision_checks,base)
 
 checks-pilot:
 	$(call revision_checks,pilot)
@@ -210,8 +205,8 @@ check-targets:
 	for revision in $(SHIPPING_REVISIONS); do $(MAKE) --no-print-directory check-targets-$$revision || status=1; done; \
 	exit $$status
 
-check-targets-follow:
-	$(call revision_targets,follow)
+check-targets-base:
+	$(call revision_targets,base)
 
 check-targets-pilot:
 	$(call revision_targets,pilot)
@@ -222,31 +217,30 @@ check-targets-g1125:
 check-targets-g1125-pilot:
 	$(call revision_targets,g1125-pilot)
 
-# Spare cells of the grade's base partition, placed and final
+# Spare cells of both grades' base partitions, placed and final
 # Every spare of the pool must stand in its cluster beside the slip-check
 # registers, of its own type, with its inputs tied and its outputs open, and
 # every spare flop must sit in a chain on the ungated clock.
 .PHONY: check-spares
-SPARE_POOL_FLOW_DIR ?= $(GRADE_FLOW_DIR)
+SPARE_POOL_FLOW_DIRS ?= $(CHECK_FLOW_DIR) $(GRADE_FLOW_DIR)
 SPARE_CHECK_DIR ?= $(CHECK_DIR)/spare_pool
 
-check-spares: scripts/check_spares.tcl flow/g1125/jcpr_part.tcl
+check-spares: scripts/check_spares.tcl flow/jcpr_part/setup.tcl
 	@mkdir -p $(SPARE_CHECK_DIR); status=0; \
-	for stage in place final; do \
-	  log=$(SPARE_CHECK_DIR)/$$stage.log; \
-	  LAYOUT=$(SPARE_POOL_FLOW_DIR)/jcpr_part/$$stage.def \
+	for flow in $(SPARE_POOL_FLOW_DIRS); do for stage in place final; do \
+	  log=$(SPARE_CHECK_DIR)/$$(basename $$flow)_$$stage.log; \
+	  LAYOUT=$$flow/jcpr_part/$$stage.def \
 	    openroad -threads 4 -no_splash -exit scripts/check_spares.tcl > $$log 2>&1 || status=1; \
 	  grep -E "^(PASS|FAIL|spares)" $$log || { tail -5 $$log; status=1; }; \
-	done; \
+	done; done; \
 	exit $$status
 
 # Supply grid of each ECO stage against its start
 # Every ECO top is a copy of its start's top DEF, so the top comparisons hold
 # by construction. They still run, to catch a top that was rebuilt another way.
-# The grade's pilot is a metal-only ECO, so its partition is also held to the
-# base's pins and wiring on every net that the ECO's net list does not name,
-# clock nets included. The release 1.1 stages move cells and compare the
-# supply grid only.
+# Each pilot is a metal-only ECO, so its partition is also held to the base's
+# pins and wiring on every net that the ECO's net list does not name, clock
+# nets included.
 .PHONY: check-supply-grid check-supply-grid-negative check-eco-nets-negative
 
 SUPPLY_DIR := $(CHECK_DIR)/supply
@@ -263,8 +257,7 @@ endef
 # folder, the ECO's net list for the partition (- for none)
 check-supply-grid: scripts/compare_supply.py
 	@status=0; \
-	for stage in "follow $(CHECK_FLOW_DIR) $(FOLLOW_FLOW_DIR) $(SUPPLY_DIR) -" \
-	             "pilot $(FOLLOW_FLOW_DIR) $(ECO_FLOW_DIR) $(SUPPLY_DIR) -" \
+	for stage in "pilot $(CHECK_FLOW_DIR) $(ECO_FLOW_DIR) $(SUPPLY_DIR)-pilot $(ECO_FLOW_DIR)/jcpr_part/reports/eco_nets.txt" \
 	             "g1125-pilot $(GRADE_FLOW_DIR) $(GRADE_PILOT_FLOW_DIR) $(SUPPLY_DIR)-g1125-pilot $(GRADE_PILOT_FLOW_DIR)/jcpr_part/reports/eco_nets.txt"; do \
 	  set -- $$stage; mkdir -p $$4; \
 	  echo "supply grid: $$1 ECO, $$3 against $$2"; \
@@ -328,7 +321,7 @@ check-eco-nets-negative: scripts/compare_supply.py scripts/shift_net_wire.py
 	  echo "FAIL eco_nets_negative: the comparison did not report the moved clock wire alone (exit $$status)"; exit 1; \
 	fi
 
-# Spares that the grade's pilot ECO takes
+# Spares that each pilot ECO takes
 # Sign-off has no figure for spares used, so it is measured here. The ECO's
 # record names the spares that it used, and the two final DEFs must hold the
 # same cells in the same places, fill included.
@@ -336,17 +329,22 @@ check-eco-nets-negative: scripts/compare_supply.py scripts/shift_net_wire.py
 
 SPARES_DIR = $(CHECK_DIR)/spares
 SPARE_LIMIT := 150
-GRADE_PILOT_REPORTS = $(GRADE_PILOT_FLOW_DIR)/jcpr_part/reports
 
 # $(call spares_used,BASE_LAYOUT,PILOT_LAYOUT,SPARES,CHANGES,LOG)
 define spares_used
 python3 scripts/spares_used.py --limit $(SPARE_LIMIT) $(1) $(2) $(3) $(4) > $(5) 2>&1
 endef
 
+# One ECO a row: name, base flow folder, the ECO's flow folder
 check-spares-used: scripts/spares_used.py
-	@mkdir -p $(SPARES_DIR); log=$(SPARES_DIR)/g1125-pilot.log; \
-	$(call spares_used,$(GRADE_FLOW_DIR)/jcpr_part/final.def,$(GRADE_PILOT_FLOW_DIR)/jcpr_part/final.def,$(GRADE_PILOT_REPORTS)/eco_spares.txt,$(GRADE_PILOT_REPORTS)/eco_changes.txt,$$log); \
-	status=$$?; cat $$log; exit $$status
+	@mkdir -p $(SPARES_DIR); status=0; \
+	for stage in "pilot $(CHECK_FLOW_DIR) $(ECO_FLOW_DIR)" "g1125-pilot $(GRADE_FLOW_DIR) $(GRADE_PILOT_FLOW_DIR)"; do \
+	  set -- $$stage; log=$(SPARES_DIR)/$$1.log; reports=$$3/jcpr_part/reports; \
+	  $(call spares_used,$$2/jcpr_part/final.def,$$3/jcpr_part/final.def,$$reports/eco_spares.txt,$$reports/eco_changes.txt,$$log) \
+	    || status=1; \
+	  cat $$log; \
+	done; \
+	exit $$status
 
 # The spares check must fail on the base against itself with a record of one
 # spare too many, and again with a record that names a cell outside the pool
@@ -377,7 +375,7 @@ check-spares-used-negative: scripts/spares_used.py
 check-power-sources: scripts/power_sources.py
 	@status=0; \
 	python3 scripts/power_sources.py $(CHECK_FLOW_DIR)/jcpr/floorplan.log \
-	  --check signoff/jcpr.toml signoff/jcpr_follow.toml signoff/jcpr_pilot.toml || status=1; \
+	  --check signoff/jcpr.toml signoff/jcpr_pilot.toml || status=1; \
 	python3 scripts/power_sources.py $(GRADE_FLOW_DIR)/jcpr/floorplan.log \
 	  --check signoff/jcpr_g1125.toml signoff/jcpr_g1125_pilot.toml || status=1; \
 	exit $$status

@@ -1,14 +1,14 @@
-# Release 2.0: the 1.125 GHz speed grade
+# The 1.125 GHz speed grade
 
-# The grade is a new implementation of release 1.1's base sources at 888 ps,
-# with the specification's accumulator wrap, made by this Makefile again with
-# the grade's flow folder, constraints, settings and sources. Its base
-# partition carries spare cells, and its pilot revision is a metal-only ECO on
-# them. Release 1.1's folders and rules stay as they are.
+# The grade is the base sources laid out at 888 ps, made by this Makefile
+# again with the grade's flow folder, constraints, settings and a copy of the
+# sources whose bench runs at the grade's period. Its base partition carries
+# spare cells as the 1.0625 GHz grade's does, and its pilot revision is the
+# same metal-only ECO on them.
 GRADE := g1125
 GRADE_PERIOD_NS := 0.888
-GRADE_PATCHES := $(FOLLOW_PATCHES) eco/wrap_rtl.patch
-GRADE_PILOT_PATCHES := $(GRADE_PATCHES) $(PILOT_PATCHES)
+GRADE_PATCHES :=
+GRADE_PILOT_PATCHES := $(PILOT_PATCHES)
 GRADE_SRC := build/grade/src
 GRADE_PILOT_SRC := build/grade/pilot-src
 GRADE_FLOW_DIR := build/flow-$(GRADE)
@@ -23,7 +23,7 @@ GRADE_RTL_FILES = $(call patched_rtl,$(GRADE_SRC),$(GRADE_PATCHES))
 grade-sources: $(GRADE_SRC)/design.json
 grade-pilot-sources: $(GRADE_PILOT_SRC)/design.json
 
-$(GRADE_SRC)/design.json: $(ECO_SOURCE_INPUTS) $(GRADE_PATCHES)
+$(GRADE_SRC)/design.json: $(ECO_SOURCE_INPUTS)
 	$(call eco_sources,$(GRADE_SRC),$(GRADE_PATCHES),$(GRADE_PERIOD_NS),$(GRADE))
 
 # The pilot ECO's own rule makes these sources where the grade's pilot runs.
@@ -51,7 +51,7 @@ grade-top: grade-part
 # The metal-only pilot ECO on the spare cells of the grade's final partition, and
 # the grade's pilot top around the new partition, from the grade top's layout
 grade_pilot_make = $(grade_make) ECO_BASE=$(GRADE_FLOW_DIR) ECO_FLOW_DIR=$(GRADE_PILOT_FLOW_DIR) ECO_SRC=$(GRADE_PILOT_SRC) \
-  ECO_PATCHES="$(GRADE_PILOT_PATCHES)" SOURCE_PERIOD_NS=$(GRADE_PERIOD_NS) SOURCE_GRADE=$(GRADE) ECO_METAL=1
+  ECO_PATCHES="$(GRADE_PILOT_PATCHES)" SOURCE_PERIOD_NS=$(GRADE_PERIOD_NS) SOURCE_GRADE=$(GRADE)
 
 grade-pilot: grade-top grade-pilot-sources
 	$(grade_pilot_make) eco-part eco-top
@@ -102,7 +102,7 @@ grade-layouts: grade-top grade-pilot
 GRADE_BENCH_DIR := build/bench-$(GRADE)
 SIGNOFF_BENCH = $(SIGNOFF_OUT)/$(1).full/bench
 
-.PHONY: bench-grade bench-grade-base bench-grade-pilot bench-compare-grade
+.PHONY: bench-grade bench-grade-base bench-grade-pilot
 
 bench-grade-base: grade-sources
 	$(call simulate_bench,$(GRADE_BENCH_DIR)/base,$(GRADE_SRC),$(GRADE_PERIOD_NS))
@@ -138,48 +138,6 @@ bench-grade: grade-sources grade-pilot-sources
 .PHONY: same-figures-grade
 same-figures-grade:
 	$(call same_figures,simulators_$(CONFIGURATION),$(call bench_runs,$(if $(filter pilot,$(REVISION)),$(GRADE_PILOT_SRC),$(GRADE_SRC))),$(GRADE_BENCH_DIR)/$(REVISION),,$(call SIGNOFF_BENCH,$(CONFIGURATION)),run.)
-
-# Cycle behaviour against release 1.1
-# The grade's sources of each revision run at 941 ps, where every run must pass
-# and every FIGURE line, the cycle count and the stimulus checksum among them,
-# must equal those of the same revision of release 1.1 on the same runs.
-COMPARE_GRADE_DIR := build/compare-$(GRADE)
-
-.PHONY: compare-grade-runs
-compare-grade-runs: $(COMPARE_GRADE_DIR)/grade-base.done $(COMPARE_GRADE_DIR)/grade-pilot.done \
-  $(COMPARE_GRADE_DIR)/1.1-base.done $(COMPARE_GRADE_DIR)/1.1-pilot.done
-
-$(COMPARE_GRADE_DIR)/grade-base.done: $(GRADE_SRC)/design.json
-	rm -f $@
-	$(call simulate_bench,$(COMPARE_GRADE_DIR)/grade-base,$(GRADE_SRC),0.941)
-	touch $@
-
-$(COMPARE_GRADE_DIR)/grade-pilot.done: $(GRADE_PILOT_SRC)/design.json
-	rm -f $@
-	$(call simulate_bench,$(COMPARE_GRADE_DIR)/grade-pilot,$(GRADE_PILOT_SRC),0.941)
-	touch $@
-
-$(COMPARE_GRADE_DIR)/1.1-base.done: $(FOLLOW_SRC)/design.json
-	rm -f $@
-	$(call simulate_bench,$(COMPARE_GRADE_DIR)/1.1-base,$(FOLLOW_SRC),0.941)
-	touch $@
-
-$(COMPARE_GRADE_DIR)/1.1-pilot.done: $(ECO_SRC)/design.json
-	rm -f $@
-	$(call simulate_bench,$(COMPARE_GRADE_DIR)/1.1-pilot,$(ECO_SRC),0.941)
-	touch $@
-
-bench-compare-grade: grade-sources grade-pilot-sources follow-sources eco-sources
-	rm -f $(COMPARE_GRADE_DIR)/*.done
-	$(MAKE) --no-print-directory -j4 compare-grade-runs
-	status=0; \
-	$(MAKE) --no-print-directory same-figures-compare REVISION=base || status=1; \
-	$(MAKE) --no-print-directory same-figures-compare REVISION=pilot || status=1; \
-	exit $$status
-
-.PHONY: same-figures-compare
-same-figures-compare:
-	$(call same_figures,cycle_behaviour_$(REVISION),$(call bench_runs,$(if $(filter pilot,$(REVISION)),$(GRADE_PILOT_SRC),$(GRADE_SRC))),$(COMPARE_GRADE_DIR)/grade-$(REVISION),,$(COMPARE_GRADE_DIR)/1.1-$(REVISION),)
 
 # Pictures of the grade's layouts, placed and routed, for runs/pictures
 .PHONY: grade-pictures

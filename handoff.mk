@@ -1,7 +1,7 @@
 # Hand-off of both revisions of both speed grades
 
 HANDOFF_DIR ?= build/handoff
-HANDOFF_BASE_DIR ?= $(FOLLOW_FLOW_DIR)
+HANDOFF_BASE_DIR ?= $(FLOW_DIR)
 HANDOFF_PILOT_DIR ?= $(ECO_FLOW_DIR)
 HANDOFF_GRADE_DIR ?= $(GRADE_FLOW_DIR)
 HANDOFF_GRADE_PILOT_DIR ?= $(GRADE_PILOT_FLOW_DIR)
@@ -13,26 +13,26 @@ HANDOFF_LEFS = $(PLATFORM_DIR)/lef
 # source. The final netlists are not listed here, since they are written from
 # each level's DEF below.
 define HANDOFF_FILES
-base/jcpr_part/jcpr_part.gds           $(HANDOFF_BASE_DIR)/jcpr_part/final.gds                      make follow-part
-base/jcpr_part/jcpr_part.def           $(HANDOFF_BASE_DIR)/jcpr_part/final.def                      make follow-part
-base/jcpr_part/jcpr_part.synth.v       $(HANDOFF_BASE_DIR)/jcpr_part/synth/jcpr_part.v              make follow-synth
+base/jcpr_part/jcpr_part.gds           $(HANDOFF_BASE_DIR)/jcpr_part/final.gds                      make gds-part abstract-part
+base/jcpr_part/jcpr_part.def           $(HANDOFF_BASE_DIR)/jcpr_part/final.def                      make gds-part abstract-part
+base/jcpr_part/jcpr_part.synth.v       $(HANDOFF_BASE_DIR)/jcpr_part/synth/jcpr_part.v              make synth-part
 base/jcpr_part/jcpr_part.func.sdc      constraints/jcpr_part.func.sdc                               the repository
 base/jcpr_part/jcpr_part.shift.sdc     constraints/jcpr_part.shift.sdc                              the repository
-base/jcpr_part/jcpr_part.SS.spef       $(HANDOFF_RUN_DIR)/jcpr_part_follow.full/parasitics/SS.spef  signoff run signoff/jcpr_part_follow.toml --out $(HANDOFF_RUN_DIR)/jcpr_part_follow.full
-base/jcpr_part/jcpr_part.TT.spef       $(HANDOFF_RUN_DIR)/jcpr_part_follow.full/parasitics/TT.spef  signoff run signoff/jcpr_part_follow.toml --out $(HANDOFF_RUN_DIR)/jcpr_part_follow.full
-base/jcpr_part/jcpr_part.FF.spef       $(HANDOFF_RUN_DIR)/jcpr_part_follow.full/parasitics/FF.spef  signoff run signoff/jcpr_part_follow.toml --out $(HANDOFF_RUN_DIR)/jcpr_part_follow.full
-base/jcpr_part/jcpr_part.lef           $(HANDOFF_BASE_DIR)/jcpr_part/views/jcpr_part.lef            make follow-part
-base/jcpr_part/jcpr_part_slow.lib      $(HANDOFF_BASE_DIR)/jcpr_part/views/jcpr_part_slow.lib       make follow-part
-base/jcpr_part/jcpr_part_fast.lib      $(HANDOFF_BASE_DIR)/jcpr_part/views/jcpr_part_fast.lib       make follow-part
-base/jcpr_part/jcpr_part_typical.lib   $(HANDOFF_BASE_DIR)/jcpr_part/views/jcpr_part_typical.lib    make follow-part
-base/jcpr/jcpr.gds                     $(HANDOFF_BASE_DIR)/jcpr/final.gds                           make follow-top
-base/jcpr/jcpr.def                     $(HANDOFF_BASE_DIR)/jcpr/final.def                           make follow-top
-base/jcpr/jcpr.synth.v                 $(HANDOFF_BASE_DIR)/jcpr/synth/jcpr.v                        make follow-top
+base/jcpr_part/jcpr_part.SS.spef       $(HANDOFF_RUN_DIR)/jcpr_part.full/parasitics/SS.spef  signoff run signoff/jcpr_part.toml --out $(HANDOFF_RUN_DIR)/jcpr_part.full
+base/jcpr_part/jcpr_part.TT.spef       $(HANDOFF_RUN_DIR)/jcpr_part.full/parasitics/TT.spef  signoff run signoff/jcpr_part.toml --out $(HANDOFF_RUN_DIR)/jcpr_part.full
+base/jcpr_part/jcpr_part.FF.spef       $(HANDOFF_RUN_DIR)/jcpr_part.full/parasitics/FF.spef  signoff run signoff/jcpr_part.toml --out $(HANDOFF_RUN_DIR)/jcpr_part.full
+base/jcpr_part/jcpr_part.lef           $(HANDOFF_BASE_DIR)/jcpr_part/views/jcpr_part.lef            make gds-part abstract-part
+base/jcpr_part/jcpr_part_slow.lib      $(HANDOFF_BASE_DIR)/jcpr_part/views/jcpr_part_slow.lib       make gds-part abstract-part
+base/jcpr_part/jcpr_part_fast.lib      $(HANDOFF_BASE_DIR)/jcpr_part/views/jcpr_part_fast.lib       make gds-part abstract-part
+base/jcpr_part/jcpr_part_typical.lib   $(HANDOFF_BASE_DIR)/jcpr_part/views/jcpr_part_typical.lib    make gds-part abstract-part
+base/jcpr/jcpr.gds                     $(HANDOFF_BASE_DIR)/jcpr/final.gds                           make gds-top
+base/jcpr/jcpr.def                     $(HANDOFF_BASE_DIR)/jcpr/final.def                           make gds-top
+base/jcpr/jcpr.synth.v                 $(HANDOFF_BASE_DIR)/jcpr/synth/jcpr.v                        make gds-top
 base/jcpr/jcpr.func.sdc                constraints/jcpr.func.sdc                                    the repository
 base/jcpr/jcpr.shift.sdc               constraints/jcpr.shift.sdc                                   the repository
-base/jcpr/jcpr.SS.spef                 $(HANDOFF_RUN_DIR)/jcpr_follow.full/parasitics/SS.spef       signoff run signoff/jcpr_follow.toml --out $(HANDOFF_RUN_DIR)/jcpr_follow.full
-base/jcpr/jcpr.TT.spef                 $(HANDOFF_RUN_DIR)/jcpr_follow.full/parasitics/TT.spef       signoff run signoff/jcpr_follow.toml --out $(HANDOFF_RUN_DIR)/jcpr_follow.full
-base/jcpr/jcpr.FF.spef                 $(HANDOFF_RUN_DIR)/jcpr_follow.full/parasitics/FF.spef       signoff run signoff/jcpr_follow.toml --out $(HANDOFF_RUN_DIR)/jcpr_follow.full
+base/jcpr/jcpr.SS.spef                 $(HANDOFF_RUN_DIR)/jcpr.full/parasitics/SS.spef       signoff run signoff/jcpr.toml --out $(HANDOFF_RUN_DIR)/jcpr.full
+base/jcpr/jcpr.TT.spef                 $(HANDOFF_RUN_DIR)/jcpr.full/parasitics/TT.spef       signoff run signoff/jcpr.toml --out $(HANDOFF_RUN_DIR)/jcpr.full
+base/jcpr/jcpr.FF.spef                 $(HANDOFF_RUN_DIR)/jcpr.full/parasitics/FF.spef       signoff run signoff/jcpr.toml --out $(HANDOFF_RUN_DIR)/jcpr.full
 pilot/jcpr_part/jcpr_part.gds          $(HANDOFF_PILOT_DIR)/jcpr_part/final.gds                     make eco-part
 pilot/jcpr_part/jcpr_part.def          $(HANDOFF_PILOT_DIR)/jcpr_part/final.def                     make eco-part
 pilot/jcpr_part/jcpr_part.synth.v      $(HANDOFF_PILOT_DIR)/jcpr_part/synth/jcpr_part.v             make eco-synth
@@ -93,17 +93,16 @@ g1125-pilot/jcpr/jcpr.shift.sdc        constraints/jcpr_g1125.shift.sdc         
 g1125-pilot/jcpr/jcpr.SS.spef          $(HANDOFF_RUN_DIR)/jcpr_g1125_pilot.full/parasitics/SS.spef  signoff run signoff/jcpr_g1125_pilot.toml --out $(HANDOFF_RUN_DIR)/jcpr_g1125_pilot.full
 g1125-pilot/jcpr/jcpr.TT.spef          $(HANDOFF_RUN_DIR)/jcpr_g1125_pilot.full/parasitics/TT.spef  signoff run signoff/jcpr_g1125_pilot.toml --out $(HANDOFF_RUN_DIR)/jcpr_g1125_pilot.full
 g1125-pilot/jcpr/jcpr.FF.spef          $(HANDOFF_RUN_DIR)/jcpr_g1125_pilot.full/parasitics/FF.spef  signoff run signoff/jcpr_g1125_pilot.toml --out $(HANDOFF_RUN_DIR)/jcpr_g1125_pilot.full
-eco/flow/lib/eco.tcl                   flow/lib/eco.tcl                                             the repository
-eco/flow/eco/follow.tcl                flow/eco/follow.tcl                                          the repository
-eco/flow/eco/follow_logic.sv           flow/eco/follow_logic.sv                                     the repository
-eco/flow/eco/follow_logic.sdc          flow/eco/follow_logic.sdc                                    the repository
-eco/flow/eco/follow_ports.txt          flow/eco/follow_ports.txt                                    the repository
-eco/scripts/eco_splice.py              scripts/eco_splice.py                                        the repository
+eco/flow/lib/eco_spares.tcl            flow/lib/eco_spares.tcl                                      the repository
+eco/flow/lib/spare_cells.tcl           flow/lib/spare_cells.tcl                                     the repository
+eco/flow/lib/eco_route.tcl             flow/lib/eco_route.tcl                                       the repository
+eco/flow/lib/eco_final.tcl             flow/lib/eco_final.tcl                                       the repository
 eco/flow/eco/pilot.tcl                 flow/eco/pilot.tcl                                           the repository
+eco/flow/eco/pilot_spares.tcl          flow/eco/pilot_spares.tcl                                    the repository
 eco/flow/g1125/eco_pilot.tcl           flow/g1125/eco_pilot.tcl                                     the repository
+eco/scripts/eco_cone.py                scripts/eco_cone.py                                          the repository
+eco/scripts/spare_synth_netlist.py     scripts/spare_synth_netlist.py                               the repository
 eco/eco/eco.mk                         eco/eco.mk                                                   the repository
-eco/eco/follow_rtl.patch               eco/follow_rtl.patch                                         the repository
-eco/eco/follow_bench.patch             eco/follow_bench.patch                                       the repository
 eco/eco/pilot_rtl.patch                eco/pilot_rtl.patch                                          the repository
 eco/eco/pilot_bench.patch              eco/pilot_bench.patch                                        the repository
 records/runs.rst                       runs/runs.rst                                                the repository
@@ -125,7 +124,7 @@ g1125-pilot/jcpr       jcpr       $(HANDOFF_GRADE_PILOT_DIR)/jcpr/final.def     
 endef
 
 # Layout targets that must be up to date with their sources
-HANDOFF_TARGETS := gds-part abstract-part gds-top follow-part follow-top eco-part eco-top
+HANDOFF_TARGETS := gds-part abstract-part gds-top eco-part eco-top
 
 handoff: export HANDOFF_TABLE = $(HANDOFF_FILES)
 handoff: export HANDOFF_NETLIST_TABLE = $(HANDOFF_NETLISTS)
@@ -134,7 +133,7 @@ handoff: scripts/handoff.py scripts/handoff_netlists.tcl
 # Check that no layout is out of date, without building any
 	@status=0; \
 	for target in $(HANDOFF_TARGETS); do \
-	  $(MAKE) --no-print-directory -q FOLLOW_FLOW_DIR=$(HANDOFF_BASE_DIR) ECO_FLOW_DIR=$(HANDOFF_PILOT_DIR) $$target \
+	  $(MAKE) --no-print-directory -q FLOW_DIR=$(HANDOFF_BASE_DIR) ECO_FLOW_DIR=$(HANDOFF_PILOT_DIR) $$target \
 	    || { echo "handoff: the products of make $$target are older than their sources; run make $$target"; status=1; }; \
 	done; \
 	$(grade_make) -q gds-part abstract-part gds-top \

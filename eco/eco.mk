@@ -1,18 +1,16 @@
-# Release 1.1: the follow ECO on the base, and the pilot ECO on it
+# The pilot revision: a metal-only ECO on the spare cells of the base
 
-# Patches of each revision
-# The follow change is the base revision of release 1.1. The pilot revision
-# carries it too, with its own patches applied after it.
-FOLLOW_PATCHES := eco/follow_rtl.patch eco/follow_bench.patch
+# Patches of the pilot revision
+# The base sources are the repository's own. The pilot revision is a copy of
+# them with these patches applied.
 PILOT_PATCHES := eco/pilot_rtl.patch eco/pilot_bench.patch
-FOLLOW_SRC := build/eco/follow-src
-ECO_SRC := build/eco/src
-ECO_PATCHES ?= $(FOLLOW_PATCHES) $(PILOT_PATCHES)
+ECO_SRC ?= build/eco/src
+ECO_PATCHES ?= $(PILOT_PATCHES)
 SOURCE_PERIOD_NS ?=
 SOURCE_GRADE ?=
 ECO_COPIED := rtl tb tests models designs design.json doc
 
-.PHONY: eco-sources follow-sources bench-follow bench-pilot
+.PHONY: eco-sources bench-pilot
 
 # Copy the base sources and apply a revision's patches: $(call eco_sources,DIR,PATCHES,PERIOD_NS,GRADE)
 # The design descriptions name their files from the project's root, so their
@@ -32,107 +30,49 @@ endef
 
 ECO_SOURCE_INPUTS := $(BASE_RTL_FILES) $(wildcard tb/* tests/* tests/cases/* models/*) doc/specification.rst design.json designs/jcpr_part.json
 
-follow-sources: $(FOLLOW_SRC)/design.json
 eco-sources: $(ECO_SRC)/design.json
-
-$(FOLLOW_SRC)/design.json: $(ECO_SOURCE_INPUTS) $(FOLLOW_PATCHES)
-	$(call eco_sources,$(FOLLOW_SRC),$(FOLLOW_PATCHES))
 
 $(ECO_SRC)/design.json: $(ECO_SOURCE_INPUTS) $(ECO_PATCHES)
 	$(call eco_sources,$(ECO_SRC),$(ECO_PATCHES),$(SOURCE_PERIOD_NS),$(SOURCE_GRADE))
 
-# Run every bench run of a revision in the simulator
-bench-follow: $(FOLLOW_SRC)/design.json
-	$(call simulate_bench,build/bench-follow,$(FOLLOW_SRC))
-
+# Run every bench run of the pilot revision in the simulator
 bench-pilot: $(ECO_SRC)/design.json
 	$(call simulate_bench,build/bench-pilot,$(ECO_SRC))
 
 # Each revision's sources, in the base order with new files behind
-patched_rtl = $(addprefix $(1)/,$(BASE_RTL_FILES) $(filter-out $(BASE_RTL_FILES),$(shell sed -n 's|^+++ b/\(rtl/.*\.sv\)$$|\1|p' $(2))))
-FOLLOW_RTL_FILES := $(call patched_rtl,$(FOLLOW_SRC),$(FOLLOW_PATCHES))
+patched_rtl = $(addprefix $(1)/,$(BASE_RTL_FILES) $(if $(2),$(filter-out $(BASE_RTL_FILES),$(shell sed -n 's|^+++ b/\(rtl/.*\.sv\)$$|\1|p' $(2)))))
 ECO_RTL_FILES := $(call patched_rtl,$(ECO_SRC),$(ECO_PATCHES))
 
-# Folders of the ECOs
-# Each ECO starts from the routed partition of the stage before it and writes
-# everything it makes into a flow folder of its own.
-FOLLOW_FLOW_DIR ?= build/flow-follow
-FOLLOW_BASE ?= $(FLOW_DIR)
-ECO_FLOW_DIR ?= build/flow-eco
-ECO_BASE ?= $(FOLLOW_FLOW_DIR)
-FOLLOW_PART_DIR := $(FOLLOW_FLOW_DIR)/jcpr_part
-FOLLOW_TOP_DIR := $(FOLLOW_FLOW_DIR)/jcpr
+# Folders of the ECO
+# The ECO starts from the base's final partition and writes everything it
+# makes into a flow folder of its own.
+ECO_FLOW_DIR ?= build/flow-pilot
+ECO_BASE ?= $(FLOW_DIR)
 ECO_PART_DIR := $(ECO_FLOW_DIR)/jcpr_part
 ECO_TOP_DIR := $(ECO_FLOW_DIR)/jcpr
 ECO_PART_VIEWS := $(ECO_PART_DIR)/views
 
-.PHONY: follow-synth follow-part follow-top eco-synth eco-part eco-top
+.PHONY: eco-synth eco-part eco-top
 
-# Synthesis of each revision's partition
-# This netlist is the reference for the revision's equivalence.
-follow-synth: $(FOLLOW_PART_DIR)/synth/jcpr_part.v
+# Synthesis of the pilot revision's partition
+# This netlist is the reference for the revision's equivalence. A metal-only
+# ECO keeps the base's gates, so the reference must build the unchanged
+# multipliers as the base did, or their bits stay undecided.
 eco-synth: $(ECO_PART_DIR)/synth/jcpr_part.v
 
-$(FOLLOW_PART_DIR)/synth/jcpr_part.v: $(FOLLOW_SRC)/design.json $(PART_SDC) tools/synth.tcl
-	$(call synthesize,jcpr_part,$(PART_SDC),$(FOLLOW_PART_DIR)/synth,,$(FOLLOW_RTL_FILES))
-
-$(ECO_PART_DIR)/synth/jcpr_part.v: $(ECO_SRC)/design.json $(PART_SDC) tools/synth.tcl
+$(ECO_PART_DIR)/synth/jcpr_part.v spare-equivalence spare-equivalence-swapped: private SYNTH_LIKE = $(ECO_BASE)/jcpr_part/synth/choices.txt
+# The base's synthesis writes its choices just before its netlist, so the
+# netlist stands for both: a rule for the choices alone would be out of date
+# by that half second, and make -q would call the pilot out of date.
+$(ECO_PART_DIR)/synth/jcpr_part.v: $(ECO_SRC)/design.json $(PART_SDC) tools/synth.tcl $(ECO_BASE)/jcpr_part/synth/jcpr_part.v
 	$(call synthesize,jcpr_part,$(PART_SDC),$(ECO_PART_DIR)/synth,,$(ECO_RTL_FILES))
-
-# Netlist of the follow ECO
-# The store restart is synthesized alone and spliced in front of the base's
-# own data inputs of the stores, so that the base keeps every gate of the
-# logic that did not change. The pilot ECO takes its whole synthesized netlist.
-$(FOLLOW_PART_DIR)/logic/jcpr_follow_eco.v: flow/eco/follow_logic.sv flow/eco/follow_logic.sdc rtl/jcpr_pkg.sv tools/synth.tcl
-	$(call synthesize,jcpr_follow_eco,flow/eco/follow_logic.sdc,$(FOLLOW_PART_DIR)/logic,,rtl/jcpr_pkg.sv flow/eco/follow_logic.sv)
-
-$(FOLLOW_PART_DIR)/base.v: $(FOLLOW_BASE)/jcpr_part/hold.odb
-	$(call layout_netlist,$<,$@)
-
-$(FOLLOW_PART_DIR)/eco_netlist.v: $(FOLLOW_PART_DIR)/base.v $(FOLLOW_PART_DIR)/logic/jcpr_follow_eco.v flow/eco/follow_ports.txt scripts/eco_splice.py
-	python3 scripts/eco_splice.py --base $(FOLLOW_PART_DIR)/base.v --logic $(FOLLOW_PART_DIR)/logic/jcpr_follow_eco.v \
-	  --map flow/eco/follow_ports.txt --out $@
-
-# ECO stage of one revision: $(call eco_stage,NAME,PART_DIR,BASE_FLOW_DIR,NETLIST,TOP_DIR)
-# The ECO edits the base's hold database and routes the touched nets. Hold
-# repair, fill, GDS and views then run as in the base flow. The top's layout
-# is the base top's, and only its GDS is merged again with the new partition,
-# whose abstract must equal the one the top was made with, since pins,
-# outline and macros are frozen.
-define eco_stage
-$(2)/route.odb: export BASE_DATABASE = $(3)/jcpr_part/hold.odb
-$(2)/route.odb: export ECO_NAME = $(1)
-$(2)/route.odb: $(3)/jcpr_part/hold.odb $(4) flow/lib/eco.tcl flow/eco/$(1).tcl $$(PART_FLOW)
-	$$(call layout,jcpr_part,eco,$(2),$(4),)
-
-$(2)/hold.odb: $(2)/route.odb flow/lib/hold_repair.tcl
-	$$(call layout,jcpr_part,hold_repair,$(2),,)
-
-$(2)/final.odb: $(2)/hold.odb flow/lib/final.tcl
-	$$(call layout,jcpr_part,final,$(2),,)
-
-$(2)/final.gds: $(2)/final.odb flow/lib/gds_merge.py
-	$$(call merge_gds,jcpr_part,$(2),$$(PART_MACRO_LEFS),)
-
-$(2)/views/jcpr_part.lef: $(2)/final.odb flow/lib/abstract.tcl
-	$$(call timing_view,jcpr_part,slow,$(2),)
-	$$(call timing_view,jcpr_part,fast,$(2),)
-	$$(call timing_view,jcpr_part,typical,$(2),)
-
-$(5)/final.def: $(FLOW_DIR)/jcpr/final.def
-	mkdir -p $(5)/synth
-	cp $(FLOW_DIR)/jcpr/synth/jcpr.v $(5)/synth/jcpr.v
-	cp $$< $$@
-
-$(5)/final.gds: $(5)/final.def $(2)/final.gds $(2)/views/jcpr_part.lef flow/lib/gds_merge.py
-	cmp $(FLOW_DIR)/jcpr_part/views/jcpr_part.lef $(2)/views/jcpr_part.lef
-	$$(call merge_gds,jcpr,$(5),$$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(2)/views/jcpr_part.lef,$(2)/final.gds)
-endef
 
 # Routing and final stage of a metal-only ECO: $(call metal_eco_stage,PART_DIR,BASE_FLOW_DIR,TOP_DIR)
 # Only the nets whose pins the spare wiring changed are routed, on the layers
 # of ECO_LAYERS, with every other wire held. The final stage adds no fill,
-# since the base's fill stays, and the top is handled as in a placement ECO.
+# since the base's fill stays. The top is the base top's layout, copied, and
+# only its GDS is merged again with the new partition, whose abstract must
+# equal the one the top was made with, since pins, outline and macros are frozen.
 ECO_LAYERS ?= M2-M3
 define metal_eco_stage
 $(1)/route.def: export ECO_DEF = $(1)/eco.def
@@ -164,54 +104,27 @@ $(3)/final.gds: $(3)/final.def $(1)/final.gds $(1)/views/jcpr_part.lef flow/lib/
 	$$(call merge_gds,jcpr,$(3),$$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(1)/views/jcpr_part.lef,$(1)/final.gds)
 endef
 
-$(eval $(call eco_stage,follow,$(FOLLOW_PART_DIR),$(FOLLOW_BASE),$(FOLLOW_PART_DIR)/eco_netlist.v,$(FOLLOW_TOP_DIR)))
-ifeq ($(ECO_METAL),1)
 $(eval $(call metal_eco_stage,$(ECO_PART_DIR),$(ECO_BASE),$(ECO_TOP_DIR)))
 
-# The revision's synthesis builds its operators as the base's did
-# A metal-only ECO keeps the base's gates, so the proof's reference must
-# build the unchanged multipliers as the base did, or their bits stay undecided.
-$(ECO_PART_DIR)/synth/jcpr_part.v spare-equivalence spare-equivalence-swapped: private SYNTH_LIKE = $(ECO_BASE)/jcpr_part/synth/choices.txt
-# The base's synthesis writes its choices just before its netlist, so the
-# netlist stands for both: a rule for the choices alone would be out of date
-# by that half second, and make -q would call the pilot out of date.
-$(ECO_PART_DIR)/synth/jcpr_part.v: $(ECO_BASE)/jcpr_part/synth/jcpr_part.v
-else
-$(eval $(call eco_stage,pilot,$(ECO_PART_DIR),$(ECO_BASE),$(ECO_PART_DIR)/synth/jcpr_part.v,$(ECO_TOP_DIR)))
-endif
-
-follow-part: $(FOLLOW_PART_DIR)/final.gds $(FOLLOW_PART_DIR)/views/jcpr_part.lef $(FOLLOW_PART_DIR)/synth/jcpr_part.v
-follow-top: $(FOLLOW_TOP_DIR)/final.gds
-eco-part: $(ECO_PART_DIR)/final.gds $(ECO_PART_VIEWS)/jcpr_part.lef
+eco-part: $(ECO_PART_DIR)/final.gds $(ECO_PART_VIEWS)/jcpr_part.lef $(ECO_PART_DIR)/eco_synth.v
 eco-top: $(ECO_TOP_DIR)/final.gds
 
-# Count the follow change's cone as the pilot ECO would copy it
-# Every gate in the fan-in of the changed stores is copied unless a net of the
-# base is proved equal to its output; this gave the count that chose the
-# spliced logic above.
-.PHONY: follow-cone
-follow-cone: $(FOLLOW_PART_DIR)/synth/jcpr_part.v $(FOLLOW_PART_DIR)/base.v scripts/eco_match.py
-	python3 scripts/eco_match.py --base $(FOLLOW_PART_DIR)/base.v --new $(FOLLOW_PART_DIR)/synth/jcpr_part.v \
-	  --liberty $(EQ_LIBS) --registers 'g_refine*.u_refine.store*' --out $(FOLLOW_PART_DIR)/cone_map.txt
+# Equivalence of each revision's final partition with its RTL
+# The pilot's proof pairs the registers one to one, on a copy without the spare
+# flops that the ECO left unused (PILOT_UNUSED_SPARE_FLOPS of them).
+.PHONY: equivalence-base equivalence-pilot
+PILOT_UNUSED_SPARE_FLOPS ?= 17
 
-# Equivalence of each ECO's routed partition with its revision's RTL
-# The hold database is the ECO's logic; the final stage adds only fill.
-.PHONY: equivalence-follow equivalence-pilot
-equivalence-follow: EQ_BUDGET_S = 900
-equivalence-follow: $(FOLLOW_PART_DIR)/hold.odb $(FOLLOW_PART_DIR)/synth/jcpr_part.v
-	$(call layout_netlist,$<,$(EQ_DIR)/jcpr_part.follow.v)
-	$(call equivalence,jcpr_part,$(PART_SDC),$(FOLLOW_PART_DIR)/synth/jcpr_part.v,$(EQ_DIR)/jcpr_part.follow.v,$(EQ_DIR)/jcpr_part_follow,$(FOLLOW_RTL_FILES))
+equivalence-base:
+	$(MAKE) --no-print-directory EQ_DIR=build/eq-base equivalence-final
 
-equivalence-pilot: EQ_BUDGET_S = 900
-equivalence-pilot: $(ECO_PART_DIR)/hold.odb $(ECO_PART_DIR)/synth/jcpr_part.v
-	$(call layout_netlist,$<,$(EQ_DIR)/jcpr_part.pilot.v)
-	$(call equivalence,jcpr_part,$(PART_SDC),$(ECO_PART_DIR)/synth/jcpr_part.v,$(EQ_DIR)/jcpr_part.pilot.v,$(EQ_DIR)/jcpr_part_pilot,$(ECO_RTL_FILES))
+equivalence-pilot: eco-sources
+	$(MAKE) --no-print-directory EQ_DIR=build/eq-pilot UNUSED_SPARE_FLOPS=$(PILOT_UNUSED_SPARE_FLOPS) spare-equivalence
 
 # Metal-only ECO on the spare cells of a base
 # The changed registers' fan-in is cut out of the revision's synthesis at the
-# base's register outputs and ports, as the placement ECO copies it, mapped
-# onto the spare cell types, proved equal to the cut, and wired onto free
-# spares of the base's final partition. The revision's synthesis stays the
+# base's register outputs and ports, mapped onto the spare cell types, proved
+# equal to the cut, and wired onto free spares of the base's final partition. The revision's synthesis stays the
 # reference of its equivalence.
 SPARE_ECO_NAME := pilot_spares
 SPARE_DIR = $(ECO_PART_DIR)/spares
@@ -262,9 +175,6 @@ $(ECO_PART_DIR)/eco_synth.v: $(ECO_PART_DIR)/eco.odb $(ECO_BASE)/jcpr_part/synth
 	python3 scripts/spare_synth_netlist.py --base $(ECO_BASE)/jcpr_part/synth/jcpr_part.v --logic $(SPARE_DIR)/pilot_spares.v \
 	  --boundary $(SPARE_DIR)/boundary.txt --spares $(ECO_PART_DIR)/reports/eco_spares.txt --out $@
 
-ifeq ($(ECO_METAL),1)
-eco-part: $(ECO_PART_DIR)/eco_synth.v
-endif
 
 # Equivalence of the wired spares with the revision's RTL
 # The proof reads a copy of the netlist in which each spare flop bears the

@@ -65,8 +65,8 @@ $(PART_DIR)/floorplan.odb: $(PART_DIR)/synth/jcpr_part.v flow/lib/floorplan.tcl 
 $(PART_DIR)/scan.odb: $(PART_DIR)/floorplan.odb flow/lib/scan_swap.tcl
 	$(call layout,jcpr_part,scan_swap,$(PART_DIR),,)
 
-# A grade's partition may take spare cells after global placement.
-PART_SPARES := $(if $(FLOW_GRADE),flow/lib/spares.tcl)
+# The partition takes its spare cells after global placement.
+PART_SPARES := flow/lib/spares.tcl
 
 $(PART_DIR)/global.odb: $(PART_DIR)/scan.odb flow/lib/global_place.tcl $(PART_SPARES)
 	$(call layout,jcpr_part,global_place,$(PART_DIR),,)

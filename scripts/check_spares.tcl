@@ -13,9 +13,11 @@ proc item {name passed text} {
 }
 
 # Read the pool
-source $project_dir/flow/g1125/jcpr_part.tcl
+set lib_dir $platform_dir/lib/NLDM
+set ::env(NETLIST) ""
+source $project_dir/flow/jcpr_part/setup.tcl
 if {![info exists spare_pool]} {
-  item spare_pool 0 "no spare_pool in flow/g1125/jcpr_part.tcl"
+  item spare_pool 0 "no spare_pool in flow/jcpr_part/setup.tcl"
   exit 1
 }
 

@@ -1,4 +1,4 @@
-# Partition jcpr_part: implementation settings
+# Partition jcpr_part, 1.0625 GHz grade, base revision
 include = "signoff/jcpr_part.limits.toml"
 design = "designs/jcpr_part.json"
 

@@ -1,4 +1,4 @@
-# Partition jcpr_part, 1.125 GHz grade, base revision: release 1.1's base sources laid out at 888 ps
+# Partition jcpr_part, 1.125 GHz grade, base revision: the base sources laid out at 888 ps
 include = "signoff/jcpr_part_g1125.limits.toml"
 design = "build/grade/src/designs/jcpr_part.json"
 

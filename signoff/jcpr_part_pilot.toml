@@ -1,11 +1,18 @@
-# Partition jcpr_part, release 1.1 pilot revision: pilot ECO on the follow partition
+# Partition jcpr_part, 1.0625 GHz grade, pilot revision: metal-only pilot ECO on the grade's base partition
 include = "signoff/jcpr_part.limits.toml"
 design = "build/eco/src/designs/jcpr_part.json"
 
+# The synthesized netlist is the ECO's own: the base's synthesis with the
+# mapped pilot logic spliced in on its spares (scripts/spare_synth_netlist.py),
+# from which the layout is made. The revision's normal synthesis builds the
+# four multipliers of subcarrier 1 otherwise than the base did, and the
+# equivalence left 27 of their product bits undecided against the base's
+# gates, also at three times the patience; the rtl check proves the layout
+# against the revision's RTL.
 [files]
-synth = "build/flow-eco/jcpr_part/synth/jcpr_part.v"
-def = "build/flow-eco/jcpr_part/final.def"
-gds = "build/flow-eco/jcpr_part/final.gds"
+synth = "build/flow-pilot/jcpr_part/eco_synth.v"
+def = "build/flow-pilot/jcpr_part/final.def"
+gds = "build/flow-pilot/jcpr_part/final.gds"
 
 # Modes, each with its own constraints
 [[mode]]
@@ -59,26 +66,37 @@ model = ["models/fakeregfile_64x64.v"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after the first global placement; the ECO puts the pilot tracker's flops into an existing chain"
+reason = "scan chains are stitched after the first global placement; the pilot tracker's flops are spare flops, already in the chains"
 
-# The ECO keeps the base's pins, outline, macros and clock tree
-# It starts from the follow ECO's routed partition before fill. Run with
-# -D base=FOLDER where the ECO was made on another base's flow folder.
+# The ECO keeps the base's cells, places, pins, outline, clock tree and upper layers
+# It is a metal-only change on the spare cells of the grade's final base
+# partition, fill included: connections and the wires of the ECO's nets change,
+# on M1 to M3 and their vias. Run with -D base=FOLDER where the ECO was made on
+# another base's flow folder.
 [vars]
-base = "build/flow-follow"
+base = "build/flow"
 
 [frozen]
-start = "$base/jcpr_part/hold.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_pilot.*", "hold4453", "hold3801"]
-reason = "the pilot tracker's new flops hang on existing clock leaf nets, and the base's two hold cells in front of slip reference registers drive nothing once the multiplexer takes their place, so the ECO removes them (listed by flow/lib/eco.tcl in reports/eco_changes.txt)"
+start = "$base/jcpr_part/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
+layers = ["V3", "M4", "V4", "M5", "V5", "M6"]
+reason = "the pilot revision is a metal-only ECO on the base's spare cells, so every cell, fill included, keeps its place, and the ECO's nets are routed on M3 and below"
 
 # ECO limits of the pilot revision
+# The spares used are counted by the project's own check (make check-spares-used,
+# at most 150), since sign-off has no figure for them.
 [[goal]]
 figure = "cells_added"
-max = 150
+max = 0
 
 [[goal]]
-figure = "cells_moved_pct"
-value = "100.0 * cells_moved / placed_cells"
-max = 1.0
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0

@@ -10,14 +10,15 @@ MUTANT_TEST_11 := reset_strobe_tb
 MUTANT_TEST_108 := track_wrap_tb
 MUTANT_FORMAL := 16 110
 
-mutant_files = $(patsubst $(FOLLOW_SRC)/%,$(MUTANT_DIR)/$(1)/src/%,$(FOLLOW_RTL_FILES))
+MUTANT_SRC := .
+mutant_files = $(addprefix $(MUTANT_DIR)/$(1)/src/,$(BASE_RTL_FILES))
 
 .PHONY: mutants-settled mutants-formal-negative $(addprefix mutant-,$(MUTANTS)) $(addprefix mutant-negative-,$(MUTANT_FORMAL))
 
 # Settle every mutant and list the verdicts
 # A mutant's own target prints its verdict and keeps it, also when it fails, so
 # that every mutant runs. This target then fails if any is neither proved nor killed.
-mutants-settled: follow-sources $(addprefix mutant-,$(MUTANTS))
+mutants-settled: $(addprefix mutant-,$(MUTANTS))
 	@echo "mutants-settled: verdicts of $(words $(MUTANTS)) mutants"
 	@status=0; \
 	for mutant in $(MUTANTS); do \
@@ -30,17 +31,17 @@ mutants-settled: follow-sources $(addprefix mutant-,$(MUTANTS))
 define mutant_source
 	rm -rf $(MUTANT_DIR)/$(1)
 	mkdir -p $(MUTANT_DIR)/$(1)/src
-	cp -r $(FOLLOW_SRC)/rtl $(MUTANT_DIR)/$(1)/src/
+	cp -r $(MUTANT_SRC)/rtl $(MUTANT_DIR)/$(1)/src/
 	patch -d $(MUTANT_DIR)/$(1)/src -p1 --quiet --no-backup-if-mismatch < tests/mutants/mutant_$(1).patch
-	! diff -rq $(FOLLOW_SRC)/rtl $(MUTANT_DIR)/$(1)/src/rtl > /dev/null
+	! diff -rq $(MUTANT_SRC)/rtl $(MUTANT_DIR)/$(1)/src/rtl > /dev/null
 endef
 
 # Prove a mutant equal to the RTL
 define mutant_proved
-mutant-$(1): follow-sources
+mutant-$(1):
 	$$(call mutant_source,$(1))
 	@echo "mutant $(1): proof against the RTL"
-	@( $$(call mutant_proof,$(MUTANT_DIR)/$(1)/proof,$$(FOLLOW_RTL_FILES),$$(call mutant_files,$(1))) ) \
+	@( $$(call mutant_proof,$(MUTANT_DIR)/$(1)/proof,$$(BASE_RTL_FILES),$$(call mutant_files,$(1))) ) \
 	  && echo "PASS mutant $(1): proved equal" > $(MUTANT_DIR)/$(1)/verdict \
 	  || echo "FAIL mutant $(1): not proved, and no test kills it" > $(MUTANT_DIR)/$(1)/verdict
 	@cat $(MUTANT_DIR)/$(1)/verdict
@@ -48,13 +49,13 @@ endef
 
 # Kill a mutant by a test that the RTL passes and the mutant fails
 define mutant_killed
-mutant-$(1): follow-sources
+mutant-$(1):
 	$$(call mutant_source,$(1))
 	@echo "mutant $(1): $(2) on the RTL"
-	@( $$(call simulate_mutant_test,$(2),$(MUTANT_DIR)/$(1)/rtl.log,$$(FOLLOW_RTL_FILES),$$(FOLLOW_SRC)) ) \
+	@( $$(call simulate_mutant_test,$(2),$(MUTANT_DIR)/$(1)/rtl.log,$$(BASE_RTL_FILES),$$(MUTANT_SRC)) ) \
 	  && tail -1 $(MUTANT_DIR)/$(1)/rtl.log | grep -q ' PASS$$$$'; echo $$$$? > $(MUTANT_DIR)/$(1)/rtl.status
 	@echo "mutant $(1): $(2) on the mutant"
-	@( $$(call simulate_mutant_test,$(2),$(MUTANT_DIR)/$(1)/mutant.log,$$(call mutant_files,$(1)),$$(FOLLOW_SRC)) ) \
+	@( $$(call simulate_mutant_test,$(2),$(MUTANT_DIR)/$(1)/mutant.log,$$(call mutant_files,$(1)),$$(MUTANT_SRC)) ) \
 	  && tail -1 $(MUTANT_DIR)/$(1)/mutant.log | grep -q ' FAIL$$$$'; echo $$$$? > $(MUTANT_DIR)/$(1)/mutant.status
 	@if [ "$$$$(cat $(MUTANT_DIR)/$(1)/rtl.status)$$$$(cat $(MUTANT_DIR)/$(1)/mutant.status)" = 00 ]; then \
 	  echo "PASS mutant $(1): killed by $(2)"; \
@@ -69,7 +70,7 @@ endef
 # harness in tests/formal bound into the partition. The harness says why its
 # assertions show the mutant equal to the RTL.
 define mutant_formal
-mutant-$(1): follow-sources
+mutant-$(1):
 	$$(call mutant_source,$(1))
 	@echo "mutant $(1): formal proof against the RTL from reset"
 	@( $$(call formal_inputs,$(1),proof,$(MUTANT_DIR)/$(1)/src) && $$(call formal_run,$(1),proof) ) \
@@ -101,9 +102,9 @@ FORMAL_BOXES := jcpr_search_lane jcpr_metric_align jcpr_symbol_delay jcpr_estima
 
 # A copy of the revision's RTL with one mutant's patch: $(call formal_mutant_source,MUTANT,DIR)
 define formal_mutant_source
-	rm -rf $(2) && mkdir -p $(2) && cp -r $(FOLLOW_SRC)/rtl $(2)/ && \
+	rm -rf $(2) && mkdir -p $(2) && cp -r $(MUTANT_SRC)/rtl $(2)/ && \
 	patch -d $(2) -p1 --quiet --no-backup-if-mismatch < tests/mutants/mutant_$(1).patch && \
-	! diff -rq $(FOLLOW_SRC)/rtl $(2)/rtl > /dev/null
+	! diff -rq $(MUTANT_SRC)/rtl $(2)/rtl > /dev/null
 endef
 
 # Inputs of one sby task: $(call formal_inputs,MUTANT,TASK,MUTANT_SOURCE_DIR)
@@ -114,14 +115,14 @@ define formal_inputs
 	rm -rf $(FORMAL_DIR)/$(1)/$(2) $(FORMAL_DIR)/$(1)/$(2)-in $(FORMAL_DIR)/$(1)/$(2).log $(FORMAL_DIR)/$(1)/$(2).sby && \
 	mkdir -p $(FORMAL_DIR)/$(1)/$(2)-in && \
 	for module in $(FORMAL_BOXES); do \
-	  { echo "(* blackbox *)" && sed -n '/^module/,/^);/p' $(FOLLOW_SRC)/rtl/$$module.sv && echo "endmodule"; } || exit 1; \
+	  { echo "(* blackbox *)" && sed -n '/^module/,/^);/p' $(MUTANT_SRC)/rtl/$$module.sv && echo "endmodule"; } || exit 1; \
 	done > $(FORMAL_DIR)/$(1)/$(2)-in/blackboxes.sv && \
 	[ "$$(grep -c '^);$$' $(FORMAL_DIR)/$(1)/$(2)-in/blackboxes.sv)" = "$(words $(FORMAL_BOXES))" ] && \
 	! grep -vE '^(\(\* blackbox \*\)|module [a-z0-9_]+( \()?|  import jcpr_pkg::\*;|\(|  (input|output) .*|\);|endmodule)$$' \
 	  $(FORMAL_DIR)/$(1)/$(2)-in/blackboxes.sv && \
 	$(call formal_inputs_$(1),$(FORMAL_DIR)/$(1)/$(2)-in,$(3)) && \
 	{ cat tests/formal/mutant_$(1).sby && echo && echo "[files]" && \
-	  readlink -f $(addprefix $(FOLLOW_SRC)/rtl/,$(addsuffix .sv,$(FORMAL_RTL))) $(FOLLOW_SRC)/models/ICGx1_ASAP7_75t_R.v \
+	  readlink -f $(addprefix $(MUTANT_SRC)/rtl/,$(addsuffix .sv,$(FORMAL_RTL))) $(MUTANT_SRC)/models/ICGx1_ASAP7_75t_R.v \
 	    $(FORMAL_DIR)/$(1)/$(2)-in/* tests/formal/mutant_$(1)_check.sv; } > $(FORMAL_DIR)/$(1)/$(2).sby
 endef
 
@@ -129,11 +130,11 @@ endef
 # mutant, and a check that the mutant calls saturate_mutated only on lane 0
 # of subcarrier 2 and changes no file but jcpr_refine.sv and jcpr_part.sv
 define formal_inputs_16
-	[ "$$(diff -rq $(FOLLOW_SRC)/rtl $(2)/rtl | wc -l)" = 2 ] && \
+	[ "$$(diff -rq $(MUTANT_SRC)/rtl $(2)/rtl | wc -l)" = 2 ] && \
 	grep -qF 'jcpr_refine #(.SUBCARRIER(k)) u_refine (' $(2)/rtl/jcpr_part.sv && \
 	grep -qF '(SUBCARRIER == 2 && p == 0) ? saturate_mutated(-part_i) : saturate(-part_i)' $(2)/rtl/jcpr_refine.sv && \
 	[ "$$(grep -c 'saturate_mutated(' $(2)/rtl/jcpr_refine.sv)" = 2 ] && \
-	{ sed -n '/^  function automatic logic \[7:0\] saturate(/,/^  endfunction/p' $(FOLLOW_SRC)/rtl/jcpr_refine.sv && \
+	{ sed -n '/^  function automatic logic \[7:0\] saturate(/,/^  endfunction/p' $(MUTANT_SRC)/rtl/jcpr_refine.sv && \
 	  sed -n '/^  function automatic logic \[7:0\] saturate_mutated(/,/^  endfunction/p' $(2)/rtl/jcpr_refine.sv; \
 	} > $(1)/mutant_16_functions.svh && \
 	[ "$$(grep -c '^  endfunction$$' $(1)/mutant_16_functions.svh)" = 2 ]
@@ -143,11 +144,11 @@ endef
 # nothing else, and that settle_count has no reader in the RTL but its own
 # update and settled (declaration, reset, increment and compare)
 define formal_inputs_110
-	[ "$$(diff -rq $(FOLLOW_SRC)/rtl $(2)/rtl | wc -l)" = 1 ] && \
+	[ "$$(diff -rq $(MUTANT_SRC)/rtl $(2)/rtl | wc -l)" = 1 ] && \
 	grep -qF "settle_count <= (settle_count ^ SETTLE_W'(4)) + 1'b1;" $(2)/rtl/jcpr_part.sv && \
-	[ "$$(grep -lw settle_count $(FOLLOW_SRC)/rtl/*.sv)" = "$(FOLLOW_SRC)/rtl/jcpr_part.sv" ] && \
-	[ "$$(grep -cw settle_count $(FOLLOW_SRC)/rtl/jcpr_part.sv)" = 4 ] && \
-	grep -qF "assign settled = (settle_count == SETTLE_W'(SETTLE_EDGES));" $(FOLLOW_SRC)/rtl/jcpr_part.sv
+	[ "$$(grep -lw settle_count $(MUTANT_SRC)/rtl/*.sv)" = "$(MUTANT_SRC)/rtl/jcpr_part.sv" ] && \
+	[ "$$(grep -cw settle_count $(MUTANT_SRC)/rtl/jcpr_part.sv)" = 4 ] && \
+	grep -qF "assign settled = (settle_count == SETTLE_W'(SETTLE_EDGES));" $(MUTANT_SRC)/rtl/jcpr_part.sv
 endef
 
 # Run one sby task: $(call formal_run,MUTANT,TASK)
@@ -193,7 +194,7 @@ endef
 # Run each formal proof with a false invariant, which must fail
 # A mutant's own target prints its verdict and keeps it in its folder; this
 # target then fails if any false invariant was not refuted.
-mutants-formal-negative: follow-sources $(addprefix mutant-negative-,$(MUTANT_FORMAL))
+mutants-formal-negative: $(addprefix mutant-negative-,$(MUTANT_FORMAL))
 	@echo "mutants-formal-negative: verdicts of $(words $(MUTANT_FORMAL)) runs with a false invariant"
 	@status=0; \
 	for mutant in $(MUTANT_FORMAL); do \
@@ -203,7 +204,7 @@ mutants-formal-negative: follow-sources $(addprefix mutant-negative-,$(MUTANT_FO
 	exit $$status
 
 define mutant_formal_negative
-mutant-negative-$(1): follow-sources
+mutant-negative-$(1):
 	@echo "mutant $(1): proof with a false invariant, which must fail"
 	@( $$(call formal_mutant_source,$(1),$(FORMAL_DIR)/$(1)/negative-src) \
 	   && $$(call formal_inputs,$(1),negative,$(FORMAL_DIR)/$(1)/negative-src) && $$(call formal_run,$(1),negative) ) \

@@ -1,30 +1,25 @@
 # Accumulator wrap of the refinement
 
 # The partition test tests/wrap_edge_tb.sv runs beside the model of the same
-# revision, on sources of its own. The grade's sources carry the wrap patch
-# after the follow patches and before the pilot patches, and must pass at
-# threshold 39 and, in the base revision, at 80. Release 1.1 keeps the wrap
-# of every edge, so its pilot revision at 39 and its base at 80 are listed
-# misses that must fail on the edge of the case, the wrap edge that the
-# testbench names, and on its subcarrier.
+# revision, on sources of its own. Both revisions must pass at threshold 39
+# and the base also at 80, which only the partition's port takes. The same
+# sources with eco/wrap_rtl.patch taken back wrap on every edge, and must fail
+# on the wrap edge that the testbench names, and on its subcarrier, which
+# shows that the test sees the fault.
 WRAP_DIR := build/wrap
 WRAP_SRC := $(WRAP_DIR)/src
 WRAP_RTL_PATCH ?= eco/wrap_rtl.patch
 WRAP_TEST ?= tests/wrap_edge_tb.sv
-WRAP_PATCHES = $(FOLLOW_PATCHES) $(WRAP_RTL_PATCH)
-WRAP_PILOT_PATCHES = $(WRAP_PATCHES) $(PILOT_PATCHES)
 
-# Sources of each revision: grade-base, grade-pilot, 1.1-base, 1.1-pilot
-wrap_patches_grade-base = $(WRAP_PATCHES)
-wrap_patches_grade-pilot = $(WRAP_PILOT_PATCHES)
-wrap_patches_1.1-base = $(FOLLOW_PATCHES)
-wrap_patches_1.1-pilot = $(FOLLOW_PATCHES) $(PILOT_PATCHES)
+# Sources of each revision: base, pilot, nowrap-base, nowrap-pilot
+wrap_patches_base =
+wrap_patches_pilot = $(PILOT_PATCHES)
+wrap_patches_nowrap-base =
+wrap_patches_nowrap-pilot = $(PILOT_PATCHES)
 
-$(WRAP_SRC)/grade-%/design.json: $(ECO_SOURCE_INPUTS) $(WRAP_PILOT_PATCHES)
-	$(call eco_sources,$(WRAP_SRC)/grade-$*,$(wrap_patches_grade-$*),$(GRADE_PERIOD_NS),$(GRADE))
-
-$(WRAP_SRC)/1.1-%/design.json: $(ECO_SOURCE_INPUTS) $(FOLLOW_PATCHES) $(PILOT_PATCHES)
-	$(call eco_sources,$(WRAP_SRC)/1.1-$*,$(wrap_patches_1.1-$*))
+$(WRAP_SRC)/%/design.json: $(ECO_SOURCE_INPUTS) $(PILOT_PATCHES) $(WRAP_RTL_PATCH)
+	$(call eco_sources,$(WRAP_SRC)/$*,$(wrap_patches_$*))
+	$(if $(findstring nowrap,$*),patch -R -d $(WRAP_SRC)/$* -p1 --quiet --no-backup-if-mismatch < $(WRAP_RTL_PATCH))
 
 # Test files of a revision beside a design: $(call wrap_files,REVISION,DESIGN_FILES)
 wrap_files = $(2) $(WRAP_SRC)/$(1)/tb/jcpr_model_part.sv $(WRAP_SRC)/$(1)/tb/jcpr_random.sv $(WRAP_TEST)
@@ -33,7 +28,7 @@ wrap_rtl = $(call patched_rtl,$(WRAP_SRC)/$(1),$(wrap_patches_$(1))) \
 wrap_plusargs = +threshold=$(2) $(if $(findstring pilot,$(1)),+pilots)
 
 # Runs: revision, threshold and expected verdict
-WRAP_RUNS := grade-base:39:PASS grade-base:80:PASS grade-pilot:39:PASS 1.1-pilot:39:FAIL 1.1-base:80:FAIL
+WRAP_RUNS := base:39:PASS base:80:PASS pilot:39:PASS nowrap-pilot:39:FAIL nowrap-base:80:FAIL
 
 # Judge a run's log against its expected verdict
 # An expected failure counts only with a verdict, on the wrap edge and its subcarrier.
@@ -53,7 +48,7 @@ endef
 .PHONY: test-wrap test-wrap-netlist
 
 # Run every listed run, print one line each, and fail if any is not as listed
-test-wrap: $(addsuffix /design.json,$(addprefix $(WRAP_SRC)/,grade-base grade-pilot 1.1-base 1.1-pilot))
+test-wrap: $(addsuffix /design.json,$(addprefix $(WRAP_SRC)/,base pilot nowrap-base nowrap-pilot))
 	@status=0; \
 	$(foreach run,$(WRAP_RUNS),$(call wrap_run,$(word 1,$(subst :, ,$(run))),$(word 2,$(subst :, ,$(run))),$(word 3,$(subst :, ,$(run))))) \
 	exit $$status
@@ -66,11 +61,10 @@ wrap_run = echo "test-wrap: $(1) sources, threshold $(2), expected $(3)"; \
 
 # The test on a netlist of the partition, with the kit's cell models
 # WRAP_NETLIST names the netlist files, and WRAP_REVISION the sources whose
-# package and model go with them (grade-pilot for the grade's pilot ECO,
-# grade-base for its base). Each run listed for that revision must end as
+# package and model go with them (pilot for a pilot ECO, base for a base). Each run listed for that revision must end as
 # listed there.
 WRAP_NETLIST ?=
-WRAP_REVISION ?= grade-pilot
+WRAP_REVISION ?= pilot
 WRAP_CELL_MODELS := $(WRAP_DIR)/cells.v
 
 $(WRAP_CELL_MODELS): scripts/cell_models.tcl
@@ -89,10 +83,12 @@ wrap_netlist_run = echo "test-wrap-netlist: $(WRAP_NETLIST) with the $(WRAP_REVI
   line=$$( $(call wrap_judge,$(WRAP_DIR)/netlist/$(WRAP_REVISION)-$(1).log,wrap_edge netlist $(WRAP_REVISION) threshold $(1),$(2)) ); \
   echo "$$line"; case "$$line" in PASS*) ;; *) status=1 ;; esac;
 
-# The test on both final netlists of the 1.125 GHz grade
-.PHONY: test-wrap-grade-netlists
-test-wrap-grade-netlists:
+# The test on the four final netlists of both grades
+.PHONY: test-wrap-final-netlists
+test-wrap-final-netlists:
 	@status=0; \
-	$(MAKE) --no-print-directory test-wrap-netlist WRAP_REVISION=grade-base WRAP_NETLIST=$(GRADE_FLOW_DIR)/jcpr_part/final.v || status=1; \
-	$(MAKE) --no-print-directory test-wrap-netlist WRAP_REVISION=grade-pilot WRAP_NETLIST=$(GRADE_PILOT_FLOW_DIR)/jcpr_part/final.v || status=1; \
+	$(MAKE) --no-print-directory test-wrap-netlist WRAP_REVISION=base WRAP_NETLIST=$(FLOW_DIR)/jcpr_part/final.v || status=1; \
+	$(MAKE) --no-print-directory test-wrap-netlist WRAP_REVISION=pilot WRAP_NETLIST=$(ECO_FLOW_DIR)/jcpr_part/final.v || status=1; \
+	$(MAKE) --no-print-directory test-wrap-netlist WRAP_REVISION=base WRAP_NETLIST=$(GRADE_FLOW_DIR)/jcpr_part/final.v || status=1; \
+	$(MAKE) --no-print-directory test-wrap-netlist WRAP_REVISION=pilot WRAP_NETLIST=$(GRADE_PILOT_FLOW_DIR)/jcpr_part/final.v || status=1; \
 	exit $$status

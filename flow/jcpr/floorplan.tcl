@@ -40,7 +40,7 @@ set west_width [expr {max($west_rows, $west_share * $column_area / $stack_height
 set east_width [expr {max($min_tap_row, (1.0 - $west_share) * $column_area / $stack_height)}]
 set west_width [expr {ceil($west_width / $site_width) * $site_width}]
 set east_width [expr {ceil($east_width / $site_width) * $site_width}]
-# Keep the columns of the 1.0625 GHz grade where the settings name them
+# Keep the columns that the settings name
 if {[info exists fixed_column_widths]} {
   lassign $fixed_column_widths west_width east_width
 }

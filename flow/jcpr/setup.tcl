@@ -22,6 +22,9 @@ set channel_height 8.0
 # register file, which the placer puts at the top of the west column.
 set north_strip_height 8.1
 set west_share 0.70
+# Both speed grades keep the columns beside the partition stack that the
+# first layout sized from its netlist, so they share one outline.
+set fixed_column_widths {25.38 14.04}
 # A row shorter than this gets no tap cell.
 set min_tap_row 14.0
 

@@ -24,7 +24,7 @@ set core_area [expr {($cell_area * $placement_growth + $macro_area) / $utilizati
 set core_height [expr {max($min_core_height, sqrt($core_area / $max_aspect) * $core_margin)}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
-# Keep the outline of the 1.0625 GHz grade where the settings name its core
+# Keep the core that the settings name
 if {[info exists fixed_core_size]} {
   lassign $fixed_core_size core_width core_height
 }

@@ -1,97 +1,0 @@
-# Partition jcpr_part, release 1.1 base revision: follow ECO on the 1.0 routed partition
-include = "signoff/jcpr_part.limits.toml"
-design = "build/eco/follow-src/designs/jcpr_part.json"
-
-[files]
-synth = "build/flow-follow/jcpr_part/synth/jcpr_part.v"
-def = "build/flow-follow/jcpr_part/final.def"
-gds = "build/flow-follow/jcpr_part/final.gds"
-
-# Modes, each with its own constraints
-[[mode]]
-name = "func"
-sdc = ["constraints/jcpr_part.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/jcpr_part.shift.sdc"]
-
-# Port budgets of the partition
-# Each port is registered in the partition and in the top, so the wire between
-# the two registers has one period, split about evenly; see the floorplan document.
-[[timing.port]]
-name = ["sym_in*", "valid_in", "strobe_in", "est_in*", "align_delay*", "threshold*", "part_index*", "rst_n", "scan_in*", "scan_en"]
-modes = ["func"]
-input_ns = [0.0, 0.47]
-
-[[timing.port]]
-name = ["metric_out*", "sym_out*", "valid_out", "strobe_out", "slip_out*", "scan_out*"]
-modes = ["func"]
-output_ns = [0.0, 0.47]
-
-# Shift at 100 MHz, half the period outside
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
-
-# Drive and load as at the top's pins
-[[timing.port]]
-name = "*"
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 4.0
-
-# Memories with the project's own models, since the kit's have other ports
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["models/fakeregfile_128x64.v"]
-
-[[macro]]
-name = "fakeregfile_32x46"
-model = ["models/fakeregfile_32x46.v"]
-
-# The top's history memory, which the top's bench around the partition needs
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["models/fakeregfile_64x64.v"]
-
-# Scan is stitched after placement
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched after the first global placement; the follow ECO adds no flop and leaves the chains as they are"
-
-# Pins kept for the pilot revision
-[[allow]]
-what = "unread_input"
-names = ["part_index"]
-reason = "the pilot revision reads the partition number; the ECO freezes pins, so the pins exist from the first netlist"
-
-# Refinement code for the pilot revision
-[[coverage.exclude]]
-module = "jcpr_refine"
-text = ["qe <= (quadrant_error[0] == quadrant_error[1])", "if (qe != 2'd0) begin"]
-reason = "in this revision the slip reference is the decision of the derotated point itself, so the quadrant error of both polarizations is always 0 and qe is never 1, 2 or 3; only the pilot revision's known pilot points reach this branch, which the forced-reference test (make bench-forced-ref) drives in the RTL"
-
-# The ECO keeps the base's pins, outline, macros and clock tree
-# It starts from the 1.0 routed partition before fill. Run with
-# -D base=FOLDER where the ECO was made on another base's flow folder.
-[vars]
-base = "build/flow"
-
-[frozen]
-start = "$base/jcpr_part/hold.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the follow ECO puts its store restart logic in front of the stores' existing data inputs and moves no cell of the base; its cells are named follow_* (listed by flow/lib/eco.tcl in reports/eco_changes.txt)"
-
-# ECO limits of the follow change
-[[goal]]
-figure = "cells_added"
-max = 150
-
-[[goal]]
-figure = "cells_moved_pct"
-value = "100.0 * cells_moved / placed_cells"
-max = 1.0
