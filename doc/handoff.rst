@@ -5,58 +5,45 @@ Joint carrier phase recovery: hand-off
 32 symbols a cycle, in ASAP7. It is a hardened top level that holds four
 copies of the hardened partition ``jcpr_part`` and 26 memory macros. You
 receive both levels as layouts, netlists, parasitics and constraints, in two
-speed grades (1.0625 GHz and 1.125 GHz) of two revisions each. The function is described in
-``doc/specification.rst``, and the ports, registers and resets in
-``doc/interface.rst``.
+speed grades (1.0625 GHz and 1.125 GHz) of two revisions each. The function
+is described in the specification, and the ports, registers and resets in
+the interface description.
 
 Revisions
 ---------
 
-Release 1.1 ships two revisions, and they differ only inside the partition.
-In the base revision the refinement checks each subcarrier for a
+Each speed grade ships two revisions, and they differ only inside the
+partition. In the base revision the refinement checks each subcarrier for a
 quarter-turn slip against its own decisions, and pilot symbols, if the
 transmitter sends any, are treated as data. In the pilot revision the slip
 check compares with the known QPSK pilot points on the pilot positions, so a
 subcarrier that is locked a quarter turn off is turned back at its first
-pilot (``doc/pilot_revision.rst``).
+pilot (see "Pilot revision").
 
-Both revisions of 1.1 carry the follow change over release 1.0. In release
-1.0 a step of the common estimate against the steps still stored in a
-refinement was netted against them, and the stored steps had often been
-followed already by the tracking loop. When the laser phase turned fast, too
-little was then left to give back, and the angle lagged by up to 27 degrees
-(``runs/r17_follow.rst``). In 1.1 such a step starts the store again at one
-coarse step in its direction, so the angle follows the estimate through the
-turn. The change is an ECO on release 1.0's routed partition (the follow
-ECO), and the pilot revision is a second ECO on that one. Each keeps the
-pins, outline, macros, power grid, placement and clock tree of its start,
-and both tops are the 1.0 top merged with their partition's GDS
-(``runs/r18_eco.rst``). All revisions therefore have the same ports,
-register map, outline, pins, bumps and clock tree, and any one drops into
-the same place in the chip. Release 1.0's base revision stays buildable from
-the sources as they are, since it is the start of both ECOs.
+The base partition of each grade carries 440 spare cells in four clusters
+beside the slip-check registers, and the pilot revision is a metal-only ECO
+on them. The pilot logic is cut from the pilot revision's synthesis, mapped
+onto the spare types, proved equal to the cut and wired onto free spares.
+No cell is added, removed or moved, and the pilot revision needs new M1, V1,
+M2, V2 and M3 masks only, on the base's set. Each pilot top is its base
+top's layout with the pilot partition's GDS merged in. All revisions of a
+grade therefore have the same ports, register map, outline, pins, bumps and
+clock tree, and any one drops into the same place in the chip. You can
+approve the pilot format after the base's masks are made, at the price of
+those five masks. The number of spares that the pilot uses in each grade is
+in ``README.md``.
 
 Speed grades
 ------------
 
-The 1.0625 GHz grade (941 ps, for 34 GS/s converters) is release 1.1's
-layout. The 1.125 GHz grade (888 ps, for 36 GS/s converters) is a layout of
-its own, synthesized and placed at its own clock from the same base sources
-(release 1.0's RTL with the follow change) and the specification's
-accumulator wrap (``eco/wrap_rtl.patch``). Its base partition carries spare
-cells beside each subcarrier's slip-check registers, and its pilot revision
-is a metal-only ECO on them: every cell of the base's final layout keeps its
-place, and the pilot revision needs new M1, V1, M2, V2 and M3 masks only, on
-the base's set (``runs/r25_metal_eco.rst``). Both grades have the same
-register map, memories, outline, pins, bumps and supply grid, so the chip
-can take either grade in one footprint, and the same cycle behaviour at
-every port in every bench run. They differ on one edge that no bench run
-reaches: where the accumulator of a refinement stands at exactly half a turn
-on an edge without a new estimate, the 1.0625 GHz grade wraps it and turns
-the subcarrier's symbols by half a turn, while the 1.125 GHz grade keeps it,
-as the specification's refinement does (``make test-wrap``; in the base
-revision only a threshold of 80 or more at the partition's port reaches it,
-which the register file does not give). They differ as follows:
+The 1.0625 GHz grade (941 ps) is meant for 34 GS/s converters and the
+1.125 GHz grade (888 ps) for 36 GS/s converters. Both are laid out in the
+same way from the same sources, and their RTL and cycle behaviour are the
+same. Both keep the same partition core (131.004 x 76.68 um) and the same
+top columns, so the grades share one outline, pins, bumps and supply grid,
+and the chip can take either grade in one footprint. The grades differ only
+in clock period, port budgets, drop shares, constraints and the layouts that
+follow from them:
 
 =================================  ========================  ========================
 Item                               1.0625 GHz grade          1.125 GHz grade
@@ -69,17 +56,15 @@ partition port wire, top's share   470 ps                    490 ps
 partition port wire, partition's   443 ps                    370 ps
 scan ports in func                 470 ps                    340 ps
 static drop, partition and top     1.5% and 1.5%             1.2% and 1.8%
-partition cells placed             29,642 (base)             29,060 (base and pilot)
-SLVT share, partition and top      11.6% and 11.4%           13.8% and 9.8%
-accumulator wrap                   on every edge             only on an edge that
-                                                             removes a step
-spare cells                        none                      440 in four clusters of
-                                                             the partition, 137 used
-                                                             by the pilot revision
-pilot revision                     placement ECO (106 cells  metal-only ECO: new M1,
-                                   added, 2 removed)         V1, M2, V2 and M3 masks
-sign-off configurations            ``jcpr_part_follow``,     ``jcpr_part_g1125``,
-                                   ``jcpr_follow``,          ``jcpr_g1125``,
+accumulator wrap                   only on an edge that      the same
+                                   takes a new estimate and
+                                   removes its step
+spare cells                        440 in four clusters of   the same
+                                   the base partition
+pilot revision                     metal-only ECO: new M1,   the same
+                                   V1, M2, V2 and M3 masks
+sign-off configurations            ``jcpr_part``,            ``jcpr_part_g1125``,
+                                   ``jcpr``,                 ``jcpr_g1125``,
                                    ``jcpr_part_pilot``,      ``jcpr_part_g1125_pilot``,
                                    ``jcpr_pilot``            ``jcpr_g1125_pilot``
 constraints                        ``constraints/jcpr.*``,   ``constraints/jcpr_g1125.*``,
@@ -87,23 +72,26 @@ constraints                        ``constraints/jcpr.*``,   ``constraints/jcpr_
                                                              ``jcpr_part.shift.sdc``
 =================================  ========================  ========================
 
+Cells placed, the share of SLVT cells and every other figure of the layouts
+are given for each grade in ``README.md``.
+
 The port budgets of the equalizer and the demapper keep their share of the
 period. The grades' partitions are different layouts, so their views,
 insertion delays and chains differ, and each grade's top is built around its
-own partition: never mix a partition of one grade with the top of the
+own partition. Never mix a partition of one grade with the top of the
 other. The 1.125 GHz grade takes more power, because it switches faster and
-its memories' power in the kit scales with the clock. The split of the
-port wire and of the drop are derived in ``doc/floorplan.rst`` and
-``runs/r20_grade.rst``.
+its memories' power in the kit scales with the clock. The split of the port
+wire and of the drop are derived in "Floorplan, clocking and power",
+sections "Port budgets of the partition" and "Static IR drop".
 
 Use the base revision unless the transmitter inserts pilots exactly as
-``doc/pilot_revision.rst`` defines them. The pilot format awaits the
-customer's approval, so plan on the base revision until it is approved. In
-the pilot revision ``eq_strobe`` sets the pilot positions and must mark the
-first symbol of each frame, and data on a pilot position can turn its
-subcarrier by a false quarter turn. In the base revision ``eq_strobe`` has no
-effect on the function. Software cannot tell the revisions apart, because
-the register map, ``INFO`` included, is the same in all of them.
+"Pilot revision" defines them. The pilot format awaits the customer's
+approval, so plan on the base revision until it is approved. In the pilot
+revision ``eq_strobe`` sets the pilot positions and must mark the first
+symbol of each frame, and data on a pilot position can turn its subcarrier
+by a false quarter turn. In the base revision ``eq_strobe`` has no effect on
+the function. Software cannot tell the revisions apart, because the register
+map, ``INFO`` included, is the same in all of them.
 
 Outline, pins and layers
 ------------------------
@@ -123,9 +111,10 @@ Level          Die (um)             Metal layers
                                     only on M8 and M9
 =============  ===================  =========================================
 
-The partition's outline is derived in ``doc/floorplan.rst``, and the top's
-follows from the column widths and the north strip given there. The LEF and
-DEF in the hand-off are the reference for both. Over the partitions the top's M7
+The partition's outline is derived in "Floorplan, clocking and power",
+section "Partition", and the top's follows from the column widths and the
+north strip given there. The LEF and DEF in the hand-off are the reference
+for both. Over the partitions the top's M7
 is filled with supply straps, so no top signal crosses a partition, and M8
 and M9 hold supply straps over the whole top, so the chip can route nothing
 over ``jcpr``. The pins on the west and
@@ -155,52 +144,34 @@ the middle one on the partitions' middle, and each partition has two rows,
 16 um either side of its middle. Each pad is 16.6 x 16.6 um on M9, slotted
 into four 3.4 um bars tied by three 2 um rungs.
 
-The coordinates and nets of the bumps are in the bump table of
-``doc/floorplan.rst``, in the top's die coordinates from its south-west
-corner. All bumps must be connected in the package, because drop analysis
-feeds each pad at two points on each of its bars.
+The coordinates and nets of the bumps are in the bump table of "Floorplan,
+clocking and power", section "Top power grid and bumps", in the top's die
+coordinates from its south-west corner. All bumps must be connected in the
+package, because drop analysis feeds each pad at two points on each of its
+bars.
 
 The block may lose 3% of the supply in static IR drop, shared between the
 levels. In the 1.0625 GHz grade each partition may drop 1.5% from its M6
 pins, and the top 1.5% from its M9 straps at the bumps to the partitions'
 pins. In the 1.125 GHz grade the top's load rises most with the clock, so
-the shares are 1.2% for each partition and 1.8% for the top. The grade
-drops 0.74% in the partition and 1.41% in the top (run r26). Any drop
-ahead of the bumps, in the package and the chip, is yours to budget. The
-specification assumes 2.5 mW a memory for drop analysis. Sign-off's power and
-drop analysis add these 2.5 mW to each memory's own power in the kit's
-typical view (5.85 mW), so each memory counts 8.35 mW and the drop figures
-are conservative.
+the shares are 1.2% for each partition and 1.8% for the top. The drop of
+each level in each grade is in ``README.md``. Any drop ahead of the bumps,
+in the package and the chip, is yours to budget. The specification assumes
+2.5 mW a memory for drop analysis. Sign-off's power and drop analysis add
+these 2.5 mW to each memory's own power in the kit's typical view (5.85 mW
+at 1.0625 GHz), so each memory counts 8.35 mW and the drop figures are
+conservative.
 
 Power
 -----
 
 Sign-off estimates the power of each level at the typical corner (TT
 libraries, 0.7 V, 25 C, with the parasitics extracted at that corner), with
-the switching activity of the bench's sustained workload run. The figures
-below are estimates, because the memories have a typical view only and the
-kit gives them no real power model. The first column counts each memory as
-sign-off does (8.35 mW), and the second at the specification's 2.5 mW.
-
-=============================  =========  =========  ===========  =========  =========  ===========
-Level                          1.0625     1.0625     1.0625 GHz   1.125      1.125      1.125 GHz
-                               GHz base   GHz pilot  base, at     GHz base   GHz pilot  base, at
-                               (mW)       (mW)       2.5 mW (mW)  (mW)       (mW)       2.5 mW (mW)
-=============================  =========  =========  ===========  =========  =========  ===========
-partition ``jcpr_part``        68.2       68.3       33.1         71.3       71.3       34.1
-its logic                      18.1       18.2       18.1         19.1       19.2       19.1
-top's own logic                6.7        6.7        6.7          7.1        7.1        7.1
-block, with four partitions    296.4      296.6      144.2        309.5      309.7      148.4
-=============================  =========  =========  ===========  =========  =========  ===========
-
-The columns "at 2.5 mW" count each memory at the specification's 2.5 mW.
-The 1.0625 GHz figures are those of the release run of 1.1 (run r19), and
-the 1.125 GHz figures those of the release run of 2.1 (run r26), each at
-its own clock and with its own bench's workload. At 1.0625 GHz each
-partition's six memories count 50.1 mW as sign-off takes them, and the
-top's two 16.7 mW; at 1.125 GHz the kit's memory power rises with the clock
-to 52.2 and 17.4 mW. Release 1.0 gave 68.1 mW a partition and 295.7 mW for the block
-(run r16), on the workload of its own testbench.
+the switching activity of the bench's sustained workload run, each grade at
+its own clock. The figures are estimates, because the memories have a
+typical view only and the kit gives them no real power model. The power of
+the partition, of the top's own logic and of the block, for both revisions
+of both grades, is in ``README.md``, with the run that gave it.
 
 Clocks, resets and modes
 ------------------------
@@ -216,7 +187,7 @@ sixth rising edge of ``clk`` after ``rst_n`` rises. Hold ``rst_n`` low for at
 least 8 rising edges of ``clk``, and ``presetn`` for at least 2 of ``pclk``.
 APB transfers complete with PSLVERR until the core shows itself out of
 reset, 32 ``clk`` edges after its reset ends. Either reset can be applied
-alone, and ``doc/interface.rst`` gives the outcome of each.
+alone, and the interface description gives the outcome of each.
 
 The two modes are set by ``scan_en`` and ``scan_mode``:
 
@@ -247,12 +218,9 @@ must reach the equalizer's and the demapper's registers at the same time as
 the port registers of ``jcpr``, or the difference comes out of the budgets
 below. The minimum delay of all ports is 0.
 
-In the 1.0625 GHz grade the clock reaches the top's port registers 466 ps
-(slow corner) and 284 ps (fast corner) after the ``clk`` pin, with a skew of
-21.3 and 14.9 ps over the 1,104 core port registers (flat timing of runs
-r15). In the 1.125 GHz grade the clock reaches them 446 ps and 275 ps after
-the pin, with a skew of 23.1 and 13.5 ps, within the tree's 25 ps bound
-(own checks of run r26).
+The clock's insertion delay from the ``clk`` pin to the top's port
+registers, and their skew against the tree's 25 ps bound, are given for
+each grade at the slow and the fast corner in ``README.md``.
 
 ==========================================  =====  ==========  ==========  ===============================
 Ports                                       Mode   1.0625 GHz  1.125 GHz   Clock
@@ -271,7 +239,8 @@ all ports of both levels                    shift  5 ns        5 ns        ``clk
 
 The two partition figures split the period less the setup uncertainty
 (913 or 860 ps) between a partition's port register and the top's, as
-``doc/floorplan.rst`` derives.
+"Floorplan, clocking and power" derives in its section "Port budgets of
+the partition".
 
 Partition clock pins
 --------------------
@@ -295,7 +264,7 @@ If you re-time or rebuild the top, keep the following:
 * The partition clock pins stay on their own early branch. A tree builder
   that balances them with the top's registers clocks the partition flops
   late, and about 640 top-to-partition bits then fail hold at the fast
-  corner (row 20 of ``doc/design_review.rst``).
+  corner ("Design review", row 20).
 * Time the top with propagated clocks and the partitions' timing views,
   which carry the insertion delay at the clock pin, or flat across both
   levels.
@@ -332,10 +301,11 @@ one flop's QN to the next flop's SI. Each flop therefore passes on the
 complement of what it holds, and a chain with an odd number of inversions
 inverts from ``scan_in`` to ``scan_out``. Your patterns must follow this. The
 scan check of ``make checks`` traces each chain in the final netlists and
-prints its length, its clock and whether it inverts (``build/checks/scan/``).
-The pilot revision adds the 15 new flops of each partition to an existing
-chain, so its chain lengths differ from the base's and each revision needs
-its own patterns.
+prints its length, its clock and whether it inverts
+(``build/checks/scan-REVISION/``). The base partition's spare flip-flops are
+already links of the chains, and the pilot revision's new flops are spare
+flip-flops, so both revisions of a grade have the same chains. Their logic
+differs, so each revision needs its own patterns.
 
 Memories
 --------
@@ -356,21 +326,23 @@ Release
 -------
 
 Releases are named by commit, since a tag does not travel with the branch.
-Release 2.2 is commit e4a6276: a clean ``make signoff`` of that commit
-exited 0, with SIGNOFF PASS for both levels of both revisions of both speed
-grades in their first run, the project's own checks passing on all four
-shipping revisions and every proof of the run decided
-(``runs/r31_release.rst``). Its layouts are those of release 2.1, commit
-c506ac4 (``runs/r26_release.rst``). Its 1.125 GHz grade's pilot revision is
-the metal-only ECO, which needs new M1, V1, M2, V2 and M3 masks on the
-base's set. Its 1.0625 GHz grade is release 1.1, commit 5a9eb73
-(``runs/r19_release.rst``),
-rebuilt byte for byte; release 2.0 is commit c51c063
-(``runs/r22_release.rst``) and release 1.0 commit 0060a20
-(``runs/r16_release.rst``). Build the hand-off from a clean
-checkout of the release commit, as described under "Rebuilding and signing
-off", and check that ``MANIFEST.txt`` names that commit and a clean working
-tree.
+Release 3.0 is commit RELEASE_COMMIT, and its release run is recorded in
+``runs/r33_release.rst``. It holds both revisions of both speed grades, as
+described above. Build the hand-off from a clean checkout of the release
+commit, as described under "Rebuilding and signing off", and check that
+``MANIFEST.txt`` names that commit and a clean working tree.
+
+The earlier releases are built from their own commits:
+
+=======  =======
+Release  Commit
+=======  =======
+2.2      e4a6276
+2.1      c506ac4
+2.0      c51c063
+1.1      5a9eb73
+1.0      0060a20
+=======  =======
 
 Known limits and open items
 ---------------------------
@@ -390,25 +362,23 @@ Known limits and open items
 * Of the partition's six surviving mutants, two are proved equal to the
   RTL, two are killed by tests of the project's own, and two are equal to
   the RTL only from reset, proved by k-induction on invariants bound into
-  the RTL (``runs/r21_mutants.rst``, ``runs/r28_mutants.rst``).
-* The refinement wraps its accumulator on every edge, while the
-  specification and the model wrap it only on an edge that takes and
-  removes a symbol; they differ only beyond the register file's threshold
-  range or after a quarter turn from a pilot.
-* Release 1.0's refinement fails the laser run on two of its seven draws.
-  It stays in the project as the start of both ECOs, and its sign-off lists
-  that run as open.
+  the RTL (run records "Surviving mutants of the partition" and "Proofs of
+  mutants 16 and 110").
 * A 2 MHz combined laser linewidth is followed worse than by the
   estimate-following refinement of the first freeze, in the base revision.
   The pilot revision follows it much better, since each pilot corrects the
   quarter.
 * A ramp of 12 eighths of a fine step a symbol, beyond the bound, makes more
-  errors in release 1.1 than in release 1.0 (1,469 against 1,131 on the same
+  errors than release 1.0's refinement did (1,469 against 1,131 on the same
   draw), and far fewer than the first freeze.
+* A write that lowers HALF during a phase ramp of exactly one fine step a
+  symbol gave 1 and 10 symbol errors, without slip flags, on 2 of 10 draws
+  of the ``half_ramp`` run (seeds 17 and 23). At 0.933 of a fine step no
+  draw gave any.
 
 For phase ramps and for the recovery after a lost phase, the bounds that
-the testbench holds the design to are in the section "Phase following" of
-``doc/specification.rst``.
+the testbench holds the design to are in the specification, section "Phase
+following". The ramp bound of one fine step a symbol holds for h at most 12.
 
 Rebuilding and signing off
 --------------------------
@@ -420,55 +390,73 @@ a symbolic link to a cache folder on a local disk. From a clean checkout,
 run ``make signoff``, which builds every level of every revision, and then
 ``make handoff``.
 
+The base revision's sources of both grades are ``rtl/``, ``tb/`` and the
+specification as they stand in the tree. The 1.125 GHz grade is built from
+a copy of them whose bench runs at 888 ps (``build/grade/src/``), with its
+own constraints and settings (``flow/g1125/``). Each pilot revision is
+built from a copy with ``eco/pilot_rtl.patch`` and ``eco/pilot_bench.patch``
+applied. The spare pool of both grades is set in
+``flow/jcpr_part/setup.tcl``.
+
 =========================  ===================================  ==============================================
 Target                     Writes                               Contents
 =========================  ===================================  ==============================================
-``make gds-part``          ``build/flow/jcpr_part/``            release 1.0's partition from synthesis to
-                                                                routed DEF and GDS, the start of the ECOs
+``make gds-part``          ``build/flow/jcpr_part/``            the 1.0625 GHz base partition with its spare
+                                                                cells, from synthesis to routed DEF and GDS
 ``make abstract-part``     ``build/flow/jcpr_part/views/``      its LEF and slow, fast and typical views
 ``make gds-top``           ``build/flow/jcpr/``                 the top to routed DEF, GDS with partitions
-``make follow-part``       ``build/eco/follow-src/``,           1.1 base: patched sources, the follow ECO on
-                           ``build/flow-follow/jcpr_part/``     1.0's routed partition, its GDS and views
-``make follow-top``        ``build/flow-follow/jcpr/``          1.0's top with the follow partition merged
-``make eco-part``          ``build/eco/src/``,                  1.1 pilot: patched sources, the pilot ECO on
-                           ``build/flow-eco/jcpr_part/``        the follow partition, its GDS and views
-``make eco-top``           ``build/flow-eco/jcpr/``             1.0's top with the pilot partition merged
+``make eco-part``          ``build/eco/src/``,                  1.0625 GHz pilot: patched sources, the
+                           ``build/flow-pilot/jcpr_part/``      metal-only ECO on the base partition's
+                                                                spares, its GDS and views
+``make eco-top``           ``build/flow-pilot/jcpr/``           the base top with the pilot partition merged
 ``make grade-part``        ``build/grade/src/``,                1.125 GHz base: sources with the bench at
                            ``build/flow-g1125/jcpr_part/``      888 ps, the partition to GDS and views
 ``make grade-top``         ``build/flow-g1125/jcpr/``           the grade's top to routed DEF and GDS
 ``make grade-pilot``       ``build/grade/pilot-src/``,          1.125 GHz pilot: the metal-only ECO on the
-                           ``build/flow-g1125-pilot/``          grade's spare cells, the top's GDS with it
-``make signoff``           ``build/signoff-runs/*.full/``       all of the above, eight sign-off runs, checks,
-                                                                the bench comparisons, the proofs
-``make signoff-1-0``       ``build/signoff-runs/jcpr*.full/``   release 1.0's two sign-off runs and its own
-                                                                checks
-``make checks``            ``build/checks/``                    reset X, scan shift, flat timing and targets
-                                                                of each shipping revision, supply grids of
-                                                                the ECO stages, feed points
+                           ``build/flow-g1125-pilot/``          grade's spares, the top's GDS with it
+``make checks``            ``build/checks/``                    the project's own checks, listed below
+``make signoff``           ``build/signoff-runs/*.full/``       all of the above, the eight sign-off runs,
+                                                                the tests and the proofs
 ``make handoff``           ``build/handoff/``                   the hand-off and its ``MANIFEST.txt``
 =========================  ===================================  ==============================================
 
-``make signoff`` builds release 1.1's chain of layouts and the 1.125 GHz
-grade's side by side, then runs the whole sign-off of the eight shipping
-configurations one at a time, the partitions before the tops, because each
-top reads its partition's report. Then come the own checks of the four
-shipping revisions (``make checks``), the same-draws comparison of the 1.1
-refinement with commit 9f23bdd's and release 1.0's (``make
-bench-compare-release``), the grade's bench at 888 ps in both simulators
-(``make bench-grade``), the grade's sources at 941 ps against release
-1.1's (``make bench-compare-grade``), release 1.1's layouts and netlists
-against its release run (``make check-release-digests``), and the proofs of
-the ECO and grade partitions against their RTL. It runs each step even when
-an earlier one fails, and fails if any did. ``make follow-top`` and ``make
-eco-top`` stop if the partition's LEF differs from its start's.
+``make signoff`` builds both grades side by side and then runs the whole
+sign-off of the eight configurations one at a time, the partitions before
+the tops, because each top reads its partition's report. Then come these
+steps:
 
-Run nothing else beside ``make signoff``. Two whole sign-off runs side by
-side left one of them unable to start a bench script. Release 1.0's
-``jcpr_part`` and ``jcpr`` are the start of the 1.1 ECOs, and ``make
-signoff`` builds their layouts but does not sign them off. Their runs, which
-end OPEN on the listed laser run, and release 1.0's own checks (reset X, scan
-shift and flat timing) come after it with ``make signoff-1-0``, in
-the same build folder.
+* the project's own checks (``make checks``): reset X, scan shift, flat
+  timing and targets of the four shipping revisions (base, pilot, g1125 and
+  g1125-pilot), both spare pools, the supply grids and held nets of both
+  metal-only ECOs, the spares used (``make check-spares-used``, at most 150)
+  and the feed points,
+* the same-draws comparison of the refinement with those of commit 9f23bdd
+  and release 1.0 (``make bench-compare-release``),
+* the 1.125 GHz grade's bench at 888 ps in both simulators (``make
+  bench-grade``),
+* the wrap test on the sources of both revisions, with negative runs on the
+  same sources with ``eco/wrap_rtl.patch`` taken back (``make test-wrap``),
+  and on the four final netlists (``make test-wrap-final-netlists``),
+* the mutant survivors (``make mutants-settled`` and ``make
+  mutants-formal-negative``),
+* the proofs of the four partitions (``make equivalence-base``, ``make
+  equivalence-pilot``, ``make equivalence-grade`` and ``make
+  equivalence-grade-pilot``),
+* last, the pilot proof on a copy with one base gate changed (``make
+  equivalence-grade-pilot-negative-base``).
+
+It runs each step even when an earlier one fails, and fails if any did.
+``make eco-top`` and ``make grade-pilot`` stop if the pilot partition's LEF
+differs from its base's. Run nothing else beside ``make signoff``. Two whole
+sign-off runs side by side left one of them unable to start a bench script.
+
+The patches and scripts that built the earlier releases' 1.0625 GHz layouts
+stay in the tree, outside the build and CI, and run at commit 612102a:
+``eco/follow_rtl.patch``, ``eco/follow_bench.patch``,
+``eco/wrap_rtl.patch``, ``flow/eco/follow*``, ``flow/lib/eco.tcl`` (the
+placement ECO), ``scripts/eco_splice.py``, ``scripts/release_digest.py``
+and ``runs/r19_digests.txt``. Of these, only ``make test-wrap`` still reads
+``eco/wrap_rtl.patch``, which it takes back for its negative runs.
 
 ``make handoff`` builds nothing. It stops if a layout is older than its
 sources or a SPEF is older than its DEF, then copies the listed files,
@@ -479,14 +467,18 @@ tree was clean. Hand off only from a clean working tree.
 ===============================  ===============================================
 Folder in ``build/handoff/``     Contents
 ===============================  ===============================================
-``base/jcpr_part``,              release 1.1's two revisions: GDS, DEF,
-``pilot/jcpr_part``              synthesized netlist, final netlists with and
-                                 without physical-only cells, func and shift
-                                 SDC, SPEF at SS, TT and FF, LEF and timing views
+``base/jcpr_part``,              the 1.0625 GHz grade's two revisions, from
+``pilot/jcpr_part``              ``build/flow`` and ``build/flow-pilot``: GDS,
+                                 DEF, synthesized netlist, final netlists with
+                                 and without physical-only cells, func and
+                                 shift SDC, SPEF at SS, TT and FF, LEF and
+                                 timing views
 ``base/jcpr``, ``pilot/jcpr``    the same without LEF and timing views
 ``g1125-base/*``,                the same for both revisions of the 1.125 GHz
-``g1125-pilot/*``                grade
-``eco``                          both ECOs' scripts, logic, port map and patches
+``g1125-pilot/*``                grade, from ``build/flow-g1125`` and
+                                 ``build/flow-g1125-pilot``
+``eco``                          the metal-only ECO's scripts and the pilot
+                                 patches
 ``records``                      runs table, sign-off figures, pending items
 ``logs``                         logs of the netlist writing
 ===============================  ===============================================
