@@ -2,13 +2,10 @@ Pilot revision
 ==============
 
 The pilot revision uses known pilot symbols in the refinement's slip check.
-It is made as an ECO on the base revision's routed partition, after the
-netlist freeze, and both revisions ship. Only the partition changes, and it
-keeps its pins, macros, power grid and clock tree. The base revision treats
-pilots as data. In release 1.1 the base revision is itself the follow ECO on
-release 1.0's partition, and the pilot ECO runs on it, so the pilot revision
-carries the follow change as well (``doc/handoff.rst``, section
-"Revisions").
+It is made as a metal-only ECO on the base revision's final partition, after
+the netlist freeze, in both speed grades, and both revisions ship. Only the
+partition changes, and it keeps every cell in its place, its pins, macros,
+power grid and clock tree. The base revision treats pilots as data.
 
 Pilot positions
 ---------------
@@ -51,51 +48,35 @@ A subcarrier that is locked a quarter turn off the transmitted phase, and
 whose tracked offset from the common estimate is small, shows no slip to the
 base revision's threshold check. Its first pilot turns it back.
 
-ECO limits
-----------
+Metal-only ECO
+--------------
 
-==========================  ==================================================
-Item                        Limit
-==========================  ==================================================
-cells added                 at most 150 per partition, against the ECO's start
-cells moved                 at most 1% of the partition's cells, against the
-                            ECO's start
-frozen                      macros, pins, power grid, clock tree
-new flip-flops              on existing clock leaf nets and scan chains
-==========================  ==================================================
+The base partition of each grade carries spare cells beside each
+subcarrier's slip-check registers ("Floorplan, clocking and power", section
+"Spare cells"), and the pilot revision is made on them with metal and vias
+alone. The base's final layout, fill included, keeps every cell in its
+place, and you can approve the pilot format after the base's masks are made
+at the price of the metal masks that the change needs. Both grades take the
+same ECO, each on its own base layout: ``make eco-part eco-top`` for the
+1.0625 GHz grade and ``make grade-pilot`` for the 1.125 GHz grade.
 
-The 1.0625 GHz grade's pilot revision is a placement ECO on the follow
-partition under these limits: it adds its cells, puts its new flip-flops on
-existing leaf nets and chains, and routes the nets that it touches.
-
-Metal-only ECO of the 1.125 GHz grade
--------------------------------------
-
-The 1.125 GHz grade's base partition carries spare cells beside each
-subcarrier's slip-check registers (``doc/floorplan.rst``, section "Spare
-cells of the 1.125 GHz grade"), and its pilot revision is made on them
-with metal and vias alone. The base's final layout, fill included, keeps
-every cell in its place, and you can approve the pilot format after the
-base's masks are made at the price of the metal masks that the change
-needs.
-
-The pilot revision's RTL is synthesized as usual, and that netlist stays the
-reference of the proof. The logic that changes (the pilot tracker and the
-multiplexers in front of ``slip_ref``) is cut from it at the base's register
-outputs and ports, mapped onto the pool's cell types alone, and proved equal
-to the cut. Each mapped gate takes the nearest free spare of its type, and
-the ECO connects it by the names of the registers, so that only connections
-change. The new flip-flops are spare flip-flops, already leaves of the clock
-tree and links of the scan chains. The partition number comes from the
-spare buffers that the ``part_index`` pins drive in the base. A base cell
-that the change leaves without a load stays in place with its output open.
-The spares are chosen for timing: each mapped gate first takes the nearest
-free spare of its type, and then gates move to other spares or trade places
-while an estimate of the latest arrivals falls (35 ps a driver, 5 ps a load
-and 1.8 ps an um of net, as the x1 spares drive at the slow corner). The
-mapping itself is built for 550 ps, well below the 888 ps clock, since the
-logic that the subcarriers share sits in one cluster and reaches the others
-over up to 60 um.
+The pilot revision's RTL is synthesized with the base's choices of
+structure, and that netlist stays the reference of the proof. The logic that
+changes (the pilot tracker and the multiplexers in front of ``slip_ref``) is
+cut from it at the base's register outputs and ports, mapped onto the pool's
+cell types alone, and proved equal to the cut. Each mapped gate takes the
+nearest free spare of its type, and the ECO connects it by the names of the
+registers, so that only connections change. The new flip-flops are spare
+flip-flops, already leaves of the clock tree and links of the scan chains.
+The partition number comes from the spare buffers that the ``part_index``
+pins drive in the base. A base cell that the change leaves without a load
+stays in place with its output open. The spares are chosen for timing: each
+mapped gate first takes the nearest free spare of its type, and then gates
+move to other spares or trade places while an estimate of the latest
+arrivals falls (35 ps a driver, 5 ps a load and 1.8 ps an um of net, as the
+x1 spares drive at the slow corner). The mapping itself is built for 550 ps,
+well below either grade's clock, since the logic that the subcarriers share
+sits in one cluster and reaches the others over up to 60 um.
 
 Only the nets whose pins changed are routed, on M2 and M3, in a session in
 which every other net, clock nets included, is held as fixed special wiring.
@@ -103,18 +84,25 @@ A changed net keeps every shape of its wire that reaches above M3: the
 shapes on a pin that left it are cut off, and so is each shape up to M3 that
 then leads nowhere, while the vias up to M4 and their landings stay. A new
 pin of such a net is joined to the kept wire on M2 or M3, and a net without
-kept wire is routed whole. The ECO's wiring is then spliced into the
-patched layout line by line, and the stage fails unless every held net has
-its old shapes, every kept wire its shapes, every ECO net is one piece on
-all of its pins, no new shape lies above M3, and the rule check of the
-result is clean.
+kept wire is routed whole. The ECO's wiring is then spliced into the patched
+layout line by line, and the stage fails unless every held net has its old
+shapes, every kept wire its shapes, every ECO net is one piece on all of its
+pins, no new shape lies above M3, and the rule check of the result is clean.
+Each pilot top is its base top's layout with the pilot partition's GDS
+merged in, and the stage stops if the pilot partition's abstract differs
+from the base's.
 
-The ECO's netlist before layout is the base's synthesis with the mapped logic
-spliced in under the names of its spares, and sign-off proves the final
-layout equal to it and, by its rtl check, to the pilot RTL. The revision's
-normal synthesis builds subcarrier 1's four multipliers otherwise than the
-base did, so sign-off's equivalence against it left 27 of their product bits
-undecided against the base's gates.
+The ECO's netlist before layout is the base's synthesis with the mapped
+logic spliced in under the names of its spares, and sign-off proves the
+final layout equal to it and, by its rtl check, to the pilot RTL. Without
+the base's choices, synthesis can build multipliers otherwise than the base
+did (subcarrier 1's four in the 1.125 GHz grade), and their product bits
+then stay undecided against the base's gates. The number of spares that the
+ECO uses in each grade is measured by ``make check-spares-used`` and given
+in ``README.md``.
+
+ECO limits
+----------
 
 ==========================  ==================================================
 Item                        Limit
