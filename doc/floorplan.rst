@@ -48,21 +48,22 @@ core height                               sqrt(core area / 2) x 1.08,
 core width                                131.00 um
 die, with 1.08 um margins                 133.16 x 78.84 um, 1.69:1,
                                           10,498 um2 (goal 10,500)
-placed                                    50.0% (floorplan check)
 ========================================  =============================
 
 The die comes within 2 um2 of the goal, so any further growth of the
 partition's logic must come out of its utilization, not its outline. The
 factor 1.08 on the height keeps the aspect ratio below 2:1 with room to
 spare, and the spine needs only 69.2 um (67.2 um of memories and 1 um
-halos). The placed figure already holds the reserved room for the pilot
-change (a soft blockage, below), so the ECO's cells come on top of it.
+halos). Both speed grades keep this core, and the spare cells (below) come
+on top of the cells that it was sized for. The placed utilization of each
+grade is given in ``README.md``.
 
 Rows stop 2 um from the memories' pin sides and 1 um above and below them.
 No row segment beside the spine is shorter than 14 um, so every row gets tap
 cells (every 25 um). A soft placement blockage of 6.5 x 7 um east of the
-spine keeps room for the 150 cells of the pilot change beside the
-refinement.
+spine keeps room for a later change of up to 150 placed cells beside the
+refinement. The pilot change needs none of it, since it is wired onto the
+spare cells.
 
 Pins: every input and ``metric_out``, the clock, reset and scan pins are on
 the west edge; ``sym_out``, ``valid_out``, ``strobe_out`` and ``slip_out`` on
@@ -77,32 +78,33 @@ stripes (five cuts a crossing). The memories in the spine abut, so each of
 these grids keeps its halo on the pin side only; a halo on every side cut
 each memory's straps away inside its neighbour's.
 
-Spare cells of the 1.125 GHz grade
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Spare cells
+~~~~~~~~~~~
 
-The 1.125 GHz grade's base partition carries a pool of spare cells, so that
-its pilot revision is a change of metal and vias only
-(``doc/pilot_revision.rst``). The pool lies in four clusters, one in each
-subcarrier's refinement east of the spine, centred on that subcarrier's
-slip-check registers (``g_refine[k].u_refine.slip_ref*``), where the pilot
-change puts its multiplexers. The flow adds it after the first global
-placement (``flow/lib/spares.tcl``), holds it in place through the
-incremental placement, and lets the legalizer put it on free sites. Every
-spare gate has its inputs on a tie cell (three spares share one), its
+The base partition of both speed grades carries the same pool of spare
+cells, so that the pilot revision is a change of metal and vias only (see
+"Pilot revision", section "Metal-only ECO"). The pool lies in four clusters,
+one in each subcarrier's refinement east of the spine, centred on that
+subcarrier's slip-check registers (``g_refine[k].u_refine.slip_ref*``),
+where the pilot change puts its multiplexers. The flow adds it after the
+first global placement (``flow/lib/spares.tcl``), holds it in place through
+the incremental placement, and lets the legalizer put it on free sites.
+Every spare gate has its inputs on a tie cell (three spares share one), its
 output open and ``dont_touch`` set, so the base's repair steps neither use
 nor remove it. The spare flip-flops are scan flops with D tied low, on the
 ``clk`` port's own net before the tree is built, so they become leaves of
-the ungated tree and join the scan chains by location like every other
-flop. Each ``part_index`` pin, which has no other load in the base, drives a
-spare buffer in every cluster, so the pilot change takes the partition's
-number inside the refinement and needs no wire across the spine, which
-blocks M1 to M4 over 67.2 um of the core's 76.68 um.
+the ungated tree and join the scan chains by location like every other flop.
+Each ``part_index`` pin, which has no other load in the base, drives a spare
+buffer in every cluster, so the pilot change takes the partition's number
+inside the refinement and needs no wire across the spine, which blocks M1 to
+M4 over 67.2 um of the core's 76.68 um.
 
-The pool is sized from the pilot change alone. The new logic, cut from the
-pilot revision's synthesis at the base's register outputs and ports, maps
-onto the pool's types as 118 gates and 15 flops (``make grade-spare-map``),
-and each class of the pool holds at least twice that, so a second version
-of the pilot logic fits if the approved format differs. The change also
+The pool is sized from the pilot change alone. The new logic is cut from the
+pilot revision's synthesis at the base's register outputs and ports and
+mapped onto the pool's types (``make spare-map``, or ``make
+grade-spare-map`` for the 1.125 GHz grade), and the pool was sized so that
+each class holds at least twice what that mapping took, so a second version
+of the pilot logic can fit if the approved format differs. The change also
 takes both ``part_index`` buffers and two taps as its sources. Within a
 class, the types are dealt so that each cluster can hold its own share of
 the change: a first pool with one NAND3 and two OAI22 a cluster sent the
@@ -114,30 +116,31 @@ entering R4 (``refine_strobe[3]``) and the partition's synchronized reset.
 Each drives a spare buffer, a tap, in every cluster, so that the ECO reads
 them inside the cluster.
 
-===========  ==========================================  ====  ===========  ========
-Class        Types, per cluster                          Pool  Pilot needs  Area
-===========  ==========================================  ====  ===========  ========
-NAND, NOR    NAND2x1 6, NOR2x1 8, NAND3x1 2, NOR3x1 2    72    36
-AOI, OAI     AOI21x1 5, OAI21x1 8, AOI22x1 3, OAI22x1 6  88    43
-XOR, XNOR    XOR2x1 2, XNOR2x1 1                         12    4
-inverters    INVx1 18                                    72    35
-buffers      BUFx2 4, 2 on ``part_index``, 2 taps        32    4
-delay cells  HB1xp67 6                                   24    0
-flip-flops   SDFHx1 8                                    32    15
+===========  ==========================================  ====  ========
+Class        Types, per cluster                          Pool  Area
+===========  ==========================================  ====  ========
+NAND, NOR    NAND2x1 6, NOR2x1 8, NAND3x1 2, NOR3x1 2    72
+AOI, OAI     AOI21x1 5, OAI21x1 8, AOI22x1 3, OAI22x1 6  88
+XOR, XNOR    XOR2x1 2, XNOR2x1 1                         12
+inverters    INVx1 18                                    72
+buffers      BUFx2 4, 2 on ``part_index``, 2 taps        32
+delay cells  HB1xp67 6                                   24
+flip-flops   SDFHx1 8                                    32
 tie cells    TIELOx1 27                                  108
-all                                                      440   137          44.1 um2
-===========  ==========================================  ====  ===========  ========
+all                                                      440   44.1 um2
+===========  ==========================================  ====  ========
 
-The pool's 44.1 um2 are 0.44% of the core. The partition keeps its outline
-and places at 50.00% with the pool counted (record r24), the
-specification's 50%. Once placed and legalized, the spares are fixed, since
-later steps move cells off the most sagging rails and buffers nearer to the
-pins that they serve, which took the taps up to 18 um out of their clusters
-in a first layout. The clusters' centres lie at (110.6, 59.6),
-(104.5, 68.2), (116.4, 23.7) and (102.6, 8.8) um, and every spare is placed
-within 5.5 um of its cluster's centre. The top has no pool, because no
-change of its logic is foreseen and its port registers keep only 0.5 ps of
-the tree's skew bound.
+The number of spares that the pilot change uses in each grade is given in
+``README.md``.
+
+The pool's 44.1 um2 are 0.44% of the core, and the partition keeps its
+outline with the pool in both grades. Once placed and legalized, the spares
+are fixed, since later steps move cells off the most sagging rails and
+buffers nearer to the pins that they serve, which took the taps up to 18 um
+out of their clusters in a first layout. Each cluster's centre is the
+centroid of its subcarrier's slip-check registers in each layout, and
+``make checks`` holds every spare within 6 um of it. The top has no pool,
+because no change of its logic is foreseen.
 
 Top
 ---
@@ -371,5 +374,4 @@ the clock while the 2.5 mW do not, so each memory counts 8.7 mW and the
 top's load, which is mostly memories, rises most. The top's grid is already
 at its widest and the bumps stay, so the grade shares the 3% as 1.2% inside
 each partition and 1.8% in the top. The project keeps 0.1% below each share.
-The grade drops 0.74% in the partition and 1.41% in the top (record r20),
-against 0.71% and 1.35% at 1.0625 GHz.
+The drop of each level in each grade is given in ``README.md``.
