@@ -613,5 +613,10 @@ after the ``feedback`` run's phase ramp, a tracker sat in a false lock
 about 29 degrees off, with a symbol error rate of 0.32 over 300 cycles while
 the phase held, and the common estimate no longer carried the laser phase.
 The change is `Phase following`_ (record ``runs/r14_refinement.rst``), and
-no other module changed. The RTL is frozen again at commit 0d7ae9e; the
-pilot revision's change stays the patch ``eco/pilot_rtl.patch``.
+no other module changed. The RTL was frozen again at commit 0d7ae9e, and
+reopened for three changes that both speed grades share: the restart of the
+refinement's store on a step against it (`Phase following`_), the
+accumulator wrap only on an edge that takes a new estimate and removes its
+step (`Refinement (edges 64 to 70)`_), and the window's sums kept across a
+write of HALF (`Window (edge 11 + d + h)`_). The pilot revision's change
+stays the patch ``eco/pilot_rtl.patch``.
