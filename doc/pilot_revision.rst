@@ -15,8 +15,9 @@ symbols per subcarrier from the frame strobe. The position ``p`` of a valid
 symbol is the number of valid symbols since the last valid symbol with the
 strobe bit, counted modulo 32, so the strobe's own symbol has ``p = 0``. For
 subcarrier ``k`` (0 to 15) the symbol at ``p = 2k`` is a pilot in both
-polarizations. A strobe on an invalid cycle has no effect, and before the
-first strobe after a core reset no symbol is a pilot.
+polarizations. A frame may hold any number of valid symbols. A strobe on an
+invalid cycle has no effect, and before the first strobe after a core reset
+no symbol is a pilot.
 
 Each pilot is a QPSK point on the outer 16QAM levels, ``(+-96, +-96)`` on
 the 8-bit scale, taken from two bits of a PRBS-7 that restarts at every
@@ -37,16 +38,24 @@ timeline, at edge 68 after arrival (R4), from the valid and strobe bits that
 enter R4. All three registers reset to 0 (the position, the generator, and
 the flag that a strobe has been seen since reset). On a pilot position of a
 local subcarrier, its ``slip_ref`` register takes the quadrant of the pilot
-point for both polarizations, and on every other symbol the decision of
-``r`` as in the base revision. The rest of the refinement is unchanged: the
-quadrant error ``qe`` between the derotated symbol and the pilot point
+point for both polarizations, and on every other symbol the base
+revision's reference. The rest of the refinement is the base revision's
+(see the specification, section "Refinement (edges 64 to 70)"). On a pilot
+the two quadrant errors agree, so the check counts the quarter turns
+decided since the pilot's angle was taken, and the quarter error ``e``
 turns the subcarrier by one, two or three quarter turns, raises its slip
-flag with that symbol, and steps its reference quarter ``rq`` (see the
-specification, section "Refinement (edges 64 to 70)").
+flag with that symbol, and steps its reference quarter ``rq``. The pilot
+then leaves in the quadrant of the pilot point.
 
 A subcarrier that is locked a quarter turn off the transmitted phase, and
 whose tracked offset from the common estimate is small, shows no slip to the
-base revision's threshold check. Its first pilot turns it back.
+base revision's threshold check. Its first pilot turns it back, however few
+symbols after a turn it comes. A threshold turn that was right is kept by a
+pilot that follows it, and a pilot that follows another pilot of its
+subcarrier by 1 to 5 valid symbols (in frames of ``32 n + 1`` to
+``32 n + 5`` valid symbols) counts the first pilot's turn. Note that a
+threshold turn decided on the pilot's own symbol, where ``e`` is 0, stands
+until the next pilot.
 
 Metal-only ECO
 --------------

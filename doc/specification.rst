@@ -386,25 +386,35 @@ that stage is 1, and holds otherwise (clock gated). The valid and strobe bits
   (candidate index 0 to 3), with ``I6 = rI >>> 2``, ``Q6 = rQ >>> 2``,
   ``g = C(|c|)``, ``t = S(|c|)`` and ``sg`` the sign of c:
   ``tx = (I6 g + sg Q6 t) >>> 6`` and ``ty = (Q6 g - sg I6 t) >>> 6``.
-  Also registered: ``r`` itself, and the slip-check reference ``slip_ref``,
-  the upper bits of the level indices ``level8(rI)`` and ``level8(rQ)`` of
-  both polarizations (4 bits, the decided point's quadrant; bit ``2p+1`` is
-  I and bit ``2p`` is Q of polarization p). ``slip_ref`` is a dedicated
-  register that only the slip check reads.
+  Also registered: ``r`` itself, and the slip-check reference ``slip_ref``
+  (4 bits, a point's quadrant; bit ``2p+1`` is I and bit ``2p`` is Q of
+  polarization p, 1 for a non-negative part). For X it is the decided
+  point's quadrant, the upper bits of ``level8(rI)`` and ``level8(rQ)``.
+  For Y it is the decided point's quadrant turned by a quarter: bit 3 is 1
+  where Y's ``rQ`` is negative, and bit 2 where Y's ``rI`` is not.
+  ``slip_ref`` is a dedicated register that only the slip check reads.
 * Edge 69 (R5): per candidate, the distance
   ``dist(c) = sum over X, Y of (tx - slice6(tx))^2 + (ty - slice6(ty))^2``.
   Per polarization, the quadrant error
   ``qe_p = (quadrant(r) - quadrant of the slip_ref point) mod 4``;
-  registered ``qe = qe_X`` if ``qe_X == qe_Y``, else 0. Also ``r``.
+  registered ``qe = qe_X`` if ``qe_X == qe_Y``, else 0. Also ``r``. At every
+  edge, on the free clock and without reset, ``check = (qe_X == qe_Y)`` is
+  registered. The stages move together, so ``check`` belongs to the symbol
+  at R6 at every edge that takes a decision.
 * Edge 70 (R6, partition output register): see below.
 
 The quadrant error is exact over the whole circle for any 16QAM or QPSK
 reference, because it compares quadrants and no amplitudes. In the base
-revision ``slip_ref`` is the decision of ``r`` itself, so ``qe`` is always 0
-and ``rq`` stays 0. The pilot revision sets ``slip_ref`` to the known pilot
-point on pilot positions, and the refinement then turns the subcarrier by
-the quarter turns that the pilot shows, in either direction or by half a
-turn.
+revision ``qe_X`` is always 0 and ``qe_Y`` never is, so ``check`` and ``qe``
+are always 0 and ``rq`` stays 0. The pilot revision sets ``slip_ref`` to the
+known pilot point for both polarizations on pilot positions, where the two
+errors can agree, and the refinement then turns the subcarrier by the
+quarter turns that the pilot shows, in either direction or by half a turn.
+The symbol's angle was taken at R1 (epoch ``ep``), and the quarter turns
+decided for the symbols ahead of it since then (``qc - ep``) turn it again
+when it leaves, so a checked reference's error counts them:
+``e = check ? (qe + qc - ep) mod 4 : qe``. Where ``e`` is not 0 the symbol
+leaves in the quadrant of the reference.
 
 At every edge, the accumulator and the slip decision follow, with every
 value taken before the edge (``tz(x, n)`` divides by ``2^n`` rounding toward
@@ -430,7 +440,7 @@ smaller magnitude):
      best  = candidate with the least dist (the lowest index on a tie)
      nt    = base + c(best)                  (c in eighths of a fine step)
      no    = nt >>> 3
-     if   qe != 0:            nq = qc - qe;  rq <= rq + qe (mod 4); slip = 1
+     if   e != 0:             nq = qc - e;   rq <= rq + e (mod 4);  slip = 1
      elif no >  threshold:    nt = nt - 64N; nq = qc + 1; slip = 1
      elif no < -threshold:    nt = nt + 64N; nq = qc - 1; slip = 1
      else:                    nq = qc;       slip = 0

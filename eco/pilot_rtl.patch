@@ -60,7 +60,7 @@
        .sym_out     (sym_out[32*k +: 32]),
        .slip_out    (slip_out[k])
      );
---- a/rtl/jcpr_pilot.sv
+--- /dev/null
 +++ b/rtl/jcpr_pilot.sv
 @@ -0,0 +1,57 @@
 +// Pilot positions and points
@@ -131,12 +131,12 @@
    output logic [31:0]      sym_out,
    output logic             slip_out
  );
-@@ -353,7 +355,7 @@
+@@ -372,7 +374,7 @@
      tx <= tx_next;
      ty <= ty_next;
      point4 <= point3;
--    slip_ref <= {~point3[1][15], ~point3[1][7], ~point3[0][15], ~point3[0][7]};
-+    slip_ref <= pilot ? {pilot_point, pilot_point} : {~point3[1][15], ~point3[1][7], ~point3[0][15], ~point3[0][7]};
+-    slip_ref <= {point3[1][7], ~point3[1][15], ~point3[0][15], ~point3[0][7]};
++    slip_ref <= pilot ? {pilot_point, pilot_point} : {point3[1][7], ~point3[1][15], ~point3[0][15], ~point3[0][7]};
      ep4 <= ep3;
    end
  

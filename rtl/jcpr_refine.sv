@@ -332,6 +332,8 @@ module jcpr_refine
   end
 
   // R4: fine candidates and slip reference
+  // Polarization 1 takes its decision turned by a quarter, so that the two quadrant
+  // errors never agree on a decision and only a known reference reaches the check.
   logic [1:0][3:0][6:0] tx_next;
   logic [1:0][3:0][6:0] ty_next;
   logic [1:0][3:0][6:0] tx;
@@ -370,7 +372,7 @@ module jcpr_refine
     tx <= tx_next;
     ty <= ty_next;
     point4 <= point3;
-    slip_ref <= {~point3[1][15], ~point3[1][7], ~point3[0][15], ~point3[0][7]};
+    slip_ref <= {point3[1][7], ~point3[1][15], ~point3[0][15], ~point3[0][7]};
     ep4 <= ep3;
   end
 
@@ -400,6 +402,15 @@ module jcpr_refine
     ep5 <= ep4;
   end
 
+  // Mark a reference whose polarizations agree
+  // The flop runs on the free clock, as spare flops do. The stages move together,
+  // so it holds the symbol at R6 on every edge that takes a decision.
+  logic ref_check;
+
+  always @(posedge clk) begin
+    ref_check <= (quadrant_error[0] == quadrant_error[1]);
+  end
+
   // R6: candidate choice, tracking and slip turn
   logic [3:0] closest;
   logic [3:0][TRACK_W-1:0] candidate_track;
@@ -408,6 +419,7 @@ module jcpr_refine
   logic signed [OFFSET_W:0] candidate_offset;
   logic signed [OFFSET_W:0] limit;
   logic [1:0] best;
+  logic [1:0] quarter_error;
   logic signed [TRACK_W-1:0] next_track;
   logic [1:0] next_quarter;
   logic [1:0] turn;
@@ -442,6 +454,9 @@ module jcpr_refine
     end
   end
 
+  // Add the turns decided since the reference's angle was taken
+  assign quarter_error = ref_check ? qe + qc - ep5 : qe;
+
   // Apply the chosen step and any quarter turn
   always_comb begin
     best = 2'd0;
@@ -454,9 +469,9 @@ module jcpr_refine
     next_ref_quarter = ref_quarter;
     turn = 2'd0;
     threshold_turn = 1'b0;
-    if (qe != 2'd0) begin
-      next_ref_quarter = ref_quarter + qe;
-      turn = 2'd0 - qe;
+    if (quarter_error != 2'd0) begin
+      next_ref_quarter = ref_quarter + quarter_error;
+      turn = 2'd0 - quarter_error;
     end else if (beyond_high[best]) begin
       next_track = next_track - QUARTER_TRACK;
       turn = 2'd1;

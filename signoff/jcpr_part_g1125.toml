@@ -73,6 +73,6 @@ reason = "the pilot revision reads the partition number; the ECO freezes pins, s
 # Refinement code for the pilot revision
 [[coverage.exclude]]
 module = "jcpr_refine"
-text = ["qe <= (quadrant_error[0] == quadrant_error[1])", "if (qe != 2'd0) begin"]
-reason = "in this revision the slip reference is the decision of the derotated point itself, so the quadrant error of both polarizations is always 0 and qe is never 1, 2 or 3; only the pilot revision's known pilot points reach this branch, which the forced-reference test (make bench-forced-ref) drives in the RTL"
+text = ["qe <= (quadrant_error[0] == quadrant_error[1])", "assign quarter_error = ref_check ? qe + qc - ep5 : qe;", "if (quarter_error != 2'd0) begin"]
+reason = "in this revision the slip reference is the decision of the derotated point itself, turned by a quarter in polarization Y, so the two quadrant errors never agree, ref_check is always 0 and the quarter error is never 1, 2 or 3; only the pilot revision's known pilot points reach these branches, which the forced-reference test (make bench-forced-ref) drives in the RTL"
 

@@ -297,6 +297,7 @@ module jcpr_model_part
   logic [3:0] slip_ref [SUBCARRIERS];
   int         ri5 [SUBCARRIERS][2], rq5 [SUBCARRIERS][2], ep5 [SUBCARRIERS];
   int         dist5 [SUBCARRIERS][4], qe5 [SUBCARRIERS];
+  bit         check5 [SUBCARRIERS];
   int         track [SUBCARRIERS], qc [SUBCARRIERS], rq [SUBCARRIERS], ue [SUBCARRIERS];
   int         acc [SUBCARRIERS], rate [SUBCARRIERS], fo [SUBCARRIERS];
   int         pend_give [SUBCARRIERS], pend_own [SUBCARRIERS];
@@ -456,8 +457,9 @@ module jcpr_model_part
             tx4[k][p][c] <= (i6 * g + sg * q6 * t) >>> 6;
             ty4[k][p][c] <= (q6 * g - sg * i6 * t) >>> 6;
           end
-          slip_ref[k][2*p+1] <= (ri3[k][p] >= 0);
-          slip_ref[k][2*p] <= (rq3[k][p] >= 0);
+          // Turn Y's decision by a quarter, so that only a known reference agrees
+          slip_ref[k][2*p+1] <= (p == 0) ? (ri3[k][p] >= 0) : (rq3[k][p] < 0);
+          slip_ref[k][2*p] <= (p == 0) ? (rq3[k][p] >= 0) : (ri3[k][p] >= 0);
         end
         ri4[k] <= ri3[k];
         rq4[k] <= rq3[k];
@@ -479,6 +481,7 @@ module jcpr_model_part
         qe_x = (quadrant(ri4[k][0], rq4[k][0]) - reference_quadrant(slip_ref[k], 0)) & 3;
         qe_y = (quadrant(ri4[k][1], rq4[k][1]) - reference_quadrant(slip_ref[k], 1)) & 3;
         qe5[k] <= (qe_x == qe_y) ? qe_x : 0;
+        check5[k] <= (qe_x == qe_y);
         ri5[k] <= ri4[k];
         rq5[k] <= rq4[k];
         ep5[k] <= ep4[k];
@@ -487,7 +490,7 @@ module jcpr_model_part
       // R6: decide, turn on a slip or a reference and drive the output
       slip_out[k] <= 1'b0;
       if (v5r) begin
-        int best, nt, no, nq, slip;
+        int best, nt, no, nq, slip, error;
         bit threshold_turn;
         best = 0;
         for (int c = 1; c < 4; c++) if (dist5[k][c] < dist5[k][best]) best = c;
@@ -495,9 +498,11 @@ module jcpr_model_part
         no = nt >>> TRACK_FRAC;
         slip = 1;
         threshold_turn = 0;
-        if (qe5[k] != 0) begin
-          nq = qc[k] - qe5[k];
-          rq[k] <= (rq[k] + qe5[k]) & 3;
+        // A reference's error counts the turns decided since its angle was taken
+        error = check5[k] ? (qe5[k] + qc[k] - ep5[k]) & 3 : qe5[k];
+        if (error != 0) begin
+          nq = qc[k] - error;
+          rq[k] <= (rq[k] + error) & 3;
         end else if (no > int'(threshold_p)) begin
           nt -= TRACK_QUARTER;
           nq = qc[k] + 1;

@@ -107,6 +107,13 @@ module forced_ref_tb;
     return turned;
   endfunction
 
+  // Give the decisions' reference, since the refinement keeps Y's turned by a quarter
+  function automatic logic [3:0] decision_reference(input logic [3:0] reference);
+    logic [3:0] turned;
+    turned = turn_reference(reference, 3);
+    return {turned[3:2], reference[1:0]};
+  endfunction
+
   function automatic logic [3:0] reference_of(input logic [31:0] points);
     return {!points[31], !points[23], !points[15], !points[7]};
   endfunction
@@ -273,7 +280,7 @@ module forced_ref_tb;
     for (int quarters = 1; quarters < 4; quarters++) begin
       logic [3:0] reference;
       $display("phase: subcarrier %0d, reference %0d quarters from the decision", TURNED, quarters);
-      reference = turn_reference(model.slip_ref[TURNED], quarters);
+      reference = turn_reference(decision_reference(model.slip_ref[TURNED]), quarters);
       force_reference(TURNED, reference, quarters);
       run_cycles(SETTLE);
     end
