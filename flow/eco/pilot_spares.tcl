@@ -2,11 +2,14 @@
 
 # Spare cell types by class
 # Only the logic classes take part in the mapping. Buffers and delay cells
-# serve timing repair on the ECO's nets, and new flops take spare flops.
+# serve timing repair on the ECO's nets, and new flops take spare flops. The
+# XNOR2 spares, one a cluster, stay out of the mapping: the tie wire of three
+# of the four runs through their pins in the 1.0625 GHz grade's layout, so
+# the ECO could take only one of them.
 set spare_classes {
   nand_nor {NAND2x1 NOR2x1 NAND3x1 NOR3x1}
   aoi_oai  {AOI21x1 OAI21x1 AOI22x1 OAI22x1}
-  xor_xnor {XOR2x1 XNOR2x1}
+  xor_xnor {XOR2x1}
   inverter {INVx1}
   buffer   {BUFx2}
   delay    {HB1xp67}
@@ -31,3 +34,9 @@ set eco_spare_limit 150
 # Cluster of a changed register, from its name
 # Cluster K lies beside the slip-check registers of subcarrier K.
 set spare_cluster_pattern {^g_refine\[(\d+)\]}
+
+# Spares that the ECO leaves alone
+# Taking spare_c0_OAI22x1_5 with the other two loads of its tie net cuts that
+# net's M3 wire back to a line end within corner spacing of a held neighbour
+# in the 1.0625 GHz grade, which the router may not move (record r32).
+set eco_spares_held {spare_c0_OAI22x1_5}

@@ -212,8 +212,34 @@ set kept_nets {}
 set joined_nets {}
 set routed_nets {}
 set kept_wires {}
+# Tell whether a fault of a join lies at its copy's cut beside a pin
+# The fault's box, in um, must come within 0.1 um of a shape left out of the
+# copy. A fault with the obstruction that stands for those shapes counts the
+# same, beside the shapes of any joined net.
+proc copy_cut_fault {sources x1 y1 x2 y2} {
+  global joins carrier_cuts
+  set obstruction [string match "*obstruction:*" $sources]
+  if {![regexp {net:(eco_join_\d+)\M} $sources -> join_name] && !$obstruction} {
+    return 0
+  }
+  dict for {name join} $joins {
+    if {(!$obstruction && [$join getName] ne $join_name) || ![dict exists $carrier_cuts $name]} continue
+    set reach [dbu 0.1]
+    set fault [list [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]]
+    foreach box [dict get $carrier_cuts $name] {
+      lassign $box -> bx1 by1 bx2 by2
+      if {[lindex $fault 0] <= $bx2 + $reach && [lindex $fault 2] >= $bx1 - $reach
+          && [lindex $fault 1] <= $by2 + $reach && [lindex $fault 3] >= $by1 - $reach} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 set pieces {}
 set split_count 0
+set dropped_vias {}
 dict for {name net} $eco_nets {
   set pin_count [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
   if {[$net getWire] eq "NULL"} {
@@ -245,6 +271,61 @@ dict for {name net} $eco_nets {
     }
   }
   set wire_pieces [pieces_of $paths [lmap iterm [$net getITerms] { iterm_boxes $iterm }]]
+
+  # Take off a piece that is only vias on pins
+  # Such a piece is left on a driver once the segment that it shared with a pin
+  # that left was cut. It offers no segment to anchor a join, so its vias go
+  # and its pins join as new ones.
+  if {[llength $wire_pieces] > 1} {
+    set all_pin_boxes [concat {*}[lmap iterm [$net getITerms] { iterm_boxes $iterm }]]
+    set whole_pieces {}
+    foreach piece $wire_pieces {
+      set only_vias 1
+      foreach index $piece {
+        set path [lindex $paths $index]
+        if {[dict get $path via] eq "NULL" || ![boxes_touch [path_boxes $path] $all_pin_boxes]} {
+          set only_vias 0
+        }
+      }
+      if {!$only_vias} {
+        lappend whole_pieces $piece
+        continue
+      }
+      foreach index $piece {
+        set path [lindex $paths $index]
+        lassign [lindex [dict get $path points] 0] x y
+        dict lappend dropped_vias $name [list [[dict get $path layer] getName] $x $y [[dict get $path via] getName]]
+        foreach iterm [$net getITerms] {
+          if {[boxes_touch [path_boxes $path] [iterm_boxes $iterm]] && [pin_name $iterm] ni $missed} {
+            lappend missed [pin_name $iterm]
+          }
+        }
+      }
+      puts "eco_route: a piece of the kept wire of $name is only vias on pins, which go, and their pins join as new ones"
+    }
+    if {[llength $whole_pieces] == 0} {
+      error "eco_route: the kept wire of $name is only vias on pins"
+    }
+    set wire_pieces $whole_pieces
+  }
+  if {[dict exists $dropped_vias $name]} {
+    set kept_paths [lmap path $paths {
+      set via [dict get $path via]
+      if {$via ne "NULL"} {
+        lassign [lindex [dict get $path points] 0] x y
+        if {[list [[dict get $path layer] getName] $x $y [$via getName]] in [dict get $dropped_vias $name]} continue
+      }
+      set path
+    }]
+    set paths $kept_paths
+    dict set kept_wires $name [list [lmap shape [wire_shapes [$net getWire]] {
+      if {[lindex $shape 0] eq "via" && [lsearch -exact [lmap dropped [dict get $dropped_vias $name] {
+            list via [lindex $dropped 3] [lindex $dropped 1] [lindex $dropped 2] }] $shape] >= 0} continue
+      set shape
+    }] $paths]
+    set wire_pieces [pieces_of $paths [lmap iterm [$net getITerms] { iterm_boxes $iterm }]]
+  }
+
   dict set pieces $name $wire_pieces
   if {[llength $wire_pieces] > 1} {
     incr split_count
@@ -292,6 +373,7 @@ set bottom_level [[$tech findLayer $bottom_layer] getRoutingLevel]
 set top_level [[$tech findLayer $top_layer] getRoutingLevel]
 set anchors {}
 set carriers {}
+set carrier_cuts {}
 dict for {name missed} $joined_nets {
   set net [dict get $eco_nets $name]
   set paths [lindex [dict get $kept_wires $name] 1]
@@ -305,11 +387,13 @@ dict for {name missed} $joined_nets {
   # The shapes of the copy, and the segments that may serve as anchors
   set carrier {}
   set candidates {}
+  set left_out {}
   foreach path $paths {
     set boxes [path_boxes $path]
     set via [dict get $path via]
     set found {}
     if {[boxes_touch $boxes $pin_boxes]} {
+      lappend left_out {*}$boxes
       if {$via ne "NULL"} {
         set landing [lsearch -all -inline -index 0 $boxes [[$via getTopLayer] getName]]
         if {![boxes_touch $landing $pin_boxes]} {
@@ -407,6 +491,7 @@ dict for {name missed} $joined_nets {
   }
   dict set anchors $name $net_anchors
   dict set carriers $name $carrier
+  dict set carrier_cuts $name $left_out
 }
 
 # Hold every other net as special wiring
@@ -445,7 +530,14 @@ proc hold_net {net shapes} {
 
 # Route the ECO's nets and joins
 # An anchor that the router cannot enter gives way to the next segment of its
-# net, and the route starts again from the patched DEF.
+# net, and the route starts again from the patched DEF. A route left with
+# other violations starts again with the router's next seed, at most
+# route_seeds times, since a held wire that it may not move can box in one
+# try's choice of tracks. From the third try on, wires may also leave the
+# tracks, which frees a way past a held line end.
+set route_seeds 4
+set route_seed 0
+set copy_faults 0
 set choice {}
 dict for {name net_anchors} $anchors {
   for {set piece 0} {$piece < [llength $net_anchors]} {incr piece} {
@@ -475,6 +567,12 @@ for {set try 1} {1} {incr try} {
     if {[dict exists $joined_nets $name]} {
       odb::dbWire_destroy [$net getWire]
       $net setSpecial
+      # Keep the kept wire's shapes on the pins that stay, which the join's
+      # copy leaves out, in the way of the router as obstructions
+      foreach box [dict get $carrier_cuts $name] {
+        lassign $box layer x1 y1 x2 y2
+        odb::dbObstruction_create $block [$tech findLayer $layer] $x1 $y1 $x2 $y2
+      }
       set join [odb::dbNet_create $block eco_join_[dict size $joins]]
       foreach pin [dict get $joined_nets $name] {
         set iterm [find_pin $pin]
@@ -545,6 +643,8 @@ for {set try 1} {1} {incr try} {
         -output_drc $drc_report \
         -bottom_routing_layer $bottom_layer \
         -top_routing_layer $top_layer \
+        -or_seed $route_seed \
+        {*}[expr {$route_seed >= 2 ? "-spread_off_track" : ""}] \
         -no_timing
     }
   } message]
@@ -557,21 +657,36 @@ for {set try 1} {1} {incr try} {
   if {!$failed} {
     set opens {}
     set others 0
+    set copy_faults 0
+    set read 0
     if {[file exists $drc_report]} {
       set source [open $drc_report]
       set report [read $source]
       close $source
       foreach {-> type sources x1 y1 x2 y2} [regexp -all -inline \
-        {violation type: ([^\n]+)\n\s*srcs: ([^\n]*)\n\s*bbox = \( ([-\d.]+), ([-\d.]+) \) - \( ([-\d.]+), ([-\d.]+) \)} $report] {
+        {violation type: ([^\n]+)\n\s*srcs: ([^\n]*)\n\s*bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $report] {
+        incr read
         if {$type eq "Open" && [regexp {^net:(eco_join_\d+)$} [string trim $sources] -> join_name]} {
           lappend opens [list $join_name [dbu [expr {($x1 + $x2) / 2.0}]] [dbu [expr {($y1 + $y2) / 2.0}]]]
+        } elseif {[copy_cut_fault $sources $x1 $y1 $x2 $y2]} {
+          # The join's copy of the kept wire stops short of the pins that stay
+          # on the net, where the real wire goes on, so a fault beside such a
+          # cut is the copy's own. The rule check of the spliced layout below
+          # judges the real wire.
+          puts "eco_route: $type of $sources at ($x1 $y1) lies at the copy's cut beside a pin, and is left to the check of the spliced layout"
+          incr copy_faults
         } else {
           incr others
         }
       }
-      if {[llength $opens] + $others != [regexp -all -line {^\s*violation type} $report]} {
+      if {$read != [regexp -all -line {^\s*violation type} $report]} {
         error "eco_route: cannot read every violation of $drc_report"
       }
+    }
+    if {$others > 0 && $route_seed + 1 < $route_seeds} {
+      incr route_seed
+      puts "eco_route: $others violations other than open joins, so the route starts again with seed $route_seed"
+      continue
     }
     if {[llength $opens] == 0 || $others > 0} break
     foreach open $opens {
@@ -619,7 +734,7 @@ for {set try 1} {1} {incr try} {
 set violations 0
 if {[file exists $drc_report]} {
   set source [open $drc_report]
-  set violations [regexp -all -line {^\s*violation type} [read $source]]
+  set violations [expr {[regexp -all -line {^\s*violation type} [read $source]] - $copy_faults}]
   close $source
 }
 if {$violations > 0} {
@@ -798,6 +913,20 @@ dict for {name join} $joins {
     error "eco_route: the join of $name has no wire in the scratch DEF"
   }
   set statement [lrange $patched_lines {*}$patched_span]
+  if {[dict exists $dropped_vias $name]} {
+    foreach dropped [dict get $dropped_vias $name] {
+      lassign $dropped layer x y via_name
+      set pattern "^\\s*NEW $layer \\( $x $y \\) $via_name\\s*;?\\s*\$"
+      set at [lsearch -regexp $statement $pattern]
+      if {$at < 0} {
+        error "eco_route: the via $via_name at ($x $y) of $name is not a line of its own in the patched DEF"
+      }
+      if {[string match {*;} [string trimright [lindex $statement $at]]]} {
+        lset statement [expr {$at - 1}] "[lindex $statement [expr {$at - 1}]] ;"
+      }
+      set statement [lreplace $statement $at $at]
+    }
+  }
   lset statement end [regsub {\s*;\s*$} [lindex $statement end] ""]
   lappend statement {*}$routing
   lset statement end "[lindex $statement end] ;"

@@ -233,6 +233,10 @@ set spare_centre {}
 dict for {type insts} $pool {
   foreach inst $insts {
     if {![spare_free $inst]} continue
+    if {[info exists eco_spares_held] && [lsearch -exact $eco_spares_held [$inst getName]] >= 0} {
+      puts "eco: [$inst getName] is held back by the settings"
+      continue
+    }
     if {[spare_strands_wire $inst $top_layer]} {
       puts "eco: [$inst getName] is left alone, since its tie wire would fall apart without it"
       continue
