@@ -51,17 +51,22 @@ set_output_delay {*}$apb -max 5000 [get_ports {prdata[*] pready pslverr}]
 set_output_delay {*}$apb -min 0 [get_ports {prdata[*] pready pslverr}]
 
 # North edge, scan
-# Scan data moves only in shift. Here the chain heads and tails keep half a core period, so that no path is left untimed.
+# Scan data moves only in shift. Here the chain heads and tails are timed only so
+# that no path is left untimed. A partition's chain runs from a north port through
+# the top straight into the partition, so its port keeps the top's 470 ps share of a
+# partition port wire less the 150 ps that the repeated wire from the north edge
+# to the southern partition takes: 320 ps. Half a period (470 ps) left nothing
+# for that wire once the partition's chains ran through its spare flops.
 # Chain 19 holds the pclk domain, so its ends count from pclk.
 set core_chains [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18]}]
 set core_chain_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18]}]
-set_input_delay {*}$core -max 470 $core_chains
+set_input_delay {*}$core -max 320 $core_chains
 set_input_delay {*}$core -min 0 $core_chains
-set_output_delay {*}$core -max 470 $core_chain_outputs
+set_output_delay {*}$core -max 320 $core_chain_outputs
 set_output_delay {*}$core -min 0 $core_chain_outputs
-set_input_delay {*}$apb -max 470 [get_ports {scan_in[19]}]
+set_input_delay {*}$apb -max 320 [get_ports {scan_in[19]}]
 set_input_delay {*}$apb -min 0 [get_ports {scan_in[19]}]
-set_output_delay {*}$apb -max 470 [get_ports {scan_out[19]}]
+set_output_delay {*}$apb -max 320 [get_ports {scan_out[19]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[19]}]
 
 # Clock crossings
