@@ -101,6 +101,7 @@ eco/flow/eco/pilot.tcl                 flow/eco/pilot.tcl                       
 eco/flow/eco/pilot_spares.tcl          flow/eco/pilot_spares.tcl                                    the repository
 eco/flow/g1125/eco_pilot.tcl           flow/g1125/eco_pilot.tcl                                     the repository
 eco/scripts/eco_cone.py                scripts/eco_cone.py                                          the repository
+eco/scripts/eco_match.py               scripts/eco_match.py                                         the repository
 eco/scripts/spare_synth_netlist.py     scripts/spare_synth_netlist.py                               the repository
 eco/eco/eco.mk                         eco/eco.mk                                                   the repository
 eco/eco/pilot_rtl.patch                eco/pilot_rtl.patch                                          the repository

@@ -2,20 +2,24 @@
 
 # Spare cell types by class
 # Only the logic classes take part in the mapping. Buffers and delay cells
-# serve timing repair on the ECO's nets, and new flops take spare flops. The
-# XNOR2 spares, one a cluster, stay out of the mapping: the tie wire of three
-# of the four runs through their pins in the 1.0625 GHz grade's layout, so
-# the ECO could take only one of them.
+# serve timing repair on the ECO's nets, and new flops take spare flops.
 set spare_classes {
   nand_nor {NAND2x1 NOR2x1 NAND3x1 NOR3x1}
   aoi_oai  {AOI21x1 OAI21x1 AOI22x1 OAI22x1}
-  xor_xnor {XOR2x1}
+  xor_xnor {XOR2x1 XNOR2x1}
   inverter {INVx1}
   buffer   {BUFx2}
   delay    {HB1xp67}
   flop     {SDFHx1}
 }
 set spare_logic_classes {nand_nor aoi_oai xor_xnor inverter}
+
+# Leave the XNOR2 spares out of the 1.0625 GHz grade's mapping
+# The tie wire of three of its four runs through their pins in that grade's
+# layout, so the ECO could take only one of them.
+if {![info exists ::env(FLOW_GRADE)] || $::env(FLOW_GRADE) eq ""} {
+  dict set spare_classes xor_xnor {XOR2x1}
+}
 
 # Period of the mapping onto spare types, in ps
 # The clock is 888 ps, but the spares lie in clusters up to 60 um apart, the
