@@ -1,28 +1,33 @@
 --- a/design.json
 +++ b/design.json
-@@ -76,7 +76,10 @@
-       "+test=steps +seed=10",
-       "+test=half_ramp +seed=15",
+@@ -72,11 +72,11 @@
+       "+test=registers +then=delay +seed=5",
+       "+test=core_reset +then=settle +seed=6",
+       "+test=apb_reset +then=traffic_resets +seed=7",
+-      "+test=stress +seed=9",
+-      "+test=steps +seed=10",
+-      "+test=half_ramp +seed=15",
++      "+test=half_ramp +then=stress +seed=15",
++      "+test=steps +then=pilots +seed=10",
        "+test=laser +seed=13",
 -      "+test=ramp +seed=14"
 +      "+test=ramp +seed=14",
-+      "+test=pilots +seed=12",
-+      "+test=pilot_turns +seed=16",
-+      "+test=wrap_spin +seed=2"
++      "+test=wrap_spin +then=pilot_turns +seed=2"
      ],
      "timescale": "1ns/1ps"
    },
 --- a/designs/jcpr_part.json
 +++ b/designs/jcpr_part.json
-@@ -64,7 +64,10 @@
+@@ -62,9 +62,10 @@
+       "+test=core_reset +then=settle +seed=6",
+       "+test=apb_reset +then=traffic_resets +seed=7",
        "+test=stress +seed=9",
-       "+test=steps +seed=10",
+-      "+test=steps +seed=10",
++      "+test=steps +then=pilots +seed=10",
        "+test=laser +seed=13",
 -      "+test=ramp +seed=14"
 +      "+test=ramp +seed=14",
-+      "+test=pilots +seed=12",
-+      "+test=pilot_turns +seed=16",
-+      "+test=wrap_spin +seed=2"
++      "+test=wrap_spin +then=pilot_turns +seed=2"
      ],
      "timescale": "1ns/1ps"
    },
@@ -343,7 +348,7 @@
    end
  
    // Drive APB transfers
-@@ -2001,6 +2100,429 @@
+@@ -2001,6 +2100,430 @@
      $display("phase: %0d steps of %0d coarse steps that the wrap decides", wrap_cases, turn);
    endtask
  
@@ -763,6 +768,7 @@
 +    spin_watch = 1'b0;
 +    drain();
 +    frame_length = FRAME;
++    gap_probability = 0.0;
 +
 +    $display("FIGURE wrap_spin_spins %0d", spins);
 +    $display("FIGURE wrap_spin_delay_writes %0d", spin_delay_writes);
@@ -773,7 +779,7 @@
    // Select and run the tests
  
    task automatic run_test(input string name);
-@@ -2021,6 +2543,9 @@
+@@ -2021,6 +2544,9 @@
        "ramp": test_ramp();
        "half_ramp": test_half_ramp();
        "traffic_resets": test_traffic_resets();
