@@ -326,13 +326,15 @@ Release
 -------
 
 Releases are named by commit, since a tag does not travel with the branch.
-Release 3.0 is commit RELEASE_COMMIT, and its release run is recorded in
-``runs/r33_release.rst``. It holds both revisions of both speed grades, as
-described above. Build the hand-off from a clean checkout of the release
-commit, as described under "Rebuilding and signing off", and check that
-``MANIFEST.txt`` names that commit and a clean working tree.
+The sources that this note describes are not yet a release: their clean
+``make signoff`` has not run, and the 1.125 GHz grade's pilot revision is not
+signed off (``README.md`` and ``signoff/pending`` say what is open). Build
+a hand-off from a clean checkout of a release commit, as described under
+"Rebuilding and signing off", and check that ``MANIFEST.txt`` names that
+commit and a clean working tree.
 
-The earlier releases are built from their own commits:
+The releases are built from their own commits, and their layouts carry the
+faults that these sources mend:
 
 =======  =======
 Release  Commit
@@ -359,11 +361,11 @@ Known limits and open items
 * With pilot traffic, bursts in which one partition alone fills the window
   made the estimate unwrap a quarter turn off on 2 of 12 seeds, in both
   revisions.
-* Of the partition's six surviving mutants, two are proved equal to the
-  RTL, two are killed by tests of the project's own, and two are equal to
-  the RTL only from reset, proved by k-induction on invariants bound into
-  the RTL (run records "Surviving mutants of the partition" and "Proofs of
-  mutants 16 and 110").
+* The 1.125 GHz grade's pilot partition misses setup: the pilot tracker's
+  reset arrives through the spare tap on a leaf of the base's reset tree,
+  and its logic spans two clusters of spares.
+* The base partition's mutant run leaves six survivors, which have not been
+  settled by proof or test for these sources.
 * A 2 MHz combined laser linewidth is followed worse than by the
   estimate-following refinement of the first freeze, in the base revision.
   The pilot revision follows it much better, since each pilot corrects the

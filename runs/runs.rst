@@ -948,6 +948,50 @@ for reference. Cells exclude taps; area is the core.
      - 0
      - 10,612
      - 172.6 x 348.6
+   * - ``r32_mends.rst``
+     - 55f0e6d
+     - partition (1.0625 GHz base)
+     - sign-off: PASS
+     - +32.7
+     - 0
+     - +10.2
+     - 0 (global route)
+     - 0
+     - 30,355
+     - 131.0 x 76.7
+   * - ``r32_mends.rst``
+     - 55f0e6d
+     - partition (1.0625 GHz metal-only pilot)
+     - sign-off: PASS
+     - +32.7
+     - 0
+     - +10.2
+     - 0 (global route)
+     - 0
+     - 30,355
+     - 131.0 x 76.7
+   * - ``r32_mends.rst``
+     - 55f0e6d
+     - partition (1.125 GHz base)
+     - sign-off: FAIL
+     - +31.7
+     - 0
+     - +10.0
+     - 0 (global route)
+     - 0
+     - 29,131
+     - 131.0 x 76.7
+   * - ``r32_mends.rst``
+     - 55f0e6d
+     - partition (1.125 GHz metal-only pilot)
+     - sign-off: FAIL
+     - -41.0
+     - -101.1
+     - +10.0
+     - 0 (global route)
+     - 0
+     - 29,131
+     - 131.0 x 76.7
 
 Rows r01 to r03 stop before global routing; their overflow column holds the
 placer's final density overflow. From r04 on, timing is the sign-off's, with

@@ -179,13 +179,30 @@ jcpr_part,bench_cycles,3755
 jcpr_part,bench_delay_h0_offset_symbol_error_rate,0
 jcpr_part,bench_delay_h0_offset_symbol_errors,0
 jcpr_part,bench_hold_last_error_symbols,26
+jcpr_part,bench_laser_200k_burst_symbol_error_rate,0.002234
+jcpr_part,bench_laser_200k_burst_symbol_errors,286
+jcpr_part,bench_laser_200k_seed13_symbol_error_rate,0.000758
+jcpr_part,bench_laser_200k_seed13_symbol_errors,97
+jcpr_part,bench_laser_200k_seed21_symbol_error_rate,0.00225
+jcpr_part,bench_laser_200k_seed21_symbol_errors,288
+jcpr_part,bench_laser_200k_seed22_symbol_error_rate,0.001164
+jcpr_part,bench_laser_200k_seed22_symbol_errors,149
+jcpr_part,bench_laser_200k_seed23_symbol_error_rate,0.000531
+jcpr_part,bench_laser_200k_seed23_symbol_errors,68
+jcpr_part,bench_laser_200k_seed24_symbol_error_rate,0.001047
+jcpr_part,bench_laser_200k_seed24_symbol_errors,134
+jcpr_part,bench_laser_200k_seed25_symbol_error_rate,0.000648
+jcpr_part,bench_laser_200k_seed25_symbol_errors,83
+jcpr_part,bench_laser_200k_total_symbol_errors,1105
+jcpr_part,bench_laser_2m_symbol_error_rate,0.525477
+jcpr_part,bench_laser_2m_symbol_errors,67261
 jcpr_part,bench_phase_feedback_cycles,24
 jcpr_part,bench_phase_feedback_delay,7
 jcpr_part,bench_phase_feedback_half,5
 jcpr_part,bench_ramp_10_eighths_symbol_error_rate,1.4e-05
 jcpr_part,bench_ramp_10_eighths_symbol_errors,1
-jcpr_part,bench_ramp_12_eighths_symbol_error_rate,0.016065
-jcpr_part,bench_ramp_12_eighths_symbol_errors,1131
+jcpr_part,bench_ramp_12_eighths_symbol_error_rate,0.020866
+jcpr_part,bench_ramp_12_eighths_symbol_errors,1469
 jcpr_part,bench_ramp_8_eighths_symbol_error_rate,0
 jcpr_part,bench_ramp_8_eighths_symbol_errors,0
 jcpr_part,bench_reset_last_error_symbols,44
@@ -193,18 +210,18 @@ jcpr_part,bench_stimulus_checksum,1.32165e+19
 jcpr_part,bench_symbols_per_cycle,32
 jcpr_part,bench_unwrap_estimate_error,0
 jcpr_part,bench_walk_symbol_error_rate,0
-jcpr_part,cell_area_um2,4169.43
+jcpr_part,cell_area_um2,4248.35
 jcpr_part,core_area_um2,10045.4
 jcpr_part,die_area_um2,10498.6
 jcpr_part,excepted_endpoints,0
 jcpr_part,exceptions,2
-jcpr_part,hold_slack_ns,0.010229
+jcpr_part,hold_slack_ns,0.010161
 jcpr_part,period_ns,0.941
-jcpr_part,power_mw,68.2418
-jcpr_part,setup_slack_ns,0.029645
-jcpr_part,synth_cells,26016
-jcpr_part,timed_endpoints,17498
-jcpr_part,wire_length_um,114962
+jcpr_part,power_mw,68.0223
+jcpr_part,setup_slack_ns,0.032676
+jcpr_part,synth_cells,26310
+jcpr_part,timed_endpoints,17578
+jcpr_part,wire_length_um,118286
 jcpr_part_follow,bench_cycles,3755
 jcpr_part_follow,bench_delay_h0_offset_symbol_error_rate,0
 jcpr_part_follow,bench_delay_h0_offset_symbol_errors,0
@@ -288,18 +305,18 @@ jcpr_part_g1125,bench_stimulus_checksum,1.24856e+19
 jcpr_part_g1125,bench_symbols_per_cycle,32
 jcpr_part_g1125,bench_unwrap_estimate_error,0
 jcpr_part_g1125,bench_walk_symbol_error_rate,0
-jcpr_part_g1125,cell_area_um2,4123.14
+jcpr_part_g1125,cell_area_um2,4183.95
 jcpr_part_g1125,core_area_um2,10045.4
 jcpr_part_g1125,die_area_um2,10498.6
 jcpr_part_g1125,excepted_endpoints,0
 jcpr_part_g1125,exceptions,2
-jcpr_part_g1125,hold_slack_ns,0.009321
+jcpr_part_g1125,hold_slack_ns,0.009967
 jcpr_part_g1125,period_ns,0.888
-jcpr_part_g1125,power_mw,71.386
-jcpr_part_g1125,setup_slack_ns,0.034697
-jcpr_part_g1125,synth_cells,25096
-jcpr_part_g1125,timed_endpoints,17498
-jcpr_part_g1125,wire_length_um,116155
+jcpr_part_g1125,power_mw,71.4012
+jcpr_part_g1125,setup_slack_ns,0.031728
+jcpr_part_g1125,synth_cells,25339
+jcpr_part_g1125,timed_endpoints,17578
+jcpr_part_g1125,wire_length_um,115984
 jcpr_part_g1125_pilot,bench_cycles,3830
 jcpr_part_g1125_pilot,bench_delay_h0_offset_symbol_error_rate,0
 jcpr_part_g1125_pilot,bench_delay_h0_offset_symbol_errors,0
@@ -319,11 +336,12 @@ jcpr_part_g1125_pilot,bench_laser_200k_seed24_symbol_errors,144
 jcpr_part_g1125_pilot,bench_laser_200k_seed25_symbol_error_rate,0.000812
 jcpr_part_g1125_pilot,bench_laser_200k_seed25_symbol_errors,104
 jcpr_part_g1125_pilot,bench_laser_200k_total_symbol_errors,1185
-jcpr_part_g1125_pilot,bench_laser_2m_symbol_error_rate,0.183094
-jcpr_part_g1125_pilot,bench_laser_2m_symbol_errors,23436
+jcpr_part_g1125_pilot,bench_laser_2m_symbol_error_rate,0.183148
+jcpr_part_g1125_pilot,bench_laser_2m_symbol_errors,23443
 jcpr_part_g1125_pilot,bench_phase_feedback_cycles,24
 jcpr_part_g1125_pilot,bench_phase_feedback_delay,7
 jcpr_part_g1125_pilot,bench_phase_feedback_half,5
+jcpr_part_g1125_pilot,bench_pilot_quadrant_misses,0
 jcpr_part_g1125_pilot,bench_ramp_10_eighths_symbol_error_rate,2.8e-05
 jcpr_part_g1125_pilot,bench_ramp_10_eighths_symbol_errors,2
 jcpr_part_g1125_pilot,bench_ramp_12_eighths_symbol_error_rate,0.023253
@@ -335,22 +353,25 @@ jcpr_part_g1125_pilot,bench_stimulus_checksum,1.29674e+19
 jcpr_part_g1125_pilot,bench_symbols_per_cycle,32
 jcpr_part_g1125_pilot,bench_unwrap_estimate_error,0
 jcpr_part_g1125_pilot,bench_walk_symbol_error_rate,0
-jcpr_part_g1125_pilot,cell_area_um2,4168.66
+jcpr_part_g1125_pilot,bench_wrap_spin_delay_writes,63
+jcpr_part_g1125_pilot,bench_wrap_spin_edges,1
+jcpr_part_g1125_pilot,bench_wrap_spin_spins,18
+jcpr_part_g1125_pilot,cell_area_um2,4183.95
 jcpr_part_g1125_pilot,core_area_um2,10045.4
 jcpr_part_g1125_pilot,die_area_um2,10498.6
 jcpr_part_g1125_pilot,excepted_endpoints,0
 jcpr_part_g1125_pilot,exceptions,2
-jcpr_part_g1125_pilot,hold_slack_ns,0.010445
+jcpr_part_g1125_pilot,hold_slack_ns,0.009967
 jcpr_part_g1125_pilot,period_ns,0.888
-jcpr_part_g1125_pilot,power_mw,71.3273
-jcpr_part_g1125_pilot,setup_slack_ns,0.024299
-jcpr_part_g1125_pilot,synth_cells,25327
-jcpr_part_g1125_pilot,timed_endpoints,17592
-jcpr_part_g1125_pilot,wire_length_um,117946
+jcpr_part_g1125_pilot,power_mw,71.4546
+jcpr_part_g1125_pilot,setup_slack_ns,-0.040973
+jcpr_part_g1125_pilot,synth_cells,25462
+jcpr_part_g1125_pilot,timed_endpoints,17608
+jcpr_part_g1125_pilot,wire_length_um,118017
 jcpr_part_pilot,bench_cycles,3755
 jcpr_part_pilot,bench_delay_h0_offset_symbol_error_rate,0
 jcpr_part_pilot,bench_delay_h0_offset_symbol_errors,0
-jcpr_part_pilot,bench_hold_last_error_symbols,30
+jcpr_part_pilot,bench_hold_last_error_symbols,36
 jcpr_part_pilot,bench_laser_200k_burst_symbol_error_rate,0.002242
 jcpr_part_pilot,bench_laser_200k_burst_symbol_errors,287
 jcpr_part_pilot,bench_laser_200k_seed13_symbol_error_rate,0.00075
@@ -366,11 +387,12 @@ jcpr_part_pilot,bench_laser_200k_seed24_symbol_errors,144
 jcpr_part_pilot,bench_laser_200k_seed25_symbol_error_rate,0.000812
 jcpr_part_pilot,bench_laser_200k_seed25_symbol_errors,104
 jcpr_part_pilot,bench_laser_200k_total_symbol_errors,1185
-jcpr_part_pilot,bench_laser_2m_symbol_error_rate,0.183094
-jcpr_part_pilot,bench_laser_2m_symbol_errors,23436
+jcpr_part_pilot,bench_laser_2m_symbol_error_rate,0.183148
+jcpr_part_pilot,bench_laser_2m_symbol_errors,23443
 jcpr_part_pilot,bench_phase_feedback_cycles,24
 jcpr_part_pilot,bench_phase_feedback_delay,7
 jcpr_part_pilot,bench_phase_feedback_half,5
+jcpr_part_pilot,bench_pilot_quadrant_misses,0
 jcpr_part_pilot,bench_ramp_10_eighths_symbol_error_rate,2.8e-05
 jcpr_part_pilot,bench_ramp_10_eighths_symbol_errors,2
 jcpr_part_pilot,bench_ramp_12_eighths_symbol_error_rate,0.02331
@@ -382,19 +404,21 @@ jcpr_part_pilot,bench_stimulus_checksum,1.58134e+19
 jcpr_part_pilot,bench_symbols_per_cycle,32
 jcpr_part_pilot,bench_unwrap_estimate_error,0
 jcpr_part_pilot,bench_walk_symbol_error_rate,0
-jcpr_part_pilot,cell_area_um2,4191.69
-jcpr_part_pilot,cells_moved_pct,0
+jcpr_part_pilot,bench_wrap_spin_delay_writes,162
+jcpr_part_pilot,bench_wrap_spin_edges,1
+jcpr_part_pilot,bench_wrap_spin_spins,43
+jcpr_part_pilot,cell_area_um2,4248.35
 jcpr_part_pilot,core_area_um2,10045.4
 jcpr_part_pilot,die_area_um2,10498.6
 jcpr_part_pilot,excepted_endpoints,0
 jcpr_part_pilot,exceptions,2
-jcpr_part_pilot,hold_slack_ns,0.010218
+jcpr_part_pilot,hold_slack_ns,0.010161
 jcpr_part_pilot,period_ns,0.941
-jcpr_part_pilot,power_mw,68.2992
-jcpr_part_pilot,setup_slack_ns,0.021097
-jcpr_part_pilot,synth_cells,26306
-jcpr_part_pilot,timed_endpoints,17558
-jcpr_part_pilot,wire_length_um,117343
+jcpr_part_pilot,power_mw,68.0611
+jcpr_part_pilot,setup_slack_ns,0.032677
+jcpr_part_pilot,synth_cells,26426
+jcpr_part_pilot,timed_endpoints,17608
+jcpr_part_pilot,wire_length_um,119803
 jcpr_pilot,bench_cycles,3755
 jcpr_pilot,bench_delay_h0_offset_symbol_error_rate,0
 jcpr_pilot,bench_delay_h0_offset_symbol_errors,0
