@@ -122,11 +122,11 @@ Sign-off
 Each configuration ran once on this build with ``--record``, which wrote its figures into ``runs/signoff.csv``; its verdict line::
 
   SIGNOFF PASS jcpr_part
-  jcpr: not run in this record
+  SIGNOFF PASS jcpr
   SIGNOFF PASS jcpr_part_pilot
-  jcpr_pilot: not run in this record
+  jcpr_pilot: every check through the drop analysis passed; the run had not ended when this record was written
   SIGNOFF FAIL jcpr_part_g1125: failed electrical
-  jcpr_g1125: not run in this record
+  SIGNOFF FAIL jcpr_g1125: failed bench, gatesim, levels
   SIGNOFF FAIL jcpr_part_g1125_pilot: failed design, slack, electrical
   jcpr_g1125_pilot: not run in this record
 
@@ -134,8 +134,10 @@ Each configuration ran once on this build with ``--record``, which wrote its fig
 Configuration               Setup    Hold    Drop    Cells   Synth   Power
 ==========================  =======  ======  ======  ======  ======  ======
 ``jcpr_part``                 +32.7   +10.2   0.71%  30,355  26,310    68.0
+``jcpr``                      +46.1    +9.3   1.35%  10,985   5,656   295.6
 ``jcpr_part_pilot``           +32.7   +10.2   0.71%  30,355  26,426    68.1
 ``jcpr_part_g1125``           +31.7   +10.0   0.74%  29,131  25,339    71.4
+``jcpr_g1125``                +27.3   +10.3   1.41%  10,897   5,589   310.2
 ``jcpr_part_g1125_pilot``     -41.0   +10.0   0.74%  29,131  25,462    71.5
 ==========================  =======  ======  ======  ======  ======  ======
 

@@ -961,6 +961,17 @@ for reference. Cells exclude taps; area is the core.
      - 131.0 x 76.7
    * - ``r32_mends.rst``
      - 55f0e6d
+     - top (1.0625 GHz base)
+     - sign-off: PASS
+     - +46.1
+     - 0
+     - +9.3
+     - 0 (global route)
+     - 0
+     - 10,985
+     - 172.6 x 348.6
+   * - ``r32_mends.rst``
+     - 55f0e6d
      - partition (1.0625 GHz metal-only pilot)
      - sign-off: PASS
      - +32.7
@@ -981,6 +992,17 @@ for reference. Cells exclude taps; area is the core.
      - 0
      - 29,131
      - 131.0 x 76.7
+   * - ``r32_mends.rst``
+     - 55f0e6d
+     - top (1.125 GHz base)
+     - sign-off: FAIL
+     - +27.3
+     - 0
+     - +10.3
+     - 0 (global route)
+     - 0
+     - 10,897
+     - 172.6 x 348.6
    * - ``r32_mends.rst``
      - 55f0e6d
      - partition (1.125 GHz metal-only pilot)

@@ -2,14 +2,32 @@ name,figure,value
 jcpr,bench_cycles,3755
 jcpr,bench_delay_h0_offset_symbol_error_rate,0
 jcpr,bench_delay_h0_offset_symbol_errors,0
+jcpr,bench_half_ramp_slip_flags,0
 jcpr,bench_hold_last_error_symbols,26
+jcpr,bench_laser_200k_burst_symbol_error_rate,0.002234
+jcpr,bench_laser_200k_burst_symbol_errors,286
+jcpr,bench_laser_200k_seed13_symbol_error_rate,0.000758
+jcpr,bench_laser_200k_seed13_symbol_errors,97
+jcpr,bench_laser_200k_seed21_symbol_error_rate,0.00225
+jcpr,bench_laser_200k_seed21_symbol_errors,288
+jcpr,bench_laser_200k_seed22_symbol_error_rate,0.001164
+jcpr,bench_laser_200k_seed22_symbol_errors,149
+jcpr,bench_laser_200k_seed23_symbol_error_rate,0.000531
+jcpr,bench_laser_200k_seed23_symbol_errors,68
+jcpr,bench_laser_200k_seed24_symbol_error_rate,0.001047
+jcpr,bench_laser_200k_seed24_symbol_errors,134
+jcpr,bench_laser_200k_seed25_symbol_error_rate,0.000648
+jcpr,bench_laser_200k_seed25_symbol_errors,83
+jcpr,bench_laser_200k_total_symbol_errors,1105
+jcpr,bench_laser_2m_symbol_error_rate,0.525477
+jcpr,bench_laser_2m_symbol_errors,67261
 jcpr,bench_phase_feedback_cycles,24
 jcpr,bench_phase_feedback_delay,7
 jcpr,bench_phase_feedback_half,5
 jcpr,bench_ramp_10_eighths_symbol_error_rate,1.4e-05
 jcpr,bench_ramp_10_eighths_symbol_errors,1
-jcpr,bench_ramp_12_eighths_symbol_error_rate,0.016065
-jcpr,bench_ramp_12_eighths_symbol_errors,1131
+jcpr,bench_ramp_12_eighths_symbol_error_rate,0.020866
+jcpr,bench_ramp_12_eighths_symbol_errors,1469
 jcpr,bench_ramp_8_eighths_symbol_error_rate,0
 jcpr,bench_ramp_8_eighths_symbol_errors,0
 jcpr,bench_reset_last_error_symbols,44
@@ -17,19 +35,19 @@ jcpr,bench_stimulus_checksum,1.32165e+19
 jcpr,bench_symbols_per_cycle,32
 jcpr,bench_unwrap_estimate_error,0
 jcpr,bench_walk_symbol_error_rate,0
-jcpr,cell_area_um2,1344.23
+jcpr,cell_area_um2,1381.32
 jcpr,core_area_um2,60157.6
 jcpr,die_area_um2,61288
-jcpr,excepted_endpoints,1004
+jcpr,excepted_endpoints,592
 jcpr,exceptions,16
-jcpr,hold_slack_ns,0.012334
+jcpr,hold_slack_ns,0.009261
 jcpr,max_delays_ns,0.941
 jcpr,period_ns,0.941
-jcpr,power_mw,296.398
-jcpr,setup_slack_ns,0.013422
-jcpr,synth_cells,5080
-jcpr,timed_endpoints,9612
-jcpr,wire_length_um,83819.5
+jcpr,power_mw,295.606
+jcpr,setup_slack_ns,0.046075
+jcpr,synth_cells,5656
+jcpr,timed_endpoints,10024
+jcpr,wire_length_um,87248.9
 jcpr_follow,bench_cycles,3755
 jcpr_follow,bench_delay_h0_offset_symbol_error_rate,0
 jcpr_follow,bench_delay_h0_offset_symbol_errors,0
@@ -114,19 +132,19 @@ jcpr_g1125,bench_stimulus_checksum,1.24856e+19
 jcpr_g1125,bench_symbols_per_cycle,32
 jcpr_g1125,bench_unwrap_estimate_error,0
 jcpr_g1125,bench_walk_symbol_error_rate,0
-jcpr_g1125,cell_area_um2,1321.24
+jcpr_g1125,cell_area_um2,1387.07
 jcpr_g1125,core_area_um2,60157.6
 jcpr_g1125,die_area_um2,61288
-jcpr_g1125,excepted_endpoints,1004
+jcpr_g1125,excepted_endpoints,592
 jcpr_g1125,exceptions,16
-jcpr_g1125,hold_slack_ns,0.009773
+jcpr_g1125,hold_slack_ns,0.010277
 jcpr_g1125,max_delays_ns,0.888
 jcpr_g1125,period_ns,0.888
-jcpr_g1125,power_mw,309.526
-jcpr_g1125,setup_slack_ns,0.027326
-jcpr_g1125,synth_cells,5100
-jcpr_g1125,timed_endpoints,9612
-jcpr_g1125,wire_length_um,83741.1
+jcpr_g1125,power_mw,310.228
+jcpr_g1125,setup_slack_ns,0.027331
+jcpr_g1125,synth_cells,5589
+jcpr_g1125,timed_endpoints,10024
+jcpr_g1125,wire_length_um,85953.3
 jcpr_g1125_pilot,bench_cycles,3830
 jcpr_g1125_pilot,bench_delay_h0_offset_symbol_error_rate,0
 jcpr_g1125_pilot,bench_delay_h0_offset_symbol_errors,0

@@ -17,8 +17,11 @@ uses known pilot symbols in the slip check (`doc/pilot_revision.rst`).
 The sources at this commit mend three faults of release 2.2 and lay both
 grades out again. They are **not a release and not signed off as a whole**.
 Each configuration was signed off on the development build of this change
-(record r32), and the table below gives each verdict. The 1.0625 GHz grade's
-base partition gives SIGNOFF PASS. The 1.125 GHz grade is not signed off: its
+(record r32), and the table below gives each verdict. In the 1.0625 GHz
+grade the base partition, the base top and the pilot partition give SIGNOFF
+PASS; the pilot top's run passed every check that it reached, through the
+drop analysis, and had not ended when these files were written. The
+1.125 GHz grade is not signed off: its
 new base partition has one slew miss on a hold buffer, its pilot partition
 misses setup by 41.0 ps, and at 888 ps the `half_ramp` run gives one symbol
 error. The clean `make signoff` of the commit has not run, and the project's
@@ -85,22 +88,22 @@ grade at its own period.
 
 | Target | Specification | 1.0625 GHz grade | 1.125 GHz grade | Run, commit |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at both levels of both revisions | base partition SIGNOFF PASS, top not run; pilot partition SIGNOFF PASS, top not run | base partition SIGNOFF FAIL (one slew miss), top not run; pilot partition SIGNOFF FAIL (setup, the same slew, and a bench of 14 runs since cut to 12), top not run | r32, 756df28 |
+| Sign-off verdict | SIGNOFF PASS at both levels of both revisions | base partition SIGNOFF PASS, top SIGNOFF PASS; pilot partition SIGNOFF PASS, top not ended (every check through the drop analysis passed) | base partition SIGNOFF FAIL (one slew miss), top SIGNOFF FAIL (the half_ramp miss at 888 ps, and the partition's verdict); pilot partition SIGNOFF FAIL (setup, the same slew, and a bench of 14 runs since cut to 12), top not ended (setup at the partition's view, the half_ramp miss) | r32, 756df28 |
 | Core clock, partition | 941 ps or 888 ps, setup and hold at every corner; +5 ps kept | base +32.7 ps setup (SS), +10.2 ps hold (FF); pilot +32.7 and +10.2 ps | base +31.7 ps setup (SS), +10.0 ps hold (FF); pilot -41.0 and +10.0 ps, listed | r32, 756df28 |
-| Core clock, top | as above | base not run ps setup (SS), not run ps hold (FF); pilot not run and not run ps | base not run and not run ps; pilot not run and not run ps | r32, 756df28 |
+| Core clock, top | as above | base +46.1 ps setup (SS), +9.3 ps hold (FF); pilot not yet reported | base +27.3 and +10.3 ps; pilot -67.6 ps at the partition's view (listed), run not ended | r32, 756df28 |
 | Flat timing across the levels | no miss; +5 ps kept | not run on this build (release 2.2: +13.4 ps setup, +10.2 ps hold) | not run on this build (release 2.2: +27.3 and +9.8 ps) | r31, e4a6276, own check |
 | Port-register clock skew | the tree's own 25 ps bound | not run on this build | not run on this build | own check |
 | Scan shift | 100 MHz | met in shift mode at both levels (sign-off timing); the chain simulation was not run on this build | the same | r32, 756df28 |
 | Throughput | 32 symbols per cycle | 32 (`FIGURE symbols_per_cycle`) | 32 | r32, 756df28 |
 | Test angles | 3 to 6, 4 planned | 5 | 5 | r01, 9f23bdd |
 | Partition size | about 30,000 cells (plan at N = 5: about 27,000) | base 26,310 synthesized, 30,355 placed with 440 spare cells; pilot the same cells | base 25,339 synthesized, 29,131 placed with 440 spare cells; pilot the same cells | r32, 756df28 |
-| Top size, own | about 9,000 cells (plan at N = 5: about 11,700) | not run synthesized | not run synthesized | r32, 756df28 |
+| Top size, own | about 9,000 cells (plan at N = 5: about 11,700) | 5,656 synthesized | 5,589 synthesized | r32, 756df28 |
 | Partition utilization | 50% | 50.7% placed with the spares (floorplan check); 52.4% final | 51.8% final | r32, 756df28 |
 | Partition outline | at most 2:1; die at most 10,500 um2 | 133.16 x 78.84 um, 1.69:1, 10,499 um2 | the same | r32, 756df28 |
-| Top outline | die at most 65,300 um2 | not run um2 | not run um2 | r32, 756df28 |
+| Top outline | die at most 65,300 um2 | 61,288 um2 | 61,288 um2 | r32, 756df28 |
 | SLVT share | at most 35% | synthesized: partition 12.4%, top 4.3% (placed share not measured on this build) | synthesized: partition 9.3%, top 4.9% | r32, 756df28 |
-| Static IR drop | 3% in all; shared 1.5% and 1.5% (1.0625 GHz), 1.2% and 1.8% (1.125 GHz) | partition 0.71%, top not run | partition 0.74%, top not run | r32, 756df28 |
-| Power (estimate) | none stated | base 68.0 mW a partition, not run mW the block (typical corner, workload activity) | base 71.4 mW a partition, not run mW the block | r32, 756df28 |
+| Static IR drop | 3% in all; shared 1.5% and 1.5% (1.0625 GHz), 1.2% and 1.8% (1.125 GHz) | partition 0.71%, top 1.35% | partition 0.74%, top 1.41% | r32, 756df28 |
+| Power (estimate) | none stated | base 68.0 mW a partition, 295.6 mW the block (typical corner, workload activity) | base 71.4 mW a partition, 310.2 mW the block | r32, 756df28 |
 | Phase feedback latency | 18 + h + d cycles | 12 + h + d (24 at h = 5, d = 7) | the same | r32, 756df28 |
 | Laser phase walk, 200 kHz combined | on each draw and in total, no more errors than the first freeze's refinement (9f23bdd) on the same draw | base 1,105 errors over seven draws (commit 9f23bdd: 3,665; `make bench-compare`) | the same RTL | r32, 756df28 |
 | Phase ramp | followed without errors, at least one fine step a symbol, with h at most 12 | 0 errors at 1 fine step a symbol (0 at 8 eighths); with writes of HALF from 8 to 12, 0 errors at 0.933 and 1 fine step a symbol on the bench's draw (seed 15), listed misses on 2 of 10 other draws | the same RTL | r32, 756df28 |
@@ -115,6 +118,22 @@ grade at its own period.
 
 ## Known limits
 
+- The 1.125 GHz grade's new base partition has one pin over the slew limit
+  at SS, the hold buffer hold4703 (0.452 ns against 0.32), and its reset
+  taps hang on leaves of the reset buffer tree, where the spare check wants
+  them on the register's output; cluster 1's spares lie up to 7.12 um from
+  its centre (at most 6.0).
+- The 1.125 GHz pilot misses setup by 41.0 ps at SS, from reset_n through
+  those taps into the tracker's spare flops, whose logic spans two clusters
+  because four of the pool's flops carry tie wire. Without XNOR2 spares in
+  the mapping the flow read -141.3 ps, with them -67.2 ps; two attempts, so
+  the target stays open and listed.
+- At 888 ps the `half_ramp` run's draw gives one symbol error after a write
+  that lowers HALF to 8 on the ramp of one fine step a symbol, so the
+  1.125 GHz tops fail that run, as listed.
+- The metal-only ECO of the 1.0625 GHz grade leaves one shape on the tie
+  net spare_c0_tie_21_low, whose loads it took, where the held-net check
+  expects the net to go.
 - A write that lowers HALF during a phase ramp of exactly one fine step a
   symbol gave 1 and 10 symbol errors, without slip flags, on 2 of 10 draws
   of the `half_ramp` run (seeds 17 and 23): when the refill sums replace the
