@@ -73,7 +73,7 @@
       "+test=apb_reset +then=traffic_resets +seed=7",
       "+test=stress +seed=9",
       "+test=steps +seed=10",
-      "+test=half_ramp +seed=15",
+      "+test=half_ramp +seed=12",
       "+test=laser +seed=13",
       "+test=ramp +seed=14"
     ],

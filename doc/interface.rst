@@ -96,9 +96,11 @@ threshold's reset value is ``floor(56 N / 10)``, 0.35 pi in fine steps.
 
 A write of HALF takes effect in the window one edge after the register file
 takes it, and the window keeps its sums. A longer window grows to its new
-length, and a shorter one keeps sliding at its old length until 2h + 1 new J
-words are in, then takes them alone. The estimate keeps following the phase
-throughout, and a write of the value already held changes nothing.
+length. A shorter one drops its two oldest words at a time: it keeps sliding
+until its newest words less two are in new sums, then takes them alone, and
+again until it holds 2h + 1 words. The estimate keeps following the phase
+throughout, and reaches the partitions at a fixed delay from the middle of
+its window. A write of the value already held changes nothing.
 A write of DELAY k changes the read address of subcarrier k's alignment memory
 one edge later (the partition registers its pins), and that subcarrier's
 metrics are skipped or repeated for at most 31 cycles. A write of THRESHOLD
@@ -216,9 +218,9 @@ Where requests meet
 =================================================  ====================================================
 Case                                               Outcome
 =================================================  ====================================================
-APB write of HALF while symbols flow               The window grows, or slides at its old length
-                                                   until 2h + 1 new J words are in, and the
-                                                   estimate keeps following the phase.
+APB write of HALF while symbols flow               The window grows, or shrinks two words at a
+                                                   time, and the estimate keeps following the
+                                                   phase.
 APB write of DELAY k while symbols flow            Subcarrier k's metrics jump to the new alignment
                                                    one edge later; no other subcarrier changes.
 APB read of ESTIMATE while it changes              Returns the value as it is just before the edge at

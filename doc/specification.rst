@@ -140,7 +140,7 @@ Edge (from a)      Level      Stage
 12 + d + h         top        phase feedback register ``eq_phase``; pairwise comparison
 13 + d + h         top        minimum mask
 14 + d + h         top        quadrant unwrap, common estimate u
-32 + d             top        estimate register ``est`` (u delayed by 18 - h)
+32 + d             top        estimate register ``est`` (u delayed by 18 - c)
 33 + d             partition  estimate input register
 64                 partition  refinement input (symbol delay line, estimate delay line)
 65 to 69           partition  refinement
@@ -235,16 +235,18 @@ valid count ``vcount`` (0 to 33), the hold flag ``H`` (reset 1), the flag
 ``filled``, and the refill sums ``R(i)`` (``WINDOW_W`` bits) with their own
 counts ``rfill`` and ``rvcount``. The sums always hold the newest ``fill`` J
 words. At an edge ``e`` with ``L = 2h + 1``, where ``h`` is the register
-file's value before the edge, and with every value taken before the edge:
+file's value before the edge, with the refill length ``K = fill - 2`` if
+``fill > L + 2`` and ``K = L`` otherwise, and with every value taken before
+the edge:
 
 .. code-block:: text
 
    old(i)    = J(i) of edge e-1-fill          (the oldest word in S)
    oldv      = Jv   of edge e-1-fill
-   if fill > L and rfill + 1 == L:            (refill complete)
+   if fill > L and rfill + 1 == K:            (refill complete)
      S(i)   <= R(i) + J(i)
      vcount <= rvcount + Jv
-     fill   <= L
+     fill   <= K
    elif fill < L:                             (growing)
      S(i)   <= S(i) + J(i)
      vcount <= vcount + Jv
@@ -254,7 +256,7 @@ file's value before the edge, and with every value taken before the edge:
      vcount <= vcount + Jv - oldv
    H        <= (next fill < L and not filled) or (next vcount == 0)
    filled   <= filled or (next fill >= L)
-   if fill > L and rfill + 1 < L:
+   if fill > L and rfill + 1 < K:
      R(i) <= R(i) + J(i);  rfill <= rfill + 1;  rvcount <= rvcount + Jv
    else:
      R(i), rfill, rvcount <= 0
@@ -262,12 +264,18 @@ file's value before the edge, and with every value taken before the edge:
 A write of ``h`` never clears the window. When ``h`` grows, no word leaves
 until the sums hold the new ``2h + 1`` words, so the middle of the window
 moves back by half a word an edge. When ``h`` shrinks, the window keeps
-sliding at its old length while the refill sums take the J words from the
-edge after the write on. At the edge at which they hold ``2h + 1`` words
-they replace the sums, and the middle of the window moves forward by the
-change of ``h`` at once. A refill that finds ``h`` lowered again below its
-count starts again from 0. The estimate therefore keeps following the phase
-across every write of HALF, and only the first fill after reset holds it.
+sliding at its length while the refill sums take the newest ``fill - 2`` J
+words, from the edge after the write on. At the edge at which they hold
+them they replace the sums, which drops the two oldest words, and the next
+refill starts, until the window holds ``2h + 1`` words. The middle of the
+window thus moves forward one word at each step. A refill that finds ``K``
+lowered below its count starts again from 0. The estimate therefore keeps
+following the phase across every write of HALF, and only the first fill
+after reset holds it.
+
+The window's middle ``c`` is ``floor(fill / 2)`` words behind the newest
+word once ``filled`` is set, and ``h`` until then. The estimate delay
+carries it beside each estimate.
 
 The history of J words is kept in the two 64x64 memories (angles
 ``0 .. ceil(N/2)-1`` and ``Jv`` in the first, the rest in the second). They
@@ -314,12 +322,27 @@ way. A jump of exactly N/2 is not.
 Estimate delay (edge 32 + d)
 ----------------------------
 
-The estimate register ``est`` drives every partition's ``est_in``. At edge e
-it takes ``u`` of edge ``e - 18 + h``, with h the register file's value
-before the edge. A shift register of 17 stages behind ``u`` (no reset)
-provides the taps. For the window centred on the J word of edge ``t``, the
-estimate arrives on the pins at edge ``t + 22``, which is ``a + 32 + d`` for
-every symbol in that word, whatever ``h`` is.
+The estimate register ``est`` drives every partition's ``est_in``. A shift
+register of 17 stages behind ``u`` (no reset) provides the taps. Beside it,
+the window's middle ``c`` passes three stages that match the minimum search
+and the unwrap, then a line of 17 stages, so that each stage holds the middle
+of its own estimate's window (all reset to 8). A tap register ``T`` (reset
+8) names the stage ``17 - T`` that ``est`` reads. At every edge, with ``C``
+the middle held at stage ``17 - T`` before the edge:
+
+.. code-block:: text
+
+   T'   = T - 1 if C < T,  T + 1 if C > T,  T otherwise
+   T   <= T'
+   est <= stage 17 - T' of the estimate line
+
+While ``c`` stands at ``h``, ``est`` takes at edge e the ``u`` of edge
+``e - 18 + h``. For the window centred on the J word of edge ``t``, the
+estimate then arrives on the pins at edge ``t + 22``, which is ``a + 32 + d``
+for every symbol in that word, whatever ``h`` is. When the middle moves
+forward one word, ``est`` keeps its value for one edge, and when it moves
+back, one estimate is passed, so every later estimate again arrives at
+``t + 22``.
 
 Symbol and estimate delay lines (edge 64)
 -----------------------------------------
@@ -546,7 +569,7 @@ phase ramp                                 followed without symbol errors up to 
                                            step a symbol (2.25 degrees, 6.6 MHz of
                                            offset at N = 5 and 1.0625 GBd), with h at
                                            most 12
-phase ramp with writes of HALF (h from 8   on the bench's draw (seed 15), no slip flag
+phase ramp with writes of HALF (h from 8   on the bench's draw (seed 12), no slip flag
 to 12, at random moments)                  and no symbol errors after any write, at
                                            0.933 and at one fine step a symbol
 laser phase walk (200 kHz)                 on each draw (seeds 13 and 21 to 25, and the

@@ -58,6 +58,7 @@ module jcpr
   logic [ANGLES-1:0][JOINT_W-1:0]      joint;
   logic                                joint_valid;
   logic [ANGLES-1:0][WINDOW_W-1:0]     window_sum;
+  logic [4:0]                          window_centre;
   logic                                hold;
   logic [ANGLES-1:0]                   min_mask;
   logic                                mask_hold;
@@ -209,6 +210,7 @@ module jcpr
     .joint            (joint),
     .joint_valid      (joint_valid),
     .window_sum       (window_sum),
+    .centre           (window_centre),
     .hold             (hold)
   );
 
@@ -253,7 +255,8 @@ module jcpr
   // Estimate to the partitions
   jcpr_estimate_out u_estimate_out (
     .clk             (clk),
-    .half            (half),
+    .rst_n           (top_rst_n),
+    .centre          (window_centre),
     .common_estimate (common_estimate),
     .est             (est)
   );

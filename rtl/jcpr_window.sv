@@ -11,6 +11,7 @@ module jcpr_window
   input  logic [ANGLES-1:0][JOINT_W-1:0]        joint,
   input  logic                                  joint_valid,
   output logic [ANGLES-1:0][WINDOW_W-1:0]       window_sum,
+  output logic [4:0]                            centre,
   output logic                                  hold
 );
 
@@ -36,6 +37,7 @@ module jcpr_window
   logic        refilling;
   logic        refill_done;
   logic        refill_over;
+  logic [5:0]  step_length;
   logic [ANGLES-1:0][WINDOW_W-1:0] refill_sum;
   logic [5:0]  refill_fill;
   logic [5:0]  refill_vcount;
@@ -111,13 +113,15 @@ module jcpr_window
 
   // Refill a window longer than 2h + 1
   // The old window keeps sliding at its own length while the refill sums collect the newest
-  // 2h + 1 words, which then replace it, so that the estimate never stands.
+  // words, which then replace it, so that the estimate never stands. Each refill is two words
+  // shorter than the window, so the middle moves forward one word at a time.
   assign refilling = (fill > length);
-  assign refill_done = refilling && (refill_fill + 6'd1 == length);
-  assign refill_over = refill_fill + 6'd1 > length;
+  assign step_length = (fill > length + 6'd2) ? fill - 6'd2 : length;
+  assign refill_done = refilling && (refill_fill + 6'd1 == step_length);
+  assign refill_over = refill_fill + 6'd1 > step_length;
 
   // Count filled and valid words
-  assign fill_next = refill_done ? length : (growing ? fill + 6'd1 : fill);
+  assign fill_next = refill_done ? step_length : (growing ? fill + 6'd1 : fill);
   assign vcount_next = refill_done ? refill_vcount + 6'(joint_valid)
                                    : vcount + 6'(joint_valid) - 6'(leaving_valid);
 
@@ -141,6 +145,10 @@ module jcpr_window
       filled <= filled || !(fill_next < length);
     end
   end
+
+  // Locate the middle of the window
+  // Until the first fill after reset the estimate holds, and the register's h stands in.
+  assign centre = filled ? fill[5:1] : half;
 
   // Collect the refill sums
   always @(posedge clk) begin

@@ -137,9 +137,9 @@ module jcpr_model
   bit   [5:0] history_index;
 
   // A window shorter than 2h + 1 grows in place, and one longer keeps sliding until the
-  // refill sums hold the newest 2h + 1 words
+  // refill sums hold its newest words less two, one step of h at a time
   always_ff @(posedge clk) begin
-    int length, next_fill, next_vcount;
+    int length, step, next_fill, next_vcount;
     logic growing, refilling, done, over;
     history[history_index] <= joint;
     history_valid[history_index] <= joint_valid;
@@ -147,8 +147,9 @@ module jcpr_model
     length = 2 * int'(half) + 1;
     growing = (fill < length);
     refilling = (fill > length);
-    done = refilling && (refill_fill + 1 == length);
-    over = (refill_fill + 1 > length);
+    step = (fill > length + 2) ? fill - 2 : length;
+    done = refilling && (refill_fill + 1 == step);
+    over = (refill_fill + 1 > step);
     if (reset) begin
       for (int i = 0; i < ANGLES; i++) window_sum[i] <= 0;
       fill <= 0;
@@ -159,7 +160,7 @@ module jcpr_model
       if (done) begin
         for (int i = 0; i < ANGLES; i++) window_sum[i] <= refill_sum[i] + joint[i];
         next_vcount = refill_vcount + int'(joint_valid);
-        next_fill = length;
+        next_fill = step;
       end else begin
         for (int i = 0; i < ANGLES; i++)
           window_sum[i] <= window_sum[i] + joint[i] - (growing ? 0 : history[6'(history_index - fill)][i]);
@@ -237,14 +238,33 @@ module jcpr_model
     end
   end
 
-  // Delay the estimate by 18 - h
+  // Delay the estimate by 18 - h, with h the middle of the estimate's own window
 
   logic [EST_W-1:0] estimate_line [1:ESTIMATE_TAPS];
+  int               centre, centre_search [1:3], centre_line [1:ESTIMATE_TAPS], tap_centre;
+
+  assign centre = filled ? fill / 2 : int'(half);
 
   always_ff @(posedge clk) begin
+    int next_centre;
     estimate_line[1] <= u;
     for (int j = 2; j <= ESTIMATE_TAPS; j++) estimate_line[j] <= estimate_line[j-1];
-    est <= estimate_line[ESTIMATE_TAPS - int'(half)];
+    next_centre = tap_centre;
+    if (centre_line[ESTIMATE_TAPS - tap_centre] < tap_centre) next_centre = tap_centre - 1;
+    if (centre_line[ESTIMATE_TAPS - tap_centre] > tap_centre) next_centre = tap_centre + 1;
+    est <= estimate_line[ESTIMATE_TAPS - next_centre];
+    if (reset) begin
+      for (int j = 1; j <= 3; j++) centre_search[j] <= HALF_RESET;
+      for (int j = 1; j <= ESTIMATE_TAPS; j++) centre_line[j] <= HALF_RESET;
+      tap_centre <= HALF_RESET;
+    end else begin
+      centre_search[1] <= centre;
+      centre_search[2] <= centre_search[1];
+      centre_search[3] <= centre_search[2];
+      centre_line[1] <= centre_search[3];
+      for (int j = 2; j <= ESTIMATE_TAPS; j++) centre_line[j] <= centre_line[j-1];
+      tap_centre <= next_centre;
+    end
   end
 
   // Register the east outputs
