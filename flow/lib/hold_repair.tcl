@@ -89,11 +89,15 @@ repair_design -slew_margin 10 -cap_margin 10
 
 # Repair hold again where the slew repair sped up a hold cell
 # Sizing a weak hold cell up for slew can take more than its margin off a
-# memory input, so hold is judged once more before the routes are made.
-set fast_hold_slack [worst_slack -min -corner fast]
-if {$fast_hold_slack < $routed_hold_margin} {
+# memory input, so hold is judged again. A hold cell added then can drive a
+# long net itself (0.452 ns on three memory inputs), so each hold repair is
+# followed by another slew repair.
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set fast_hold_slack [worst_slack -min -corner fast]
+  if {$fast_hold_slack >= $routed_hold_margin} break
   puts [format "hold repair: fast-corner hold slack %.1f ps after the slew repair, repairing hold again" $fast_hold_slack]
   repair_timing -hold -hold_margin $routed_hold_margin -setup_margin $routed_hold_setup_margin
+  repair_design -slew_margin 10 -cap_margin 10
 }
 foreach object $protected {
   $object setDoNotTouch 0

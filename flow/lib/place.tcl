@@ -20,11 +20,13 @@ repair_design
 save_stage repair
 
 # Legalize
-# The spare cells were held in their clusters until now, and the legalizer
-# may move them to free sites near by.
+# The spare cells, and in some grades their slip-check registers, were held
+# in their clusters until now, and the legalizer may move them to free sites
+# near by.
 if {[info exists spare_pool]} {
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match spare_c* [$inst getName]]} {
+    set name [string map {\\ ""} [$inst getName]]
+    if {[string match spare_c* $name] || [string match {g_refine\[*\].u_refine.slip_ref*} $name]} {
       $inst setPlacementStatus PLACED
     }
   }
@@ -41,6 +43,31 @@ if {[info exists spare_pool]} {
     if {[string match spare_c* [$inst getName]]} {
       $inst setPlacementStatus FIRM
     }
+  }
+}
+
+# Keep the register taps on their registers
+# Later repair put the reset taps of the 1.125 GHz grade behind inverter pairs
+# on a leaf of the reset tree, which cost the pilot change 41 ps of setup, so
+# the nets from each tap back to its register are kept from repair.
+if {[info exists keep_tap_nets] && $keep_tap_nets} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_c*_tap_* [$inst getName]]} continue
+    set net [[$inst findITerm A] getNet]
+    set kept {}
+    while {$net ne "NULL"} {
+      $net setDoNotTouch 1
+      lappend kept [$net getName]
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+      set net [[$driver findITerm A] getNet]
+    }
+    puts "place: [$inst getName] keeps [join $kept {, }]"
   }
 }
 check_placement -verbose

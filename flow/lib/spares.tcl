@@ -36,6 +36,18 @@ for {set cluster 0} {$cluster < 4} {incr cluster} {
   if {$count == 0} {
     error "spares: no slip-check registers g_refine\[$cluster\].u_refine.slip_ref*"
   }
+
+  # Hold the slip-check registers at the centre
+  # In the 1.125 GHz grade the incremental placement moved one cluster's
+  # four registers 4.4 um from the centre of its pool, so they are held
+  # there until the pool is legalized with them.
+  if {[info exists hold_cluster_registers] && $hold_cluster_registers} {
+    foreach inst [$block getInsts] {
+      if {[string match $pattern [string map {\\ ""} [$inst getName]]]} {
+        $inst setPlacementStatus FIRM
+      }
+    }
+  }
   lappend centres [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
   puts [format "spares: cluster %d centred at (%.2f, %.2f) um on %d slip-check registers" $cluster \
     [microns [expr {$sum_x / $count}]] [microns [expr {$sum_y / $count}]] $count]
