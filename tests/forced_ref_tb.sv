@@ -11,7 +11,6 @@ module forced_ref_tb;
   localparam int LATENCY = SYMBOL_DELAY + 5;
   localparam int ESTIMATE_TO_R1 = 33;
   localparam int SETTLE = 150;
-  localparam int TURNED = 1;
   localparam int LOCKED_OFF = 2;
   localparam int OFFSET = 3;
   localparam int OFFSET_FINE = 4;
@@ -234,19 +233,43 @@ module forced_ref_tb;
     turn_subcarrier = k;
     turn_quarters = quarters;
     turn_cycle = cycle + 2;
-    if (k == TURNED) begin
-      force dut.g_refine[TURNED].u_refine.slip_ref = forced_reference;
-      force model.slip_ref[TURNED] = forced_reference;
-      #300ps;
-      release dut.g_refine[TURNED].u_refine.slip_ref;
-      release model.slip_ref[TURNED];
-    end else begin
-      force dut.g_refine[LOCKED_OFF].u_refine.slip_ref = forced_reference;
-      force model.slip_ref[LOCKED_OFF] = forced_reference;
-      #300ps;
-      release dut.g_refine[LOCKED_OFF].u_refine.slip_ref;
-      release model.slip_ref[LOCKED_OFF];
-    end
+    case (k)
+      0: begin
+        force dut.g_refine[0].u_refine.slip_ref = forced_reference;
+        force model.slip_ref[0] = forced_reference;
+      end
+      1: begin
+        force dut.g_refine[1].u_refine.slip_ref = forced_reference;
+        force model.slip_ref[1] = forced_reference;
+      end
+      2: begin
+        force dut.g_refine[2].u_refine.slip_ref = forced_reference;
+        force model.slip_ref[2] = forced_reference;
+      end
+      default: begin
+        force dut.g_refine[3].u_refine.slip_ref = forced_reference;
+        force model.slip_ref[3] = forced_reference;
+      end
+    endcase
+    #300ps;
+    case (k)
+      0: begin
+        release dut.g_refine[0].u_refine.slip_ref;
+        release model.slip_ref[0];
+      end
+      1: begin
+        release dut.g_refine[1].u_refine.slip_ref;
+        release model.slip_ref[1];
+      end
+      2: begin
+        release dut.g_refine[2].u_refine.slip_ref;
+        release model.slip_ref[2];
+      end
+      default: begin
+        release dut.g_refine[3].u_refine.slip_ref;
+        release model.slip_ref[3];
+      end
+    endcase
   endtask
 
   task automatic run_cycles(input int count);
@@ -277,12 +300,16 @@ module forced_ref_tb;
     est_in = '0;
     run_cycles(LATENCY + SETTLE);
 
-    for (int quarters = 1; quarters < 4; quarters++) begin
-      logic [3:0] reference;
-      $display("phase: subcarrier %0d, reference %0d quarters from the decision", TURNED, quarters);
-      reference = turn_reference(decision_reference(model.slip_ref[TURNED]), quarters);
-      force_reference(TURNED, reference, quarters);
-      run_cycles(SETTLE);
+    // Turn every subcarrier but the one locked off by each quarter in turn
+    for (int k = 0; k < SUBCARRIERS; k++) begin
+      if (k == LOCKED_OFF) continue;
+      for (int quarters = 1; quarters < 4; quarters++) begin
+        logic [3:0] reference;
+        $display("phase: subcarrier %0d, reference %0d quarters from the decision", k, quarters);
+        reference = turn_reference(decision_reference(model.slip_ref[k]), quarters);
+        force_reference(k, reference, quarters);
+        run_cycles(SETTLE);
+      end
     end
 
     offset = model.track[LOCKED_OFF] >>> TRACK_FRAC;

@@ -5,10 +5,10 @@
 # A mutant with a test below is killed by it, and every other one has to be proved
 # equal to the RTL.
 MUTANT_DIR := build/mutants
-MUTANTS := 11 12 16 30 108 110
+MUTANTS := 11 12 15 29 91 112
 MUTANT_TEST_11 := reset_strobe_tb
-MUTANT_TEST_108 := track_wrap_tb
-MUTANT_FORMAL := 16 110
+MUTANT_TEST_91 := forced_ref_tb
+MUTANT_FORMAL := 15 112
 
 MUTANT_SRC := .
 mutant_files = $(addprefix $(MUTANT_DIR)/$(1)/src/,$(BASE_RTL_FILES))
@@ -82,7 +82,7 @@ endef
 $(foreach mutant,$(MUTANTS),$(eval $(if $(filter $(mutant),$(MUTANT_FORMAL)),$(call mutant_formal,$(mutant)),$(if $(MUTANT_TEST_$(mutant)),$(call mutant_killed,$(mutant),$(MUTANT_TEST_$(mutant))),$(call mutant_proved,$(mutant))))))
 
 # Formal proofs of mutants
-# Mutants 16 and 110 are equal to the RTL only from reset, which the proof of
+# Mutants 15 and 112 are equal to the RTL only from reset, which the proof of
 # mutant_proof did not decide in its budget. SymbiYosys proves them on the RTL
 # instead, from a reset state: the state after an edge with the registered
 # reset low, with every register without a reset holding any value. The
@@ -126,24 +126,24 @@ define formal_inputs
 	    $(FORMAL_DIR)/$(1)/$(2)-in/* tests/formal/mutant_$(1)_check.sv; } > $(FORMAL_DIR)/$(1)/$(2).sby
 endef
 
-# Mutant 16: the two saturation functions, word for word from the RTL and the
+# Mutant 15: the two saturation functions, word for word from the RTL and the
 # mutant, and a check that the mutant calls saturate_mutated only on lane 0
 # of subcarrier 2 and changes no file but jcpr_refine.sv and jcpr_part.sv
-define formal_inputs_16
+define formal_inputs_15
 	[ "$$(diff -rq $(MUTANT_SRC)/rtl $(2)/rtl | wc -l)" = 2 ] && \
 	grep -qF 'jcpr_refine #(.SUBCARRIER(k)) u_refine (' $(2)/rtl/jcpr_part.sv && \
 	grep -qF '(SUBCARRIER == 2 && p == 0) ? saturate_mutated(-part_i) : saturate(-part_i)' $(2)/rtl/jcpr_refine.sv && \
 	[ "$$(grep -c 'saturate_mutated(' $(2)/rtl/jcpr_refine.sv)" = 2 ] && \
 	{ sed -n '/^  function automatic logic \[7:0\] saturate(/,/^  endfunction/p' $(MUTANT_SRC)/rtl/jcpr_refine.sv && \
 	  sed -n '/^  function automatic logic \[7:0\] saturate_mutated(/,/^  endfunction/p' $(2)/rtl/jcpr_refine.sv; \
-	} > $(1)/mutant_16_functions.svh && \
-	[ "$$(grep -c '^  endfunction$$' $(1)/mutant_16_functions.svh)" = 2 ]
+	} > $(1)/mutant_15_functions.svh && \
+	[ "$$(grep -c '^  endfunction$$' $(1)/mutant_15_functions.svh)" = 2 ]
 endef
 
-# Mutant 110: a check that the mutant counts as its harness does and changes
+# Mutant 112: a check that the mutant counts as its harness does and changes
 # nothing else, and that settle_count has no reader in the RTL but its own
 # update and settled (declaration, reset, increment and compare)
-define formal_inputs_110
+define formal_inputs_112
 	[ "$$(diff -rq $(MUTANT_SRC)/rtl $(2)/rtl | wc -l)" = 1 ] && \
 	grep -qF "settle_count <= (settle_count ^ SETTLE_W'(4)) + 1'b1;" $(2)/rtl/jcpr_part.sv && \
 	[ "$$(grep -lw settle_count $(MUTANT_SRC)/rtl/*.sv)" = "$(MUTANT_SRC)/rtl/jcpr_part.sv" ] && \

@@ -1,6 +1,6 @@
-// Mutant 110 check, bound into the partition
+// Mutant 112 check, bound into the partition
 
-module mutant_110_check
+module mutant_112_check
   import jcpr_pkg::*;
 #(
   parameter int SETTLE_W = $clog2(SETTLE_EDGES + 1)
@@ -59,4 +59,4 @@ module mutant_110_check
 
 endmodule
 
-bind jcpr_part mutant_110_check u_mutant_110_check (.*);
+bind jcpr_part mutant_112_check u_mutant_112_check (.*);

@@ -1,6 +1,6 @@
-// Mutant 16 check, bound into the partition
+// Mutant 15 check, bound into the partition
 
-module mutant_16_check
+module mutant_15_check
   import jcpr_pkg::*;
 (
   input logic       clk,
@@ -11,7 +11,7 @@ module mutant_16_check
 );
 
   // saturate from the RTL and saturate_mutated from the mutant
-  `include "mutant_16_functions.svh"
+  `include "mutant_15_functions.svh"
 
   // The table's largest coefficient sum is 91 (49 and 42). The negative run
   // claims 80, which index 16 breaks (52 and 38).
@@ -64,4 +64,4 @@ module mutant_16_check
 
 endmodule
 
-bind jcpr_part mutant_16_check u_mutant_16_check (.*);
+bind jcpr_part mutant_15_check u_mutant_15_check (.*);
