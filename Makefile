@@ -180,7 +180,7 @@ signoff-tops: $(addprefix signoff-run-,$(filter-out jcpr_part%,$(SIGNOFF_CONFIGU
 # Checks and proofs that read the layouts and the sign-off runs
 # The proof of a copy with a changed gate runs after them, since it shares the
 # netlist copy of equivalence-grade-pilot.
-signoff-followers: checks check-eco-nets-negative bench-compare-release bench-grade \
+signoff-followers: checks check-eco-nets-negative check-opened-nets-negative bench-compare-release bench-grade \
   test-wrap test-wrap-final-netlists mutants-settled mutants-formal-negative \
   equivalence-base equivalence-pilot equivalence-grade equivalence-grade-pilot
 

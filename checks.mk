@@ -321,6 +321,28 @@ check-eco-nets-negative: scripts/compare_supply.py scripts/shift_net_wire.py
 	  echo "FAIL eco_nets_negative: the comparison did not report the moved clock wire alone (exit $$status)"; exit 1; \
 	fi
 
+# The comparison must fail on an opened net's patch moved off its base metal
+# An opened net keeps only metal that it had in the base, so one of its
+# patches moved by 0.1 um must be reported, on that net alone.
+.PHONY: check-opened-nets-negative
+check-opened-nets-negative: scripts/compare_supply.py scripts/shift_open_patch.py
+	@mkdir -p $(HELD_NETS_DIR); directory=$(HELD_NETS_DIR); \
+	rm -f $$directory/opened_*; \
+	python3 scripts/shift_open_patch.py $(ECO_FLOW_DIR)/jcpr_part/final.def $$directory/opened_moved.def \
+	  $(ECO_FLOW_DIR)/jcpr_part/reports/eco_changes.txt 0.1 > $$directory/opened_shift.log 2>&1; \
+	status=$$?; cat $$directory/opened_shift.log; \
+	[ $$status -eq 0 ] || { echo "FAIL opened_nets_negative: no patch was moved"; exit 1; }; \
+	net=$$(sed -n 's/^shift patch: \([^ ]*\) by .*/\1/p' $$directory/opened_shift.log); \
+	log=$$directory/opened_moved.log; \
+	$(call compare_supply,jcpr_part,$(CHECK_FLOW_DIR)/jcpr_part/final.def,$(SUPPLY_PART_LEFS),$$directory/opened_moved.def,$(SUPPLY_PART_LEFS),$$log,$(ECO_FLOW_DIR)/jcpr_part/reports/eco_nets.txt); \
+	status=$$?; grep -E "^(PASS|FAIL|  net)" $$log || tail -5 $$log; \
+	if [ $$status -ne 0 ] && [ -n "$$net" ] && [ $$(grep -c "^FAIL" $$log) -eq 1 ] \
+	   && grep -qF "FAIL held_nets jcpr_part: net $$net, recorded as opened, has 0 pins and 1 shapes" $$log; then \
+	  echo "PASS opened_nets_negative: the moved patch of $$net was found"; \
+	else \
+	  echo "FAIL opened_nets_negative: the comparison did not report the moved patch alone (exit $$status)"; exit 1; \
+	fi
+
 # Spares that each pilot ECO takes
 # Sign-off has no figure for spares used, so it is measured here. The ECO's
 # record names the spares that it used, and the two final DEFs must hold the

@@ -198,6 +198,23 @@ def describe_routing(shape, microns):
     return f"{kind} {layer} {end(x_start, y_start, start_extension)} {end(x_end, y_end, end_extension)} width {um(width)}{rule_text}"
 
 
+# Metal of a via on one layer, placed at its point
+def via_metal(block, name, x, y, layer_name):
+    via = block.getDataBase().getTech().findVia(name) or block.findVia(name)
+    if via is None:
+        return []
+    rects = []
+    for box in via.getBoxes():
+        layer = box.getTechLayer()
+        if layer is not None and layer.getName() == layer_name:
+            rects.append((x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax()))
+    return rects
+
+
+def inside(rect, outer):
+    return outer[0] <= rect[0] and outer[1] <= rect[1] and rect[2] <= outer[2] and rect[3] <= outer[3]
+
+
 # Every net outside the ECO's list keeps its pins and its wires
 def compare_held_nets(base_block, pilot_block):
     if not os.path.isfile(eco_nets_path) or os.path.getsize(eco_nets_path) == 0:
@@ -226,7 +243,9 @@ def compare_held_nets(base_block, pilot_block):
     # The ECO's change record names them. Each is gone from the pilot with its
     # wires, or stays for the wire that it keeps above the ECO's layers. Such a
     # net must be in the ECO's list, and keep nothing but pins and shapes that
-    # it had in the base.
+    # it had in the base. A patch within the landing of one of the net's base
+    # vias on its layer is metal of that via, which the ECO cut and wrote back
+    # in part.
     changes_path = os.path.join(os.path.dirname(eco_nets_path), "eco_changes.txt")
     opened = set()
     if os.path.isfile(changes_path):
@@ -243,6 +262,11 @@ def compare_held_nets(base_block, pilot_block):
         base_pins, base_shapes = (base[key][1], base[key][2]) if key in base else ([], [])
         new_pins = sorted((collections.Counter(pilot_pins) - collections.Counter(base_pins)).elements())
         new_shapes = sorted((collections.Counter(pilot_shapes) - collections.Counter(base_shapes)).elements())
+        base_vias = [shape for shape in base_shapes if shape[0] == "via"]
+        new_shapes = [shape for shape in new_shapes
+                      if shape[0] != "patch" or not any(inside(shape[2:6], rect)
+                                                        for via in base_vias
+                                                        for rect in via_metal(base_block, via[1], via[2], via[3], shape[1]))]
         if new_pins or new_shapes:
             lines = [f"pin not in base: {pin}" for pin in new_pins]
             lines += [f"not in base: {describe_routing(shape, microns)}" for shape in new_shapes]
