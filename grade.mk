@@ -135,9 +135,14 @@ bench-grade: grade-sources grade-pilot-sources
 	done; \
 	exit $$status
 
+# Each configuration is held on the runs of its own design file, since the
+# partition's leaves out the runs that only the top's window reaches.
+design_runs = $(shell python3 -c 'import json, sys; print("\n".join(r.replace(" ", ",") for r in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(1))
+grade_design_file = $(if $(filter pilot,$(REVISION)),$(GRADE_PILOT_SRC),$(GRADE_SRC))/$(if $(filter jcpr_part%,$(CONFIGURATION)),designs/jcpr_part.json,design.json)
+
 .PHONY: same-figures-grade
 same-figures-grade:
-	$(call same_figures,simulators_$(CONFIGURATION),$(call bench_runs,$(if $(filter pilot,$(REVISION)),$(GRADE_PILOT_SRC),$(GRADE_SRC))),$(GRADE_BENCH_DIR)/$(REVISION),,$(call SIGNOFF_BENCH,$(CONFIGURATION)),run.)
+	$(call same_figures,simulators_$(CONFIGURATION),$(call design_runs,$(grade_design_file)),$(GRADE_BENCH_DIR)/$(REVISION),,$(call SIGNOFF_BENCH,$(CONFIGURATION)),run.)
 
 # Pictures of the grade's layouts, placed and routed, for runs/pictures
 .PHONY: grade-pictures
