@@ -114,7 +114,10 @@ pilot's paths from cluster to cluster, and its ECO missed setup by 23 ps
 Two registers that the pilot change reads lie west of the spine: the strobe
 entering R4 (``refine_strobe[3]``) and the partition's synchronized reset.
 Each drives a spare buffer, a tap, in every cluster, so that the ECO reads
-them inside the cluster.
+them inside the cluster. In the 1.125 GHz grade, repair after placement put
+the reset's taps behind inverter pairs on a leaf of the reset tree, which
+cost the pilot change 41 ps of setup, so that grade keeps the nets from
+each tap back to its register out of repair once the partition is placed.
 
 ===========  ==========================================  ====  ========
 Class        Types, per cluster                          Pool  Area
@@ -139,7 +142,10 @@ are fixed, since later steps move cells off the most sagging rails and
 buffers nearer to the pins that they serve, which took the taps up to 18 um
 out of their clusters in a first layout. Each cluster's centre is the
 centroid of its subcarrier's slip-check registers in each layout, and
-``make checks`` holds every spare within 6 um of it. The top has no pool,
+``make checks`` holds every spare within 6 um of it. In the 1.125 GHz
+grade the incremental placement once moved one cluster's four slip-check
+registers 4.4 um from its pool, so that grade holds them in place with the
+pool until both are legalized. The top has no pool,
 because no change of its logic is foreseen.
 
 Top

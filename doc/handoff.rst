@@ -327,7 +327,7 @@ Release
 
 Releases are named by commit, since a tag does not travel with the branch.
 The sources that this note describes are not yet a release: their clean
-``make signoff`` has not run, and the 1.125 GHz grade's pilot revision is not
+``make signoff`` has not run, and the 1.125 GHz grade's pilot top is not
 signed off (``README.md`` and ``signoff/pending`` say what is open). Build
 a hand-off from a clean checkout of a release commit, as described under
 "Rebuilding and signing off", and check that ``MANIFEST.txt`` names that
@@ -361,11 +361,13 @@ Known limits and open items
 * With pilot traffic, bursts in which one partition alone fills the window
   made the estimate unwrap a quarter turn off on 2 of 12 seeds, in both
   revisions.
-* The 1.125 GHz grade's pilot partition misses setup: the pilot tracker's
-  reset arrives through the spare tap on a leaf of the base's reset tree,
-  and its logic spans two clusters of spares.
-* The base partition's mutant run leaves six survivors, which have not been
-  settled by proof or test for these sources.
+* The 1.125 GHz grade's pilot top is not signed off: the pilot partition's
+  timing view, written with the flow's parasitics, reads -16.1 ps at the
+  top, where the partition's own sign-off reads +12.8 ps.
+* The 1.125 GHz top keeps +4.96 ps of hold at the fast corner on a west
+  input, under the 5 ps that the project keeps.
+* The top's mutant run leaves survivor 102, the window's hold flag during
+  the first fill after a reset, which no test reads.
 * A 2 MHz combined laser linewidth is followed worse than by the
   estimate-following refinement of the first freeze, in the base revision.
   The pilot revision follows it much better, since each pilot corrects the
@@ -373,10 +375,6 @@ Known limits and open items
 * A ramp of 12 eighths of a fine step a symbol, beyond the bound, makes more
   errors than release 1.0's refinement did (1,469 against 1,131 on the same
   draw), and far fewer than the first freeze.
-* A write that lowers HALF during a phase ramp of exactly one fine step a
-  symbol gave 1 and 10 symbol errors, without slip flags, on 2 of 10 draws
-  of the ``half_ramp`` run (seeds 17 and 23). At 0.933 of a fine step no
-  draw gave any.
 
 For phase ramps and for the recovery after a lost phase, the bounds that
 the testbench holds the design to are in the specification, section "Phase

@@ -35,19 +35,19 @@ jcpr,bench_stimulus_checksum,1.32165e+19
 jcpr,bench_symbols_per_cycle,32
 jcpr,bench_unwrap_estimate_error,0
 jcpr,bench_walk_symbol_error_rate,0
-jcpr,cell_area_um2,1381.32
+jcpr,cell_area_um2,1465.7
 jcpr,core_area_um2,60157.6
 jcpr,die_area_um2,61288
 jcpr,excepted_endpoints,592
 jcpr,exceptions,16
-jcpr,hold_slack_ns,0.009261
+jcpr,hold_slack_ns,0.014798
 jcpr,max_delays_ns,0.941
 jcpr,period_ns,0.941
-jcpr,power_mw,295.606
-jcpr,setup_slack_ns,0.046075
-jcpr,synth_cells,5656
-jcpr,timed_endpoints,10024
-jcpr,wire_length_um,87248.9
+jcpr,power_mw,295.806
+jcpr,setup_slack_ns,0.024879
+jcpr,synth_cells,5954
+jcpr,timed_endpoints,10444
+jcpr,wire_length_um,88018
 jcpr_follow,bench_cycles,3755
 jcpr_follow,bench_delay_h0_offset_symbol_error_rate,0
 jcpr_follow,bench_delay_h0_offset_symbol_errors,0
@@ -100,6 +100,7 @@ jcpr_follow,wire_length_um,83819.5
 jcpr_g1125,bench_cycles,3830
 jcpr_g1125,bench_delay_h0_offset_symbol_error_rate,0
 jcpr_g1125,bench_delay_h0_offset_symbol_errors,0
+jcpr_g1125,bench_half_ramp_slip_flags,0
 jcpr_g1125,bench_hold_last_error_symbols,25
 jcpr_g1125,bench_laser_200k_burst_symbol_error_rate,0.002234
 jcpr_g1125,bench_laser_200k_burst_symbol_errors,286
@@ -132,22 +133,23 @@ jcpr_g1125,bench_stimulus_checksum,1.24856e+19
 jcpr_g1125,bench_symbols_per_cycle,32
 jcpr_g1125,bench_unwrap_estimate_error,0
 jcpr_g1125,bench_walk_symbol_error_rate,0
-jcpr_g1125,cell_area_um2,1387.07
+jcpr_g1125,cell_area_um2,1456.4
 jcpr_g1125,core_area_um2,60157.6
 jcpr_g1125,die_area_um2,61288
 jcpr_g1125,excepted_endpoints,592
 jcpr_g1125,exceptions,16
-jcpr_g1125,hold_slack_ns,0.010277
+jcpr_g1125,hold_slack_ns,0.004963
 jcpr_g1125,max_delays_ns,0.888
 jcpr_g1125,period_ns,0.888
-jcpr_g1125,power_mw,310.228
-jcpr_g1125,setup_slack_ns,0.027331
-jcpr_g1125,synth_cells,5589
-jcpr_g1125,timed_endpoints,10024
-jcpr_g1125,wire_length_um,85953.3
+jcpr_g1125,power_mw,310.948
+jcpr_g1125,setup_slack_ns,0.027754
+jcpr_g1125,synth_cells,5919
+jcpr_g1125,timed_endpoints,10444
+jcpr_g1125,wire_length_um,87344.3
 jcpr_g1125_pilot,bench_cycles,3830
 jcpr_g1125_pilot,bench_delay_h0_offset_symbol_error_rate,0
 jcpr_g1125_pilot,bench_delay_h0_offset_symbol_errors,0
+jcpr_g1125_pilot,bench_half_ramp_slip_flags,0
 jcpr_g1125_pilot,bench_hold_last_error_symbols,36
 jcpr_g1125_pilot,bench_laser_200k_burst_symbol_error_rate,0.002242
 jcpr_g1125_pilot,bench_laser_200k_burst_symbol_errors,287
@@ -164,11 +166,12 @@ jcpr_g1125_pilot,bench_laser_200k_seed24_symbol_errors,144
 jcpr_g1125_pilot,bench_laser_200k_seed25_symbol_error_rate,0.000812
 jcpr_g1125_pilot,bench_laser_200k_seed25_symbol_errors,104
 jcpr_g1125_pilot,bench_laser_200k_total_symbol_errors,1185
-jcpr_g1125_pilot,bench_laser_2m_symbol_error_rate,0.183094
-jcpr_g1125_pilot,bench_laser_2m_symbol_errors,23436
+jcpr_g1125_pilot,bench_laser_2m_symbol_error_rate,0.183148
+jcpr_g1125_pilot,bench_laser_2m_symbol_errors,23443
 jcpr_g1125_pilot,bench_phase_feedback_cycles,24
 jcpr_g1125_pilot,bench_phase_feedback_delay,7
 jcpr_g1125_pilot,bench_phase_feedback_half,5
+jcpr_g1125_pilot,bench_pilot_quadrant_misses,0
 jcpr_g1125_pilot,bench_ramp_10_eighths_symbol_error_rate,2.8e-05
 jcpr_g1125_pilot,bench_ramp_10_eighths_symbol_errors,2
 jcpr_g1125_pilot,bench_ramp_12_eighths_symbol_error_rate,0.023253
@@ -180,19 +183,22 @@ jcpr_g1125_pilot,bench_stimulus_checksum,1.29674e+19
 jcpr_g1125_pilot,bench_symbols_per_cycle,32
 jcpr_g1125_pilot,bench_unwrap_estimate_error,0
 jcpr_g1125_pilot,bench_walk_symbol_error_rate,0
-jcpr_g1125_pilot,cell_area_um2,1321.24
+jcpr_g1125_pilot,bench_wrap_spin_delay_writes,63
+jcpr_g1125_pilot,bench_wrap_spin_edges,1
+jcpr_g1125_pilot,bench_wrap_spin_spins,18
+jcpr_g1125_pilot,cell_area_um2,1456.4
 jcpr_g1125_pilot,core_area_um2,60157.6
 jcpr_g1125_pilot,die_area_um2,61288
-jcpr_g1125_pilot,excepted_endpoints,1004
+jcpr_g1125_pilot,excepted_endpoints,592
 jcpr_g1125_pilot,exceptions,16
-jcpr_g1125_pilot,hold_slack_ns,0.009773
+jcpr_g1125_pilot,hold_slack_ns,0.004963
 jcpr_g1125_pilot,max_delays_ns,0.888
 jcpr_g1125_pilot,period_ns,0.888
-jcpr_g1125_pilot,power_mw,309.749
-jcpr_g1125_pilot,setup_slack_ns,0.027326
-jcpr_g1125_pilot,synth_cells,5100
-jcpr_g1125_pilot,timed_endpoints,9612
-jcpr_g1125_pilot,wire_length_um,83741.1
+jcpr_g1125_pilot,power_mw,311.172
+jcpr_g1125_pilot,setup_slack_ns,0.027754
+jcpr_g1125_pilot,synth_cells,5919
+jcpr_g1125_pilot,timed_endpoints,10444
+jcpr_g1125_pilot,wire_length_um,87344.3
 jcpr_part,bench_cycles,3755
 jcpr_part,bench_delay_h0_offset_symbol_error_rate,0
 jcpr_part,bench_delay_h0_offset_symbol_errors,0
@@ -323,18 +329,18 @@ jcpr_part_g1125,bench_stimulus_checksum,1.24856e+19
 jcpr_part_g1125,bench_symbols_per_cycle,32
 jcpr_part_g1125,bench_unwrap_estimate_error,0
 jcpr_part_g1125,bench_walk_symbol_error_rate,0
-jcpr_part_g1125,cell_area_um2,4183.95
+jcpr_part_g1125,cell_area_um2,4210
 jcpr_part_g1125,core_area_um2,10045.4
 jcpr_part_g1125,die_area_um2,10498.6
 jcpr_part_g1125,excepted_endpoints,0
 jcpr_part_g1125,exceptions,2
-jcpr_part_g1125,hold_slack_ns,0.009967
+jcpr_part_g1125,hold_slack_ns,0.00998
 jcpr_part_g1125,period_ns,0.888
-jcpr_part_g1125,power_mw,71.4012
-jcpr_part_g1125,setup_slack_ns,0.031728
+jcpr_part_g1125,power_mw,71.5058
+jcpr_part_g1125,setup_slack_ns,0.038518
 jcpr_part_g1125,synth_cells,25339
 jcpr_part_g1125,timed_endpoints,17578
-jcpr_part_g1125,wire_length_um,115984
+jcpr_part_g1125,wire_length_um,118156
 jcpr_part_g1125_pilot,bench_cycles,3830
 jcpr_part_g1125_pilot,bench_delay_h0_offset_symbol_error_rate,0
 jcpr_part_g1125_pilot,bench_delay_h0_offset_symbol_errors,0
@@ -374,18 +380,18 @@ jcpr_part_g1125_pilot,bench_walk_symbol_error_rate,0
 jcpr_part_g1125_pilot,bench_wrap_spin_delay_writes,63
 jcpr_part_g1125_pilot,bench_wrap_spin_edges,1
 jcpr_part_g1125_pilot,bench_wrap_spin_spins,18
-jcpr_part_g1125_pilot,cell_area_um2,4183.95
+jcpr_part_g1125_pilot,cell_area_um2,4210
 jcpr_part_g1125_pilot,core_area_um2,10045.4
 jcpr_part_g1125_pilot,die_area_um2,10498.6
 jcpr_part_g1125_pilot,excepted_endpoints,0
 jcpr_part_g1125_pilot,exceptions,2
-jcpr_part_g1125_pilot,hold_slack_ns,0.009967
+jcpr_part_g1125_pilot,hold_slack_ns,0.00998
 jcpr_part_g1125_pilot,period_ns,0.888
-jcpr_part_g1125_pilot,power_mw,71.4546
-jcpr_part_g1125_pilot,setup_slack_ns,-0.040973
+jcpr_part_g1125_pilot,power_mw,71.562
+jcpr_part_g1125_pilot,setup_slack_ns,0.012801
 jcpr_part_g1125_pilot,synth_cells,25462
 jcpr_part_g1125_pilot,timed_endpoints,17608
-jcpr_part_g1125_pilot,wire_length_um,118017
+jcpr_part_g1125_pilot,wire_length_um,120299
 jcpr_part_pilot,bench_cycles,3755
 jcpr_part_pilot,bench_delay_h0_offset_symbol_error_rate,0
 jcpr_part_pilot,bench_delay_h0_offset_symbol_errors,0
@@ -440,7 +446,8 @@ jcpr_part_pilot,wire_length_um,119803
 jcpr_pilot,bench_cycles,3755
 jcpr_pilot,bench_delay_h0_offset_symbol_error_rate,0
 jcpr_pilot,bench_delay_h0_offset_symbol_errors,0
-jcpr_pilot,bench_hold_last_error_symbols,30
+jcpr_pilot,bench_half_ramp_slip_flags,0
+jcpr_pilot,bench_hold_last_error_symbols,36
 jcpr_pilot,bench_laser_200k_burst_symbol_error_rate,0.002242
 jcpr_pilot,bench_laser_200k_burst_symbol_errors,287
 jcpr_pilot,bench_laser_200k_seed13_symbol_error_rate,0.00075
@@ -456,11 +463,12 @@ jcpr_pilot,bench_laser_200k_seed24_symbol_errors,144
 jcpr_pilot,bench_laser_200k_seed25_symbol_error_rate,0.000812
 jcpr_pilot,bench_laser_200k_seed25_symbol_errors,104
 jcpr_pilot,bench_laser_200k_total_symbol_errors,1185
-jcpr_pilot,bench_laser_2m_symbol_error_rate,0.183094
-jcpr_pilot,bench_laser_2m_symbol_errors,23436
+jcpr_pilot,bench_laser_2m_symbol_error_rate,0.183148
+jcpr_pilot,bench_laser_2m_symbol_errors,23443
 jcpr_pilot,bench_phase_feedback_cycles,24
 jcpr_pilot,bench_phase_feedback_delay,7
 jcpr_pilot,bench_phase_feedback_half,5
+jcpr_pilot,bench_pilot_quadrant_misses,0
 jcpr_pilot,bench_ramp_10_eighths_symbol_error_rate,2.8e-05
 jcpr_pilot,bench_ramp_10_eighths_symbol_errors,2
 jcpr_pilot,bench_ramp_12_eighths_symbol_error_rate,0.02331
@@ -472,17 +480,19 @@ jcpr_pilot,bench_stimulus_checksum,1.58134e+19
 jcpr_pilot,bench_symbols_per_cycle,32
 jcpr_pilot,bench_unwrap_estimate_error,0
 jcpr_pilot,bench_walk_symbol_error_rate,0
-jcpr_pilot,cell_area_um2,1344.23
-jcpr_pilot,cells_moved_pct,0
+jcpr_pilot,bench_wrap_spin_delay_writes,162
+jcpr_pilot,bench_wrap_spin_edges,1
+jcpr_pilot,bench_wrap_spin_spins,43
+jcpr_pilot,cell_area_um2,1465.7
 jcpr_pilot,core_area_um2,60157.6
 jcpr_pilot,die_area_um2,61288
-jcpr_pilot,excepted_endpoints,1004
+jcpr_pilot,excepted_endpoints,592
 jcpr_pilot,exceptions,16
-jcpr_pilot,hold_slack_ns,0.012334
+jcpr_pilot,hold_slack_ns,0.014798
 jcpr_pilot,max_delays_ns,0.941
 jcpr_pilot,period_ns,0.941
-jcpr_pilot,power_mw,296.623
-jcpr_pilot,setup_slack_ns,0.013422
-jcpr_pilot,synth_cells,5080
-jcpr_pilot,timed_endpoints,9612
-jcpr_pilot,wire_length_um,83819.5
+jcpr_pilot,power_mw,295.957
+jcpr_pilot,setup_slack_ns,0.024879
+jcpr_pilot,synth_cells,5954
+jcpr_pilot,timed_endpoints,10444
+jcpr_pilot,wire_length_um,88018

@@ -15,19 +15,16 @@ uses known pilot symbols in the slip check (`doc/pilot_revision.rst`).
 ![Placed partition of the 1.0625 GHz grade: search lanes west, memory spine, refinement east, with the four clusters of spare cells in green](runs/pictures/jcpr_part.place.png)
 
 The sources at this commit mend three faults of release 2.2 and lay both
-grades out again. They are **not a release and not signed off as a whole**.
-Each configuration was signed off on the development build of this change
-(record r32), and the table below gives each verdict. In the 1.0625 GHz
-grade the base partition, the base top and the pilot partition give SIGNOFF
-PASS; the pilot top's run passed every check that it reached, through the
-drop analysis, and had not ended when these files were written. The
-1.125 GHz grade is not signed off: its
-new base partition has one slew miss on a hold buffer, its pilot partition
-misses setup by 41.0 ps, and at 888 ps the `half_ramp` run gives one symbol
-error. The clean `make signoff` of the commit has not run, and the project's
-own checks that simulate were not run on this build. `signoff/pending` lists
-each miss with its figure. The latest release is 2.2 (commit e4a6276), whose
-layouts carry the faults below.
+grades out again. They are **not a release**: their clean `make signoff` has
+not run. Each configuration was signed off on the development build of this
+change (record r33), and the table below gives each verdict. All four
+configurations of the 1.0625 GHz grade give SIGNOFF PASS. In the 1.125 GHz
+grade both partitions and the base top give SIGNOFF PASS. The pilot top
+gives SIGNOFF FAIL on one item, the pilot partition's timing view, which
+reads -16.1 ps at the top where the partition's own sign-off reads +12.8 ps.
+The grade's top also keeps +4.96 ps of hold at the fast corner, under the 5
+ps that the project keeps. `signoff/pending` lists what is open. The latest
+release is 2.2 (commit e4a6276), whose layouts carry the faults below.
 
 Both grades are laid out from the same sources (`rtl/`), each at its own
 clock: the 1.0625 GHz grade at 941 ps, the 1.125 GHz grade at 888 ps with
@@ -47,7 +44,9 @@ The change mends three faults of release 2.2 (record `runs/r32_mends.rst`):
   base refinement, where it never acts, so the pilot ECO does not grow.
 - A write of HALF while the phase ramped cleared the window and held the
   estimate while it refilled, and every subcarrier could end a quarter turn
-  off. The window now keeps its sums across the write.
+  off. The window now keeps its sums across the write, shrinks by two words
+  at a time, and the estimate delay taps each estimate by its own window's
+  middle (records r32 and r33).
 - The 1.0625 GHz grade wrapped the refinement's accumulator on every edge.
   It now wraps only on an edge that removes a step, as the specification
   and the 1.125 GHz grade do, so that grade's partition is a new layout.
@@ -73,10 +72,9 @@ Releases are named by commit.
 ## Targets and results
 
 Figures name their run record under `runs/` and the commit they come from.
-Runs r32 are the sign-off runs of this change on its development build:
-the layouts of commit 55f0e6d, unchanged since, with the configurations and
-pilot bench of commit 756df28. Rows of own checks that did not run on this
-build say so.
+Runs r33 are the sign-off runs of this change on its development build:
+the layouts of commit 42907e3 with the configurations and pending list of
+commit 59fee15. The project's own checks ran on the same layouts.
 "Base" and "pilot" are each grade's revisions: `jcpr_part` and `jcpr` and
 their pilot configurations `jcpr_part_pilot` and `jcpr_pilot` in the
 1.0625 GHz grade, `jcpr_part_g1125`, `jcpr_g1125`, `jcpr_part_g1125_pilot`
@@ -88,57 +86,48 @@ grade at its own period.
 
 | Target | Specification | 1.0625 GHz grade | 1.125 GHz grade | Run, commit |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at both levels of both revisions | base partition SIGNOFF PASS, top SIGNOFF PASS; pilot partition SIGNOFF PASS, top not ended (every check through the drop analysis passed) | base partition SIGNOFF FAIL (one slew miss), top SIGNOFF FAIL (the half_ramp miss at 888 ps, and the partition's verdict); pilot partition SIGNOFF FAIL (setup, the same slew, and a bench of 14 runs since cut to 12), top not ended (setup at the partition's view, the half_ramp miss) | r32, 756df28 |
-| Core clock, partition | 941 ps or 888 ps, setup and hold at every corner; +5 ps kept | base +32.7 ps setup (SS), +10.2 ps hold (FF); pilot +32.7 and +10.2 ps | base +31.7 ps setup (SS), +10.0 ps hold (FF); pilot -41.0 and +10.0 ps, listed | r32, 756df28 |
-| Core clock, top | as above | base +46.1 ps setup (SS), +9.3 ps hold (FF); pilot not yet reported | base +27.3 and +10.3 ps; pilot -67.6 ps at the partition's view (listed), run not ended | r32, 756df28 |
-| Flat timing across the levels | no miss; +5 ps kept | not run on this build (release 2.2: +13.4 ps setup, +10.2 ps hold) | not run on this build (release 2.2: +27.3 and +9.8 ps) | r31, e4a6276, own check |
-| Port-register clock skew | the tree's own 25 ps bound | not run on this build | not run on this build | own check |
-| Scan shift | 100 MHz | met in shift mode at both levels (sign-off timing); the chain simulation was not run on this build | the same | r32, 756df28 |
-| Throughput | 32 symbols per cycle | 32 (`FIGURE symbols_per_cycle`) | 32 | r32, 756df28 |
+| Sign-off verdict | SIGNOFF PASS at both levels of both revisions | SIGNOFF PASS: base partition, base top, pilot partition, pilot top | SIGNOFF PASS: base partition, pilot partition; base top SIGNOFF PASS; pilot top SIGNOFF FAIL (min_period of the pilot partition's view, -16.1 ps, listed) | r33, 42907e3 |
+| Core clock, partition | 941 ps or 888 ps, setup and hold at every corner; +5 ps kept | base +32.7 ps setup (SS), +10.2 ps hold (FF); pilot +32.7 and +10.2 ps | base +38.5 ps setup (SS), +10.0 ps hold (FF); pilot +12.8 and +10.0 ps | r33, 42907e3 |
+| Core clock, top | as above | base +24.9 ps setup (SS), +14.8 ps hold (FF); pilot the same | base +27.8 ps setup (SS), +4.96 ps hold (FF, under the 5 ps kept, listed); pilot the same, and -16.1 ps at the pilot partition's view (listed) | r33, 42907e3 |
+| Flat timing across the levels | no miss; +5 ps kept | +24.9 ps setup and +26.9 ps hold (SS), +161.8 and +10.2 ps (FF); pilot the same | +27.8 ps setup and +27.3 ps hold (SS), +157.2 ps and +4.96 ps (FF, listed) | r33, 42907e3, own check |
+| Port-register clock skew | the tree's own 25 ps bound | 18.4 ps (SS), 9.3 ps (FF); pilot the same | 22.4 ps (SS), 13.7 ps (FF) | r33, 42907e3, own check |
+| Scan shift | 100 MHz | met in shift mode at both levels (sign-off timing); every chain shifts in simulation (20 chains) | met in shift mode at both levels (sign-off timing); every chain shifts in simulation | r33, 42907e3 |
+| Throughput | 32 symbols per cycle | 32 (`FIGURE symbols_per_cycle`) | 32 | r33, 42907e3 |
 | Test angles | 3 to 6, 4 planned | 5 | 5 | r01, 9f23bdd |
-| Partition size | about 30,000 cells (plan at N = 5: about 27,000) | base 26,310 synthesized, 30,355 placed with 440 spare cells; pilot the same cells | base 25,339 synthesized, 29,131 placed with 440 spare cells; pilot the same cells | r32, 756df28 |
-| Top size, own | about 9,000 cells (plan at N = 5: about 11,700) | 5,656 synthesized | 5,589 synthesized | r32, 756df28 |
-| Partition utilization | 50% | 50.7% placed with the spares (floorplan check); 52.4% final | 51.8% final | r32, 756df28 |
-| Partition outline | at most 2:1; die at most 10,500 um2 | 133.16 x 78.84 um, 1.69:1, 10,499 um2 | the same | r32, 756df28 |
-| Top outline | die at most 65,300 um2 | 61,288 um2 | 61,288 um2 | r32, 756df28 |
-| SLVT share | at most 35% | synthesized: partition 12.4%, top 4.3% (placed share not measured on this build) | synthesized: partition 9.3%, top 4.9% | r32, 756df28 |
-| Static IR drop | 3% in all; shared 1.5% and 1.5% (1.0625 GHz), 1.2% and 1.8% (1.125 GHz) | partition 0.71%, top 1.35% | partition 0.74%, top 1.41% | r32, 756df28 |
-| Power (estimate) | none stated | base 68.0 mW a partition, 295.6 mW the block (typical corner, workload activity) | base 71.4 mW a partition, 310.2 mW the block | r32, 756df28 |
-| Phase feedback latency | 18 + h + d cycles | 12 + h + d (24 at h = 5, d = 7) | the same | r32, 756df28 |
-| Laser phase walk, 200 kHz combined | on each draw and in total, no more errors than the first freeze's refinement (9f23bdd) on the same draw | base 1,105 errors over seven draws (commit 9f23bdd: 3,665; `make bench-compare`) | the same RTL | r32, 756df28 |
-| Phase ramp | followed without errors, at least one fine step a symbol, with h at most 12 | 0 errors at 1 fine step a symbol (0 at 8 eighths); with writes of HALF from 8 to 12, 0 errors at 0.933 and 1 fine step a symbol on the bench's draw (seed 15), listed misses on 2 of 10 other draws | the same RTL | r32, 756df28 |
-| False lock after a lost phase | ends within the stated bound (400 symbols) | last error 26 symbols after the hold | the same RTL | r32, 756df28 |
-| DRC, LVS, routing | clean | clean at both levels of both revisions | clean at both levels of both revisions | r32, 756df28 |
-| Memories | 26 | 26 (6 per partition, 2 in the top) | the same | r32 |
-| Coverage, mutants | 90%; 85% and 70% | base partition 99.5% lines, 99.2% branches, mutants 86.7% and 90% | the same RTL: 99.5%, 99.2%, 86.7% and 90% | r32, 756df28 |
-| ECO cells added, moved | at most 150 per partition; at most 1% | metal-only: 0 added, removed, moved or resized; 120 of the 440 spares used (own check) | 0; 127 spares used (own check) | r32, 756df28 |
-| ECO frozen items | macros, pins, grid, clock tree | cells, pins, outline, clock tree and V3 to M6 unchanged (sign-off); supply grid unchanged (own check); one opened tie net keeps one shape (own check, listed) | the same, and every net outside the ECO unchanged (own check) | r32, 756df28 |
-| ECO equivalence | proved to the changed RTL | both partitions proved equal to their RTL (EQUIVALENT) | both partitions proved equal to their RTL (EQUIVALENT) | r32, 756df28 |
-| Pilot cases | pass on the ECO netlist | pass on the pilot ECO's netlists (sign-off gate simulation) | see the verdict row | r32, 756df28 |
+| Partition size | about 30,000 cells (plan at N = 5: about 27,000) | base 26,310 synthesized, 30,355 placed with 440 spare cells; pilot the same cells | base 25,339 synthesized, 29,628 placed with 440 spare cells; pilot the same cells | r33, 42907e3 |
+| Top size, own | about 9,000 cells (plan at N = 5: about 11,700) | 5,954 synthesized | 5,919 synthesized | r33, 42907e3 |
+| Partition utilization | 50% | 50.7% placed with the spares (floorplan check); 52.4% final | 50.1% placed; 52.1% final | r33, 42907e3 |
+| Partition outline | at most 2:1; die at most 10,500 um2 | 133.16 x 78.84 um, 1.69:1, 10,499 um2 | the same | r33, 42907e3 |
+| Top outline | die at most 65,300 um2 | 61,288 um2 | 61,288 um2 | r33, 42907e3 |
+| SLVT share | at most 35% | final: partition 10.3%, top 8.9% | final: partition 11.5%, top 12.9% | r33, 42907e3, own check |
+| Static IR drop | 3% in all; shared 1.5% and 1.5% (1.0625 GHz), 1.2% and 1.8% (1.125 GHz) | partition 0.71%, top 1.35% | partition 0.74%, top 1.42% | r33, 42907e3 |
+| Power (estimate) | none stated | base 68.0 mW a partition, 295.8 mW the block (typical corner, workload activity) | base 71.5 mW a partition, 311.0 mW the block | r33, 42907e3 |
+| Phase feedback latency | 18 + h + d cycles | 12 + h + d (24 at h = 5, d = 7) | the same | r33, 42907e3, own check |
+| Laser phase walk, 200 kHz combined | on each draw and in total, no more errors than the first freeze's refinement (9f23bdd) on the same draw | base 1,105 errors over seven draws (commit 9f23bdd: 3,665; `make bench-compare`) | the same RTL | r33, 42907e3 |
+| Phase ramp | followed without errors, at least one fine step a symbol, with h at most 12 | 0 errors at 1 fine step a symbol (0 at 8 eighths); with writes of HALF from 8 to 12, 0 errors at 0.933 and 1 fine step a symbol on the bench's draw (seed 12) and on 24 other draws | the same at 888 ps | r33, 42907e3 |
+| False lock after a lost phase | ends within the stated bound (400 symbols) | last error 26 symbols after the hold | the same RTL | r33, 42907e3 |
+| DRC, LVS, routing | clean | clean at both levels of both revisions | clean at both levels of both revisions | r33, 42907e3 |
+| Memories | 26 | 26 (6 per partition, 2 in the top) | the same | r33, 42907e3 |
+| Coverage, mutants | 90%; 85% and 70% | partition 99.5% lines, 99.2% branches, mutants 86.7% and 90%; top 99.7%, 99.6%, 100% and 95% | the same RTL: partition 99.5%, 99.2%, 86.7% and 90% | r33, 42907e3 |
+| ECO cells added, moved | at most 150 per partition; at most 1% | metal-only: 0 added, removed, moved or resized; 120 of the 440 spares used (own check) | 0; 127 spares used (own check) | r33, 42907e3 |
+| ECO frozen items | macros, pins, grid, clock tree | cells, pins, outline, clock tree and V3 to M6 unchanged (sign-off); supply grid and every net outside the ECO unchanged (own check) | the same | r33, 42907e3 |
+| ECO equivalence | proved to the changed RTL | both partitions proved equal to their RTL (EQUIVALENT, `make equivalence-base`, `make equivalence-pilot`) | both partitions proved equal to their RTL (EQUIVALENT) | r33, 42907e3 |
+| Pilot cases | pass on the ECO netlist | pass on the pilot ECO's netlists (sign-off gate simulation) | pass on the pilot ECO's netlists (sign-off gate simulation) | r33, 42907e3 |
 
 ## Known limits
 
-- The 1.125 GHz grade's new base partition has one pin over the slew limit
-  at SS, the hold buffer hold4703 (0.452 ns against 0.32), and its reset
-  taps hang on leaves of the reset buffer tree, where the spare check wants
-  them on the register's output; cluster 1's spares lie up to 7.12 um from
-  its centre (at most 6.0).
-- The 1.125 GHz pilot misses setup by 41.0 ps at SS, from reset_n through
-  those taps into the tracker's spare flops, whose logic spans two clusters
-  because four of the pool's flops carry tie wire. Without XNOR2 spares in
-  the mapping the flow read -141.3 ps, with them -67.2 ps; two attempts, so
-  the target stays open and listed.
-- At 888 ps the `half_ramp` run's draw gives one symbol error after a write
-  that lowers HALF to 8 on the ramp of one fine step a symbol, so the
-  1.125 GHz tops fail that run, as listed.
-- The metal-only ECO of the 1.0625 GHz grade leaves one shape on the tie
-  net spare_c0_tie_21_low, whose loads it took, where the held-net check
-  expects the net to go.
-- A write that lowers HALF during a phase ramp of exactly one fine step a
-  symbol gave 1 and 10 symbol errors, without slip flags, on 2 of 10 draws
-  of the `half_ramp` run (seeds 17 and 23): when the refill sums replace the
-  old ones, the window's middle moves forward by the change of h at once. At
-  0.933 of a fine step no draw gave any. The bench runs seed 15.
+- The 1.125 GHz pilot top fails sign-off on the pilot partition's timing
+  view, which reads -16.1 ps at SS on `u_part0/clk`. The view is written
+  with the flow's parasitics, which read the ECO's longest path (from the
+  strobe tap of cluster 0 through clusters 2 and 3 into subcarrier 3's
+  slip-check register) at -15.7 ps, where the partition's own sign-off
+  reads +12.8 ps. Four attempts: the mapping without and with XNOR2 spares
+  (r32), the reset taps kept on their register (r33, from -41.0 to +12.8 ps
+  in the partition's sign-off), and the shared logic in the cluster nearest
+  its farthest load (r33, -36.0 ps in the flow, not kept).
+- The 1.125 GHz top keeps +4.96 ps of hold at the fast corner from the west
+  input `eq_sym[163]` to its port register, in sign-off (whose limit it
+  meets) and in the flat check, under the 5 ps that the project keeps.
 - The phase ramp bound holds with h at most 12. At one fine step a symbol
   HALF 14 and 16 gave tens of thousands of symbol errors.
 - A threshold turn decided on a pilot's own symbol, where the pilot's
@@ -167,9 +156,12 @@ grade at its own period.
 - The `wrap_spin` run reaches the wrap edge on about one seed in fifteen,
   and its seed (2) was chosen among those that reach it at both clocks.
 - The base partition's mutant run leaves survivors 11, 12, 15, 29, 91 and
-  112 (86.7% and 90%). `make mutants-settled` proves or kills the survivors
-  of release 2.2's RTL and has not been brought to this set; survivor 91
-  lies in the reference check, which only the pilot revision reaches.
+  112 (86.7% and 90%); `make mutants-settled` kills 11 and 91 by tests and
+  proves the other four equal to the RTL. The top's run leaves survivor 102
+  (100% and 95%), `filled` stuck at 1 in the window's hold flag, which lets
+  the estimate move during the first fill after a reset: no bench run reads
+  the hold flag or the estimate within the first 2h + 1 edges after a core
+  reset in traffic, so it is not settled.
 - Sign-off measures no figure of spares used, so the pilot configurations
   carry goals of 0 cells added, removed, moved and resized but not the goal
   of at most 150 spares; `make check-spares-used` stands in, as
@@ -211,15 +203,15 @@ grade at its own period.
 | `make bench-grade` | every bench run of both 1.125 GHz revisions at 888 ps, held to sign-off's figures of the same runs |
 | `make equivalence-base`, `make equivalence-pilot`, `make equivalence-grade`, `make equivalence-grade-pilot` | proves each final partition equal to its revision's RTL; the pilots' proofs pair the registers one to one, on a copy without the spare flops that the ECO left unused |
 | `make equivalence-grade-pilot-negative`, `make equivalence-grade-pilot-negative-base` | the 1.125 GHz pilot's proof on a copy with one gate of the ECO's logic or of the base logic changed, which must end NOT EQUIVALENT |
-| `make mutants-settled`, `make mutants-formal-negative` | proves or kills each of the partition's mutant survivors; runs the proofs of mutants 16 and 110 with a false invariant, which must fail |
+| `make mutants-settled`, `make mutants-formal-negative` | proves or kills each of the partition's mutant survivors; runs the proofs of mutants 15 and 112 with a false invariant, which must fail |
 | `make checks` | the project's own checks of the four shipping revisions: reset X, scan shift, flat timing and targets of each, both spare pools, the supply grids and held nets of both metal-only ECOs, the spares they used, the feed points against the floorplans |
-| `make check-eco-nets-negative`, `make check-spares-used-negative` | show the net comparison failing on one moved clock wire, and the spares count failing on a record one spare too long or naming a cell outside the pool |
+| `make check-eco-nets-negative`, `make check-opened-nets-negative`, `make check-spares-used-negative` | show the net comparison failing on one moved clock wire and on one moved patch of a net that the ECO opened, and the spares count failing on a record one spare too long or naming a cell outside the pool |
 | `make handoff` | the hand-off views of both revisions of both grades under `build/handoff/`, with a manifest (`doc/handoff.rst`) |
 | `make signoff` | every level of every configuration of both grades from a clean checkout to GDS, the whole sign-off of each, one at a time, the own checks, the bench comparisons, the wrap tests, the proofs and the mutant survivors, and last the pilot proof on a copy with a changed base gate (outside CI); run nothing beside it |
 
 `build/` holds every result and can be a link to a cache folder. The flow
 needs the installed ASAP7 platform (`$FLOW_HOME`), OpenROAD, KLayout,
-Verilator, SymbiYosys (`sby`, with Yosys and yices, for mutants 16 and 110)
+Verilator, SymbiYosys (`sby`, with Yosys and yices, for mutants 15 and 112)
 and the `signoff` command; the synthesis, layout, simulation and
 equivalence tools are described in `tools/README.rst`.
 
