@@ -110,6 +110,31 @@ bench-grade-base: grade-sources
 bench-grade-pilot: grade-pilot-sources
 	$(call simulate_bench,$(GRADE_BENCH_DIR)/pilot,$(GRADE_PILOT_SRC),$(GRADE_PERIOD_NS))
 
+# Runs that only the partition's design file lists
+# Each revision's copy of its sources takes a design file of these runs alone,
+# so that they are simulated as the others and their logs join them.
+.PHONY: bench-grade-partition-runs
+bench-grade-partition-runs: grade-sources grade-pilot-sources
+	for revision in base pilot; do \
+	  source=$$([ $$revision = base ] && echo $(GRADE_SRC) || echo $(GRADE_PILOT_SRC)); \
+	  copy=$(GRADE_BENCH_DIR)/$$revision-partition-src; \
+	  rm -rf $$copy && mkdir -p $$copy || exit 1; \
+	  for folder in rtl tb tests models designs; do ln -s $$(readlink -f $$source/$$folder) $$copy/$$folder || exit 1; done; \
+	  python3 -c 'import json, sys; top = json.load(open(sys.argv[1])); part = json.load(open(sys.argv[2])); \
+	    part["bench"]["plusargs"] = [run for run in part["bench"]["plusargs"] if run not in top["bench"]["plusargs"]]; \
+	    json.dump(part, open(sys.argv[3], "w"), indent=2)' \
+	    $$source/design.json $$source/designs/jcpr_part.json $$copy/design.json || exit 1; \
+	  echo "bench-grade: $$revision partition runs: $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["plusargs"])' $$copy/design.json)"; \
+	done
+	$(MAKE) --no-print-directory bench-grade-partition-base bench-grade-partition-pilot
+
+.PHONY: bench-grade-partition-base bench-grade-partition-pilot
+bench-grade-partition-base:
+	$(call simulate_bench,$(GRADE_BENCH_DIR)/base,$(GRADE_BENCH_DIR)/base-partition-src,$(GRADE_PERIOD_NS))
+
+bench-grade-partition-pilot:
+	$(call simulate_bench,$(GRADE_BENCH_DIR)/pilot,$(GRADE_BENCH_DIR)/pilot-partition-src,$(GRADE_PERIOD_NS))
+
 # Compare the FIGURE lines of two folders of bench logs, run by run:
 # $(call same_figures,NAME,RUNS,DIR,LOG_PREFIX,OTHER_DIR,OTHER_LOG_PREFIX)
 define same_figures
@@ -129,6 +154,7 @@ endef
 bench-grade: grade-sources grade-pilot-sources
 	status=0; \
 	$(MAKE) --no-print-directory -j2 bench-grade-base bench-grade-pilot || status=1; \
+	$(MAKE) --no-print-directory bench-grade-partition-runs || status=1; \
 	for level in jcpr_part jcpr; do \
 	  $(MAKE) --no-print-directory same-figures-grade REVISION=base CONFIGURATION=$${level}_$(GRADE) || status=1; \
 	  $(MAKE) --no-print-directory same-figures-grade REVISION=pilot CONFIGURATION=$${level}_$(GRADE)_pilot || status=1; \
