@@ -191,8 +191,10 @@ revisions                               (+24.9 / +26.9 ps SS, +161.8 / +10.2 ps 
                                         spares used (120, 127), feed points
 ``make checks-g1125``                   FAIL on flat hold at FF, +4.96 ps against 5
                                         (listed); every target passes, skew 22.4 ps
-``make checks-g1125-pilot``             flat setup +12.8 ps (SS); not finished when
-                                        this record was written
+``make checks-g1125-pilot``             FAIL on the same flat hold (listed); flat
+                                        setup across the levels +12.8 ps (SS), so the
+                                        pilot top meets setup when timed flat; every
+                                        target passes
 ``make mutants-settled``                PASS, 6 of 6; the false invariants fail
 ``make check-opened-nets-negative``,    PASS
 ``make check-eco-nets-negative``
@@ -200,9 +202,11 @@ revisions                               (+24.9 / +26.9 ps SS, +161.8 / +10.2 ps 
 ``make test-wrap-final-netlists``
 ``make bench-compare-release``          PASS: laser 1,105 against 3,665 and 2,411
 four equivalence proofs                 EQUIVALENT
-``make bench-grade``                    FAIL on one comparison: the pilot partition's
-                                        ``stress`` run at 888 ps is not simulated by
-                                        the target (listed); 23 runs pass
+``make bench-grade``                    PASS once each configuration is held to its
+                                        own design file's runs and the pilot
+                                        partition's own ``stress`` run is simulated
+                                        too (commit d157954 and the next): 25 runs,
+                                        47 comparisons of FIGURE lines equal
 CI in a fresh clone (``.ci/run``)       4 passed, 0 failed (commit 59fee15)
 ======================================  ==============================================
 

@@ -89,7 +89,7 @@ grade at its own period.
 | Sign-off verdict | SIGNOFF PASS at both levels of both revisions | SIGNOFF PASS: base partition, base top, pilot partition, pilot top | SIGNOFF PASS: base partition, pilot partition; base top SIGNOFF PASS; pilot top SIGNOFF FAIL (min_period of the pilot partition's view, -16.1 ps, listed) | r33, 42907e3 |
 | Core clock, partition | 941 ps or 888 ps, setup and hold at every corner; +5 ps kept | base +32.7 ps setup (SS), +10.2 ps hold (FF); pilot +32.7 and +10.2 ps | base +38.5 ps setup (SS), +10.0 ps hold (FF); pilot +12.8 and +10.0 ps | r33, 42907e3 |
 | Core clock, top | as above | base +24.9 ps setup (SS), +14.8 ps hold (FF); pilot the same | base +27.8 ps setup (SS), +4.96 ps hold (FF, under the 5 ps kept, listed); pilot the same, and -16.1 ps at the pilot partition's view (listed) | r33, 42907e3 |
-| Flat timing across the levels | no miss; +5 ps kept | +24.9 ps setup and +26.9 ps hold (SS), +161.8 and +10.2 ps (FF); pilot the same | +27.8 ps setup and +27.3 ps hold (SS), +157.2 ps and +4.96 ps (FF, listed) | r33, 42907e3, own check |
+| Flat timing across the levels | no miss; +5 ps kept | +24.9 ps setup and +26.9 ps hold (SS), +161.8 and +10.2 ps (FF); pilot the same | base +27.8 ps setup and +27.3 ps hold (SS), +157.2 ps and +4.96 ps (FF, listed); pilot +12.8 ps setup (SS), the rest the same | r33, 42907e3, own check |
 | Port-register clock skew | the tree's own 25 ps bound | 18.4 ps (SS), 9.3 ps (FF); pilot the same | 22.4 ps (SS), 13.7 ps (FF) | r33, 42907e3, own check |
 | Scan shift | 100 MHz | met in shift mode at both levels (sign-off timing); every chain shifts in simulation (20 chains) | met in shift mode at both levels (sign-off timing); every chain shifts in simulation | r33, 42907e3 |
 | Throughput | 32 symbols per cycle | 32 (`FIGURE symbols_per_cycle`) | 32 | r33, 42907e3 |
@@ -124,7 +124,9 @@ grade at its own period.
   reads +12.8 ps. Four attempts: the mapping without and with XNOR2 spares
   (r32), the reset taps kept on their register (r33, from -41.0 to +12.8 ps
   in the partition's sign-off), and the shared logic in the cluster nearest
-  its farthest load (r33, -36.0 ps in the flow, not kept).
+  its farthest load (r33, -36.0 ps in the flow, not kept). Timed flat
+  across the levels on the routed views, the pilot top meets setup by
+  +12.8 ps.
 - The 1.125 GHz top keeps +4.96 ps of hold at the fast corner from the west
   input `eq_sym[163]` to its port register, in sign-off (whose limit it
   meets) and in the flat check, under the 5 ps that the project keeps.
@@ -200,7 +202,7 @@ grade at its own period.
 | `make grade-part`, `make grade-top`, `make grade-pilot` | the same for the 1.125 GHz grade, with the bench at 888 ps |
 | `make grade-spare-map` | cuts the 1.125 GHz pilot logic from the pilot synthesis, maps it onto the spare types, proves the mapping and counts the spares it needs (`make spare-map` for the 1.0625 GHz grade) |
 | `make test-wrap`, `make test-wrap-final-netlists` | the accumulator wrap test beside the partition model, on both revisions' sources and, with `eco/wrap_rtl.patch` taken back, failing as it must; and the same on the four final netlists |
-| `make bench-grade` | every bench run of both 1.125 GHz revisions at 888 ps, held to sign-off's figures of the same runs |
+| `make bench-grade` | every bench run of both 1.125 GHz revisions at 888 ps, the partitions' own runs included, each configuration held to sign-off's figures of its own runs |
 | `make equivalence-base`, `make equivalence-pilot`, `make equivalence-grade`, `make equivalence-grade-pilot` | proves each final partition equal to its revision's RTL; the pilots' proofs pair the registers one to one, on a copy without the spare flops that the ECO left unused |
 | `make equivalence-grade-pilot-negative`, `make equivalence-grade-pilot-negative-base` | the 1.125 GHz pilot's proof on a copy with one gate of the ECO's logic or of the base logic changed, which must end NOT EQUIVALENT |
 | `make mutants-settled`, `make mutants-formal-negative` | proves or kills each of the partition's mutant survivors; runs the proofs of mutants 15 and 112 with a false invariant, which must fail |
