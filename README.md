@@ -36,7 +36,8 @@ is added, removed or moved, and only the M1, V1, M2, V2 and M3 masks change,
 so approving the pilot format after the base's masks are made costs those
 five masks (`doc/pilot_revision.rst`).
 
-The change mends three faults of release 2.2 (record `runs/r32_mends.rst`):
+The change mends three faults of release 2.2 (records `runs/r32_mends.rst`
+and `runs/r33_window_taps.rst`):
 
 - A pilot within five symbols after a quarter turn was checked against a
   symbol derotated before that turn. The slip check now counts the quarter
