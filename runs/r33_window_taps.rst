@@ -154,6 +154,7 @@ end in ERROR, as a first run of ``jcpr`` did here. Verdicts::
   SIGNOFF PASS jcpr_g1125
   SIGNOFF PASS jcpr_part_g1125_pilot
   SIGNOFF FAIL jcpr_g1125_pilot: failed slack (min_period/func/SS -0.01612 ns, u_part0/clk)
+  SIGNOFF OPEN jcpr_g1125_pilot: open slack (the same run again, with the miss listed)
 
 The first runs of ``jcpr_part_g1125`` and ``jcpr_part_g1125_pilot`` failed
 only on pending rows under which nothing failed any more; the rows went,
