@@ -310,8 +310,9 @@ The scan ports of the top carry no data in ``func``. A partition's chain
 runs from a north port through the top straight into the partition, with no
 top register on the way, so in the grade its port keeps the top's 490 ps less
 the 150 ps that the repeated wire from the north edge to the southern
-partition takes at SS, 340 ps. At half a period (444 ps), as in the other
-grade, the southern partition's chain missed by 2.2 ps in ``func``.
+partition takes at SS, 340 ps. Half a period (444 ps) would leave the
+southern partition's chain 2.2 ps short in ``func``. The 1.0625 GHz grade
+derives its 320 ps the same way, from its 470 ps share.
 
 Clocking
 --------

@@ -54,7 +54,7 @@ east edge delay                    425 ps                    402 ps
 crossings and reset pins bound     941 ps                    888 ps
 partition port wire, top's share   470 ps                    490 ps
 partition port wire, partition's   443 ps                    370 ps
-scan ports in func                 470 ps                    340 ps
+scan ports in func                 320 ps                    340 ps
 static drop, partition and top     1.5% and 1.5%             1.2% and 1.8%
 accumulator wrap                   only on an edge that      the same
                                    takes a new estimate and
@@ -230,7 +230,7 @@ Ports                                       Mode   1.0625 GHz  1.125 GHz   Clock
 ``dm_sym``, ``dm_valid``, ``dm_strobe``,    func   425 ps      402 ps      ``clk``
 ``dm_slip`` out
 APB ports                                   func   5 ns        5 ns        ``pclk``
-``scan_in``, ``scan_out``, no data          func   470 ps      340 ps      ``clk``, chain 19 on ``pclk``
+``scan_in``, ``scan_out``, no data          func   320 ps      340 ps      ``clk``, chain 19 on ``pclk``
 partition ports, outside the partition      func   470 ps      490 ps      ``clk``
 partition ports, pin to port register       func   443 ps      370 ps      ``clk``
 all ports of both levels                    shift  5 ns        5 ns        ``clk``, APB and chain 19 on

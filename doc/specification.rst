@@ -569,9 +569,8 @@ phase ramp                                 followed without symbol errors up to 
                                            step a symbol (2.25 degrees, 6.6 MHz of
                                            offset at N = 5 and 1.0625 GBd), with h at
                                            most 12
-phase ramp with writes of HALF (h from 8   on the bench's draw (seed 12), no slip flag
-to 12, at random moments)                  and no symbol errors after any write, at
-                                           0.933 and at one fine step a symbol
+phase ramp with writes of HALF (h from 8   no slip flag and no symbol errors after
+to 12, at random moments)                  any write, up to one fine step a symbol
 laser phase walk (200 kHz)                 on each draw (seeds 13 and 21 to 25, and the
                                            burst case) and over the seven together, no
                                            more symbol errors than the

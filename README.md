@@ -184,8 +184,8 @@ grade at its own period.
 - The metal-only ECO leaves stubs of kept wire above M3 that led to pins
   which left their nets; each stays on its own net, since the layers above
   M3 are frozen.
-- The 1.125 GHz grade's scan ports keep 340 ps in `func`, where the other
-  grade keeps 470 ps. They carry no data there, and the specification
+- The scan ports keep 320 ps (1.0625 GHz) and 340 ps (1.125 GHz) in
+  `func`. They carry no data there, and the specification
   budgets them in `shift` only (`doc/floorplan.rst`).
 
 ## Using it
