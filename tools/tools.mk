@@ -37,6 +37,16 @@ define timing_view
 	! grep -E "not found|STA-0366|STA-0365" $(3)/abstract_$(2).log
 endef
 
+# Timing view of one corner from given parasitics, into a folder of its own:
+# $(call timing_view_from,LEVEL,CORNER,STAGE_DIR,PARASITICS_DIR,VIEW_DIR,GRADE)
+define timing_view_from
+	mkdir -p $(5)
+	DESIGN=$(1) CORNER=$(2) STAGE_DIR=$(3) NETLIST= PARTITION_VIEWS= FLOW_GRADE=$(6) PARASITICS_DIR=$(4) VIEW_DIR=$(5) \
+	  laypnr -threads $(THREADS) -no_splash -exit -log $(5)/abstract_$(2).log flow/lib/abstract.tcl > /dev/null \
+	  || { tail -20 $(5)/abstract_$(2).log; exit 1; }
+	! grep -E "not found|STA-0366|STA-0365" $(5)/abstract_$(2).log
+endef
+
 # GDS of a routed level, merged with the cells' GDS in KLayout:
 # $(call merge_gds,LEVEL,STAGE_DIR,MACRO_LEFS,MACRO_GDS)
 # The kit's memories have no GDS and stay empty cells.
