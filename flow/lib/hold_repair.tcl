@@ -25,11 +25,25 @@ proc read_extracted {name} {
   }
 }
 
+# Extra hold on named inputs
+# A level may list input ports whose hold the flow's extraction reads slower
+# than sign-off's, as hold_input_pad {PORTS PS ...}: their minimum input delay
+# is lowered by that much in this stage only, so their repair aims higher.
+proc hold_input_pads {} {
+  global hold_input_pad
+  if {![info exists hold_input_pad]} return
+  foreach {ports pad} $hold_input_pad {
+    set_input_delay {*}[at_mean_arrival clk] -min [expr {-$pad}] [get_ports $ports]
+    puts "hold repair: $pad ps more hold asked of [llength [get_ports $ports]] ports ($ports)"
+  }
+}
+
 # Time the detailed routes
 # The SDC is read after the parasitics, so that its port budgets count from
 # the clock arrivals on the routed tree.
 read_extracted route
 read_sdc [flow_sdc]
+hold_input_pads
 report_stage hold_before_repair
 
 # Note every cell before repair
