@@ -174,6 +174,22 @@ release-layouts: gds-part abstract-part gds-top eco-part eco-top
 signoff-run-%:
 	signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$*.full
 
+# Timing views of each partition for its top's sign-off, written from the
+# parasitics of the partition's own sign-off run, so that the top is timed on
+# the same extraction as the partition: $(call signoff_views,FLOW_FOLDER,PARTITION_CONFIGURATION,GRADE,TOP_CONFIGURATION)
+define signoff_views
+$(1)/jcpr_part/signoff-views/jcpr_part_slow.lib: $(SIGNOFF_OUT)/$(2).full/parasitics/SS.spef flow/lib/abstract.tcl
+	$$(call timing_view_from,jcpr_part,slow,$(1)/jcpr_part,$(SIGNOFF_OUT)/$(2).full/parasitics,$(1)/jcpr_part/signoff-views,$(3))
+	$$(call timing_view_from,jcpr_part,fast,$(1)/jcpr_part,$(SIGNOFF_OUT)/$(2).full/parasitics,$(1)/jcpr_part/signoff-views,$(3))
+	$$(call timing_view_from,jcpr_part,typical,$(1)/jcpr_part,$(SIGNOFF_OUT)/$(2).full/parasitics,$(1)/jcpr_part/signoff-views,$(3))
+
+signoff-run-$(4): $(1)/jcpr_part/signoff-views/jcpr_part_slow.lib
+endef
+$(eval $(call signoff_views,$(FLOW_DIR),jcpr_part,,jcpr))
+$(eval $(call signoff_views,$(ECO_FLOW_DIR),jcpr_part_pilot,,jcpr_pilot))
+$(eval $(call signoff_views,$(GRADE_FLOW_DIR),jcpr_part_$(GRADE),$(GRADE),jcpr_$(GRADE)))
+$(eval $(call signoff_views,$(GRADE_PILOT_FLOW_DIR),jcpr_part_$(GRADE)_pilot,$(GRADE),jcpr_$(GRADE)_pilot))
+
 signoff-partitions: $(addprefix signoff-run-,$(filter jcpr_part%,$(SIGNOFF_CONFIGURATIONS)))
 signoff-tops: $(addprefix signoff-run-,$(filter-out jcpr_part%,$(SIGNOFF_CONFIGURATIONS)))
 

@@ -22,9 +22,9 @@ base/jcpr_part/jcpr_part.SS.spef       $(HANDOFF_RUN_DIR)/jcpr_part.full/parasit
 base/jcpr_part/jcpr_part.TT.spef       $(HANDOFF_RUN_DIR)/jcpr_part.full/parasitics/TT.spef  signoff run signoff/jcpr_part.toml --out $(HANDOFF_RUN_DIR)/jcpr_part.full
 base/jcpr_part/jcpr_part.FF.spef       $(HANDOFF_RUN_DIR)/jcpr_part.full/parasitics/FF.spef  signoff run signoff/jcpr_part.toml --out $(HANDOFF_RUN_DIR)/jcpr_part.full
 base/jcpr_part/jcpr_part.lef           $(HANDOFF_BASE_DIR)/jcpr_part/views/jcpr_part.lef            make gds-part abstract-part
-base/jcpr_part/jcpr_part_slow.lib      $(HANDOFF_BASE_DIR)/jcpr_part/views/jcpr_part_slow.lib       make gds-part abstract-part
-base/jcpr_part/jcpr_part_fast.lib      $(HANDOFF_BASE_DIR)/jcpr_part/views/jcpr_part_fast.lib       make gds-part abstract-part
-base/jcpr_part/jcpr_part_typical.lib   $(HANDOFF_BASE_DIR)/jcpr_part/views/jcpr_part_typical.lib    make gds-part abstract-part
+base/jcpr_part/jcpr_part_slow.lib      $(HANDOFF_BASE_DIR)/jcpr_part/signoff-views/jcpr_part_slow.lib make signoff-run-jcpr
+base/jcpr_part/jcpr_part_fast.lib      $(HANDOFF_BASE_DIR)/jcpr_part/signoff-views/jcpr_part_fast.lib make signoff-run-jcpr
+base/jcpr_part/jcpr_part_typical.lib   $(HANDOFF_BASE_DIR)/jcpr_part/signoff-views/jcpr_part_typical.lib make signoff-run-jcpr
 base/jcpr/jcpr.gds                     $(HANDOFF_BASE_DIR)/jcpr/final.gds                           make gds-top
 base/jcpr/jcpr.def                     $(HANDOFF_BASE_DIR)/jcpr/final.def                           make gds-top
 base/jcpr/jcpr.synth.v                 $(HANDOFF_BASE_DIR)/jcpr/synth/jcpr.v                        make gds-top
@@ -42,9 +42,9 @@ pilot/jcpr_part/jcpr_part.SS.spef      $(HANDOFF_RUN_DIR)/jcpr_part_pilot.full/p
 pilot/jcpr_part/jcpr_part.TT.spef      $(HANDOFF_RUN_DIR)/jcpr_part_pilot.full/parasitics/TT.spef   signoff run signoff/jcpr_part_pilot.toml --out $(HANDOFF_RUN_DIR)/jcpr_part_pilot.full
 pilot/jcpr_part/jcpr_part.FF.spef      $(HANDOFF_RUN_DIR)/jcpr_part_pilot.full/parasitics/FF.spef   signoff run signoff/jcpr_part_pilot.toml --out $(HANDOFF_RUN_DIR)/jcpr_part_pilot.full
 pilot/jcpr_part/jcpr_part.lef          $(HANDOFF_PILOT_DIR)/jcpr_part/views/jcpr_part.lef           make eco-part
-pilot/jcpr_part/jcpr_part_slow.lib     $(HANDOFF_PILOT_DIR)/jcpr_part/views/jcpr_part_slow.lib      make eco-part
-pilot/jcpr_part/jcpr_part_fast.lib     $(HANDOFF_PILOT_DIR)/jcpr_part/views/jcpr_part_fast.lib      make eco-part
-pilot/jcpr_part/jcpr_part_typical.lib  $(HANDOFF_PILOT_DIR)/jcpr_part/views/jcpr_part_typical.lib   make eco-part
+pilot/jcpr_part/jcpr_part_slow.lib     $(HANDOFF_PILOT_DIR)/jcpr_part/signoff-views/jcpr_part_slow.lib make signoff-run-jcpr_pilot
+pilot/jcpr_part/jcpr_part_fast.lib     $(HANDOFF_PILOT_DIR)/jcpr_part/signoff-views/jcpr_part_fast.lib make signoff-run-jcpr_pilot
+pilot/jcpr_part/jcpr_part_typical.lib  $(HANDOFF_PILOT_DIR)/jcpr_part/signoff-views/jcpr_part_typical.lib make signoff-run-jcpr_pilot
 pilot/jcpr/jcpr.gds                    $(HANDOFF_PILOT_DIR)/jcpr/final.gds                          make eco-top
 pilot/jcpr/jcpr.def                    $(HANDOFF_PILOT_DIR)/jcpr/final.def                          make eco-top
 pilot/jcpr/jcpr.synth.v                $(HANDOFF_PILOT_DIR)/jcpr/synth/jcpr.v                       make eco-top
@@ -62,9 +62,9 @@ g1125-base/jcpr_part/jcpr_part.SS.spef $(HANDOFF_RUN_DIR)/jcpr_part_g1125.full/p
 g1125-base/jcpr_part/jcpr_part.TT.spef $(HANDOFF_RUN_DIR)/jcpr_part_g1125.full/parasitics/TT.spef   signoff run signoff/jcpr_part_g1125.toml --out $(HANDOFF_RUN_DIR)/jcpr_part_g1125.full
 g1125-base/jcpr_part/jcpr_part.FF.spef $(HANDOFF_RUN_DIR)/jcpr_part_g1125.full/parasitics/FF.spef   signoff run signoff/jcpr_part_g1125.toml --out $(HANDOFF_RUN_DIR)/jcpr_part_g1125.full
 g1125-base/jcpr_part/jcpr_part.lef     $(HANDOFF_GRADE_DIR)/jcpr_part/views/jcpr_part.lef           make grade-part
-g1125-base/jcpr_part/jcpr_part_slow.lib $(HANDOFF_GRADE_DIR)/jcpr_part/views/jcpr_part_slow.lib      make grade-part
-g1125-base/jcpr_part/jcpr_part_fast.lib $(HANDOFF_GRADE_DIR)/jcpr_part/views/jcpr_part_fast.lib      make grade-part
-g1125-base/jcpr_part/jcpr_part_typical.lib $(HANDOFF_GRADE_DIR)/jcpr_part/views/jcpr_part_typical.lib   make grade-part
+g1125-base/jcpr_part/jcpr_part_slow.lib $(HANDOFF_GRADE_DIR)/jcpr_part/signoff-views/jcpr_part_slow.lib make signoff-run-jcpr_g1125
+g1125-base/jcpr_part/jcpr_part_fast.lib $(HANDOFF_GRADE_DIR)/jcpr_part/signoff-views/jcpr_part_fast.lib make signoff-run-jcpr_g1125
+g1125-base/jcpr_part/jcpr_part_typical.lib $(HANDOFF_GRADE_DIR)/jcpr_part/signoff-views/jcpr_part_typical.lib make signoff-run-jcpr_g1125
 g1125-base/jcpr/jcpr.gds               $(HANDOFF_GRADE_DIR)/jcpr/final.gds                          make grade-top
 g1125-base/jcpr/jcpr.def               $(HANDOFF_GRADE_DIR)/jcpr/final.def                          make grade-top
 g1125-base/jcpr/jcpr.synth.v           $(HANDOFF_GRADE_DIR)/jcpr/synth/jcpr.v                       make grade-top
@@ -82,9 +82,9 @@ g1125-pilot/jcpr_part/jcpr_part.SS.spef $(HANDOFF_RUN_DIR)/jcpr_part_g1125_pilot
 g1125-pilot/jcpr_part/jcpr_part.TT.spef $(HANDOFF_RUN_DIR)/jcpr_part_g1125_pilot.full/parasitics/TT.spef signoff run signoff/jcpr_part_g1125_pilot.toml --out $(HANDOFF_RUN_DIR)/jcpr_part_g1125_pilot.full
 g1125-pilot/jcpr_part/jcpr_part.FF.spef $(HANDOFF_RUN_DIR)/jcpr_part_g1125_pilot.full/parasitics/FF.spef signoff run signoff/jcpr_part_g1125_pilot.toml --out $(HANDOFF_RUN_DIR)/jcpr_part_g1125_pilot.full
 g1125-pilot/jcpr_part/jcpr_part.lef    $(HANDOFF_GRADE_PILOT_DIR)/jcpr_part/views/jcpr_part.lef     make grade-pilot
-g1125-pilot/jcpr_part/jcpr_part_slow.lib $(HANDOFF_GRADE_PILOT_DIR)/jcpr_part/views/jcpr_part_slow.lib make grade-pilot
-g1125-pilot/jcpr_part/jcpr_part_fast.lib $(HANDOFF_GRADE_PILOT_DIR)/jcpr_part/views/jcpr_part_fast.lib make grade-pilot
-g1125-pilot/jcpr_part/jcpr_part_typical.lib $(HANDOFF_GRADE_PILOT_DIR)/jcpr_part/views/jcpr_part_typical.lib make grade-pilot
+g1125-pilot/jcpr_part/jcpr_part_slow.lib $(HANDOFF_GRADE_PILOT_DIR)/jcpr_part/signoff-views/jcpr_part_slow.lib make signoff-run-jcpr_g1125_pilot
+g1125-pilot/jcpr_part/jcpr_part_fast.lib $(HANDOFF_GRADE_PILOT_DIR)/jcpr_part/signoff-views/jcpr_part_fast.lib make signoff-run-jcpr_g1125_pilot
+g1125-pilot/jcpr_part/jcpr_part_typical.lib $(HANDOFF_GRADE_PILOT_DIR)/jcpr_part/signoff-views/jcpr_part_typical.lib make signoff-run-jcpr_g1125_pilot
 g1125-pilot/jcpr/jcpr.gds              $(HANDOFF_GRADE_PILOT_DIR)/jcpr/final.gds                    make grade-pilot
 g1125-pilot/jcpr/jcpr.def              $(HANDOFF_GRADE_PILOT_DIR)/jcpr/final.def                    make grade-pilot
 g1125-pilot/jcpr/jcpr.synth.v          $(HANDOFF_GRADE_PILOT_DIR)/jcpr/synth/jcpr.v                 make grade-pilot
