@@ -1,4 +1,4 @@
-# Tool command lines for the mutants of the partition
+# Tool command lines for the mutants of the partition and the top
 # Each call is one shell command, so that a recipe can take its status.
 
 MUTANT_THREADS := 4
@@ -44,14 +44,14 @@ define mutant_proof
 	exit $$status
 endef
 
-# Partition testbench run: $(call simulate_mutant_test,TESTBENCH,LOG,RTL_FILES,SOURCE_DIR)
-# SOURCE_DIR gives the cell models and the partition model. The call prints the
+# Testbench run of a mutant: $(call simulate_mutant_test,TESTBENCH,LOG,RTL_FILES,SOURCE_DIR)
+# SOURCE_DIR gives the cell models and the partition and top models. The call prints the
 # run's progress and its last line, which is the testbench's verdict, and exits
 # with 1 where the simulator failed or the run ended without a verdict.
 define simulate_mutant_test
 	mkdir -p $(dir $(2)) && \
 	poppy sim --top $(1) --seed 1 --threads $(MUTANT_THREADS) $(3) $(4)/models/ICGx1_ASAP7_75t_R.v $(4)/models/fakeregfile_*.v \
-	  $(4)/tb/jcpr_model_part.sv $(4)/tb/jcpr_random.sv tests/$(1).sv > $(2) 2>&1; \
+	  $(4)/tb/jcpr_model_part.sv $(4)/tb/jcpr_model.sv $(4)/tb/jcpr_random.sv tests/$(1).sv > $(2) 2>&1; \
 	status=$$?; grep -E "^(phase|ERROR)" $(2) | head -12 | sed 's/^/  /'; echo "  $$(tail -1 $(2))"; \
 	[ $$status -eq 0 ] && tail -1 $(2) | grep -qE " (PASS|FAIL)$$"
 endef
