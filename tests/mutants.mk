@@ -1,13 +1,14 @@
-# Surviving mutants of the partition
+# Surviving mutants of the partition and the top
 
 # Mutants of the sign-off run of the shipping base revision that no bench run caught
 # Each is rebuilt from its patch in tests/mutants on a copy of that revision's RTL.
 # A mutant with a test below is killed by it, and every other one has to be proved
 # equal to the RTL.
 MUTANT_DIR := build/mutants
-MUTANTS := 11 12 15 29 91 112
+MUTANTS := 11 12 15 29 91 102 112
 MUTANT_TEST_11 := reset_strobe_tb
 MUTANT_TEST_91 := forced_ref_tb
+MUTANT_TEST_102 := first_fill_tb
 MUTANT_FORMAL := 15 112
 
 MUTANT_SRC := .
