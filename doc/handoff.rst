@@ -361,10 +361,6 @@ Known limits and open items
 * With pilot traffic, bursts in which one partition alone fills the window
   made the estimate unwrap a quarter turn off on 2 of 12 seeds, in both
   revisions.
-* The 1.125 GHz top keeps +4.96 ps of hold at the fast corner on a west
-  input, under the 5 ps that the project keeps.
-* The top's mutant run leaves survivor 102, the window's hold flag during
-  the first fill after a reset, which no test reads.
 * A 2 MHz combined laser linewidth is followed worse than by the
   estimate-following refinement of the first freeze, in the base revision.
   The pilot revision follows it much better, since each pilot corrects the

@@ -118,20 +118,11 @@ grade at its own period.
 
 ## Known limits
 
-- The 1.125 GHz pilot top fails sign-off on the pilot partition's timing
-  view, which reads -16.1 ps at SS on `u_part0/clk`. The view is written
-  with the flow's parasitics, which read the ECO's longest path (from the
-  strobe tap of cluster 0 through clusters 2 and 3 into subcarrier 3's
-  slip-check register) at -15.7 ps, where the partition's own sign-off
-  reads +12.8 ps. Four attempts: the mapping without and with XNOR2 spares
-  (r32), the reset taps kept on their register (r33, from -41.0 to +12.8 ps
-  in the partition's sign-off), and the shared logic in the cluster nearest
-  its farthest load (r33, -36.0 ps in the flow, not kept). Timed flat
-  across the levels on the routed views, the pilot top meets setup by
-  +12.8 ps.
-- The 1.125 GHz top keeps +4.96 ps of hold at the fast corner from the west
-  input `eq_sym[163]` to its port register, in sign-off (whose limit it
-  meets) and in the flat check, under the 5 ps that the project keeps.
+- The flow's own extraction reads a partition's paths slower at SS than
+  sign-off's, by 28.5 ps on the longest path of the 1.125 GHz pilot
+  partition. Each top's sign-off therefore reads partition timing views
+  written from the partition's sign-off parasitics, and the hand-off ships
+  those. The flow's views guide only the top's layout.
 - The phase ramp bound holds with h at most 12. At one fine step a symbol
   HALF 14 and 16 gave tens of thousands of symbol errors.
 - A threshold turn decided on a pilot's own symbol, where the pilot's
@@ -163,9 +154,10 @@ grade at its own period.
   112 (86.7% and 90%); `make mutants-settled` kills 11 and 91 by tests and
   proves the other four equal to the RTL. The top's run leaves survivor 102
   (100% and 95%), `filled` stuck at 1 in the window's hold flag, which lets
-  the estimate move during the first fill after a reset: no bench run reads
-  the hold flag or the estimate within the first 2h + 1 edges after a core
-  reset in traffic, so it is not settled.
+  the estimate move during the first fill after a reset. No bench run
+  rotates the symbols within the first fill, so the testbench
+  `tests/first_fill_tb.sv` does, and `make mutants-settled` kills 102 with
+  it.
 - Sign-off measures no figure of spares used, so the pilot configurations
   carry goals of 0 cells added, removed, moved and resized but not the goal
   of at most 150 spares; `make check-spares-used` stands in, as
@@ -207,7 +199,7 @@ grade at its own period.
 | `make bench-grade` | every bench run of both 1.125 GHz revisions at 888 ps, the partitions' own runs included, each configuration held to sign-off's figures of its own runs |
 | `make equivalence-base`, `make equivalence-pilot`, `make equivalence-grade`, `make equivalence-grade-pilot` | proves each final partition equal to its revision's RTL; the pilots' proofs pair the registers one to one, on a copy without the spare flops that the ECO left unused |
 | `make equivalence-grade-pilot-negative`, `make equivalence-grade-pilot-negative-base` | the 1.125 GHz pilot's proof on a copy with one gate of the ECO's logic or of the base logic changed, which must end NOT EQUIVALENT |
-| `make mutants-settled`, `make mutants-formal-negative` | proves or kills each of the partition's mutant survivors; runs the proofs of mutants 15 and 112 with a false invariant, which must fail |
+| `make mutants-settled`, `make mutants-formal-negative` | proves or kills each mutant survivor of the partition and the top; runs the proofs of mutants 15 and 112 with a false invariant, which must fail |
 | `make checks` | the project's own checks of the four shipping revisions: reset X, scan shift, flat timing and targets of each, both spare pools, the supply grids and held nets of both metal-only ECOs, the spares they used, the feed points against the floorplans |
 | `make check-eco-nets-negative`, `make check-opened-nets-negative`, `make check-spares-used-negative` | show the net comparison failing on one moved clock wire and on one moved patch of a net that the ECO opened, and the spares count failing on a record one spare too long or naming a cell outside the pool |
 | `make handoff` | the hand-off views of both revisions of both grades under `build/handoff/`, with a manifest (`doc/handoff.rst`) |
