@@ -185,10 +185,12 @@ $(1)/jcpr_part/signoff-views/jcpr_part_slow.lib: $(SIGNOFF_OUT)/$(2).full/parasi
 
 signoff-run-$(4): $(1)/jcpr_part/signoff-views/jcpr_part_slow.lib
 endef
-$(eval $(call signoff_views,$(FLOW_DIR),jcpr_part,,jcpr))
-$(eval $(call signoff_views,$(ECO_FLOW_DIR),jcpr_part_pilot,,jcpr_pilot))
-$(eval $(call signoff_views,$(GRADE_FLOW_DIR),jcpr_part_$(GRADE),$(GRADE),jcpr_$(GRADE)))
-$(eval $(call signoff_views,$(GRADE_PILOT_FLOW_DIR),jcpr_part_$(GRADE)_pilot,$(GRADE),jcpr_$(GRADE)_pilot))
+# The folders are those that the sign-off configurations name, which a
+# grade's inner make must not move.
+$(eval $(call signoff_views,build/flow,jcpr_part,,jcpr))
+$(eval $(call signoff_views,build/flow-pilot,jcpr_part_pilot,,jcpr_pilot))
+$(eval $(call signoff_views,build/flow-$(GRADE),jcpr_part_$(GRADE),$(GRADE),jcpr_$(GRADE)))
+$(eval $(call signoff_views,build/flow-$(GRADE)-pilot,jcpr_part_$(GRADE)_pilot,$(GRADE),jcpr_$(GRADE)_pilot))
 
 signoff-partitions: $(addprefix signoff-run-,$(filter jcpr_part%,$(SIGNOFF_CONFIGURATIONS)))
 signoff-tops: $(addprefix signoff-run-,$(filter-out jcpr_part%,$(SIGNOFF_CONFIGURATIONS)))
