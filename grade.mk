@@ -77,14 +77,15 @@ equivalence-grade-pilot-negative: grade-pilot-sources
 	fi
 
 # The same proof on a copy with one gate of the base logic changed, two register
-# stages from the ports: the AND2 of input symbol bits sym_p[31] and sym_p[23]
-# ahead of search lane 0's register x[55] becomes an OR2. A difference in the
-# ECO's logic shows only behind the 63-edge valid and strobe delay line (record
-# r27); this one shows one edge after an input symbol is taken.
+# stages from the ports: the first AO21 that reads input symbol register
+# sym_p[31] becomes an OA21. The gate is found by the register it reads, since
+# synthesis renames its gates. A difference in the ECO's logic shows only
+# behind the 63-edge valid and strobe delay line (record r27); this one shows
+# one edge after an input symbol is taken.
 .PHONY: equivalence-grade-pilot-negative-base
 equivalence-grade-pilot-negative-base: grade-pilot-sources
 	@$(grade_pilot_make) EQ_DIR=build/eq-$(GRADE) UNUSED_SPARE_FLOPS=17 SWAP_NAME=swapped_base \
-	  SWAP_ARGS="--base-logic --instance _36503_ --from-cell AND2x2_ASAP7_75t_R --to-cell OR2x2_ASAP7_75t_R" \
+	  SWAP_ARGS="--base-logic --reads 'sym_p[31]' --from-cell AO21x1_ASAP7_75t_R --to-cell OA21x2_ASAP7_75t_R" \
 	  spare-equivalence-swapped; \
 	if $(call proof_refuted,build/eq-$(GRADE)/jcpr_part_swapped_base); then \
 	  echo "PASS equivalence_grade_pilot_negative_base: the copy with one gate of the base logic changed is proved not equal"; \
