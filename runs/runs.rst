@@ -1102,6 +1102,94 @@ for reference. Cells exclude taps; area is the core.
      - 0
      - 11,265
      - 172.6 x 348.6
+   * - ``r34_release.rst``
+     - 74075ca
+     - partition (1.0625 GHz base)
+     - sign-off: PASS
+     - +32.7
+     - 0
+     - +10.2
+     - 0 (global route)
+     - 0
+     - 30,355
+     - 131.0 x 76.7
+   * - ``r34_release.rst``
+     - 74075ca
+     - top (1.0625 GHz base)
+     - sign-off: PASS
+     - +24.9
+     - 0
+     - +14.8
+     - 0 (global route)
+     - 0
+     - 11,725
+     - 172.6 x 348.6
+   * - ``r34_release.rst``
+     - 74075ca
+     - partition (1.0625 GHz metal-only pilot)
+     - sign-off: PASS
+     - +32.7
+     - 0
+     - +10.2
+     - 0 (global route)
+     - 0
+     - 30,355
+     - 131.0 x 76.7
+   * - ``r34_release.rst``
+     - 74075ca
+     - top (1.0625 GHz pilot)
+     - sign-off: PASS
+     - +24.9
+     - 0
+     - +14.8
+     - 0 (global route)
+     - 0
+     - 11,725
+     - 172.6 x 348.6
+   * - ``r34_release.rst``
+     - 74075ca
+     - partition (1.125 GHz base)
+     - sign-off: PASS
+     - +38.5
+     - 0
+     - +10.0
+     - 0 (global route)
+     - 0
+     - 29,628
+     - 131.0 x 76.7
+   * - ``r34_release.rst``
+     - 74075ca
+     - top (1.125 GHz base)
+     - sign-off: PASS
+     - +14.3
+     - 0
+     - +9.8
+     - 0 (global route)
+     - 0
+     - 11,359
+     - 172.6 x 348.6
+   * - ``r34_release.rst``
+     - 74075ca
+     - partition (1.125 GHz metal-only pilot)
+     - sign-off: PASS
+     - +12.8
+     - 0
+     - +10.0
+     - 0 (global route)
+     - 0
+     - 29,628
+     - 131.0 x 76.7
+   * - ``r34_release.rst``
+     - 74075ca
+     - top (1.125 GHz pilot)
+     - sign-off: PASS
+     - +14.3
+     - 0
+     - +9.8
+     - 0 (global route)
+     - 0
+     - 11,359
+     - 172.6 x 348.6
 
 Rows r01 to r03 stop before global routing; their overflow column holds the
 placer's final density overflow. From r04 on, timing is the sign-off's, with

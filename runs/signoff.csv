@@ -133,19 +133,19 @@ jcpr_g1125,bench_stimulus_checksum,1.24856e+19
 jcpr_g1125,bench_symbols_per_cycle,32
 jcpr_g1125,bench_unwrap_estimate_error,0
 jcpr_g1125,bench_walk_symbol_error_rate,0
-jcpr_g1125,cell_area_um2,1456.4
+jcpr_g1125,cell_area_um2,1461.64
 jcpr_g1125,core_area_um2,60157.6
 jcpr_g1125,die_area_um2,61288
 jcpr_g1125,excepted_endpoints,592
 jcpr_g1125,exceptions,16
-jcpr_g1125,hold_slack_ns,0.004963
+jcpr_g1125,hold_slack_ns,0.009793
 jcpr_g1125,max_delays_ns,0.888
 jcpr_g1125,period_ns,0.888
-jcpr_g1125,power_mw,310.948
-jcpr_g1125,setup_slack_ns,0.027754
+jcpr_g1125,power_mw,310.962
+jcpr_g1125,setup_slack_ns,0.014285
 jcpr_g1125,synth_cells,5919
 jcpr_g1125,timed_endpoints,10444
-jcpr_g1125,wire_length_um,87344.3
+jcpr_g1125,wire_length_um,87409.4
 jcpr_g1125_pilot,bench_cycles,3830
 jcpr_g1125_pilot,bench_delay_h0_offset_symbol_error_rate,0
 jcpr_g1125_pilot,bench_delay_h0_offset_symbol_errors,0
@@ -186,19 +186,19 @@ jcpr_g1125_pilot,bench_walk_symbol_error_rate,0
 jcpr_g1125_pilot,bench_wrap_spin_delay_writes,63
 jcpr_g1125_pilot,bench_wrap_spin_edges,1
 jcpr_g1125_pilot,bench_wrap_spin_spins,18
-jcpr_g1125_pilot,cell_area_um2,1456.4
+jcpr_g1125_pilot,cell_area_um2,1461.64
 jcpr_g1125_pilot,core_area_um2,60157.6
 jcpr_g1125_pilot,die_area_um2,61288
 jcpr_g1125_pilot,excepted_endpoints,592
 jcpr_g1125_pilot,exceptions,16
-jcpr_g1125_pilot,hold_slack_ns,0.004963
+jcpr_g1125_pilot,hold_slack_ns,0.009793
 jcpr_g1125_pilot,max_delays_ns,0.888
 jcpr_g1125_pilot,period_ns,0.888
-jcpr_g1125_pilot,power_mw,311.172
-jcpr_g1125_pilot,setup_slack_ns,0.027754
+jcpr_g1125_pilot,power_mw,311.186
+jcpr_g1125_pilot,setup_slack_ns,0.014285
 jcpr_g1125_pilot,synth_cells,5919
 jcpr_g1125_pilot,timed_endpoints,10444
-jcpr_g1125_pilot,wire_length_um,87344.3
+jcpr_g1125_pilot,wire_length_um,87409.4
 jcpr_part,bench_cycles,3755
 jcpr_part,bench_delay_h0_offset_symbol_error_rate,0
 jcpr_part,bench_delay_h0_offset_symbol_errors,0

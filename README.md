@@ -15,17 +15,14 @@ uses known pilot symbols in the slip check (`doc/pilot_revision.rst`).
 ![Placed partition of the 1.0625 GHz grade: search lanes west, memory spine, refinement east, with the four clusters of spare cells in green](runs/pictures/jcpr_part.place.png)
 
 The sources at this commit mend three faults of release 2.2 and lay both
-grades out again. They are **not a release**: their clean `make signoff` has
-not run. Each configuration was signed off on the development build of this
-change (record r33), and the table below gives each verdict. All four
-configurations of the 1.0625 GHz grade give SIGNOFF PASS. In the 1.125 GHz
-grade both partitions and the base top give SIGNOFF PASS. The pilot top
-gives SIGNOFF OPEN on one listed miss, the pilot partition's timing view,
-which reads -16.1 ps at the top where the partition's own sign-off reads
-+12.8 ps. The grade's top also keeps +4.96 ps of hold at the fast corner,
-under the 5 ps that the project keeps. `signoff/pending` lists what is open.
-The latest release is 2.2 (commit e4a6276), whose layouts carry the faults
-below.
+grades out again. The clean `make signoff` of commit 74075ca (record r34)
+gave SIGNOFF PASS for all eight configurations, and every own check, bench
+comparison, wrap test and proof passed but its last step, a negative proof
+that named its gate by a stale instance name. That step is mended in commit
+ca96f76 and passed alone on the same build. The sources are therefore
+**not a release** until a clean `make signoff` of the mended commit has
+run. `signoff/pending` lists what is open. The latest release is 2.2
+(commit e4a6276), whose layouts carry the faults below.
 
 Both grades are laid out from the same sources (`rtl/`), each at its own
 clock: the 1.0625 GHz grade at 941 ps, the 1.125 GHz grade at 888 ps with
@@ -74,9 +71,10 @@ Releases are named by commit.
 ## Targets and results
 
 Figures name their run record under `runs/` and the commit they come from.
-Runs r33 are the sign-off runs of this change on its development build:
-the layouts of commit 42907e3 with the configurations and pending list of
-commit 59fee15. The project's own checks ran on the same layouts.
+Runs r34 are the clean `make signoff` of commit 74075ca in a fresh clone,
+whose partition layouts equal those of record r33 (commit 42907e3); the
+project's own checks ran in the same command. The phase ramp's draws with
+writes of HALF come from record r33.
 "Base" and "pilot" are each grade's revisions: `jcpr_part` and `jcpr` and
 their pilot configurations `jcpr_part_pilot` and `jcpr_pilot` in the
 1.0625 GHz grade, `jcpr_part_g1125`, `jcpr_g1125`, `jcpr_part_g1125_pilot`
@@ -88,33 +86,33 @@ grade at its own period.
 
 | Target | Specification | 1.0625 GHz grade | 1.125 GHz grade | Run, commit |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at both levels of both revisions | SIGNOFF PASS: base partition, base top, pilot partition, pilot top | SIGNOFF PASS: base partition, pilot partition; base top SIGNOFF PASS; pilot top SIGNOFF OPEN on one listed miss (min_period of the pilot partition's view, -16.1 ps) | r33, 42907e3 |
-| Core clock, partition | 941 ps or 888 ps, setup and hold at every corner; +5 ps kept | base +32.7 ps setup (SS), +10.2 ps hold (FF); pilot +32.7 and +10.2 ps | base +38.5 ps setup (SS), +10.0 ps hold (FF); pilot +12.8 and +10.0 ps | r33, 42907e3 |
-| Core clock, top | as above | base +24.9 ps setup (SS), +14.8 ps hold (FF); pilot the same | base +27.8 ps setup (SS), +4.96 ps hold (FF, under the 5 ps kept, listed); pilot the same, and -16.1 ps at the pilot partition's view (listed) | r33, 42907e3 |
-| Flat timing across the levels | no miss; +5 ps kept | +24.9 ps setup and +26.9 ps hold (SS), +161.8 and +10.2 ps (FF); pilot the same | base +27.8 ps setup and +27.3 ps hold (SS), +157.2 ps and +4.96 ps (FF, listed); pilot +12.8 ps setup (SS), the rest the same | r33, 42907e3, own check |
-| Port-register clock skew | the tree's own 25 ps bound | 18.4 ps (SS), 9.3 ps (FF); pilot the same | 22.4 ps (SS), 13.7 ps (FF) | r33, 42907e3, own check |
-| Scan shift | 100 MHz | met in shift mode at both levels (sign-off timing); every chain shifts in simulation (20 chains) | met in shift mode at both levels (sign-off timing); every chain shifts in simulation | r33, 42907e3 |
-| Throughput | 32 symbols per cycle | 32 (`FIGURE symbols_per_cycle`) | 32 | r33, 42907e3 |
+| Sign-off verdict | SIGNOFF PASS at both levels of both revisions | SIGNOFF PASS: base partition, base top, pilot partition, pilot top | SIGNOFF PASS: base partition, base top, pilot partition, pilot top | r34, 74075ca |
+| Core clock, partition | 941 ps or 888 ps, setup and hold at every corner; +5 ps kept | base +32.7 ps setup (SS), +10.2 ps hold (FF); pilot +32.7 and +10.2 ps | base +38.5 ps setup (SS), +10.0 ps hold (FF); pilot +12.8 and +10.0 ps | r34, 74075ca |
+| Core clock, top | as above | base +24.9 ps setup (SS), +14.8 ps hold (FF); pilot the same | base +14.3 ps setup (SS), +9.8 ps hold (FF); pilot the same | r34, 74075ca |
+| Flat timing across the levels | no miss; +5 ps kept | +24.9 ps setup and +26.9 ps hold (SS), +161.8 and +10.2 ps (FF); pilot the same | base +14.3 ps setup and +27.3 ps hold (SS), +151.2 ps and +9.8 ps (FF); pilot +12.8 ps setup (SS), the rest the same | r34, 74075ca, own check |
+| Port-register clock skew | the tree's own 25 ps bound | 18.4 ps (SS), 9.3 ps (FF); pilot the same | 22.4 ps (SS), 13.7 ps (FF) | r34, 74075ca, own check |
+| Scan shift | 100 MHz | met in shift mode at both levels (sign-off timing); every chain shifts in simulation (20 chains) | met in shift mode at both levels (sign-off timing); every chain shifts in simulation | r34, 74075ca |
+| Throughput | 32 symbols per cycle | 32 (`FIGURE symbols_per_cycle`) | 32 | r34, 74075ca |
 | Test angles | 3 to 6, 4 planned | 5 | 5 | r01, 9f23bdd |
-| Partition size | about 30,000 cells (plan at N = 5: about 27,000) | base 26,310 synthesized, 30,355 placed with 440 spare cells; pilot the same cells | base 25,339 synthesized, 29,628 placed with 440 spare cells; pilot the same cells | r33, 42907e3 |
-| Top size, own | about 9,000 cells (plan at N = 5: about 11,700) | 5,954 synthesized | 5,919 synthesized | r33, 42907e3 |
-| Partition utilization | 50% | 50.7% placed with the spares (floorplan check); 52.4% final | 50.1% placed; 52.1% final | r33, 42907e3 |
-| Partition outline | at most 2:1; die at most 10,500 um2 | 133.16 x 78.84 um, 1.69:1, 10,499 um2 | the same | r33, 42907e3 |
-| Top outline | die at most 65,300 um2 | 61,288 um2 | 61,288 um2 | r33, 42907e3 |
-| SLVT share | at most 35% | final: partition 10.3%, top 8.9% | final: partition 11.5%, top 12.9% | r33, 42907e3, own check |
-| Static IR drop | 3% in all; shared 1.5% and 1.5% (1.0625 GHz), 1.2% and 1.8% (1.125 GHz) | partition 0.71%, top 1.35% | partition 0.74%, top 1.42% | r33, 42907e3 |
-| Power (estimate) | none stated | base 68.0 mW a partition, 295.8 mW the block (typical corner, workload activity) | base 71.5 mW a partition, 311.0 mW the block | r33, 42907e3 |
-| Phase feedback latency | 18 + h + d cycles | 12 + h + d (24 at h = 5, d = 7) | the same | r33, 42907e3, own check |
-| Laser phase walk, 200 kHz combined | on each draw and in total, no more errors than the first freeze's refinement (9f23bdd) on the same draw | base 1,105 errors over seven draws (commit 9f23bdd: 3,665; `make bench-compare`) | the same RTL | r33, 42907e3 |
+| Partition size | about 30,000 cells (plan at N = 5: about 27,000) | base 26,310 synthesized, 30,355 placed with 440 spare cells; pilot the same cells | base 25,339 synthesized, 29,628 placed with 440 spare cells; pilot the same cells | r34, 74075ca |
+| Top size, own | about 9,000 cells (plan at N = 5: about 11,700) | 5,954 synthesized | 5,919 synthesized | r34, 74075ca |
+| Partition utilization | 50% | 50.7% placed with the spares (floorplan check); 52.4% final | 50.1% placed; 52.1% final | r34, 74075ca |
+| Partition outline | at most 2:1; die at most 10,500 um2 | 133.16 x 78.84 um, 1.69:1, 10,499 um2 | the same | r34, 74075ca |
+| Top outline | die at most 65,300 um2 | 61,288 um2 | 61,288 um2 | r34, 74075ca |
+| SLVT share | at most 35% | final: partition 10.3%, top 8.9% | final: partition 11.5%, top 12.8% | r34, 74075ca, own check |
+| Static IR drop | 3% in all; shared 1.5% and 1.5% (1.0625 GHz), 1.2% and 1.8% (1.125 GHz) | partition 0.71%, top 1.35% | partition 0.74%, top 1.42% | r34, 74075ca |
+| Power (estimate) | none stated | base 68.0 mW a partition, 295.8 mW the block (typical corner, workload activity) | base 71.5 mW a partition, 311.0 mW the block | r34, 74075ca |
+| Phase feedback latency | 18 + h + d cycles | 12 + h + d (24 at h = 5, d = 7) | the same | r34, 74075ca, own check |
+| Laser phase walk, 200 kHz combined | on each draw and in total, no more errors than the first freeze's refinement (9f23bdd) on the same draw | base 1,105 errors over seven draws (commit 9f23bdd: 3,665; `make bench-compare`) | the same RTL | r34, 74075ca |
 | Phase ramp | followed without errors, at least one fine step a symbol, with h at most 12 | 0 errors at 1 fine step a symbol (0 at 8 eighths); with writes of HALF from 8 to 12, 0 errors at 0.933 and 1 fine step a symbol on the bench's draw (seed 12) and on 24 other draws | the same at 888 ps | r33, 42907e3 |
-| False lock after a lost phase | ends within the stated bound (400 symbols) | last error 26 symbols after the hold | the same RTL | r33, 42907e3 |
-| DRC, LVS, routing | clean | clean at both levels of both revisions | clean at both levels of both revisions | r33, 42907e3 |
-| Memories | 26 | 26 (6 per partition, 2 in the top) | the same | r33, 42907e3 |
-| Coverage, mutants | 90%; 85% and 70% | partition 99.5% lines, 99.2% branches, mutants 86.7% and 90%; top 99.7%, 99.6%, 100% and 95% | the same RTL: partition 99.5%, 99.2%, 86.7% and 90% | r33, 42907e3 |
-| ECO cells added, moved | at most 150 per partition; at most 1% | metal-only: 0 added, removed, moved or resized; 120 of the 440 spares used (own check) | 0; 127 spares used (own check) | r33, 42907e3 |
-| ECO frozen items | macros, pins, grid, clock tree | cells, pins, outline, clock tree and V3 to M6 unchanged (sign-off); supply grid and every net outside the ECO unchanged (own check) | the same | r33, 42907e3 |
-| ECO equivalence | proved to the changed RTL | both partitions proved equal to their RTL (EQUIVALENT, `make equivalence-base`, `make equivalence-pilot`) | both partitions proved equal to their RTL (EQUIVALENT) | r33, 42907e3 |
-| Pilot cases | pass on the ECO netlist | pass on the pilot ECO's netlists (sign-off gate simulation) | pass on the pilot ECO's netlists (sign-off gate simulation) | r33, 42907e3 |
+| False lock after a lost phase | ends within the stated bound (400 symbols) | last error 26 symbols after the hold | the same RTL | r34, 74075ca |
+| DRC, LVS, routing | clean | clean at both levels of both revisions | clean at both levels of both revisions | r34, 74075ca |
+| Memories | 26 | 26 (6 per partition, 2 in the top) | the same | r34, 74075ca |
+| Coverage, mutants | 90%; 85% and 70% | partition 99.5% lines, 99.2% branches, mutants 86.7% and 90%; top 99.7%, 99.6%, 100% and 95% | the same RTL: partition 99.5%, 99.2%, 86.7% and 90% | r34, 74075ca |
+| ECO cells added, moved | at most 150 per partition; at most 1% | metal-only: 0 added, removed, moved or resized; 120 of the 440 spares used (own check) | 0; 127 spares used (own check) | r34, 74075ca |
+| ECO frozen items | macros, pins, grid, clock tree | cells, pins, outline, clock tree and V3 to M6 unchanged (sign-off); supply grid and every net outside the ECO unchanged (own check) | the same | r34, 74075ca |
+| ECO equivalence | proved to the changed RTL | both partitions proved equal to their RTL (EQUIVALENT, `make equivalence-base`, `make equivalence-pilot`) | both partitions proved equal to their RTL (EQUIVALENT) | r34, 74075ca |
+| Pilot cases | pass on the ECO netlist | pass on the pilot ECO's netlists (sign-off gate simulation) | pass on the pilot ECO's netlists (sign-off gate simulation) | r34, 74075ca |
 
 ## Known limits
 
