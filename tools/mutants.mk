@@ -55,3 +55,27 @@ define simulate_mutant_test
 	status=$$?; grep -E "^(phase|ERROR)" $(2) | head -12 | sed 's/^/  /'; echo "  $$(tail -1 $(2))"; \
 	[ $$status -eq 0 ] && tail -1 $(2) | grep -qE " (PASS|FAIL)$$"
 endef
+
+# Bench run of a package fault: $(call simulate_fault_bench,RUN,LOG,FILES)
+# RUN is a design.json entry with commas for spaces, and FILES every source of
+# the run, design, cell models, model and testbench. The call prints the run's
+# first errors and its last line, and exits with 1 where the simulator failed
+# or the run ended without a verdict.
+define simulate_fault_bench
+	mkdir -p $(dir $(2)) && \
+	args=$$(echo $(1) | tr ',' ' ') && \
+	seed=$$(echo $$args | sed -n 's/.*seed=\([0-9]*\).*/\1/p') && \
+	poppy sim --top jcpr_tb --seed $${seed:-1} --threads $(MUTANT_THREADS) $(3) $$args +period_ns=0.941 > $(2) 2>&1; \
+	status=$$?; grep -E "^ERROR" $(2) | head -4 | sed 's/^/  /'; echo "  $$(tail -1 $(2))"; \
+	[ $$status -eq 0 ] && tail -1 $(2) | grep -qE "^BENCH (PASS|FAIL)$$"
+endef
+
+# Check of a package against the specification: $(call simulate_package_check,LOG,PACKAGE_FILE)
+# The call prints the check's findings and its last line, and exits with 1
+# where the simulator failed or the check ended without a verdict.
+define simulate_package_check
+	mkdir -p $(dir $(1)) && \
+	poppy sim --top package_tb --threads 1 $(2) tests/jcpr_spec_pkg.sv tests/package_tb.sv > $(1) 2>&1; \
+	status=$$?; grep -E "^(package|ERROR)" $(1) | head -6 | sed 's/^/  /'; echo "  $$(tail -1 $(1))"; \
+	[ $$status -eq 0 ] && tail -1 $(1) | grep -qE "^PACKAGE (PASS|FAIL)$$"
+endef
