@@ -8,6 +8,7 @@ include checks.mk
 include eco/eco.mk
 include grade.mk
 include tests/mutants.mk
+include tests/faults.mk
 include tests/wrap.mk
 include handoff.mk
 
@@ -149,7 +150,7 @@ ci-early: $(PART_DIR)/place.def $(TOP_DIR)/synth/jcpr.v
 	signoff run signoff/jcpr.toml --early $(TOP_DIR)/synth/jcpr.v --out $(SIGNOFF_OUT)/jcpr.early
 
 # Everything that CI runs
-ci: lint ci-function ci-layout ci-early
+ci: lint ci-function package-faults ci-layout ci-early
 
 # Rebuild every level of every configuration to GDS, sign off each shipping one, then run the project's checks
 # Each speed grade lays out its base and then the metal-only pilot ECO on the
@@ -159,9 +160,9 @@ ci: lint ci-function ci-layout ci-early
 # bench script with another beside it. Then come the own checks, the
 # comparison of the bench with earlier refinements, the accumulator wrap test
 # on the sources and on the four final netlists, the proofs of the four
-# partitions and of the mutant survivors, and last the pilot proof on a copy
-# with a changed base gate. Each step runs even when an earlier one fails, and
-# the target fails if any did.
+# partitions and of the mutant survivors, the package faults, and last the
+# pilot proof on a copy with a changed base gate. Each step runs even when an
+# earlier one fails, and the target fails if any did.
 RELEASE_CONFIGURATIONS := jcpr_part jcpr jcpr_part_pilot jcpr_pilot
 GRADE_CONFIGURATIONS := jcpr_part_$(GRADE) jcpr_$(GRADE) jcpr_part_$(GRADE)_pilot jcpr_$(GRADE)_pilot
 SIGNOFF_CONFIGURATIONS := $(RELEASE_CONFIGURATIONS) $(GRADE_CONFIGURATIONS)
@@ -199,7 +200,7 @@ signoff-tops: $(addprefix signoff-run-,$(filter-out jcpr_part%,$(SIGNOFF_CONFIGU
 # The proof of a copy with a changed gate runs after them, since it shares the
 # netlist copy of equivalence-grade-pilot.
 signoff-followers: checks check-eco-nets-negative check-opened-nets-negative bench-compare-release bench-grade \
-  test-wrap test-wrap-final-netlists mutants-settled mutants-formal-negative \
+  test-wrap test-wrap-final-netlists mutants-settled mutants-formal-negative package-faults \
   equivalence-base equivalence-pilot equivalence-grade equivalence-grade-pilot
 
 signoff:
