@@ -432,6 +432,7 @@ steps:
   and on the four final netlists (``make test-wrap-final-netlists``),
 * the mutant survivors (``make mutants-settled`` and ``make
   mutants-formal-negative``),
+* the one-line faults of the package (``make package-faults``),
 * the proofs of the four partitions (``make equivalence-base``, ``make
   equivalence-pilot``, ``make equivalence-grade`` and ``make
   equivalence-grade-pilot``),

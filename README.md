@@ -156,6 +156,21 @@ grade at its own period.
   rotates the symbols within the first fill, so the testbench
   `tests/first_fill_tb.sv` does, and `make mutants-settled` kills 102 with
   it.
+- The bench's model imports `rtl/jcpr_pkg.sv`, as the design does, so a
+  wrong figure or angle table entry there changes both alike and the bench
+  passes. `make package-faults` holds every figure and table entry of the
+  package to `tests/jcpr_spec_pkg.sv`, the specification's rules for them,
+  and runs every bench run against a copy of the model that imports that
+  package instead. It kills 16 one-line faults of the package in
+  `tests/faults/`, each of which passed every bench run on the bench's own
+  model. Six of them also show at the ports on the specification's model:
+  with `fine_sin(31)` at 59 instead of 60, the `slips` run's `dm_sym`
+  differs from cycle 172. The other ten show at no port in any bench run on
+  either model. Two change a figure that no logic uses, one adds a fifth
+  subcarrier lane to each partition beyond its symbol bus, five widen a
+  register, and two narrow the joint or window sum by a bit, and no bench
+  run reaches the sums at which that would change an output. The package
+  check finds all of them.
 - Sign-off measures no figure of spares used, so the pilot configurations
   carry goals of 0 cells added, removed, moved and resized but not the goal
   of at most 150 spares; `make check-spares-used` stands in, as
@@ -182,7 +197,7 @@ grade at its own period.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (`.ci/run` calls it step by step): lint, function sign-off (lock, design, bench, coverage, mutants) of the 1.0625 GHz base at both levels, its partition through placement with its floorplan and equivalence checks, and the early sign-off of both levels |
+| `make ci` | the test command (`.ci/run` calls it step by step): lint, function sign-off (lock, design, bench, coverage, mutants) of the 1.0625 GHz base at both levels, the package faults, its partition through placement with its floorplan and equivalence checks, and the early sign-off of both levels |
 | `make bench` | every testbench run in the simulator, on `rtl/` |
 | `make bench-pilot` | every testbench run of the pilot revision |
 | `make bench-forced-ref` | the partition with forced slip references |
@@ -198,6 +213,7 @@ grade at its own period.
 | `make equivalence-base`, `make equivalence-pilot`, `make equivalence-grade`, `make equivalence-grade-pilot` | proves each final partition equal to its revision's RTL; the pilots' proofs pair the registers one to one, on a copy without the spare flops that the ECO left unused |
 | `make equivalence-grade-pilot-negative`, `make equivalence-grade-pilot-negative-base` | the 1.125 GHz pilot's proof on a copy with one gate of the ECO's logic or of the base logic changed, which must end NOT EQUIVALENT |
 | `make mutants-settled`, `make mutants-formal-negative` | proves or kills each mutant survivor of the partition and the top; runs the proofs of mutants 15 and 112 with a false invariant, which must fail |
+| `make package-faults` | checks `rtl/jcpr_pkg.sv` against the specification's figures, runs every bench run against the model on those figures, and settles each one-line fault in `tests/faults/`, which the package check, and where `tests/faults.mk` names a run, that run at the ports, must find |
 | `make checks` | the project's own checks of the four shipping revisions: reset X, scan shift, flat timing and targets of each, both spare pools, the supply grids and held nets of both metal-only ECOs, the spares they used, the feed points against the floorplans |
 | `make check-eco-nets-negative`, `make check-opened-nets-negative`, `make check-spares-used-negative` | show the net comparison failing on one moved clock wire and on one moved patch of a net that the ECO opened, and the spares count failing on a record one spare too long or naming a cell outside the pool |
 | `make handoff` | the hand-off views of both revisions of both grades under `build/handoff/`, with a manifest (`doc/handoff.rst`) |
