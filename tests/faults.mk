@@ -13,6 +13,8 @@
 FAULT_DIR := build/faults
 SPEC_MODEL_DIR := $(FAULT_DIR)/spec-model
 PACKAGE_FAULTS := $(basename $(notdir $(wildcard tests/faults/*.patch)))
+FAULT_PORT_RUN_fine_cos_12 := +test=slips,+seed=3
+FAULT_PORT_ERROR_fine_cos_12 := dm_sym
 FAULT_PORT_RUN_fine_sin_31 := +test=slips,+seed=3
 FAULT_PORT_ERROR_fine_sin_31 := dm_sym
 FAULT_PORT_RUN_metric_shift := +test=workload,+seed=1
