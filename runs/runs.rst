@@ -1190,6 +1190,17 @@ for reference. Cells exclude taps; area is the core.
      - 0
      - 11,359
      - 172.6 x 348.6
+   * - ``r35_package_faults.rst``
+     - 3ba7dee
+     - package (1.0625 GHz base RTL)
+     - make package-faults: PASS, 17 of 17 one-line faults found; the RTL passes the package check and the 12 bench runs on the specification's model
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Rows r01 to r03 stop before global routing; their overflow column holds the
 placer's final density overflow. From r04 on, timing is the sign-off's, with

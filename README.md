@@ -22,7 +22,9 @@ that named its gate by a stale instance name. That step is mended in commit
 ca96f76 and passed alone on the same build. The sources are therefore
 **not a release** until a clean `make signoff` of the mended commit has
 run. `signoff/pending` lists what is open. The latest release is 2.2
-(commit e4a6276), whose layouts carry the faults below.
+(commit e4a6276), whose layouts carry the faults below. Since r34 the tests
+also hold the package to the specification (`make package-faults`, record
+r35); no RTL or layout changed.
 
 Both grades are laid out from the same sources (`rtl/`), each at its own
 clock: the 1.0625 GHz grade at 941 ps, the 1.125 GHz grade at 888 ps with
@@ -161,16 +163,16 @@ grade at its own period.
   passes. `make package-faults` holds every figure and table entry of the
   package to `tests/jcpr_spec_pkg.sv`, the specification's rules for them,
   and runs every bench run against a copy of the model that imports that
-  package instead. It kills 16 one-line faults of the package in
+  package instead. It kills the 17 one-line faults of the package in
   `tests/faults/`, each of which passed every bench run on the bench's own
-  model. Six of them also show at the ports on the specification's model:
-  with `fine_sin(31)` at 59 instead of 60, the `slips` run's `dm_sym`
-  differs from cycle 172. The other ten show at no port in any bench run on
-  either model. Two change a figure that no logic uses, one adds a fifth
-  subcarrier lane to each partition beyond its symbol bus, five widen a
-  register, and two narrow the joint or window sum by a bit, and no bench
-  run reaches the sums at which that would change an output. The package
-  check finds all of them.
+  model (`runs/r35_package_faults.rst`). Seven of them also show at the
+  ports on the specification's model: with `fine_sin(31)` at 59 instead of
+  60, the `slips` run's `dm_sym` differs from cycle 172. The other ten show
+  at no port in any bench run on either model. Two change a figure that no
+  logic uses, one adds a fifth subcarrier lane to each partition beyond its
+  symbol bus, five widen a register, and two narrow the joint or window sum
+  by a bit, and no bench run reaches the sums at which that would change an
+  output. The package check finds all of them.
 - Sign-off measures no figure of spares used, so the pilot configurations
   carry goals of 0 cells added, removed, moved and resized but not the goal
   of at most 150 spares; `make check-spares-used` stands in, as
