@@ -29,7 +29,6 @@ FAULT_PORT_RUN_threshold_reset := +test=registers,+then=delay,+seed=5
 FAULT_PORT_ERROR_threshold_reset := prdata
 SPEC_MODEL_FILES = models/ICGx1_ASAP7_75t_R.v $(wildcard models/fakeregfile_*.v) tests/jcpr_spec_pkg.sv \
   $(SPEC_MODEL_DIR)/jcpr_model_part.sv $(SPEC_MODEL_DIR)/jcpr_model.sv tb/jcpr_random.sv tb/jcpr_tb.sv
-run_name = $(subst +,,$(subst $(comma),,$(subst =,,$(1))))
 
 .PHONY: package-faults package-check bench-spec-model $(addprefix fault-,$(PACKAGE_FAULTS))
 
@@ -42,6 +41,7 @@ package-faults: $(addprefix fault-,$(PACKAGE_FAULTS))
 	$(MAKE) --no-print-directory package-check || status=1; \
 	$(MAKE) --no-print-directory bench-spec-model || status=1; \
 	echo "package-faults: verdicts of $(words $(PACKAGE_FAULTS)) faults"; \
+	[ $(words $(PACKAGE_FAULTS)) -gt 0 ] || { echo "FAIL no fault in tests/faults"; status=1; }; \
 	for fault in $(PACKAGE_FAULTS); do \
 	  cat $(FAULT_DIR)/$$fault/verdict 2>/dev/null || echo "FAIL fault $$fault: no verdict"; \
 	  grep -qs '^PASS' $(FAULT_DIR)/$$fault/verdict || status=1; \
